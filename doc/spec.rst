@@ -1,0 +1,482 @@
+Gargzdai-RXBA specification
+===========================
+
+Gargzdai-RXBA is the receive A-MPDU de-aggregator and block-ack scoreboard of a Wi-Fi 6 access-point MAC. It takes
+decoded PSDUs from the PHY, one 64-bit word per cycle, finds the A-MPDU delimiters, checks the FCS of every MPDU and
+passes the MPDUs to the receive buffer writer at a constant latency of 6 cycles. In parallel it looks up the block-ack
+agreement of every QoS data MPDU, records its sequence number in that agreement's 256-bit window, and after each PPDU
+streams the windows that the PPDU touched to the transmit frame builder, starting 9 cycles after the PPDU's last word.
+Software sets up agreements over AXI4-Lite.
+
+The block is one flat hard macro in IHP SG13G2, with 12 single-port SRAM macros. It is signed off at 138 MHz (the
+base revision) and raised to 143 MHz (the ECO revision) by a timing ECO on the frozen database.
+
+What is seen at the ports and registers is given in the interface document, which you need for verification. This
+document gives the structure that produces it, the budgets, and the floorplan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Clock
+     - Use
+   * - ``clk``
+     - The datapath, the scoreboard, the 12 SRAMs, the counters and the core side of the command transfer. 7.246 ns
+       (base) or 6.993 ns (ECO).
+   * - ``clk_axi``
+     - The AXI4-Lite slave and the register file. The SoC delivers it as ``clk`` divided by 2 on its own pin, rising
+       with every other rising edge of ``clk``.
+
+The SDC declares ``clk_axi`` as a clock generated from ``clk`` by a divide-by-2, on its own port. All paths between the
+two clocks are synchronous and timed. The ``clk_axi`` tree is balanced to the mean register latency of ``clk`` within
+100 ps at every corner, so the crossings need no exception.
+
+Each reset has an ``rxba_reset_sync`` on its own clock. The wrapper gives two outputs:
+
+- ``rst_async_n`` is cleared at once by the pin and set through two flip-flops. It resets the domain.
+- ``rst_sync_n`` is the pin sampled through two flip-flops with no asynchronous reset, so it changes only on clock
+  edges. It is the synchronous clear of every flip-flop that carries a transfer between the clocks.
+
+The flip-flops that carry a transfer between the clocks have no asynchronous reset. Because their clear is
+synchronous on both edges, an assertion close to a clock edge cannot clear some bits of a command and not others.
+They are the command request and its fields and the timeout-pop request on ``clk_axi``, and the command
+taken, done and result flags, the timeout queue head, the initialization flag and the counters on ``clk``. In
+``test_mode`` both outputs follow the pin, so scan controls every reset.
+
+The minimum reset length is 8 cycles of ``clk``. That covers the two synchronizer stages of ``clk_axi`` (4 cycles of
+``clk``), one full ``clk_axi`` cycle for the command handshake to see the cleared flags, and margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Mode
+     - Setting
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, both clocks at their functional periods
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0, both clock pins at 25 MHz
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1, both clock pins at 25 MHz
+
+Every flip-flop is a scan flip-flop. There are 8 chains: 7 on ``clk`` and 1 on ``clk_axi``, so no chain mixes clocks.
+The scan ports are declared in the RTL with ``scan_out`` tied low, and the flow stitches the chains after placement.
+Clock gates are ``sg13g2_slgcp_1`` behind ``rxba_clock_gate``, with ``scan_en`` on the test enable. The gated groups
+are the cache entries, the SRAM capture banks, the shifter pipeline and the stream buffer.
+
+Pipeline
+--------
+
+MPDU path
+~~~~~~~~~
+
+The MPDU path has 6 register stages and a constant latency of 6 cycles. Every stage advances every cycle and carries
+the word's valid bit, so gaps in ``phy_valid`` pass through unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Stage
+     - Unit
+     - Work
+   * - 1
+     - ``rxba_phy_rx``
+     - Input registers at the west edge. PPDU framing by start, end and user tag.
+   * - 2
+     - ``rxba_delimiter_hunter``, ``rxba_header_parse``
+     - Delimiter checks at both positions, MPDU byte marks, header field capture.
+   * - 3
+     - ``rxba_fcs_check``
+     - CRC-32 full-word step (8 bytes, or the upper 4 bytes of an MPDU's first word) in the engine that owns the MPDU.
+   * - 4
+     - ``rxba_fcs_check``
+     - CRC-32 tail steps (4, 2 and 1 bytes) for an MPDU's last word.
+   * - 5
+     - ``rxba_fcs_check``
+     - Residue compare and verdict.
+   * - 6
+     - ``rxba_mpdu_out``
+     - Output registers at the east edge, after a crossing of about 2.2 mm along the north band.
+
+Two ``rxba_crc32`` engines alternate by MPDU. The last word of one MPDU and the first word of the next can be
+adjacent, and then the tail step of one (stage 4) and the first step of the next (stage 3) fall in the same cycle.
+
+Bitmap path
+~~~~~~~~~~~
+
+The worst case for the bitmap path is a PPDU whose last MPDU is short and belongs to an agreement that is not cached,
+because its header ends in the PPDU's last word. Cycle n below is the cycle after the n-th rising edge that follows
+the one at which that word is sampled; each cycle ends with a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 1
+     - Input register.
+   * - 2
+     - Header fields and the hash. The set index goes straight to the address pins of all 12 macros.
+   * - 3
+     - SRAM read of both ways of the agreement table, window state and bitmap rows.
+   * - 4
+     - Capture beside the macros, TA and TID compare, way select, distance to the window end.
+   * - 5
+     - Way select of the bitmap row, first shift stage. The verdict is ready in the west zone. A victim is written
+       back.
+   * - 6
+     - Second shift stage, bit set, commit to the cache entry if the FCS passed.
+   * - 7
+     - The stream reads word 0 of its first bitmap from the cache, and selects and reads its first uncached row.
+   * - 8
+     - Stream register.
+   * - 9
+     - Output register at the east edge.
+
+The stream selects its first uncached row in cycle 7 and not earlier, because the commit of cycle 6 can still change
+which touched agreements are cached (a miss evicts a touched agreement). The most recently committed agreement is
+always cached, so its four words hide that read.
+
+Units
+-----
+
+One module per file. Unit names, places and functions are those of the plan below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Unit
+     - Place
+     - Function
+   * - ``rxba_phy_rx``
+     - west zone
+     - input registers, PPDU framing, ignores PPDUs that start before initialization ends
+   * - ``rxba_delimiter_hunter``
+     - west zone
+     - delimiter checks at both positions, skip by MPDU length, 4-byte search after a corrupt delimiter, byte marks
+   * - ``rxba_fcs_check``, ``rxba_crc32`` (two)
+     - west zone
+     - ping-pong CRC-32 engines, full, 4, 2 and 1-byte steps, residue compare
+   * - ``rxba_header_parse``
+     - west zone
+     - frame control, TA, sequence number and TID from unaligned bytes, eligibility
+   * - ``rxba_agreement_lookup``
+     - channel C, west end
+     - hash, read of both ways, TA and TID compare, agreement identifier ``{way, set}``
+   * - ``rxba_mpdu_out``
+     - north band to east edge
+     - carries each word across the die with its byte enables and verdict, output registers at the east edge
+   * - ``rxba_scoreboard``
+     - east zone
+     - window cache of ``CACHE_ENTRIES`` entries, update pipeline, fill, eviction, write-back, SRAM arbitration,
+       initialization sweep
+   * - ``rxba_window_shifter``
+     - east zone
+     - 256-bit window shift by a sequence-number distance, two stages
+   * - ``rxba_bitmap_stream``
+     - east zone
+     - touched list of 16 identifiers, prefetch of uncached rows, gapless stream at the east edge
+   * - ``rxba_aging``
+     - north band
+     - aging sweeps and the timeout queue
+   * - ``rxba_axi_slave``, ``rxba_regs``
+     - north band
+     - AXI4-Lite slave and registers on ``clk_axi``
+   * - ``rxba_config``
+     - north band
+     - the core's copy of the posted command, executed through the scoreboard's arbiter
+   * - ``rxba_sram_256x64``, ``rxba_sram_256x32``
+     - macro rows
+     - wrappers around the kit macros; BIST inputs tied inactive, ``A_DLY`` tied to 1
+   * - ``rxba_clock_gate``, ``rxba_reset_sync``
+     - where used
+     - wrappers around the kit clock gate and the reset synchronizer
+
+Front end to core
+~~~~~~~~~~~~~~~~~
+
+These signals join the west-zone units to the scoreboard. All are registered in the front end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fe_ppdu_start``
+     - 1
+     - The word in stage 2 is a PPDU's first word (and was accepted)
+   * - ``fe_ppdu_end``
+     - 1
+     - The word in stage 2 is a PPDU's last word
+   * - ``fe_hdr_valid``
+     - 1
+     - Stage 2: an eligible MPDU's TID has been received; one pulse per eligible MPDU
+   * - ``fe_hdr_ta``, ``fe_hdr_tid``, ``fe_hdr_sn``
+     - 48, 4, 12
+     - The MPDU's TA, TID and sequence number, with ``fe_hdr_valid``
+   * - ``fe_vrd_valid``
+     - 1
+     - Stage 5: an MPDU's last word (ordinary or cut); one pulse per MPDU
+   * - ``fe_vrd_ok``
+     - 1
+     - The MPDU passed the FCS check
+   * - ``fe_vrd_hdr``
+     - 1
+     - The MPDU gave ``fe_hdr_valid`` (its verdict commits the oldest prepared update)
+   * - ``sb_init_done``
+     - 1
+     - From the scoreboard: the initialization sweep has ended. ``rxba_phy_rx`` ignores a PPDU that starts earlier
+
+The verdict of an MPDU always comes at least one cycle before the next MPDU's ``fe_hdr_valid``, because the shortest
+gap from an MPDU's last word to the next TID is 4 words. A new PPDU's ``fe_ppdu_start`` can come before the verdict
+of the previous PPDU's last MPDU.
+
+Command transfer
+~~~~~~~~~~~~~~~~
+
+The command crosses between ``rxba_regs`` on ``clk_axi`` and ``rxba_config`` on ``clk`` by a four-phase handshake of
+levels. The request and its fields are held until the core answers, so neither side depends on the phase of
+``clk_axi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Signal
+     - Clock
+     - Meaning
+   * - ``cfg_cmd_req``, ``cfg_cmd_op``, ``cfg_cmd_ta``, ``cfg_cmd_tid``, ``cfg_cmd_ssn``, ``cfg_cmd_size_m1``
+     - ``clk_axi``
+     - request and fields, held until ``core_cmd_done``
+   * - ``core_cmd_taken``
+     - ``clk``
+     - the core has copied the command
+   * - ``core_cmd_done``, ``core_cmd_result``, ``core_cmd_agreement``, ``core_cmd_state``
+     - ``clk``
+     - the command has ended, with its result; held until the request falls, then cleared with ``core_cmd_taken``
+   * - ``core_init_done``
+     - ``clk``
+     - the core is out of reset and initialized
+   * - ``cfg_timeout_pop_req``, ``core_timeout_pop_ack``
+     - both
+     - four-phase handshake that removes the head of the timeout queue
+   * - ``core_timeout_valid``, ``core_timeout_overflow``, ``core_timeout_id``
+     - ``clk``
+     - head of the timeout queue
+   * - ``cfg_age_tick``, ``cfg_age_limit``
+     - ``clk_axi``
+     - aging settings
+
+The register side raises the request only when ``core_cmd_taken`` and ``core_cmd_done`` are both low. After an AXI
+reset this makes it wait until a command that the core still runs has finished and its response has been cleared. A
+request seen to be taken, followed by ``core_init_done`` low, ends with ABORTED and the request falls. A request not
+yet taken stays up through a core reset and runs after the sweep. The ``CMD`` write response is given at once. The
+``TIMEOUT_POP`` write response is given after the pop handshake completes, so a following read of ``TIMEOUT`` sees
+the new head.
+
+Memories
+--------
+
+Every row index is the set index, so one address reaches all 12 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 22 40
+
+   * - Macro
+     - Count
+     - Instances
+     - Row
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 2
+     - ``u_agr_way0``, ``u_agr_way1``
+     - [47:0] TA, [51:48] TID, [52] valid, [63:53] 0
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 8
+     - ``u_bitmap_wayW_wordK``
+     - window bits 64K+63 to 64K of the agreement in way W
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 2
+     - ``u_state_way0``, ``u_state_way1``
+     - [11:0] start, [19:12] size minus 1, [27:20] age, [31:28] 0
+
+The read access is 5.2 ns at the slow corner, which leaves about 1.3 ns at 143 MHz after uncertainty and derates.
+Every ``A_DOUT`` bit therefore goes straight into a capture flip-flop beside its pin. The SRAM clock pins are fed
+from a higher level of the tree so that they lead the registers by about 0.5 ns. That lead does not cover the macros'
+input hold times (1.03 to 1.09 ns on ``A_DIN`` and up to 1.02 ns on ``A_ADDR`` at the slow corner), so every SRAM
+input net gets at least 0.35 ns of minimum delay, ahead of the split to the two ways, and the flow repairs hold at
+both corners. Bit masks are used only for the age field of the window state and are tied high elsewhere.
+
+Scoreboard
+----------
+
+The scoreboard is the single owner of every agreement row. The lookup, the stream, the commands and the aging sweep
+reach the SRAMs through its arbiter, in this order of priority: lookup read, victim write-back, stream read,
+command, aging.
+
+Lookups and the cache
+~~~~~~~~~~~~~~~~~~~~~
+
+A lookup reads both ways of the set, in all 12 macros at once. If the agreement is cached, the update uses the cache
+entry and the SRAM data is not used. Otherwise the least recently used entry with no update in flight is the victim,
+whether or not the PPDU touched it. The victim is written back from its entry in the cycle after the miss is known,
+which can never hold a lookup read because lookups are at least 4 cycles apart, and the entry stays valid until the
+fill commits. A failed FCS therefore leaves a clean copy in the cache and changes nothing that can be seen.
+
+Each entry holds the agreement identifier, the 256-bit window, start, size, age, a valid bit, an in-flight bit and
+its LRU rank. A second update of the same entry waits until the first has committed. No result is forwarded, so the
+pipeline from entry read to entry write is at most 4 cycles. An update is prepared before its verdict and committed
+by it: the shifted window waits in the pipeline's last register until ``fe_vrd_valid`` with ``fe_vrd_hdr``.
+
+Touched list and stream
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The touched list keeps the identifiers of the PPDU's first 16 distinct agreements, including those evicted since.
+After the PPDU, the stream sends the touched agreements that are cached first, then the others from their SRAM rows.
+Each uncached row is read into a 256-bit stream buffer while the previous bitmap streams. A late PPDU makes no
+lookups.
+
+Commands
+~~~~~~~~
+
+ADD and DELETE run only while the block is quiet: after the last word of a stream, or after the last update of a PPDU
+that touched nothing has settled, and before the next PPDU start. A started command finishes within 4 cycles, before
+the first lookup of a new PPDU can reach the SRAMs. READ runs at any time, at the command priority. A DELETE
+invalidates a cached entry without write-back and clears the row's valid bit. An ADD compares TA and TID with both
+valid ways of the set, so a repeated ADD gives EXISTS, picks a free way, writes the agreement and window state rows
+and clears the four bitmap rows of that way.
+
+Aging
+~~~~~
+
+Aging advances the age of every agreement once per sweep. For a cached agreement it advances the age held in the
+entry, unless an update is in flight, and the write-back carries the age to SRAM. For the others it reads the window
+state row and writes only the age field, under its bit mask, and skips rows with a fill in flight. Every committed
+update clears the age.
+
+Initialization
+~~~~~~~~~~~~~~
+
+After ``rst_n`` is released, the scoreboard writes every one of the 256 rows of both agreement-table macros with the
+valid bit clear (256 cycles). The other rows are left as they are: an ADD writes them before they are used.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The scoreboard protocol is checked by two Murphi models before its RTL is written. Their coverage, the rules that
+their writer had to decide, and their counterexamples are in the protocol model section.
+
+Floorplan
+---------
+
+The block is a rectangle of about 2:1, long east to west. The die is about 2,528 by 1,274 um, with the core 10 um
+inside it (2,508 by 1,254 um, 3.14 mm2). The core follows from a utilization of 52%, counted as the standard-cell area
+of the netlist that enters the floorplan (scan flip-flops and tie cells included, before tree and repair buffers) plus
+the macro area (1.031 mm2), over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Rows from the south edge
+     - Contents
+     - Orientation
+   * - row 1, at the core edge
+     - way 1 bitmap words 2 and 3
+     - MX (pins up)
+   * - channel B, 110 um
+     - capture banks and way select for words 2 and 3
+     - 
+   * - row 2
+     - way 0 bitmap words 2 and 3
+     - R0 (pins down)
+   * - gap, 10 um, hard blockage
+     - 
+     - 
+   * - row 3
+     - way 1 bitmap words 0 and 1
+     - MX
+   * - channel A, 110 um
+     - capture banks and way select for words 0 and 1
+     - 
+   * - row 4
+     - way 0 bitmap words 0 and 1
+     - R0
+   * - gap, 10 um
+     - 
+     - 
+   * - row 5
+     - way 1 agreement table and window state
+     - MX
+   * - channel C, 110 um
+     - lookup capture and compare
+     - 
+   * - row 6
+     - way 0 agreement table and window state
+     - R0
+   * - north band, about 190 um
+     - AXI slave, registers, configuration, aging, MPDU crossing
+     - 
+
+Each macro row has its pin edge facing a routing channel, and the two ways of each bitmap word face each other across
+the channel with the same x origin, so bit j of way 0 and way 1 meet in the middle of the channel. In x, the west zone
+is 400 um wide and holds the front end. The macro field starts at x = 420 um with two macros a row and a 40 um
+passage between them (x = 1,204 to 1,244 um) that carries clock and control wiring north and south. The east zone
+holds the cache, shifter and stream. Rows 5 and 6 end at x = 1,661 um, so channel C opens east into the east zone.
+Macro halos are 20 um, and the channels get soft blockages at their mouths.
+
+The rows stack to 6 x 118.78 + 3 x 110 + 2 x 10 + 190 = 1,252.7 um, inside the core height of 1,254 um. Two macros of
+784.48 um and the passage take x = 420 to 2,028.5 um, and a 20 um halo brings the east zone's west edge to 2,048.5 um.
+
+Pins: the PHY link on the west edge, the MPDU link on the east edge (north half) and the bitmap link on the east edge
+(middle), AXI4-Lite, the interrupt, clocks, resets and test controls on the north edge, ``scan_in`` on the south edge
+in the west zone and ``scan_out`` on the south edge in the east zone.
+
+The power grid uses Metal1 follow-pins, Metal5 horizontal straps over every macro row that cross the macros' Metal4
+supply pins, TopMetal1 vertical straps and TopMetal2 horizontal straps. The block's supply pins are the TopMetal2
+straps. Signals route on Metal1 to Metal5 only. The clock root is the ``clk`` pin at the middle of the north edge. A
+trunk runs along the north band, with spines down the west zone, the central passage and the east zone, and branches
+into each channel from both ends.
+
+Budgets
+-------
+
+Port budgets are the shares of the clock period given below, counted from the mean clock arrival at the registers.
+They are the figures at 143 MHz, so the same shares hold at 138 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - At 143 MHz
+   * - PHY link, input
+     - ``clk``
+     - 45.76%
+     - 3.2 ns
+   * - MPDU link, output
+     - ``clk``
+     - 40.04%
+     - 2.8 ns
+   * - Bitmap link, output
+     - ``clk``
+     - 50.05%
+     - 3.5 ns
+   * - AXI4-Lite, both ways, and ``irq``
+     - ``clk_axi``
+     - 45.04%
+     - 6.3 ns
+
+The PHY input therefore leaves 6.993 - 3.2 - 0.2 = 3.6 ns inside the block at 143 MHz, less derates, for the input
+register alone. The bitmap output leaves 3.3 ns for the clock-to-output of the output register and the wire to the
+pin.

@@ -143,7 +143,9 @@ PHY link
 The PHY presents one word per cycle at most, qualified by ``phy_valid``. Cycles with ``phy_valid`` low may occur
 anywhere, inside a PPDU too, and carry nothing. A PPDU is the words from the word with ``phy_ppdu_start`` to the word
 with ``phy_ppdu_end``. Valid words outside a PPDU are passed to the MPDU link with no byte enabled and are otherwise
-ignored. Every word of a PSDU carries eight bytes. Bytes after the last subframe are padding.
+ignored. An end word outside a PPDU is such a word. Every word of a PSDU carries eight bytes. Bytes after the last
+subframe must be padding delimiters (valid, length 0), as the EOF padding of the A-MPDU. Any other padding is checked
+like an expected delimiter and advances the delimiter error counter once.
 
 The PSDU is an A-MPDU of subframes. Each subframe is a 4-byte delimiter, an MPDU of L bytes and padding up to the
 next multiple of four bytes. Delimiters start on 4-byte boundaries of the PSDU, so each word holds two delimiter
@@ -183,7 +185,8 @@ The first delimiter is expected at byte 0 of the PPDU. At each expected position
   until it finds a valid delimiter, which is then treated as above. Positions that fail during the search are not
   counted.
 
-The PPDU's end ends the search and cuts an MPDU that is still open. A word with ``phy_ppdu_start`` always starts a new
+The PPDU's end ends the search and cuts an MPDU that is still open. A valid delimiter in bytes 4 to 7 of the PPDU's
+last word opens no MPDU. A word with ``phy_ppdu_start`` always starts a new
 PPDU at its byte 0. The PHY must end every PPDU with ``phy_ppdu_end``. After a start without an end, an MPDU that was
 open in the old PPDU is never marked last.
 
@@ -191,7 +194,9 @@ MPDU link
 ---------
 
 Every valid PHY word accepted by the block gives exactly one MPDU link word, 6 cycles later. ``mpdu_valid`` is the
-delayed ``phy_valid``, and ``mpdu_data`` and ``mpdu_user`` are the word's own. The other outputs mark the MPDU bytes:
+delayed ``phy_valid``, and ``mpdu_data`` and ``mpdu_user`` are the word's own. ``mpdu_data`` and ``mpdu_user``
+follow ``phy_data`` and ``phy_user`` 6 cycles later in every cycle, valid or not. ``mpdu_be``, ``mpdu_first``,
+``mpdu_last`` and ``mpdu_fcs_ok`` are 0 on invalid words and on words outside a PPDU. The other outputs mark the MPDU bytes:
 
 - ``mpdu_be[i]`` is high for each byte that lies inside one of the L bytes of an MPDU, FCS included. Delimiters and
   padding are not enabled.
@@ -538,7 +543,9 @@ running. In ``test_mode`` the synchronizers are bypassed.
    * - ``rst_n`` alone
      - Clears the core: the pipeline, cache, touched list, counters, timeout queue and aging. After release, an
        initialization sweep of 256 cycles makes every agreement invalid. ``STATUS.INIT_DONE`` is low until it ends. A
-       PPDU that starts before the sweep ends is ignored whole: no MPDU link word and no update. A command that the
+       PPDU that starts before the sweep ends is ignored whole: no MPDU link word and no update. A PPDU is accepted when
+``INIT_DONE`` is set at the edge that samples its first word. Until the first start or end word after the reset, valid
+words give no MPDU link word, because a PPDU may have been running through the reset. A command that the
        core had accepted ends with ABORTED. A command posted but not yet accepted runs after the sweep. The AXI side
        keeps its registers.
    * - ``axi_rst_n`` alone

@@ -91,19 +91,28 @@ the word's valid bit, so gaps in ``phy_valid`` pass through unchanged.
      - Delimiter checks at both positions, MPDU byte marks, header field capture.
    * - 3
      - ``rxba_fcs_check``
-     - CRC-32 full-word step (8 bytes, or the upper 4 bytes of an MPDU's first word) in the engine that owns the MPDU.
+     - CRC-32 step over the word's 8 bytes in the engine that owns the MPDU, with bytes outside the MPDU taken as
+       zero.
    * - 4
      - ``rxba_fcs_check``
-     - CRC-32 tail steps (4, 2 and 1 bytes) for an MPDU's last word.
+     - Carried.
    * - 5
      - ``rxba_fcs_check``
-     - Residue compare and verdict.
+     - Residue compare, with the residue advanced by the zero bytes that follow the MPDU's end in its last word.
    * - 6
      - ``rxba_mpdu_out``
      - Output registers at the east edge, after a crossing of about 2.2 mm along the north band.
 
 Two ``rxba_crc32`` engines alternate by MPDU. The last word of one MPDU and the first word of the next can be
-adjacent, and then the tail step of one (stage 4) and the first step of the next (stage 3) fall in the same cycle.
+adjacent, and the verdict of one is still being formed when the next takes its first step.
+
+Tail steps of 4, 2 and 1 bytes in one stage form a chain of about 22 XOR levels, far beyond one cycle at the slow
+corner. Every word therefore takes one balanced 8-byte step. Bytes outside the MPDU enter as zeros, so two
+adjustments keep the result equal to the CRC of the MPDU alone:
+
+- An MPDU that starts at byte 4 starts its engine at 0x9226F562, which four zero bytes turn into all ones.
+- The verdict compares the engine with 0xDEBB20E3 advanced by k zero bytes, where k (0 to 7) is the number of bytes
+  after the MPDU's end in its last word. The eight constants are computed in the RTL.
 
 Bitmap path
 ~~~~~~~~~~~

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. They
+worked concrete cases through it and recomputed its budgets. A second reading of the plan and the requirements found
+five more cases (S1 to S5). Each fault below was shown with a failing case. The table gives the fix, or the reason
+for none, and the test or run that covers it. Bench runs are named as in the testbench document.
+
+Parts that were worked through and held: the 6-stage MPDU path, the update spacing (the next MPDU's TID arrives 4
+words after the previous MPDU's last word, so its compare comes 2 cycles after the previous commit), the SRAM read
+budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path, the cross-die paths, the pin counts
+(west 75, east 172, north 119, south 16) and static IR drop with TopMetal2 supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four entries and a PPDU that touches agreements A to E. Every entry is touched, so E's miss finds no victim,
+       its updates stall and are lost from the bitmaps.
+     - high
+     - Any committed entry can be evicted, touched or not. The touched list keeps the identifier, and the stream
+       sends cached entries first and reads the others from their SRAM rows.
+     - Bench run ``cache`` (5 and 16 agreements in a PPDU, and a last fill that evicts the first-touched entry, each
+       checking every bitmap and the 9-cycle bound); pipeline model.
+   * - R2
+     - A victim written back through a one-entry buffer in the next free cycle collides with the next MPDU's lookup
+       read: a stale row if the lookup goes first, a late bitmap if it waits.
+     - medium
+     - The victim is written back from its entry in the cycle after the miss is known, which never holds a lookup
+       read, and stays valid until the fill commits. No victim buffer.
+     - Pipeline model; bench run ``cache`` (next MPDU in the victim's set, and of the victim's own agreement).
+   * - R3
+     - Three busy agreements and one idle one in a 4-entry cache. The idle one is never aged because it stays cached,
+       so it never times out and its way stays taken.
+     - medium
+     - The age is kept in the cache entry and advanced by the sweep unless an update is in flight. The write-back
+       carries it to SRAM.
+     - Bench run ``aging`` (three busy and one idle agreement; the idle one is reported at its timeout).
+   * - R4
+     - DELETE and ADD of a touched agreement in mid-PPDU: the stream sends an empty window under the old identifier,
+       and a delete can meet an update waiting for a long MPDU's verdict.
+     - medium
+     - ADD and DELETE run only between the end of a stream and the next PPDU start, and finish within 4 cycles.
+       READ runs at any time.
+     - Bench run ``commands`` (delete and add posted in mid-PPDU wait; the bitmaps are the PPDU's); message model.
+   * - R5
+     - ``axi_rst_n`` asserts just before the ``clk`` edge that takes a posted command, so the command bits clear at
+       different times and the core takes a mixed command.
+     - medium
+     - The flip-flops that carry a transfer between the clocks have no asynchronous reset and take a synchronous
+       clear (see S1).
+     - Bench run ``reset_cross`` (each reset asserted in each cycle of a command transfer and of a response).
+   * - R6
+     - PPDU 2 starts one cycle after PPDU 1 ends. Its updates reach windows that PPDU 1's stream has not yet sent,
+       mixing two PPDUs under one start sequence number.
+     - medium
+     - A PPDU that starts before the previous stream's last word makes no update, is passed to the MPDU link and is
+       counted.
+     - Bench run ``late`` (a second PPDU starting in each cycle from 1 to 73 after the first ends).
+   * - R7
+     - A write-data register beside an SRAM pin with 0.5 ns of clock lead has -0.31 ns of hold slack at the slow
+       corner (``A_DIN`` hold 1.06 ns).
+     - medium
+     - At least 0.35 ns of minimum delay on every SRAM input net, ahead of the split to the two ways, and hold repair
+       at both corners.
+     - Routed timing at both corners, with hold on SRAM input pins reported apart in the run record (not run yet).
+   * - R8
+     - With 8 entries the east zone of 390 um is 77 to 80% full of the most wire-heavy logic.
+     - medium
+     - The east zone is 460 um wide at 4 entries and grows by about 50 um an entry, set with the outline at the first
+       synthesis.
+     - First synthesis record; placement congestion map of the east zone.
+   * - R9
+     - 52% utilization holds only before scan and tie cells; with them the placed design reads about 55%.
+     - low
+     - Utilization is counted on the netlist that enters the floorplan, scan and ties included. The core grows to
+       about 3.14 mm2.
+     - The floorplan check in CI, seen to fail once on a bad input.
+   * - R10
+     - Adds fail once a set holds two agreements; at 128 agreements about 4 adds fail, and the plan gave no outcome.
+     - low
+     - A failed add returns SET_FULL and writes nothing. The interface document gives the load at which adds begin to
+       fail.
+     - Bench run ``commands`` (a third agreement in one set).
+   * - R11
+     - The sizing rule can pick 2 entries if the first synthesis reads 33,300 cells, below the 3-agreement PPDUs of
+       ordinary traffic.
+     - medium
+     - Kept. The requirements set the range (2 to 8) and the rule, and limit the update rate to PPDUs that touch no
+       more agreements than there are entries. The choice and the count are in the first synthesis record.
+     - First synthesis record.
+   * - S1
+     - The synchronous clears of the crossing flip-flops were driven by a reset that asserts asynchronously, so an
+       assertion inside the setup window clears some command bits and not others.
+     - medium
+     - ``rxba_reset_sync`` gives a second output sampled through two flip-flops with no asynchronous reset. It alone
+       clears the crossing flip-flops, which have no asynchronous reset.
+     - Bench run ``reset_cross``; the crossing check of sign-off.
+   * - S2
+     - A, B, C, D, E, A with 4 entries. The stream read A's old row in cycle 4 as the only uncached agreement, then
+       A's commit in cycle 6 evicted B: A is sent twice, once stale, and B is missing.
+     - medium
+     - The first uncached row is selected and read in cycle 7, after the last commit. The most recently committed
+       agreement is always cached, and its four words hide the read.
+     - Bench run ``cache``; pipeline model.
+   * - S3
+     - An ADD of a TA and TID that already exist takes the free way, so two rows match and lookups merge or ignore
+       windows.
+     - medium
+     - ADD compares TA and TID with both valid ways and answers EXISTS without writing.
+     - Bench run ``commands``.
+   * - S4
+     - A core reset alone clears the core's copy of an accepted command. The register side still shows it busy, so
+       software polls forever.
+     - medium
+     - The register side ends a command that the core had taken with ABORTED when the core reports that it is not
+       initialized. A command not yet taken waits for the sweep.
+     - Bench run ``reset_core``.
+   * - S5
+     - After an AXI reset alone, the old command's response arrives while the register side waits for a new one, and
+       is taken as its answer.
+     - medium
+     - The register side raises a new request only when the core's taken and done flags are both low, so the old
+       command has finished and its response is gone.
+     - Bench run ``reset_axi``.

@@ -278,7 +278,8 @@ Bitmap stream
 
 After each PPDU that touched at least one agreement, the block sends the window of each touched agreement on the
 bitmap link. The first 16 distinct agreements that the PPDU touched, in the order of their first update, are sent.
-Each later update of an agreement that is not among them advances ``STREAM_OVERFLOW`` and is applied but not sent.
+Each later committed update of an agreement that is not among them, repeats included, advances ``STREAM_OVERFLOW``
+and is applied but not sent.
 
 - Each window is sent as four words, bits 63:0 first, with ``bmp_first`` on the first and ``bmp_last`` on the last.
   ``bmp_agreement`` and ``bmp_ssn`` give the agreement and its window start on all four words.
@@ -289,9 +290,14 @@ Each later update of an agreement that is not among them advances ``STREAM_OVERF
 
 A PPDU that touches no agreement gives no stream.
 
-A PPDU is late when its first word is sampled after the previous PPDU's end word and no later than the edge at which
-the receiver samples the last word of that PPDU's stream. A late PPDU is passed to the MPDU link as usual, makes no
-window update and no stream, and advances ``LATE_PPDUS``. A PPDU that follows a PPDU without a stream is never late.
+A PPDU is late when its first word is sampled after the end word of the last PPDU that was not late, and no later
+than the edge at which the receiver samples the last word of that PPDU's stream. A late PPDU is passed to the MPDU link
+as usual, makes no window update and no stream, and advances ``LATE_PPDUS``. A PPDU that follows a PPDU without a
+stream is never late. Whether the previous PPDU has a stream is known only once its last update has settled, so the
+first lookup of a PPDU that starts within a few words of the previous end can wait a cycle. That is not seen at the
+ports.
+
+While ``bmp_valid`` is low, ``bmp_data``, ``bmp_agreement`` and ``bmp_ssn`` are 0.
 
 Update capacity
 ~~~~~~~~~~~~~~~
@@ -415,7 +421,7 @@ as 0. Reads have no side effects.
      - RO
      - 0
      - [0] BUSY, [6:4] RESULT (0 OK, 1 NOT_FOUND, 2 SET_FULL, 3 EXISTS, 4 ABORTED), [24:16] AGREEMENT identifier
-       (0 unless RESULT is OK)
+       (0 unless RESULT is OK). Operation 0 is not a command: the write is accepted and nothing starts
    * - 0x034
      - ``READ_STATE``
      - RO
@@ -524,8 +530,9 @@ When ``AGE_TICK`` is not 0, a sweep starts every ``AGE_TICK`` cycles of ``clk``.
 agreement once and advances its age by one, up to 255. When an advance makes the age equal to ``AGE_LIMIT`` (not 0),
 the agreement's identifier is added to the timeout queue. An agreement that is updated has its age cleared, so an
 agreement is reported after ``AGE_LIMIT`` sweeps without an update, within one sweep. A tick that comes while a sweep
-is still running is skipped. An agreement with an update in flight is not advanced by that sweep. Aging does not
-delete agreements.
+is still running is skipped. A sweep takes 512 to about 1,024 cycles, depending on traffic, so at an ``AGE_TICK``
+near 1024 under heavy traffic a tick can be skipped. An agreement with an update in flight is not advanced by that
+sweep. Both ways of one set can be reported together, way 0 first. Aging does not delete agreements.
 
 Resets
 ------

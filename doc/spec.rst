@@ -345,6 +345,15 @@ its LRU rank. A second update of the same entry waits until the first has commit
 pipeline from entry read to entry write is at most 4 cycles. An update is prepared before its verdict and committed
 by it: the shifted window waits in the pipeline's last register until ``fe_vrd_valid`` with ``fe_vrd_hdr``.
 
+A lookup is accepted at most every 4 cycles, and only once the previous update has committed or been dropped. A
+registered verdict goes to the update waiting in the last stage. Otherwise it is held for the oldest lookup in flight,
+and a lookup that finds no agreement consumes it. An entry is marked in flight from cycle 5. An aging step made in
+cycle 4 lands before the write-back reads the entry in cycle 5, so no step is lost.
+
+The victim is never the entry of the most recent commit of an agreement on the touched list. With 16 or fewer
+agreements that entry is the most recently used one anyway. With more, the latest commits can be of agreements that
+are not listed, and without this rule no listed agreement might stay cached for the first four words of the stream.
+
 Touched list and stream
 ~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,0 +1,970 @@
+// Block-ack scoreboard
+
+module rxba_scoreboard #(
+  parameter int CACHE_ENTRIES = 4
+) (
+  input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_async_n,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        rst_sync_n,
+  input  logic        scan_en,
+
+  input  logic        fe_ppdu_start,
+  input  logic        fe_ppdu_end,
+  input  logic        fe_hdr_valid,
+  input  logic [47:0] fe_hdr_ta,
+  input  logic [3:0]  fe_hdr_tid,
+  input  logic [11:0] fe_hdr_sn,
+  input  logic        fe_vrd_valid,
+  input  logic        fe_vrd_ok,
+  input  logic        fe_vrd_hdr,
+  output logic        sb_init_done,
+
+  output logic        bmp_valid,
+  output logic [63:0] bmp_data,
+  output logic        bmp_first,
+  output logic        bmp_last,
+  output logic [8:0]  bmp_agreement,
+  output logic [11:0] bmp_ssn,
+
+  input  logic        cfg_cmd_req,
+  input  logic [1:0]  cfg_cmd_op,
+  input  logic [47:0] cfg_cmd_ta,
+  input  logic [3:0]  cfg_cmd_tid,
+  input  logic [11:0] cfg_cmd_ssn,
+  input  logic [7:0]  cfg_cmd_size_m1,
+  input  logic [19:0] cfg_age_tick,
+  input  logic [7:0]  cfg_age_limit,
+  input  logic        cfg_timeout_pop_req,
+
+  output logic        core_init_done,
+  output logic        core_cmd_taken,
+  output logic        core_cmd_done,
+  output logic [2:0]  core_cmd_result,
+  output logic [8:0]  core_cmd_agreement,
+  output logic [27:0] core_cmd_state,
+  output logic        core_timeout_valid,
+  output logic        core_timeout_overflow,
+  output logic [8:0]  core_timeout_id,
+  output logic        core_timeout_pop_ack,
+  output logic [15:0] cnt_update_drops,
+  output logic [15:0] cnt_late_ppdus,
+  output logic [15:0] cnt_stream_overflow
+);
+
+  localparam int RANK_BITS = CACHE_ENTRIES > 1 ? $clog2(CACHE_ENTRIES) : 1;
+
+  typedef struct packed {
+    logic [11:0] start;
+    logic [3:0]  coarse;
+    logic        clear;
+    logic [3:0]  fine;
+    logic        set_enable;
+    logic [7:0]  set_index;
+  } step_t;
+
+  // window step for one candidate source
+  function automatic step_t window_step(input logic [11:0] sn, input logic [11:0] start, input logic [7:0] size_m1);
+    step_t       result;
+    logic [11:0] distance;
+    logic [11:0] shift;
+    logic        in_window;
+    logic        advance;
+    distance          = sn - start;
+    shift             = distance - {4'd0, size_m1};
+    in_window         = distance <= {4'd0, size_m1};
+    advance           = !in_window && !distance[11];
+    result.start      = advance ? sn - {4'd0, size_m1} : start;
+    result.coarse     = advance ? shift[7:4] : 4'd0;
+    result.clear      = advance && shift[11:8] != 4'd0;
+    result.fine       = advance ? shift[3:0] : 4'd0;
+    result.set_enable = !distance[11] || in_window;
+    result.set_index  = in_window ? distance[7:0] : size_m1;
+    return result;
+  endfunction
+
+  // initialization
+  logic                            init_active;
+  logic [7:0]                      init_row;
+
+  // verdicts
+  logic                            verdict_seen;
+  logic                            verdict_pass;
+  logic                            verdict_pending;
+  logic                            pending_pass;
+  logic                            verdict_to_update;
+  logic                            verdict_to_pending;
+  logic [2:0]                      restart_delay;
+  logic                            orphan_discard;
+
+  // lookup queue and acceptance
+  logic [1:0]                      queue_count;
+  logic [1:0][47:0]                queue_ta;
+  logic [1:0][3:0]                 queue_tid;
+  logic [1:0][11:0]                queue_sn;
+  logic [1:0][7:0]                 queue_set;
+  logic [1:0]                      accept_wait;
+  logic                            header_arrives;
+  logic                            can_accept;
+  logic                            accept_queue;
+  logic                            accept_bypass;
+  logic                            lookup_read;
+  logic [7:0]                      hdr_set;
+  logic [7:0]                      lookup_set;
+  logic [47:0]                     lookup_ta;
+  logic [3:0]                      lookup_tid;
+  logic [11:0]                     lookup_sn;
+  logic                            enqueue;
+  logic                            queue_space;
+  logic                            lookup_drop;
+
+  // update pipeline
+  logic                            read_valid;
+  logic [11:0]                     read_sn;
+  logic                            compare_valid;
+  logic [11:0]                     compare_sn;
+  logic [CACHE_ENTRIES-1:0]        hit_entry;
+  logic                            hit;
+  step_t                           step_way0;
+  step_t                           step_way1;
+  step_t [CACHE_ENTRIES-1:0]       step_entry;
+  step_t                           step_chosen;
+
+  logic                            update_valid;
+  logic                            update_ready;
+  logic                            update_fill;
+  logic                            update_victim_valid;
+  logic [CACHE_ENTRIES-1:0]        update_entry;
+  logic [8:0]                      update_id;
+  step_t                           update_step;
+  logic [7:0]                      update_size_m1;
+  logic                            update_verdict_seen;
+  logic                            update_verdict_pass;
+  logic                            update_has_verdict;
+  logic                            update_pass;
+  logic                            update_retire;
+  logic                            update_commit;
+  logic                            update_free;
+  logic [255:0]                    shift_window_in;
+  logic [255:0]                    shift_window_out;
+
+  // cache entries
+  logic [CACHE_ENTRIES-1:0]        entry_valid;
+  logic [CACHE_ENTRIES-1:0][8:0]   entry_id;
+  logic [CACHE_ENTRIES-1:0][255:0] entry_window;
+  logic [CACHE_ENTRIES-1:0][11:0]  entry_start;
+  logic [CACHE_ENTRIES-1:0][7:0]   entry_size_m1;
+  logic [CACHE_ENTRIES-1:0][7:0]   entry_age;
+  logic [CACHE_ENTRIES-1:0][RANK_BITS-1:0] entry_rank;
+  logic [CACHE_ENTRIES-1:0]        entry_in_flight;
+  logic [CACHE_ENTRIES-1:0]        entry_clk;
+  logic [CACHE_ENTRIES-1:0]        entry_age_advance;
+  logic [CACHE_ENTRIES-1:0]        entry_drop;
+  logic [CACHE_ENTRIES-1:0]        victim_entry;
+  logic [CACHE_ENTRIES-1:0]        victim_next;
+  logic [CACHE_ENTRIES-1:0]        pinned_entry;
+  logic [RANK_BITS-1:0]            victim_rank;
+  logic [RANK_BITS-1:0]            update_rank;
+
+  // victim write-back
+  logic                            writeback;
+  logic [8:0]                      writeback_id;
+  logic [255:0]                    writeback_window;
+  logic [27:0]                     writeback_state;
+
+  // arbiter and macro pins
+  logic                            row_read;
+  logic [8:0]                      row_read_id;
+  logic                            command_read;
+  logic                            command_write;
+  logic                            command_exclusive;
+  logic                            command_add;
+  logic                            command_way;
+  logic [7:0]                      command_set;
+  logic [47:0]                     command_ta;
+  logic [3:0]                      command_tid;
+  logic [11:0]                     command_ssn;
+  logic [7:0]                      command_size_m1;
+  logic                            command_grant;
+  logic                            aging_read;
+  logic                            aging_write;
+  logic [7:0]                      aging_address;
+  logic                            aging_way;
+  logic [7:0]                      aging_age;
+  logic                            aging_grant;
+  logic                            stream_read;
+  logic                            higher_than_command;
+  logic                            command_read_grant;
+  logic                            command_write_grant;
+  logic                            aging_read_grant;
+  logic                            aging_write_grant;
+  logic [7:0]                      other_address;
+  logic [7:0]                      sram_address;
+  logic [1:0]                      agr_read;
+  logic [1:0]                      agr_write;
+  logic [1:0]                      state_read;
+  logic [1:0]                      state_write;
+  logic [1:0]                      bitmap_read;
+  logic [1:0]                      bitmap_write;
+  logic [63:0]                     agr_write_data;
+  logic [31:0]                     state_write_data;
+  logic [31:0]                     state_bit_mask;
+  logic [3:0][63:0]                bitmap_write_data;
+  logic                            key_load;
+
+  // macro outputs and capture banks, spare bits unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]                     agr_way0_data;
+  logic [63:0]                     agr_way1_data;
+  logic [31:0]                     state_way0_data;
+  logic [31:0]                     state_way1_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][3:0][63:0]           bitmap_data;
+  logic [1:0]                      bitmap_read_last;
+  logic [1:0]                      bitmap_clk;
+  logic [1:0][255:0]               bitmap_row;
+  logic                            stream_read_last;
+  logic                            stream_way_last;
+  logic                            row_way;
+  logic [255:0]                    row_window;
+
+  // lookup results
+  logic [1:0]                      row_valid;
+  logic                            found;
+  logic                            found_way;
+  logic [8:0]                      found_id;
+  logic [1:0][11:0]                row_start;
+  logic [1:0][7:0]                 row_size_m1;
+  logic [1:0][7:0]                 row_age;
+
+  // stream side
+  logic                            ppdu_restart;
+  logic                            header_ignore;
+  logic                            header_hold;
+  logic                            header_flush;
+  logic                            stream_idle;
+  logic                            quiet;
+  logic [CACHE_ENTRIES-1:0]        cache_select;
+  logic [1:0]                      cache_word;
+  logic [63:0]                     cache_data;
+  logic [8:0]                      cache_id;
+  logic [11:0]                     cache_start;
+
+  // sweep every agreement row invalid after reset
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      init_active <= 1'b1;
+      init_row    <= '0;
+    end else if (init_active) begin
+      init_row <= init_row + 8'd1;
+      if (init_row == 8'd255)
+        init_active <= 1'b0;
+    end
+  end
+
+  // the flag crosses to the register side, so it is cleared synchronously
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      core_init_done <= 1'b0;
+    else if (init_active && init_row == 8'd255)
+      core_init_done <= 1'b1;
+  end
+
+  assign sb_init_done = core_init_done;
+
+  // register verdicts that belong to a looked-up MPDU
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      verdict_seen  <= 1'b0;
+      verdict_pass  <= 1'b0;
+      restart_delay <= '0;
+    end else begin
+      verdict_seen  <= fe_vrd_valid && fe_vrd_hdr;
+      verdict_pass  <= fe_vrd_ok;
+      restart_delay <= {restart_delay[1:0], ppdu_restart};
+    end
+  end
+
+  // the last verdict of an abandoned PPDU arrives 3 cycles after the restart, so an update still waiting then is dropped
+  assign orphan_discard = restart_delay[2];
+
+  // accept one lookup every 4 cycles, once the last update has left
+  assign update_has_verdict = update_verdict_seen || verdict_to_update;
+  assign update_pass        = update_verdict_seen ? update_verdict_pass : verdict_pass;
+  assign update_retire      = update_valid && update_ready && (update_has_verdict || orphan_discard);
+  assign update_commit      = update_retire && update_has_verdict && update_pass;
+  assign update_free        = !update_valid || update_retire;
+
+  assign header_arrives = fe_hdr_valid && core_init_done && !header_ignore;
+  assign can_accept     = core_init_done && !command_exclusive && accept_wait == 2'd0 && update_free
+                       && !header_hold && !header_flush;
+  assign accept_queue   = queue_count != 2'd0 && can_accept;
+  assign accept_bypass  = header_arrives && queue_count == 2'd0 && can_accept;
+  assign lookup_read    = accept_queue || accept_bypass;
+  assign lookup_set     = accept_queue ? queue_set[0] : hdr_set;
+  assign lookup_ta      = accept_queue ? queue_ta[0] : fe_hdr_ta;
+  assign lookup_tid     = accept_queue ? queue_tid[0] : fe_hdr_tid;
+  assign lookup_sn      = accept_queue ? queue_sn[0] : fe_hdr_sn;
+
+  assign enqueue     = header_arrives && !accept_bypass && !header_flush;
+  assign queue_space = queue_count != 2'd2 || accept_queue;
+  assign lookup_drop = enqueue && !queue_space;
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      queue_count <= '0;
+      accept_wait <= '0;
+    end else begin
+      if (header_flush)
+        queue_count <= '0;
+      else
+        queue_count <= queue_count - {1'b0, accept_queue} + {1'b0, enqueue && queue_space};
+      if (lookup_read)
+        accept_wait <= 2'd3;
+      else if (accept_wait != 2'd0)
+        accept_wait <= accept_wait - 2'd1;
+    end
+  end
+
+  // queued headers are guarded by the count
+  always_ff @(posedge clk) begin
+    if (accept_queue) begin
+      queue_ta[0]  <= queue_ta[1];
+      queue_tid[0] <= queue_tid[1];
+      queue_sn[0]  <= queue_sn[1];
+      queue_set[0] <= queue_set[1];
+    end
+    if (enqueue && queue_space) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && accept_queue)) begin
+        queue_ta[0]  <= fe_hdr_ta;
+        queue_tid[0] <= fe_hdr_tid;
+        queue_sn[0]  <= fe_hdr_sn;
+        queue_set[0] <= hdr_set;
+      end else begin
+        queue_ta[1]  <= fe_hdr_ta;
+        queue_tid[1] <= fe_hdr_tid;
+        queue_sn[1]  <= fe_hdr_sn;
+        queue_set[1] <= hdr_set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n)
+      cnt_update_drops <= '0;
+    else if (lookup_drop)
+      cnt_update_drops <= cnt_update_drops + 16'd1;
+  end
+
+  // carry the lookup through the read
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      read_valid    <= 1'b0;
+      compare_valid <= 1'b0;
+    end else begin
+      read_valid    <= lookup_read;
+      compare_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_sn    <= lookup_sn;
+    compare_sn <= read_sn;
+  end
+
+  // a verdict belongs to the oldest looked-up MPDU that has none
+  assign verdict_to_update  = verdict_seen && update_valid && !update_verdict_seen;
+  assign verdict_to_pending = verdict_seen && !verdict_to_update && !verdict_pending
+                           && (read_valid || compare_valid || queue_count != 2'd0);
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      verdict_pending <= 1'b0;
+      pending_pass    <= 1'b0;
+    end else begin
+      if (compare_valid || orphan_discard)
+        verdict_pending <= 1'b0;
+      else if (verdict_to_pending)
+        verdict_pending <= 1'b1;
+      if (verdict_to_pending)
+        pending_pass <= verdict_pass;
+    end
+  end
+
+  // hit in the cache, or fill the victim
+  always_comb begin
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      hit_entry[entry]  = entry_valid[entry] && entry_id[entry] == found_id;
+      step_entry[entry] = window_step(compare_sn, entry_start[entry], entry_size_m1[entry]);
+    end
+    hit       = hit_entry != '0;
+    step_way0 = window_step(compare_sn, row_start[0], row_size_m1[0]);
+    step_way1 = window_step(compare_sn, row_start[1], row_size_m1[1]);
+    step_chosen = found_way ? step_way1 : step_way0;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (hit_entry[entry])
+        step_chosen = step_entry[entry];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      update_valid        <= 1'b0;
+      update_ready        <= 1'b0;
+      update_verdict_seen <= 1'b0;
+      update_verdict_pass <= 1'b0;
+    end else begin
+      if (compare_valid && found) begin
+        update_valid        <= 1'b1;
+        update_ready        <= 1'b0;
+        update_verdict_seen <= verdict_pending || verdict_to_pending;
+        update_verdict_pass <= verdict_pending ? pending_pass : verdict_pass;
+      end else if (update_retire) begin
+        update_valid        <= 1'b0;
+        update_verdict_seen <= 1'b0;
+      end else if (update_valid) begin
+        update_ready <= 1'b1;
+        if (verdict_to_update) begin
+          update_verdict_seen <= 1'b1;
+          update_verdict_pass <= verdict_pass;
+        end
+      end
+    end
+  end
+
+  // the update fields are guarded by its valid bit
+  always_ff @(posedge clk) begin
+    if (compare_valid && found) begin
+      update_fill         <= !hit;
+      update_victim_valid <= !hit && (victim_entry & entry_valid) != '0;
+      update_entry        <= hit ? hit_entry : victim_entry;
+      update_id           <= found_id;
+      update_step         <= step_chosen;
+      update_size_m1      <= row_size_m1[found_way];
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (hit_entry[entry])
+          update_size_m1 <= entry_size_m1[entry];
+      end
+    end
+  end
+
+  assign entry_in_flight = update_valid ? update_entry : '0;
+
+  // shift the window of the hit entry or of the memory row
+  always_comb begin
+    shift_window_in = row_window;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (!update_fill && update_entry[entry])
+        shift_window_in = entry_window[entry];
+    end
+  end
+
+  rxba_window_shifter u_shifter (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .load         (update_valid && !update_ready),
+    .window_in    (shift_window_in),
+    .coarse_shift (update_step.coarse),
+    .clear_window (update_step.clear),
+    .fine_shift   (update_step.fine),
+    .set_enable   (update_step.set_enable),
+    .set_index    (update_step.set_index),
+    .window_out   (shift_window_out)
+  );
+
+  // write back the victim the cycle after the miss is known
+  assign writeback = update_valid && !update_ready && update_fill && update_victim_valid;
+
+  always_comb begin
+    writeback_id     = '0;
+    writeback_window = '0;
+    writeback_state  = '0;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (update_entry[entry]) begin
+        writeback_id     = entry_id[entry];
+        writeback_window = entry_window[entry];
+        writeback_state  = {entry_age[entry], entry_size_m1[entry], entry_start[entry]};
+      end
+    end
+  end
+
+  // pick an empty entry, else the least recently used one that is not the last listed
+  always_comb begin
+    victim_next = '0;
+    victim_rank = '0;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (!pinned_entry[entry] && (victim_next == '0 || entry_rank[entry] > victim_rank)) begin
+        victim_next        = '0;
+        victim_next[entry] = 1'b1;
+        victim_rank        = entry_rank[entry];
+      end
+    end
+    for (int entry = CACHE_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        victim_next        = '0;
+        victim_next[entry] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      victim_entry <= '0;
+    else
+      victim_entry <= victim_next;
+  end
+
+  // keep entry state and ranks
+  always_comb begin
+    update_rank = '0;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (update_entry[entry])
+        update_rank = entry_rank[entry];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      entry_valid <= '0;
+      entry_age   <= '0;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++)
+        entry_rank[entry] <= RANK_BITS'(entry);
+    end else begin
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (update_commit && update_entry[entry]) begin
+          entry_valid[entry] <= 1'b1;
+          entry_age[entry]   <= '0;
+          entry_rank[entry]  <= '0;
+        end else begin
+          if (entry_drop[entry])
+            entry_valid[entry] <= 1'b0;
+          if (entry_age_advance[entry])
+            entry_age[entry] <= entry_age[entry] + 8'd1;
+          if (update_commit && entry_rank[entry] < update_rank)
+            entry_rank[entry] <= entry_rank[entry] + RANK_BITS'(1);
+        end
+      end
+    end
+  end
+
+  // clock each entry's window only when it commits
+  for (genvar entry = 0; entry < CACHE_ENTRIES; entry++) begin : gen_entry
+    rxba_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (update_commit && update_entry[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    logic [8:0]   stored_id;
+    logic [255:0] stored_window;
+    logic [11:0]  stored_start;
+    logic [7:0]   stored_size_m1;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      stored_id      <= update_id;
+      stored_window  <= shift_window_out;
+      stored_start   <= update_step.start;
+      stored_size_m1 <= update_size_m1;
+    end
+
+    assign entry_id[entry]      = stored_id;
+    assign entry_window[entry]  = stored_window;
+    assign entry_start[entry]   = stored_start;
+    assign entry_size_m1[entry] = stored_size_m1;
+  end
+
+  // read a cached word for the stream
+  always_comb begin
+    cache_data  = '0;
+    cache_id    = '0;
+    cache_start = '0;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (cache_select[entry]) begin
+        cache_data  = cache_data | entry_window[entry][{cache_word, 6'd0} +: 64];
+        cache_id    = cache_id | entry_id[entry];
+        cache_start = cache_start | entry_start[entry];
+      end
+    end
+  end
+
+  // arbitrate: lookup, write-back, stream, command, aging
+  assign stream_read         = row_read && !lookup_read && !writeback && !init_active;
+  assign higher_than_command = init_active || lookup_read || writeback || row_read;
+  assign command_grant       = !higher_than_command && (command_read || command_write);
+  assign aging_grant         = !higher_than_command && !command_read && !command_write && (aging_read || aging_write);
+  assign command_read_grant  = !higher_than_command && command_read;
+  assign command_write_grant = !higher_than_command && command_write;
+  assign aging_read_grant    = !higher_than_command && !command_read && !command_write && aging_read;
+  assign aging_write_grant   = !higher_than_command && !command_read && !command_write && aging_write;
+
+  // the hash joins last, so the header path to the address pins stays short
+  always_comb begin
+    if (init_active)
+      other_address = init_row;
+    else if (writeback)
+      other_address = writeback_id[7:0];
+    else if (row_read)
+      other_address = row_read_id[7:0];
+    else if (command_read || command_write)
+      other_address = command_set;
+    else
+      other_address = aging_address;
+  end
+
+  assign sram_address = lookup_read ? lookup_set : other_address;
+
+  always_comb begin
+    for (int way = 0; way < 2; way++) begin
+      agr_read[way]     = lookup_read || command_read_grant || aging_read_grant;
+      agr_write[way]    = init_active || (command_write_grant && command_way == way[0]);
+      state_read[way]   = lookup_read || (stream_read && row_read_id[8] == way[0]) || command_read_grant
+                       || aging_read_grant;
+      state_write[way]  = (writeback && writeback_id[8] == way[0])
+                       || (command_write_grant && command_add && command_way == way[0])
+                       || (aging_write_grant && aging_way == way[0]);
+      bitmap_read[way]  = lookup_read || (stream_read && row_read_id[8] == way[0]);
+      bitmap_write[way] = (writeback && writeback_id[8] == way[0])
+                       || (command_write_grant && command_add && command_way == way[0]);
+    end
+  end
+
+  always_comb begin
+    agr_write_data = '0;
+    if (command_write_grant && command_add)
+      agr_write_data = {11'd0, 1'b1, command_tid, command_ta};
+
+    if (writeback)
+      state_write_data = {4'd0, writeback_state};
+    else if (command_write_grant)
+      state_write_data = {12'd0, command_size_m1, command_ssn};
+    else
+      state_write_data = {4'd0, aging_age, 20'd0};
+
+    // an aging write touches the age field alone
+    state_bit_mask = aging_write_grant ? {4'd0, 8'hff, 20'd0} : '1;
+
+    for (int word = 0; word < 4; word++)
+      bitmap_write_data[word] = writeback ? writeback_window[64 * word +: 64] : 64'd0;
+  end
+
+  // compare key of lookups and command reads
+  assign key_load = lookup_read || command_read_grant;
+
+  rxba_agreement_lookup u_lookup (
+    .clk             (clk),
+    .rst_async_n     (rst_async_n),
+    .scan_en         (scan_en),
+    .hdr_ta          (fe_hdr_ta),
+    .hdr_tid         (fe_hdr_tid),
+    .hdr_set         (hdr_set),
+    .key_load        (key_load),
+    .key_ta          (lookup_read ? lookup_ta : command_ta),
+    .key_tid         (lookup_read ? lookup_tid : command_tid),
+    .key_set         (lookup_read ? lookup_set : command_set),
+    .agr_read        (agr_read),
+    .state_read      (state_read),
+    .agr_way0_data   (agr_way0_data[52:0]),
+    .agr_way1_data   (agr_way1_data[52:0]),
+    .state_way0_data (state_way0_data[27:0]),
+    .state_way1_data (state_way1_data[27:0]),
+    .row_valid       (row_valid),
+    .found           (found),
+    .found_way       (found_way),
+    .found_id        (found_id),
+    .row_start       (row_start),
+    .row_size_m1     (row_size_m1),
+    .row_age         (row_age)
+  );
+
+  // capture the bitmap rows beside the macro pins
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      bitmap_read_last <= '0;
+      stream_read_last <= 1'b0;
+      stream_way_last  <= 1'b0;
+      row_way          <= 1'b0;
+    end else begin
+      bitmap_read_last <= bitmap_read;
+      stream_read_last <= stream_read;
+      stream_way_last  <= row_read_id[8];
+      if (compare_valid && found)
+        row_way <= found_way;
+      else if (stream_read_last)
+        row_way <= stream_way_last;
+    end
+  end
+
+  for (genvar way = 0; way < 2; way++) begin : gen_bitmap_capture
+    rxba_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (bitmap_read_last[way]),
+      .test_enable (scan_en),
+      .gated_clk   (bitmap_clk[way])
+    );
+
+    logic [255:0] captured_row;
+
+    always_ff @(posedge bitmap_clk[way]) begin
+      captured_row <= bitmap_data[way];
+    end
+
+    assign bitmap_row[way] = captured_row;
+  end
+
+  assign row_window = row_way ? bitmap_row[1] : bitmap_row[0];
+
+  // agreement table
+  rxba_sram_256x64 u_agr_way0 (
+    .clk          (clk),
+    .read_enable  (agr_read[0]),
+    .write_enable (agr_write[0]),
+    .address      (sram_address),
+    .write_data   (agr_write_data),
+    .read_data    (agr_way0_data)
+  );
+
+  rxba_sram_256x64 u_agr_way1 (
+    .clk          (clk),
+    .read_enable  (agr_read[1]),
+    .write_enable (agr_write[1]),
+    .address      (sram_address),
+    .write_data   (agr_write_data),
+    .read_data    (agr_way1_data)
+  );
+
+  // window state
+  rxba_sram_256x32 u_state_way0 (
+    .clk          (clk),
+    .read_enable  (state_read[0]),
+    .write_enable (state_write[0]),
+    .address      (sram_address),
+    .write_data   (state_write_data),
+    .bit_mask     (state_bit_mask),
+    .read_data    (state_way0_data)
+  );
+
+  rxba_sram_256x32 u_state_way1 (
+    .clk          (clk),
+    .read_enable  (state_read[1]),
+    .write_enable (state_write[1]),
+    .address      (sram_address),
+    .write_data   (state_write_data),
+    .bit_mask     (state_bit_mask),
+    .read_data    (state_way1_data)
+  );
+
+  // window bitmaps
+  rxba_sram_256x64 u_bitmap_way0_word0 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[0]),
+    .write_enable (bitmap_write[0]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[0]),
+    .read_data    (bitmap_data[0][0])
+  );
+
+  rxba_sram_256x64 u_bitmap_way0_word1 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[0]),
+    .write_enable (bitmap_write[0]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[1]),
+    .read_data    (bitmap_data[0][1])
+  );
+
+  rxba_sram_256x64 u_bitmap_way0_word2 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[0]),
+    .write_enable (bitmap_write[0]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[2]),
+    .read_data    (bitmap_data[0][2])
+  );
+
+  rxba_sram_256x64 u_bitmap_way0_word3 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[0]),
+    .write_enable (bitmap_write[0]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[3]),
+    .read_data    (bitmap_data[0][3])
+  );
+
+  rxba_sram_256x64 u_bitmap_way1_word0 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[1]),
+    .write_enable (bitmap_write[1]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[0]),
+    .read_data    (bitmap_data[1][0])
+  );
+
+  rxba_sram_256x64 u_bitmap_way1_word1 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[1]),
+    .write_enable (bitmap_write[1]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[1]),
+    .read_data    (bitmap_data[1][1])
+  );
+
+  rxba_sram_256x64 u_bitmap_way1_word2 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[1]),
+    .write_enable (bitmap_write[1]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[2]),
+    .read_data    (bitmap_data[1][2])
+  );
+
+  rxba_sram_256x64 u_bitmap_way1_word3 (
+    .clk          (clk),
+    .read_enable  (bitmap_read[1]),
+    .write_enable (bitmap_write[1]),
+    .address      (sram_address),
+    .write_data   (bitmap_write_data[3]),
+    .read_data    (bitmap_data[1][3])
+  );
+
+  // touched list, stream and late PPDUs
+  rxba_bitmap_stream #(
+    .CACHE_ENTRIES (CACHE_ENTRIES)
+  ) u_stream (
+    .clk                 (clk),
+    .rst_async_n         (rst_async_n),
+    .rst_sync_n          (rst_sync_n),
+    .scan_en             (scan_en),
+    .fe_ppdu_start       (fe_ppdu_start),
+    .fe_ppdu_end         (fe_ppdu_end),
+    .commit              (update_commit),
+    .commit_fill         (update_fill),
+    .commit_entry        (update_entry),
+    .commit_id           (update_id),
+    .pinned_entry        (pinned_entry),
+    .ppdu_restart        (ppdu_restart),
+    .header_ignore       (header_ignore),
+    .header_hold         (header_hold),
+    .header_flush        (header_flush),
+    .stream_idle         (stream_idle),
+    .cache_select        (cache_select),
+    .cache_word          (cache_word),
+    .cache_data          (cache_data),
+    .cache_id            (cache_id),
+    .cache_start         (cache_start),
+    .row_read            (row_read),
+    .row_read_id         (row_read_id),
+    .row_window          (row_window),
+    .row_start           (row_start),
+    .bmp_valid           (bmp_valid),
+    .bmp_data            (bmp_data),
+    .bmp_first           (bmp_first),
+    .bmp_last            (bmp_last),
+    .bmp_agreement       (bmp_agreement),
+    .bmp_ssn             (bmp_ssn),
+    .cnt_late_ppdus      (cnt_late_ppdus),
+    .cnt_stream_overflow (cnt_stream_overflow)
+  );
+
+  // aging and timeouts
+  rxba_aging #(
+    .CACHE_ENTRIES (CACHE_ENTRIES)
+  ) u_aging (
+    .clk                   (clk),
+    .rst_async_n           (rst_async_n),
+    .rst_sync_n            (rst_sync_n),
+    .init_done             (core_init_done),
+    .cfg_age_tick          (cfg_age_tick),
+    .cfg_age_limit         (cfg_age_limit),
+    .cfg_timeout_pop_req   (cfg_timeout_pop_req),
+    .aging_read            (aging_read),
+    .aging_write           (aging_write),
+    .aging_address         (aging_address),
+    .aging_way             (aging_way),
+    .aging_age             (aging_age),
+    .aging_grant           (aging_grant),
+    .row_valid             (row_valid),
+    .row_age               (row_age),
+    .entry_valid           (entry_valid),
+    .entry_id              (entry_id),
+    .entry_in_flight       (entry_in_flight),
+    .entry_age             (entry_age),
+    .fill_in_flight        (update_valid && update_fill),
+    .fill_id               (update_id),
+    .miss_found            (compare_valid && found && !hit),
+    .miss_id               (found_id),
+    .writeback             (writeback),
+    .writeback_id          (writeback_id),
+    .command_write         (command_write_grant),
+    .command_write_id      ({command_way, command_set}),
+    .entry_age_advance     (entry_age_advance),
+    .core_timeout_valid    (core_timeout_valid),
+    .core_timeout_overflow (core_timeout_overflow),
+    .core_timeout_id       (core_timeout_id),
+    .core_timeout_pop_ack  (core_timeout_pop_ack)
+  );
+
+  // commands run quiet, except READ
+  assign quiet = stream_idle && queue_count == 2'd0 && !read_valid && !compare_valid && !update_valid;
+
+  rxba_config #(
+    .CACHE_ENTRIES (CACHE_ENTRIES)
+  ) u_config (
+    .clk                (clk),
+    .rst_async_n        (rst_async_n),
+    .rst_sync_n         (rst_sync_n),
+    .cfg_cmd_req        (cfg_cmd_req),
+    .cfg_cmd_op         (cfg_cmd_op),
+    .cfg_cmd_ta         (cfg_cmd_ta),
+    .cfg_cmd_tid        (cfg_cmd_tid),
+    .cfg_cmd_ssn        (cfg_cmd_ssn),
+    .cfg_cmd_size_m1    (cfg_cmd_size_m1),
+    .init_done          (core_init_done),
+    .quiet              (quiet),
+    .command_read       (command_read),
+    .command_write      (command_write),
+    .command_exclusive  (command_exclusive),
+    .command_add        (command_add),
+    .command_way        (command_way),
+    .command_set        (command_set),
+    .command_ta         (command_ta),
+    .command_tid        (command_tid),
+    .command_ssn        (command_ssn),
+    .command_size_m1    (command_size_m1),
+    .command_grant      (command_grant),
+    .row_valid          (row_valid),
+    .found              (found),
+    .found_way          (found_way),
+    .found_id           (found_id),
+    .row_start          (row_start),
+    .row_size_m1        (row_size_m1),
+    .row_age            (row_age),
+    .entry_valid        (entry_valid),
+    .entry_id           (entry_id),
+    .entry_start        (entry_start),
+    .entry_size_m1      (entry_size_m1),
+    .entry_age          (entry_age),
+    .entry_drop         (entry_drop),
+    .core_cmd_taken     (core_cmd_taken),
+    .core_cmd_done      (core_cmd_done),
+    .core_cmd_result    (core_cmd_result),
+    .core_cmd_agreement (core_cmd_agreement),
+    .core_cmd_state     (core_cmd_state)
+  );
+
+  // protocol rules
+  never_lookup_with_writeback : assert property (@(posedge clk) disable iff (!rst_async_n)
+    !(lookup_read && writeback));
+  stream_read_always_granted : assert property (@(posedge clk) disable iff (!rst_async_n)
+    row_read |-> stream_read);
+  no_stream_read_after_lookup : assert property (@(posedge clk) disable iff (!rst_async_n)
+    read_valid |-> !row_read);
+  one_update_at_a_time : assert property (@(posedge clk) disable iff (!rst_async_n)
+    (compare_valid && found) |-> !update_valid);
+  victim_never_in_flight : assert property (@(posedge clk) disable iff (!rst_async_n)
+    (compare_valid && found && !hit) |-> (victim_entry & entry_in_flight) == '0);
+  modify_command_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
+    command_exclusive |-> !lookup_read && !writeback && !row_read);
+
+endmodule

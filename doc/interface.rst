@@ -268,7 +268,7 @@ and N = size:
 - d >= 2048: the MPDU is old and the window is unchanged.
 
 In each case the agreement's age is cleared to 0 and the agreement counts as touched by the PPDU. Bits at and above N
-are always 0. An MPDU that fails its FCS check changes nothing.
+are always 0. An MPDU that fails its FCS check changes nothing, and does not make its agreement touched.
 
 Updates are applied in MPDU order. Back-to-back MPDUs of one agreement are all applied, at any spacing that the PHY
 link allows.
@@ -550,10 +550,10 @@ running. In ``test_mode`` the synchronizers are bypassed.
    * - ``rst_n`` alone
      - Clears the core: the pipeline, cache, touched list, counters, timeout queue and aging. After release, an
        initialization sweep of 256 cycles makes every agreement invalid. ``STATUS.INIT_DONE`` is low until it ends. A
-       PPDU that starts before the sweep ends is ignored whole: no MPDU link word and no update. A PPDU is accepted when
-``INIT_DONE`` is set at the edge that samples its first word. Until the first start or end word after the reset, valid
-words give no MPDU link word, because a PPDU may have been running through the reset. A command that the
-       core had accepted ends with ABORTED. A command posted but not yet accepted runs after the sweep. The AXI side
+       PPDU that starts before the sweep ends is ignored whole: no MPDU link word and no update. A PPDU is accepted
+       when ``INIT_DONE`` is set at the edge that samples its first word. Until the first start or end word after the
+       reset, valid words give no MPDU link word, because a PPDU may have been running through the reset. A command
+       that the core had accepted ends with ABORTED. A command posted but not yet accepted runs after the sweep. The AXI side
        keeps its registers.
    * - ``axi_rst_n`` alone
      - Clears the AXI slave and every register on ``clk_axi`` (``AGE_TICK`` returns to 0, so aging stops). Traffic

@@ -389,8 +389,20 @@ valid bit clear (256 cycles). The other rows are left as they are: an ADD writes
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The scoreboard protocol is checked by two Murphi models before its RTL is written. Their coverage, the rules that
-their writer had to decide, and their counterexamples are in the protocol model section.
+The scoreboard protocol was checked by two Murphi models before its RTL was written (the protocol model document
+gives their sizes, what they leave out, the rules below in full and their counterexamples). The rules that bind the
+RTL most:
+
+- An agreement is touched only by a commit, in the commit's own cycle. A failed MPDU touches nothing.
+- The fill data of a miss is the lookup read of cycle 3, never a later read of the row.
+- An update in flight covers the entry that it hits and the victim that it refills, until it commits or is dropped.
+  Aging skips both.
+- Aging of an uncached row drops its write if a fill of that row starts or commits, or a command writes the row,
+  between its read and its write.
+- A READ of a cached agreement returns the entry.
+- A late PPDU makes no lookup at all.
+- At the front end's spacing, a second update of one entry never has to wait. The stall is kept for safety and
+  cannot be reached from the ports.
 
 Floorplan
 ---------

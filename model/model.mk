@@ -1,0 +1,33 @@
+# Protocol models of the scoreboard (outside CI)
+
+MODEL_DIR := model
+MODEL_BUILD := build/model
+MODEL_CHECK := MODEL_BUILD=$(MODEL_BUILD) bash $(MODEL_DIR)/check_model.sh
+MODEL_MESSAGES := $(MODEL_DIR)/rxba_messages.m
+MODEL_PIPELINE := $(MODEL_DIR)/rxba_pipeline.m
+MODEL_SCRIPT := SCRIPTED=1 ENTRIES=4 AGREEMENTS=5 SETS=3 ROWS=6 DISTANCES=1
+
+.PHONY: model model-bad model-tools
+
+model-tools:
+	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	@command -v cc > /dev/null
+
+# run every configuration, then fail if any found an error
+model: model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	$(MODEL_CHECK) messages_traffic $(MODEL_MESSAGES) pass stuttering AGING=1 ALL_COMMANDS=0 || status=1; \
+	$(MODEL_CHECK) messages_commands $(MODEL_MESSAGES) pass stuttering AGING=0 ALL_COMMANDS=1 || status=1; \
+	$(MODEL_CHECK) pipeline_free $(MODEL_PIPELINE) pass stuck || status=1; \
+	$(MODEL_CHECK) pipeline_script $(MODEL_PIPELINE) pass stuck $(MODEL_SCRIPT) || status=1; \
+	exit $$status
+
+# each known fault must make the checker report an error
+model-bad: model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@status=0; \
+	$(MODEL_CHECK) bad_early_stream_messages $(MODEL_MESSAGES) fail stuttering FAULT=1 || status=1; \
+	$(MODEL_CHECK) bad_victim_buffer $(MODEL_PIPELINE) fail stuck FAULT=1 AGING=0 || status=1; \
+	$(MODEL_CHECK) bad_early_stream_pipeline $(MODEL_PIPELINE) fail stuck FAULT=2 || status=1; \
+	exit $$status

@@ -6,6 +6,10 @@ SHELL := /bin/bash
 include flow/flow.mk
 include model/model.mk
 
-.PHONY: help
+.PHONY: help ci
 help:
-	@echo "targets: bench model synth floorplan place cts route final signoff ci"
+	@echo "targets: ci model synth floorplan place cts route final"
+
+# checks run on every landing
+ci:
+	bash scripts/ci.sh

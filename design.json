@@ -23,24 +23,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.246, "target_ns": 7.246},
-    {"port": "clk_axi", "period_ns": 14.492, "target_ns": 14.492}
+    {
+      "port": "clk",
+      "period_ns": 7.246,
+      "target_ns": 7.246
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 14.492,
+      "target_ns": 14.492
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rxba_tb",
-    "files": ["tb/rxba_model_pkg.sv", "tb/rxba_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/rxba_model_pkg.sv",
+      "tb/rxba_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=framing",
+      "+test=updates",
+      "+test=cache",
+      "+test=late",
+      "+test=commands",
+      "+test=aging",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_cross",
+      "+test=registers",
+      "+test=random +seed=7"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/rxba_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/rxba_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/rxba_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

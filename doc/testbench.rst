@@ -1,0 +1,196 @@
+Testbench
+=========
+
+The testbench ``rxba_tb`` checks ``rxba`` at its ports only, against a reference model written from the interface
+document. It places the design once, as ``dut``, with default parameters, and reads the number of cache entries from
+``CONFIG``. It uses no hierarchical reference, no DPI and no file output, so the same bench runs on the RTL and on the
+synthesized and routed netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/rxba_model_pkg.sv``
+     - Reference model: delimiter CRC-8, FCS CRC-32, the A-MPDU generator, the delimiter hunter with its byte marks
+       and verdicts, header fields and eligibility, the agreement table and its commands, the window update rule,
+       touched lists, late PPDUs and the counters
+   * - ``tb/rxba_tb.sv``
+     - Clocks, resets, the PHY driver, the AXI4-Lite master, the monitors of the MPDU and bitmap links
+   * - ``tb/rxba_tb_tests.svh``
+     - The test sequences, one task for each run
+
+Running the bench
+-----------------
+
+Build the bench with Verilator from the project's root, with the RTL files of ``design.json``, the kit's SRAM models
+(``RM_IHPSG13_1P_256x64_c2_bm_bist.v``, ``RM_IHPSG13_1P_256x32_c2_bm_bist.v`` and
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` with ``+define+FUNCTIONAL``) and a model of ``sg13g2_slgcp_1``:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Itb +define+FUNCTIONAL --top-module rxba_tb -Mdir build/tb/obj \
+     SRAM_MODELS CLOCK_GATE_MODEL RTL_FILES tb/rxba_model_pkg.sv tb/rxba_tb.sv -o rxba_tb
+   build/tb/obj/rxba_tb +test=framing +seed=1 +period_ns=7.246
+
+``+test`` selects the run and ``+seed`` (default 1) its random choices. The generator has its own random number
+generator, so a seed gives the same traffic in every simulator. ``+period_ns`` sets the ``clk`` period (default
+7.246 ns). ``clk_axi`` toggles at every rising edge of ``clk``, so it rises with every other one. A run passes when its
+last line is ``BENCH PASS``. Every failed check prints a ``BENCH FAIL`` line with the cycle, and a run stops after 25
+of them. A watchdog ends a run that has not finished after 400,000 cycles. Each run prints a line for each phase as it
+goes.
+
+Inputs change on the falling edge of ``clk`` and outputs are sampled a quarter period later, so that no check depends
+on the order of events at a clock edge. Every input is driven from time 0. Both resets fall a quarter period after
+time 0, before the first clock edge, and rise after 10 cycles. Outputs are judged from cycle 9 on, so random starting
+states of flip-flops and SRAMs in a netlist do not matter.
+
+What every run checks
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port group
+     - Checks
+   * - MPDU link
+     - Each valid PHY word comes out exactly once, 6 cycles later, with the same latency in every run, and with the
+       byte enables, first, last and FCS flags of the model. ``mpdu_data`` and ``mpdu_user`` follow the PHY 6 cycles
+       later in every cycle except near a core reset, and the flags are 0 on invalid words.
+   * - Bitmap link
+     - Each PPDU that touches an agreement starts its stream exactly 9 cycles after its end word. The stream is
+       gapless, sends each touched agreement (up to 16) exactly once in any order, with first and last on its words
+       and the window start and bits of the model. No bitmap word appears otherwise.
+   * - AXI4-Lite
+     - Write address and data are taken together, responses stay until taken, no response comes without a request,
+       readies and valids are low during an AXI reset, and results, read data and responses match the model.
+   * - Control outputs
+     - ``mpdu_valid``, ``bmp_valid``, ``irq`` and the AXI valids and readies are never unknown once judged.
+       ``irq`` stays low while ``IRQ_ENABLE`` is 0.
+   * - Counters
+     - All six counters are read when the block is quiet and must equal the model's.
+
+The model processes each PPDU whole when its first word is sent. That is exact because ADD and DELETE run only while
+the block is quiet and a late PPDU makes no update. A READ during traffic may return the state before or after any
+update of the PPDU in flight, so its start is checked against every state the agreement had in that PPDU. Aging is
+checked with the loose bounds that the interface allows.
+
+Runs
+----
+
+Give these plusargs to the sign-off configuration, one run each. Together they take about 170,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Plusargs
+     - Covers
+     - Review findings
+   * - ``+test=workload``
+     - Sustained traffic of 6 stations and a station with 5 TIDs, one word per cycle inside PPDUs, READ commands
+       during traffic, then back-to-back minimum MPDUs of one agreement, of two alternating agreements and of
+       four-address frames. About 40 us at 138 MHz. It prints the figures below and is the power workload.
+   * - ``+test=framing``
+     - MPDU lengths 1 to 40 at both 4-byte positions, a 4-byte MPDU that passes, corrupt delimiters of every kind
+       with resynchronization, garbage between subframes, FCS errors on every frame kind, cut MPDUs, a delimiter in
+       the last bytes of a PPDU, padding other than delimiters, ``phy_valid`` gaps, single-word PPDUs, valid words and
+       end words outside PPDUs, MPDUs of 11,454 and 16,383 bytes, and a start without an end.
+     -
+   * - ``+test=updates``
+     - Window sizes 1 to 256, the update rule at d = 0, N - 1, N, N + 1, 2047, 2048 and 4095, back-to-back minimum
+       MPDUs of one agreement, MPDUs that each move the window, frames that make no update (non-QoS, QoS null,
+       management, control, too short, unknown TA or TID, FCS error), To DS and From DS variants, several TIDs of one
+       TA.
+     -
+   * - ``+test=cache``
+     - PPDUs of 1 to 16 agreements and of 17 and 24 (``STREAM_OVERFLOW``), one more agreement than cache entries in
+       order, then the first again (A to E, then A with 4 entries) with its FCS passing and failing, a miss followed
+       by the victim's agreement and by another agreement of the victim's set, thrashing with minimum MPDUs.
+     - R1, R2, S2, C2
+   * - ``+test=late``
+     - A second PPDU starting in each cycle from 1 to 73 after a PPDU of 16 agreements, and from 1 to 13 after one of
+       a single agreement, a PPDU right after a PPDU without a stream, a PPDU of one short MPDU of an uncached
+       agreement whose TID is in the last word, and two short MPDUs of one agreement with the end word one word
+       later.
+     - R6, C1, C3
+   * - ``+test=commands``
+     - ADD, EXISTS on a repeated ADD, SET_FULL, READ, DELETE, NOT_FOUND, 80 random adds with full sets, CMD with no
+       operation or without ``wstrb[0]``, CMD while busy (SLVERR), DELETE of a cached agreement, DELETE and ADD posted
+       in mid-PPDU, a PPDU that starts while a DELETE waits, READ during traffic, ``CMD_DONE`` and ``irq``.
+     - R4, R10, S3
+   * - ``+test=aging``
+     - One agreement fewer than the cache entries kept busy and one idle cached agreement, reported at its timeout,
+       idle uncached agreements, a miss that evicts an agreement of the same set and a long MPDU whose fill evicts
+       one while aging runs, ``AGE_TICK`` below 1024, the timeout queue overflow and pops, ``AGE_LIMIT`` 0,
+       ``AGE_TICK`` 0, an update that clears the age.
+     - R3, C4, C5
+   * - ``+test=reset_core``
+     - ``rst_n`` alone in mid-traffic from random states, words of a cut PPDU and a PPDU started right after the
+       release (both give no MPDU link word), an AXI access in the first cycle after the release, an ADD waiting for
+       a stream when the reset comes (ABORTED or run after the sweep, never busy for ever), registers kept, traffic
+       after ``INIT_DONE``.
+     - S4
+   * - ``+test=reset_axi``
+     - ``axi_rst_n`` alone in mid-traffic, traffic and streams unaffected, registers cleared, an ADD waiting in the
+       core when the reset comes and a READ posted meanwhile that gets its own result, the first access after the
+       release accepted within 4 ``clk_axi`` cycles.
+     - S5
+   * - ``+test=reset_cross``
+     - Both resets together in mid-traffic, then each reset alone and both together asserted in each of the 28
+       ``clk`` cycles after a CMD write is accepted, which covers the command's transfer to the core, its run and its
+       response. A command runs whole or not at all, ends with its own result, ABORTED or the result of a run after
+       the sweep, and a new ADD posted right after an AXI reset gets its own result.
+     - R5, S1, C6
+   * - ``+test=registers``
+     - Reset values, every read-write register with unused bits and byte strobes, read-only registers that ignore
+       writes, SLVERR at unmapped addresses, ``IRQ_STATUS`` write-one-to-clear with strobes, ``irq``, a timeout pop
+       on an empty queue, write address before or after write data, slow response ready, and a read and a write of
+       one register presented together.
+     -
+   * - ``+test=random +seed=7``
+     - Traffic, commands, READs during traffic and resets mixed by the seed.
+     -
+
+R7, R8, R9 and R11 are covered by timing, synthesis and floorplan records, not by the bench. C1 to C6 are the
+counterexamples of the protocol models, each turned into the traffic that the protocol model document gives for it.
+
+The aging run uses an ``AGE_TICK`` of 4096 cycles, far longer than a sweep, so sweeps are periodic. An agreement
+updated while aging runs must then be reported between ``AGE_LIMIT`` - 1 and ``AGE_LIMIT`` ticks after its last
+update, within 256 cycles, and a lost age step (C4, C5) shows as a late report. Whether a sweep actually visits the
+victim's row during the miss depends on the sweep's phase, which the ports do not show. The run therefore places two
+C4 and two C5 scenarios in successive tick periods, each a quarter of a tick later in its period than the one before.
+
+Figures
+-------
+
+The workload prints four figures, measured in the run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Figure
+     - Definition
+   * - ``words_per_cycle``
+     - MPDU link words checked, over the sum of the spans of the workload's PPDUs in cycles
+   * - ``mpdu_latency_cycles``
+     - Cycles from a PHY word to its MPDU link word, the same for every word
+   * - ``bitmap_latency_cycles``
+     - The largest number of cycles from a PPDU's end word to its first bitmap word
+   * - ``cycles_per_update``
+     - The smallest spacing in cycles between the last words of two consecutive eligible MPDUs of one agreement in
+       the densest PPDU, all of whose updates reach the streamed window
+
+The shortest eligible subframe is 36 bytes, so back-to-back minimum MPDUs end 4 and 5 words apart in turn, and
+their mean spacing is 4.5 cycles.
+
+Limits
+------
+
+The bench does not reach an age of 255, because that takes 261,120 cycles at the shortest tick. It cannot see the
+4-cycle bound on a started ADD or DELETE, only that the command ends after the stream it waits for. The collision of
+a timeout report with a pop, and of a command's end with a write that clears ``CMD_DONE``, happen only by chance.
+Scan shift and capture are tested by their own simulation, not by this bench.

@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+names=()
+
+# run one step and count it
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "ci: $name FAILED after $((SECONDS - start)) s"
+  fi
+}
+
+step function signoff run signoff/rxba.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci-function
+step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"
+step early make --no-print-directory signoff-early NUM_CORES="$THREADS"
+step floorplan-bad-input make --no-print-directory check-floorplan-test NUM_CORES="$THREADS"
+
+if ((failed)); then
+  echo "ci: failed steps: ${names[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))

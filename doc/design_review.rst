@@ -73,9 +73,9 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
    * - R8
      - With 8 entries the east zone of 390 um is 77 to 80% full of the most wire-heavy logic.
      - medium
-     - The east zone is 460 um wide at 4 entries and grows by about 50 um an entry, set with the outline at the first
-       synthesis.
-     - First synthesis record; placement congestion map of the east zone.
+     - The east zone grows by about 50 um an entry and is set with the outline at the first synthesis. That synthesis
+       gave 545,000 um2 of cells, so 52% utilization sets it at 362 um for 4 entries, about 64% full before the tree.
+     - First synthesis record (``runs/synth_1.rst``); placement congestion map of the east zone (not made yet).
    * - R9
      - 52% utilization holds only before scan and tie cells; with them the placed design reads about 55%.
      - low

@@ -407,10 +407,20 @@ RTL most:
 Floorplan
 ---------
 
-The block is a rectangle of about 2:1, long east to west. The die is about 2,528 by 1,274 um, with the core 10 um
-inside it (2,508 by 1,254 um, 3.14 mm2). The core follows from a utilization of 52%, counted as the standard-cell area
-of the netlist that enters the floorplan (scan flip-flops and tie cells included, before tree and repair buffers) plus
-the macro area (1.031 mm2), over the core area.
+The block is a rectangle of about 2:1, long east to west. The core follows from a utilization of 52%, counted as the
+standard-cell area of the netlist that enters the floorplan (scan flip-flops and tie cells included, before tree and
+repair buffers) plus the macro area (1,030,782 um2), over the core area. The first synthesis with 4 cache entries
+enters the floorplan with 544,970 um2 of cells, so the core is 2,411.5 by 1,255.0 um (3.03 mm2, 52.1%) and the die,
+with the core 10.08 um in from the west and east edges and 11.34 um from the south and north edges, is 2,431.7 by
+1,277.6 um. The outline is fixed at RTL freeze.
+
+The width is the west zone (400 um), the two macro columns with the passage and their halos, and an east zone of
+362 um. The plan's estimate of 600,000 um2 of cells gave 460 um of east zone. The smaller netlist and the 52% target
+give 362 um, which leaves the east zone about 64% full before the tree and repair. Each cache entry above 4 adds about
+26,000 um2 and 50 um of east zone.
+
+Positions count from the core's south-west corner. Macro rows snap to the 3.78 um row grid, so the channels are
+111.8 um, the gaps 9.74 um and the north band 187.4 um.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +473,11 @@ passage between them (x = 1,204 to 1,244 um) that carries clock and control wiri
 holds the cache, shifter and stream. Rows 5 and 6 end at x = 1,661 um, so channel C opens east into the east zone.
 Macro halos are 20 um, and the channels get soft blockages at their mouths.
 
-The rows stack to 6 x 118.78 + 3 x 110 + 2 x 10 + 190 = 1,252.7 um, inside the core height of 1,254 um. Two macros of
-784.48 um and the passage take x = 420 to 2,028.5 um, and a 20 um halo brings the east zone's west edge to 2,048.5 um.
+The rows stack to 6 x 118.78 + 3 x 111.8 + 2 x 9.74 + 187.4 = 1,255.0 um, the core height. Two macros of 784.48 um
+and the passage take x = 420 to 2,029.0 um, and a 20 um halo brings the east zone's west edge to 2,049 um.
+
+Scan chains 0 to 6 run on ``clk`` in bands from south to north, with ``scan_in[n]`` and ``scan_out[n]``. Chain 7
+runs on ``clk_axi``.
 
 Pins: the PHY link on the west edge, the MPDU link on the east edge (north half) and the bitmap link on the east edge
 (middle), AXI4-Lite, the interrupt, clocks, resets and test controls on the north edge, ``scan_in`` on the south edge

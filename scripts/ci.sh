@@ -25,7 +25,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/rxba.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci-function
+step function signoff run signoff/rxba.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"
 step early make --no-print-directory signoff-early NUM_CORES="$THREADS"
 step floorplan-bad-input make --no-print-directory check-floorplan-test NUM_CORES="$THREADS"

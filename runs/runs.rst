@@ -1,0 +1,37 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at the slow corner at 7.246 ns (ns), from the
+run's own reports. Area is the standard-cell area in um2. A dash marks a figure that the run did not produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 10 10 10 10 10 10
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - synth_1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 460,400
+     - ``synth_1.rst``
+   * - place_1
+     - clock tree
+     - -2.140
+     - -621
+     - -0.03
+     - 
+     - 
+     - 544,970 (placed, before repair)
+     - ``place_1.rst``

@@ -65,7 +65,7 @@ The minimum reset length is 8 cycles of ``clk``. That covers the two synchronize
 Every flip-flop is a scan flip-flop. There are 8 chains: 7 on ``clk`` and 1 on ``clk_axi``, so no chain mixes clocks.
 The scan ports are declared in the RTL with ``scan_out`` tied low, and the flow stitches the chains after placement.
 Clock gates are ``sg13g2_slgcp_1`` behind ``rxba_clock_gate``, with ``scan_en`` on the test enable. The gated groups
-are the cache entries, the SRAM capture banks, the shifter pipeline and the stream buffer.
+are the cache entries, the SRAM capture banks, the fill register, the shifter pipeline and the stream buffer.
 
 Pipeline
 --------
@@ -134,18 +134,25 @@ the one at which that word is sampled; each cycle ends with a register.
    * - 3
      - SRAM read of both ways of the agreement table, window state and bitmap rows.
    * - 4
-     - Capture beside the macros, TA and TID compare, way select, distance to the window end.
+     - Capture beside the macros, TA and TID compare, way select, distance to the window end. The shift controls are
+       registered.
    * - 5
-     - Way select of the bitmap row, first shift stage. The verdict is ready in the west zone. A victim is written
-       back.
+     - Way select of the bitmap row into the fill register beside the capture banks. The verdict is ready in the
+       west zone. A victim is written back.
    * - 6
-     - Second shift stage, bit set, commit to the cache entry if the FCS passed.
+     - The fill register crosses to the east zone, the fill row or the hit entry is chosen, coarse shift. Commit of
+       the identifier, start, size, age and rank if the FCS passed.
    * - 7
-     - The stream reads word 0 of its first bitmap from the cache, and selects and reads its first uncached row.
+     - Fine shift and bit set, and the window is written into the entry under the enable registered at the commit.
+       The stream reads word 0 of its first bitmap from the cache, taking the new window directly if its entry is
+       being written, and selects and reads its first uncached row.
    * - 8
      - Stream register.
    * - 9
      - Output register at the east edge.
+
+The crossing from the channels to the east zone starts and ends at a register (the fill register and the coarse
+shift register), so no cycle carries both the wide way select and the long wire.
 
 The stream selects its first uncached row in cycle 7 and not earlier, because the commit of cycle 6 can still change
 which touched agreements are cached (a miss evicts a touched agreement). The most recently committed agreement is
@@ -341,9 +348,10 @@ which can never hold a lookup read because lookups are at least 4 cycles apart, 
 fill commits. A failed FCS therefore leaves a clean copy in the cache and changes nothing that can be seen.
 
 Each entry holds the agreement identifier, the 256-bit window, start, size, age, a valid bit, an in-flight bit and
-its LRU rank. A second update of the same entry waits until the first has committed. No result is forwarded, so the
-pipeline from entry read to entry write is at most 4 cycles. An update is prepared before its verdict and committed
-by it: the shifted window waits in the pipeline's last register until ``fe_vrd_valid`` with ``fe_vrd_hdr``.
+its LRU rank. A second update of the same entry waits until the first has committed. No result is forwarded. An
+update is prepared before its verdict and committed by it: the window waits in the coarse shift register until
+``fe_vrd_valid`` with ``fe_vrd_hdr``, and is written into the entry one cycle after the commit, which is at least 3
+cycles before the next update of that entry reads it.
 
 A lookup is accepted at most every 4 cycles, and only once the previous update has committed or been dropped. A
 registered verdict goes to the update waiting in the last stage. Otherwise it is held for the oldest lookup in flight,

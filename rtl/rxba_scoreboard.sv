@@ -137,7 +137,7 @@ module rxba_scoreboard #(
   logic                            update_victim_valid;
   logic [CACHE_ENTRIES-1:0]        update_entry;
   logic [8:0]                      update_id;
-  step_t                           update_step;
+  logic [11:0]                     update_start;
   logic [7:0]                      update_size_m1;
   logic                            update_verdict_seen;
   logic                            update_verdict_pass;
@@ -146,6 +146,8 @@ module rxba_scoreboard #(
   logic                            update_retire;
   logic                            update_commit;
   logic                            update_free;
+  logic                            coarse_load;
+  logic [255:0]                    fill_window;
   logic [255:0]                    shift_window_in;
   logic [255:0]                    shift_window_out;
 
@@ -159,6 +161,8 @@ module rxba_scoreboard #(
   logic [CACHE_ENTRIES-1:0][RANK_BITS-1:0] entry_rank;
   logic [CACHE_ENTRIES-1:0]        entry_in_flight;
   logic [CACHE_ENTRIES-1:0]        entry_clk;
+  logic [CACHE_ENTRIES-1:0]        window_write;
+  logic [CACHE_ENTRIES-1:0]        window_clk;
   logic [CACHE_ENTRIES-1:0]        entry_age_advance;
   logic [CACHE_ENTRIES-1:0]        entry_drop;
   logic [CACHE_ENTRIES-1:0]        victim_entry;
@@ -250,6 +254,7 @@ module rxba_scoreboard #(
   logic [63:0]                     cache_data;
   logic [8:0]                      cache_id;
   logic [11:0]                     cache_start;
+  logic                            cache_pending;
 
   // sweep every agreement row invalid after reset
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -440,7 +445,7 @@ module rxba_scoreboard #(
       update_victim_valid <= !hit && (victim_entry & entry_valid) != '0;
       update_entry        <= hit ? hit_entry : victim_entry;
       update_id           <= found_id;
-      update_step         <= step_chosen;
+      update_start        <= step_chosen.start;
       update_size_m1      <= row_size_m1[found_way];
       for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
         if (hit_entry[entry])
@@ -451,9 +456,17 @@ module rxba_scoreboard #(
 
   assign entry_in_flight = update_valid ? update_entry : '0;
 
+  // start the coarse shift the cycle after the row is way-selected
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      coarse_load <= 1'b0;
+    else
+      coarse_load <= update_valid && !update_ready;
+  end
+
   // shift the window of the hit entry or of the memory row
   always_comb begin
-    shift_window_in = row_window;
+    shift_window_in = fill_window;
     for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
       if (!update_fill && update_entry[entry])
         shift_window_in = entry_window[entry];
@@ -463,13 +476,14 @@ module rxba_scoreboard #(
   rxba_window_shifter u_shifter (
     .clk          (clk),
     .scan_en      (scan_en),
-    .load         (update_valid && !update_ready),
+    .prepare      (compare_valid),
+    .coarse_shift (step_chosen.coarse),
+    .clear_window (step_chosen.clear),
+    .fine_shift   (step_chosen.fine),
+    .set_enable   (step_chosen.set_enable),
+    .set_index    (step_chosen.set_index),
+    .load         (coarse_load),
     .window_in    (shift_window_in),
-    .coarse_shift (update_step.coarse),
-    .clear_window (update_step.clear),
-    .fine_shift   (update_step.fine),
-    .set_enable   (update_step.set_enable),
-    .set_index    (update_step.set_index),
     .window_out   (shift_window_out)
   );
 
@@ -548,13 +562,29 @@ module rxba_scoreboard #(
     end
   end
 
-  // clock each entry's window only when it commits
+  // The window lands one cycle after the commit, from the second shift stage, under a registered write enable. Only
+  // the stream can read the entry in that cycle, and it takes the new window through the cache read below.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      window_write <= '0;
+    else
+      window_write <= update_commit ? update_entry : '0;
+  end
+
+  // clock each entry only when it commits
   for (genvar entry = 0; entry < CACHE_ENTRIES; entry++) begin : gen_entry
     rxba_clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (update_commit && update_entry[entry]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[entry])
+    );
+
+    rxba_clock_gate u_window_gate (
+      .clk         (clk),
+      .enable      (window_write[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (window_clk[entry])
     );
 
     logic [8:0]   stored_id;
@@ -564,9 +594,12 @@ module rxba_scoreboard #(
 
     always_ff @(posedge entry_clk[entry]) begin
       stored_id      <= update_id;
-      stored_window  <= shift_window_out;
-      stored_start   <= update_step.start;
+      stored_start   <= update_start;
       stored_size_m1 <= update_size_m1;
+    end
+
+    always_ff @(posedge window_clk[entry]) begin
+      stored_window <= shift_window_out;
     end
 
     assign entry_id[entry]      = stored_id;
@@ -575,7 +608,9 @@ module rxba_scoreboard #(
     assign entry_size_m1[entry] = stored_size_m1;
   end
 
-  // read a cached word for the stream
+  // read a cached word for the stream, or the window still on its way to the entry
+  assign cache_pending = (cache_select & window_write) != '0;
+
   always_comb begin
     cache_data  = '0;
     cache_id    = '0;
@@ -587,6 +622,8 @@ module rxba_scoreboard #(
         cache_start = cache_start | entry_start[entry];
       end
     end
+    if (cache_pending)
+      cache_data = shift_window_out[{cache_word, 6'd0} +: 64];
   end
 
   // arbitrate: lookup, write-back, stream, command, aging
@@ -713,7 +750,27 @@ module rxba_scoreboard #(
     assign bitmap_row[way] = captured_row;
   end
 
+  // select the way beside the capture banks
   assign row_window = row_way ? bitmap_row[1] : bitmap_row[0];
+
+  // hold the way-selected row of a miss beside the capture banks, so the crossing to the shifter starts from a register
+  for (genvar word = 0; word < 4; word++) begin : gen_fill_word
+    logic        fill_clk;
+    logic [63:0] fill_word;
+
+    rxba_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (update_valid && !update_ready && update_fill),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      fill_word <= row_window[64 * word +: 64];
+    end
+
+    assign fill_window[64 * word +: 64] = fill_word;
+  end
 
   // agreement table
   rxba_sram_256x64 u_agr_way0 (
@@ -966,5 +1023,7 @@ module rxba_scoreboard #(
     (compare_valid && found && !hit) |-> (victim_entry & entry_in_flight) == '0);
   modify_command_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
     command_exclusive |-> !lookup_read && !writeback && !row_read);
+  window_write_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
+    window_write != '0 |-> !coarse_load && !writeback && !compare_valid);
 
 endmodule

@@ -3,23 +3,45 @@
 module rxba_window_shifter (
   input  logic         clk,
   input  logic         scan_en,
-  input  logic         load,
-  input  logic [255:0] window_in,
+  input  logic         prepare,
   input  logic [3:0]   coarse_shift,
   input  logic         clear_window,
   input  logic [3:0]   fine_shift,
   input  logic         set_enable,
   input  logic [7:0]   set_index,
+  input  logic         load,
+  input  logic [255:0] window_in,
   output logic [255:0] window_out
 );
+
+  // one-hot group of the bit to set
+  function automatic logic [15:0] set_enable_high(input logic enable, input logic [3:0] index);
+    set_enable_high = enable ? 16'd1 << index : 16'd0;
+  endfunction
+
+  logic [3:0]   prepared_coarse;
+  logic         prepared_clear;
+  logic [3:0]   prepared_fine;
+  logic         prepared_set_enable;
+  logic [7:0]   prepared_set_index;
 
   logic         stage_clk;
   logic [255:0] coarse_window;
   logic [255:0] stage_window;
-  logic [3:0]   stage_fine_shift;
-  logic         stage_set_enable;
-  logic [7:0]   stage_set_index;
+  logic [15:0]  stage_set_high;
+  logic [15:0]  stage_set_low;
   logic [255:0] set_mask;
+
+  // hold the step controls from the compare cycle
+  always_ff @(posedge clk) begin
+    if (prepare) begin
+      prepared_coarse     <= coarse_shift;
+      prepared_clear      <= clear_window;
+      prepared_fine       <= fine_shift;
+      prepared_set_enable <= set_enable;
+      prepared_set_index  <= set_index;
+    end
+  end
 
   rxba_clock_gate u_stage_gate (
     .clk         (clk),
@@ -30,25 +52,26 @@ module rxba_window_shifter (
 
   // shift down by whole groups of 16 bits
   always_comb begin
-    coarse_window = window_in >> {coarse_shift, 4'd0};
-    if (clear_window)
+    coarse_window = window_in >> {prepared_coarse, 4'd0};
+    if (prepared_clear)
       coarse_window = '0;
   end
 
-  // hold the first stage until the update commits
+  // hold the coarse stage until the window is written
   always_ff @(posedge stage_clk) begin
-    stage_window     <= coarse_window;
-    stage_fine_shift <= fine_shift;
-    stage_set_enable <= set_enable;
-    stage_set_index  <= set_index;
+    stage_window   <= coarse_window;
+    stage_set_high <= set_enable_high(prepared_set_enable, prepared_set_index[7:4]);
+    stage_set_low  <= 16'd1 << prepared_set_index[3:0];
+  end
+
+  // The fine shift still reads the controls held since the compare cycle. The next update's compare comes at least
+  // two cycles after the window is written, so they cannot change under it.
+  always_comb begin
+    for (int index = 0; index < 256; index++)
+      set_mask[index] = stage_set_high[index / 16] && stage_set_low[index % 16];
   end
 
   // shift the rest and mark the new sequence number
-  always_comb begin
-    set_mask = '0;
-    set_mask[stage_set_index] = stage_set_enable;
-  end
-
-  assign window_out = (stage_window >> stage_fine_shift) | set_mask;
+  assign window_out = (stage_window >> prepared_fine) | set_mask;
 
 endmodule

@@ -20,6 +20,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+step "electrical repair"
+# Repair signal slew to 1.5 ns as at placement, and the SRAM address pins to their own Liberty limit.
+set_max_transition 1.5 [current_design]
+repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
+
 step "timing repair"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05

@@ -21,25 +21,38 @@ step "global placement"
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 write_db $flow_dir/global_place.odb
 
-step "port buffers and electrical repair"
+step "port buffers"
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # Buffer test_mode by hand, since buffer_ports skips inputs under case analysis
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets test_mode] -buffer_name test_mode_input \
   -net_name test_mode_buffered
-repair_design
-report_check_types -max_slew -max_capacitance -max_fanout
+
+step "electrical repair"
+# Repair signal slew to 1.5 ns, inside Liberty's 2.5 ns.
+# Under the Liberty limit alone, fanout repair leaves chains of sg13g2_buf_1 with 1.6 ns edges, and gates on long
+# wires run far off their tables. A tighter limit made this step run for more than 8 minutes.
+set_max_transition 1.5 [current_design]
+estimate_parasitics -placement
+repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+step "detailed placement after electrical repair"
+detailed_placement
 
 step "setup repair"
 # Repair the worst path of each endpoint only, which bounds the run time; the clock tree stage repairs the rest.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 0 -max_passes 50
+repair_timing -setup -setup_margin 0.1 -repair_tns 0 -max_passes 50
+report_worst_slack -max
 
 step "detailed placement"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 step "power grid check"
 # Fail on any supply pin or strap left off the grid

@@ -35,3 +35,12 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 
      - 544,970 (placed, before repair)
      - ``place_1.rst``
+   * - place_2
+     - placement
+     - -3.583
+     - -2,529
+     - 
+     - 
+     - 
+     - about 5% over place_1 (repair buffers)
+     - ``place_2.rst``

@@ -8,14 +8,15 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite. The base revision targets 138 MHz, and a timing ECO raises it
 to 143 MHz.
 
-![Placed design](runs/place_1.png)
+![Placed design](runs/place_2.png)
 
 The design is **not signed off**. The RTL, testbench, protocol models, constraints and the flow through placement
 exist; placed timing misses, and routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
-Figures come from the runs named, on commit 06420ca's RTL unless a run says otherwise.
+Figures come from the runs named. The bench figures are from commit 8493467; synthesis and the first placement
+(place_1) ran on commit 06420ca's RTL, and place_2 on commit 8493467's RTL with the repair of place_2.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,8 +26,8 @@ Figures come from the runs named, on commit 06420ca's RTL unless a run says othe
 | Update rate | one update every 4 cycles | 4 (shortest gap between back-to-back MPDUs of one agreement) | bench `test=workload` |
 | Size | about 31,000 cells | 31,213 cells, `CACHE_ENTRIES` = 4 | `runs/synth_1.rst` |
 | Starting utilization | 52% | 52.1% | `runs/synth_1.rst`, floorplan check |
-| Setup at 138 MHz, slow corner | WNS >= 0 | -2.140 ns after the clock tree (estimated parasitics) | `runs/place_1.rst` |
-| Setup at 143 MHz, slow corner | WNS >= 0 | -2.393 ns after the clock tree (estimated parasitics) | `runs/place_1.rst` |
+| Setup at 138 MHz, slow corner | WNS >= 0 | -3.583 ns at placement (estimated parasitics); -2.140 ns after the clock tree on the earlier RTL and flow | `runs/place_2.rst`, `runs/place_1.rst` |
+| Setup at 143 MHz, slow corner | WNS >= 0 | -3.836 ns at placement; -2.393 ns after the clock tree on the earlier RTL and flow | `runs/place_2.rst`, `runs/place_1.rst` |
 | Hold, both corners | >= 0 | -0.03 ns at the slow corner; fast corner not run | `runs/place_1.rst` |
 | Static IR drop | within 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -41,8 +42,9 @@ Closed:
 - Constraints for `func`, `capture` and `shift`; the flow through placement and clock tree; the floorplan check.
 
 Open:
-- Placed timing misses by about 2.1 ns after the clock tree (`runs/place_1.rst`). The way select and first shift
-  stage of the update path need another register, and the flow must repair slew after placement.
+- Placed timing misses by 3.6 ns at placement (`runs/place_2.rst`). The worst paths now carry the fine-shift amount
+  and the stream state across the die into the stream register and the SRAM enables; they need RTL registers near
+  their loads, and setup repair at placement must fit the CI time.
 - Global routing did not finish; no GDS, abstracts or timing models yet.
 - The SRAM clock lead, the `clk_axi` balance, the hold delay on SRAM inputs and the IR-drop analysis.
 - The full `signoff run`, the scan shift simulation, the four-state Icarus simulation and the skew script.

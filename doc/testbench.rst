@@ -93,18 +93,19 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
      - Sustained traffic of 6 stations and a station with 5 TIDs, one word per cycle inside PPDUs, READ commands
        during traffic, then back-to-back minimum MPDUs of one agreement, of two alternating agreements and of
        four-address frames. About 40 us at 138 MHz. It prints the figures below and is the power workload.
+     - none
    * - ``+test=framing``
      - MPDU lengths 1 to 40 at both 4-byte positions, a 4-byte MPDU that passes, corrupt delimiters of every kind
        with resynchronization, garbage between subframes, FCS errors on every frame kind, cut MPDUs, a delimiter in
        the last bytes of a PPDU, padding other than delimiters, ``phy_valid`` gaps, single-word PPDUs, valid words and
        end words outside PPDUs, MPDUs of 11,454 and 16,383 bytes, and a start without an end.
-     -
+     - none
    * - ``+test=updates``
      - Window sizes 1 to 256, the update rule at d = 0, N - 1, N, N + 1, 2047, 2048 and 4095, back-to-back minimum
        MPDUs of one agreement, MPDUs that each move the window, frames that make no update (non-QoS, QoS null,
        management, control, too short, unknown TA or TID, FCS error), To DS and From DS variants, several TIDs of one
        TA.
-     -
+     - none
    * - ``+test=cache``
      - PPDUs of 1 to 16 agreements and of 17 and 24 (``STREAM_OVERFLOW``), one more agreement than cache entries in
        order, then the first again (A to E, then A with 4 entries) with its FCS passing and failing, a miss followed
@@ -149,10 +150,10 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
        writes, SLVERR at unmapped addresses, ``IRQ_STATUS`` write-one-to-clear with strobes, ``irq``, a timeout pop
        on an empty queue, write address before or after write data, slow response ready, and a read and a write of
        one register presented together.
-     -
+     - none
    * - ``+test=random +seed=7``
      - Traffic, commands, READs during traffic and resets mixed by the seed.
-     -
+     - none
 
 R7, R8, R9 and R11 are covered by timing, synthesis and floorplan records, not by the bench. C1 to C6 are the
 counterexamples of the protocol models, each turned into the traffic that the protocol model document gives for it.

@@ -48,7 +48,7 @@ Open:
 - Global routing did not finish; no GDS, abstracts or timing models yet.
 - The SRAM clock lead, the `clk_axi` balance, the hold delay on SRAM inputs and the IR-drop analysis.
 - The full `signoff run`, the scan shift simulation, the four-state Icarus simulation and the skew script.
-- Nine mutants survive (within the bars) and want sharper tests.
+- Eight mutants survive in the CI run of commit 0d2e01c (within the bars) and want sharper tests.
 
 ## Tools
 

@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include model/model.mk
+include flow/xcheck.mk
 
 .PHONY: help ci
 help:

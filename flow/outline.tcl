@@ -26,7 +26,8 @@ set macro_height [ord::dbu_to_microns [$wide_macro getHeight]]
 # The core starts 21 sites and 3 rows in from the die edge, so that sites and rows fall on the routing tracks.
 set core_x [expr {21 * $site_width}]
 set core_y [expr {3 * $row_height}]
-set west_zone 400.0
+# The front end fills about a quarter of a 300 um west zone, so the other 100 um of the plan's 400 go east.
+set west_zone 300.0
 set halo 20.0
 set passage 40.0
 set channel 110.0
@@ -34,11 +35,11 @@ set gap 10.0
 set north_band 190.0
 
 # East zone width follows the window cache
-# The first synthesis with 4 entries enters the floorplan with 542,847 um2 of cells (scan flip-flops and ties
-# included), and 362 um of east zone brings that and the macros to 52% of the core. Each further entry adds about
-# 26,000 um2 of cells and gets 50 um, which leaves room for its share of the tree and repair buffers.
+# With 4 entries the cache, shifter and stream hold about 370,000 um2 of cells after scan replacement, which 462 um
+# takes at 64% before the tree and repair. The die then keeps the width that 52% utilization gave it. Each further
+# entry adds about 26,000 um2 of cells and gets 50 um.
 set cache_entries $::env(CACHE_ENTRIES)
-set east_zone [expr {362.0 + 50.0 * ($cache_entries - 4)}]
+set east_zone [expr {462.0 + 50.0 * ($cache_entries - 4)}]
 
 # Macro columns, from the core's west edge
 set west_x [snap [expr {$west_zone + $halo}] $site_width]

@@ -8,7 +8,9 @@ source flow/outline.tcl
 
 step "global placement without pins"
 # Timing-driven placement stays off, since it fails on the scan-replaced netlist.
-global_placement -skip_io -density 0.60 -pad_left 1 -pad_right 1
+# A local density of 70% lets the cache, shifter and stream stay in the east zone. At 60% they spilled into the west
+# zone and the channels, and their paths crossed the die twice.
+global_placement -skip_io -density 0.70 -pad_left 1 -pad_right 1
 
 step "scan chains"
 source flow/scan.tcl
@@ -18,7 +20,7 @@ source flow/pins.tcl
 place_pins -hor_layers Metal3 -ver_layers Metal2
 
 step "global placement"
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.70 -pad_left 1 -pad_right 1
 write_db $flow_dir/global_place.odb
 
 step "port buffers"

@@ -104,8 +104,8 @@ module rxba_aging #(
   end
 
   // judge both ways of the set read two cycles ago
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
+  for (genvar way = 0; way < 2; way++) begin : g_way
+    always_comb begin
       for (int entry = 0; entry < CACHE_ENTRIES; entry++)
         way_match[way][entry] = entry_valid[entry] && entry_id[entry] == {way[0], aging_set};
       way_cached[way] = way_match[way] != '0;
@@ -180,7 +180,10 @@ module rxba_aging #(
             sweep <= SWEEP_IDLE;
           end else begin
             aging_set <= aging_set + 8'd1;
-            sweep     <= aging_grant ? SWEEP_WAIT : SWEEP_READ;
+            if (aging_grant)
+              sweep <= SWEEP_WAIT;
+            else
+              sweep <= SWEEP_READ;
           end
         end
         SWEEP_WRITE: begin

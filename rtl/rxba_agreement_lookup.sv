@@ -124,14 +124,12 @@ module rxba_agreement_lookup (
   end
 
   // compare both ways
-  always_comb begin
-    for (int way = 0; way < 2; way++) begin
-      row_valid[way]   = agr_row[way][52];
-      row_match[way]   = agr_row[way][52] && agr_row[way][51:48] == compare_tid && agr_row[way][47:0] == compare_ta;
-      row_start[way]   = state_row[way][11:0];
-      row_size_m1[way] = state_row[way][19:12];
-      row_age[way]     = state_row[way][27:20];
-    end
+  for (genvar way = 0; way < 2; way++) begin : g_way
+    assign row_valid[way]   = agr_row[way][52];
+    assign row_match[way]   = agr_row[way][52] && agr_row[way][51:48] == compare_tid && agr_row[way][47:0] == compare_ta;
+    assign row_start[way]   = state_row[way][11:0];
+    assign row_size_m1[way] = state_row[way][19:12];
+    assign row_age[way]     = state_row[way][27:20];
   end
 
   // select the way

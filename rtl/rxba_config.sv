@@ -184,7 +184,10 @@ module rxba_config #(
         end
         STEP_DECIDE: begin
           command_way <= decide_agreement[8];
-          step        <= decide_write ? STEP_WRITE : STEP_DONE;
+          if (decide_write)
+            step <= STEP_WRITE;
+          else
+            step <= STEP_DONE;
         end
         STEP_WRITE: begin
           if (command_grant)

@@ -617,7 +617,7 @@ module rxba_scoreboard #(
     cache_start = '0;
     for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
       if (cache_select[entry]) begin
-        cache_data  = cache_data | entry_window[entry][{cache_word, 6'd0} +: 64];
+        cache_data  = cache_data | 64'(entry_window[entry] >> {cache_word, 6'd0});
         cache_id    = cache_id | entry_id[entry];
         cache_start = cache_start | entry_start[entry];
       end
@@ -1011,6 +1011,8 @@ module rxba_scoreboard #(
   );
 
   // protocol rules
+  // Icarus cannot parse concurrent assertions, so its four-state check reads the module without them.
+`ifndef __ICARUS__
   never_lookup_with_writeback : assert property (@(posedge clk) disable iff (!rst_async_n)
     !(lookup_read && writeback));
   stream_read_always_granted : assert property (@(posedge clk) disable iff (!rst_async_n)
@@ -1025,5 +1027,6 @@ module rxba_scoreboard #(
     command_exclusive |-> !lookup_read && !writeback && !row_read);
   window_write_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
     window_write != '0 |-> !coarse_load && !writeback && !compare_valid);
+`endif
 
 endmodule

@@ -26,6 +26,8 @@ step() {
 }
 
 step function signoff run signoff/rxba.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step xcheck make --no-print-directory xcheck
+step xcheck-bad-input make --no-print-directory xcheck-test
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"
 step early make --no-print-directory signoff-early NUM_CORES="$THREADS"
 step floorplan-bad-input make --no-print-directory check-floorplan-test NUM_CORES="$THREADS"

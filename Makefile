@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 include model/model.mk
 include flow/xcheck.mk
+include flow/scan_sim.mk
 
 .PHONY: help ci
 help:

@@ -65,7 +65,9 @@ What every run checks
        and the window start and bits of the model. No bitmap word appears otherwise.
    * - AXI4-Lite
      - Write address and data are taken together, responses stay until taken, no response comes without a request,
-       readies and valids are low during an AXI reset, and results, read data and responses match the model.
+       no write or read is taken before the response to the previous one on its channel, readies and valids are low
+       during an AXI reset, and results, read data and responses match the model. The master inverts the address,
+       data and strobes of a request once it is taken, so a response built from a later sample of the bus fails.
    * - Control outputs
      - ``mpdu_valid``, ``bmp_valid``, ``irq`` and the AXI valids and readies are never unknown once judged.
        ``irq`` stays low while ``IRQ_ENABLE`` is 0.
@@ -80,7 +82,7 @@ checked with the loose bounds that the interface allows.
 Runs
 ----
 
-Give these plusargs to the sign-off configuration, one run each. Together they take about 170,000 cycles.
+Give these plusargs to the sign-off configuration, one run each. Together they take about 200,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -114,8 +116,8 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
    * - ``+test=late``
      - A second PPDU starting in each cycle from 1 to 73 after a PPDU of 16 agreements, and from 1 to 13 after one of
        a single agreement, a PPDU right after a PPDU without a stream, a PPDU of one short MPDU of an uncached
-       agreement whose TID is in the last word, and two short MPDUs of one agreement with the end word one word
-       later.
+       agreement whose TID is in the last word, two short MPDUs of one agreement with the end word one word later,
+       and two late PPDUs during one stream.
      - R6, C1, C3
    * - ``+test=commands``
      - ADD, EXISTS on a repeated ADD, SET_FULL, READ, DELETE, NOT_FOUND, 80 random adds with full sets, CMD with no
@@ -126,7 +128,8 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
      - One agreement fewer than the cache entries kept busy and one idle cached agreement, reported at its timeout,
        idle uncached agreements, a miss that evicts an agreement of the same set and a long MPDU whose fill evicts
        one while aging runs, ``AGE_TICK`` below 1024, the timeout queue overflow and pops, ``AGE_LIMIT`` 0,
-       ``AGE_TICK`` 0, an update that clears the age.
+       ``AGE_TICK`` 0, an update that clears the age, and an update of a cached agreement at age ``AGE_LIMIT`` - 1 in
+       flight through a whole sweep, in each way of one set.
      - R3, C4, C5
    * - ``+test=reset_core``
      - ``rst_n`` alone in mid-traffic from random states, words of a cut PPDU and a PPDU started right after the
@@ -148,8 +151,8 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
    * - ``+test=registers``
      - Reset values, every read-write register with unused bits and byte strobes, read-only registers that ignore
        writes, SLVERR at unmapped addresses, ``IRQ_STATUS`` write-one-to-clear with strobes, ``irq``, a timeout pop
-       on an empty queue, write address before or after write data, slow response ready, and a read and a write of
-       one register presented together.
+       on an empty queue, write address before or after write data, slow response ready, a write or a read presented
+       while the response to the previous one is held, and a read and a write of one register presented together.
      - none
    * - ``+test=random +seed=7``
      - Traffic, commands, READs during traffic and resets mixed by the seed.
@@ -163,6 +166,13 @@ updated while aging runs must then be reported between ``AGE_LIMIT`` - 1 and ``A
 update, within 256 cycles, and a lost age step (C4, C5) shows as a late report. Whether a sweep actually visits the
 victim's row during the miss depends on the sweep's phase, which the ports do not show. The run therefore places two
 C4 and two C5 scenarios in successive tick periods, each a quarter of a tick later in its period than the one before.
+
+Sweeps start every ``AGE_TICK`` cycles, counted from the write that sets the tick, so the run can also place an MPDU
+across a whole sweep. Two agreements of one set, one in each way, take turns over three sweeps with an 11,454-byte
+MPDU that starts 400 cycles before the sweep and keeps its update in flight for about 1,430 cycles. With
+``AGE_LIMIT`` 2, each of them is at age 1 during its own turn in the second or third sweep, so an age step taken while
+its update is in flight shows as a report. Neither may be reported, and a READ afterwards must give ages of exactly 1
+and 0.
 
 Figures
 -------
@@ -195,3 +205,6 @@ The bench does not reach an age of 255, because that takes 261,120 cycles at the
 4-cycle bound on a started ADD or DELETE, only that the command ends after the stream it waits for. The collision of
 a timeout report with a pop, and of a command's end with a write that clears ``CMD_DONE``, happen only by chance.
 Scan shift and capture are tested by their own simulation, not by this bench.
+
+``UPDATE_DROPS`` is only checked to stay 0. Eligible MPDUs reach the scoreboard at least 4 cycles apart, and the
+scoreboard takes a lookup every 4 cycles, so no traffic that the PHY link can carry fills the lookup queue.

@@ -627,12 +627,14 @@ package rxba_model_pkg;
         p.stream.push_back('{agreement: p.touched[j], ssn: start[p.touched[j]], bits: window[p.touched[j]]});
     endfunction
 
-    // Called when the PPDU's last word is sent
+    // Called when the PPDU's last word is sent. A late PPDU keeps the stream that it met for judging later PPDUs.
     function void close_ppdu(Ppdu p, longint now);
       p.end_cycle = now;
-      previous_stream = !p.ignored && !p.late && p.stream.size() > 0;
-      if (previous_stream)
-        previous_stream_last = now + BITMAP_LATENCY + 4 * p.stream.size() - 1;
+      if (!p.ignored && !p.late) begin
+        previous_stream = p.stream.size() > 0;
+        if (previous_stream)
+          previous_stream_last = now + BITMAP_LATENCY + 4 * p.stream.size() - 1;
+      end
       foreach (p.touched[j])
         last_touch[p.touched[j]] = now;
     endfunction

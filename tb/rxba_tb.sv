@@ -519,6 +519,12 @@ module rxba_tb;
       fail("write address and data accepted apart");
     if (s_axi_awvalid && s_axi_wvalid && (s_axi_awready != s_axi_wready))
       fail("awready and wready differ");
+
+    // one write and one read at a time
+    if (s_axi_awvalid && s_axi_wvalid && s_axi_awready && outstanding_writes > int'(s_axi_bvalid && s_axi_bready))
+      fail("write accepted before the response to the previous write was taken");
+    if (s_axi_arvalid && s_axi_arready && outstanding_reads > int'(s_axi_rvalid && s_axi_rready))
+      fail("read accepted before the data of the previous read was taken");
     if (s_axi_awvalid && s_axi_wvalid && s_axi_awready)
       outstanding_writes++;
     if (s_axi_arvalid && s_axi_arready)
@@ -632,8 +638,12 @@ module rxba_tb;
         axi_wait_drive();
         if (!axi_rst_n)
           return;
+        // Move address, data and strobes away once taken, so that a response built from a later sample shows
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
+        s_axi_awaddr = ~address;
+        s_axi_wdata = ~data;
+        s_axi_wstrb = ~strobe;
         s_axi_bready = !axi_backpressure || rng.chance(40);
         axi_wait_sample();
         if (!axi_rst_n)
@@ -684,7 +694,9 @@ module rxba_tb;
         axi_wait_drive();
         if (!axi_rst_n)
           return;
+        // Move the address away once taken, so that read data sampled after the handshake shows
         s_axi_arvalid = 1'b0;
+        s_axi_araddr = ~address;
         s_axi_rready = !axi_backpressure || rng.chance(40);
         axi_wait_sample();
         if (!axi_rst_n)
@@ -1017,7 +1029,8 @@ module rxba_tb;
       int choice;
       psdu = new();
       for (int i = 0; i < frames; i++) begin
-        peer = peer_first + rng.range(0, peer_count - 1);
+        // Wrap at the end of the list, because a write to peers[peers.size()] would append a peer with no agreement
+        peer = (peer_first + rng.range(0, peer_count - 1)) % peers.size();
         choice = rng.range(0, 99);
         if (choice < error_percent)
           put_frame(psdu, peer, rng.range(min_length, max_length), FRAME_QOS_DATA, 1);

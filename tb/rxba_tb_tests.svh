@@ -555,12 +555,19 @@
       void'(send(minimum_frames(order), 8'h05));
       second = new();
       put_frame(second, 0, 30);
-      void'(queue_ppdu(second, 8'h06));
+      p1 = queue_ppdu(second, 8'h06);
+      queue_idle(4);
+      second = new();
+      put_frame(second, 3, 30);
+      p2 = queue_ppdu(second, 8'h06);
       queue_idle(BITMAP_LATENCY + 4 * STREAM_LIMIT);
       second = new();
       put_frame(second, 1, 30);
       put_frame(second, 2, 30);
       void'(queue_ppdu(second, 8'h07));
+      wait_quiet(4);
+      if (!p1.late || !p2.late)
+        fail("bench: the PPDUs during the stream are not both late");
 
       // The MPDU starts at a word boundary, or at byte 4 with four addresses, so its TID is in the last word
       phase("C1: a PPDU of one short MPDU of an uncached agreement, its header ending in the last word");
@@ -907,10 +914,14 @@
       int idle_first;
       int scenario_first;
       int overflow_first;
+      int way0;
+      int way1;
       bit found;
       int age;
       longint added;
       logic [31:0] data;
+      Psdu psdu;
+      Ppdu p;
 
       // A tick far longer than a sweep keeps the sweeps periodic
       limit = 3;
@@ -1006,6 +1017,50 @@
       touch_peers(peers.size() - 1, 1);
       wait_quiet();
       run_command(OP_READ, peers[peers.size() - 1].ta, peers[peers.size() - 1].tid);
+
+      // A cached agreement at age AGE_LIMIT - 1 whose update is in flight through a whole sweep must not be
+      // reported. Sweeps start AGE_TICK cycles apart from the write that sets it, so each MPDU starts 400 cycles
+      // before a sweep and lasts about 1,430 cycles, more than a sweep takes here.
+      phase("an update in flight through a whole sweep, in each way of one set");
+      add_peers(1);
+      way0 = peers.size() - 1;
+      add_peers(1, 64, peers[way0].id % 256);
+      way1 = peers.size() - 1;
+      if (way1 != way0 + 1 || peers[way0].id >= 256 || peers[way1].id != peers[way0].id + 256)
+        fail("bench: the two agreements do not share a set");
+      touch_peers(way0, 2);
+      wait_quiet();
+      limit = 2;
+      tick = 4096;
+      reg_write(REG_AGE_LIMIT, limit);
+      reg_write(REG_AGE_TICK, tick);
+      added = write_accept_cycle + 1;
+      for (int sweep = 1; sweep <= 3; sweep++) begin
+        psdu = new();
+        put_frame(psdu, sweep == 2 ? way0 : way1, 11454);
+        wait_until(added + sweep * tick - 400);
+        p = queue_ppdu(psdu, 8'h04);
+        wait_quiet();
+        if (p.start_cycle > added + sweep * tick - 390 || p.end_cycle < added + sweep * tick + 1000)
+          fail($sformatf("bench: sweep %0d not covered by its MPDU", sweep));
+        forever begin
+          reg_read(REG_TIMEOUT, data);
+          if (data[31] !== 1'b1)
+            break;
+          if (int'(data[8:0]) == peers[way0].id || int'(data[8:0]) == peers[way1].id)
+            fail($sformatf("agreement %0d reported with its update in flight through sweep %0d", data[8:0], sweep));
+          reg_write(REG_TIMEOUT_POP, 32'h1);
+        end
+      end
+      reg_write(REG_AGE_TICK, 0);
+      read_age(way0, age);
+      if (age != 1)
+        fail($sformatf("agreement %0d has age %0d after a sweep in flight and one sweep, expected 1", peers[way0].id,
+                       age));
+      read_age(way1, age);
+      if (age != 0)
+        fail($sformatf("agreement %0d has age %0d after a sweep in flight and an update, expected 0", peers[way1].id,
+                       age));
       check_counters("aging");
     endtask
 
@@ -1315,6 +1370,81 @@
     // registers: map, strobes, SLVERR, handshakes
     //--------------------------------------------------------------------------
 
+    // Hold a response while the next request waits on the channel, which the slave must not take
+    task request_behind_response(bit write, int hold);
+      logic [31:0] first;
+      logic [31:0] second;
+      logic [31:0] data;
+      logic [1:0] response;
+      bit done;
+      int ready_wait;
+      int step;
+      first = rng.next();
+      second = rng.next();
+
+      // take the first request with the response held
+      axi_wait_drive();
+      if (write) begin
+        s_axi_awaddr = REG_CMD_TA_LO;
+        s_axi_wdata = first;
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = 1'b1;
+        s_axi_wvalid = 1'b1;
+        s_axi_bready = 1'b0;
+      end else begin
+        s_axi_araddr = REG_ID;
+        s_axi_arvalid = 1'b1;
+        s_axi_rready = 1'b0;
+      end
+      step = 0;
+      do begin
+        axi_wait_sample();
+        step++;
+      end while (!(write ? s_axi_awready : s_axi_arready) && step < 100);
+      if (step >= 100) begin
+        fail("AXI request never accepted");
+        return;
+      end
+      if (write)
+        shadow_write(REG_CMD_TA_LO, first, 4'hF);
+
+      // present the second request at once and take the held response after the hold
+      step = 0;
+      forever begin
+        axi_wait_drive();
+        if (write) begin
+          s_axi_wdata = second;
+          s_axi_bready = step >= hold;
+        end else begin
+          s_axi_araddr = REG_CMD_TA_LO;
+          s_axi_rready = step >= hold;
+        end
+        axi_wait_sample();
+        if (write ? s_axi_bvalid && s_axi_bready : s_axi_rvalid && s_axi_rready)
+          break;
+        step++;
+        if (step > hold + 100) begin
+          fail("held AXI response never taken");
+          return;
+        end
+      end
+      if (write && s_axi_bresp !== RESP_OKAY)
+        fail($sformatf("held write response %b", s_axi_bresp));
+      if (!write && (s_axi_rdata !== ID_VALUE || s_axi_rresp !== RESP_OKAY))
+        fail($sformatf("held read data %h response %b, expected %h", s_axi_rdata, s_axi_rresp, ID_VALUE));
+
+      // the waiting request then goes through as usual
+      if (write) begin
+        reg_write(REG_CMD_TA_LO, second);
+        reg_expect(REG_CMD_TA_LO, second);
+      end else begin
+        axi_read(REG_CMD_TA_LO, data, response, done, 0, ready_wait);
+        if (!done || data !== shadow_ta_lo || response !== RESP_OKAY)
+          fail($sformatf("read behind a held response gives %h, response %b, expected %h", data, response,
+                         shadow_ta_lo));
+      end
+    endtask
+
     task test_registers();
       logic [11:0] read_write[$];
       logic [11:0] read_only[$];
@@ -1412,6 +1542,12 @@
         reg_read(12'h03C, data, RESP_SLVERR);
       end
       axi_backpressure = 1'b0;
+
+      phase("a write or a read presented while the previous response is held");
+      for (int hold = 1; hold <= 6; hold += 5) begin
+        request_behind_response(1, hold);
+        request_behind_response(0, hold);
+      end
 
       phase("a read and a write of one register presented together");
       for (int n = 0; n < 6; n++) begin

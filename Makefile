@@ -8,9 +8,13 @@ include model/model.mk
 include flow/xcheck.mk
 include flow/scan_sim.mk
 
-.PHONY: help ci
+.PHONY: help ci signoff
 help:
-	@echo "targets: ci model synth floorplan place cts route final"
+	@echo "targets: ci signoff model synth floorplan place cts route final scan-sim xcheck clock-report"
+
+# full build through the GDS, the sign-off command and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # checks run on every landing
 ci:

@@ -52,7 +52,7 @@ $(FLOW_DIR)/floorplan.key: FORCE
 
 $(FLOW_DIR)/cts.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
+	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/clock_lib.tcl flow/cts.tcl $(FUNC_SDC)
 
 $(FLOW_DIR)/route.key: FORCE
 	@mkdir -p $(FLOW_DIR)

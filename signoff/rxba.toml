@@ -1,6 +1,9 @@
 include = "signoff/rxba.limits.toml"
 design = "design.json"
 
+# clk_axi is clk divided by 2 outside the block, and in the test modes both pins carry one test clock
+related_clocks = [["clk", "clk_axi"]]
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
@@ -52,3 +55,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow threads scan_in through every flip-flop to scan_out after global placement; the RTL ties scan_out low"
+
+
+# Resets in functional mode, each through its two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through rxba_reset_sync on their own clocks"
+
+# Resets in the test modes
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the synchronizers so that the tester drives every reset directly, and it holds both pins inactive while it clocks"
+
+# AXI4-Lite fields that the register file does not decode
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "registers are 32-bit words, so address bits 1 and 0 are not decoded, and the protection type does not change any access"
+
+# Response bits that are always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"

@@ -1,27 +1,217 @@
-# Clock tree of the rxba block
+# Clock trees of the rxba block
 source flow/setup.tcl
 
 load_design place
 read_constraints
 set_routing
+source flow/outline.tcl
+source flow/clock_lib.tcl
 estimate_parasitics -placement
 
-step "clock tree"
-# The kit's fanout limit of 8 binds clock nets too, so sink clusters hold at most 8 registers.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load
-report_clock_skew
+set block [ord::get_db_block]
+set clock_buffer sg13g2_buf_16
+set delay_buffer sg13g2_buf_4
+# One buffer of the delay chains with its wire, at the slow corner
+set ::buffer_delay 0.13
 
-step "constraints against the built tree"
-# Port budgets count from the tree's mean register latency, so the constraints are read again now.
+# Tap grid of the plan
+# Spines run down the west zone, the central passage and the east zone. Each spine has a tap in the north band and
+# in each channel, so every channel is fed from both ends and from the passage.
+set spine_x [dict create \
+  west [expr {$core_x + $west_zone / 2.0}] \
+  passage [expr {$core_x + $passage_x}] \
+  east [expr {$core_x + $east_zone_x + $east_zone / 2.0}]]
+set north_y [expr {$core_y + ([lindex $row_y 5] + $macro_height + $core_height) / 2.0}]
+set tap_y [dict create \
+  north $north_y \
+  c [expr {$core_y + ([lindex $row_y 4] + $macro_height + [lindex $row_y 5]) / 2.0}] \
+  a [expr {$core_y + ([lindex $row_y 2] + $macro_height + [lindex $row_y 3]) / 2.0}] \
+  b [expr {$core_y + ([lindex $row_y 0] + $macro_height + [lindex $row_y 1]) / 2.0}]]
+
+step "clock trunk"
+# Take the SRAM clock pins and the clock gates off the core clock. The SRAMs hang on the trunk after the tree is
+# built, and the gates on the spines, so that the trees behind them end level with the free registers.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+set gate_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend sram_pins $iterm
+    $iterm disconnect
+  } elseif {[string match sg13g2_slgcp_* [$master getName]]} {
+    lappend gate_pins $iterm
+    $iterm disconnect
+  } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    lappend sinks $iterm
+  }
+}
+step "[llength $sinks] registers, [llength $gate_pins] clock gates, [llength $sram_pins] SRAM clock pins"
+
+# Give every register the nearest tap
+set groups [dict create]
+foreach iterm $sinks {
+  lassign [iterm_location $iterm] x y
+  dict lappend groups [nearest_tap $spine_x $tap_y $x $y] $iterm
+}
+
+# Build the root, the spine heads and the taps
+set root_net [new_clock_buffer $block clk_root $clock_buffer $clock_net \
+  [expr {$core_x + $passage_x}] [expr {$north_y + 40.0}]]
+set tap_nets {}
+set spine_nets [dict create]
+set trunk [list clk_root]
+dict for {spine sx} $spine_x {
+  set spine_net [new_clock_buffer $block clk_spine_$spine $clock_buffer $root_net $sx [expr {$north_y + 20.0}]]
+  dict set spine_nets $spine $spine_net
+  lappend trunk clk_spine_$spine
+  dict for {row ty} $tap_y {
+    set name ${spine}_$row
+    if {![dict exists $groups $name]} continue
+    set tap_net [new_clock_buffer $block clk_tap_$name $clock_buffer $spine_net $sx $ty]
+    foreach iterm [dict get $groups $name] {
+      $iterm connect $tap_net
+    }
+    lappend tap_nets [$tap_net getName]
+    lappend trunk clk_tap_$name
+    step [format "tap %-13s at (%7.1f, %6.1f) with %4d registers" $name $sx $ty [llength [dict get $groups $name]]]
+  }
+}
+
+# Feed the clock gates from the root through drivers beside it, at most 8 gates a driver
+# The trees behind the gates span the channels and the east zone, so they start ahead of the taps.
+set gate_drivers [dict create]
+for {set first 0} {$first < [llength $gate_pins]} {incr first 8} {
+  set driver_name clk_gates_[expr {$first / 8}]
+  set driver_net [new_clock_buffer $block $driver_name $clock_buffer $root_net \
+    [expr {$core_x + $passage_x + 30.0 * ($first / 8 + 1)}] [expr {$north_y + 40.0}]]
+  lappend trunk $driver_name
+  foreach iterm [lrange $gate_pins $first [expr {$first + 7}]] {
+    lassign [iterm_location $iterm] x y
+    set inst [$iterm getInst]
+    set feed [new_clock_buffer $block clk_gate_[string map {. _ \\ {} [ {} ] {}} [$inst getName]] sg13g2_buf_8 \
+      $driver_net $x $y]
+    $iterm connect $feed
+  }
+}
+step "[llength $gate_pins] clock gates on the root"
+
+# Hold the trunk where it was put while the rest is legalized
+foreach name $trunk { [$block findInst $name] setPlacementStatus FIRM }
+detailed_placement
+
+step "leaf trees"
+# Build below the taps, behind every clock gate, and the whole AXI clock
+# The kit's fanout limit of 8 binds clock nets too, so sink clusters hold at most 8 registers.
+set leaf_names $tap_nets
+set gated_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    lappend leaf_names [$net getName]
+    dict set gated_nets [$inst getName] $net
+  }
+}
+lappend leaf_names [[[$block findBTerm clk_axi] getNet] getName]
+clock_tree_synthesis -clk_nets [join $leaf_names " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 300 -dont_use_dummy_load
+repair_clock_nets -max_wire_length 800
+detailed_placement
+if {[info exists ::env(CTS_DEBUG)]} { write_db $flow_dir/cts_leaf.odb }
+
+# Time the clocks as built
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+step "tap and gate balance"
+# Delay every tap and clock gate to the latest group of registers, since the trunk reaches the passage taps first
+set groups [dict create]
+foreach name $tap_nets {
+  set tap [[[$block findNet $name] getFirstOutput] getInst]
+  dict set groups [$tap getName] [clock_registers [$block findNet $name]]
+}
+dict for {name net} $gated_nets {
+  dict set groups $name [clock_registers $net]
+}
+set target 0.0
+dict for {name pins} $groups {
+  set mean [mean_arrival $pins]
+  step [format "  %-56s mean %.3f ns, %4d registers" $name $mean [llength $pins]]
+  set target [expr {max($target, $mean)}]
+}
+step [format "target latency %.3f ns" $target]
+for {set round 0} {$round < 16} {incr round} {
+  set changed 0
+  dict for {name pins} $groups {
+    set short [expr {$target - [mean_arrival $pins]}]
+    if {$short > 0.06} {
+      add_delay_buffers $block [$block findInst $name] $delay_buffer $short
+      incr changed
+    }
+  }
+  step [format "round %d: %d groups delayed" $round $changed]
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set all_registers {}
+dict for {name pins} $groups {
+  set mean [mean_arrival $pins]
+  if {$target - $mean > 0.06} { step [format "early group %s: %.3f ns" $name $mean] }
+  lappend all_registers {*}$pins
+}
+set register_mean [mean_arrival $all_registers]
+step [format "core registers: mean latency %.3f ns" $register_mean]
+
+step "SRAM clock lead"
+# Feed the SRAM clock pins from the trunk so that they lead the registers, then delay them to the designed lead
+set lead_target 0.50
+set sram_net [new_clock_buffer $block clk_sram $clock_buffer $root_net [expr {$core_x + $passage_x}] $north_y]
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  lassign [iterm_location $iterm] x y
+  set local [new_clock_buffer $block clk_sram_[string map {. _} [$inst getName]] sg13g2_buf_8 $sram_net $x $y]
+  $iterm connect $local
+}
+detailed_placement
+estimate_parasitics -placement
+set sram_clock_pins {}
+foreach iterm $sram_pins { lappend sram_clock_pins [get_pins [iterm_pin_name $iterm]] }
+set sram_driver [[$sram_net getFirstOutput] getInst]
+for {set round 0} {$round < 12} {incr round} {
+  set lead [expr {$register_mean - [mean_arrival $sram_clock_pins]}]
+  step [format "round %d: SRAM clock lead %.3f ns" $round $lead]
+  if {$lead < $lead_target + 0.05} break
+  add_delay_buffers $block $sram_driver $delay_buffer [expr {$lead - $lead_target}]
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+step "AXI clock balance"
+# Delay the AXI clock to the mean register latency of the core clock
+set axi_net [[$block findBTerm clk_axi] getNet]
+set axi_registers [clock_registers $axi_net]
+set axi_root [[lindex [clock_loads $axi_net] 0] getInst]
+if {![string match sg13g2_buf_* [[$axi_root getMaster] getName]]} { error "clk_axi drives [$axi_root getName], not a tree" }
+for {set round 0} {$round < 20} {incr round} {
+  set offset [expr {$register_mean - [mean_arrival $axi_registers]}]
+  step [format "round %d: clk_axi %.3f ns ahead of clk" $round $offset]
+  if {$offset < 0.05} break
+  add_delay_buffers $block $axi_root $delay_buffer $offset
+  detailed_placement
+  estimate_parasitics -placement
+}
+global_connect
+estimate_parasitics -placement
+report_clock_skew
+write_db $flow_dir/cts_tree.odb
+
 step "electrical repair"
-# Repair signal slew to 1.5 ns as at placement, and the SRAM address pins to their own Liberty limit.
+# Repair signal slew to 1.5 ns as at placement
 set_max_transition 1.5 [current_design]
 repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10
 

@@ -7,15 +7,15 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_routing
 
-step "fill"
-# Fill before detailed routing, without decap cells, which break the Metal1 spacing rules
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 step "global route"
-# Derate every signal layer, which keeps the detailed router's work short on this kit
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.3
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion.rpt
+# Derate Metal2 and Metal3 most, which keeps the detailed router's work short on this kit
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+write_db $flow_dir/global_route.odb
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -24,10 +24,29 @@ step "antennas"
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
 check_placement -verbose
+
+step "fill"
+# Fill before detailed routing, without decap cells, which break the Metal1 spacing rules
+filler_placement $fill_cells
 global_connect
 
 step "detailed route"
 detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-check_antennas
+write_db $flow_dir/route_raw.odb
+
+step "antenna check"
+# Repair what detailed routing left, then route the changed nets again
+set violations [check_antennas]
+step "$violations antenna violations after detailed routing"
+if {$violations > 0} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  detailed_placement
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  check_antennas
+}
 write_db $flow_dir/route.odb

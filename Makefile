@@ -7,6 +7,7 @@ include flow/flow.mk
 include model/model.mk
 include flow/xcheck.mk
 include flow/scan_sim.mk
+include flow/clock_report.mk
 
 .PHONY: help ci signoff
 help:

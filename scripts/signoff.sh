@@ -33,7 +33,7 @@ step scan-shift make --no-print-directory scan-sim NETLIST=build/flow/final.v
 step scan-shift-bad-input make --no-print-directory scan-sim-test NETLIST=build/flow/final.v
 step four-state make --no-print-directory xcheck
 step floorplan make --no-print-directory check-floorplan
-step clocks make --no-print-directory clock-report CLOCK_DB=build/flow/final.odb
+step clocks make --no-print-directory clock-report CLOCK_DB=build/flow/final.odb CLOCK_SPEF_DIR=build/signoff/rxba/parasitics
 
 if ((failed)); then
   echo "signoff: failed steps: ${names[*]}"

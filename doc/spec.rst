@@ -65,7 +65,8 @@ The minimum reset length is 8 cycles of ``clk``. That covers the two synchronize
 Every flip-flop is a scan flip-flop. There are 8 chains: 7 on ``clk`` and 1 on ``clk_axi``, so no chain mixes clocks.
 The scan ports are declared in the RTL with ``scan_out`` tied low, and the flow stitches the chains after placement.
 Clock gates are ``sg13g2_slgcp_1`` behind ``rxba_clock_gate``, with ``scan_en`` on the test enable. The gated groups
-are the cache entries, the SRAM capture banks, the fill register, the shifter pipeline and the stream buffer.
+are the cache entries, the SRAM capture banks, the fill register, the write-back register, the shifter pipeline and
+the stream buffer.
 
 Pipeline
 --------
@@ -88,11 +89,11 @@ the word's valid bit, so gaps in ``phy_valid`` pass through unchanged.
      - Input registers at the west edge. PPDU framing by start, end and user tag.
    * - 2
      - ``rxba_delimiter_hunter``, ``rxba_header_parse``
-     - Delimiter checks at both positions, MPDU byte marks, header field capture.
+     - Delimiter checks at both positions, MPDU byte marks, header field capture. A copy of the word with the bytes
+       outside the MPDU zeroed is registered for the CRC engines.
    * - 3
      - ``rxba_fcs_check``
-     - CRC-32 step over the word's 8 bytes in the engine that owns the MPDU, with bytes outside the MPDU taken as
-       zero.
+     - CRC-32 step over the zeroed copy of the word's 8 bytes in the engine that owns the MPDU.
    * - 4
      - ``rxba_fcs_check``
      - Carried.
@@ -134,25 +135,49 @@ the one at which that word is sampled; each cycle ends with a register.
    * - 3
      - SRAM read of both ways of the agreement table, window state and bitmap rows.
    * - 4
-     - Capture beside the macros, TA and TID compare, way select, distance to the window end. The shift controls are
-       registered.
+     - Capture beside the macros, TA and TID compare, way select, cache hit. The start, size and last sequence number
+       of both ways' windows and the sequence number are registered. The victim's window is copied into the
+       write-back register beside the bitmap macros.
    * - 5
-     - Way select of the bitmap row into the fill register beside the capture banks. The verdict is ready in the
-       west zone. A victim is written back.
+     - Window step from those registers on the way found: distance, new start and shift controls, registered. The
+       way-selected bitmap row of a miss, or the hit entry's window, into the fill register. The verdict is ready in
+       the west zone. A victim is written back from the write-back register.
    * - 6
-     - The fill register crosses to the east zone, the fill row or the hit entry is chosen, coarse shift. Commit of
-       the identifier, start, size, age and rank if the FCS passed.
+     - The fill register crosses to the east zone, coarse shift. Commit of the identifier, start, size, age and rank
+       if the FCS passed.
    * - 7
      - Fine shift and bit set, and the window is written into the entry under the enable registered at the commit.
-       The stream reads word 0 of its first bitmap from the cache, taking the new window directly if its entry is
-       being written, and selects and reads its first uncached row.
+       The stream reads word 0 of its first bitmap from the cache, taking that word from its shifter instance if
+       its entry is being written, and selects and reads its first uncached row.
    * - 8
-     - Stream register.
+     - Stream registers. The cache word and the buffer word are staged apart, each near its source.
    * - 9
-     - Output register at the east edge.
+     - Output register at the east edge, which takes one of the two stage registers.
 
 The crossing from the channels to the east zone starts and ends at a register (the fill register and the coarse
 shift register), so no cycle carries both the wide way select and the long wire.
+
+The window step (12-bit subtractions, a compare and the shift controls) does not fit behind the TA compare and the
+way select of cycle 4, so it runs in cycle 5. The coarse shift needs its controls only in cycle 6 and the commit its
+start no earlier than cycle 6. Both ways are matched against the cache entries while the TA compare runs, so the way
+found only selects the hit entry. The last sequence number of a window (start plus size minus 1) is kept in each
+entry and added for a memory row from the capture banks beside the TA compare, so the step has one subtraction in
+series. The fill register takes the hit entry's window as well in cycle 5, so the shift stage of cycle 6 starts
+from a register and no entry select reaches it.
+
+The victim's window goes to the bitmap macros through the write-back register. Taken straight from the entries, the
+write data pulled the cache entries toward the channels and out of the east zone. No window is written in the
+compare cycle, so the copy equals the entry in the write-back cycle. Each 64-bit word of the write-back and fill
+registers has its own copies of the victim and entry selects, under its own clock gates, so each select drives 64
+bits and synthesis does not merge the copies. An ADD clears the bitmap rows from the write-back register, which is
+emptied while an ADD or DELETE holds the memories, so no gate sits between the register and the macro pins. The
+write-back state (start, size and age) is still read from the entry in cycle 5, so an aging step of cycle 4 is
+carried.
+
+The shifter is four instances of ``rxba_window_shifter``, one for each 64-bit word of the window, each with its own
+copy of the shift controls. The fine shift selects then fan out to 64 bits each, and the stream takes a window that
+is still on its way to its entry from the output of the one word that it reads. The fine shift of a word also reads
+the lowest 15 bits of the next word's coarse stage, which that instance passes down.
 
 The stream selects its first uncached row in cycle 7 and not earlier, because the commit of cycle 6 can still change
 which touched agreements are cached (a miss evicts a touched agreement). The most recently committed agreement is
@@ -192,9 +217,9 @@ One module per file. Unit names, places and functions are those of the plan belo
      - east zone
      - window cache of ``CACHE_ENTRIES`` entries, update pipeline, fill, eviction, write-back, SRAM arbitration,
        initialization sweep
-   * - ``rxba_window_shifter``
+   * - ``rxba_window_shifter`` (four)
      - east zone
-     - 256-bit window shift by a sequence-number distance, two stages
+     - one 64-bit word of the window shift by a sequence-number distance, two stages
    * - ``rxba_bitmap_stream``
      - east zone
      - touched list of 16 identifiers, prefetch of uncached rows, gapless stream at the east edge
@@ -226,6 +251,9 @@ These signals join the west-zone units to the scoreboard. All are registered in 
    * - Signal
      - Width
      - Meaning
+   * - ``rx_start``
+     - 1
+     - Stage 1: ``fe_ppdu_start`` of the next cycle, so the lookup accept can be registered ahead
    * - ``fe_ppdu_start``
      - 1
      - The word in stage 2 is a PPDU's first word (and was accepted)
@@ -338,25 +366,38 @@ The scoreboard is the single owner of every agreement row. The lookup, the strea
 reach the SRAMs through its arbiter, in this order of priority: lookup read, victim write-back, stream read,
 command, aging.
 
+The address and enables of all 12 macros must cross the die, so every request but the lookup's comes from registers.
+The write-back, the stream read (decided in the word before it), the command steps and the aging steps are arbitrated
+among themselves, and the lookup joins at the last gate. The lookup's accept is itself registered a cycle ahead from
+the next values of its conditions (initialization, a modifying command, the 4-cycle spacing, the previous update,
+the stream decision, a PPDU restart known from ``rx_start``). Only the header and the queue head act in the accept
+cycle.
+
 Lookups and the cache
 ~~~~~~~~~~~~~~~~~~~~~
 
 A lookup reads both ways of the set, in all 12 macros at once. If the agreement is cached, the update uses the cache
 entry and the SRAM data is not used. Otherwise the least recently used entry with no update in flight is the victim,
-whether or not the PPDU touched it. The victim is written back from its entry in the cycle after the miss is known,
-which can never hold a lookup read because lookups are at least 4 cycles apart, and the entry stays valid until the
-fill commits. A failed FCS therefore leaves a clean copy in the cache and changes nothing that can be seen.
+whether or not the PPDU touched it. The victim is written back in the cycle after the miss is known (its window
+through the write-back register, its state from the entry), which can never hold a lookup read because lookups are
+at least 4 cycles apart, and the entry stays valid until the fill commits. A failed FCS therefore leaves a clean
+copy in the cache and changes nothing that can be seen.
 
-Each entry holds the agreement identifier, the 256-bit window, start, size, age, a valid bit, an in-flight bit and
-its LRU rank. A second update of the same entry waits until the first has committed. No result is forwarded. An
-update is prepared before its verdict and committed by it: the window waits in the coarse shift register until
-``fe_vrd_valid`` with ``fe_vrd_hdr``, and is written into the entry one cycle after the commit, which is at least 3
-cycles before the next update of that entry reads it.
+Each entry holds the agreement identifier, the 256-bit window, start, last sequence number, size, age, a valid bit,
+an in-flight bit and its LRU rank. A second update of the same entry waits until the first has committed. No result
+is forwarded. An update is prepared before its verdict and committed by it: the window waits in the coarse shift
+register until ``fe_vrd_valid`` with ``fe_vrd_hdr``, and is written into the entry one cycle after the commit, which
+is at least 3 cycles before the next update of that entry reads it.
 
 A lookup is accepted at most every 4 cycles, and only once the previous update has committed or been dropped. A
 registered verdict goes to the update waiting in the last stage. Otherwise it is held for the oldest lookup in flight,
 and a lookup that finds no agreement consumes it. An entry is marked in flight from cycle 5. An aging step made in
 cycle 4 lands before the write-back reads the entry in cycle 5, so no step is lost.
+
+A PPDU start while a PPDU is open (a restart) abandons the old PPDU. An update still waiting 3 cycles after the
+restart is dropped, because the last verdict of a closed MPDU of the old PPDU is registered by then. An MPDU that the
+restart cut after its TID gets a failing verdict, registered 4 cycles after the restart. That verdict is discarded
+and never held for a lookup, because the lookups then in flight belong to the new PPDU.
 
 The victim is never the entry of the most recent commit of an agreement on the touched list. With 16 or fewer
 agreements that entry is the most recently used one anyway. With more, the latest commits can be of agreements that
@@ -367,8 +408,10 @@ Touched list and stream
 
 The touched list keeps the identifiers of the PPDU's first 16 distinct agreements, including those evicted since.
 After the PPDU, the stream sends the touched agreements that are cached first, then the others from their SRAM rows.
-Each uncached row is read into a 256-bit stream buffer while the previous bitmap streams. A late PPDU makes no
-lookups.
+Each uncached row is read into a 256-bit stream buffer while the previous bitmap streams. The buffer shifts down one
+word in every cycle of the stream, so the word sent is always its lowest and the buffer can stay near the capture
+banks. The cache read selects, one per entry and word, and the choice between cache and buffer are registered from
+the next values of the schedule. A late PPDU makes no lookups.
 
 Commands
 ~~~~~~~~
@@ -387,6 +430,12 @@ Aging advances the age of every agreement once per sweep. For a cached agreement
 entry, unless an update is in flight, and the write-back carries the age to SRAM. For the others it reads the window
 state row and writes only the age field, under its bit mask, and skips rows with a fill in flight. Every committed
 update clears the age.
+
+A sweep reads one set, waits a cycle and decides. It reads the next set in the decide cycle itself, and when the set
+needs a write that read is wasted and repeated after the write. The requests therefore do not wait for the decision.
+A row counts as filling from the compare of any lookup that finds it, hit or not, because a cached row is judged by
+its entry anyway. An age write waits while a lookup compares, and a write-back or a command write takes its cycle in
+any case, so the write request leaves from registers and only its cancellation, which goes to a register, comes late.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -417,15 +466,16 @@ Floorplan
 
 The block is a rectangle of about 2:1, long east to west. The core follows from a utilization of 52%, counted as the
 standard-cell area of the netlist that enters the floorplan (scan flip-flops and tie cells included, before tree and
-repair buffers) plus the macro area (1,030,782 um2), over the core area. The first synthesis with 4 cache entries
-enters the floorplan with 544,970 um2 of cells, so the core is 2,411.5 by 1,255.0 um (3.03 mm2, 52.1%) and the die,
-with the core 10.08 um in from the west and east edges and 11.34 um from the south and north edges, is 2,431.7 by
+repair buffers) plus the macro area (1,030,782 um2), over the core area. The re-pipelined RTL with 4 cache entries
+enters the floorplan with 620,835 um2 of cells, so the core is 2,531.5 by 1,255.0 um (3.18 mm2, 52.0%) and the die,
+with the core 10.08 um in from the west and east edges and 11.34 um from the south and north edges, is 2,551.7 by
 1,277.6 um. The outline is fixed at RTL freeze.
 
-The width is the west zone (400 um), the two macro columns with the passage and their halos, and an east zone of
-362 um. The plan's estimate of 600,000 um2 of cells gave 460 um of east zone. The smaller netlist and the 52% target
-give 362 um, which leaves the east zone about 64% full before the tree and repair. Each cache entry above 4 adds about
-26,000 um2 and 50 um of east zone.
+The width is the west zone (300 um), the two macro columns with the passage and their halos, and an east zone of
+582 um. The front end fills about a quarter of the west zone, so 100 um of the plan's 400 um went east. The cache,
+shifter, stream and write-back registers hold about 400,000 um2 after scan replacement, which fills about two thirds
+of the east zone before the tree and repair. At 362 um they spilled into the west zone and the channels, and their
+paths crossed the die twice. Each cache entry above 4 adds about 26,000 um2 and 50 um of east zone.
 
 Positions count from the core's south-west corner. Macro rows snap to the 3.78 um row grid, so the channels are
 111.8 um, the gaps 9.74 um and the north band 187.4 um.
@@ -476,13 +526,13 @@ Positions count from the core's south-west corner. Macro rows snap to the 3.78 u
 
 Each macro row has its pin edge facing a routing channel, and the two ways of each bitmap word face each other across
 the channel with the same x origin, so bit j of way 0 and way 1 meet in the middle of the channel. In x, the west zone
-is 400 um wide and holds the front end. The macro field starts at x = 420 um with two macros a row and a 40 um
-passage between them (x = 1,204 to 1,244 um) that carries clock and control wiring north and south. The east zone
-holds the cache, shifter and stream. Rows 5 and 6 end at x = 1,661 um, so channel C opens east into the east zone.
+is 300 um wide and holds the front end. The macro field starts at x = 320 um with two macros a row and a 40 um
+passage between them (x = 1,104.6 to 1,144.8 um) that carries clock and control wiring north and south. The east zone
+holds the cache, shifter and stream. Rows 5 and 6 end at x = 1,561 um, so channel C opens east into the east zone.
 Macro halos are 20 um, and the channels get soft blockages at their mouths.
 
 The rows stack to 6 x 118.78 + 3 x 111.8 + 2 x 9.74 + 187.4 = 1,255.0 um, the core height. Two macros of 784.48 um
-and the passage take x = 420 to 2,029.0 um, and a 20 um halo brings the east zone's west edge to 2,049 um.
+and the passage take x = 320.2 to 1,929.3 um, and a 20 um halo brings the east zone's west edge to 1,949.3 um.
 
 Scan chains 0 to 6 run on ``clk`` in bands from south to north, with ``scan_in[n]`` and ``scan_out[n]``. Chain 7
 runs on ``clk_axi``.

@@ -100,7 +100,9 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
      - MPDU lengths 1 to 40 at both 4-byte positions, a 4-byte MPDU that passes, corrupt delimiters of every kind
        with resynchronization, garbage between subframes, FCS errors on every frame kind, cut MPDUs, a delimiter in
        the last bytes of a PPDU, padding other than delimiters, ``phy_valid`` gaps, single-word PPDUs, valid words and
-       end words outside PPDUs, MPDUs of 11,454 and 16,383 bytes, and a start without an end.
+       end words outside PPDUs, MPDUs of 11,454 and 16,383 bytes, and a start without an end. Starts without an end
+       also cut an eligible 400-byte MPDU after 4 to 12 words, and the new PPDU's two minimum MPDUs, at byte 4 or 8,
+       must both update their window.
      - none
    * - ``+test=updates``
      - Window sizes 1 to 256, the update rule at d = 0, N - 1, N, N + 1, 2047, 2048 and 4095, back-to-back minimum

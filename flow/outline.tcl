@@ -35,11 +35,12 @@ set gap 10.0
 set north_band 190.0
 
 # East zone width follows the window cache
-# With 4 entries the cache, shifter and stream hold about 370,000 um2 of cells after scan replacement, which 462 um
-# takes at 64% before the tree and repair. The die then keeps the width that 52% utilization gave it. Each further
-# entry adds about 26,000 um2 of cells and gets 50 um.
+# With 4 entries the re-pipelined RTL enters the floorplan with 620,835 um2 of cells (scan flip-flops and ties
+# included), so 582 um of east zone brings the cells and macros to 52% of the core. The cache, shifter, stream and
+# write-back registers then fill about two thirds of the east zone before the tree and repair. Each further entry
+# adds about 26,000 um2 of cells and gets 50 um.
 set cache_entries $::env(CACHE_ENTRIES)
-set east_zone [expr {462.0 + 50.0 * ($cache_entries - 4)}]
+set east_zone [expr {582.0 + 50.0 * ($cache_entries - 4)}]
 
 # Macro columns, from the core's west edge
 set west_x [snap [expr {$west_zone + $halo}] $site_width]

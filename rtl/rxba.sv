@@ -79,6 +79,7 @@ module rxba #(
   logic        mpdu_closes;
   logic        marked_valid;
   logic [63:0] marked_data;
+  logic [63:0] marked_bytes;
   logic [7:0]  marked_user;
   logic [7:0]  marked_enable;
   logic        marked_first;
@@ -201,6 +202,7 @@ module rxba #(
     .mpdu_closes      (mpdu_closes),
     .marked_valid     (marked_valid),
     .marked_data      (marked_data),
+    .marked_bytes     (marked_bytes),
     .marked_user      (marked_user),
     .marked_enable    (marked_enable),
     .marked_first     (marked_first),
@@ -237,6 +239,7 @@ module rxba #(
     .rst_sync_n     (core_rst_sync_n),
     .marked_valid   (marked_valid),
     .marked_data    (marked_data),
+    .marked_bytes   (marked_bytes),
     .marked_user    (marked_user),
     .marked_enable  (marked_enable),
     .marked_first   (marked_first),
@@ -286,6 +289,7 @@ module rxba #(
     .rst_async_n           (core_rst_async_n),
     .rst_sync_n            (core_rst_sync_n),
     .scan_en               (scan_en),
+    .rx_start              (rx_start),
     .fe_ppdu_start         (fe_ppdu_start),
     .fe_ppdu_end           (fe_ppdu_end),
     .fe_hdr_valid          (fe_hdr_valid),

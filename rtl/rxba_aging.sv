@@ -28,8 +28,9 @@ module rxba_aging #(
   input  logic [CACHE_ENTRIES-1:0][7:0] entry_age,
   input  logic                          fill_in_flight,
   input  logic [8:0]                    fill_id,
-  input  logic                          miss_found,
-  input  logic [8:0]                    miss_id,
+  input  logic                          compare_valid,
+  input  logic [1:0]                    compare_found,
+  input  logic [7:0]                    compare_set,
   input  logic                          writeback,
   input  logic [8:0]                    writeback_id,
   input  logic                          command_write,
@@ -68,6 +69,8 @@ module rxba_aging #(
   logic [1:0]                      way_write;
   logic [1:0]                      write_cancel;
   logic [1:0]                      write_live;
+  logic [1:0]                      write_early;
+  logic [1:0]                      fill_started;
   logic [1:0]                      way_filling;
   logic                            last_set;
   logic                            next_read;
@@ -95,11 +98,14 @@ module rxba_aging #(
       tick_count <= tick_count + 20'd1;
   end
 
-  // a row is filling from the compare of its miss until the fill commits
+  // A row is filling from the compare of its miss until the fill commits. The compare is taken as a fill whether it
+  // hits or not, so the cache compare stays off this path. A hit is harmless, because a cached row is judged by its
+  // entry, and a row pending a write is not cached. No lookup compares in a decide cycle, since the read two cycles
+  // before was the sweep's own, so the decision needs only the fills already in flight.
   always_comb begin
     for (int way = 0; way < 2; way++) begin
-      way_filling[way] = (fill_in_flight && fill_id == {way[0], aging_set})
-                      || (miss_found && miss_id == {way[0], aging_set});
+      fill_started[way] = fill_in_flight && fill_id == {way[0], aging_set};
+      way_filling[way]  = fill_started[way] || (compare_found[way] && compare_set == aging_set);
     end
   end
 
@@ -117,7 +123,7 @@ module rxba_aging #(
       if (way_cached[way])
         way_skip[way] = (way_match[way] & entry_in_flight) != '0;
       else
-        way_skip[way] = way_filling[way];
+        way_skip[way] = fill_started[way];
       way_advance[way] = sweep == SWEEP_DECIDE && row_valid[way] && !way_skip[way] && way_age[way] != 8'd255;
       way_new_age[way] = way_age[way] + 8'd1;
       way_timeout[way] = way_advance[way] && cfg_age_limit != 8'd0 && way_new_age[way] == cfg_age_limit;
@@ -140,17 +146,20 @@ module rxba_aging #(
                        || (command_write && command_write_id == {way[0], aging_set})
                        || way_filling[way];
     end
-    write_live = write_pending & ~write_cancel;
+    write_live  = write_pending & ~write_cancel;
+    write_early = write_pending & ~fill_started;
   end
 
-  // request the memories
-  assign last_set    = aging_set == 8'd255;
-  assign next_read   = sweep == SWEEP_DECIDE && way_write == 2'b00 && !last_set;
+  // The next set is read in every decide cycle, and the read is wasted when the set needs a write. An age write
+  // waits while a lookup compares, and a write-back or command write takes its cycle anyway, so the memory requests
+  // depend on registers alone.
+  assign last_set      = aging_set == 8'd255;
+  assign next_read     = sweep == SWEEP_DECIDE && !last_set;
   assign aging_read    = sweep == SWEEP_READ || next_read;
   assign aging_address = sweep == SWEEP_DECIDE ? aging_set + 8'd1 : aging_set;
-  assign aging_write = sweep == SWEEP_WRITE && write_live != 2'b00;
-  assign aging_way   = !write_live[0];
-  assign aging_age   = write_live[0] ? write_age[0] : write_age[1];
+  assign aging_write   = sweep == SWEEP_WRITE && !compare_valid && write_early != 2'b00;
+  assign aging_way     = !write_early[0];
+  assign aging_age     = write_early[0] ? write_age[0] : write_age[1];
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -262,5 +271,11 @@ module rxba_aging #(
   end
 
   assign core_timeout_id = queue_id[0];
+
+  // protocol rules
+`ifndef __ICARUS__
+  no_compare_in_decide : assert property (@(posedge clk) disable iff (!rst_async_n)
+    sweep == SWEEP_DECIDE |-> !compare_valid);
+`endif
 
 endmodule

@@ -9,10 +9,13 @@ module rxba_agreement_lookup (
   input  logic [3:0]       hdr_tid,
   output logic [7:0]       hdr_set,
 
-  input  logic             key_load,
-  input  logic [47:0]      key_ta,
-  input  logic [3:0]       key_tid,
-  input  logic [7:0]       key_set,
+  input  logic [47:0]      lookup_ta,
+  input  logic [3:0]       lookup_tid,
+  input  logic [7:0]       lookup_set,
+  input  logic             command_read,
+  input  logic [47:0]      command_ta,
+  input  logic [3:0]       command_tid,
+  input  logic [7:0]       command_set,
   input  logic [1:0]       agr_read,
   input  logic [1:0]       state_read,
 
@@ -22,6 +25,7 @@ module rxba_agreement_lookup (
   input  logic [27:0]      state_way1_data,
 
   output logic [1:0]       row_valid,
+  output logic [1:0]       row_match,
   output logic             found,
   output logic             found_way,
   output logic [8:0]       found_id,
@@ -40,11 +44,11 @@ module rxba_agreement_lookup (
   logic [27:0]      state_row1;
   logic [1:0][52:0] agr_row;
   logic [1:0][27:0] state_row;
-  logic [1:0]       row_match;
   logic [7:0]       compare_set;
   logic [47:0]      issue_ta;
   logic [3:0]       issue_tid;
   logic [7:0]       issue_set;
+  logic             issue_command;
   logic [47:0]      compare_ta;
   logic [3:0]       compare_tid;
 
@@ -52,14 +56,16 @@ module rxba_agreement_lookup (
   assign hdr_set = hdr_ta[7:0] ^ hdr_ta[15:8] ^ hdr_ta[23:16] ^ hdr_ta[31:24] ^ hdr_ta[39:32] ^ hdr_ta[47:40]
                  ^ {hdr_tid, hdr_tid};
 
-  // note which macros were read
+  // note which macros were read, and for whom
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       agr_read_last   <= '0;
       state_read_last <= '0;
+      issue_command   <= 1'b0;
     end else begin
       agr_read_last   <= agr_read;
       state_read_last <= state_read;
+      issue_command   <= command_read;
     end
   end
 
@@ -111,16 +117,15 @@ module rxba_agreement_lookup (
   assign agr_row   = {agr_row1, agr_row0};
   assign state_row = {state_row1, state_row0};
 
-  // carry the compare key to the capture cycle
+  // The lookup key is sampled in every cycle, so it needs no enable from the late accept decision. A command read
+  // takes the command's own fields, which stay put until the command ends.
   always_ff @(posedge clk) begin
-    if (key_load) begin
-      issue_ta  <= key_ta;
-      issue_tid <= key_tid;
-      issue_set <= key_set;
-    end
-    compare_ta  <= issue_ta;
-    compare_tid <= issue_tid;
-    compare_set <= issue_set;
+    issue_ta    <= lookup_ta;
+    issue_tid   <= lookup_tid;
+    issue_set   <= lookup_set;
+    compare_ta  <= issue_command ? command_ta : issue_ta;
+    compare_tid <= issue_command ? command_tid : issue_tid;
+    compare_set <= issue_command ? command_set : issue_set;
   end
 
   // compare both ways

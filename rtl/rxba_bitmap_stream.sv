@@ -21,9 +21,13 @@ module rxba_bitmap_stream #(
   output logic                          header_ignore,
   output logic                          header_hold,
   output logic                          header_flush,
+  output logic                          accept_hold_next,
+  output logic                          ppdu_open_next,
+  output logic                          header_ignore_next,
   output logic                          stream_idle,
 
   output logic [CACHE_ENTRIES-1:0]      cache_select,
+  output logic [CACHE_ENTRIES-1:0][3:0] cache_read,
   output logic [1:0]                    cache_word,
   input  logic [63:0]                   cache_data,
   input  logic [8:0]                    cache_id,
@@ -76,12 +80,28 @@ module rxba_bitmap_stream #(
   logic [1:0]                prefetch_stage;
 
   logic                      buffer_clk;
+  logic                      buffer_window_clk;
+  logic                      read_from_cache;
+  logic                      leave_run;
+  logic                      word_step;
+  logic [1:0]                word_next;
+  logic                      run_first_next;
+  logic [CACHE_ENTRIES-1:0]  remaining_entries_next;
+  logic [CACHE_ENTRIES-1:0]  current_entry_next;
+  logic                      current_from_buffer_next;
+  logic [CACHE_ENTRIES-1:0]  entry_listed_next;
+  logic [CACHE_ENTRIES-1:0]  slot_entries_next;
+  logic [CACHE_ENTRIES-1:0]  cache_select_next;
+  logic                      from_cache_next;
   logic [255:0]              buffer_window;
   logic [8:0]                buffer_id;
   logic [8:0]                pending_id;
   logic [11:0]               buffer_start;
 
   logic                      stage_valid;
+  logic [63:0]               stage_cache_data;
+  logic [63:0]               stage_buffer_data;
+  logic                      stage_from_cache;
   logic [63:0]               stage_data;
   logic                      stage_first;
   logic                      stage_last;
@@ -94,6 +114,12 @@ module rxba_bitmap_stream #(
   logic                      late_start;
   logic                      undecided_start;
   logic                      resolve_late;
+  logic                      decide_next;
+  logic                      stream_exists_next;
+  logic [2:0]                undecided_count_next;
+  logic                      ppdu_late_next;
+  logic                      ppdu_undecided_next;
+  logic                      resolve_late_next;
   logic                      list_clear;
   logic                      commit_listed;
   logic                      commit_takes_slot;
@@ -141,6 +167,38 @@ module rxba_bitmap_stream #(
   assign header_flush  = resolve_late || ppdu_restart;
   assign stream_idle   = mode == MODE_IDLE && !ppdu_open && !fe_ppdu_start;
 
+  // judge the open PPDU
+  always_comb begin
+    ppdu_open_next      = fe_ppdu_start ? !fe_ppdu_end : ppdu_open && !fe_ppdu_end;
+    ppdu_late_next      = ppdu_late;
+    ppdu_undecided_next = ppdu_undecided;
+    if (fe_ppdu_start) begin
+      ppdu_late_next      = late_start;
+      ppdu_undecided_next = undecided_start;
+    end else if (fe_ppdu_end) begin
+      ppdu_undecided_next = 1'b0;
+    end else if (decide_now) begin
+      ppdu_late_next      = ppdu_late || (ppdu_undecided && stream_exists);
+      ppdu_undecided_next = 1'b0;
+    end
+
+    if (decide_now)
+      undecided_count_next = '0;
+    else if (undecided_start)
+      undecided_count_next = undecided_count + 3'd1;
+    else
+      undecided_count_next = undecided_count;
+  end
+
+  // The scoreboard registers its accept decision a cycle ahead, so it takes the next values of the header gates. A
+  // stream decision comes in the cycle after the last settle cycle. A commit to an empty list always appends, so
+  // the list compare is not needed to know that a stream exists.
+  assign decide_next        = mode == MODE_SETTLE && mode_count == 2'd3;
+  assign stream_exists_next = !list_clear && (list_count != 5'd0 || commit_listed);
+  assign resolve_late_next  = decide_next && stream_exists_next && undecided_count_next != 3'd0;
+  assign accept_hold_next   = (ppdu_undecided_next && !decide_next) || resolve_late_next;
+  assign header_ignore_next = ppdu_late_next || (resolve_late_next && ppdu_undecided_next);
+
   // track the open PPDU
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -150,22 +208,10 @@ module rxba_bitmap_stream #(
       undecided_count <= '0;
       commit_ignore   <= '0;
     end else begin
-      if (fe_ppdu_start) begin
-        ppdu_open      <= !fe_ppdu_end;
-        ppdu_late      <= late_start;
-        ppdu_undecided <= undecided_start;
-      end else if (fe_ppdu_end) begin
-        ppdu_open      <= 1'b0;
-        ppdu_undecided <= 1'b0;
-      end else if (decide_now) begin
-        ppdu_late      <= ppdu_late || (ppdu_undecided && stream_exists);
-        ppdu_undecided <= 1'b0;
-      end
-
-      if (decide_now)
-        undecided_count <= '0;
-      else if (undecided_start)
-        undecided_count <= undecided_count + 3'd1;
+      ppdu_open       <= ppdu_open_next;
+      ppdu_late       <= ppdu_late_next;
+      ppdu_undecided  <= ppdu_undecided_next;
+      undecided_count <= undecided_count_next;
 
       // updates of an abandoned PPDU that still commit are not listed
       if (ppdu_restart && !ppdu_late && !ppdu_undecided)
@@ -181,7 +227,6 @@ module rxba_bitmap_stream #(
   assign slot_from_cache = slot_entries != '0;
   assign uncached_slots  = ~list_cached & ((16'd1 << list_count) - 16'd1);
   assign first_slot      = lowest_slot(remaining_slots);
-  assign prefetch        = mode == MODE_RUN && word == 2'd1 && remaining_entries == '0 && remaining_slots != '0;
   assign last_slot       = mode == MODE_RUN && word == 2'd3 && remaining_entries == '0 && !next_from_buffer;
   assign list_clear      = last_slot || (decide_now && !stream_exists) || (ppdu_restart && !ppdu_late && !ppdu_undecided);
 
@@ -202,6 +247,16 @@ module rxba_bitmap_stream #(
 
   always_ff @(posedge clk) begin
     prefetch_id <= next_prefetch_id;
+  end
+
+  // Decide in word 0 whether word 1 reads a row, so the read request also leaves from a register. The bitmap after
+  // the current one is uncached when no listed entry remains once this word's entry is taken.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      prefetch <= 1'b0;
+    else
+      prefetch <= mode == MODE_RUN && word == 2'd0 && !(decide_now && !stream_exists)
+               && (slot_entries & ~first_entry) == '0 && next_slots != '0;
   end
 
   assign row_read    = prefetch;
@@ -334,9 +389,8 @@ module rxba_bitmap_stream #(
   );
 
   always_ff @(posedge buffer_clk) begin
-    buffer_window <= row_window;
-    buffer_start  <= row_start[pending_id[8]];
-    buffer_id     <= pending_id;
+    buffer_start <= row_start[pending_id[8]];
+    buffer_id    <= pending_id;
   end
 
   always_ff @(posedge clk) begin
@@ -344,10 +398,72 @@ module rxba_bitmap_stream #(
       pending_id <= prefetch_id;
   end
 
-  // read one word of the current bitmap
-  assign cache_select = word == 2'd0 ? first_entry : current_entry;
-  assign cache_word   = word;
-  assign buffer_word  = buffer_window[{word, 6'd0} +: 64];
+  // The buffer shifts down one word in every cycle of the run, so the word being sent is always its lowest. That
+  // keeps the word select off the buffer, which sits near the capture banks. A row is loaded in word 3 of the bitmap
+  // before its own, so no shift meets a load.
+  rxba_clock_gate u_buffer_window_gate (
+    .clk         (clk),
+    .enable      (prefetch_stage[1] || mode == MODE_RUN),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_window_clk)
+  );
+
+  always_ff @(posedge buffer_window_clk) begin
+    if (prefetch_stage[1])
+      buffer_window <= row_window;
+    else
+      buffer_window <= buffer_window >> 64;
+  end
+
+  assign buffer_word = buffer_window[63:0];
+
+  // Register the cache read selects from the next schedule values, so the 64-bit read multiplexers of the entries
+  // and the stage multiplexer get one-hot selects straight from flip-flops.
+  assign leave_run = decide_now && !stream_exists;
+  assign word_step = mode == MODE_RUN && !leave_run && word == 2'd0;
+
+  always_comb begin
+    word_next = word;
+    if (mode == MODE_SETTLE && mode_count == 2'd3)
+      word_next = 2'd0;
+    else if (mode == MODE_RUN && !leave_run)
+      word_next = word + 2'd1;
+
+    run_first_next = run_first;
+    if (mode == MODE_SETTLE && mode_count == 2'd3)
+      run_first_next = 1'b1;
+    else if (mode == MODE_RUN)
+      run_first_next = 1'b0;
+
+    remaining_entries_next   = word_step ? slot_entries & ~first_entry : remaining_entries;
+    current_entry_next       = word_step ? first_entry : current_entry;
+    current_from_buffer_next = word_step ? !slot_from_cache : current_from_buffer;
+
+    entry_listed_next = entry_listed;
+    if (list_clear)
+      entry_listed_next = '0;
+    else if (commit)
+      entry_listed_next = (entry_listed & ~commit_entry) | (commit_takes_slot ? commit_entry : '0);
+
+    slot_entries_next = run_first_next ? entry_listed_next : remaining_entries_next;
+    cache_select_next = word_next == 2'd0 ? lowest_entry(slot_entries_next) : current_entry_next;
+    from_cache_next   = word_next == 2'd0 ? slot_entries_next != '0 : !current_from_buffer_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      cache_select    <= '0;
+      cache_read      <= '0;
+      read_from_cache <= 1'b0;
+    end else begin
+      cache_select    <= cache_select_next;
+      read_from_cache <= from_cache_next;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++)
+        cache_read[entry] <= cache_select_next[entry] ? 4'd1 << word_next : 4'd0;
+    end
+  end
+
+  assign cache_word = word;
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
@@ -361,17 +477,22 @@ module rxba_bitmap_stream #(
     end
   end
 
+  // The cache word and the buffer word are staged apart, each near its source, and the output register chooses.
+  // A single stage register sat between the buffer and the cache and was far from both.
   always_ff @(posedge clk) begin
-    if ((word == 2'd0 && slot_from_cache) || (word != 2'd0 && !current_from_buffer)) begin
-      stage_data <= cache_data;
-      stage_id   <= cache_id;
-      stage_ssn  <= cache_start;
+    stage_cache_data  <= cache_data;
+    stage_buffer_data <= buffer_word;
+    stage_from_cache  <= read_from_cache;
+    if (read_from_cache) begin
+      stage_id  <= cache_id;
+      stage_ssn <= cache_start;
     end else begin
-      stage_data <= buffer_word;
-      stage_id   <= buffer_id;
-      stage_ssn  <= buffer_start;
+      stage_id  <= buffer_id;
+      stage_ssn <= buffer_start;
     end
   end
+
+  assign stage_data = stage_from_cache ? stage_cache_data : stage_buffer_data;
 
   // drive the pins from the output registers
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -404,5 +525,12 @@ module rxba_bitmap_stream #(
         cnt_stream_overflow <= cnt_stream_overflow + 16'd1;
     end
   end
+
+  // protocol rules
+`ifndef __ICARUS__
+  read_select_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
+    cache_select == (word == 2'd0 ? first_entry : current_entry)
+    && read_from_cache == ((word == 2'd0 && slot_from_cache) || (word != 2'd0 && !current_from_buffer)));
+`endif
 
 endmodule

@@ -20,6 +20,7 @@ module rxba_config #(
   output logic                          command_read,
   output logic                          command_write,
   output logic                          command_exclusive,
+  output logic                          command_exclusive_next,
   output logic                          command_add,
   output logic                          command_way,
   output logic [7:0]                    command_set,
@@ -75,6 +76,8 @@ module rxba_config #(
   logic                       modify;
   logic                       finish;
   logic                       response_clear;
+  logic [1:0][CACHE_ENTRIES-1:0] way_entry_match;
+  logic [1:0][27:0]           way_state;
   logic [CACHE_ENTRIES-1:0]   entry_match;
   logic [27:0]                cached_state;
   logic [2:0]                 decide_result;
@@ -109,18 +112,22 @@ module rxba_config #(
   // ADD and DELETE start only while the block is quiet
   assign command_read      = step == STEP_WAIT && command_op != 2'd0 && (!modify || quiet);
   assign command_write     = step == STEP_WRITE;
-  assign command_exclusive = modify && (step == STEP_ACCESS || step == STEP_DECIDE || step == STEP_WRITE);
   assign command_add       = command_op == OP_ADD;
 
-  // find a cached copy of the agreement
-  always_comb begin
-    cached_state = {row_age[found_way], row_size_m1[found_way], row_start[found_way]};
-    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-      entry_match[entry] = entry_valid[entry] && entry_id[entry] == found_id;
-      if (entry_match[entry])
-        cached_state = {entry_age[entry], entry_size_m1[entry], entry_start[entry]};
+  // find a cached copy of the agreement, for both ways before the way is known
+  for (genvar way = 0; way < 2; way++) begin : g_way
+    always_comb begin
+      way_state[way] = {row_age[way], row_size_m1[way], row_start[way]};
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        way_entry_match[way][entry] = entry_valid[entry] && entry_id[entry] == {way[0], found_id[7:0]};
+        if (way_entry_match[way][entry])
+          way_state[way] = {entry_age[entry], entry_size_m1[entry], entry_start[entry]};
+      end
     end
   end
+
+  assign entry_match  = way_entry_match[found_way];
+  assign cached_state = way_state[found_way];
 
   assign entry_drop = step == STEP_DECIDE && command_op == OP_DELETE && found ? entry_match : '0;
 
@@ -163,11 +170,20 @@ module rxba_config #(
                || (step == STEP_DECIDE && !decide_write)
                || (step == STEP_WRITE && command_grant);
 
+  // An ADD or DELETE holds the memories from its read to its write. The flag is registered from the next step, so
+  // the lookup accept can be decided a cycle ahead.
+  assign command_exclusive_next = modify && ((step == STEP_WAIT && command_read && command_grant)
+                                          || step == STEP_ACCESS
+                                          || (step == STEP_DECIDE && decide_write)
+                                          || (step == STEP_WRITE && !command_grant));
+
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      step        <= STEP_IDLE;
-      command_way <= 1'b0;
+      step              <= STEP_IDLE;
+      command_way       <= 1'b0;
+      command_exclusive <= 1'b0;
     end else begin
+      command_exclusive <= command_exclusive_next;
       case (step)
         STEP_IDLE: begin
           if (accept)

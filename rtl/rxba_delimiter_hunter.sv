@@ -15,6 +15,7 @@ module rxba_delimiter_hunter (
   output logic        mpdu_closes,
   output logic        marked_valid,
   output logic [63:0] marked_data,
+  output logic [63:0] marked_bytes,
   output logic [7:0]  marked_user,
   output logic [7:0]  marked_enable,
   output logic        marked_first,
@@ -90,6 +91,7 @@ module rxba_delimiter_hunter (
   logic        open_after;
   logic [3:0]  lower_enable;
   logic [3:0]  upper_enable;
+  logic [7:0]  byte_enable;
   logic        cut;
   logic        delimiter_error;
 
@@ -133,6 +135,7 @@ module rxba_delimiter_hunter (
   assign upper_remainder = lower_starts ? lower_length[1:0] : remainder;
   assign lower_enable    = left_zero ? 4'b0000 : (left_one ? last_quad_enable(remainder) : 4'b1111);
   assign upper_enable    = !upper_in_mpdu ? 4'b0000 : (upper_closes ? last_quad_enable(upper_remainder) : 4'b1111);
+  assign byte_enable     = rx_inside ? {upper_enable, lower_enable} : 8'd0;
 
   // Tell the header parser where MPDUs open and close
   assign lower_opens = rx_inside & lower_starts;
@@ -192,7 +195,7 @@ module rxba_delimiter_hunter (
       fe_ppdu_end   <= 1'b0;
     end else begin
       marked_valid  <= rx_valid;
-      marked_enable <= rx_inside ? {upper_enable, lower_enable} : 8'd0;
+      marked_enable <= byte_enable;
       marked_first  <= rx_inside & ((first_now & !left_zero) | lower_starts);
       marked_last   <= mpdu_closes;
       marked_fail   <= rx_inside & (cut | (left_one & short_mpdu) | (lower_single & (lower_length < 14'd4)));
@@ -201,9 +204,13 @@ module rxba_delimiter_hunter (
     end
   end
 
+  // The CRC engines take the word with the bytes outside the MPDU zeroed. They are zeroed here, so the mask and its
+  // fan-out into every parity tree stay out of the CRC step.
   always_ff @(posedge clk) begin
     marked_data <= rx_data;
     marked_user <= rx_user;
+    for (int i = 0; i < 8; i++)
+      marked_bytes[8 * i +: 8] <= rx_data[8 * i +: 8] & {8{byte_enable[i]}};
   end
 
   // Count delimiter errors

@@ -6,6 +6,7 @@ module rxba_fcs_check (
   input  logic        rst_sync_n,
   input  logic        marked_valid,
   input  logic [63:0] marked_data,
+  input  logic [63:0] marked_bytes,
   input  logic [7:0]  marked_user,
   input  logic [7:0]  marked_enable,
   input  logic        marked_first,
@@ -86,17 +87,11 @@ module rxba_fcs_check (
     return row;
   endfunction
 
-  logic [63:0] masked_data;
   logic [31:0] data_term;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++)
-      masked_data[8 * i +: 8] = marked_data[8 * i +: 8] & {8{marked_enable[i]}};
-  end
 
   for (genvar j = 0; j < 32; j++) begin : gen_data_term
     localparam logic [63:0] ROW = data_row(5'(j));
-    assign data_term[j] = ^(ROW & masked_data);
+    assign data_term[j] = ^(ROW & marked_bytes);
   end
 
   // Count the zero bytes after the MPDU's end in its last word

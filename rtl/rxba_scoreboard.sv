@@ -10,6 +10,7 @@ module rxba_scoreboard #(
   input  logic        rst_sync_n,
   input  logic        scan_en,
 
+  input  logic        rx_start,
   input  logic        fe_ppdu_start,
   input  logic        fe_ppdu_end,
   input  logic        fe_hdr_valid,
@@ -64,15 +65,16 @@ module rxba_scoreboard #(
     logic [7:0]  set_index;
   } step_t;
 
-  // window step for one candidate source
-  function automatic step_t window_step(input logic [11:0] sn, input logic [11:0] start, input logic [7:0] size_m1);
+  // window step, with the last sequence number of the window (start plus size minus 1) given
+  function automatic step_t window_step(input logic [11:0] sn, input logic [11:0] start, input logic [11:0] last,
+                                        input logic [7:0] size_m1);
     step_t       result;
     logic [11:0] distance;
     logic [11:0] shift;
     logic        in_window;
     logic        advance;
     distance          = sn - start;
-    shift             = distance - {4'd0, size_m1};
+    shift             = sn - last;
     in_window         = distance <= {4'd0, size_m1};
     advance           = !in_window && !distance[11];
     result.start      = advance ? sn - {4'd0, size_m1} : start;
@@ -95,8 +97,9 @@ module rxba_scoreboard #(
   logic                            pending_pass;
   logic                            verdict_to_update;
   logic                            verdict_to_pending;
-  logic [2:0]                      restart_delay;
+  logic [3:0]                      restart_delay;
   logic                            orphan_discard;
+  logic                            abandon_verdict;
 
   // lookup queue and acceptance
   logic [1:0]                      queue_count;
@@ -107,6 +110,14 @@ module rxba_scoreboard #(
   logic [1:0]                      accept_wait;
   logic                            header_arrives;
   logic                            can_accept;
+  logic                            accept_open;
+  logic                            update_free_next;
+  logic                            init_done_next;
+  logic                            accept_hold_next;
+  logic                            ppdu_open_next;
+  logic                            header_ignore_next;
+  logic                            header_ignore_early;
+  logic                            command_exclusive_next;
   logic                            accept_queue;
   logic                            accept_bypass;
   logic                            lookup_read;
@@ -126,15 +137,22 @@ module rxba_scoreboard #(
   logic [11:0]                     compare_sn;
   logic [CACHE_ENTRIES-1:0]        hit_entry;
   logic                            hit;
-  step_t                           step_way0;
-  step_t                           step_way1;
-  step_t [CACHE_ENTRIES-1:0]       step_entry;
+  logic [1:0][CACHE_ENTRIES-1:0]   way_hit;
+  logic [1:0][11:0]                way_start;
+  logic [1:0][11:0]                way_last;
+  logic [1:0][7:0]                 way_size_m1;
+  logic [11:0]                     step_sn;
+  logic [1:0][11:0]                step_way_start;
+  logic [1:0][11:0]                step_way_last;
+  logic [1:0][7:0]                 step_way_size_m1;
+  logic                            step_way;
+  logic                            update_step;
+  step_t [1:0]                     step_way_result;
   step_t                           step_chosen;
 
   logic                            update_valid;
   logic                            update_ready;
   logic                            update_fill;
-  logic                            update_victim_valid;
   logic [CACHE_ENTRIES-1:0]        update_entry;
   logic [8:0]                      update_id;
   logic [11:0]                     update_start;
@@ -148,14 +166,18 @@ module rxba_scoreboard #(
   logic                            update_free;
   logic                            coarse_load;
   logic [255:0]                    fill_window;
+  logic [255:0]                    hit_window;
   logic [255:0]                    shift_window_in;
   logic [255:0]                    shift_window_out;
+  logic [3:0][14:0]                shift_upper_stage;
+  logic [3:0][14:0]                shift_lower_stage;
 
   // cache entries
   logic [CACHE_ENTRIES-1:0]        entry_valid;
   logic [CACHE_ENTRIES-1:0][8:0]   entry_id;
   logic [CACHE_ENTRIES-1:0][255:0] entry_window;
   logic [CACHE_ENTRIES-1:0][11:0]  entry_start;
+  logic [CACHE_ENTRIES-1:0][11:0]  entry_last;
   logic [CACHE_ENTRIES-1:0][7:0]   entry_size_m1;
   logic [CACHE_ENTRIES-1:0][7:0]   entry_age;
   logic [CACHE_ENTRIES-1:0][RANK_BITS-1:0] entry_rank;
@@ -175,6 +197,7 @@ module rxba_scoreboard #(
   logic                            writeback;
   logic [8:0]                      writeback_id;
   logic [255:0]                    writeback_window;
+  logic [3:0][CACHE_ENTRIES-1:0]   update_word_entry;
   logic [27:0]                     writeback_state;
 
   // arbiter and macro pins
@@ -199,6 +222,9 @@ module rxba_scoreboard #(
   logic                            aging_grant;
   logic                            stream_read;
   logic                            higher_than_command;
+  logic                            other_busy;
+  logic                            command_free;
+  logic                            aging_free;
   logic                            command_read_grant;
   logic                            command_write_grant;
   logic                            aging_read_grant;
@@ -215,7 +241,6 @@ module rxba_scoreboard #(
   logic [31:0]                     state_write_data;
   logic [31:0]                     state_bit_mask;
   logic [3:0][63:0]                bitmap_write_data;
-  logic                            key_load;
 
   // macro outputs and capture banks, spare bits unread
   /* verilator lint_off UNUSEDSIGNAL */
@@ -235,6 +260,8 @@ module rxba_scoreboard #(
 
   // lookup results
   logic [1:0]                      row_valid;
+  logic [1:0]                      row_match;
+  logic [1:0]                      compare_found;
   logic                            found;
   logic                            found_way;
   logic [8:0]                      found_id;
@@ -250,7 +277,9 @@ module rxba_scoreboard #(
   logic                            stream_idle;
   logic                            quiet;
   logic [CACHE_ENTRIES-1:0]        cache_select;
+  logic [CACHE_ENTRIES-1:0][3:0]   cache_read;
   logic [1:0]                      cache_word;
+  logic [3:0][63:0]                cache_word_data;
   logic [63:0]                     cache_data;
   logic [8:0]                      cache_id;
   logic [11:0]                     cache_start;
@@ -287,12 +316,15 @@ module rxba_scoreboard #(
     end else begin
       verdict_seen  <= fe_vrd_valid && fe_vrd_hdr;
       verdict_pass  <= fe_vrd_ok;
-      restart_delay <= {restart_delay[1:0], ppdu_restart};
+      restart_delay <= {restart_delay[2:0], ppdu_restart};
     end
   end
 
-  // the last verdict of an abandoned PPDU arrives 3 cycles after the restart, so an update still waiting then is dropped
-  assign orphan_discard = restart_delay[2];
+  // The last verdict of a closed MPDU of an abandoned PPDU arrives 3 cycles after the restart, so an update still
+  // waiting then is dropped. The failing verdict of the MPDU that the restart cut arrives a cycle later, when its
+  // update is gone, and is never held for the new PPDU's first lookup.
+  assign orphan_discard  = restart_delay[2];
+  assign abandon_verdict = restart_delay[3];
 
   // accept one lookup every 4 cycles, once the last update has left
   assign update_has_verdict = update_verdict_seen || verdict_to_update;
@@ -302,15 +334,37 @@ module rxba_scoreboard #(
   assign update_free        = !update_valid || update_retire;
 
   assign header_arrives = fe_hdr_valid && core_init_done && !header_ignore;
-  assign can_accept     = core_init_done && !command_exclusive && accept_wait == 2'd0 && update_free
-                       && !header_hold && !header_flush;
-  assign accept_queue   = queue_count != 2'd0 && can_accept;
-  assign accept_bypass  = header_arrives && queue_count == 2'd0 && can_accept;
-  assign lookup_read    = accept_queue || accept_bypass;
-  assign lookup_set     = accept_queue ? queue_set[0] : hdr_set;
-  assign lookup_ta      = accept_queue ? queue_ta[0] : fe_hdr_ta;
-  assign lookup_tid     = accept_queue ? queue_tid[0] : fe_hdr_tid;
-  assign lookup_sn      = accept_queue ? queue_sn[0] : fe_hdr_sn;
+
+  // The lookup accept drives the address and enables of all 12 macros, so it is registered a cycle ahead from the
+  // next values of its conditions. A PPDU restart is known early from the stage 1 start (rx_start), which
+  // fe_ppdu_start follows by one cycle. Only the header and the queue act in the accept cycle.
+  assign init_done_next   = rst_sync_n && (core_init_done || (init_active && init_row == 8'd255));
+  assign update_free_next = compare_valid && found ? 1'b0
+                          : !update_valid || update_retire ? 1'b1
+                          : update_verdict_seen || verdict_to_update || (fe_vrd_valid && fe_vrd_hdr)
+                            || restart_delay[1];
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      accept_open         <= 1'b0;
+      header_ignore_early <= 1'b0;
+    end else begin
+      accept_open         <= init_done_next && !command_exclusive_next && !lookup_read && accept_wait <= 2'd1
+                          && update_free_next && !accept_hold_next && !(rx_start && ppdu_open_next);
+      header_ignore_early <= header_ignore_next;
+    end
+  end
+
+  assign can_accept    = accept_open;
+  assign accept_queue  = queue_count != 2'd0 && can_accept;
+  assign accept_bypass = fe_hdr_valid && !header_ignore_early && queue_count == 2'd0 && can_accept;
+  assign lookup_read   = accept_queue || accept_bypass;
+
+  // The queue head goes first whenever there is one, so the fields need not wait for the accept decision.
+  assign lookup_set     = queue_count != 2'd0 ? queue_set[0] : hdr_set;
+  assign lookup_ta      = queue_count != 2'd0 ? queue_ta[0] : fe_hdr_ta;
+  assign lookup_tid     = queue_count != 2'd0 ? queue_tid[0] : fe_hdr_tid;
+  assign lookup_sn      = queue_count != 2'd0 ? queue_sn[0] : fe_hdr_sn;
 
   assign enqueue     = header_arrives && !accept_bypass && !header_flush;
   assign queue_space = queue_count != 2'd2 || accept_queue;
@@ -332,7 +386,8 @@ module rxba_scoreboard #(
     end
   end
 
-  // queued headers are guarded by the count
+  // Queued headers are guarded by the count, so a header is written into its slot whether or not it is queued. That
+  // keeps the flush and bypass decisions off the enables of the header registers.
   always_ff @(posedge clk) begin
     if (accept_queue) begin
       queue_ta[0]  <= queue_ta[1];
@@ -340,7 +395,7 @@ module rxba_scoreboard #(
       queue_sn[0]  <= queue_sn[1];
       queue_set[0] <= queue_set[1];
     end
-    if (enqueue && queue_space) begin
+    if (fe_hdr_valid && queue_space) begin
       if (queue_count == 2'd0 || (queue_count == 2'd1 && accept_queue)) begin
         queue_ta[0]  <= fe_hdr_ta;
         queue_tid[0] <= fe_hdr_tid;
@@ -380,7 +435,7 @@ module rxba_scoreboard #(
 
   // a verdict belongs to the oldest looked-up MPDU that has none
   assign verdict_to_update  = verdict_seen && update_valid && !update_verdict_seen;
-  assign verdict_to_pending = verdict_seen && !verdict_to_update && !verdict_pending
+  assign verdict_to_pending = verdict_seen && !verdict_to_update && !verdict_pending && !abandon_verdict
                            && (read_valid || compare_valid || queue_count != 2'd0);
 
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -397,19 +452,46 @@ module rxba_scoreboard #(
     end
   end
 
-  // hit in the cache, or fill the victim
-  always_comb begin
-    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-      hit_entry[entry]  = entry_valid[entry] && entry_id[entry] == found_id;
-      step_entry[entry] = window_step(compare_sn, entry_start[entry], entry_size_m1[entry]);
+  // Hit in the cache, or fill the victim. Both ways are matched against the entries while the TA compare runs, and
+  // the way found only selects between them.
+  for (genvar way = 0; way < 2; way++) begin : g_way
+    always_comb begin
+      way_start[way]   = row_start[way];
+      way_last[way]    = row_start[way] + {4'd0, row_size_m1[way]};
+      way_size_m1[way] = row_size_m1[way];
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        way_hit[way][entry] = entry_valid[entry] && entry_id[entry] == {way[0], found_id[7:0]};
+        if (way_hit[way][entry]) begin
+          way_start[way]   = entry_start[entry];
+          way_last[way]    = entry_last[entry];
+          way_size_m1[way] = entry_size_m1[entry];
+        end
+      end
     end
-    hit       = hit_entry != '0;
-    step_way0 = window_step(compare_sn, row_start[0], row_size_m1[0]);
-    step_way1 = window_step(compare_sn, row_start[1], row_size_m1[1]);
-    step_chosen = found_way ? step_way1 : step_way0;
-    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-      if (hit_entry[entry])
-        step_chosen = step_entry[entry];
+  end
+
+  assign hit_entry = way_hit[found_way];
+  assign hit       = hit_entry != '0;
+
+  // Run the window step in the cycle after the compare, from the registered starts, ends and sizes of both ways and
+  // the sequence number, because behind the TA compare and the way select it does not fit the cycle. Each entry
+  // keeps the end of its window, and a memory row's end is added from the capture banks beside the TA compare, so
+  // the step has one subtraction in series. Both ways are stepped, and the way found selects the results.
+  always_comb begin
+    for (int way = 0; way < 2; way++)
+      step_way_result[way] = window_step(step_sn, step_way_start[way], step_way_last[way], step_way_size_m1[way]);
+  end
+
+  assign step_chosen = step_way_result[step_way];
+
+  // The step cycle and the victim write-back follow a found lookup by one cycle, so both leave from registers.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      update_step <= 1'b0;
+      writeback   <= 1'b0;
+    end else begin
+      update_step <= compare_valid && found;
+      writeback   <= compare_valid && found && !hit && (victim_entry & entry_valid) != '0;
     end
   end
 
@@ -442,15 +524,17 @@ module rxba_scoreboard #(
   always_ff @(posedge clk) begin
     if (compare_valid && found) begin
       update_fill         <= !hit;
-      update_victim_valid <= !hit && (victim_entry & entry_valid) != '0;
       update_entry        <= hit ? hit_entry : victim_entry;
       update_id           <= found_id;
-      update_start        <= step_chosen.start;
-      update_size_m1      <= row_size_m1[found_way];
-      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-        if (hit_entry[entry])
-          update_size_m1 <= entry_size_m1[entry];
-      end
+      step_sn             <= compare_sn;
+      step_way_start      <= way_start;
+      step_way_last       <= way_last;
+      step_way_size_m1    <= way_size_m1;
+      step_way            <= found_way;
+    end
+    if (update_step) begin
+      update_start   <= step_chosen.start;
+      update_size_m1 <= step_way_size_m1[step_way];
     end
   end
 
@@ -461,46 +545,116 @@ module rxba_scoreboard #(
     if (!rst_async_n)
       coarse_load <= 1'b0;
     else
-      coarse_load <= update_valid && !update_ready;
+      coarse_load <= update_step;
   end
 
-  // shift the window of the hit entry or of the memory row
-  always_comb begin
-    shift_window_in = fill_window;
-    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-      if (!update_fill && update_entry[entry])
-        shift_window_in = entry_window[entry];
-    end
-  end
+  // Shift the window of the hit entry or of the memory row, both held in the fill register. The hit entry's window
+  // is read in the step cycle, with each word's own copy of the entry select, so the shift stage starts from a
+  // register and no entry select reaches it.
+  for (genvar word = 0; word < 4; word++) begin : g_hit_word
+    logic [63:0] hit_word;
 
-  rxba_window_shifter u_shifter (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .prepare      (compare_valid),
-    .coarse_shift (step_chosen.coarse),
-    .clear_window (step_chosen.clear),
-    .fine_shift   (step_chosen.fine),
-    .set_enable   (step_chosen.set_enable),
-    .set_index    (step_chosen.set_index),
-    .load         (coarse_load),
-    .window_in    (shift_window_in),
-    .window_out   (shift_window_out)
-  );
-
-  // write back the victim the cycle after the miss is known
-  assign writeback = update_valid && !update_ready && update_fill && update_victim_valid;
-
-  always_comb begin
-    writeback_id     = '0;
-    writeback_window = '0;
-    writeback_state  = '0;
-    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
-      if (update_entry[entry]) begin
-        writeback_id     = entry_id[entry];
-        writeback_window = entry_window[entry];
-        writeback_state  = {entry_age[entry], entry_size_m1[entry], entry_start[entry]};
+    always_comb begin
+      hit_word = '0;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (update_word_entry[word][entry])
+          hit_word = hit_word | 64'(entry_window[entry] >> (64 * word));
       end
     end
+
+    assign hit_window[64 * word +: 64] = hit_word;
+  end
+
+  assign shift_window_in = fill_window;
+
+  // One shifter for each 64-bit word of the window, so every word has its own copy of the shift controls and the
+  // fine shift selects fan out to 64 bits, not 256. The stream reads a single word's output.
+  for (genvar word = 0; word < 4; word++) begin : gen_shifter
+    rxba_window_shifter #(
+      .WORD (word)
+    ) u_shifter (
+      .clk          (clk),
+      .scan_en      (scan_en),
+      .prepare      (update_step),
+      .coarse_shift (step_chosen.coarse),
+      .clear_window (step_chosen.clear),
+      .fine_shift   (step_chosen.fine),
+      .set_enable   (step_chosen.set_enable),
+      .set_index    (step_chosen.set_index),
+      .load         (coarse_load),
+      .window_in    (shift_window_in),
+      .upper_stage  (shift_upper_stage[word]),
+      .lower_stage  (shift_lower_stage[word]),
+      .window_out   (shift_window_out[64 * word +: 64])
+    );
+
+    if (word == 3) begin : gen_top
+      assign shift_upper_stage[word] = '0;
+    end else begin : gen_lower
+      assign shift_upper_stage[word] = shift_lower_stage[word + 1];
+    end
+  end
+
+  // read the victim for its write-back
+  always_comb begin
+    writeback_id    = '0;
+    writeback_state = '0;
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+      if (update_entry[entry]) begin
+        writeback_id    = entry_id[entry];
+        writeback_state = {entry_age[entry], entry_size_m1[entry], entry_start[entry]};
+      end
+    end
+  end
+
+  // Copy the victim's window in the compare cycle into a register beside the bitmap macros, and write it back from
+  // there in the next cycle. Read straight from the entries, the write data pulled the cache out of the east zone.
+  // No window is written in the compare cycle, so the copy is the one that the write-back takes. Each word keeps its
+  // own copies of the victim and update entry selects under its own clock gates, so that synthesis keeps them apart
+  // and each select drives 64 bits.
+  for (genvar word = 0; word < 4; word++) begin : gen_writeback_word
+    logic                     select_clk;
+    logic                     writeback_clk;
+    logic [CACHE_ENTRIES-1:0] word_victim;
+    logic [CACHE_ENTRIES-1:0] word_entry;
+    logic [63:0]              victim_word;
+    logic [63:0]              writeback_word;
+
+    rxba_clock_gate u_select_gate (
+      .clk         (clk),
+      .enable      (read_valid),
+      .test_enable (scan_en),
+      .gated_clk   (select_clk)
+    );
+
+    rxba_clock_gate u_writeback_gate (
+      .clk         (clk),
+      .enable      (compare_valid || command_exclusive),
+      .test_enable (scan_en),
+      .gated_clk   (writeback_clk)
+    );
+
+    // take the victim select that the compare cycle will hold
+    always_ff @(posedge select_clk) begin
+      word_victim <= victim_next;
+    end
+
+    always_comb begin
+      victim_word = '0;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (word_victim[entry])
+          victim_word = victim_word | 64'(entry_window[entry] >> (64 * word));
+      end
+    end
+
+    // An ADD clears the bitmap rows with this register, emptied while the command holds the memories.
+    always_ff @(posedge writeback_clk) begin
+      writeback_word <= command_exclusive ? 64'd0 : victim_word;
+      word_entry     <= hit ? hit_entry : victim_entry;
+    end
+
+    assign writeback_window[64 * word +: 64] = writeback_word;
+    assign update_word_entry[word]           = word_entry;
   end
 
   // pick an empty entry, else the least recently used one that is not the last listed
@@ -590,11 +744,13 @@ module rxba_scoreboard #(
     logic [8:0]   stored_id;
     logic [255:0] stored_window;
     logic [11:0]  stored_start;
+    logic [11:0]  stored_last;
     logic [7:0]   stored_size_m1;
 
     always_ff @(posedge entry_clk[entry]) begin
       stored_id      <= update_id;
       stored_start   <= update_start;
+      stored_last    <= update_start + {4'd0, update_size_m1};
       stored_size_m1 <= update_size_m1;
     end
 
@@ -605,19 +761,29 @@ module rxba_scoreboard #(
     assign entry_id[entry]      = stored_id;
     assign entry_window[entry]  = stored_window;
     assign entry_start[entry]   = stored_start;
+    assign entry_last[entry]    = stored_last;
     assign entry_size_m1[entry] = stored_size_m1;
   end
 
   // read a cached word for the stream, or the window still on its way to the entry
   assign cache_pending = (cache_select & window_write) != '0;
 
+  for (genvar word = 0; word < 4; word++) begin : g_cache_word
+    always_comb begin
+      cache_word_data[word] = '0;
+      for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
+        if (1'(cache_read[entry] >> word))
+          cache_word_data[word] = cache_word_data[word] | 64'(entry_window[entry] >> (64 * word));
+      end
+    end
+  end
+
   always_comb begin
-    cache_data  = '0;
+    cache_data  = cache_word_data[0] | cache_word_data[1] | cache_word_data[2] | cache_word_data[3];
     cache_id    = '0;
     cache_start = '0;
     for (int entry = 0; entry < CACHE_ENTRIES; entry++) begin
       if (cache_select[entry]) begin
-        cache_data  = cache_data | 64'(entry_window[entry] >> {cache_word, 6'd0});
         cache_id    = cache_id | entry_id[entry];
         cache_start = cache_start | entry_start[entry];
       end
@@ -626,13 +792,18 @@ module rxba_scoreboard #(
       cache_data = shift_window_out[{cache_word, 6'd0} +: 64];
   end
 
-  // arbitrate: lookup, write-back, stream, command, aging
-  assign stream_read         = row_read && !lookup_read && !writeback && !init_active;
-  assign higher_than_command = init_active || lookup_read || writeback || row_read;
-  assign command_grant       = !higher_than_command && (command_read || command_write);
-  assign aging_grant         = !higher_than_command && !command_read && !command_write && (aging_read || aging_write);
+  // Arbitrate: lookup, write-back, stream, command, aging. The other requests are decided among themselves from
+  // registers, and the lookup, whose accept is the latest signal, joins at the last gate. A stream read or a command
+  // write never meets a lookup (assertions below), so neither is gated by one.
+  assign stream_read         = row_read && !writeback && !init_active;
+  assign other_busy          = init_active || writeback || row_read;
+  assign command_free        = !other_busy && (command_read || command_write);
+  assign aging_free          = !other_busy && !command_read && !command_write && (aging_read || aging_write);
+  assign higher_than_command = other_busy || lookup_read;
+  assign command_grant       = command_free && !lookup_read;
+  assign aging_grant         = aging_free && !lookup_read;
   assign command_read_grant  = !higher_than_command && command_read;
-  assign command_write_grant = !higher_than_command && command_write;
+  assign command_write_grant = !other_busy && command_write;
   assign aging_read_grant    = !higher_than_command && !command_read && !command_write && aging_read;
   assign aging_write_grant   = !higher_than_command && !command_read && !command_write && aging_write;
 
@@ -654,10 +825,10 @@ module rxba_scoreboard #(
 
   always_comb begin
     for (int way = 0; way < 2; way++) begin
-      agr_read[way]     = lookup_read || command_read_grant || aging_read_grant;
+      agr_read[way]     = lookup_read || (command_free && command_read) || (aging_free && aging_read);
       agr_write[way]    = init_active || (command_write_grant && command_way == way[0]);
-      state_read[way]   = lookup_read || (stream_read && row_read_id[8] == way[0]) || command_read_grant
-                       || aging_read_grant;
+      state_read[way]   = lookup_read || (stream_read && row_read_id[8] == way[0]) || (command_free && command_read)
+                       || (aging_free && aging_read);
       state_write[way]  = (writeback && writeback_id[8] == way[0])
                        || (command_write_grant && command_add && command_way == way[0])
                        || (aging_write_grant && aging_way == way[0]);
@@ -667,27 +838,28 @@ module rxba_scoreboard #(
     end
   end
 
+  // write data follows the requests, since only a granted write uses it
   always_comb begin
     agr_write_data = '0;
-    if (command_write_grant && command_add)
+    if (command_write && command_add)
       agr_write_data = {11'd0, 1'b1, command_tid, command_ta};
 
     if (writeback)
       state_write_data = {4'd0, writeback_state};
-    else if (command_write_grant)
+    else if (command_write)
       state_write_data = {12'd0, command_size_m1, command_ssn};
     else
       state_write_data = {4'd0, aging_age, 20'd0};
 
     // an aging write touches the age field alone
-    state_bit_mask = aging_write_grant ? {4'd0, 8'hff, 20'd0} : '1;
+    state_bit_mask = aging_free && aging_write ? {4'd0, 8'hff, 20'd0} : '1;
 
     for (int word = 0; word < 4; word++)
-      bitmap_write_data[word] = writeback ? writeback_window[64 * word +: 64] : 64'd0;
+      bitmap_write_data[word] = writeback_window[64 * word +: 64];
   end
 
-  // compare key of lookups and command reads
-  assign key_load = lookup_read || command_read_grant;
+  // keep the way that a lookup found
+  assign compare_found = compare_valid ? {row_match[1] && !row_match[0], row_match[0]} : 2'b00;
 
   rxba_agreement_lookup u_lookup (
     .clk             (clk),
@@ -696,10 +868,13 @@ module rxba_scoreboard #(
     .hdr_ta          (fe_hdr_ta),
     .hdr_tid         (fe_hdr_tid),
     .hdr_set         (hdr_set),
-    .key_load        (key_load),
-    .key_ta          (lookup_read ? lookup_ta : command_ta),
-    .key_tid         (lookup_read ? lookup_tid : command_tid),
-    .key_set         (lookup_read ? lookup_set : command_set),
+    .lookup_ta       (lookup_ta),
+    .lookup_tid      (lookup_tid),
+    .lookup_set      (lookup_set),
+    .command_read    (command_read_grant),
+    .command_ta      (command_ta),
+    .command_tid     (command_tid),
+    .command_set     (command_set),
     .agr_read        (agr_read),
     .state_read      (state_read),
     .agr_way0_data   (agr_way0_data[52:0]),
@@ -707,6 +882,7 @@ module rxba_scoreboard #(
     .state_way0_data (state_way0_data[27:0]),
     .state_way1_data (state_way1_data[27:0]),
     .row_valid       (row_valid),
+    .row_match       (row_match),
     .found           (found),
     .found_way       (found_way),
     .found_id        (found_id),
@@ -753,20 +929,21 @@ module rxba_scoreboard #(
   // select the way beside the capture banks
   assign row_window = row_way ? bitmap_row[1] : bitmap_row[0];
 
-  // hold the way-selected row of a miss beside the capture banks, so the crossing to the shifter starts from a register
+  // hold the way-selected row of a miss, or the window of the hit entry, so the crossing to the shifter starts at a
+  // register
   for (genvar word = 0; word < 4; word++) begin : gen_fill_word
     logic        fill_clk;
     logic [63:0] fill_word;
 
     rxba_clock_gate u_fill_gate (
       .clk         (clk),
-      .enable      (update_valid && !update_ready && update_fill),
+      .enable      (update_step),
       .test_enable (scan_en),
       .gated_clk   (fill_clk)
     );
 
     always_ff @(posedge fill_clk) begin
-      fill_word <= row_window[64 * word +: 64];
+      fill_word <= update_fill ? row_window[64 * word +: 64] : hit_window[64 * word +: 64];
     end
 
     assign fill_window[64 * word +: 64] = fill_word;
@@ -904,8 +1081,12 @@ module rxba_scoreboard #(
     .header_ignore       (header_ignore),
     .header_hold         (header_hold),
     .header_flush        (header_flush),
+    .accept_hold_next    (accept_hold_next),
+    .ppdu_open_next      (ppdu_open_next),
+    .header_ignore_next  (header_ignore_next),
     .stream_idle         (stream_idle),
     .cache_select        (cache_select),
+    .cache_read          (cache_read),
     .cache_word          (cache_word),
     .cache_data          (cache_data),
     .cache_id            (cache_id),
@@ -949,8 +1130,9 @@ module rxba_scoreboard #(
     .entry_age             (entry_age),
     .fill_in_flight        (update_valid && update_fill),
     .fill_id               (update_id),
-    .miss_found            (compare_valid && found && !hit),
-    .miss_id               (found_id),
+    .compare_valid         (compare_valid),
+    .compare_found         (compare_found),
+    .compare_set           (found_id[7:0]),
     .writeback             (writeback),
     .writeback_id          (writeback_id),
     .command_write         (command_write_grant),
@@ -968,46 +1150,47 @@ module rxba_scoreboard #(
   rxba_config #(
     .CACHE_ENTRIES (CACHE_ENTRIES)
   ) u_config (
-    .clk                (clk),
-    .rst_async_n        (rst_async_n),
-    .rst_sync_n         (rst_sync_n),
-    .cfg_cmd_req        (cfg_cmd_req),
-    .cfg_cmd_op         (cfg_cmd_op),
-    .cfg_cmd_ta         (cfg_cmd_ta),
-    .cfg_cmd_tid        (cfg_cmd_tid),
-    .cfg_cmd_ssn        (cfg_cmd_ssn),
-    .cfg_cmd_size_m1    (cfg_cmd_size_m1),
-    .init_done          (core_init_done),
-    .quiet              (quiet),
-    .command_read       (command_read),
-    .command_write      (command_write),
-    .command_exclusive  (command_exclusive),
-    .command_add        (command_add),
-    .command_way        (command_way),
-    .command_set        (command_set),
-    .command_ta         (command_ta),
-    .command_tid        (command_tid),
-    .command_ssn        (command_ssn),
-    .command_size_m1    (command_size_m1),
-    .command_grant      (command_grant),
-    .row_valid          (row_valid),
-    .found              (found),
-    .found_way          (found_way),
-    .found_id           (found_id),
-    .row_start          (row_start),
-    .row_size_m1        (row_size_m1),
-    .row_age            (row_age),
-    .entry_valid        (entry_valid),
-    .entry_id           (entry_id),
-    .entry_start        (entry_start),
-    .entry_size_m1      (entry_size_m1),
-    .entry_age          (entry_age),
-    .entry_drop         (entry_drop),
-    .core_cmd_taken     (core_cmd_taken),
-    .core_cmd_done      (core_cmd_done),
-    .core_cmd_result    (core_cmd_result),
-    .core_cmd_agreement (core_cmd_agreement),
-    .core_cmd_state     (core_cmd_state)
+    .clk                    (clk),
+    .rst_async_n            (rst_async_n),
+    .rst_sync_n             (rst_sync_n),
+    .cfg_cmd_req            (cfg_cmd_req),
+    .cfg_cmd_op             (cfg_cmd_op),
+    .cfg_cmd_ta             (cfg_cmd_ta),
+    .cfg_cmd_tid            (cfg_cmd_tid),
+    .cfg_cmd_ssn            (cfg_cmd_ssn),
+    .cfg_cmd_size_m1        (cfg_cmd_size_m1),
+    .init_done              (core_init_done),
+    .quiet                  (quiet),
+    .command_read           (command_read),
+    .command_write          (command_write),
+    .command_exclusive      (command_exclusive),
+    .command_exclusive_next (command_exclusive_next),
+    .command_add            (command_add),
+    .command_way            (command_way),
+    .command_set            (command_set),
+    .command_ta             (command_ta),
+    .command_tid            (command_tid),
+    .command_ssn            (command_ssn),
+    .command_size_m1        (command_size_m1),
+    .command_grant          (command_grant),
+    .row_valid              (row_valid),
+    .found                  (found),
+    .found_way              (found_way),
+    .found_id               (found_id),
+    .row_start              (row_start),
+    .row_size_m1            (row_size_m1),
+    .row_age                (row_age),
+    .entry_valid            (entry_valid),
+    .entry_id               (entry_id),
+    .entry_start            (entry_start),
+    .entry_size_m1          (entry_size_m1),
+    .entry_age              (entry_age),
+    .entry_drop             (entry_drop),
+    .core_cmd_taken         (core_cmd_taken),
+    .core_cmd_done          (core_cmd_done),
+    .core_cmd_result        (core_cmd_result),
+    .core_cmd_agreement     (core_cmd_agreement),
+    .core_cmd_state         (core_cmd_state)
   );
 
   // protocol rules
@@ -1016,7 +1199,7 @@ module rxba_scoreboard #(
   never_lookup_with_writeback : assert property (@(posedge clk) disable iff (!rst_async_n)
     !(lookup_read && writeback));
   stream_read_always_granted : assert property (@(posedge clk) disable iff (!rst_async_n)
-    row_read |-> stream_read);
+    row_read |-> stream_read && !lookup_read);
   no_stream_read_after_lookup : assert property (@(posedge clk) disable iff (!rst_async_n)
     read_valid |-> !row_read);
   one_update_at_a_time : assert property (@(posedge clk) disable iff (!rst_async_n)
@@ -1025,6 +1208,19 @@ module rxba_scoreboard #(
     (compare_valid && found && !hit) |-> (victim_entry & entry_in_flight) == '0);
   modify_command_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
     command_exclusive |-> !lookup_read && !writeback && !row_read);
+  command_write_exclusive : assert property (@(posedge clk) disable iff (!rst_async_n)
+    command_write |-> command_exclusive && writeback_window == '0);
+  accept_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
+    can_accept == (core_init_done && !command_exclusive && accept_wait == 2'd0 && update_free && !header_hold
+                   && !header_flush));
+  ignore_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
+    header_ignore_early == header_ignore);
+  word_selects_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
+    (!compare_valid || (gen_writeback_word[0].word_victim == victim_entry
+                        && gen_writeback_word[3].word_victim == victim_entry))
+    && (!update_step || (update_word_entry[0] == update_entry && update_word_entry[3] == update_entry)));
+  step_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
+    update_step == (update_valid && !update_ready) && (!writeback || update_fill));
   window_write_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
     window_write != '0 |-> !coarse_load && !writeback && !compare_valid);
 `endif

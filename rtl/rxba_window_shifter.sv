@@ -1,6 +1,8 @@
-// Window shifter
+// Window shifter, one 64-bit word
 
-module rxba_window_shifter (
+module rxba_window_shifter #(
+  parameter int WORD = 0
+) (
   input  logic         clk,
   input  logic         scan_en,
   input  logic         prepare,
@@ -11,28 +13,27 @@ module rxba_window_shifter (
   input  logic [7:0]   set_index,
   input  logic         load,
   input  logic [255:0] window_in,
-  output logic [255:0] window_out
+  input  logic [14:0]  upper_stage,
+  output logic [14:0]  lower_stage,
+  output logic [63:0]  window_out
 );
 
-  // one-hot group of the bit to set
-  function automatic logic [15:0] set_enable_high(input logic enable, input logic [3:0] index);
-    set_enable_high = enable ? 16'd1 << index : 16'd0;
-  endfunction
+  localparam int BASE = 64 * WORD;
 
-  logic [3:0]   prepared_coarse;
-  logic         prepared_clear;
-  logic [3:0]   prepared_fine;
-  logic         prepared_set_enable;
-  logic [7:0]   prepared_set_index;
+  logic [3:0]      prepared_coarse;
+  logic            prepared_clear;
+  logic [3:0]      prepared_fine;
+  logic            prepared_set_enable;
+  logic [7:0]      prepared_set_index;
 
-  logic         stage_clk;
-  logic [255:0] coarse_window;
-  logic [255:0] stage_window;
-  logic [15:0]  stage_set_high;
-  logic [15:0]  stage_set_low;
-  logic [255:0] set_mask;
+  logic            stage_clk;
+  logic [255:0]    coarse_window;
+  logic [63:0]     stage_window;
+  logic [3:0]      stage_set_high;
+  logic [15:0]     stage_set_low;
+  logic [63:0]     set_mask;
 
-  // hold the step controls from the compare cycle
+  // hold the step controls from the step cycle
   always_ff @(posedge clk) begin
     if (prepare) begin
       prepared_coarse     <= coarse_shift;
@@ -57,21 +58,24 @@ module rxba_window_shifter (
       coarse_window = '0;
   end
 
-  // hold the coarse stage until the window is written
+  // hold this word's part of the coarse stage until the window is written
   always_ff @(posedge stage_clk) begin
-    stage_window   <= coarse_window;
-    stage_set_high <= set_enable_high(prepared_set_enable, prepared_set_index[7:4]);
+    stage_window   <= coarse_window[BASE +: 64];
+    stage_set_high <= prepared_set_enable && prepared_set_index[7:6] == 2'(WORD) ? 4'd1 << prepared_set_index[5:4]
+                                                                                  : 4'd0;
     stage_set_low  <= 16'd1 << prepared_set_index[3:0];
   end
 
-  // The fine shift still reads the controls held since the compare cycle. The next update's compare comes at least
-  // two cycles after the window is written, so they cannot change under it.
+  // The fine shift still reads the controls held since the step cycle. The next update's step comes at least three
+  // cycles after the window is written, so they cannot change under it.
   always_comb begin
-    for (int index = 0; index < 256; index++)
+    for (int index = 0; index < 64; index++)
       set_mask[index] = stage_set_high[index / 16] && stage_set_low[index % 16];
   end
 
-  // shift the rest and mark the new sequence number
-  assign window_out = (stage_window >> prepared_fine) | set_mask;
+  // Shift the rest and mark the new sequence number. The fine shift reaches 15 bits into the next word's stage,
+  // which the next instance passes down (zeros above the top word).
+  assign lower_stage = stage_window[14:0];
+  assign window_out  = 64'({upper_stage, stage_window} >> prepared_fine) | set_mask;
 
 endmodule

@@ -306,6 +306,28 @@
       put_stranger(psdu, 50, FRAME_MANAGEMENT);
       void'(queue_ppdu(psdu, 8'h62));
       wait_quiet();
+
+      // The start abandons an eligible MPDU whose update waits for its verdict. The next PPDU's first MPDU, at byte
+      // 4 or 8, is looked up while that verdict is still on its way, and must be updated all the same.
+      phase("a PPDU start that abandons an eligible MPDU");
+      for (int words = 4; words <= 12; words++) begin
+        for (int offset = 4; offset <= 8; offset += 4) begin
+          psdu = new();
+          put_frame(psdu, 0, 400);
+          psdu.finish(rng);
+          cut_psdu(psdu, words);
+          p = queue_ppdu(psdu, 8'h63);
+          p.no_end = 1;
+          psdu = new();
+          if (offset == 8)
+            psdu.add_delimiter(0, DELIM_GOOD, rng);
+          put_frame(psdu, words % 2, 30);
+          put_frame(psdu, words % 2, 30);
+          void'(queue_ppdu(psdu, 8'h64));
+          wait_quiet();
+        end
+      end
+      check_counters("restarts");
     endtask
 
     //--------------------------------------------------------------------------

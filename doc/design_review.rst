@@ -69,13 +69,19 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
      - medium
      - At least 0.35 ns of minimum delay on every SRAM input net, ahead of the split to the two ways, and hold repair
        at both corners.
-     - Routed timing at both corners, with hold on SRAM input pins reported apart in the run record (not run yet).
+     - Routed timing at both corners, with hold on SRAM input pins reported apart in the run record. Not run yet: the
+       first run stopped at global routing (``runs/route_1.rst``). The clock lead is measured by
+       ``scripts/clock_report.sh`` (``runs/cts_1.rst``).
    * - R8
      - With 8 entries the east zone of 390 um is 77 to 80% full of the most wire-heavy logic.
      - medium
-     - The east zone grows by about 50 um an entry and is set with the outline at the first synthesis. That synthesis
-       gave 545,000 um2 of cells, so 52% utilization sets it at 362 um for 4 entries, about 64% full before the tree.
-     - First synthesis record (``runs/synth_1.rst``); placement congestion map of the east zone (not made yet).
+     - The east zone grows by about 50 um an entry and is set with the outline. At 362 um (the first synthesis) the
+       cache, shifter and stream spilled into the west zone and the channels, so the west zone gave 100 um to it.
+       The re-pipelined RTL enters the floorplan with 619,507 um2 of cells, and 52% utilization sets the east zone at
+       582 um for 4 entries.
+     - First synthesis record (``runs/synth_1.rst``); placement records ``runs/place_3.rst``; the congestion of the
+       first global route by region and net (``runs/route_1.rst``). That congestion lies over the macro rows, not in
+       the east zone, and remains open.
    * - R9
      - 52% utilization holds only before scan and tie cells; with them the placed design reads about 55%.
      - low

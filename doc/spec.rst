@@ -467,7 +467,7 @@ Floorplan
 The block is a rectangle of about 2:1, long east to west. The core follows from a utilization of 52%, counted as the
 standard-cell area of the netlist that enters the floorplan (scan flip-flops and tie cells included, before tree and
 repair buffers) plus the macro area (1,030,782 um2), over the core area. The re-pipelined RTL with 4 cache entries
-enters the floorplan with 620,835 um2 of cells, so the core is 2,531.5 by 1,255.0 um (3.18 mm2, 52.0%) and the die,
+enters the floorplan with 619,507 um2 of cells, so the core is 2,531.5 by 1,255.0 um (3.18 mm2, 51.9%) and the die,
 with the core 10.08 um in from the west and east edges and 11.34 um from the south and north edges, is 2,551.7 by
 1,277.6 um. The outline is fixed at RTL freeze.
 
@@ -546,6 +546,35 @@ supply pins, TopMetal1 vertical straps and TopMetal2 horizontal straps. The bloc
 straps. Signals route on Metal1 to Metal5 only. The clock root is the ``clk`` pin at the middle of the north edge. A
 trunk runs along the north band, with spines down the west zone, the central passage and the east zone, and branches
 into each channel from both ends.
+
+Clock trees
+-----------
+
+``clk`` enters at the middle of the north edge. A root buffer beside the pin drives three spine heads in the north
+band, over the west zone, the central passage and the east zone. Each spine runs south with a tap in the north band
+and in channels C, A and B, so every channel is fed from its west end, from the passage and from its east end. Each
+register takes the nearest of the 12 taps, and the tree builder makes the leaf trees below the taps, with at most 8
+sinks a cluster (the kit's fanout limit) and a buffer every 300 um of wire.
+
+The 20 clock gates hang on the root through drivers of their own, because the trees behind them span whole channels
+and the east zone and are the deepest. Chains of ``sg13g2_buf_4`` then delay every tap and every gate until its
+registers' mean latency is within 60 ps of the latest group's.
+
+The SRAM clock pins hang on a branch of the root, with one buffer beside each pin. That branch is delayed until the
+pins lead the mean register latency by 0.50 ns at the slow corner, the lead that the read path needs at 143 MHz.
+The ECO may not touch the tree, so the base revision carries the same lead.
+
+``clk_axi`` enters beside ``clk`` and gets its own tree. Buffers at its root delay it to the mean register latency of
+``clk``, which must hold within 100 ps at every corner. ``scripts/clock_report.sh`` measures the lead, the balance and
+the latency and skew of the port registers at the slow, typical and fast corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at the re-pipelined scoreboard, with this outline: die 2,551.7 by 1,277.6 um, core 2,531.5 by
+1,255.0 um (3.18 mm2), utilization 51.9% of the netlist that enters the floorplan (619,507 um2 of cells and
+1,030,782 um2 of macros), west zone 300 um and east zone 582 um. From here on, an RTL change needs a reason from a
+report, a review finding or a failing test.
 
 Budgets
 -------

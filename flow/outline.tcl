@@ -35,7 +35,7 @@ set gap 10.0
 set north_band 190.0
 
 # East zone width follows the window cache
-# With 4 entries the re-pipelined RTL enters the floorplan with 620,835 um2 of cells (scan flip-flops and ties
+# With 4 entries the re-pipelined RTL enters the floorplan with about 620,000 um2 of cells (scan flip-flops and ties
 # included), so 582 um of east zone brings the cells and macros to 52% of the core. The cache, shifter, stream and
 # write-back registers then fill about two thirds of the east zone before the tree and repair. Each further entry
 # adds about 26,000 um2 of cells and gets 50 um.

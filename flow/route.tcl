@@ -14,7 +14,9 @@ step "global route"
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
-global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
+# Go on past overflow, so that a layout with its misses listed exists. The congestion report names every overflow.
+global_route -congestion_iterations 10 -congestion_report_file $flow_dir/reports/congestion.rpt -allow_congestion \
+  -verbose
 write_db $flow_dir/global_route.odb
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -31,7 +33,7 @@ filler_placement $fill_cells
 global_connect
 
 step "detailed route"
-detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 \
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 24 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 write_db $flow_dir/route_raw.odb
 
@@ -45,7 +47,7 @@ if {$violations > 0} {
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 64 \
+  detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 24 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
   check_antennas
 }

@@ -44,3 +44,30 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 
      - about 5% over place_1 (repair buffers)
      - ``place_2.rst``
+   * - place_3
+     - placement
+     - -3.391
+     - -891.5
+     - 
+     - 
+     - 
+     - 
+     - ``place_3.rst``
+   * - route_1
+     - global route (stopped)
+     - -2.40 (after the clock tree)
+     - 
+     - +0.04 (after the clock tree)
+     - 27,441 (probe, 2 iterations)
+     - 
+     - 568,188 (entering the floorplan)
+     - ``cts_1.rst``, ``route_1.rst``
+   * - place_4
+     - clock tree (running at the time of this record)
+     - -0.196
+     - -0.2
+     - 
+     - 12,397 (probe on the placement)
+     - 
+     - 619,507 (entering the floorplan)
+     - ``place_4.rst``

@@ -8,15 +8,23 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite. The base revision targets 138 MHz, and a timing ECO raises it
 to 143 MHz.
 
-![Placed design](runs/place_2.png)
+![Placed design](runs/place_4.png)
 
-The design is **not signed off**. The RTL, testbench, protocol models, constraints and the flow through placement
-exist; placed timing misses, and routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. The RTL is frozen (see below), and the bench, coverage, mutants, the four-state
+check and placement pass. Placed timing at the slow corner is within 3% of the 138 MHz period. Global routing does
+not converge yet, so there is no routed database, GDS or full sign-off run.
+
+## RTL freeze
+
+The RTL is frozen at commit 83ad33c, with this outline: die 2,551.7 by 1,277.6 um, core 2,531.5 by 1,255.0 um
+(3.18 mm2), 51.9% utilization of the netlist entering the floorplan, west zone 300 um, east zone 582 um. An RTL
+change from here on needs a reason from a report, a review finding or a failing test. The derivation is in
+`doc/spec.rst` (Floorplan, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs named. The bench figures are from commit 8493467; synthesis and the first placement
-(place_1) ran on commit 06420ca's RTL, and place_2 on commit 8493467's RTL with the repair of place_2.rst.
+Figures come from the runs named. The bench, coverage and mutant figures and place_4 come from the RTL of commit
+83ad33c; the clock tree figures (cts_1) and the first global route come from the RTL of commit 4938e8e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,11 +32,14 @@ Figures come from the runs named. The bench figures are from commit 8493467; syn
 | PHY word to MPDU word | constant, at most 6 cycles | 6, constant in every run | bench, all 12 runs |
 | End of PPDU to first bitmap word | at most 9 cycles, gapless | 9 | bench, all 12 runs |
 | Update rate | one update every 4 cycles | 4 (shortest gap between back-to-back MPDUs of one agreement) | bench `test=workload` |
-| Size | about 31,000 cells | 31,213 cells, `CACHE_ENTRIES` = 4 | `runs/synth_1.rst` |
-| Starting utilization | 52% | 52.1% | `runs/synth_1.rst`, floorplan check |
-| Setup at 138 MHz, slow corner | WNS >= 0 | -3.583 ns at placement (estimated parasitics); -2.140 ns after the clock tree on the earlier RTL and flow | `runs/place_2.rst`, `runs/place_1.rst` |
-| Setup at 143 MHz, slow corner | WNS >= 0 | -3.836 ns at placement; -2.393 ns after the clock tree on the earlier RTL and flow | `runs/place_2.rst`, `runs/place_1.rst` |
-| Hold, both corners | >= 0 | -0.03 ns at the slow corner; fast corner not run | `runs/place_1.rst` |
+| Size | about 31,000 cells | 32,380 cells, `CACHE_ENTRIES` = 4 | `runs/place_4.rst` |
+| Starting utilization | 52% | 51.9% | `runs/place_4.rst`, floorplan check |
+| Setup at 138 MHz, slow corner | WNS >= 0 | -0.196 ns at placement (estimated parasitics, 2.7% of the period) | `runs/place_4.rst` |
+| Setup at 143 MHz, slow corner | WNS >= 0 | -0.449 ns at placement | `runs/place_4.rst` |
+| Hold, both corners | >= 0 | +0.04 ns after the clock tree on the RTL of 4938e8e (both corners loaded in one session); not routed | `runs/cts_1.rst` |
+| SRAM clock lead | about 0.5 ns at the slow corner | 0.475 ns mean, 0.39 to 0.64 ns by pin (4 of 12 pins outside 0.40 to 0.60) | `runs/cts_1.rst`, `scripts/clock_report.sh` |
+| `clk_axi` balance | within 100 ps at every corner | -33, -178 and -229 ps at slow, typical and fast | `runs/cts_1.rst` |
+| Global routing | no overflow | 12,397 overflow units on the place_4 placement (2 iterations) | `runs/route_1.rst` |
 | Static IR drop | within 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -36,19 +47,30 @@ Figures come from the runs named. The bench figures are from commit 8493467; syn
 
 Closed:
 - Specification, interface, review table and protocol models (`doc/`, `model/`). `make model` passes both Murphi
-  models in four configurations, and `make model-bad` shows three known faults reported.
-- RTL of every unit of the plan, with all 12 macros, scan ports and clock gates (`rtl/`).
-- Testbench and reference model (`tb/`): all 12 runs pass on the RTL; coverage and mutants pass sign-off's bars.
-- Constraints for `func`, `capture` and `shift`; the flow through placement and clock tree; the floorplan check.
+  models, and `make model-bad` shows three known faults reported.
+- RTL of every unit of the plan, with all 12 macros, scan ports and clock gates (`rtl/`), re-pipelined so that
+  placed timing is within 5% of the period at 138 MHz.
+- Testbench and reference model (`tb/`): all 12 runs pass; coverage 98.4% of lines and 97.8% of branches; mutants
+  28 of 30 and 15 of 20 caught (7 survivors, within the bars).
+- Constraints for `func`, `capture` and `shift`; the flow through placement; the floorplan check; the clock stage
+  with the plan's trunk, spines and taps, the SRAM clock lead and the `clk_axi` balance.
+- The project's own checks: the scan shift simulation through all 8 chains (`make scan-sim`, passes on the placed
+  netlist), the Icarus four-state check (`make xcheck`, passes), the clock report at every corner
+  (`make clock-report`), each with a bad-input test. `make signoff` builds through the GDS and runs them with the
+  sign-off command.
+- Sign-off's structure and crossings checks pass on the placed design with the reset, related-clock and AXI field
+  entries in `signoff/rxba.toml`.
 
 Open:
-- Placed timing misses by 3.6 ns at placement (`runs/place_2.rst`). The worst paths now carry the fine-shift amount
-  and the stream state across the die into the stream register and the SRAM enables; they need RTL registers near
-  their loads, and setup repair at placement must fit the CI time.
-- Global routing did not finish; no GDS, abstracts or timing models yet.
-- The SRAM clock lead, the `clk_axi` balance, the hold delay on SRAM inputs and the IR-drop analysis.
-- The full `signoff run`, the scan shift simulation, the four-state Icarus simulation and the skew script.
-- Eight mutants survive in the CI run of commit 0d2e01c (within the bars) and want sharper tests.
+- Global routing overflows over the macro rows, where the SRAMs block Metal1 to Metal4, on the window datapath
+  between channels (`runs/route_1.rst`). The channel logic must be fenced by query; detailed routing, antennas,
+  fill, the GDS and the full `signoff run` wait for that.
+- The SRAM clock lead is set on the shared SRAM branch only, so four pins miss 0.5 +-0.1 ns; the `clk_axi` balance
+  holds at the slow corner only (`runs/cts_1.rst`).
+- Hold on the SRAM inputs (review finding R7), IR drop, DRC, LVS and antennas have not been run.
+- The Murphi pipeline model has not been updated for the re-pipelined RTL (the age write now also waits out a
+  compare cycle).
+- The scan shift simulation has not run on a routed netlist.
 
 ## Tools
 
@@ -60,9 +82,11 @@ missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
+| `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state check and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
-| `make synth`, `make floorplan`, `make place`, `make cts` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
+| `make signoff` | Builds every result from the committed files through the GDS, then runs `signoff run signoff/rxba.toml` and the project's own checks (hours) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
+| `make scan-sim`, `make xcheck`, `make clock-report` | The scan shift simulation, the four-state check and the clock report; each has a `-test` target that shows it failing on a bad input |
 | `signoff run signoff/rxba.toml --only bench` | The testbench on the RTL through sign-off |
 
 `build/` may be a link to a cache folder; everything in it is rebuilt from the committed files.

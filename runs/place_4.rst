@@ -44,5 +44,5 @@ The stream's cache stage still reads a word of an entry, or of the shifter outpu
 zone. The placement picture (``place_4.png``) shows the cache, shifter and stream held in the east zone and the
 north band, and the channels nearly empty apart from the capture banks.
 
-Not checked in this run: global routing, which ``route_1.rst`` found blocked on the earlier placement, and timing
-after the clock tree, which the same run goes on to build.
+The same run went on to the clock tree (``cts_2.rst``). A global-route probe on this placement still overflows over
+the macro rows (``route_1.rst``).

@@ -56,6 +56,7 @@ Clock tree, adjustments 0.30, 0.30, 0.10                            17,320
 Placement, adjustments 0.65, 0.50, 0.15                             15,077      -5.313
 Placement with routability-driven global placement                  15,312      -4.539
 Placement of ``place_4.rst`` (RTL 83ad33c, 582 um east zone)        12,397      -0.196
+The same with channel fences during global placement                59,305      -0.574
 ==================================================================  ==========  =====================
 
 Smaller adjustments and routability-driven placement leave the overflow over the macros in place, as expected when
@@ -64,11 +65,20 @@ added about 12,000 units. The re-pipelined RTL on the wider east zone keeps most
 (``place_4.png``), yet 11,433 of its 12,397 units still lie in cells without capacity over the macro rows, again on
 ``row_window``, ``bitmap_write_data`` and ``buffer_window`` nets and their repair buffers.
 
+The fence probe held each channel's cells in an exclusive region during global placement and released them before
+repair: the flip-flops on the SRAM outputs, the cells up to three gate levels after them with the next flip-flops,
+and the flip-flops that drive one channel's SRAM inputs (1,024, 1,024 and 1,015 cells in channels B, A and C). It
+made the overflow five times worse. The rule caught the stream buffer, whose words shift from one word into the next
+and so join channel B to channel A, and 2,470 of the overflow units over the macros now fall on ``buffer_window``
+nets. The probe was not kept in the flow.
+
 Next
 ----
 
 The window datapath must stay out of the channels except for the logic that serves one channel's macros: the
 capture banks, the way select and the write-back register of the words in that channel. The shifters, the fill
-register, the cache and the stream belong in the east zone, which now has the room (582 um). Synthesis must give the
-flattened cells names that carry their unit, so that the flow can fence the channel logic by query and keep the
-rest out, and global routing is judged again on that placement before any detailed routing.
+register, the cache and the stream belong in the east zone, which now has the room (582 um). A fence must hold only the
+capture banks, the way select and the write-back register of that channel's words, which the connectivity rule of
+the probe does not separate from the stream buffer. Synthesis should give the flattened cells names that carry their
+unit, so that the flow can fence the channel logic by query, and global routing is judged again on that placement
+before any detailed routing.

@@ -63,11 +63,20 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 568,188 (entering the floorplan)
      - ``cts_1.rst``, ``route_1.rst``
    * - place_4
-     - clock tree (running at the time of this record)
+     - placement
      - -0.196
      - -0.2
      - 
-     - 12,397 (probe on the placement)
+     - 12,397 (probe on the placement); 59,305 with channel fences
      - 
      - 619,507 (entering the floorplan)
-     - ``place_4.rst``
+     - ``place_4.rst``, ``route_1.rst``
+   * - cts_2
+     - clock tree
+     - -0.38
+     - 
+     - -0.03
+     - 
+     - 
+     - 
+     - ``cts_2.rst``

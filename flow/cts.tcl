@@ -179,16 +179,45 @@ foreach iterm $sram_pins {
 }
 detailed_placement
 estimate_parasitics -placement
-set sram_clock_pins {}
-foreach iterm $sram_pins { lappend sram_clock_pins [get_pins [iterm_pin_name $iterm]] }
+set sram_clock_pins [dict create]
+foreach iterm $sram_pins {
+  dict set sram_clock_pins [[$iterm getNet] getName] [get_pins [iterm_pin_name $iterm]]
+}
 set sram_driver [[$sram_net getFirstOutput] getInst]
+
+# Delay the shared driver until the nearest pin is at the lead, then each pin's own buffer
+# Every lead is read before any buffer goes in, since a new buffer leaves the shared net without parasitics.
 for {set round 0} {$round < 12} {incr round} {
-  set lead [expr {$register_mean - [mean_arrival $sram_clock_pins]}]
-  step [format "round %d: SRAM clock lead %.3f ns" $round $lead]
-  if {$lead < $lead_target + 0.05} break
-  add_delay_buffers $block $sram_driver $delay_buffer [expr {$lead - $lead_target}]
+  set least 1e9
+  dict for {name pin} $sram_clock_pins {
+    set least [expr {min($least, $register_mean - [get_property $pin arrival_max_rise])}]
+  }
+  step [format "round %d: least SRAM clock lead %.3f ns" $round $least]
+  if {$least < $lead_target + 0.08} break
+  add_delay_buffers $block $sram_driver $delay_buffer [expr {$least - $lead_target}]
   detailed_placement
   estimate_parasitics -placement
+}
+for {set round 0} {$round < 6} {incr round} {
+  set leads [dict create]
+  dict for {name pin} $sram_clock_pins {
+    dict set leads $name [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+  }
+  set changed 0
+  dict for {name lead} $leads {
+    if {$lead > $lead_target + 0.06} {
+      set local [[[$block findNet $name] getFirstOutput] getInst]
+      add_delay_buffers $block $local $delay_buffer [expr {$lead - $lead_target}]
+      incr changed
+    }
+  }
+  step "round $round: $changed SRAM clock pins delayed"
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+dict for {name pin} $sram_clock_pins {
+  step [format "  %-48s lead %.3f ns" [get_full_name $pin] [expr {$register_mean - [get_property $pin arrival_max_rise]}]]
 }
 
 step "AXI clock balance"

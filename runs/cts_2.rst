@@ -43,3 +43,21 @@ The report passes 11 checks and fails 4: the two window state SRAMs lead by 0.64
 +-0.10 ns, and ``clk_axi`` is 102 and 130 ps ahead of ``clk`` at the typical and fast corners. The causes are those
 of ``cts_1.rst``: one delay for the whole SRAM branch, and ``clk_axi`` balanced with cell delay at the slow corner
 only.
+
+Per-pin SRAM lead
+-----------------
+
+The stage now delays the shared SRAM branch until the nearest pin leads by less than 0.58 ns, and then each pin's own
+buffer. A first version read one pin's lead after another pin's buffer had gone in, which left the shared net
+without parasitics, and it delayed every pin by about 0.6 ns too much (leads of -0.17 to +0.44 ns on an earlier
+placement). Every lead is now read before any buffer goes in. Two runs of the clock stage on this placement:
+
+=======================================  ==================  ===============  ==============
+Shared branch stops below                SRAM lead at slow   Checks passed    WNS, hold
+=======================================  ==================  ===============  ==============
+0.55 ns                                  0.373-0.491         11 of 15         -0.25, -0.03
+0.58 ns (kept)                           0.420-0.514         13 of 15         -0.26, -0.03
+=======================================  ==================  ===============  ==============
+
+With the kept setting the report passes every SRAM pin. Its two misses are the ``clk_axi`` balance at the typical
+and fast corners (-102 and -130 ps), as before.

@@ -73,7 +73,7 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - ``place_4.rst``, ``route_1.rst``
    * - cts_2
      - clock tree
-     - -0.38
+     - -0.38; -0.26 with the per-pin SRAM lead
      - 
      - -0.03
      - 

@@ -24,7 +24,7 @@ change from here on needs a reason from a report, a review finding or a failing 
 ## Targets and results
 
 Figures come from the runs named. The bench, coverage and mutant figures, place_4 and cts_2 come from the RTL of
-commit 83ad33c (cts_2 with the flow of commit e3af285); the first clock tree (cts_1) and the first global route come
+commit 83ad33c (cts_2 with the clock stage of the commit that adds its per-pin SRAM lead); the first clock tree (cts_1) and the first global route come
 from the RTL of commit 4938e8e.
 
 | Target | Specification | Measured | Run |
@@ -37,9 +37,9 @@ from the RTL of commit 4938e8e.
 | Starting utilization | 52% | 51.9% | `runs/place_4.rst`, floorplan check |
 | Setup at 138 MHz, slow corner | WNS >= 0 | -0.196 ns at placement (estimated parasitics, 2.7% of the period) | `runs/place_4.rst` |
 | Setup at 143 MHz, slow corner | WNS >= 0 | -0.449 ns at placement | `runs/place_4.rst` |
-| Setup after the clock tree, 138 MHz | WNS >= 0 | -0.38 ns (placement parasitics) | `runs/cts_2.rst` |
+| Setup after the clock tree, 138 MHz | WNS >= 0 | -0.26 ns (placement parasitics) | `runs/cts_2.rst` |
 | Hold, both corners | >= 0 | -0.03 ns after the clock tree (both corners loaded in one session); not routed | `runs/cts_2.rst` |
-| SRAM clock lead | about 0.5 ns at the slow corner | 0.490 ns mean, 0.411 to 0.646 ns by pin (2 of 12 pins above 0.60) | `runs/cts_2.rst`, `scripts/clock_report.sh` |
+| SRAM clock lead | about 0.5 ns at the slow corner | 0.452 ns mean, 0.420 to 0.514 ns by pin, every pin within 0.50 +-0.10 | `runs/cts_2.rst`, `scripts/clock_report.sh` |
 | `clk_axi` balance | within 100 ps at every corner | -15, -102 and -130 ps at slow, typical and fast | `runs/cts_2.rst` |
 | Global routing | no overflow | 12,397 overflow units on the place_4 placement (2 iterations) | `runs/route_1.rst` |
 | Static IR drop | within 3% per rail | not run | |
@@ -60,6 +60,8 @@ Closed:
   netlist), the Icarus four-state check (`make xcheck`, passes), the clock report at every corner
   (`make clock-report`), each with a bad-input test. `make signoff` builds through the GDS and runs them with the
   sign-off command.
+- Sign-off's gate-level simulation passes every bench run on the synthesized netlist of commit 83ad33c from three
+  random start states and from all ones; the final netlist does not exist yet.
 - Sign-off's structure and crossings checks pass on the placed design with the reset, related-clock and AXI field
   entries in `signoff/rxba.toml`.
 
@@ -68,8 +70,8 @@ Open:
   between channels (`runs/route_1.rst`). A first fence of the channel logic by connectivity made it worse; the
   channel logic must be fenced by name. Detailed routing, antennas, fill, the GDS and the full `signoff run` wait for
   that, so their misses are not listed yet.
-- The SRAM clock lead is set on the shared SRAM branch only, so the two window state SRAMs miss 0.5 +-0.1 ns; the
-  `clk_axi` balance holds at the slow corner only (`runs/cts_2.rst`). Both stand in `signoff/pending`.
+- The `clk_axi` balance holds at the slow corner only: -102 and -130 ps at the typical and fast corners
+  (`runs/cts_2.rst`, `signoff/pending`).
 - Hold on the SRAM inputs (review finding R7), IR drop, DRC, LVS and antennas have not been run.
 - The Murphi pipeline model has not been updated for the re-pipelined RTL (the age write now also waits out a
   compare cycle).

@@ -73,8 +73,11 @@ Open:
 - The `clk_axi` balance holds at the slow corner only: -102 and -130 ps at the typical and fast corners
   (`runs/cts_2.rst`, `signoff/pending`).
 - Hold on the SRAM inputs (review finding R7), IR drop, DRC, LVS and antennas have not been run.
-- The Murphi pipeline model has not been updated for the re-pipelined RTL (the age write now also waits out a
-  compare cycle).
+- The Murphi pipeline model still follows the scoreboard before the re-pipelining: the age write that now also waits
+  out a compare cycle, the aging decision that no longer waits on the compare, the write-back register and the window
+  step in cycle 5 are not in it. `make model` passes on the committed models. A rewrite with those points ran past
+  the five-minute limit in its free-traffic run (6.8 million states, no error found) and was not kept; the free run
+  needs its aging choices cut down first.
 - The scan shift simulation has not run on a routed netlist.
 
 ## Tools

@@ -413,6 +413,13 @@ word in every cycle of the stream, so the word sent is always its lowest and the
 banks. The cache read selects, one per entry and word, and the choice between cache and buffer are registered from
 the next values of the schedule. A late PPDU makes no lookups.
 
+The end word of a PPDU that is not late starts 4 settle cycles, which cover the commit of its last update, and the
+stream is decided in the cycle after them. A PPDU that starts in the settle cycles while the list is still empty is
+undecided. Its headers wait for the decision, and it is late if the decision finds a stream. When the decision finds
+none, an end word in that same cycle starts the settle cycles again, because the PPDU that it ends has just been found
+not late. A PPDU of five words that starts in the first settle cycle ends in the decision cycle, and its one lookup,
+held until the decision, commits in the last of its own settle cycles.
+
 Commands
 ~~~~~~~~
 

@@ -117,9 +117,10 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
      - R1, R2, S2, C2
    * - ``+test=late``
      - A second PPDU starting in each cycle from 1 to 73 after a PPDU of 16 agreements, and from 1 to 13 after one of
-       a single agreement, a PPDU right after a PPDU without a stream, a PPDU of one short MPDU of an uncached
-       agreement whose TID is in the last word, two short MPDUs of one agreement with the end word one word later,
-       and two late PPDUs during one stream.
+       a single agreement, a PPDU right after a PPDU without a stream, a PPDU of five words that starts 1 to 4 cycles
+       after a PPDU without a stream, a PPDU of one short MPDU of an uncached agreement whose TID is in the last
+       word, two short MPDUs of one agreement with the end word one word later, and two late PPDUs during one
+       stream.
      - R6, C1, C3
    * - ``+test=commands``
      - ADD, EXISTS on a repeated ADD, SET_FULL, READ, DELETE, NOT_FOUND, 80 random adds with full sets, CMD with no
@@ -130,14 +131,16 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
      - One agreement fewer than the cache entries kept busy and one idle cached agreement, reported at its timeout,
        idle uncached agreements, a miss that evicts an agreement of the same set and a long MPDU whose fill evicts
        one while aging runs, ``AGE_TICK`` below 1024, the timeout queue overflow and pops, ``AGE_LIMIT`` 0,
-       ``AGE_TICK`` 0, an update that clears the age, and an update of a cached agreement at age ``AGE_LIMIT`` - 1 in
-       flight through a whole sweep, in each way of one set.
+       ``AGE_TICK`` 0, an update that clears the age, an update of a cached agreement at age ``AGE_LIMIT`` - 1 in
+       flight through a whole sweep, in each way of one set, and two sweeps over idle agreements in both ways of 24
+       sets under back-to-back lookups and READ commands.
      - R3, C4, C5
    * - ``+test=reset_core``
      - ``rst_n`` alone in mid-traffic from random states, words of a cut PPDU and a PPDU started right after the
        release (both give no MPDU link word), an AXI access in the first cycle after the release, an ADD waiting for
-       a stream when the reset comes (ABORTED or run after the sweep, never busy for ever), registers kept, traffic
-       after ``INIT_DONE``.
+       a stream when the reset comes (ABORTED or run after the sweep, never busy for ever), registers kept, an ADD
+       posted during the initialization sweep whose fields are rewritten before the sweep ends, traffic after
+       ``INIT_DONE``.
      - S4
    * - ``+test=reset_axi``
      - ``axi_rst_n`` alone in mid-traffic, traffic and streams unaffected, registers cleared, an ADD waiting in the
@@ -163,6 +166,12 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
 R7, R8, R9 and R11 are covered by timing, synthesis and floorplan records, not by the bench. C1 to C6 are the
 counterexamples of the protocol models, each turned into the traffic that the protocol model document gives for it.
 
+The late run sends a PPDU of five words, one minimum MPDU at byte 4, 1 to 4 cycles after the end word of a PPDU
+whose only MPDU fails its FCS check. At 1 cycle its end word comes in the cycle in which the block finds that the
+first PPDU has no stream. Its lookup waits for that decision and commits in the last cycle before its own stream is
+decided, so its stream must still start 9 cycles after its end word, and the PPDU that follows must not be late. A
+shorter PPDU cannot carry an eligible MPDU, and a longer one ends after the decision.
+
 The aging run uses an ``AGE_TICK`` of 4096 cycles, far longer than a sweep, so sweeps are periodic. An agreement
 updated while aging runs must then be reported between ``AGE_LIMIT`` - 1 and ``AGE_LIMIT`` ticks after its last
 update, within 256 cycles, and a lost age step (C4, C5) shows as a late report. Whether a sweep actually visits the
@@ -175,6 +184,18 @@ MPDU that starts 400 cycles before the sweep and keeps its update in flight for 
 ``AGE_LIMIT`` 2, each of them is at age 1 during its own turn in the second or third sweep, so an age step taken while
 its update is in flight shows as a report. Neither may be reported, and a READ afterwards must give ages of exactly 1
 and 0.
+
+The last aging phase checks that every visit of a set reads and writes that set. It adds 48 idle agreements, both
+ways of 24 sets, and sets ``AGE_TICK`` to 2048. From 300 cycles before each of the first two sweeps to 1,100 cycles
+after it, PPDUs of back-to-back minimum MPDUs of the busy agreements make a lookup every 4 or 5 cycles, and READ
+commands of an absent agreement follow each other on the AXI side. Aging is stopped 1,500 cycles after the second
+sweep starts, and a READ of each idle agreement must then give an age of exactly 2. A sweep that took the data of a
+lookup or a command read for its own set, or that counted an age write as made when it was not, leaves some of them
+at another age.
+
+The core reset run posts an ADD right after a release of ``rst_n``, and rewrites ``CMD_TA_LO``, ``CMD_TA_HI`` and
+``CMD_WINDOW`` before ``INIT_DONE``. The ADD must run after the sweep with the TA, TID, SSN and size that were in the
+registers when ``CMD`` was written, as a READ afterwards shows.
 
 Figures
 -------
@@ -210,3 +231,48 @@ Scan shift and capture are tested by their own simulation, not by this bench.
 
 ``UPDATE_DROPS`` is only checked to stay 0. Eligible MPDUs reach the scoreboard at least 4 cycles apart, and the
 scoreboard takes a lookup every 4 cycles, so no traffic that the PHY link can carry fills the lookup queue.
+
+Mutants without a test
+----------------------
+
+Every mutant that survived the sign-off runs got a sharper check, except the four below. Each changes nothing at the
+ports of a block that is used as the interface document describes, for the reason given, so no test can catch it.
+The runs also pass on a copy of the RTL with each of them applied, and the coverage report never reaches the second
+slot of the lookup queue, a dropped lookup, a verdict held for a lookup in flight or a verdict in the window step
+cycle, which the second and fourth rows rule out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Place
+     - Change
+     - Why the ports cannot show it
+   * - ``rxba_regs``, ``pop_complete``
+     - ``core_timeout_pop_ack`` taken as 0
+     - The core registers the acknowledge from the pop request at every ``clk`` edge. ``pop_acknowledged`` is set at
+       a ``clk_axi`` edge where request and acknowledge are both high, and the request falls at that edge. Exactly
+       one ``clk`` edge lies between two ``clk_axi`` edges, and it samples the request low, so the acknowledge is low
+       at the next ``clk_axi`` edge, the only one at which ``pop_acknowledged`` is high. A core reset only forces the
+       acknowledge low. The term is therefore 1 whenever it is used. With unrelated clocks it would not be.
+   * - ``rxba_scoreboard``, ``UPDATE_DROPS``
+     - bit 6 of the count taken as 1 in the increment
+     - The counter only moves when a lookup finds the queue of two full. A header waits only for the stream decision,
+       and only the first TID of a PPDU that starts in the 4 settle cycles after a PPDU without a stream, for one
+       cycle. Every other accept condition is met when a header arrives, because eligible TIDs are at least 36 bytes
+       apart, each verdict comes at least one cycle before the next TID, and an ADD or DELETE ends before the first
+       TID of a new PPDU. The queue never holds more than one header.
+   * - ``rxba_bitmap_stream``, ``mode_count``
+     - no reset
+     - The count is read only in the settle and tail states of the stream. Every step into either state loads it
+       with 0, or comes from the stream decision, where the wrap at the end of the settle cycles has left it at 0. The
+       reset puts the stream in its idle state, so the count's reset value is never read.
+   * - ``rxba_scoreboard``, ``update_retire``
+     - ``update_valid && update_ready`` taken as 1
+     - With no update pending the verdict term is 0, so nothing changes. With an update pending and not ready, the
+       cycle is the window step, 3 cycles after the lookup's accept. An orphan discard there needs a restart in the
+       accept cycle, which the registered accept excludes. A verdict there needs the MPDU's ``fe_vrd_valid`` at most
+       2 cycles after the accept, while it comes 3 cycles after ``fe_hdr_valid`` when the TID is in the MPDU's last
+       word and 4 or more otherwise. The lookup would have to wait 1 or 2 cycles. The one header that can wait, the
+       first TID of a PPDU in the settle cycles (see ``UPDATE_DROPS``), is in word 3 with its MPDU ending in word 4
+       and waits 1 cycle, and a first TID in the last word of its MPDU comes after the decision.

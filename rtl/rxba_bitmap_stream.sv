@@ -296,7 +296,9 @@ module rxba_bitmap_stream #(
         MODE_RUN: begin
           run_first <= 1'b0;
           if (decide_now && !stream_exists) begin
-            mode <= MODE_IDLE;
+            // An end word in the decision cycle ends a PPDU that this decision has just found not late, so it starts
+            // the settle cycles as in the idle state. The count is already 0, because settling ends when it wraps.
+            mode <= mode_t'(fe_ppdu_end ? MODE_SETTLE : MODE_IDLE);
           end else begin
             word <= word + 2'd1;
             if (word == 2'd0) begin
@@ -531,6 +533,14 @@ module rxba_bitmap_stream #(
   read_select_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
     cache_select == (word == 2'd0 ? first_entry : current_entry)
     && read_from_cache == ((word == 2'd0 && slot_from_cache) || (word != 2'd0 && !current_from_buffer)));
+
+  end_word_inside_ppdu : assert property (@(posedge clk) disable iff (!rst_async_n)
+    fe_ppdu_end |-> fe_ppdu_start || ppdu_open);
+
+  end_word_settles : assert property (@(posedge clk) disable iff (!rst_async_n)
+    fe_ppdu_end
+    && (fe_ppdu_start ? !late_start && !undecided_start : ppdu_open && !ppdu_late && (!ppdu_undecided || leave_run))
+    |=> mode == MODE_SETTLE && mode_count == 2'd0);
 `endif
 
 endmodule

@@ -570,6 +570,22 @@
           fail("bench: PPDU after a PPDU without a stream taken as late");
       end
 
+      // At d = 1 the second PPDU of five words ends in the cycle in which the first one is found to have no stream
+      phase("a PPDU of one minimum MPDU 1 to 4 cycles after a PPDU without a stream");
+      for (int d = 1; d <= 4; d++) begin
+        first = new();
+        put_frame(first, 2, 30, FRAME_QOS_DATA, 1);
+        second = new();
+        put_frame(second, 3, 30);
+        p1 = send(first, 8'h03);
+        queue_idle(d - 1);
+        p2 = queue_ppdu(second, 8'h04);
+        wait_quiet(4);
+        if (p2.late || p2.words() != 5 || p2.start_cycle - p1.end_cycle != d)
+          fail($sformatf("bench: %0d-word PPDU %0d cycles after a PPDU without a stream, late %0d", p2.words(),
+                         p2.start_cycle - p1.end_cycle, p2.late));
+      end
+
       phase("a late PPDU, then one during the same stream, then one after it");
       order.delete();
       for (int i = 0; i < 16; i++)
@@ -917,6 +933,23 @@
       wait_quiet();
     endtask
 
+    // Keep lookups of the busy agreements and READ commands of an absent agreement going until the deadline
+    task lookups_and_reads(int busy, longint deadline, logic [47:0] absent_ta, logic [3:0] absent_tid);
+      int order[$];
+      for (int i = 0; i < 40; i++)
+        order.push_back(i % busy);
+      post_command(OP_READ, absent_ta, absent_tid);
+      while (cycle < deadline) begin
+        if (phy_jobs.size() < 2)
+          void'(send(minimum_frames(order), 8'h0B, 0, 1));
+        wait_command();
+        if (command_status !== 32'h10)
+          fail($sformatf("READ of an absent agreement during a sweep reads CMD_STATUS %h", command_status));
+        reg_write(REG_CMD, OP_READ);
+      end
+      wait_command();
+    endtask
+
     task keep_busy(int busy, longint deadline);
       longint busy_touch;
       busy_touch = 0;
@@ -942,6 +975,7 @@
       int age;
       longint added;
       logic [31:0] data;
+      logic [47:0] absent_ta;
       Psdu psdu;
       Ppdu p;
 
@@ -1083,6 +1117,37 @@
       if (age != 0)
         fail($sformatf("agreement %0d has age %0d after a sweep in flight and an update, expected 0", peers[way1].id,
                        age));
+
+      // Every visit of a set must read and write that set, so a sweep that took a lookup's or a command's read for
+      // its own, or a write that was not made, leaves an age other than the number of sweeps.
+      phase("idle agreements in both ways of 24 sets, two sweeps under lookups and READ commands");
+      reg_write(REG_AGE_LIMIT, 0);
+      idle_first = peers.size();
+      for (int i = 0; i < 24; i++) begin
+        add_peers(1);
+        add_peers(1, 64, peers[peers.size() - 1].id % 256);
+      end
+      do
+        absent_ta = rng.address();
+      while (model.valid[set_index(absent_ta, 4'd5)] || model.valid[256 + set_index(absent_ta, 4'd5)]);
+      wait_quiet();
+      tick = 2048;
+      reg_write(REG_AGE_TICK, tick);
+      added = write_accept_cycle + 1;
+      for (int sweep = 1; sweep <= 2; sweep++) begin
+        wait_until(added + sweep * tick - 300);
+        lookups_and_reads(busy, added + sweep * tick + 1100, absent_ta, 4'd5);
+      end
+      wait_quiet();
+      wait_until(added + 2 * tick + 1500);
+      reg_write(REG_AGE_TICK, 0);
+      if (write_accept_cycle > added + 3 * tick - 8)
+        fail("bench: aging not stopped before a third sweep");
+      for (int i = idle_first; i < peers.size(); i++) begin
+        read_age(i, age);
+        if (age != 2)
+          fail($sformatf("idle agreement %0d has age %0d after two sweeps, expected 2", peers[i].id, age));
+      end
       check_counters("aging");
     endtask
 
@@ -1361,10 +1426,39 @@
       check_counters("end");
     endtask
 
+    // A command waits for the initialization sweep, and register writes made meanwhile must not reach it
+    task command_during_init();
+      logic [47:0] ta;
+      logic [47:0] other_ta;
+      logic [31:0] data;
+      longint released;
+      int result;
+      int id;
+      phase("an ADD posted during the initialization sweep keeps the fields of its CMD write");
+      ta = rng.address();
+      other_ta = rng.address();
+      pulse_reset(1, 0, 8, 1);
+      released = cycle;
+      post_command(OP_ADD, ta, 4'd6, 12'd3000, 8'd15);
+      reg_write(REG_CMD_WINDOW, {8'h0, 8'd200, 4'h0, 12'd77});
+      reg_write(REG_CMD_TA_LO, other_ta[31:0]);
+      reg_write(REG_CMD_TA_HI, {12'h0, 4'd2, other_ta[47:32]});
+      reg_read(REG_STATUS, data);
+      if (data[1:0] !== 2'b10)
+        fail($sformatf("STATUS %h with an ADD posted during the initialization sweep", data));
+      wait_init_done(released);
+      wait_command();
+      model.command(OP_ADD, ta, 4'd6, 12'd3000, 8'd15, cycle, result, id);
+      check_command_status(OP_ADD, result, id);
+      run_command(OP_READ, ta, 4'd6);
+      restore_peers();
+    endtask
+
     task test_reset_core();
       add_peers(6);
       phase("core resets in mid-traffic from a random state");
       traffic_reset(1, 0, 6);
+      command_during_init();
       traffic_after_resets();
     endtask
 

@@ -4,11 +4,13 @@ Protocol models
 The scoreboard protocol is checked by two Murphi models in ``model/`` before its RTL is written. The message model
 follows the messages between the front end, the scoreboard, the stream, the command transfer and the aging sweep,
 with every unit as a state machine that treats a message it does not expect as an error. The pipeline model runs the
-update pipeline cycle by cycle, with the cache entries, touched list, SRAM rows and window state, and only the stalls
-that the specification states. ``make model`` generates each verifier with Rumur (Debian package ``rumur``, installed
-by the target if missing), compiles it with ``cc -O2 -mcx16`` and runs it on 2 threads under a limit of 300 s. The
-target fails if a model finds an error or runs past the limit. ``make model-bad`` runs the deliberately broken
-variants and fails if the checker does not report their faults. Neither target runs in CI.
+update pipeline cycle by cycle, with the cache entries, the write-back register, touched list, SRAM rows, window state
+and the aging sweep, and only the stalls that the specification states. It follows the frozen RTL. ``make model``
+generates each verifier with Rumur (Debian package ``rumur``, installed by the target if missing), compiles it with
+``cc -O2 -mcx16`` and runs it on one thread under a limit of 300 s (set ``MODEL_THREADS`` and ``MODEL_TIME_LIMIT``
+to change them, and ``MODEL_BUILD`` for another build folder). The target fails if a model finds an error or runs
+past the limit. ``make model-bad`` runs the deliberately broken variants and fails if the checker does not report
+their faults. Neither target runs in CI.
 
 What the models check
 ---------------------
@@ -29,15 +31,18 @@ order of arrival, and compare against it.
    * - Data
      - Every bitmap sent equals the reference window. The current copy of every agreement (entry if cached, else
        SRAM row) equals the reference in every state, age included. A failed FCS leaves the reference unchanged, so
-       any visible change is caught.
+       any visible change is caught. In the pipeline model the window prepared in cycle 5 must equal the reference
+       at its commit, and an entry's window is undefined from its commit until it lands a cycle later, so a copy
+       into the write-back or fill register in that cycle is an error.
    * - Order
-     - No update commits after its stream has started. Every agreement touched by the PPDU is sent exactly once,
-       and only touched agreements are sent. In the pipeline model, the most recently committed agreement is cached
-       when the stream selects its first bitmap.
+     - No update commits in or after the cycle in which its stream reads its first bitmap. Every agreement touched
+       by the PPDU is sent exactly once, and only touched agreements are sent. In the pipeline model, the most
+       recently committed agreement is cached when the stream selects its first bitmap.
    * - Deadlock
      - The message model and the scripted pipeline run prove that the block can always return to quiet (Rumur
-       ``liveness``). The free-running pipeline run reports a stall of a second update, a miss with no victim and a
-       stream word with no bitmap ready as errors.
+       ``liveness``). The free-running pipeline runs report as errors a lookup that would have to wait for the
+       previous update (which covers a second update of one entry), a victim with an update in flight, a lookup or
+       command that meets another SRAM request, and a stream word with no bitmap ready.
 
 Message model
 -------------
@@ -55,35 +60,78 @@ resets.
 Pipeline model
 --------------
 
-``model/rxba_pipeline.m`` advances all stages in one step per clock cycle, in stage-2 time of the front end (a word's
-header fields are in stage 2 in cycle 2 of the bitmap path table). A lookup reads the SRAMs in cycle 3, compares and
-picks an entry in cycle 4, writes back a victim in cycle 5 and commits in cycle 6 once its verdict, registered 4
-cycles after the MPDU's last word, is there. A long MPDU holds its update in stage 6. The next header comes at least
-4 cycles after the previous last word. The stream selects its first bitmap and reads its first uncached row in cycle 7
-after the PPDU end word, takes 4 cycles for each bitmap, and reads the next uncached row into the stream buffer while
-the previous bitmap goes out. Aging may visit any row in any cycle that the port allows.
+``model/rxba_pipeline.m`` advances all stages in one step per clock cycle, numbered as in the bitmap path table. A
+lookup takes the SRAM port in cycle 2 with its header, and its row is captured in cycle 3. In cycle 4 it compares
+against the entries, with the victim select taken in cycle 3, and a miss copies the victim's window into the
+write-back register. In cycle 5 the update is in flight on its entry, the window step runs on the start registered
+at the compare and on the bitmap row or the hit entry's window, and the victim is written back, its window from the
+register and its start and age from the entry. The update commits in cycle 6 or later, once its verdict is there,
+and its window lands in the entry in the next cycle, where the stream takes it from the shifter. Every decision in a
+cycle reads the registers as they were at the start of the cycle. The next header comes at least 4 cycles after the
+previous last word. The stream selects its first bitmap and reads its first uncached row in cycle 7 after the PPDU
+end word, takes 4 cycles for each bitmap, and reads the next uncached row into the stream buffer while the previous
+bitmap goes out.
 
-``pipeline_free`` has 2 entries and agreements A and B in set 0 and C in set 1, with free traffic (agreement, MPDU
-length, spacing, FCS verdict, PPDU end, late PPDUs). ``pipeline_script`` has 4 entries and agreements A to E in three
-sets, and sends A, B, C, D, E, A in one PPDU with free length, spacing and verdicts. E evicts A, the final A misses
-and evicts B, and the stream then sends B from its SRAM row.
+The aging sweep is the RTL's: it reads a set, waits a cycle and decides in the next, and it reads the following set
+in the decide cycle, a read that is wasted when the set needs an age write. The decision sees only the fills already
+in flight from cycle 5. An age write waits while a lookup compares and takes the port only when it is free, and a
+write-back, a command write, a compare or a fill of its row drops it. A sweep covers the sets in order and can start
+in any idle cycle. With ``COMMANDS`` set, a DELETE or an ADD of agreement A can start once in every quiet gap between
+PPDUs. It reads, decides and writes in 4 cycles as ``rxba_config`` does, empties the write-back register while it
+holds the memories, and an ADD writes A's bitmap rows from that register.
+
+The SRAM port ranks requests as the arbiter does: lookup read, write-back, stream read, command, aging. A lookup, a
+write-back or a command that finds the port taken is an error, and the stream and aging wait.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Run
+     - Covers
+     - Leaves out
+   * - ``pipeline_free``
+     - 2 entries, A and B in set 0 and C in set 1. Free traffic: agreement, distance, MPDU length, spacing, FCS
+       verdict, PPDU end and late PPDUs.
+     - Aging and commands.
+   * - ``pipeline_aging``
+     - The traffic of ``pipeline_free`` with the aging sweep over both sets.
+     - Every MPDU sets bit 0 of its window (distance 0), because aging never reads a window and the window step never
+       reads an age. No commands.
+   * - ``pipeline_commands``
+     - The traffic and aging of ``pipeline_aging`` with DELETE and ADD of A between PPDUs.
+     - Long MPDUs and late PPDUs, which only change the traffic inside a PPDU, where no command runs. Both are
+       covered with aging in ``pipeline_aging``.
+   * - ``pipeline_script``
+     - 4 entries and agreements A to E in three sets, with A, B, C, D, E, A in one PPDU, free length, spacing and
+       verdicts, and the aging sweep. E evicts A, the final A misses and evicts B, and the stream then sends B from
+       its SRAM row. Liveness is proved here.
+     - Moving windows and commands.
 
 What the reduction leaves out
 -----------------------------
 
 - Windows are 2 bits and sequence numbers are counted modulo 4. An MPDU is old at distance 3, not from half the
   sequence space, so the three cases of the window update (set, move forward, old) can all occur. Every window is
-  stored relative to its own start, because no rule compares the starts of two agreements.
-- Ages count 0 and 1. The timeout queue, ``AGE_LIMIT`` and the report are not modelled.
+  stored relative to its own start, because no rule compares the starts of two agreements. The window step is one
+  function of the registered start and the sequence number, so the coarse and fine shift stages are not modelled
+  apart.
+- Ages count 0 and 1. The timeout queue, ``AGE_LIMIT``, ``AGE_TICK`` and the report are not modelled, and a sweep
+  can start in any idle cycle, also right after the previous one.
 - The message model has one cache entry, so the LRU order is checked only in the pipeline model. Its lookups use
   distances 0 and 2 only (set and move forward, no old MPDU), commands never touch key 1, and the AXI side sees
   ``core_cmd_taken`` in the same step as the core takes the command. Aging and ADD or DELETE never run in the same
-  configuration, so an aging write that meets a command on the same row is covered only by rule 5, not by a run.
-- In the free-running pipeline, only agreement A moves its window or sends old MPDUs. B and C only set bit 0. The
-  scripted run only sets bit 0. Late PPDUs carry no MPDUs in the pipeline model. Neither pipeline run has commands
-  or resets.
-- The touched list limit of 16, ``STREAM_OVERFLOW``, the lookup queue of two entries and its drop counter are not
-  modelled, because no model reaches more touched agreements or lookups than they hold.
+  message model configuration. In the pipeline model they do, in ``pipeline_commands``.
+- In ``pipeline_free`` only agreement A moves its window or sends old MPDUs. B and C only set bit 0. The scripted run
+  only sets bit 0. Late PPDUs carry no MPDUs in the pipeline model. The pipeline model has no READ command and no
+  resets, its commands touch agreement A only, and a PPDU does not start while a command runs.
+- The victim select takes the invalid entry first and then the least recently used entry. The RTL's exclusion of
+  the entry of the latest listed commit is left out, because with 2 or more entries and at most 16 agreements that
+  entry is the most recently used one.
+- The touched list limit of 16, ``STREAM_OVERFLOW``, the lookup queue of two entries, its drop counter and the PPDU
+  restart are not modelled, because no model reaches more touched agreements or lookups than they hold. The capture
+  banks are modelled as one capture per reader, so the rule that no stream read follows a lookup read (assertion
+  ``no_stream_read_after_lookup``) rests on the RTL assertion and the testbench.
 - The initialization sweep is one step, and the stream's 64-bit words exist only in the pipeline model.
 
 Rules for the RTL
@@ -93,16 +141,24 @@ The models hold only with these rules. Each one is a decision that the specifica
 
 #. An agreement enters the touched list when an update that passed its FCS commits, written by the commit in the
    same cycle. An MPDU that fails its FCS touches nothing.
-#. The fill data of a miss is the lookup read of cycle 3. The row is never read again for that update.
-#. The victim is an invalid entry if there is one, else the least recently used entry with no update in flight. It
-   is written back from its entry in cycle 5 and stays valid and unchanged until the fill commits. If the FCS fails,
-   it stays cached, clean.
-#. An update is in flight on the entry that it hits or on the victim that it refills, from the compare in cycle 4
-   to the commit or drop. Aging skips that entry in both cases. Skipping only a hit entry loses an age step (cases
-   C4 and C5).
-#. Aging of an uncached row reads the window state and writes the age field in a later port cycle. It skips a row
-   that a lookup has read for a fill not yet committed, and drops its write if such a fill starts or commits, or a
-   command writes the row, between its read and its write.
+#. The fill data of a miss is the lookup read of cycle 2, captured in cycle 3. The row is never read again for that
+   update.
+#. The victim is an invalid entry if there is one, else the least recently used entry, selected in cycle 3. Its
+   window is copied into the write-back register at the compare in cycle 4 and written from there in cycle 5, with
+   its start and age read from the entry in cycle 5. No window lands in an entry in cycle 4 or 5 of a lookup,
+   because the previous update commits by cycle 2, so the copy equals the entry. The victim stays valid and
+   unchanged until the fill commits. If the FCS fails, it stays cached, clean. A write-back in cycle 6 meets the
+   next lookup read (case C7).
+#. An update is in flight on the entry that it hits or on the victim that it refills, from cycle 5 to the commit or
+   drop. Aging skips that entry in both cases. Skipping only a hit entry loses an age step (case C4), and so does
+   marking the entry only from cycle 6, because the write-back of cycle 5 then misses an aging step of that cycle
+   (case C5). No aging decision falls in a compare cycle, because both come two cycles after their own read and the
+   port serves one read a cycle.
+#. Aging of an uncached row decides on the window state read two cycles before and writes the age field in a later
+   port cycle. The decision skips a row with a fill in flight from cycle 5. The write waits while any lookup
+   compares, and it is dropped if a compare finds the row, a fill of the row is in flight or commits, or a write-back
+   or command writes the row. An age write in the capture cycle of a lookup of the same row is harmless, because a
+   committed fill clears the age and a failed one leaves the row as written.
 #. Only a write-back from the owning entry writes the SRAM rows of a cached agreement. DELETE drops the entry before
    it clears the valid bit, and ADD only writes a row whose valid bit is clear.
 #. A READ of a cached agreement returns the entry. Only an uncached agreement is read from SRAM.
@@ -118,15 +174,20 @@ The models hold only with these rules. Each one is a decision that the specifica
 #. The AXI side raises a request only when ``core_cmd_taken`` and ``core_cmd_done`` are both low, also right after
    an AXI reset (case C6). A request seen taken that then sees ``core_cmd_taken`` low without ``core_cmd_done`` ends
    with ABORTED.
-#. With the front end's spacing, a second update of one entry never has to wait. The pipeline model holds that as an
-   invariant, so the stall that the specification requires cannot be reached by a testbench.
+#. With the front end's spacing, no lookup has to wait for the previous update, so a second update of one entry
+   never waits either. The pipeline model holds that as an invariant, so the stall that the specification requires
+   cannot be reached by a testbench.
+#. An ADD writes the bitmap rows from the write-back register, so the register must be emptied while an ADD or
+   DELETE holds the memories. Otherwise the new agreement starts with the window of the last victim (case C8).
+#. The sweep may read a set in the access or decide cycle of a DELETE, since the command holds the port only for its
+   read and write. The decision then acts on a row that is no longer valid, with an age that can be stale, and its
+   write lands on that row. The ADD that reuses the row writes it whole, so no agreement sees the age (case C9).
 
 Results
 -------
 
-The runs below are from ``make model`` and ``make model-bad``, each verifier on 2 threads. The run time includes
-the liveness search where there is one. The state count of a broken variant changes from run to run, because the
-two threads race to the first error.
+The runs below are from ``make model`` and ``make model-bad``, each verifier on one thread. The run time includes
+the liveness search where there is one.
 
 .. list-table::
    :header-rows: 1
@@ -140,40 +201,67 @@ two threads race to the first error.
    * - ``messages_traffic``
      - no error found
      - 2,710,316
-     - 71
+     - 102
      -
    * - ``messages_commands``
      - no error found
      - 3,087,510
-     - 84
+     - 88
      -
    * - ``pipeline_free``
      - no error found
-     - 2,433,728
-     - 184
+     - 232,612
+     - 22
+     -
+   * - ``pipeline_aging``
+     - no error found
+     - 1,792,100
+     - 129
+     -
+   * - ``pipeline_commands``
+     - no error found
+     - 1,771,214
+     - 111
      -
    * - ``pipeline_script``
      - no error found
-     - 259,568
-     - 92
+     - 292,902
+     - 40
      -
    * - ``bad_early_stream_messages``
      - error, as intended
-     - 16,358
+     - 5,906
      - 0
      - update committed while the stream runs
    * - ``bad_victim_buffer``
      - error, as intended
-     - 5,667
-     - 0
+     - 16,561
+     - 2
      - fill uses a stale SRAM row
    * - ``bad_early_stream_pipeline``
      - error, as intended
-     - 17,432
-     - 1
+     - 375
+     - 0
      - update commits after its stream has started
+   * - ``bad_late_writeback``
+     - error, as intended
+     - 8,793
+     - 1
+     - lookup read meets the victim write-back
+   * - ``bad_flight_from_commit``
+     - error, as intended
+     - 52,009
+     - 2
+     - data invariant: a current copy differs from the reference
+   * - ``bad_unemptied_register``
+     - error, as intended
+     - 68,795
+     - 4
+     - data invariant: a current copy differs from the reference
 
-``pipeline_free`` is the closest to the limit. Cut its traffic (``DISTANCES``) before you add anything to it.
+``pipeline_aging`` is the closest to the limit. Cut its traffic before you add anything to it. Aging with moving
+windows in one run passed 3.5 million states in 400 s without finishing, and commands with aging, long MPDUs and
+late PPDUs passed 4.9 million in 7 minutes, which is why the runs are split as above.
 
 Counterexamples and the bench runs that cover them
 --------------------------------------------------
@@ -210,9 +298,10 @@ last word. Scale the agreement count to ``CACHE_ENTRIES`` where a case says so.
      - Agreements A and B in one set, one PPDU with A then B, FCS pass, with ``AGE_TICK`` set so that a sweep
        reaches A during B's miss. A must be reported after exactly ``AGE_LIMIT`` sweeps without an update.
    * - C5
-     - The same fault in the pipeline: aging then reads the stale SRAM row of the evicted agreement (pipeline
-       model, rule 4 left out).
-     - With 4 entries A, B, C, D and then a long MPDU of E that evicts A, with aging running at a tick of 1. Check
+     - The same fault in the pipeline. With the entry in flight only from cycle 6, the sweep decides in cycle 5 of
+       a miss and advances the victim, the write-back of that cycle takes the old age, and the fill then replaces
+       the entry, so the age step is lost (``bad_flight_from_commit``).
+     - With 4 entries A, B, C, D and then a short MPDU of E that evicts A, with aging running at a tick of 1. Check
        A's age and timeout report as in C4.
    * - C6
      - After an AXI reset, the AXI side posts a new command while the core still runs the old one, and would take
@@ -220,3 +309,20 @@ last word. Scale the agreement count to ``CACHE_ENTRIES`` where a case says so.
      - Post an ADD, assert ``axi_rst_n`` for the minimum length in the cycle after the core takes it, then post a
        new ADD in the first cycle allowed. The second command's status must be its own result, and the first
        command's result must not appear.
+   * - C7
+     - The victim is written back from its entry in cycle 6 instead of from the write-back register in cycle 5, and
+       meets the next lookup read (``bad_late_writeback``).
+     - The traffic of C2 with the final MPDU 4 words after the previous one. The window of A must hold the bits of
+       both A updates.
+   * - C8
+     - An ADD writes the bitmap rows from a write-back register that was not emptied, and the new agreement starts
+       with the last victim's window (``bad_unemptied_register``).
+     - One PPDU whose last miss evicts an agreement with bits set, then DELETE and ADD of another agreement. Its first
+       bitmap must hold only the bits of its own MPDUs.
+   * - C9
+     - The sweep reads A's set in the access cycle of a DELETE of A and decides after the DELETE has dropped A's
+       dirty entry, on a stale age. The checker reported the stale read until the model let the step land on the
+       deleted row (rule 15).
+     - DELETE a cached agreement while a sweep reads its set, then ADD it again. The new agreement must start with
+       age 0. The timeout report of the step that lands on the deleted row can name the deleted agreement, and the
+       specification does not yet say whether it may, so check what ``TIMEOUT`` shows.

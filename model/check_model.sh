@@ -10,6 +10,7 @@ deadlock=$4
 shift 4
 out=${MODEL_BUILD:-build/model}
 limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-1}
 mkdir -p "$out"
 
 # set the configuration constants
@@ -26,7 +27,7 @@ done
 
 # generate and compile the verifier
 echo "model $name: generating verifier ($*)"
-rumur --threads 2 --deadlock-detection "$deadlock" --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1 || {
+rumur --threads "$threads" --deadlock-detection "$deadlock" --output "$out/$name.c" "$out/$name.m" > "$out/$name.rumur.log" 2>&1 || {
   echo "FAIL $name: rumur failed, see $out/$name.rumur.log"
   exit 1
 }
@@ -36,7 +37,7 @@ cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread || {
 }
 
 # run it under the time limit
-echo "model $name: checking, limit $limit s"
+echo "model $name: checking on $threads thread(s), limit $limit s"
 start=$(date +%s)
 timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
 status=$?

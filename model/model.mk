@@ -5,6 +5,9 @@ MODEL_BUILD := build/model
 MODEL_CHECK := MODEL_BUILD=$(MODEL_BUILD) bash $(MODEL_DIR)/check_model.sh
 MODEL_MESSAGES := $(MODEL_DIR)/rxba_messages.m
 MODEL_PIPELINE := $(MODEL_DIR)/rxba_pipeline.m
+MODEL_FREE := AGING=0
+MODEL_AGING := AGING=1 DISTANCES=1
+MODEL_COMMANDS := COMMANDS=1 AGING=1 DISTANCES=1 LONG_MPDUS=0 LATE_PPDUS=0
 MODEL_SCRIPT := SCRIPTED=1 ENTRIES=4 AGREEMENTS=5 SETS=3 ROWS=6 DISTANCES=1
 
 .PHONY: model model-bad model-tools
@@ -19,7 +22,9 @@ model: model-tools
 	@status=0; \
 	$(MODEL_CHECK) messages_traffic $(MODEL_MESSAGES) pass stuttering AGING=1 ALL_COMMANDS=0 || status=1; \
 	$(MODEL_CHECK) messages_commands $(MODEL_MESSAGES) pass stuttering AGING=0 ALL_COMMANDS=1 || status=1; \
-	$(MODEL_CHECK) pipeline_free $(MODEL_PIPELINE) pass stuck || status=1; \
+	$(MODEL_CHECK) pipeline_free $(MODEL_PIPELINE) pass stuck $(MODEL_FREE) || status=1; \
+	$(MODEL_CHECK) pipeline_aging $(MODEL_PIPELINE) pass stuck $(MODEL_AGING) || status=1; \
+	$(MODEL_CHECK) pipeline_commands $(MODEL_PIPELINE) pass stuck $(MODEL_COMMANDS) || status=1; \
 	$(MODEL_CHECK) pipeline_script $(MODEL_PIPELINE) pass stuck $(MODEL_SCRIPT) || status=1; \
 	exit $$status
 
@@ -29,5 +34,8 @@ model-bad: model-tools
 	@status=0; \
 	$(MODEL_CHECK) bad_early_stream_messages $(MODEL_MESSAGES) fail stuttering FAULT=1 || status=1; \
 	$(MODEL_CHECK) bad_victim_buffer $(MODEL_PIPELINE) fail stuck FAULT=1 AGING=0 || status=1; \
-	$(MODEL_CHECK) bad_early_stream_pipeline $(MODEL_PIPELINE) fail stuck FAULT=2 || status=1; \
+	$(MODEL_CHECK) bad_early_stream_pipeline $(MODEL_PIPELINE) fail stuck FAULT=2 AGING=0 || status=1; \
+	$(MODEL_CHECK) bad_late_writeback $(MODEL_PIPELINE) fail stuck FAULT=3 AGING=0 || status=1; \
+	$(MODEL_CHECK) bad_flight_from_commit $(MODEL_PIPELINE) fail stuck FAULT=4 $(MODEL_AGING) || status=1; \
+	$(MODEL_CHECK) bad_unemptied_register $(MODEL_PIPELINE) fail stuck FAULT=5 COMMANDS=1 AGING=0 DISTANCES=1 || status=1; \
 	exit $$status

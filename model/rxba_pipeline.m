@@ -1,9 +1,14 @@
 -- rxba scoreboard update pipeline model
 
 const
-  -- 1 writes the victim back through a buffer after the next lookup read, 2 starts the stream in cycle 4
+  -- 1 writes the victim back through a buffer after the next lookup read, 2 starts the stream in cycle 4,
+  -- 3 writes the victim back from its entry in cycle 6, 4 marks an entry in flight only from cycle 6,
+  -- 5 lets an ADD write the bitmap rows from a write-back register that was not emptied
   FAULT: 0;
   AGING: 1;
+  COMMANDS: 0;
+  LONG_MPDUS: 1;
+  LATE_PPDUS: 1;
   SCRIPTED: 0;
   ENTRIES: 2;
   AGREEMENTS: 3;
@@ -23,6 +28,8 @@ const
 
 type
   row_t: 0..ROWS-1;
+  set_t: 0..SETS-1;
+  way_t: 0..WAYS-1;
   agreement_t: 0..AGREEMENTS-1;
   entry_t: 0..ENTRIES-1;
   rank_t: 0..ENTRIES-1;
@@ -30,10 +37,11 @@ type
   dist_t: 0..DISTANCES-1;
   age_t: 0..AGE_MAX;
   script_t: 0..SCRIPT_LENGTH;
+  bits_t: array [0..WINDOW-1] of boolean;
 
   window_t: record
     start: seq_t;
-    bits: array [0..WINDOW-1] of boolean;
+    bits: bits_t;
   end;
 
   state_t: record
@@ -46,7 +54,6 @@ type
     row: row_t;
     state: state_t;
     rank: rank_t;
-    busy: boolean;
   end;
 
   -- one lookup in the update pipeline
@@ -55,19 +62,24 @@ type
     agreement: agreement_t;
     row: row_t;
     seq: seq_t;
+    found: boolean;
     hit: boolean;
     entry: entry_t;
+    writeback: boolean;
     data: state_t;
   end;
 
   link_t: enum { LINK_IDLE, LINK_PPDU, LINK_LATE };
+  sweep_t: enum { SWEEP_IDLE, SWEEP_READ, SWEEP_WAIT, SWEEP_DECIDE, SWEEP_WRITE };
+  command_t: enum { COMMAND_IDLE, COMMAND_ACCESS, COMMAND_DECIDE, COMMAND_WRITE };
 
 var
   sram: array [row_t] of state_t;
+  row_valid: array [row_t] of boolean;
   cache: array [entry_t] of entry_rec_t;
   reference: array [agreement_t] of state_t;
 
-  -- front end, in stage-2 time
+  -- front end, in the cycles of the bitmap path table
   link: link_t;
   mpdu_open: boolean;
   gap: 0..GAP-1;
@@ -77,11 +89,15 @@ var
   end_timer: 0..STREAM_CYCLE;
   stream_owed: boolean;
 
-  -- update pipeline: stage 3 reads the SRAMs, 4 compares, 5 writes back a victim, 6 commits
+  -- update pipeline: the lookup reads in cycle 2, stage 3 captures, 4 compares, 5 steps and writes back, 6 commits
   s3: stage_t;
   s4: stage_t;
   s5: stage_t;
   s6: stage_t;
+  writeback_bits: bits_t;
+  landing: boolean;
+  landing_entry: entry_t;
+  landing_bits: bits_t;
   victim_buffer: stage_t;
   victim_delay: 0..2;
   stalled: boolean;
@@ -96,10 +112,18 @@ var
   buffer_row: row_t;
   buffer_data: window_t;
 
-  -- aging
-  age_pointer: row_t;
-  age_pending: boolean;
-  age_value: age_t;
+  -- aging sweep
+  sweep: sweep_t;
+  aging_set: set_t;
+  aging_valid: array [way_t] of boolean;
+  aging_age: array [way_t] of age_t;
+  write_pending: array [way_t] of boolean;
+  write_age: array [way_t] of age_t;
+
+  -- ADD or DELETE of agreement 0
+  command: command_t;
+  command_add: boolean;
+  command_done: boolean;
 
 -- agreement a sits in set a / 2, way a % 2
 function row_of(a: agreement_t): row_t;
@@ -112,9 +136,14 @@ begin
   return row;
 end;
 
-function set_of(row: row_t): 0..SETS-1;
+function set_of(row: row_t): set_t;
 begin
   return row / WAYS;
+end;
+
+function row_in(set: set_t; way: way_t): row_t;
+begin
+  return set * WAYS + way;
 end;
 
 -- in window, one step forward, old, then the second bit of the window
@@ -170,22 +199,41 @@ begin
   error "entry_of: row not cached";
 end;
 
--- a lookup has read the row and its miss has not committed yet
-function fill_in_flight(row: row_t): boolean;
+-- an update is in flight on its entry from cycle 5 to its commit or drop
+function in_flight(e: entry_t): boolean;
 begin
-  return (s4.valid & s4.row = row)
-       | (s5.valid & !s5.hit & s5.row = row)
-       | (s6.valid & !s6.hit & s6.row = row);
+  return (FAULT != 4 & s5.valid & s5.entry = e) | (s6.valid & s6.entry = e);
 end;
 
-function row_valid(row: row_t): boolean;
+-- a miss found in an earlier cycle has not committed yet
+function fill_started(row: row_t): boolean;
 begin
-  return row < AGREEMENTS;
+  return (s5.valid & !s5.hit & s5.row = row) | (s6.valid & !s6.hit & s6.row = row);
 end;
 
 function stale(state: state_t): boolean;
 begin
-  return isundefined(state.age) | isundefined(state.window.start);
+  return isundefined(state.age) | isundefined(state.window.start) | isundefined(state.window.bits[0]);
+end;
+
+-- a window bit of an entry, taken from the shifter in the cycle that it lands
+function entry_bit(e: entry_t; i: 0..WINDOW-1): boolean;
+begin
+  if landing & landing_entry = e then
+    return landing_bits[i];
+  endif;
+  return cache[e].state.window.bits[i];
+end;
+
+function entry_matches(e: entry_t; state: state_t): boolean;
+begin
+  return cache[e].state.age = state.age & cache[e].state.window.start = state.window.start
+       & forall i: 0..WINDOW-1 do entry_bit(e, i) = state.window.bits[i] endforall;
+end;
+
+function quiet(): boolean;
+begin
+  return link = LINK_IDLE & !stream_owed & !mpdu_open & !s3.valid & !s4.valid & !s5.valid & !s6.valid;
 end;
 
 procedure clear_stage(var stage: stage_t);
@@ -204,6 +252,20 @@ begin
   cache[e].rank := 0;
 end;
 
+procedure capture_aging(set: set_t);
+var row: row_t;
+begin
+  for way: way_t do
+    row := row_in(set, way);
+    aging_valid[way] := row_valid[row];
+    if row_valid[row] & !isundefined(sram[row].age) then
+      aging_age[way] := sram[row].age;
+    else
+      undefine aging_age[way];
+    endif;
+  endfor;
+end;
+
 startstate "idle"
 var state: state_t;
 begin
@@ -212,6 +274,7 @@ begin
   state.age := 0;
   for r: row_t do
     undefine sram[r];
+    row_valid[r] := r < AGREEMENTS;
   endfor;
   for a: agreement_t do
     sram[row_of(a)] := state;
@@ -220,7 +283,6 @@ begin
   for e: entry_t do
     undefine cache[e];
     cache[e].valid := false;
-    cache[e].busy := false;
     cache[e].rank := e;
   endfor;
   link := LINK_IDLE;
@@ -237,6 +299,13 @@ begin
   clear_stage(s4);
   clear_stage(s5);
   clear_stage(s6);
+  undefine writeback_bits;
+  if FAULT = 5 then
+    for i: 0..WINDOW-1 do writeback_bits[i] := false; endfor;
+  endif;
+  landing := false;
+  undefine landing_entry;
+  undefine landing_bits;
   clear_stage(victim_buffer);
   victim_delay := 0;
   stalled := false;
@@ -250,98 +319,174 @@ begin
   buffer_valid := false;
   undefine buffer_row;
   undefine buffer_data;
-  undefine age_pointer;
-  age_pending := false;
-  undefine age_value;
+  sweep := SWEEP_IDLE;
+  undefine aging_set;
+  undefine aging_valid;
+  undefine aging_age;
+  for way: way_t do write_pending[way] := false; endfor;
+  undefine write_age;
+  command := COMMAND_IDLE;
+  undefine command_add;
+  command_done := false;
 end;
 
--- One clock cycle. The front-end inputs of this cycle are the rule's parameters:
+-- One clock cycle. Every decision reads the registers as they were at the start of the cycle, so the reads come
+-- before the writes below. The front-end inputs of this cycle are the rule's parameters:
 -- event 0 nothing, 1 PPDU start, 2 header of a short MPDU (its last word too), 3 header of a long MPDU,
 -- 4 last word of a long MPDU, 5 PPDU end word (with the last word of an open MPDU).
-procedure clock(event: 0..5; agreement: agreement_t; distance: dist_t; pass: boolean; age_go: 0..AGREEMENTS);
+-- tick starts an aging sweep, start_command starts an ADD (add true) or DELETE of agreement 0.
+procedure clock(event: 0..5; agreement: agreement_t; distance: dist_t; pass: boolean; tick: boolean;
+                start_command: boolean; add: boolean);
 var
-  port: boolean;
-  n3: stage_t; n4: stage_t; n5: stage_t; n6: stage_t;
+  lookup: boolean; port: boolean;
+  n3: stage_t; n4: stage_t; n5: stage_t; n6: stage_t; stepped: stage_t;
   victim: entry_t; found: boolean; row: row_t; e: entry_t;
   verdict_now: boolean; pass_now: boolean; last_word: boolean;
-  state: state_t; key: agreement_t; source: boolean;
+  stream_now: boolean; state: state_t; key: agreement_t; source: boolean;
+  age: age_t; advance: boolean; any_write: boolean; cancel: boolean; written: boolean;
+  live: array [way_t] of boolean;
 begin
-  port := false;
   clear_stage(n3);
   clear_stage(n4);
   clear_stage(n5);
   clear_stage(n6);
 
+  -- the lookup read ranks first and joins the port last
+  lookup := (event = 2 | event = 3) & link = LINK_PPDU;
+  port := lookup;
+
   -- take the verdict registered in cycle 5
   verdict_now := verdict_line[VERDICT_DELAY];
   pass_now := verdict_now & verdict_pass[VERDICT_DELAY];
 
-  -- R2 fault: copy the victim to a buffer instead of writing it back
-  if FAULT = 1 & s5.valid & !s5.hit & cache[s5.entry].valid then
-    victim_buffer.valid := true;
-    victim_buffer.row := cache[s5.entry].row;
-    victim_buffer.data := cache[s5.entry].state;
-    victim_delay := 2;
+  -- the stream reads its first bitmap in the cycle that the timer runs out
+  stream_now := stream_owed & end_timer <= 1;
+
+  -- lookup read of cycle 2; the previous update must have left by its compare
+  if lookup then
+    if s3.valid | s4.valid | s5.valid | (s6.valid & !verdict_now) then
+      stalled := true;
+    endif;
+    n3.valid := true;
+    n3.agreement := agreement;
+    n3.row := row_of(agreement);
+    n3.seq := (reference[agreement].window.start + distance_value(distance)) % SEQ_MOD;
+    n3.found := row_valid[n3.row];
+    if n3.found & !stale(sram[n3.row]) then
+      n3.data := sram[n3.row];
+    else
+      undefine n3.data;
+    endif;
   endif;
 
-  -- commit or drop the update in stage 6
-  if s6.valid & verdict_now then
-    e := s6.entry;
-    if pass_now then
-      if stream_owed & end_timer = 0 then
-        error "order: update commits after its stream has started";
-      endif;
-      if s6.hit & (!cache[e].valid | cache[e].row != s6.row) then
-        error "ownership: hit entry changed owner before the commit";
-      endif;
-      cache[e].valid := true;
-      cache[e].row := s6.row;
-      cache[e].state.window := apply(s6.data.window, s6.seq);
-      cache[e].state.age := 0;
-      touch_lru(e);
-      undefine sram[s6.row];
-      if age_pending & age_pointer = s6.row then
-        age_pending := false;
-        undefine age_value;
-      endif;
-      reference[s6.agreement].window := apply(reference[s6.agreement].window, s6.seq);
-      reference[s6.agreement].age := 0;
-      -- keep windows relative to their own start; no rule compares the starts of two agreements
-      cache[e].state.window.start := 0;
-      reference[s6.agreement].window.start := 0;
-      touched[s6.row] := true;
-      last_commit := s6.row;
-    endif;
-    cache[e].busy := false;
-  elsif s6.valid then
-    n6 := s6;
-  endif;
-
-  -- victim write-back in the cycle after the miss is known; the entry stays valid
-  if s5.valid then
-    if FAULT != 1 & !s5.hit & cache[s5.entry].valid then
-      sram[cache[s5.entry].row] := cache[s5.entry].state;
-      port := true;
-    endif;
-    if n6.valid then
-      error "stage 6 still occupied when the next update arrives";
-    endif;
-    n6 := s5;
-  endif;
-
-  -- lookup read, first on the port
+  -- capture cycle: take the victim select, an empty entry first, else the least recently used one
   if s3.valid then
+    n4 := s3;
+    found := false;
+    for c: entry_t do
+      if !cache[c].valid & !found then
+        victim := c;
+        found := true;
+      endif;
+    endfor;
+    for rank: rank_t do
+      for c: entry_t do
+        if !found & cache[c].rank = ENTRIES - 1 - rank then
+          victim := c;
+          found := true;
+        endif;
+      endfor;
+    endfor;
+    n4.entry := victim;
+  endif;
+
+  -- compare: hit, or fill the victim and copy its window into the write-back register
+  if s4.valid then
+    if sweep = SWEEP_DECIDE then
+      error "aging decides in a compare cycle";
+    endif;
+    if !s4.found then
+      -- no agreement, no update
+    elsif cached(s4.row) then
+      e := entry_of(s4.row);
+      if in_flight(e) then
+        stalled := true;
+      endif;
+      n5 := s4;
+      n5.hit := true;
+      n5.entry := e;
+      n5.writeback := false;
+      n5.data.window.start := cache[e].state.window.start;
+      undefine n5.data.window.bits;
+      undefine n5.data.age;
+    else
+      if stale(s4.data) then
+        error "data: fill uses a stale SRAM row";
+      endif;
+      e := s4.entry;
+      if in_flight(e) then
+        error "victim has an update in flight";
+      endif;
+      n5 := s4;
+      n5.hit := false;
+      n5.writeback := cache[e].valid;
+      undefine n5.data.age;
+      if cache[e].valid then
+        if landing & landing_entry = e then
+          error "write-back register copies a window before it lands";
+        endif;
+        writeback_bits := cache[e].state.window.bits;
+      endif;
+    endif;
+  endif;
+
+  -- cycle 5: victim write-back from the register, state from the entry
+  if s5.valid & s5.writeback then
+    if FAULT = 1 then
+      victim_buffer.valid := true;
+      victim_buffer.row := cache[s5.entry].row;
+      victim_buffer.data := cache[s5.entry].state;
+      victim_buffer.data.window.bits := writeback_bits;
+      victim_delay := 2;
+    elsif FAULT != 3 then
+      if port then error "lookup read meets the victim write-back"; endif;
+      port := true;
+      row := cache[s5.entry].row;
+      sram[row].window.start := cache[s5.entry].state.window.start;
+      sram[row].window.bits := writeback_bits;
+      sram[row].age := cache[s5.entry].state.age;
+    endif;
+    if FAULT != 3 & FAULT != 5 then
+      undefine writeback_bits;
+    endif;
+  endif;
+
+  -- cycle 5: window step on the registered start, with the bitmap row or the hit entry's window
+  clear_stage(stepped);
+  if s5.valid then
+    stepped := s5;
+    if s5.hit then
+      if landing & landing_entry = s5.entry then
+        error "fill register reads a window before it lands";
+      endif;
+      stepped.data.window.bits := cache[s5.entry].state.window.bits;
+    endif;
+    stepped.data.window := apply(stepped.data.window, s5.seq);
+    if FAULT != 3 then
+      stepped.writeback := false;
+    endif;
+  endif;
+
+  -- writing back from the entry in cycle 6 instead
+  if FAULT = 3 & s6.valid & s6.writeback then
     if port then error "lookup read meets the victim write-back"; endif;
     port := true;
-    n4 := s3;
-    if !stale(sram[s3.row]) then
-      n4.data := sram[s3.row];
-    else
-      undefine n4.data;
-    endif;
+    row := cache[s6.entry].row;
+    sram[row] := cache[s6.entry].state;
+    undefine writeback_bits;
   endif;
 
-  -- R2 fault: the buffer is written in the first cycle from cycle 7 on that has no lookup read
+  -- a buffered victim is written in the first cycle from cycle 7 on that has no lookup read
   if FAULT = 1 & victim_buffer.valid then
     if victim_delay > 0 then
       victim_delay := victim_delay - 1;
@@ -349,50 +494,6 @@ begin
       sram[victim_buffer.row] := victim_buffer.data;
       port := true;
       clear_stage(victim_buffer);
-    endif;
-  endif;
-
-  -- compare and choose the entry; a second update of a busy entry waits here
-  if s4.valid then
-    if cached(s4.row) then
-      e := entry_of(s4.row);
-      if cache[e].busy then
-        if n4.valid then error "lookup lost behind a stalled update"; endif;
-        n4 := s4;
-        stalled := true;
-      else
-        n5 := s4;
-        n5.hit := true;
-        n5.entry := e;
-        n5.data := cache[e].state;
-        cache[e].busy := true;
-      endif;
-    else
-      if stale(s4.data) then
-        error "data: fill uses a stale SRAM row";
-      endif;
-      found := false;
-      for c: entry_t do
-        if !cache[c].valid & !cache[c].busy & !found then
-          victim := c;
-          found := true;
-        endif;
-      endfor;
-      for rank: rank_t do
-        for c: entry_t do
-          if !found & cache[c].rank = ENTRIES - 1 - rank & !cache[c].busy then
-            victim := c;
-            found := true;
-          endif;
-        endfor;
-      endfor;
-      if !found then
-        error "no victim without an update in flight";
-      endif;
-      n5 := s4;
-      n5.hit := false;
-      n5.entry := victim;
-      cache[victim].busy := true;
     endif;
   endif;
 
@@ -405,7 +506,9 @@ begin
       source := false;
       for r: row_t do
         if !source & touched[r] & !sent[r] & cached(r) then
-          state := cache[entry_of(r)].state;
+          e := entry_of(r);
+          state.window.start := cache[e].state.window.start;
+          for i: 0..WINDOW-1 do state.window.bits[i] := entry_bit(e, i); endfor;
           source := true;
           row := r;
         endif;
@@ -455,45 +558,239 @@ begin
     endif;
   endif;
 
-  -- aging write of the age field, last on the port
-  if age_pending & !port then
-    if !fill_in_flight(age_pointer) then
-      if cached(age_pointer) then
-        error "ownership: aging writes the row of a cached agreement";
-      endif;
-      sram[age_pointer].age := age_value + 1;
-      reference[agreement_of(age_pointer)].age := age_value + 1;
-    endif;
+  -- a command read or write ranks above aging
+  if (command = COMMAND_IDLE & start_command) | command = COMMAND_WRITE then
+    if port then error "command meets a lookup, write-back or stream read"; endif;
     port := true;
-    age_pending := false;
-    undefine age_value;
-    undefine age_pointer;
   endif;
 
-  -- aging visit: advance a cached entry in place, else read the row
-  if AGING = 1 & age_go < AGREEMENTS & !age_pending & !port then
-    age_pointer := age_go;
-    if cached(age_pointer) then
-      e := entry_of(age_pointer);
-      if !cache[e].busy & cache[e].state.age < AGE_MAX then
-        cache[e].state.age := cache[e].state.age + 1;
-        undefine sram[age_pointer];
-        reference[agreement_of(age_pointer)].age := cache[e].state.age;
+  -- aging sweep over the sets in order
+  if AGING = 1 then
+    switch sweep
+    case SWEEP_IDLE:
+      if tick then
+        sweep := SWEEP_READ;
+        aging_set := 0;
       endif;
-      undefine age_pointer;
-    elsif fill_in_flight(age_pointer) | !row_valid(age_pointer) then
-      undefine age_pointer;
-    else
-      if stale(sram[age_pointer]) then
-        error "data: aging reads a stale SRAM row";
+
+    case SWEEP_READ:
+      if !port then
+        port := true;
+        capture_aging(aging_set);
+        sweep := SWEEP_WAIT;
       endif;
-      if sram[age_pointer].age < AGE_MAX then
-        age_pending := true;
-        age_value := sram[age_pointer].age;
+
+    case SWEEP_WAIT:
+      sweep := SWEEP_DECIDE;
+
+    case SWEEP_DECIDE:
+      -- a cached row is judged by its entry, an uncached one by the row read two cycles ago
+      any_write := false;
+      for way: way_t do
+        row := row_in(aging_set, way);
+        write_pending[way] := false;
+        if aging_valid[way] then
+          if cached(row) then
+            e := entry_of(row);
+            if !in_flight(e) & cache[e].state.age < AGE_MAX then
+              cache[e].state.age := cache[e].state.age + 1;
+              undefine sram[row];
+              reference[agreement_of(row)].age := cache[e].state.age;
+            endif;
+          elsif !row_valid[row] | (command = COMMAND_WRITE & !command_add & row = row_of(0)) then
+            -- A DELETE between the read and the decision leaves the step to a row that is no longer valid. The
+            -- age read may be stale, and the ADD that reuses the row writes it whole.
+            write_pending[way] := true;
+            undefine write_age[way];
+            any_write := true;
+          elsif !fill_started(row) then
+            if isundefined(aging_age[way]) then
+              error "data: aging reads a stale SRAM row";
+            endif;
+            if aging_age[way] < AGE_MAX then
+              write_pending[way] := true;
+              write_age[way] := aging_age[way] + 1;
+              any_write := true;
+            endif;
+          endif;
+        endif;
+      endfor;
+      undefine aging_valid;
+      undefine aging_age;
+
+      -- the next set is read in this cycle, and the read is wasted when this set needs a write
+      if any_write then
+        if aging_set < SETS - 1 & !port then
+          port := true;
+        endif;
+        sweep := SWEEP_WRITE;
+      elsif aging_set = SETS - 1 then
+        sweep := SWEEP_IDLE;
+        undefine aging_set;
       else
-        undefine age_pointer;
+        aging_set := aging_set + 1;
+        if !port then
+          port := true;
+          capture_aging(aging_set);
+          sweep := SWEEP_WAIT;
+        else
+          sweep := SWEEP_READ;
+        endif;
       endif;
+
+    case SWEEP_WRITE:
+      if !exists way: way_t do write_pending[way] endexists then
+        undefine write_age;
+        if aging_set = SETS - 1 then
+          sweep := SWEEP_IDLE;
+          undefine aging_set;
+        else
+          aging_set := aging_set + 1;
+          sweep := SWEEP_READ;
+        endif;
+      else
+        -- a write-back, a command write, a compare or a fill of the row drops the write
+        for way: way_t do
+          row := row_in(aging_set, way);
+          cancel := (s5.valid & s5.writeback & FAULT != 1 & FAULT != 3 & cache[s5.entry].row = row)
+                  | (command = COMMAND_WRITE & row = row_of(0))
+                  | (s4.valid & s4.found & s4.row = row)
+                  | fill_started(row);
+          live[way] := write_pending[way] & !cancel;
+        endfor;
+
+        -- the write waits out a compare cycle and takes the port only when it is free
+        written := false;
+        if !s4.valid & !port then
+          for way: way_t do
+            row := row_in(aging_set, way);
+            if !written & write_pending[way] & !fill_started(row) then
+              if !live[way] then
+                error "aging writes a row whose write was dropped";
+              endif;
+              if cached(row) then
+                error "ownership: aging writes the row of a cached agreement";
+              endif;
+              port := true;
+              if row_valid[row] then
+                if stale(sram[row]) then
+                  error "data: aging writes a stale SRAM row";
+                endif;
+                sram[row].age := write_age[way];
+                reference[agreement_of(row)].age := write_age[way];
+              else
+                undefine sram[row].age;
+              endif;
+              live[way] := false;
+              written := true;
+            endif;
+          endfor;
+        endif;
+        for way: way_t do
+          write_pending[way] := live[way];
+          if !live[way] then undefine write_age[way]; endif;
+        endfor;
+      endif;
+    endswitch;
+  endif;
+
+  -- ADD or DELETE of agreement 0: read, decide, write, holding the memories and the write-back register
+  switch command
+  case COMMAND_IDLE:
+    if start_command then
+      command := COMMAND_ACCESS;
+      command_add := add;
     endif;
+  case COMMAND_ACCESS:
+    if FAULT != 5 then
+      for i: 0..WINDOW-1 do writeback_bits[i] := false; endfor;
+    endif;
+    command := COMMAND_DECIDE;
+  case COMMAND_DECIDE:
+    if FAULT != 5 then
+      for i: 0..WINDOW-1 do writeback_bits[i] := false; endfor;
+    endif;
+    if command_add = row_valid[row_of(0)] then
+      command := COMMAND_IDLE;
+      undefine command_add;
+      command_done := true;
+      if FAULT != 5 then undefine writeback_bits; endif;
+    else
+      if !command_add & cached(row_of(0)) then
+        cache[entry_of(row_of(0))].valid := false;
+      endif;
+      command := COMMAND_WRITE;
+    endif;
+  case COMMAND_WRITE:
+    row := row_of(0);
+    if command_add then
+      row_valid[row] := true;
+      sram[row].window.start := 0;
+      sram[row].window.bits := writeback_bits;
+      sram[row].age := 0;
+      reference[0].window.start := 0;
+      for i: 0..WINDOW-1 do reference[0].window.bits[i] := false; endfor;
+      reference[0].age := 0;
+    else
+      row_valid[row] := false;
+    endif;
+    command := COMMAND_IDLE;
+    undefine command_add;
+    command_done := true;
+    if FAULT != 5 then undefine writeback_bits; endif;
+  endswitch;
+
+  -- the window of the last commit lands in its entry
+  if landing then
+    cache[landing_entry].state.window.bits := landing_bits;
+    landing := false;
+    undefine landing_entry;
+    undefine landing_bits;
+  endif;
+
+  -- commit or drop the update in stage 6; the window lands a cycle later
+  if s6.valid & verdict_now then
+    e := s6.entry;
+    if pass_now then
+      if stream_now then
+        error "order: update commits after its stream has started";
+      endif;
+      if s6.hit & (!cache[e].valid | cache[e].row != s6.row) then
+        error "ownership: hit entry changed owner before the commit";
+      endif;
+      cache[e].valid := true;
+      cache[e].row := s6.row;
+      cache[e].state.age := 0;
+      undefine cache[e].state.window.bits;
+      landing := true;
+      landing_entry := e;
+      landing_bits := s6.data.window.bits;
+      touch_lru(e);
+      undefine sram[s6.row];
+      reference[s6.agreement].window := apply(reference[s6.agreement].window, s6.seq);
+      reference[s6.agreement].age := 0;
+      -- keep windows relative to their own start; no rule compares the starts of two agreements
+      cache[e].state.window.start := 0;
+      reference[s6.agreement].window.start := 0;
+      for i: 0..WINDOW-1 do
+        if s6.data.window.bits[i] != reference[s6.agreement].window.bits[i] then
+          error "data: prepared window differs from the reference";
+        endif;
+      endfor;
+      touched[s6.row] := true;
+      last_commit := s6.row;
+    endif;
+  elsif s6.valid then
+    n6 := s6;
+    if FAULT = 3 then
+      n6.writeback := false;
+    endif;
+  endif;
+  if s5.valid then
+    if n6.valid then
+      error "stage 6 still occupied when the next update arrives";
+    endif;
+    n6 := stepped;
   endif;
 
   -- front end of this cycle: stage 2 holds the header's hash
@@ -505,13 +802,10 @@ begin
     else
       link := LINK_PPDU;
     endif;
+    command_done := false;
   case 2, 3:
-    if link = LINK_PPDU then
-      n3.valid := true;
-      n3.agreement := agreement;
-      n3.row := row_of(agreement);
-      n3.seq := (reference[agreement].window.start + distance_value(distance)) % SEQ_MOD;
-      if SCRIPTED = 1 then script := script + 1; endif;
+    if link = LINK_PPDU & SCRIPTED = 1 then
+      script := script + 1;
     endif;
     mpdu_open := (event = 3);
     last_word := (event = 2);
@@ -577,54 +871,68 @@ begin
   return link = LINK_PPDU & !mpdu_open & gap = GAP - 1 & (SCRIPTED = 0 | script < SCRIPT_LENGTH);
 end;
 
--- aging may visit any row in any cycle; the sweep order does not matter
-ruleset age_go: 0..AGREEMENTS do
+-- a sweep starts at any idle cycle; a command starts only while the block is quiet, once between PPDUs
+function tick_allowed(tick: boolean): boolean;
+begin
+  return !tick | (AGING = 1 & sweep = SWEEP_IDLE);
+end;
+
+function command_allowed(start_command: boolean; add: boolean): boolean;
+begin
+  return (!start_command & !add)
+       | (start_command & COMMANDS = 1 & command = COMMAND_IDLE & !command_done & quiet());
+end;
+
+ruleset tick: boolean; start_command: boolean; add: boolean do
   rule "idle cycle"
-    true
+    tick_allowed(tick) & command_allowed(start_command, add)
   ==>
   begin
-    clock(0, 0, 0, false, age_go);
+    clock(0, 0, 0, false, tick, start_command, add);
   end;
 
   rule "PPDU start"
-    link = LINK_IDLE & (SCRIPTED = 0 | script = 0)
+    link = LINK_IDLE & (SCRIPTED = 0 | script = 0) & (LATE_PPDUS = 1 | !stream_owed)
+    & command = COMMAND_IDLE & !start_command
+    & tick_allowed(tick) & command_allowed(start_command, add)
   ==>
   begin
-    clock(1, 0, 0, false, age_go);
+    clock(1, 0, 0, false, tick, start_command, add);
   end;
 
   ruleset agreement: agreement_t; distance: dist_t; pass: boolean do
     rule "short MPDU"
       header_allowed() & (SCRIPTED = 0 | agreement = script_key(script))
-      & distance_allowed(agreement, distance)
+      & distance_allowed(agreement, distance) & tick_allowed(tick) & !start_command & !add
     ==>
     begin
-      clock(2, agreement, distance, pass, age_go);
+      clock(2, agreement, distance, pass, tick, start_command, add);
     end;
 
     rule "header of a long MPDU"
-      header_allowed() & (SCRIPTED = 0 | agreement = script_key(script)) & pass
-      & distance_allowed(agreement, distance)
+      LONG_MPDUS = 1 & header_allowed() & (SCRIPTED = 0 | agreement = script_key(script)) & pass
+      & distance_allowed(agreement, distance) & tick_allowed(tick) & !start_command & !add
     ==>
     begin
-      clock(3, agreement, distance, pass, age_go);
+      clock(3, agreement, distance, pass, tick, start_command, add);
     end;
   endruleset;
 
   ruleset pass: boolean do
     rule "last word of a long MPDU"
-      mpdu_open
+      mpdu_open & tick_allowed(tick) & !start_command & !add
     ==>
     begin
-      clock(4, 0, 0, pass, age_go);
+      clock(4, 0, 0, pass, tick, start_command, add);
     end;
 
     rule "PPDU end"
       link != LINK_IDLE & (pass | mpdu_open)
       & (SCRIPTED = 0 | link = LINK_LATE | script = SCRIPT_LENGTH)
+      & tick_allowed(tick) & !start_command & !add
     ==>
     begin
-      clock(5, 0, 0, pass, age_go);
+      clock(5, 0, 0, pass, tick, start_command, add);
     end;
   endruleset;
 endruleset;
@@ -638,14 +946,15 @@ invariant "ownership: one entry per row"
 
 invariant "data: every agreement's current copy equals the reference"
   forall a: agreement_t do
-    (cached(row_of(a)) -> cache[entry_of(row_of(a))].state = reference[a])
+    (cached(row_of(a)) -> entry_matches(entry_of(row_of(a)), reference[a]))
     & ((!cached(row_of(a)) & victim_buffer.valid & victim_buffer.row = row_of(a))
        -> victim_buffer.data = reference[a])
-    & ((!cached(row_of(a)) & !(victim_buffer.valid & victim_buffer.row = row_of(a)))
+    & ((!cached(row_of(a)) & row_valid[row_of(a)] & !(victim_buffer.valid & victim_buffer.row = row_of(a))
+        & !(command = COMMAND_WRITE & !command_add & a = 0))
        -> (!stale(sram[row_of(a)]) & sram[row_of(a)] = reference[a]))
   endforall;
 
-invariant "no second update of one entry ever waits"
+invariant "no lookup waits for the previous update, so no second update of one entry ever waits"
   !stalled;
 
 invariant "the most recently committed agreement is cached when the stream selects"

@@ -79,23 +79,26 @@ dict for {spine sx} $spine_x {
   }
 }
 
-# Feed the clock gates from the root through drivers beside it, at most 8 gates a driver
-# The trees behind the gates span the channels and the east zone, so they start ahead of the taps.
-set gate_drivers [dict create]
-for {set first 0} {$first < [llength $gate_pins]} {incr first 8} {
-  set driver_name clk_gates_[expr {$first / 8}]
-  set driver_net [new_clock_buffer $block $driver_name $clock_buffer $root_net \
-    [expr {$core_x + $passage_x + 30.0 * ($first / 8 + 1)}] [expr {$north_y + 40.0}]]
-  lappend trunk $driver_name
-  foreach iterm [lrange $gate_pins $first [expr {$first + 7}]] {
-    lassign [iterm_location $iterm] x y
-    set inst [$iterm getInst]
-    set feed [new_clock_buffer $block clk_gate_[string map {. _ \\ {} [ {} ] {}} [$inst getName]] sg13g2_buf_8 \
-      $driver_net $x $y]
-    $iterm connect $feed
-  }
+# Feed the clock gates from their spine through a driver at the nearest tap, at most 8 gates a driver
+# A gate adds a stage to its branch, so its driver takes the place of a tap and drives the gates themselves. Placed at
+# the tap, it keeps each gate's feed where the macros leave room for it, down a spine and along a channel.
+set gate_groups [dict create]
+foreach iterm $gate_pins {
+  lassign [iterm_location $iterm] x y
+  dict lappend gate_groups [nearest_tap $spine_x $tap_y $x $y] $iterm
 }
-step "[llength $gate_pins] clock gates on the root"
+dict for {tap iterms} $gate_groups {
+  lassign [split $tap _] spine row
+  for {set first 0} {$first < [llength $iterms]} {incr first 8} {
+    # Set each driver 20 um east of the tap and of the one before, since the trunk is not legalized
+    set driver_name clk_gates_${tap}_[expr {$first / 8}]
+    set driver_net [new_clock_buffer $block $driver_name $clock_buffer [dict get $spine_nets $spine] \
+      [expr {[dict get $spine_x $spine] + 20.0 * ($first / 8 + 1)}] [dict get $tap_y $row]]
+    lappend trunk $driver_name
+    foreach iterm [lrange $iterms $first [expr {$first + 7}]] { $iterm connect $driver_net }
+  }
+  step [format "gate driver at %-13s with %2d clock gates" $tap [llength $iterms]]
+}
 
 # Hold the trunk where it was put while the rest is legalized
 foreach name $trunk { [$block findInst $name] setPlacementStatus FIRM }
@@ -122,6 +125,8 @@ detailed_placement
 if {[info exists ::env(CTS_DEBUG)]} { write_db $flow_dir/cts_leaf.odb }
 
 # Time the clocks as built
+# Parasitics come first, so that the port budgets take the register nearest the mean latency.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -169,12 +174,27 @@ step [format "core registers: mean latency %.3f ns" $register_mean]
 
 step "SRAM clock lead"
 # Feed the SRAM clock pins from the trunk so that they lead the registers, then delay them to the designed lead
-set lead_target 0.50
+# The target is 0.10 ns over the designed 0.50 ns, because the placement estimate puts the registers 0.10 ns later
+# against the SRAM pins than global routing does on this floorplan.
+set lead_target 0.60
+# Each channel's SRAMs hang on a driver in the passage beside the channel, so that every SRAM clock net runs down the
+# passage and along the channel. A net from the trunk straight to the pins would cross the macro rows, where
+# routing can't follow it, and would arrive later than estimated.
 set sram_net [new_clock_buffer $block clk_sram $clock_buffer $root_net [expr {$core_x + $passage_x}] $north_y]
+set channel_nets [dict create]
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
   lassign [iterm_location $iterm] x y
-  set local [new_clock_buffer $block clk_sram_[string map {. _} [$inst getName]] sg13g2_buf_8 $sram_net $x $y]
+  set channel ""
+  dict for {row ty} $tap_y {
+    if {$row ne "north" && ($channel eq "" || abs($y - $ty) < abs($y - [dict get $tap_y $channel]))} { set channel $row }
+  }
+  if {![dict exists $channel_nets $channel]} {
+    dict set channel_nets $channel [new_clock_buffer $block clk_sram_channel_$channel $clock_buffer $sram_net \
+      [expr {$core_x + $passage_x - 20.0}] [dict get $tap_y $channel]]
+  }
+  set local [new_clock_buffer $block clk_sram_[string map {. _} [$inst getName]] sg13g2_buf_8 \
+    [dict get $channel_nets $channel] $x $y]
   $iterm connect $local
 }
 detailed_placement
@@ -221,16 +241,24 @@ dict for {name pin} $sram_clock_pins {
 }
 
 step "AXI clock balance"
-# Delay the AXI clock to the mean register latency of the core clock
+# Delay the AXI clock to the mean register latency of the core clock, in steps of the delay chain and then of a
+# small buffer. The AXI delay is mostly cells and the core tree partly wire, so against global routing the AXI
+# clock comes out 0.12 ns later at the slow corner and 0.05 ns earlier at the fast one. The estimate therefore aims
+# 0.035 ns ahead, which centres the two corners.
+set axi_lead 0.035
 set axi_net [[$block findBTerm clk_axi] getNet]
 set axi_registers [clock_registers $axi_net]
 set axi_root [[lindex [clock_loads $axi_net] 0] getInst]
 if {![string match sg13g2_buf_* [[$axi_root getMaster] getName]]} { error "clk_axi drives [$axi_root getName], not a tree" }
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 30} {incr round} {
   set offset [expr {$register_mean - [mean_arrival $axi_registers]}]
   step [format "round %d: clk_axi %.3f ns ahead of clk" $round $offset]
-  if {$offset < 0.05} break
-  add_delay_buffers $block $axi_root $delay_buffer $offset
+  if {$offset < $axi_lead + 0.03} break
+  if {$offset > $axi_lead + 0.13} {
+    add_delay_buffers $block $axi_root $delay_buffer [expr {$offset - $axi_lead - 0.06}]
+  } else {
+    add_delay_buffer $block $axi_root sg13g2_buf_1
+  }
   detailed_placement
   estimate_parasitics -placement
 }

@@ -65,7 +65,7 @@ $(FLOW_DIR)/final.key: FORCE
 
 $(FLOW_DIR)/place.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC)
+	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/fences.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC)
 
 # Synthesis
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.key

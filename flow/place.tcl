@@ -6,6 +6,9 @@ read_constraints
 set_routing
 source flow/outline.tcl
 
+step "channel fences"
+source flow/fences.tcl
+
 step "global placement without pins"
 # Timing-driven placement stays off, since it fails on the scan-replaced netlist.
 # A local density of 70% lets the cache, shifter and stream stay in the east zone. At 60% they spilled into the west
@@ -22,6 +25,10 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 step "global placement"
 global_placement -density 0.70 -pad_left 1 -pad_right 1
 write_db $flow_dir/global_place.odb
+
+# Drop the fences once the cells are placed, so that repair buffers may go wherever their nets run
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 step "port buffers"
 estimate_parasitics -placement

@@ -2,10 +2,13 @@
 source flow/setup.tcl
 
 load_design cts
+set_routing
+
+# Read the constraints on the built tree, with parasitics in place so that the port budgets take the right register
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_routing
 
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
@@ -33,8 +36,7 @@ filler_placement $fill_cells
 global_connect
 
 step "detailed route"
-detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 24 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 24 -verbose 1
 write_db $flow_dir/route_raw.odb
 
 step "antenna check"
@@ -47,8 +49,7 @@ if {$violations > 0} {
   detailed_placement
   filler_placement $fill_cells
   global_connect
-  detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 24 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 24 -verbose 1
   check_antennas
 }
 write_db $flow_dir/route.odb

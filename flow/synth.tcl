@@ -50,6 +50,9 @@ tee -o $flow_dir/reports/synth_units.txt stat {*}$stat_libs
 tee -o $flow_dir/reports/synth_check.txt check -assert -mapped
 
 # Flatten and write the netlist
+# Name every cell after a net of its own module first, so that after flattening each name starts with its unit's
+# instance path, which the placement fences select by.
+autoname
 flatten
 opt_clean -purge
 tee -o $flow_dir/reports/synth_stat.txt stat {*}$stat_libs

@@ -18,7 +18,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 # Go on past overflow, so that a layout with its misses listed exists. The congestion report names every overflow.
-global_route -congestion_iterations 10 -congestion_report_file $flow_dir/reports/congestion.rpt -allow_congestion \
+global_route -congestion_iterations 30 -congestion_report_file $flow_dir/reports/congestion.rpt -allow_congestion \
   -verbose
 write_db $flow_dir/global_route.odb
 estimate_parasitics -global_routing

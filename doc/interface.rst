@@ -513,6 +513,9 @@ Outcomes where requests meet
      - Runs when the memories are free; returns the state before or after an update in flight
    * - Lookup, write-back, stream read, command and aging on the memories in one cycle
      - Served in that order of priority; aging waits, and skips an agreement with an update in flight
+   * - DELETE while the aging sweep reaches the agreement
+     - The sweep waits out the command, and no report of the agreement is added once the DELETE is done; a report
+       queued before it stays in the queue
    * - A lookup when the queue is full
      - Dropped, ``UPDATE_DROPS`` advances
    * - A PPDU that starts during the previous stream

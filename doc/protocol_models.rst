@@ -179,9 +179,13 @@ The models hold only with these rules. Each one is a decision that the specifica
    cannot be reached by a testbench.
 #. An ADD writes the bitmap rows from the write-back register, so the register must be emptied while an ADD or
    DELETE holds the memories. Otherwise the new agreement starts with the window of the last victim (case C8).
-#. The sweep may read a set in the access or decide cycle of a DELETE, since the command holds the port only for its
-   read and write. The decision then acts on a row that is no longer valid, with an age that can be stale, and its
-   write lands on that row. The ADD that reuses the row writes it whole, so no agreement sees the age (case C9).
+#. The sweep does not use the port from the read of an ADD or DELETE to its write. In the model the command holds
+   the port only for its read and write, so the sweep can read a set in the access or decide cycle of a DELETE. The
+   decision then acts on a row that is no longer valid, with an age that can be stale, and its write lands on that
+   row. The ADD that reuses the row writes it whole, so no agreement sees the age, but the report of that step names
+   the deleted agreement, which the specification forbids. The RTL therefore holds the sweep for those cycles (case
+   C9). The model was not changed and still lets the sweep read there. The wait only delays the sweep, so it adds no
+   data hazard, but no model run covers it.
 
 Results
 -------
@@ -322,7 +326,9 @@ last word. Scale the agreement count to ``CACHE_ENTRIES`` where a case says so.
    * - C9
      - The sweep reads A's set in the access cycle of a DELETE of A and decides after the DELETE has dropped A's
        dirty entry, on a stale age. The checker reported the stale read until the model let the step land on the
-       deleted row (rule 15).
-     - DELETE a cached agreement while a sweep reads its set, then ADD it again. The new agreement must start with
-       age 0. The timeout report of the step that lands on the deleted row can name the deleted agreement, and the
-       specification does not yet say whether it may, so check what ``TIMEOUT`` shows.
+       deleted row (rule 15). The timeout report of that step names the deleted agreement.
+     - Agreements whose SRAM row holds age 1 and whose cache entry holds age 0, with ``AGE_LIMIT`` 2, each deleted
+       by a DELETE written at offsets that step through about 14 cycles around the sweep's read of its set, then
+       added again into the same row. No report may name a deleted agreement, and a READ after the ADD must give
+       age 0. The RTL holds the sweep from the DELETE's read to its write (assertion ``memories_held_by_command``).
+       The aging run's C9 phase fails five times on the RTL without that wait, and passes with it.

@@ -444,6 +444,17 @@ A row counts as filling from the compare of any lookup that finds it, hit or not
 its entry anyway. An age write waits while a lookup compares, and a write-back or a command write takes its cycle in
 any case, so the write request leaves from registers and only its cancellation, which goes to a register, comes late.
 
+A timeout report names only an agreement that is valid when the sweep decides its step, and the step uses the age of
+the agreement's current copy. A DELETE is complete for aging once ``CMD_STATUS`` shows it done: no report of the
+deleted agreement is added after that, and an ADD that reuses the row starts at age 0. A report added before the DELETE
+ran stays in the timeout queue, so you can still pop a report of an agreement that you have just deleted. Compare its
+identifier with your own table before you act on it.
+
+To keep this rule, the sweep waits while an ADD or DELETE holds the memories, from the command's read to its write
+(3 cycles). A sweep that read the set in those cycles would decide after the DELETE had dropped the cached entry, on
+the row's old valid bit and age, and could report the agreement that was just deleted. The wait costs the sweep at
+most 4 cycles for each ADD or DELETE.
+
 Initialization
 ~~~~~~~~~~~~~~
 
@@ -541,6 +552,15 @@ Macro halos are 20 um, and the channels get soft blockages at their mouths.
 The rows stack to 6 x 118.78 + 3 x 111.8 + 2 x 9.74 + 187.4 = 1,255.0 um, the core height. Two macros of 784.48 um
 and the passage take x = 320.2 to 1,929.3 um, and a 20 um halo brings the east zone's west edge to 1,949.3 um.
 
+Global placement runs inside exclusive fences, because the placer does not see that the macros block Metal1 to
+Metal4. Channels A and B hold only the capture flip-flops of their two words in both ways, the way select, the
+write-back register with the gate ahead of each of its flip-flops, and the macros' ties. Channel C holds the lookup
+unit, the west zone the front end, and the east zone the rest of the scoreboard with the shifter, the stream and the
+MPDU output stage. The AXI side, the configuration and the aging are free in the north band and in the pocket east
+of rows 5 and 6. Without the fences, cells between two channels needed vertical tracks over the macro rows, and global
+routing overflowed by 12,397 units. The fences are dropped before timing repair, so repair buffers go wherever their
+nets run.
+
 Scan chains 0 to 6 run on ``clk`` in bands from south to north, with ``scan_in[n]`` and ``scan_out[n]``. Chain 7
 runs on ``clk_axi``.
 
@@ -563,16 +583,23 @@ and in channels C, A and B, so every channel is fed from its west end, from the 
 register takes the nearest of the 12 taps, and the tree builder makes the leaf trees below the taps, with at most 8
 sinks a cluster (the kit's fanout limit) and a buffer every 300 um of wire.
 
-The 20 clock gates hang on the root through drivers of their own, because the trees behind them span whole channels
-and the east zone and are the deepest. Chains of ``sg13g2_buf_4`` then delay every tap and every gate until its
-registers' mean latency is within 60 ps of the latest group's.
+The clock gates hang on their spine through a driver at the nearest tap, with at most 8 gates a driver, so each gate's
+feed runs down a spine and along a channel. Chains of ``sg13g2_buf_4`` then delay every tap and every gate until its
+registers' mean latency is within 60 ps of the latest group's. The capture gates, whose trees span channels A and B
+from the east zone, set that latency.
 
-The SRAM clock pins hang on a branch of the root, with one buffer beside each pin. That branch is delayed until the
-pins lead the mean register latency by 0.50 ns at the slow corner, the lead that the read path needs at 143 MHz.
-The ECO may not touch the tree, so the base revision carries the same lead.
+The SRAM clock pins hang on a branch of the root. One driver in the passage beside each channel feeds that channel's
+macros, with one buffer beside each pin, so no SRAM clock net has to cross a macro row. The branch is delayed until
+the pins lead the mean register latency by 0.50 ns at the slow corner, the lead that the read path needs at
+143 MHz. The ECO may not touch the tree, so the base revision carries the same lead. The clock stage works on the
+placement estimate of the wires, which puts the registers about 0.10 ns later against the SRAM pins than global
+routing does, so it aims at 0.60 ns.
 
 ``clk_axi`` enters beside ``clk`` and gets its own tree. Buffers at its root delay it to the mean register latency of
-``clk``, which must hold within 100 ps at every corner. ``scripts/clock_report.sh`` measures the lead, the balance and
+``clk``, which must hold within 100 ps at every corner. Its delay is mostly cells and the core tree's partly wire, so
+the two move apart between corners. Against global routing the AXI clock came out 0.12 ns later than the estimate at
+the slow corner and 0.05 ns earlier at the fast one, so the clock stage aims it 35 ps ahead of ``clk`` in the
+estimate, which centres the two corners. ``scripts/clock_report.sh`` measures the lead, the balance and
 the latency and skew of the port registers at the slow, typical and fast corners.
 
 RTL freeze
@@ -582,6 +609,22 @@ The RTL is frozen at the re-pipelined scoreboard, with this outline: die 2,551.7
 1,255.0 um (3.18 mm2), utilization 51.9% of the netlist that enters the floorplan (619,507 um2 of cells and
 1,030,782 um2 of macros), west zone 300 um and east zone 582 um. From here on, an RTL change needs a reason from a
 report, a review finding or a failing test.
+
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Change and reason
+   * - ``rxba_bitmap_stream``
+     - An end word in a decision cycle that finds no stream starts the settle cycles. A bench phase (PPDU starting
+       one cycle after an end word) failed: the PPDU's stream came a PPDU late.
+   * - ``rxba_scoreboard``
+     - The aging sweep waits from an ADD or DELETE's read to its write. A bench phase failed: a sweep that read a
+       set while a DELETE held the memories reported the deleted agreement and wrote a stale age into its row (found
+       first by the pipeline model, case C9).
 
 Budgets
 -------

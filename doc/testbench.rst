@@ -82,7 +82,7 @@ checked with the loose bounds that the interface allows.
 Runs
 ----
 
-Give these plusargs to the sign-off configuration, one run each. Together they take about 200,000 cycles.
+Give these plusargs to the sign-off configuration, one run each. Together they take about 235,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +132,10 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
        idle uncached agreements, a miss that evicts an agreement of the same set and a long MPDU whose fill evicts
        one while aging runs, ``AGE_TICK`` below 1024, the timeout queue overflow and pops, ``AGE_LIMIT`` 0,
        ``AGE_TICK`` 0, an update that clears the age, an update of a cached agreement at age ``AGE_LIMIT`` - 1 in
-       flight through a whole sweep, in each way of one set, and two sweeps over idle agreements in both ways of 24
-       sets under back-to-back lookups and READ commands.
-     - R3, C4, C5
+       flight through a whole sweep, in each way of one set, two sweeps over idle agreements in both ways of 24
+       sets under back-to-back lookups and READ commands, and DELETEs of cached agreements around the sweep's read of
+       their sets, each followed by an ADD into the same row.
+     - R3, C4, C5, C9
    * - ``+test=reset_core``
      - ``rst_n`` alone in mid-traffic from random states, words of a cut PPDU and a PPDU started right after the
        release (both give no MPDU link word), an AXI access in the first cycle after the release, an ADD waiting for
@@ -163,7 +164,7 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
      - Traffic, commands, READs during traffic and resets mixed by the seed.
      - none
 
-R7, R8, R9 and R11 are covered by timing, synthesis and floorplan records, not by the bench. C1 to C6 are the
+R7, R8, R9 and R11 are covered by timing, synthesis and floorplan records, not by the bench. C1 to C6 and C9 are the
 counterexamples of the protocol models, each turned into the traffic that the protocol model document gives for it.
 
 The late run sends a PPDU of five words, one minimum MPDU at byte 4, 1 to 4 cycles after the end word of a PPDU
@@ -185,13 +186,31 @@ MPDU that starts 400 cycles before the sweep and keeps its update in flight for 
 its update is in flight shows as a report. Neither may be reported, and a READ afterwards must give ages of exactly 1
 and 0.
 
-The last aging phase checks that every visit of a set reads and writes that set. It adds 48 idle agreements, both
+The sixth aging phase checks that every visit of a set reads and writes that set. It adds 48 idle agreements, both
 ways of 24 sets, and sets ``AGE_TICK`` to 2048. From 300 cycles before each of the first two sweeps to 1,100 cycles
 after it, PPDUs of back-to-back minimum MPDUs of the busy agreements make a lookup every 4 or 5 cycles, and READ
 commands of an absent agreement follow each other on the AXI side. Aging is stopped 1,500 cycles after the second
 sweep starts, and a READ of each idle agreement must then give an age of exactly 2. A sweep that took the data of a
 lookup or a command read for its own set, or that counted an age write as made when it was not, leaves some of them
 at another age.
+
+The last aging phase covers case C9, a DELETE that meets the sweep's read of its set. No report may name an agreement
+that has been deleted, so the phase builds agreements for which only a step taken after the DELETE can report. Each
+agreement is added, aged by one sweep while it is not cached and then updated, so its SRAM row holds age 1 and its cache
+entry age 0. With ``AGE_LIMIT`` 2, a step taken from the entry before the DELETE gives age 1 and no report, and a step
+taken after the DELETE sees an invalid row. Only a step that reads the row before the DELETE's write but decides after
+the DELETE has dropped the entry finds age 1, advances it to 2 and reports it. A report of a deleted
+agreement is therefore always a fault, and the bench need not see when the sweep reads the set.
+
+Two groups of up to 4 agreements, in free sets 20 apart, take turns with an ``AGE_TICK`` of 1536. While one group is
+cached and deleted in a sweep, the other ages, and after the sweep the deleted group is added again and the other is
+updated. The bench expects the sweep's read of a set from the sweep's start, 2 cycles a set and 3 or 4 more after a set
+with one or two age writes, counting every valid agreement that is not cached. It writes each DELETE at an offset from
+that read which moves by 2 cycles from one turn of its group to the next and by 1 cycle from one agreement to the next,
+so that the 12 sweeps reach offsets over about 14 cycles. After each sweep it pops every report, adds each deleted
+agreement again, checks that the ADD takes the same row, and checks with a READ that its age is 0. The phase prints the
+offsets that the first DELETE of each sweep reached. At the end it reads every agreement back, and each start and size
+must be the model's, because an age write granted while a command holds the memories would write the whole row.
 
 The core reset run posts an ADD right after a release of ``rst_n``, and rewrites ``CMD_TA_LO``, ``CMD_TA_HI`` and
 ``CMD_WINDOW`` before ``INIT_DONE``. The ADD must run after the sweep with the TA, TID, SSN and size that were in the

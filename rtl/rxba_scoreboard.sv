@@ -794,18 +794,20 @@ module rxba_scoreboard #(
 
   // Arbitrate: lookup, write-back, stream, command, aging. The other requests are decided among themselves from
   // registers, and the lookup, whose accept is the latest signal, joins at the last gate. A stream read or a command
-  // write never meets a lookup (assertions below), so neither is gated by one.
+  // write never meets a lookup (assertions below), so neither is gated by one. Aging also waits from the read of an
+  // ADD or DELETE to its write, because a sweep that read the set in between would decide on a row and an entry
+  // that the command has changed, and report a deleted agreement.
   assign stream_read         = row_read && !writeback && !init_active;
   assign other_busy          = init_active || writeback || row_read;
   assign command_free        = !other_busy && (command_read || command_write);
-  assign aging_free          = !other_busy && !command_read && !command_write && (aging_read || aging_write);
+  assign aging_free          = !other_busy && !command_read && !command_exclusive && (aging_read || aging_write);
   assign higher_than_command = other_busy || lookup_read;
   assign command_grant       = command_free && !lookup_read;
   assign aging_grant         = aging_free && !lookup_read;
   assign command_read_grant  = !higher_than_command && command_read;
   assign command_write_grant = !other_busy && command_write;
-  assign aging_read_grant    = !higher_than_command && !command_read && !command_write && aging_read;
-  assign aging_write_grant   = !higher_than_command && !command_read && !command_write && aging_write;
+  assign aging_read_grant    = !higher_than_command && !command_read && !command_exclusive && aging_read;
+  assign aging_write_grant   = !higher_than_command && !command_read && !command_exclusive && aging_write;
 
   // the hash joins last, so the header path to the address pins stays short
   always_comb begin
@@ -1210,6 +1212,8 @@ module rxba_scoreboard #(
     command_exclusive |-> !lookup_read && !writeback && !row_read);
   command_write_exclusive : assert property (@(posedge clk) disable iff (!rst_async_n)
     command_write |-> command_exclusive && writeback_window == '0);
+  memories_held_by_command : assert property (@(posedge clk) disable iff (!rst_async_n)
+    command_exclusive |-> agr_read == '0 && state_read == '0 && (command_write || state_write == '0));
   accept_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
     can_accept == (core_init_done && !command_exclusive && accept_wait == 2'd0 && update_free && !header_hold
                    && !header_flush));

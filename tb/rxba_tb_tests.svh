@@ -962,6 +962,202 @@
       end
     endtask
 
+    // Cycles from the start of a sweep to its read of a set. A set takes two cycles, and a set with age writes one
+    // more for each write and two to read the next set again. Rows of cached agreements take no write.
+    function longint sweep_reach(int set, int cached[$]);
+      longint reach;
+      int writes;
+      reach = 2 * set;
+      for (int s = 0; s < set; s++) begin
+        writes = 0;
+        for (int way = 0; way < 2; way++)
+          if (model.valid[way * 256 + s])
+            writes++;
+        foreach (cached[i])
+          if (peers[cached[i]].id % 256 == s)
+            writes--;
+        if (writes > 0)
+          reach += writes + 2;
+      end
+      return reach;
+    endfunction
+
+    // Pop every report. None may name an agreement deleted in the sweep or one aged only once.
+    task pop_reports_of_sweep(int deleted[$], int deleted_offset[$], int aged_once[$]);
+      logic [31:0] data;
+      int id;
+      bit named;
+      forever begin
+        reg_read(REG_TIMEOUT, data);
+        if (data[31] !== 1'b1)
+          return;
+        id = int'(data[8:0]);
+        named = 0;
+        foreach (deleted[i])
+          if (deleted[i] == id) begin
+            fail($sformatf("C9: timeout report names agreement %0d, deleted %0d cycles from the sweep's read of it",
+                           id, deleted_offset[i]));
+            named = 1;
+          end
+        foreach (aged_once[i])
+          if (peers[aged_once[i]].id == id) begin
+            fail($sformatf("C9: agreement %0d reported after one sweep with AGE_LIMIT 2", id));
+            named = 1;
+          end
+        if (!named && !model.valid[id])
+          fail($sformatf("timeout report for agreement %0d, which is not valid", id));
+        reg_write(REG_TIMEOUT_POP, 32'h1);
+      end
+    endtask
+
+    // Each agreement of a group is added, aged once while uncached and then updated, so that its SRAM row holds
+    // age 1 and its cache entry age 0. With AGE_LIMIT 2, a sweep step taken from the entry reports nothing, and a
+    // step taken from the row after a DELETE has dropped the entry reports the deleted agreement. The two groups
+    // take turns, one deleted while the other ages, and each DELETE is posted at an offset from the sweep's read of
+    // its set that moves by two cycles from sweep to sweep.
+    task delete_in_sweep(int rounds, int first_offset);
+      int count;
+      int set;
+      int sets[$];
+      int group[2][$];
+      int tick;
+      longint sweep_start;
+      longint start;
+      longint reach;
+      longint target;
+      int trial;
+      int peer;
+      int offset;
+      int deleted[$];
+      int deleted_offset[$];
+      int aged_once[$];
+      int order[$];
+      int result;
+      int id;
+      int age;
+      int low;
+      int high;
+      logic [3:0] tid;
+
+      count = entries < 4 ? entries : 4;
+      phase($sformatf("C9: DELETE of a cached agreement at the sweep's read of its set, %0d sweeps of %0d", rounds,
+                      count));
+      set = 8;
+      while (sets.size() < 2 * count && set < 256) begin
+        if (!model.valid[set] && !model.valid[256 + set]) begin
+          sets.push_back(set);
+          set += 20;
+        end else begin
+          set++;
+        end
+      end
+      if (sets.size() < 2 * count) begin
+        fail("bench: not enough free sets for the C9 phase");
+        return;
+      end
+
+      reg_write(REG_AGE_TICK, 0);
+      reg_write(REG_AGE_LIMIT, 2);
+      pop_reports_of_sweep(deleted, deleted_offset, aged_once);
+
+      // add the first group, the second after the first sweep
+      for (int i = 0; i < count; i++) begin
+        tid = 4'(rng.range(0, 7));
+        add_peer(ta_for_set(rng.address(), tid, sets[2 * i]), tid, 12'(rng.next()), 64);
+        group[0].push_back(peers.size() - 1);
+      end
+      tick = 1536;
+      reg_write(REG_AGE_TICK, tick);
+      sweep_start = write_accept_cycle + 1;
+      low = 1 << 30;
+      high = -(1 << 30);
+
+      for (int sweep = 1; sweep <= rounds + 1; sweep++) begin
+        start = sweep_start + longint'(sweep) * tick;
+        trial = sweep % 2;
+        deleted.delete();
+        deleted_offset.delete();
+        aged_once.delete();
+
+        // delete the cached group, each at its offset from the sweep's read of its set
+        if (sweep > 1) begin
+          foreach (group[trial][i]) begin
+            peer = group[trial][i];
+            reach = sweep_reach(peers[peer].id % 256, group[trial]);
+            target = start + reach + first_offset + 2 * ((sweep - 2) / 2) + i;
+            reg_write(REG_CMD_TA_LO, peers[peer].ta[31:0]);
+            reg_write(REG_CMD_TA_HI, {12'h0, peers[peer].tid, peers[peer].ta[47:32]});
+            if (cycle > target - 6)
+              fail($sformatf("bench: DELETE of agreement %0d cannot be posted in time", peers[peer].id));
+            wait_until(target - 6);
+            reg_write(REG_CMD, OP_DELETE);
+            offset = int'(write_accept_cycle - start - reach);
+            wait_command();
+            model.command(OP_DELETE, peers[peer].ta, peers[peer].tid, 0, 0, cycle, result, id);
+            check_command_status(OP_DELETE, result, id);
+            deleted.push_back(peers[peer].id);
+            deleted_offset.push_back(offset);
+            if (i == 0) begin
+              low = offset < low ? offset : low;
+              high = offset > high ? offset : high;
+            end
+          end
+        end
+
+        // check the reports once the sweep has ended
+        foreach (group[1 - trial][i])
+          aged_once.push_back(group[1 - trial][i]);
+        wait_until(start + sweep_reach(256, group[trial]) + 64);
+        pop_reports_of_sweep(deleted, deleted_offset, aged_once);
+
+        // add the deleted agreements again in their own rows, with age 0
+        if (sweep > 1) begin
+          foreach (group[trial][i]) begin
+            peer = group[trial][i];
+            run_command(OP_ADD, peers[peer].ta, peers[peer].tid, peers[peer].sn, 8'(peers[peer].size - 1));
+            if (command_result != RESULT_OK || command_id != deleted[i])
+              fail($sformatf("C9: ADD after the DELETE of agreement %0d gives result %0d agreement %0d", deleted[i],
+                             command_result, command_id));
+            read_age(peer, age);
+            if (age != 0)
+              fail($sformatf("C9: agreement %0d added again after its DELETE starts with age %0d", deleted[i], age));
+          end
+        end else begin
+          for (int i = 0; i < count; i++) begin
+            tid = 4'(rng.range(0, 7));
+            add_peer(ta_for_set(rng.address(), tid, sets[2 * i + 1]), tid, 12'(rng.next()), 64);
+            group[1].push_back(peers.size() - 1);
+          end
+        end
+
+        // update the group that aged in this sweep, so that it is cached for the next
+        order.delete();
+        foreach (group[1 - trial][i])
+          order.push_back(group[1 - trial][i]);
+        void'(send(minimum_frames(order), 8'h0C));
+        wait_quiet(4);
+        if (cycle >= start + tick - 16)
+          fail($sformatf("bench: C9 sweep %0d overran its tick", sweep));
+      end
+
+      reg_write(REG_AGE_TICK, 0);
+      pop_reports_of_sweep(deleted, deleted_offset, aged_once);
+      phase($sformatf("C9: first DELETE of each sweep posted %0d to %0d cycles from the read of its set", low, high));
+
+      // An age write granted while a command holds the memories would take the whole row, so read every row back
+      for (int agreement = 0; agreement < 512; agreement++) begin
+        if (!model.valid[agreement])
+          continue;
+        post_command(OP_READ, model.ta[agreement], model.tid[agreement]);
+        wait_command();
+        reg_read(REG_READ_STATE, shadow_read_state);
+        if (command_status !== {7'h0, 9'(agreement), 16'h0} ||
+            shadow_read_state[19:0] !== model.read_state(agreement)[19:0])
+          fail($sformatf("C9: READ of agreement %0d after the sweeps gives CMD_STATUS %h, state %h", agreement,
+                         command_status, shadow_read_state));
+      end
+    endtask
+
     task test_aging();
       int limit;
       int tick;
@@ -1148,6 +1344,7 @@
         if (age != 2)
           fail($sformatf("idle agreement %0d has age %0d after two sweeps, expected 2", peers[i].id, age));
       end
+      delete_in_sweep(12, -8);
       check_counters("aging");
     endtask
 

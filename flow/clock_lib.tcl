@@ -25,7 +25,8 @@ proc new_clock_buffer {block name master_name input_net x y} {
   $inst setLocation [expr {$origin_x + $steps * $site_width}] [lindex [$row getOrigin] 1]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  # Name the net apart from its driver, since a netlist can't give a cell and a wire one name
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $net

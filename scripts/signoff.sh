@@ -28,7 +28,10 @@ step() {
 step layout make --no-print-directory final NUM_CORES="$THREADS"
 
 # Run the sign-off command, then the project's own checks beside it
-step command signoff run signoff/rxba.toml -j "$THREADS" --out build/signoff/rxba
+# Set RECORD=1 to renew runs/signoff.csv from this run's figures
+record=()
+if [ "${RECORD:-0}" = 1 ]; then record=(--record); fi
+step command signoff run signoff/rxba.toml -j "$THREADS" --out build/signoff/rxba "${record[@]}"
 step scan-shift make --no-print-directory scan-sim NETLIST=build/flow/final.v
 step scan-shift-bad-input make --no-print-directory scan-sim-test NETLIST=build/flow/final.v
 step four-state make --no-print-directory xcheck

@@ -29,7 +29,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAMP    := python3 flow/stamp.py
 RUN      = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports;
 
-.PHONY: ci-flow synth floorplan place cts route final place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
+.PHONY: ci-flow synth floorplan place cts route repair final place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
   signoff-early flow-clean FORCE
 FORCE:
 
@@ -38,6 +38,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
+repair: $(FLOW_DIR)/repair.odb
 final: $(FLOW_DIR)/final.gds
 
 # Stage stamps hold a hash of each stage's own inputs, so a fresh checkout redoes nothing that did not change
@@ -57,6 +58,11 @@ $(FLOW_DIR)/cts.key: FORCE
 $(FLOW_DIR)/route.key: FORCE
 	@mkdir -p $(FLOW_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/route.tcl $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+
+$(FLOW_DIR)/repair.key: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(STAMP) $@ flow/setup.tcl flow/clock_lib.tcl flow/extract.tcl flow/repair.tcl $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 $(FLOW_DIR)/final.key: FORCE
@@ -103,8 +109,14 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/cts.odb
 	@rm -f $@
 	@$(RUN) $(OPENROAD) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/route.log | grep -E '^(flow|\[ERROR|Error|worst)'
 
+# Repair on the extracted routing
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.key $(FLOW_DIR)/route.odb
+	@echo "flow: repair"
+	@rm -f $@
+	@$(RUN) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/repair.log | grep -E '^(flow|\[ERROR|Error|worst)'
+
 # Final database and GDS
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/repair.odb
 	@echo "flow: final"
 	@rm -f $@
 	@$(RUN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1

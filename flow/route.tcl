@@ -25,11 +25,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-step "antennas"
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-detailed_placement
-check_placement -verbose
-
 step "fill"
 # Fill before detailed routing, without decap cells, which break the Metal1 spacing rules
 filler_placement $fill_cells
@@ -40,7 +35,8 @@ detailed_route -output_drc $flow_dir/reports/route_drc.rpt -droute_end_iter 24 -
 write_db $flow_dir/route_raw.odb
 
 step "antenna check"
-# Repair what detailed routing left, then route the changed nets again
+# Repair antennas on the detailed routes, then route the changed nets again. A repair on the global routes reroutes
+# its nets with every congestion iteration above, which took more than 30 minutes for under 500 nets.
 set violations [check_antennas]
 step "$violations antenna violations after detailed routing"
 if {$violations > 0} {

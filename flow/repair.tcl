@@ -1,0 +1,121 @@
+# Repair of the routed rxba block
+source flow/setup.tcl
+source flow/clock_lib.tcl
+
+load_design route
+set_routing
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extract the routed wires
+# Placement and global routing underestimate the nets that go round the macro rows, so repair waits for the real
+# wires. The kit's rules are nominal, and the margins below stand in for sign-off's corner spread.
+proc extract {stage} {
+  global flow_dir
+  exec env EXTRACT_DB=$flow_dir/$stage.odb EXTRACT_SPEF=$flow_dir/$stage.spef \
+    openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl >@ stdout 2>@ stderr
+  read_spef $flow_dir/$stage.spef
+}
+extract route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Remember every cell's place and master and every net's pins, to find the nets that the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  dict set pins_before [$net getName] [lsort $pins]
+}
+
+step "clock fanout"
+# Split tree buffers that drive more than 8 clock pins, the kit's fanout limit, with a copy beside each group of 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list {*}[iterm_location $iterm] $iterm] }
+  }
+  if {[llength $loads] <= 8} continue
+  set loads [lsort -real -index 0 $loads]
+  set input [[$buffer findITerm A] getNet]
+  for {set first 8} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x 0.0
+    set y 0.0
+    foreach load $group { set x [expr {$x + [lindex $load 0]}]; set y [expr {$y + [lindex $load 1]}] }
+    set name [$buffer getName]_split[expr {$first / 8}]
+    set copy [new_clock_buffer $block $name [[$buffer getMaster] getName] $input \
+      [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy
+    }
+    incr split
+  }
+}
+step "$split clock buffers added"
+
+step "repair"
+remove_fillers
+global_route -start_incremental
+set_max_transition 1.5 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# Drop the wires of every net whose pins moved or changed, and route those nets again
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    set old [expr {[dict exists $before [$inst getName]] ? [dict get $before [$inst getName]] : ""}]
+    if {$old ne [list [$inst getLocation] [[$inst getMaster] getName]]} { set moved 1 }
+  }
+  if {!$moved && [dict exists $pins_before $name] && [dict get $pins_before $name] eq [lsort $pins]} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+step "$touched nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/repair_congestion.rpt
+detailed_route -output_drc $flow_dir/reports/repair_drc.rpt -droute_end_iter 24 -verbose 1
+
+step "antennas"
+set violations [check_antennas]
+if {$violations > 0} {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+  detailed_placement
+  detailed_route -output_drc $flow_dir/reports/repair_drc.rpt -droute_end_iter 24 -verbose 1
+  check_antennas
+}
+
+step "fill"
+filler_placement $fill_cells
+global_connect
+write_db $flow_dir/repair.odb
+
+step "timing after repair"
+extract repair
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators

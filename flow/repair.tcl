@@ -72,6 +72,7 @@ step "$split clock buffers added"
 
 step "repair"
 remove_fillers
+set_routing_adjustments
 global_route -start_incremental
 set_max_transition 1.5 [current_design]
 repair_design -slew_margin 10 -cap_margin 10

@@ -13,10 +13,7 @@ set_propagated_clock [all_clocks]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 step "global route"
-# Derate Metal2 and Metal3 most, which keeps the detailed router's work short on this kit
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+set_routing_adjustments
 # Go on past overflow, so that a layout with its misses listed exists. The congestion report names every overflow.
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/reports/congestion.rpt -allow_congestion \
   -verbose

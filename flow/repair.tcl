@@ -1,6 +1,7 @@
 # Repair of the routed rxba block
 source flow/setup.tcl
 source flow/clock_lib.tcl
+source flow/routing.tcl
 
 load_design route
 set_routing

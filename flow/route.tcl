@@ -1,5 +1,6 @@
 # Routing of the rxba block
 source flow/setup.tcl
+source flow/routing.tcl
 
 load_design cts
 set_routing

@@ -69,9 +69,9 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
      - medium
      - At least 0.35 ns of minimum delay on every SRAM input net, ahead of the split to the two ways, and hold repair
        at both corners.
-     - Routed timing at both corners, with hold on SRAM input pins reported apart in the run record. Not run yet: the
-       first run stopped at global routing (``runs/route_1.rst``). The clock lead is measured by
-       ``scripts/clock_report.sh`` (``runs/cts_1.rst``).
+     - Routed timing at both corners. The repair stage on the extracted layout repairs hold at every input, and one
+       round left -0.01 ns of hold on the committed layout (``runs/route_3.rst``); SRAM input pins are not yet
+       reported apart. The clock lead is measured by ``scripts/clock_report.sh`` (``runs/cts_3.rst``).
    * - R8
      - With 8 entries the east zone of 390 um is 77 to 80% full of the most wire-heavy logic.
      - medium

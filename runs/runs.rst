@@ -80,3 +80,39 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 
      - 
      - ``cts_2.rst``
+   * - place_5
+     - placement, global route probes
+     - -0.34 (u2); -0.44 (u3)
+     - 
+     - 
+     - 1,643 (u2); 1,957 (u3), probes with 2 iterations
+     - 
+     - 619,244 (entering the floorplan)
+     - ``place_5.rst``
+   * - cts_3
+     - clock tree, global route probe
+     - -0.28
+     - 
+     - +0.03
+     - 196 after 10 iterations
+     - 
+     - 
+     - ``cts_3.rst``
+   * - route_2 (trial)
+     - GDS, trial sign-off
+     - -2.41 (sign-off); -0.28 after one repair round (nominal extraction)
+     - -171.1 (sign-off)
+     - -0.057 (sign-off); -0.24 after repair
+     - 0
+     - 0 (router), DRC and LVS clean
+     - 
+     - ``route_2.rst``
+   * - route_3
+     - GDS
+     - -0.15 after repair (nominal extraction); -1.62 before
+     - 
+     - -0.01 after repair
+     - 0
+     - 0 (router); 1 antenna net
+     - 619,754 (entering the floorplan)
+     - ``route_3.rst``

@@ -62,7 +62,7 @@ $(FLOW_DIR)/route.key: FORCE
 
 $(FLOW_DIR)/repair.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/clock_lib.tcl flow/routing.tcl flow/extract.tcl flow/repair.tcl $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	@$(STAMP) $@ flow/setup.tcl flow/clock_lib.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/repair.tcl flow/repair.sh $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 $(FLOW_DIR)/final.key: FORCE
@@ -113,7 +113,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.key $(FLOW_DIR)/route.odb
 	@echo "flow: repair"
 	@rm -f $@
-	@$(RUN) $(OPENROAD) flow/repair.tcl 2>&1 | tee $(FLOW_DIR)/logs/repair.log | grep -E '^(flow|\[ERROR|Error|worst)'
+	@$(RUN) bash flow/repair.sh 2>&1 | tee $(FLOW_DIR)/logs/repair.log | grep -E '^(flow|\[ERROR|Error|worst)'
 
 # Final database and GDS
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/repair.odb

@@ -1,29 +1,23 @@
-# Repair of the routed rxba block
+# One repair round of the routed rxba block
+# Each round starts from a saved stage and its extraction in a new session. Timing read in the session that made
+# the changes gave a setup slack 1 ns worse than a new session on the same database and wires.
 source flow/setup.tcl
 source flow/clock_lib.tcl
 source flow/routing.tcl
+source flow/parasitics.tcl
 
-load_design route
+set input $::env(REPAIR_IN)
+set output $::env(REPAIR_OUT)
+load_design $input
 set_routing
+set_cut_resistances
 set block [ord::get_db_block]
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# Extract the routed wires
-# Placement and global routing underestimate the nets that go round the macro rows, so repair waits for the real
-# wires. The kit's rules are nominal, and the margins below stand in for sign-off's corner spread.
-proc extract {stage} {
-  global flow_dir
-  exec env EXTRACT_DB=$flow_dir/$stage.odb EXTRACT_SPEF=$flow_dir/$stage.spef \
-    openroad -no_init -no_splash -threads 4 -exit flow/extract.tcl >@ stdout 2>@ stderr
-  read_spef $flow_dir/$stage.spef
-}
-extract route
+read_extracted $input
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Remember every cell's place and master and every net's pins, to find the nets that the repair touches
 set before [dict create]
@@ -36,6 +30,16 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
   dict set pins_before [$net getName] [lsort $pins]
 }
+
+# Start the router's incremental mode
+# Clock buffers split below and every repair then get their nets routed. The resizer times each net on its
+# extracted wires until it changes the net, and then on a placement estimate of it. Without a source it works on
+# wire load models, and one round so left the SRAM address nets at twice their slew limit. A source of detailed
+# routing stopped repair at a net whose global route did not reach its pins (RSZ-0074).
+remove_fillers
+set_routing_adjustments
+global_route -start_incremental
+est::set_parasitics_src placement
 
 step "clock fanout"
 # Split tree buffers that drive more than 8 clock pins, the kit's fanout limit, with a copy beside each group of 8
@@ -52,14 +56,14 @@ foreach net [$block getNets] {
   }
   if {[llength $loads] <= 8} continue
   set loads [lsort -real -index 0 $loads]
-  set input [[$buffer findITerm A] getNet]
+  set buffer_input [[$buffer findITerm A] getNet]
   for {set first 8} {$first < [llength $loads]} {incr first 8} {
     set group [lrange $loads $first [expr {$first + 7}]]
     set x 0.0
     set y 0.0
     foreach load $group { set x [expr {$x + [lindex $load 0]}]; set y [expr {$y + [lindex $load 1]}] }
     set name [$buffer getName]_split[expr {$first / 8}]
-    set copy [new_clock_buffer $block $name [[$buffer getMaster] getName] $input \
+    set copy [new_clock_buffer $block $name [[$buffer getMaster] getName] $buffer_input \
       [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
     foreach load $group {
       set iterm [lindex $load 2]
@@ -72,13 +76,10 @@ foreach net [$block getNets] {
 step "$split clock buffers added"
 
 step "repair"
-remove_fillers
-set_routing_adjustments
-global_route -start_incremental
 set_max_transition 1.5 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin 0.08 -repair_tns 100
+repair_timing -hold -hold_margin 0.04
 detailed_placement
 check_placement -verbose
 
@@ -99,25 +100,21 @@ foreach net [$block getNets] {
   incr touched
 }
 step "$touched nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/repair_congestion.rpt
-detailed_route -output_drc $flow_dir/reports/repair_drc.rpt -droute_end_iter 24 -verbose 1
+global_route -end_incremental -congestion_report_file $flow_dir/reports/${output}_congestion.rpt
+detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -droute_end_iter 24 -verbose 1
 
 step "antennas"
-set violations [check_antennas]
-if {$violations > 0} {
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Each repair routes its diodes' nets again, which can break the rule on another layer, so repeat it
+for {set pass 0} {$pass <= 3} {incr pass} {
+  set violations [check_antennas]
+  step "$violations antenna violations"
+  if {$violations == 0 || $pass == 3} break
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
   detailed_placement
-  detailed_route -output_drc $flow_dir/reports/repair_drc.rpt -droute_end_iter 24 -verbose 1
-  check_antennas
+  detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -droute_end_iter 24 -verbose 1
 }
 
 step "fill"
-filler_placement $fill_cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-write_db $flow_dir/repair.odb
-
-step "timing after repair"
-extract repair
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $flow_dir/$output.odb

@@ -38,4 +38,5 @@ model-bad: model-tools
 	$(MODEL_CHECK) bad_late_writeback $(MODEL_PIPELINE) fail stuck FAULT=3 AGING=0 || status=1; \
 	$(MODEL_CHECK) bad_flight_from_commit $(MODEL_PIPELINE) fail stuck FAULT=4 $(MODEL_AGING) || status=1; \
 	$(MODEL_CHECK) bad_unemptied_register $(MODEL_PIPELINE) fail stuck FAULT=5 COMMANDS=1 AGING=0 DISTANCES=1 || status=1; \
+	$(MODEL_CHECK) bad_unheld_aging $(MODEL_PIPELINE) fail stuck FAULT=6 $(MODEL_COMMANDS) || status=1; \
 	exit $$status

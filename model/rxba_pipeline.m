@@ -3,7 +3,8 @@
 const
   -- 1 writes the victim back through a buffer after the next lookup read, 2 starts the stream in cycle 4,
   -- 3 writes the victim back from its entry in cycle 6, 4 marks an entry in flight only from cycle 6,
-  -- 5 lets an ADD write the bitmap rows from a write-back register that was not emptied
+  -- 5 lets an ADD write the bitmap rows from a write-back register that was not emptied,
+  -- 6 lets the aging sweep use the memories while an ADD or DELETE holds them
   FAULT: 0;
   AGING: 1;
   COMMANDS: 0;
@@ -209,6 +210,13 @@ end;
 function fill_started(row: row_t): boolean;
 begin
   return (s5.valid & !s5.hit & s5.row = row) | (s6.valid & !s6.hit & s6.row = row);
+end;
+
+-- An ADD or DELETE holds the memories from the cycle after its read to its write, and aging waits for it. A sweep
+-- that read a set in between would decide on a row and an entry that the command has changed.
+function command_exclusive(): boolean;
+begin
+  return FAULT != 6 & command != COMMAND_IDLE;
 end;
 
 function stale(state: state_t): boolean;
@@ -574,7 +582,7 @@ begin
       endif;
 
     case SWEEP_READ:
-      if !port then
+      if !port & !command_exclusive() then
         port := true;
         capture_aging(aging_set);
         sweep := SWEEP_WAIT;
@@ -598,11 +606,7 @@ begin
               reference[agreement_of(row)].age := cache[e].state.age;
             endif;
           elsif !row_valid[row] | (command = COMMAND_WRITE & !command_add & row = row_of(0)) then
-            -- A DELETE between the read and the decision leaves the step to a row that is no longer valid. The
-            -- age read may be stale, and the ADD that reuses the row writes it whole.
-            write_pending[way] := true;
-            undefine write_age[way];
-            any_write := true;
+            error "ownership: aging steps an agreement deleted after its read";
           elsif !fill_started(row) then
             if isundefined(aging_age[way]) then
               error "data: aging reads a stale SRAM row";
@@ -620,7 +624,7 @@ begin
 
       -- the next set is read in this cycle, and the read is wasted when this set needs a write
       if any_write then
-        if aging_set < SETS - 1 & !port then
+        if aging_set < SETS - 1 & !port & !command_exclusive() then
           port := true;
         endif;
         sweep := SWEEP_WRITE;
@@ -629,7 +633,7 @@ begin
         undefine aging_set;
       else
         aging_set := aging_set + 1;
-        if !port then
+        if !port & !command_exclusive() then
           port := true;
           capture_aging(aging_set);
           sweep := SWEEP_WAIT;
@@ -661,7 +665,7 @@ begin
 
         -- the write waits out a compare cycle and takes the port only when it is free
         written := false;
-        if !s4.valid & !port then
+        if !s4.valid & !port & !command_exclusive() then
           for way: way_t do
             row := row_in(aging_set, way);
             if !written & write_pending[way] & !fill_started(row) then
@@ -671,16 +675,15 @@ begin
               if cached(row) then
                 error "ownership: aging writes the row of a cached agreement";
               endif;
-              port := true;
-              if row_valid[row] then
-                if stale(sram[row]) then
-                  error "data: aging writes a stale SRAM row";
-                endif;
-                sram[row].age := write_age[way];
-                reference[agreement_of(row)].age := write_age[way];
-              else
-                undefine sram[row].age;
+              if !row_valid[row] then
+                error "ownership: aging writes the row of a deleted agreement";
               endif;
+              if stale(sram[row]) then
+                error "data: aging writes a stale SRAM row";
+              endif;
+              port := true;
+              sram[row].age := write_age[way];
+              reference[agreement_of(row)].age := write_age[way];
               live[way] := false;
               written := true;
             endif;

@@ -78,7 +78,9 @@ in flight from cycle 5. An age write waits while a lookup compares and takes the
 write-back, a command write, a compare or a fill of its row drops it. A sweep covers the sets in order and can start
 in any idle cycle. With ``COMMANDS`` set, a DELETE or an ADD of agreement A can start once in every quiet gap between
 PPDUs. It reads, decides and writes in 4 cycles as ``rxba_config`` does, empties the write-back register while it
-holds the memories, and an ADD writes A's bitmap rows from that register.
+holds the memories, and an ADD writes A's bitmap rows from that register. The sweep does not use the port from the
+read of an ADD or DELETE to its write, as in the RTL (``command_exclusive``). A sweep step on an agreement deleted
+after the sweep read its set, or an age write to a row that is no longer valid, is an error.
 
 The SRAM port ranks requests as the arbiter does: lookup read, write-back, stream read, command, aging. A lookup, a
 write-back or a command that finds the port taken is an error, and the stream and aging wait.
@@ -179,18 +181,17 @@ The models hold only with these rules. Each one is a decision that the specifica
    cannot be reached by a testbench.
 #. An ADD writes the bitmap rows from the write-back register, so the register must be emptied while an ADD or
    DELETE holds the memories. Otherwise the new agreement starts with the window of the last victim (case C8).
-#. The sweep does not use the port from the read of an ADD or DELETE to its write. In the model the command holds
-   the port only for its read and write, so the sweep can read a set in the access or decide cycle of a DELETE. The
-   decision then acts on a row that is no longer valid, with an age that can be stale, and its write lands on that
-   row. The ADD that reuses the row writes it whole, so no agreement sees the age, but the report of that step names
-   the deleted agreement, which the specification forbids. The RTL therefore holds the sweep for those cycles (case
-   C9). The model was not changed and still lets the sweep read there. The wait only delays the sweep, so it adds no
-   data hazard, but no model run covers it.
+#. The sweep does not use the port from the read of an ADD or DELETE to its write. A sweep that read a set in the
+   access or decide cycle of a DELETE would decide on a row that is no longer valid, with an age that can be stale.
+   Its write would land on that row, and the report of that step would name the deleted agreement, which the
+   specification forbids (case C9). The pipeline model holds the sweep for those cycles as the RTL does, and treats a
+   step or an age write of a deleted agreement as an error (``bad_unheld_aging``).
 
 Results
 -------
 
-The runs below are from ``make model`` and ``make model-bad``, each verifier on one thread. The run time includes
+The runs below are from ``make model`` and ``make model-bad`` on the model of this commit's RTL, each verifier on
+one thread. The run time includes
 the liveness search where there is one.
 
 .. list-table::
@@ -205,7 +206,7 @@ the liveness search where there is one.
    * - ``messages_traffic``
      - no error found
      - 2,710,316
-     - 102
+     - 88
      -
    * - ``messages_commands``
      - no error found
@@ -220,17 +221,17 @@ the liveness search where there is one.
    * - ``pipeline_aging``
      - no error found
      - 1,792,100
-     - 129
+     - 126
      -
    * - ``pipeline_commands``
      - no error found
-     - 1,771,214
-     - 111
+     - 1,368,594
+     - 80
      -
    * - ``pipeline_script``
      - no error found
      - 292,902
-     - 40
+     - 45
      -
    * - ``bad_early_stream_messages``
      - error, as intended
@@ -250,7 +251,7 @@ the liveness search where there is one.
    * - ``bad_late_writeback``
      - error, as intended
      - 8,793
-     - 1
+     - 0
      - lookup read meets the victim write-back
    * - ``bad_flight_from_commit``
      - error, as intended
@@ -262,6 +263,11 @@ the liveness search where there is one.
      - 68,795
      - 4
      - data invariant: a current copy differs from the reference
+   * - ``bad_unheld_aging``
+     - error, as intended
+     - 119
+     - 0
+     - aging steps an agreement deleted after its read
 
 ``pipeline_aging`` is the closest to the limit. Cut its traffic before you add anything to it. Aging with moving
 windows in one run passed 3.5 million states in 400 s without finishing, and commands with aging, long MPDUs and
@@ -325,8 +331,7 @@ last word. Scale the agreement count to ``CACHE_ENTRIES`` where a case says so.
        bitmap must hold only the bits of its own MPDUs.
    * - C9
      - The sweep reads A's set in the access cycle of a DELETE of A and decides after the DELETE has dropped A's
-       dirty entry, on a stale age. The checker reported the stale read until the model let the step land on the
-       deleted row (rule 15). The timeout report of that step names the deleted agreement.
+       entry, on a stale age. The timeout report of that step names the deleted agreement (``bad_unheld_aging``).
      - Agreements whose SRAM row holds age 1 and whose cache entry holds age 0, with ``AGE_LIMIT`` 2, each deleted
        by a DELETE written at offsets that step through about 14 cycles around the sweep's read of its set, then
        added again into the same row. No report may name a deleted agreement, and a READ after the ADD must give

@@ -32,14 +32,13 @@ foreach net [$block getNets] {
 }
 
 # Start the router's incremental mode
-# Clock buffers split below and every repair then get their nets routed. The resizer times each net on its
-# extracted wires until it changes the net, and then on a placement estimate of it. Without a source it works on
-# wire load models, and one round so left the SRAM address nets at twice their slew limit. A source of detailed
-# routing stopped repair at a net whose global route did not reach its pins (RSZ-0074).
+# Clock buffers split below and every repair then get their nets routed. The resizer finds its misses on the
+# extracted wires but sizes its new nets on wire load models (EST-0027), so each round is judged again on a new
+# extraction. A placement source for the resizer stopped setup repair with GRT-0703, and a source of detailed
+# routing with RSZ-0074, inside the incremental mode.
 remove_fillers
 set_routing_adjustments
 global_route -start_incremental
-est::set_parasitics_src placement
 
 step "clock fanout"
 # Split tree buffers that drive more than 8 clock pins, the kit's fanout limit, with a copy beside each group of 8

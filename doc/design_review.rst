@@ -69,9 +69,10 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
      - medium
      - At least 0.35 ns of minimum delay on every SRAM input net, ahead of the split to the two ways, and hold repair
        at both corners.
-     - Routed timing at both corners. The repair stage on the extracted layout repairs hold at every input, and one
-       round left -0.01 ns of hold on the committed layout (``runs/route_3.rst``); SRAM input pins are not yet
-       reported apart. The clock lead is measured by ``scripts/clock_report.sh`` (``runs/cts_3.rst``).
+     - Routed timing at every corner. The repair stage on the extracted layout repairs hold at every input. The
+       full sign-off run of the committed layout still reads -0.009 ns of hold at one SRAM data input (``A_DIN``) at
+       the slow corner (``runs/signoff_2.rst``), so the finding stays open. SRAM input pins are not yet reported
+       apart. The clock lead is measured by ``scripts/clock_report.sh``.
    * - R8
      - With 8 entries the east zone of 390 um is 77 to 80% full of the most wire-heavy logic.
      - medium

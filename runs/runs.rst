@@ -116,3 +116,30 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 0 (router); 1 antenna net
      - 619,754 (entering the floorplan)
      - ``route_3.rst``
+   * - signoff_1
+     - full sign-off of the route_3 layout
+     - -0.359 (sign-off)
+     - -22.5 (sign-off)
+     - -0.009 (sign-off)
+     - 0
+     - 0 (DRC); 9 open clock nets, 1 antenna net
+     - 784,741 (placed, with fill excluded)
+     - ``signoff_1.rst``
+   * - route_4
+     - GDS (repair stage again on the route_3 routing)
+     - -0.219 after one repair round (slow copy); -2.326 before
+     - 
+     - -0.011 after repair (fast copy)
+     - 0
+     - 0 (router); 0 antenna nets
+     - 
+     - ``route_4.rst``
+   * - signoff_2
+     - full sign-off of the route_4 layout
+     - -0.219 (sign-off)
+     - -3.71 (sign-off)
+     - -0.011 (sign-off)
+     - 0
+     - 0 (DRC); 0 antenna nets; LVS clean
+     - 784,102 (placed)
+     - ``signoff_2.rst``

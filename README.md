@@ -8,12 +8,13 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite. The base revision targets 138 MHz, and a timing ECO raises it
 to 143 MHz.
 
-![Routed design](runs/route_3.png)
+![Routed design](runs/route_4.png)
 
 The design is **not signed off**. The RTL is frozen (see below), with two changes since the freeze that failing bench
-phases called for. The bench, coverage, mutants and the four-state check pass. The committed flow now builds a
-routed layout with no global-routing overflow and no detailed-routing violation, and a trial layout passed sign-off's
-DRC and LVS. Timing after routing is not closed, and no full sign-off run of the committed layout exists yet.
+phases called for. The committed flow builds the routed layout and its GDS from a clean checkout, and a full
+sign-off run of it (``signoff_2``) passes DRC, LVS, routing, parasitics, antennas, gate-level simulation, power and
+IR drop. Timing is not closed: setup misses by 0.219 ns at the slow corner and hold by 0.011 ns, and four SRAM
+address pins break their slew limit.
 
 ## RTL freeze
 
@@ -26,62 +27,63 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 ## Targets and results
 
-Figures come from the runs named. Unless a row says otherwise they come from the committed flow on the RTL of commit
-dab1f50 (the flow of commit bdadbb4), run ``route_3`` in `runs/runs.rst`; the trial layout is ``route_2``.
+Figures come from the runs named in `runs/runs.rst`. The layout figures are those of the committed flow at commit
+f7fad81 on the RTL of commit dab1f50: ``route_4`` is its build and ``signoff_2`` its full sign-off run
+(`runs/signoff_2.rst`, figures in `runs/signoff.csv`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained rate | 1 word per cycle | 1.0 | bench `test=workload`, sign-off function checks |
+| Sustained rate | 1 word per cycle | 1.0 | bench `test=workload`, sign-off goals |
 | PHY word to MPDU word | constant, at most 6 cycles | 6, constant in every run | bench, all 12 runs |
 | End of PPDU to first bitmap word | at most 9 cycles, gapless | 9 | bench, all 12 runs |
 | Update rate | one update every 4 cycles | 4 (shortest gap between back-to-back MPDUs of one agreement) | bench `test=workload` |
-| Size | about 31,000 cells | 32,404 cells, `CACHE_ENTRIES` = 4 | synthesis of route_3 |
+| Size | about 31,000 cells | 32,392 cells from synthesis, 30,134 logic cells | signoff_2 |
 | Starting utilization | 52% | 52.0% | floorplan of route_3, floorplan check |
-| Setup at 138 MHz, slow corner | WNS >= 0 | -0.167 ns at placement; -1.62 ns extracted after routing, before repair; -0.15 ns after one repair round (nominal extraction) | route_3 |
-| Setup at 143 MHz, slow corner | WNS >= 0 | -0.420 ns at placement | route_3 |
-| Hold, both corners | >= 0 | +0.05 ns after the clock tree (placement parasitics); -0.10 ns extracted after routing, before repair; -0.01 ns after repair | route_3 |
-| SRAM clock lead | about 0.5 ns at the slow corner | 0.54 to 0.64 ns in the clock stage's estimate, aimed 0.10 ns high for routing; 0.39 to 0.42 ns against global routing with a 0.50 ns aim | route_3, `runs/cts_3.rst` |
-| `clk_axi` balance | within 100 ps at every corner | 114 ps later than `clk` in the clock stage's estimate (the last trim step overshot) | route_3, `runs/cts_3.rst` |
+| Setup at 138 MHz, slow corner | WNS >= 0 | -0.219 ns (55 endpoints, TNS -3.71 ns), mostly SRAM address paths; recovery -0.068 ns from `axi_rst_n` | signoff_2 |
+| Setup at 143 MHz, slow corner | WNS >= 0 | -0.420 ns at placement; not run on the layout | route_3 |
+| Hold, every corner and mode | >= 0 | -0.011 ns at the fast corner (4 endpoints), -0.009 ns at an SRAM data input at the slow corner | signoff_2 |
+| SRAM clock lead | about 0.5 ns at the slow corner | not measured on this layout: the clock report CLOCK_REPORT | signoff_2, clock report |
+| `clk_axi` balance | within 100 ps at every corner | 0.209 ns late at the slow corner, 0.091 ns typical, 0.037 ns fast (sign-off's mean register arrivals) | signoff_2, clock report |
 | Global routing | no overflow | 0 (30 iterations allowed) | route_3 |
-| Detailed routing | no violation | 0, 4.00 mm of wire | route_3 |
-| Antennas | none | 136 nets after the first detailed route, 6 after the second, 1 after the repair stage | route_3 |
-| DRC, LVS | clean | clean on the trial layout (the kit decks through sign-off) | `runs/route_2.rst` |
-| Static IR drop | within 3% per rail | not run (sign-off's power and IR checks stopped on the trial netlist's naming fault) | `runs/route_2.rst` |
+| Detailed routing | no violation | 0, 4.00 m of wire, every net routed | route_4, signoff_2 |
+| Antennas | none | 0 | signoff_2 |
+| DRC, LVS | clean | 0 DRC violations; LVS clean | signoff_2 |
+| Static IR drop | within 3% per rail | 1.65 mV (0.14%) static, with ideal supplies at the TopMetal2 pins | signoff_2 |
+| Gate-level simulation | passes from random states and SRAM contents | 24 of 24 items | signoff_2 |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, interface, review table and protocol models (`doc/`, `model/`). `make model` passes both Murphi
-  models in six configurations, each under five minutes on one thread, and `make model-bad` shows six known faults
-  reported.
+  models in six configurations, each under five minutes on one thread, and `make model-bad` shows seven known faults
+  reported, among them the aging sweep left free during ADD and DELETE.
 - RTL of every unit of the plan, with all 12 macros, scan ports and clock gates (`rtl/`).
 - Testbench and reference model (`tb/`): all 12 runs pass; coverage 98.4% of lines and 97.8% of branches; mutants
   28 of 30 and 18 of 20 caught. The four survivors are argued equivalent in `doc/testbench.rst`, by reasoning and
   simulation, not by proof.
 - Constraints for `func`, `capture` and `shift`; the flow from synthesis through placement fences, the clock tree,
-  routing, a repair stage on the extracted layout, the final database and the GDS (`make final`).
-- Global routing with no overflow and detailed routing with no violation on the committed flow
-  (`runs/place_5.rst`, `runs/route_2.rst`).
-- The project's own checks: the scan shift simulation through all 8 chains (`make scan-sim`), the Icarus four-state
-  check (`make xcheck`), the clock report at every corner (`make clock-report`), each with a bad-input test.
-  `make signoff` builds through the GDS and runs them with the sign-off command.
+  routing, repair rounds on the corner-scaled extraction, the final database and the GDS (`make final`). The repair
+  stage's own timing of its result equals sign-off's (-0.219 ns both).
+- A full sign-off run of the committed layout: every check passes but slack, electrical, and two stale rows of the pending list
+  that the run showed had nothing left to excuse (`runs/signoff_2.rst`).
+- The project's own checks beside it: the scan shift simulation through all 8 chains of the routed netlist, with its
+  bad-input tests, the Icarus four-state check and the floorplan check (`make signoff`).
 - CI (`make ci`) passes on a clean clone of commit cf2aa32 in 19 minutes at 4 threads.
 
-Open:
-- Timing after routing: one repair round leaves setup -0.15 ns and hold -0.01 ns on the committed layout (nominal extraction, `runs/route_3.rst`). On the trial layout it took setup from -1.70 to -0.28 ns and left
-  -0.24 ns of hold on bitmap write data (`runs/route_2.rst`). The figures of the committed layout are in
-  `runs/route_3.rst`.
-- The full `signoff run` of the committed layout, with every miss listed in `signoff/pending`. The trial layout's
-  misses are in `runs/route_2.rst`; `signoff/pending` lists what is known to fail.
-- The `clk_axi` balance: its delay is mostly cells and the core tree's partly wire, so the two corners spread by about
-  0.18 ns against global routing, and the trim step of `sg13g2_buf_1` before the root buffer adds 0.19 ns instead of
-  the intended fraction of the chain's 0.13 ns. A delay with wire in it, as in the core tree, is not built.
-- The SRAM lead and the AXI balance are set on the placement estimate with offsets measured against global routing;
-  the extracted figures come from the clock report on the final layout.
-- Hold on the SRAM inputs (review finding R7) is repaired in the repair stage but not reported apart yet.
-- Weakness: the pipeline model does not yet hold the aging sweep off the memories during ADD and DELETE (the RTL
-  change of commit dab1f50), so no model run covers that wait; the bench phase `aging` does.
-- Weakness: the scan shift simulation and gate-level runs have not run on a routed netlist of the committed flow.
+Open (each is a row of `signoff/pending`):
+- Setup, -0.219 ns: one repair round sizes its new nets on wire load models, since a placement source for the
+  resizer stopped it or left it worse (`runs/route_4.rst`). A second round is not run yet.
+- Recovery, -0.068 ns: the reset pins' input delay counts from the mean register latency, so the half-period bound
+  leaves each pin about 0.4 ns to its synchronizer. The fix changes the constraints and so rebuilds the layout from
+  the floorplan; it is not run yet.
+- Hold, -0.011 ns on scan data inputs and an SRAM data input (review finding R7). The SRAM inputs are not yet
+  reported apart.
+- Slew at `A_ADDR[5]` of both `u_bitmap_way*_word3` macros, 1.14 ns against 0.60 ns: its driver sits about 200 um
+  from the pins.
+- The `clk_axi` balance, 0.209 ns late at the slow corner: the clock stage's last trim buffer, one `sg13g2_buf_1`
+  ahead of the root buffer, overshot. Its fix changes the clock stage and is not run yet.
+- Weakness: timing read in the session that made the changes disagreed with a new session by 1 ns, so each repair
+  round is judged by a new extraction; a round's own repair still works on its in-session view.
 
 ## Tools
 

@@ -42,6 +42,20 @@ of the fill registers. The recovery miss now comes from ``axi_rst_n``, for the r
 Sign-off's mean clock arrivals put the ``clk_axi`` registers 0.209 ns after the ``clk`` registers at the slow
 corner, 0.091 ns at the typical and 0.037 ns at the fast one.
 
+The project's own checks ran beside it. The scan shift simulation of all 8 chains through ``final.v`` passed, and
+failed as intended on a broken chain and without the scan enable. The four-state run and the floorplan check
+passed. The clock report measured every corner on sign-off's parasitics and failed 5 of its 15 checks:
+
+::
+
+   CHECK slow FAIL clk_axi_balance +0.209 (within 0.100 ns of clk)
+   CHECK slow FAIL sram_lead/u_scoreboard.u_bitmap_way0_word0.u_macro 0.623 (0.50 +- 0.10 ns)
+   CHECK typical PASS clk_axi_balance +0.091 (within 0.100 ns of clk)
+   CHECK fast PASS clk_axi_balance +0.037 (within 0.100 ns of clk)
+
+The SRAM leads at the slow corner run from 0.466 to 0.623 ns. The bitmap words 0 and 1 of both ways lead by 0.617
+to 0.623 ns, the other eight macros by at most 0.577 ns.
+
 The pending list was brought up to date after this run: the rows for the antenna net and for the record are
 removed, since nothing fails under them, and the rows for slack, slew and the AXI balance carry this run's figures.
 The command was not run again with the new list.

@@ -42,8 +42,8 @@ f7fad81 on the RTL of commit dab1f50: ``route_4`` is its build and ``signoff_2``
 | Setup at 138 MHz, slow corner | WNS >= 0 | -0.219 ns (55 endpoints, TNS -3.71 ns), mostly SRAM address paths; recovery -0.068 ns from `axi_rst_n` | signoff_2 |
 | Setup at 143 MHz, slow corner | WNS >= 0 | -0.420 ns at placement; not run on the layout | route_3 |
 | Hold, every corner and mode | >= 0 | -0.011 ns at the fast corner (4 endpoints), -0.009 ns at an SRAM data input at the slow corner | signoff_2 |
-| SRAM clock lead | about 0.5 ns at the slow corner | not measured on this layout: the clock report CLOCK_REPORT | signoff_2, clock report |
-| `clk_axi` balance | within 100 ps at every corner | 0.209 ns late at the slow corner, 0.091 ns typical, 0.037 ns fast (sign-off's mean register arrivals) | signoff_2, clock report |
+| SRAM clock lead | about 0.5 ns at the slow corner | 0.466 to 0.623 ns at the slow corner; 4 of 12 macros over 0.60 ns by up to 0.023 ns | signoff_2, clock report |
+| `clk_axi` balance | within 100 ps at every corner | 0.209 ns late at the slow corner, 0.091 ns typical, 0.037 ns fast (sign-off's mean register arrivals and the clock report alike) | signoff_2, clock report |
 | Global routing | no overflow | 0 (30 iterations allowed) | route_3 |
 | Detailed routing | no violation | 0, 4.00 m of wire, every net routed | route_4, signoff_2 |
 | Antennas | none | 0 | signoff_2 |
@@ -82,6 +82,8 @@ Open (each is a row of `signoff/pending`):
   from the pins.
 - The `clk_axi` balance, 0.209 ns late at the slow corner: the clock stage's last trim buffer, one `sg13g2_buf_1`
   ahead of the root buffer, overshot. Its fix changes the clock stage and is not run yet.
+- The SRAM clock lead: 4 of the 12 macros (the bitmap words 0 and 1 of both ways) lead by 0.617 to 0.623 ns at
+  the slow corner, over the 0.50 +- 0.10 ns that the clock report allows.
 - Weakness: timing read in the session that made the changes disagreed with a new session by 1 ns, so each repair
   round is judged by a new extraction; a round's own repair still works on its in-session view.
 

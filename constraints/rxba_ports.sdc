@@ -57,8 +57,10 @@ set_output_delay {*}$on_clk -max [expr {0.5 * $clk_period}] [get_ports {scan_out
 set_output_delay {*}$on_clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets, each on its own domain's clock
-set_input_delay {*}$on_clk 0.0 [get_ports rst_n]
-set_input_delay {*}$on_axi 0.0 [get_ports axi_rst_n]
+# A reset pin has no budget outside the block, so its delay counts from the clock edge at the pin and not from the
+# mean register latency. Counted from the latency, the bound below left the pin 0.4 ns to reach its synchronizer.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock clk_axi 0.0 [get_ports axi_rst_n]
 
 # Bound the resets as asynchronous inputs
 # rst_n and axi_rst_n change at any time against both clocks. Each reaches only its two-flop synchronizer in

@@ -126,3 +126,41 @@ proc nearest_tap {spine_x tap_y x y} {
   }
   return $best
 }
+
+# Split clock buffers that drive more than a fanout limit
+# The tree builder gives some branch heads 16 or 32 loads, and the kit's fanout limit of 8 binds clock nets too. Each
+# further group of loads, taken in order of x, gets a copy of the buffer at its centre, fed from the same net, so
+# that the branch keeps its depth. Returns the number of copies.
+proc split_clock_fanout {block limit} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list {*}[iterm_location $iterm] $iterm] }
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -real -index 0 $loads]
+    set input [[$buffer findITerm A] getNet]
+    for {set first $limit} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach load $group { set x [expr {$x + [lindex $load 0]}]; set y [expr {$y + [lindex $load 1]}] }
+      set name [$buffer getName]_split[expr {$first / $limit}]
+      set copy [new_clock_buffer $block $name [[$buffer getMaster] getName] $input \
+        [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $copy
+      }
+      incr split
+    }
+  }
+  return $split
+}

@@ -121,6 +121,7 @@ clock_tree_synthesis -clk_nets [join $leaf_names " "] -buf_list {sg13g2_buf_4 sg
   -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 300 -dont_use_dummy_load
 repair_clock_nets -max_wire_length 800
+step "[split_clock_fanout $block 8] clock buffers split to a fanout of 8"
 detailed_placement
 if {[info exists ::env(CTS_DEBUG)]} { write_db $flow_dir/cts_leaf.odb }
 
@@ -241,27 +242,53 @@ dict for {name pin} $sram_clock_pins {
 }
 
 step "AXI clock balance"
-# Delay the AXI clock to the mean register latency of the core clock, in steps of the delay chain and then of a
-# small buffer. The AXI delay is mostly cells and the core tree partly wire, so against global routing the AXI
-# clock comes out 0.12 ns later at the slow corner and 0.05 ns earlier at the fast one. The estimate therefore aims
-# 0.035 ns ahead, which centres the two corners.
-set axi_lead 0.035
+# Delay the AXI clock to the mean register latency of the core clock: first by whole buffers of the delay chain, to
+# within one buffer's delay, then by the sizes of the chain's last buffers. The AXI delay is mostly cells and the core
+# tree partly wire, so against sign-off's extraction the AXI clock came out 0.095 ns later than this estimate at the
+# slow corner and 0.077 ns earlier at the fast one (clock stage of f7fad81 against its sign-off run). The estimate
+# therefore aims 0.010 ns ahead, which centres the two corners. The repair stage trims it again on the extraction.
+# A small buffer added ahead of the root buffer overshot by 0.19 ns, since it drives the root's large input, so the
+# last step only resizes buffers of the chain, each time to the size that leaves the smallest error.
+set axi_lead 0.010
 set axi_net [[$block findBTerm clk_axi] getNet]
 set axi_registers [clock_registers $axi_net]
 set axi_root [[lindex [clock_loads $axi_net] 0] getInst]
 if {![string match sg13g2_buf_* [[$axi_root getMaster] getName]]} { error "clk_axi drives [$axi_root getName], not a tree" }
+proc axi_offset {} {
+  return [expr {$::register_mean - [mean_arrival $::axi_registers]}]
+}
 for {set round 0} {$round < 30} {incr round} {
-  set offset [expr {$register_mean - [mean_arrival $axi_registers]}]
+  set offset [axi_offset]
   step [format "round %d: clk_axi %.3f ns ahead of clk" $round $offset]
-  if {$offset < $axi_lead + 0.03} break
-  if {$offset > $axi_lead + 0.13} {
-    add_delay_buffers $block $axi_root $delay_buffer [expr {$offset - $axi_lead - 0.06}]
-  } else {
-    add_delay_buffer $block $axi_root sg13g2_buf_1
-  }
+  if {$offset < $axi_lead + $::buffer_delay} break
+  add_delay_buffers $block $axi_root $delay_buffer [expr {$offset - $axi_lead}]
   detailed_placement
   estimate_parasitics -placement
 }
+# Resize the chain's buffers nearest the root, one at a time; a size change keeps the wires, so the estimate stands
+set chain {}
+for {set index 0} {[$block findInst [$axi_root getName]_delay$index] ne "NULL"} {incr index} {
+  lappend chain [$block findInst [$axi_root getName]_delay$index]
+}
+set chain [lrange [lreverse $chain] 0 3]
+foreach inst $chain {
+  set best_master [$inst getMaster]
+  set best_error [expr {abs([axi_offset] - $axi_lead)}]
+  foreach name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+    set error [expr {abs([axi_offset] - $axi_lead)}]
+    if {$error < $best_error - 0.002} {
+      set best_error $error
+      set best_master [$inst getMaster]
+    }
+  }
+  $inst swapMaster $best_master
+  step [format "  %s as %s: clk_axi %.3f ns ahead of clk" [$inst getName] [$best_master getName] [axi_offset]]
+  if {$best_error < 0.01} break
+}
+detailed_placement
+estimate_parasitics -placement
+step [format "clk_axi %.3f ns ahead of clk" [axi_offset]]
 global_connect
 estimate_parasitics -placement
 report_clock_skew

@@ -44,3 +44,23 @@ proc read_extracted {stage} {
   read_spef -corner slow $flow_dir/${stage}_slow.spef
   read_spef -corner fast $flow_dir/${stage}_fast.spef
 }
+
+# Scale the platform's layer capacitance for each corner, as the extraction's corner copies do
+# Estimates on global routes then see the same spread as the extracted wires, with the LEF's cut resistances.
+proc set_corner_layer_rc {} {
+  global platform_dir
+  set file [open $platform_dir/setRC.tcl]
+  set layers 0
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer r c]} {
+      continue
+    }
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      set_layer_rc -corner $corner -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+    }
+    incr layers
+  }
+  close $file
+  if {$layers < 5} { error "$platform_dir/setRC.tcl: $layers layer lines, where Metal1 to Metal5 were expected" }
+  set_cut_resistances
+}

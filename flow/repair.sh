@@ -2,7 +2,7 @@
 # Repair rounds of the routed rxba block
 set -euo pipefail
 
-rounds=1
+rounds=2
 run_openroad() { openroad -no_init -no_splash -threads "$NUM_CORES" -exit "$@"; }
 
 # Extract and time the routed block

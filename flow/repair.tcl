@@ -5,6 +5,7 @@ source flow/setup.tcl
 source flow/clock_lib.tcl
 source flow/routing.tcl
 source flow/parasitics.tcl
+source flow/trim.tcl
 
 set input $::env(REPAIR_IN)
 set output $::env(REPAIR_OUT)
@@ -39,6 +40,14 @@ foreach net [$block getNets] {
 remove_fillers
 set_routing_adjustments
 global_route -start_incremental
+
+step "clock trims"
+# The AXI balance at both corners and the SRAM leads at the slow corner, on this round's extraction
+trim_axi_balance $block
+trim_sram_leads $block 0.50
+
+step "SRAM input slew"
+step "[buffer_macro_inputs $block 0.55 sg13g2_buf_8] SRAM input nets buffered"
 
 step "clock fanout"
 # Split tree buffers that drive more than 8 clock pins, the kit's fanout limit, with a copy beside each group of 8

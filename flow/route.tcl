@@ -1,6 +1,7 @@
 # Routing of the rxba block
 source flow/setup.tcl
 source flow/routing.tcl
+source flow/parasitics.tcl
 
 load_design cts
 set_routing
@@ -19,9 +20,31 @@ set_routing_adjustments
 global_route -congestion_iterations 30 -congestion_report_file $flow_dir/reports/congestion.rpt -allow_congestion \
   -verbose
 write_db $flow_dir/global_route.odb
+
+step "repair on global routes"
+# Time the global routes as the extraction will time the wires: the LEF's cut resistances and each corner's
+# capacitance. With the platform's 2-ohm vias and nominal capacitance, the global routes of f7fad81 read -1.08 ns
+# and its extracted wires -2.33 ns, so detailed routing started far from timing. Repair first on the estimate,
+# then legalize and route the changed nets again, as the platform's own global-route stage does.
+set_corner_layer_rc
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set_max_transition 1.5 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+repair_timing -setup -setup_margin 0.08 -repair_tns 100
+repair_timing -hold -hold_margin 0.04
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $flow_dir/global_route_repaired.odb
 
 step "fill"
 # Fill before detailed routing, without decap cells, which break the Metal1 spacing rules

@@ -24,8 +24,9 @@ step() {
   fi
 }
 
-# Build through the GDS
+# Build through the GDS and the hand-off views
 step layout make --no-print-directory final NUM_CORES="$THREADS"
+step views make --no-print-directory views NUM_CORES="$THREADS"
 
 # Run the sign-off command, then the project's own checks beside it
 # Set RECORD=1 to renew runs/signoff.csv from this run's figures

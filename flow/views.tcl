@@ -1,0 +1,40 @@
+# Hand-off views of the final rxba block, for one corner a session
+# With several corners loaded, a timing model's fast view took the slow corner's clock-to-output and so hid hold
+# misses at the level above. Each corner is therefore written by its own session, with only that corner's Liberty
+# and its own extraction: the nominal extraction at the typical corner, and its copies scaled by 1.12 and 0.88 at
+# the slow and fast ones, as the repair rounds time them.
+source flow/setup.tcl
+
+set corner $::env(VIEW_CORNER)
+set views $flow_dir/views
+file mkdir $views
+set libs [dict create \
+  slow [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)] \
+  typical [list $::env(TYP_LIB) {*}$::env(MACRO_TYP_LIBS)] \
+  fast [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]]
+set spefs [dict create slow final_slow.spef typical final.spef fast final_fast.spef]
+if {![dict exists $libs $corner]} { error "unknown corner $corner" }
+
+read_db $flow_dir/final.odb
+define_corners $corner
+foreach lib [dict get $libs $corner] { read_liberty -corner $corner $lib }
+read_spef -corner $corner $flow_dir/[dict get $spefs $corner]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+# The model's arcs start at the block's pins, so the inputs' driving cell, which the flow's constraints assume, is
+# left to the level above: a zero drive resistance takes its place.
+set_drive 0 [all_inputs]
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name rxba_$corner -cell_name rxba $views/rxba_$corner.lib
+step "timing view $views/rxba_$corner.lib"
+
+# The corner-free views come with the slow corner's session
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/rxba.lef
+  write_verilog $views/rxba.v
+  file copy -force $flow_dir/final.gds $views/rxba.gds
+  foreach sdc [glob constraints/*.sdc] { file copy -force $sdc $views/ }
+  step "abstract $views/rxba.lef, netlist $views/rxba.v, layout $views/rxba.gds and the constraints"
+}

@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it. They
-worked concrete cases through it and recomputed its budgets. A second reading of the plan and the requirements found
-five more cases (S1 to S5). Each fault below was shown with a failing case. The table gives the fix, or the reason
-for none, and the test or run that covers it. Bench runs are named as in the testbench document.
+The plan's review findings are listed below, the later ones (S1 to S5) from a second reading of the plan against
+the requirements. Each fault was shown with a failing case worked through the plan. The table gives the fix, or the
+reason for none, and the test or run that covers it. Bench runs are named as in the testbench document.
 
 Parts that were worked through and held: the 6-stage MPDU path, the update spacing (the next MPDU's TID arrives 4
 words after the previous MPDU's last word, so its compare comes 2 cycles after the previous commit), the SRAM read

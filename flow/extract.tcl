@@ -5,6 +5,8 @@
 source flow/setup.tcl
 source flow/parasitics.tcl
 
+proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
 set stage $::env(EXTRACT_STAGE)
 load_design $stage
 set_cut_resistances
@@ -39,6 +41,23 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# Report the SRAM inputs apart (review finding R7): the worst hold and setup slack over the macros' input pins, the
+# clock pins aside, at either corner
+set sram_hold {1e9 none}
+set sram_setup {1e9 none}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
+    set pin [get_pins [iterm_name $iterm]]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold < [lindex $sram_hold 0]} { set sram_hold [list $hold [get_full_name $pin]] }
+    if {$setup < [lindex $sram_setup 0]} { set sram_setup [list $setup [get_full_name $pin]] }
+  }
+}
+if {[lindex $sram_hold 1] eq "none"} { error "no SRAM input pin found" }
+step [format "%s SRAM inputs: worst hold %.3f ns at %s, worst setup %.3f ns at %s" $stage {*}$sram_hold {*}$sram_setup]
 set figures [open $flow_dir/$stage.slack w]
 puts $figures "[worst_slack -max] [worst_slack -min]"
 close $figures

@@ -38,3 +38,11 @@ if {$corner eq "slow"} {
   foreach sdc [glob constraints/*.sdc] { file copy -force $sdc $views/ }
   step "abstract $views/rxba.lef, netlist $views/rxba.v, layout $views/rxba.gds and the constraints"
 }
+
+# Timing at the ECO period, on the same wires, for the record
+if {$corner in {slow fast}} {
+  set ::env(CLK_PERIOD) 6.993
+  read_constraints
+  set_propagated_clock [all_clocks]
+  step [format "%s corner at 6.993 ns: setup %.3f ns, hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
+}

@@ -32,7 +32,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAMP    := python3 flow/stamp.py
 RUN      = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports;
 
-.PHONY: ci-flow synth floorplan place cts route repair final views place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
+.PHONY: ci-flow synth floorplan place cts route repair eco final views place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
   signoff-early flow-clean FORCE
 FORCE:
 
@@ -42,6 +42,7 @@ place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 repair: $(FLOW_DIR)/repair.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.gds
 views: $(FLOW_DIR)/views/rxba_fast.lib
 
@@ -72,6 +73,11 @@ $(FLOW_DIR)/repair.key: FORCE
 $(FLOW_DIR)/views.key: FORCE
 	@mkdir -p $(FLOW_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/views.tcl $(FUNC_SDC)
+
+$(FLOW_DIR)/eco.key: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(STAMP) $@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/eco.tcl flow/eco.sh $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 $(FLOW_DIR)/final.key: FORCE
 	@mkdir -p $(FLOW_DIR)
@@ -124,7 +130,13 @@ $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.key $(FLOW_DIR)/route.odb
 	@$(RUN) bash flow/repair.sh 2>&1 | tee $(FLOW_DIR)/logs/repair.log | grep -E '^(flow|\[ERROR|Error|worst)'
 
 # Final database and GDS
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/repair.odb
+# Timing ECO on the routed database
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/repair.odb
+	@echo "flow: eco"
+	@rm -f $@
+	@$(RUN) bash flow/eco.sh 2>&1 | tee $(FLOW_DIR)/logs/eco.log | grep -E '^(flow|\[ERROR|Error|worst)'
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/eco.odb
 	@echo "flow: final"
 	@rm -f $@
 	@$(RUN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1

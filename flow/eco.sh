@@ -1,23 +1,30 @@
 #!/usr/bin/env bash
 # Timing ECO of the repaired, routed rxba block
-# A repair of the data paths on the repaired block's own extraction, with the clock tree left as it is. It fixes the
-# last misses of the repair rounds, and is kept only if its extraction reads no worse than its input's, taking the
-# lesser of setup and hold slack.
+# Rounds of a data-path repair, each on its input's own extraction, with the clock tree left as it is. They fix the
+# last misses of the repair rounds. A round is kept only if its extraction reads no worse than its input's, taking
+# the lesser of setup and hold slack; the rounds stop when both meet, or after the second.
 set -euo pipefail
 
+rounds=2
 run_openroad() { openroad -no_init -no_splash -threads "$NUM_CORES" -exit "$@"; }
+worst() { awk '{ print ($1 < $2) ? $1 : $2 }' "$FLOW_DIR/$1.slack"; }
 
 EXTRACT_STAGE=repair run_openroad flow/extract.tcl
-ECO_IN=repair ECO_OUT=eco_1 run_openroad flow/eco.tcl
-EXTRACT_STAGE=eco_1 run_openroad flow/extract.tcl
+input=repair
+for ((round = 1; round <= rounds; round++)); do
+  read -r setup hold < "$FLOW_DIR/$input.slack"
+  if awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then break; fi
+  echo "flow: eco round $round from $input (setup $setup ns, hold $hold ns)"
+  ECO_IN=$input ECO_OUT=eco_$round run_openroad flow/eco.tcl
+  EXTRACT_STAGE=eco_$round run_openroad flow/extract.tcl
+  if awk -v a="$(worst $input)" -v b="$(worst eco_$round)" 'BEGIN { exit !(b >= a) }'; then
+    input=eco_$round
+  else
+    echo "flow: eco round $round reads worse than its input, and is dropped"
+    break
+  fi
+done
 
-read -r setup_in hold_in < "$FLOW_DIR/repair.slack"
-read -r setup_out hold_out < "$FLOW_DIR/eco_1.slack"
-if awk -v a="$setup_in" -v b="$hold_in" -v c="$setup_out" -v d="$hold_out" \
-  'BEGIN { in_worst = (a < b) ? a : b; out_worst = (c < d) ? c : d; exit !(out_worst >= in_worst) }'; then
-  echo "flow: eco keeps eco_1 (setup $setup_out ns, hold $hold_out ns; input $setup_in ns, $hold_in ns)"
-  cp "$FLOW_DIR/eco_1.odb" "$FLOW_DIR/eco.odb"
-else
-  echo "flow: eco keeps its input (setup $setup_in ns, hold $hold_in ns; eco_1 read $setup_out ns, $hold_out ns)"
-  cp "$FLOW_DIR/repair.odb" "$FLOW_DIR/eco.odb"
-fi
+read -r setup hold < "$FLOW_DIR/$input.slack"
+echo "flow: eco keeps $input (setup $setup ns, hold $hold ns)"
+cp "$FLOW_DIR/$input.odb" "$FLOW_DIR/eco.odb"

@@ -1,6 +1,7 @@
 # Timing ECO round of the repaired, routed rxba block
 # Data paths only: the clock tree is left as built and trimmed. The round reads its input's extraction in a new
-# session, repairs slew, setup and hold, legalizes only the new and resized cells, and routes the touched nets again.
+# session, upsizes the weakest buffers on the worst setup paths, repairs slew, setup and hold, legalizes only the new
+# and resized cells, and routes the touched nets again.
 source flow/setup.tcl
 source flow/routing.tcl
 source flow/parasitics.tcl
@@ -25,6 +26,8 @@ set_routing_adjustments
 global_route -start_incremental
 
 step "repair"
+step "[upsize_path_buffers 0.05 50] buffers upsized on the worst setup paths"
+report_worst_slack -max
 set_max_transition 1.5 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.08 -repair_tns 100

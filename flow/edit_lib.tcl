@@ -67,3 +67,31 @@ proc repair_antennas_routed {output} {
     detailed_route -output_drc $flow_dir/reports/${output}_drc.rpt -droute_end_iter 24 -verbose 1
   }
 }
+
+# Upsize the weakest buffers on the worst setup paths
+# The repair leaves chains of sg13g2_buf_1 fanout buffers on some near-critical paths, and its buffering and pin
+# swaps there read worse once routed. A size change keeps each net and its extracted wires. Every sg13g2_buf_1 on the
+# worst path of each endpoint under a slack bound becomes an sg13g2_buf_2. Returns the number of cells resized.
+proc upsize_path_buffers {slack_bound path_count} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set stronger [$db findMaster sg13g2_buf_2]
+  set resized {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+                  -slack_max $slack_bound] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [lsearch -exact $resized $inst] >= 0} continue
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_1"} continue
+      # Clock buffers stay as the tree was built
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} {
+        $inst swapMaster $stronger
+        lappend resized $inst
+      }
+    }
+  }
+  return [llength $resized]
+}

@@ -143,3 +143,57 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 0 (DRC); 0 antenna nets; LVS clean
      - 784,102 (placed)
      - ``signoff_2.rst``
+   * - route_5a
+     - detailed route (not carried further)
+     - -1.935 extracted (slow copy), before repair
+     - -118.3 (extracted)
+     - -0.069 (extracted)
+     - 0
+     - 0 (router)
+     - 
+     - ``route_5.rst``
+   * - route_5b
+     - GDS after two repair rounds
+     - -0.030 after two rounds (slow copy); -0.634 before; -0.29 on global routes after their repair
+     - -0.03 (after the rounds)
+     - +0.028 after the rounds
+     - 0
+     - 0 (router); 0 antenna nets
+     - 
+     - ``route_5.rst``
+   * - signoff_3
+     - full sign-off of the route_5b layout
+     - -0.030 (sign-off)
+     - -0.03 (sign-off)
+     - +0.028 (sign-off)
+     - 0
+     - 0 (DRC); 0 antenna nets; LVS clean
+     - 789,629 (placed)
+     - ``signoff_3.rst``
+   * - eco_1 (d4dd7fd)
+     - GDS after the timing ECO
+     - -0.0008 (slow copy); round 2 read -0.046 and was dropped
+     - 
+     - +0.041
+     - 0
+     - 0 (router); 0 antenna nets
+     - 
+     - ``eco_1.rst``
+   * - signoff_4
+     - full sign-off of the eco_1 (d4dd7fd) layout
+     - -0.0008 (sign-off, 2 endpoints)
+     - -0.0012 (sign-off)
+     - 
+     - 0
+     - 
+     - 
+     - ``signoff_4.rst``
+   * - eco_1 (3d0ba15)
+     - GDS after the timing ECO with buffer upsizing
+     - +0.010 after two rounds (slow copy)
+     - 0
+     - +0.036
+     - 0
+     - 0 (router); 0 antenna nets
+     - 
+     - ``eco_1.rst``

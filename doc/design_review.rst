@@ -68,10 +68,11 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
      - medium
      - At least 0.35 ns of minimum delay on every SRAM input net, ahead of the split to the two ways, and hold repair
        at both corners.
-     - Routed timing at every corner. The repair stage on the extracted layout repairs hold at every input. The
-       full sign-off run of the committed layout still reads -0.009 ns of hold at one SRAM data input (``A_DIN``) at
-       the slow corner (``runs/signoff_2.rst``), so the finding stays open. SRAM input pins are not yet reported
-       apart. The clock lead is measured by ``scripts/clock_report.sh``.
+     - Routed timing at every corner. The repair rounds and the timing ECO repair hold at every input on the
+       corner-scaled extraction, and every extraction reports the SRAM inputs' worst hold and setup slack apart. On
+       the committed layout the SRAM inputs' worst hold is +0.071 ns (``A_DIN[29]`` of ``u_bitmap_way1_word0``) on
+       the flow's extraction (``runs/eco_1.rst``), and sign-off's hold over every endpoint is met
+       (``runs/signoff_5.rst``). The clock lead is measured by ``scripts/clock_report.sh``.
    * - R8
      - With 8 entries the east zone of 390 um is 77 to 80% full of the most wire-heavy logic.
      - medium
@@ -80,8 +81,8 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
        The re-pipelined RTL enters the floorplan with 619,507 um2 of cells, and 52% utilization sets the east zone at
        582 um for 4 entries.
      - First synthesis record (``runs/synth_1.rst``); placement records ``runs/place_3.rst``; the congestion of the
-       first global route by region and net (``runs/route_1.rst``). That congestion lies over the macro rows, not in
-       the east zone, and remains open.
+       first global route by region and net (``runs/route_1.rst``). That congestion lay over the macro rows, not in
+       the east zone; every global route since ``route_3`` ends with no overflow (``runs/route_5.rst``).
    * - R9
      - 52% utilization holds only before scan and tie cells; with them the placed design reads about 55%.
      - low

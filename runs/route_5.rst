@@ -47,7 +47,7 @@ Extracted hold                              -0.069 ns               -0.028 ns
 The repair on global routes added 78 buffers for 79 slew misses, resized 258 cells and added 131 buffers on 532
 setup endpoints, and left a few hold endpoints inside the margin (``RSZ-0062``, ``RSZ-0064``). The global routes
 timed with the LEF's vias and the slow copy's capacitance read -1.57 ns, between the platform RC's -1.10 ns and the
-extraction's -1.94 ns of the unrepaired ``route_5a``, so the estimate is still optimistic by some 0.3 ns.
+extraction's -1.94 ns of the unrepaired ``route_5a``, so the estimate is still optimistic by some 0.37 ns.
 ``route_5b`` enters the repair rounds 1.3 ns nearer timing, and is the flow from here on; ``route_5a`` was not
 carried further.
 

@@ -197,3 +197,12 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 0 (router); 0 antenna nets
      - 
      - ``eco_1.rst``
+   * - signoff_5
+     - full sign-off of the committed layout (eco_1 of 3d0ba15)
+     - +0.0097 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 (DRC); 0 antenna nets; LVS clean; SIGNOFF PASS
+     - 789,669 (placed)
+     - ``signoff_5.rst``

@@ -8,13 +8,12 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite. The base revision targets 138 MHz, and a timing ECO raises it
 to 143 MHz.
 
-![Routed design](runs/route_4.png)
+![Routed design](runs/route_5.png)
 
-The design is **not signed off**. The RTL is frozen (see below), with two changes since the freeze that failing bench
-phases called for. The committed flow builds the routed layout and its GDS from a clean checkout, and a full
-sign-off run of it (``signoff_2``) passes DRC, LVS, routing, parasitics, antennas, gate-level simulation, power and
-IR drop. Timing is not closed: setup misses by 0.219 ns at the slow corner and hold by 0.011 ns, and four SRAM
-address pins break their slew limit.
+The design is **signed off at 138 MHz**: the full sign-off run ``signoff_5`` of the layout that the committed flow
+builds ends in SIGNOFF PASS, with every check passed and nothing pending (`runs/signoff_5.rst`). The project's own
+checks pass on the same layout. Setup meets by +0.010 ns at the slow corner and hold by +0.036 ns. The 143 MHz
+timing ECO is not run: the same layout reads -0.243 ns of setup at 6.993 ns.
 
 ## RTL freeze
 
@@ -28,8 +27,9 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 ## Targets and results
 
 Figures come from the runs named in `runs/runs.rst`. The layout figures are those of the committed flow at commit
-f7fad81 on the RTL of commit dab1f50: ``route_4`` is its build and ``signoff_2`` its full sign-off run
-(`runs/signoff_2.rst`, figures in `runs/signoff.csv`).
+3d0ba15 on the RTL of commit dab1f50: ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`),
+``eco_1`` its timing ECO (`runs/eco_1.rst`) and ``signoff_5`` its full sign-off run (`runs/signoff_5.rst`, figures
+in `runs/signoff.csv`). Later commits change records, documents and the pending list only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,19 +37,21 @@ f7fad81 on the RTL of commit dab1f50: ``route_4`` is its build and ``signoff_2``
 | PHY word to MPDU word | constant, at most 6 cycles | 6, constant in every run | bench, all 12 runs |
 | End of PPDU to first bitmap word | at most 9 cycles, gapless | 9 | bench, all 12 runs |
 | Update rate | one update every 4 cycles | 4 (shortest gap between back-to-back MPDUs of one agreement) | bench `test=workload` |
-| Size | about 31,000 cells | 32,392 cells from synthesis, 30,134 logic cells | signoff_2 |
-| Starting utilization | 52% | 52.0% | floorplan of route_3, floorplan check |
-| Setup at 138 MHz, slow corner | WNS >= 0 | -0.219 ns (55 endpoints, TNS -3.71 ns), mostly SRAM address paths; recovery -0.068 ns from `axi_rst_n` | signoff_2 |
-| Setup at 143 MHz, slow corner | WNS >= 0 | -0.420 ns at placement; not run on the layout | route_3 |
-| Hold, every corner and mode | >= 0 | -0.011 ns at the fast corner (4 endpoints), -0.009 ns at an SRAM data input at the slow corner | signoff_2 |
-| SRAM clock lead | about 0.5 ns at the slow corner | 0.466 to 0.623 ns at the slow corner; 4 of 12 macros over 0.60 ns by up to 0.023 ns | signoff_2, clock report |
-| `clk_axi` balance | within 100 ps at every corner | 0.209 ns late at the slow corner, 0.091 ns typical, 0.037 ns fast (sign-off's mean register arrivals and the clock report alike) | signoff_2, clock report |
-| Global routing | no overflow | 0 (30 iterations allowed) | route_3 |
-| Detailed routing | no violation | 0, 4.00 m of wire, every net routed | route_4, signoff_2 |
-| Antennas | none | 0 | signoff_2 |
-| DRC, LVS | clean | 0 DRC violations; LVS clean | signoff_2 |
-| Static IR drop | within 3% per rail | 1.65 mV (0.14%) static, with ideal supplies at the TopMetal2 pins | signoff_2 |
-| Gate-level simulation | passes from random states and SRAM contents | 24 of 24 items | signoff_2 |
+| Size | about 31,000 cells | 32,392 cells from synthesis, 30,134 logic cells | signoff_5 |
+| Starting utilization | 52% | 52.0% | floorplan of route_5b, floorplan check |
+| Setup at 138 MHz, slow corner | WNS >= 0 | +0.0097 ns; recovery met | signoff_5 |
+| Setup at 143 MHz, slow corner | WNS >= 0 | -0.243 ns on the flow's extraction of the 138 MHz layout; the 143 MHz ECO is not run | views step of signoff_5 |
+| Hold, every corner and mode | >= 0 | +0.036 ns; SRAM inputs +0.071 ns on the flow's extraction | signoff_5 |
+| SRAM clock lead | about 0.5 ns at the slow corner | 0.463 to 0.502 ns at the slow corner, all 12 macros | signoff_5, clock report |
+| `clk_axi` balance | within 100 ps at every corner | +0.034 ns slow, -0.022 ns typical, -0.038 ns fast | signoff_5, clock report |
+| Port registers, slow corner | measured | insertion 2.73 ns (PHY), 2.75 ns (MPDU), 2.87 ns (bitmap), 2.91 ns (AXI); skew 0.28, 0.34, 0.24, 0.15 ns | signoff_5, clock report |
+| Global routing | no overflow | 0 (30 iterations allowed) | route_5b |
+| Detailed routing | no violation | 0, 4.01 m of wire, every net routed | route_5b, eco_1, signoff_5 |
+| Antennas | none | 0 | signoff_5 |
+| DRC, LVS | clean | 0 DRC violations; LVS clean | signoff_5 |
+| Power | measured | 37.04 mW | signoff_5 |
+| Static IR drop | within 3% per rail | 1.08 mV on VDD (0.09%), 1.63 mV on VSS (0.14%), with ideal supplies at the TopMetal2 pins | signoff_5 |
+| Gate-level simulation | passes from random states and SRAM contents | 24 of 24 items | signoff_5 |
 
 ## What is closed and what is open
 
@@ -61,31 +63,37 @@ Closed:
 - Testbench and reference model (`tb/`): all 12 runs pass; coverage 98.4% of lines and 97.8% of branches; mutants
   28 of 30 and 18 of 20 caught. The four survivors are argued equivalent in `doc/testbench.rst`, by reasoning and
   simulation, not by proof.
-- Constraints for `func`, `capture` and `shift`; the flow from synthesis through placement fences, the clock tree,
-  routing, repair rounds on the corner-scaled extraction, the final database and the GDS (`make final`). The repair
-  stage's own timing of its result equals sign-off's (-0.219 ns both).
-- A full sign-off run of the committed layout: every check passes but slack, electrical, and two stale rows of the pending list
-  that the run showed had nothing left to excuse (`runs/signoff_2.rst`).
-- The project's own checks beside it: the scan shift simulation through all 8 chains of the routed netlist, with its
-  bad-input tests, the Icarus four-state check and the floorplan check (`make signoff`).
-- CI (`make ci`) passes on a clean clone of commit cf2aa32 in 19 minutes at 4 threads.
+- Constraints for `func`, `capture` and `shift`. The reset pins' input delays count from the clock edge at the pin.
+- The flow from synthesis through placement fences, the clock tree, global routing with repair on its routes,
+  detailed routing, two repair rounds on the corner-scaled extraction (each trims the `clk_axi` balance and the SRAM
+  leads on its own extraction), a data-path timing ECO on the routed database, the final database, the GDS and the
+  hand-off views (`make final`, `make views`). The stages' own extraction reads the same slack as sign-off's (to
+  0.03 ps on signoff_3 and signoff_4).
+- A full sign-off run of the committed layout: SIGNOFF PASS (`runs/signoff_5.rst`).
+- The project's own checks beside it, on the same layout: the scan shift simulation through all 8 chains of the
+  routed netlist with its bad-input tests, the Icarus four-state check, the floorplan check and the clock report
+  (`make signoff`).
+- Hand-off views in `build/flow/views/`: a Liberty timing view for each of the slow, typical and fast corners, each
+  written in a session with only that corner loaded, the abstract LEF, the netlist, the GDS and the constraints.
+- CI (`make ci`) passes on a clean clone of commit 153cad3 in 21 minutes at 4 threads.
 
-Open (each is a row of `signoff/pending`):
-- Setup, -0.219 ns: one repair round sizes its new nets on wire load models, since a placement source for the
-  resizer stopped it or left it worse (`runs/route_4.rst`). A second round is not run yet.
-- Recovery, -0.068 ns: the reset pins' input delay counts from the mean register latency, so the half-period bound
-  leaves each pin about 0.4 ns to its synchronizer. The fix changes the constraints and so rebuilds the layout from
-  the floorplan; it is not run yet.
-- Hold, -0.011 ns on scan data inputs and an SRAM data input (review finding R7). The SRAM inputs are not yet
-  reported apart.
-- Slew at `A_ADDR[5]` of both `u_bitmap_way*_word3` macros, 1.14 ns against 0.60 ns: its driver sits about 200 um
-  from the pins.
-- The `clk_axi` balance, 0.209 ns late at the slow corner: the clock stage's last trim buffer, one `sg13g2_buf_1`
-  ahead of the root buffer, overshot. Its fix changes the clock stage and is not run yet.
-- The SRAM clock lead: 4 of the 12 macros (the bitmap words 0 and 1 of both ways) lead by 0.617 to 0.623 ns at
-  the slow corner, over the 0.50 +- 0.10 ns that the clock report allows.
-- Weakness: timing read in the session that made the changes disagreed with a new session by 1 ns, so each repair
-  round is judged by a new extraction; a round's own repair still works on its in-session view.
+Open:
+- 143 MHz: the 138 MHz layout reads -0.243 ns of setup at the slow corner at 6.993 ns on the flow's extraction.
+  The timing ECO to 143 MHz is not run.
+- Setup margin at 138 MHz is thin: +0.010 ns on the flow's extraction after the ECO's second round.
+- Weakness: timing on global routes, even with the LEF's via resistance and the corner capacitance, read about
+  0.37 ns better than the extraction of the same design routed without that repair (`runs/route_5.rst`), so the repair
+  rounds after detailed routing still carry most of the closure.
+- Weakness: the clock stage aims the `clk_axi` balance and the SRAM leads on placement estimates, which were off by
+  up to 0.14 ns against the extraction; the repair rounds' trims on the extraction correct them, so the clock tree's
+  last buffers change after detailed routing.
+- Weakness: an ECO round's pin swaps read 0.045 ns worse once routed in one build (`runs/eco_1.rst`); the stage
+  keeps a round only when its extraction reads no worse.
+- The repair rounds still hold their own copy of the net-touch code that the ECO takes from `flow/edit_lib.tcl`; it
+  moves there with the next change of the repair stage, since any such change rebuilds every round.
+- The hand-off views are written but no check reads them back: their contents are not verified.
+- The size bar in `signoff/rxba.limits.toml` is 62,000 cells, twice the specification's "about 31,000 cells"; it
+  only loosens the size check, which the design meets at 30,134 logic cells either way.
 
 ## Tools
 
@@ -99,8 +107,9 @@ missing.
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state check and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
-| `make signoff` | Builds every result from the committed files through the GDS, then runs `signoff run signoff/rxba.toml` and the project's own checks (hours; `RECORD=1` renews `runs/signoff.csv`) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
+| `make signoff` | Builds every result from the committed files through the GDS and the views, then runs `signoff run signoff/rxba.toml` and the project's own checks (hours; `RECORD=1` renews `runs/signoff.csv`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
+| `make views` | The hand-off views of the final block, one timing view a corner, each in a session of its own |
 | `make scan-sim`, `make xcheck`, `make clock-report` | The scan shift simulation, the four-state check and the clock report; each has a `-test` target that shows it failing on a bad input |
 | `signoff run signoff/rxba.toml --only bench` | The testbench on the RTL through sign-off |
 

@@ -21,10 +21,10 @@ power 37.04 mW, 789,669 um2 of cells, 4.01 m of wire. IR drop 1.08 mV on VDD (0.
 The views step before the command wrote the three timing views and read, at the ECO period of 6.993 ns, -0.243 ns
 of setup at the slow corner on the flow's extraction.
 
-The project's own checks ran on the same layout in the same clone, beside the command rather than after it, so that
-they finished in time: the scan shift simulation through the 8 chains of ``final.v`` and its two bad-input cases,
-the four-state check and the floorplan check passed, and the clock report passed all 15 of its checks on sign-off's
-extraction:
+The project's own checks passed on the same layout, both in a run beside the command and in the steps of
+``scripts/signoff.sh`` after it (``8 passed, 0 failed``): the scan shift simulation through the 8 chains of
+``final.v`` and its two bad-input cases, the four-state check, the floorplan check, and the clock report with all 15
+of its checks on sign-off's extraction:
 
 ::
 

@@ -76,3 +76,13 @@ max = 6
 [[goal]]
 figure = "bench_bitmap_latency_cycles"
 max = 9
+
+# Update rate: back-to-back MPDUs of one agreement
+[[goal]]
+figure = "bench_cycles_per_update"
+max = 4
+
+# Outline fixed at RTL freeze: die 2,551.68 by 1,277.64 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3260130

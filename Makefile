@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/eco.mk
 include model/model.mk
 include flow/xcheck.mk
 include flow/scan_sim.mk

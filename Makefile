@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/views.mk
 include model/model.mk
 include flow/xcheck.mk
 include flow/scan_sim.mk
@@ -11,7 +12,7 @@ include flow/clock_report.mk
 
 .PHONY: help ci signoff
 help:
-	@echo "targets: ci signoff model synth floorplan place cts route final scan-sim xcheck clock-report"
+	@echo "targets: ci signoff model synth floorplan place cts route final views views-readback scan-sim xcheck clock-report"
 
 # full build through the GDS, the sign-off command and the project's own checks
 signoff:

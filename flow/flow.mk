@@ -32,7 +32,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAMP    := python3 flow/stamp.py
 RUN      = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports;
 
-.PHONY: ci-flow synth floorplan place cts route repair eco final views place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
+.PHONY: ci-flow synth floorplan place cts route repair eco final place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
   signoff-early flow-clean FORCE
 FORCE:
 
@@ -44,7 +44,6 @@ route: $(FLOW_DIR)/route.odb
 repair: $(FLOW_DIR)/repair.odb
 eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.gds
-views: $(FLOW_DIR)/views/rxba_fast.lib
 
 # Stage stamps hold a hash of each stage's own inputs, so a fresh checkout redoes nothing that did not change
 $(FLOW_DIR)/synth.key: FORCE
@@ -69,10 +68,6 @@ $(FLOW_DIR)/repair.key: FORCE
 	@mkdir -p $(FLOW_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/clock_lib.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/trim.tcl flow/repair.tcl flow/repair.sh $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
-
-$(FLOW_DIR)/views.key: FORCE
-	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/parasitics.tcl flow/extract.tcl flow/views.tcl $(FUNC_SDC)
 
 $(FLOW_DIR)/eco.key: FORCE
 	@mkdir -p $(FLOW_DIR)
@@ -147,18 +142,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	  -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)" \
 	  -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)" \
 	  2>&1 | tee $(FLOW_DIR)/logs/gds.log | grep '^gds:'
-
-# Hand-off views: the final block's extraction, then a timing view for each corner in a session of its own, the
-# abstract, the netlist, the layout and the constraints
-$(FLOW_DIR)/views/rxba_fast.lib: $(FLOW_DIR)/views.key $(FLOW_DIR)/final.gds
-	@echo "flow: views"
-	@rm -f $@
-	@$(RUN) EXTRACT_STAGE=final $(OPENROAD) flow/extract.tcl > $(FLOW_DIR)/logs/final_extract.log 2>&1
-	@grep -h '^flow:' $(FLOW_DIR)/logs/final_extract.log
-	@$(RUN) for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 || exit 1; \
-	  grep -h '^\(flow:\|worst\)' $(FLOW_DIR)/logs/views_$$corner.log; \
-	done
 
 # Timing after placement at the base and ECO periods
 place-timing:

@@ -1,4 +1,4 @@
-# Hand-off views of the final rxba block, for one corner a session
+# Timing view of the final rxba block, for one corner a session
 # With several corners loaded, a timing model's fast view took the slow corner's clock-to-output and so hid hold
 # misses at the level above. Each corner is therefore written by its own session, with only that corner's Liberty
 # and its own extraction: the nominal extraction at the typical corner, and its copies scaled by 1.12 and 0.88 at
@@ -6,8 +6,8 @@
 source flow/setup.tcl
 
 set corner $::env(VIEW_CORNER)
-set views $flow_dir/views
-file mkdir $views
+set revision $::env(REVISION)
+set views $::env(VIEWS_DIR)
 set libs [dict create \
   slow [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)] \
   typical [list $::env(TYP_LIB) {*}$::env(MACRO_TYP_LIBS)] \
@@ -25,22 +25,13 @@ set_propagated_clock [all_clocks]
 # The model's arcs start at the block's pins, so the inputs' driving cell, which the flow's constraints assume, is
 # left to the level above: a zero drive resistance takes its place.
 set_drive 0 [all_inputs]
-report_worst_slack -max
-report_worst_slack -min
-write_timing_model -library_name rxba_$corner -cell_name rxba $views/rxba_$corner.lib
-step "timing view $views/rxba_$corner.lib"
+step [format "%s corner at %s ns: setup %.3f ns, hold %.3f ns" $corner $::env(CLK_PERIOD) [worst_slack -max] \
+  [worst_slack -min]]
+write_timing_model -library_name ${revision}_$corner -cell_name rxba $views/rxba_$corner.lib
+step "$revision timing view $views/rxba_$corner.lib at $::env(CLK_PERIOD) ns"
 
-# The corner-free views come with the slow corner's session
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/rxba.lef
-  write_verilog $views/rxba.v
-  file copy -force $flow_dir/final.gds $views/rxba.gds
-  foreach sdc [glob constraints/*.sdc] { file copy -force $sdc $views/ }
-  step "abstract $views/rxba.lef, netlist $views/rxba.v, layout $views/rxba.gds and the constraints"
-}
-
-# Timing at the ECO period, on the same wires, for the record
-if {$corner in {slow fast}} {
+# Time the base block at the ECO period as well, on the same wires, for the record
+if {$revision eq "rxba" && $corner in {slow fast}} {
   set ::env(CLK_PERIOD) 6.993
   read_constraints
   set_propagated_clock [all_clocks]

@@ -1,0 +1,96 @@
+#!/usr/bin/env bash
+# Bad-input test of the views read-back and the SDC check
+# Each case damages a copy of the base revision's views in one way and expects the read-back or the SDC check to
+# fail on exactly that item.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+views=${READBACK_VIEWS:-build/views/rxba}
+layout=${READBACK_LAYOUT:-build/flow}
+period=${READBACK_PERIOD:-7.246}
+work=${READBACK_TEST_WORK:-build/views/work/readback_test}
+threads=${READBACK_THREADS:-4}
+passed=0
+failed=0
+
+# Copy the views, linking the large files
+copy_views() {
+  local name=$1
+  rm -rf "${work:?}/$name"
+  mkdir -p "$work/$name"
+  for file in "$views"/rxba*; do
+    case $file in
+      *.gds | *.spef | *.v) ln -s "$(realpath "$file")" "$work/$name/" ;;
+      *) cp "$file" "$work/$name/" ;;
+    esac
+  done
+}
+
+# Run the read-back on a copy and expect it to fail with a matching line
+expect_readback_failure() {
+  local name=$1 pattern=$2
+  echo "views_readback_test: $name"
+  READBACK_REVISION=rxba READBACK_VIEWS=$work/$name READBACK_LAYOUT=$layout READBACK_PERIOD=$period \
+    READBACK_THREADS=$threads READBACK_WORK=$work/$name/work READBACK_RESULT=$work/$name/readback.txt \
+    scripts/views_readback.sh > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q '^readback: FAIL' "$work/$name.log" && grep -qE "$pattern" "$work/$name.log" \
+    && [ ! -e "$work/$name/readback.txt" ]; then
+    grep -hE "$pattern" "$work/$name.log" | head -n 1 | sed 's/^/  /'
+    passed=$((passed + 1))
+  else
+    echo "  expected a FAIL line, a line matching '$pattern', no readback.txt and a non-zero exit, got exit $status," \
+      "see $work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Run the SDC check on a copy and expect it to fail with a matching line
+expect_sdc_failure() {
+  local name=$1 mode=$2 pattern=$3
+  echo "views_readback_test: $name"
+  rm -f "$work/$name.check"
+  CHECK_SDC=$work/$name/rxba_$mode.sdc CHECK_FIGURES=build/views/work/rxba/${mode}_project.txt \
+    CHECK_VIEWS=$work/$name CHECK_RESULT=$work/$name.check \
+    sta -no_init -no_splash -threads "$threads" -exit scripts/check_sdc.tcl > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q '^check_sdc: FAIL' "$work/$name.log" && grep -qE "$pattern" "$work/$name.log" \
+    && [ ! -e "$work/$name.check" ]; then
+    grep -hE "$pattern" "$work/$name.log" | head -n 1 | sed 's/^/  /'
+    passed=$((passed + 1))
+  else
+    echo "  expected a FAIL line, a line matching '$pattern', no result and a non-zero exit, got exit $status," \
+      "see $work/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+mkdir -p "$work"
+for file in rxba.lef rxba_typical.lib rxba_capture.sdc rxba_func.sdc; do
+  [ -s "$views/$file" ] || { echo "views_readback_test: no $views/$file (run make views-rxba)"; exit 1; }
+done
+
+# Typical timing view cut at half its length
+copy_views truncated_lib
+head -c $(($(stat -c %s "$views/rxba_typical.lib") / 2)) "$views/rxba_typical.lib" > "$work/truncated_lib/rxba_typical.lib"
+expect_readback_failure truncated_lib '^readback: FAIL rxba: the views of the typical corner were not read'
+
+# Abstract without its clk_axi pin
+copy_views missing_pin
+awk '/^  PIN clk_axi$/ { skip = 1 } !skip { print } skip && /^  END clk_axi$/ { skip = 0 }' "$views/rxba.lef" \
+  > "$work/missing_pin/rxba.lef"
+expect_readback_failure missing_pin 'clk_axi'
+
+# Constraints that still source the sign-off tool's script
+copy_views sourced_sdc
+echo "source /opt/signoff/sdc.tcl" >> "$work/sourced_sdc/rxba_capture.sdc"
+expect_sdc_failure sourced_sdc capture '^check_sdc: FAIL rxba_capture.sdc: names /opt/signoff'
+
+# Functional constraints at the ECO revision's period
+copy_views wrong_period
+sed 's/^create_clock -name clk -period 7.246000 /create_clock -name clk -period 6.993000 /' "$views/rxba_func.sdc" \
+  > "$work/wrong_period/rxba_func.sdc"
+expect_sdc_failure wrong_period func '^check_sdc: FAIL rxba_func.sdc: worst slack differs'
+
+echo "views_readback_test: $passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -87,7 +87,10 @@ echo "readback: every corner read after $((SECONDS - start)) s"
 
 # Collect the figures into one table a corner
 figures=(clk_latency_min clk_latency_max clk_axi_latency_min clk_axi_latency_max phy_data_setup phy_data_hold
-  s_axi_wdata_setup s_axi_wdata_hold mpdu_data_clock_to_output bmp_data_clock_to_output s_axi_rdata_clock_to_output)
+  s_axi_wdata_setup s_axi_wdata_hold mpdu_data_clock_to_output_max bmp_data_clock_to_output_max
+  s_axi_rdata_clock_to_output_max mpdu_data_clock_to_output_min bmp_data_clock_to_output_min
+  s_axi_rdata_clock_to_output_min)
+crossings=(clk_to_clk_axi_setup_slack clk_to_clk_axi_hold_slack clk_axi_to_clk_setup_slack clk_axi_to_clk_hold_slack)
 missing=0
 {
   echo "Read-back of the $revision views in $views, clk at $period ns and clk_axi at twice that"
@@ -97,10 +100,11 @@ missing=0
   echo "  derating and with ideal input drivers, as the timing view is made"
   echo "block: the same with the project's constraints as they stand (5% OCV, sg13g2_buf_4 input drivers)"
   echo "Times in ns from the clock edge at the block's pin, worst over each bus; latency is the rising edge's"
-  echo "earliest and latest arrival over the clock's registers and macros. Outputs drive 0.010 pF."
+  echo "earliest and latest arrival over the clock's registers and macros. Outputs drive 0.010 pF. The timing view"
+  echo "holds one clock-to-output arc a pin, the latest, which the level above also takes for the earliest."
   for corner in "${corners[@]}"; do
     echo
-    printf '%-8s %-28s %9s %9s %9s\n' "$corner" figure model "as model" block
+    printf '%-8s %-32s %9s %9s %9s\n' "$corner" figure model "as model" block
     for name in "${figures[@]}"; do
       row=()
       for side in model block_model block; do
@@ -113,8 +117,24 @@ missing=0
         fi
         row+=("$value")
       done
-      printf '%-8s %-28s %9s %9s %9s\n' "" "$name" "${row[@]}"
+      printf '%-8s %-32s %9s %9s %9s\n' "" "$name" "${row[@]}"
     done
+  done
+  echo
+  echo "Paths between the clocks, block with the project's constraints: worst slack in ns"
+  printf '%-8s %-32s %9s %9s %9s\n' "" figure "${corners[@]}"
+  for name in "${crossings[@]}"; do
+    row=()
+    for corner in "${corners[@]}"; do
+      value=$(awk -v corner="$corner" -v name="$name" \
+        '$1 == "FIGURE" && $2 == "block" && $3 == corner && $4 == name { print $5 }' "$work/block_$corner.log")
+      if [ -z "$value" ]; then
+        value=missing
+        missing=$((missing + 1))
+      fi
+      row+=("$value")
+    done
+    printf '%-8s %-32s %9s %9s %9s\n' "" "$name" "${row[@]}"
   done
 } > "$work/readback.txt"
 cat "$work/readback.txt"

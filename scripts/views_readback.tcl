@@ -53,10 +53,10 @@ proc input_checks {name ports} {
   }
 }
 
-# Clock to output, from the launching clock edge at the block's pin
-proc output_delays {name ports} {
+# Clock to output, from the launching clock edge at the block's pin, latest or earliest
+proc output_delays {name ports path_delay} {
   set worst ""
-  set ends [find_timing_paths -to $ports -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  set ends [find_timing_paths -to $ports -path_delay $path_delay -group_path_count 200 -endpoint_path_count 1 \
     -unique_paths_to_endpoint]
   foreach end $ends {
     if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } [[$end path] tag] -> clock mark]} {
@@ -64,10 +64,19 @@ proc output_delays {name ports} {
     }
     set edge [ns [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]]
     set value [expr {[ns [$end data_arrival_time]] - $edge}]
-    if {$worst eq "" || $value > $worst} { set worst $value }
+    if {$worst eq "" || ($path_delay eq "max" ? $value > $worst : $value < $worst)} { set worst $value }
   }
   if {$worst eq ""} { error "no path to $name" }
-  figure ${name}_clock_to_output $worst
+  figure ${name}_clock_to_output_$path_delay $worst
+}
+
+# Worst slack of the paths from one clock to the other
+proc crossing_slack {from to} {
+  foreach {check path_delay} {setup max hold min} {
+    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $path_delay]
+    if {![llength $ends]} { error "no $check path from $from to $to" }
+    figure ${from}_to_${to}_${check}_slack [ns [[lindex $ends 0] slack]]
+  }
 }
 
 # The same figures on either side
@@ -79,9 +88,11 @@ proc measure {options} {
   }
   input_checks phy_data [get_ports {phy_data[*]}]
   input_checks s_axi_wdata [get_ports {s_axi_wdata[*]}]
-  output_delays mpdu_data [get_ports {mpdu_data[*]}]
-  output_delays bmp_data [get_ports {bmp_data[*]}]
-  output_delays s_axi_rdata [get_ports {s_axi_rdata[*]}]
+  foreach path_delay {max min} {
+    output_delays mpdu_data [get_ports {mpdu_data[*]}] $path_delay
+    output_delays bmp_data [get_ports {bmp_data[*]}] $path_delay
+    output_delays s_axi_rdata [get_ports {s_axi_rdata[*]}] $path_delay
+  }
 }
 
 if {$side eq "model"} {
@@ -141,6 +152,8 @@ if {$side eq "model"} {
   read_constraints
   set_propagated_clock [all_clocks]
   measure {}
+  crossing_slack clk clk_axi
+  crossing_slack clk_axi clk
 
   # Time the block again as the timing model is made, without derating and with ideal input drivers
   set side block_model

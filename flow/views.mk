@@ -28,8 +28,8 @@ VIEWS_ENV    := FLOW_DIR=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIE
 
 VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func capture shift
-VIEW_FILES   := $(addprefix $(VIEWS_DIR)/rxba,.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_FILES   := $(addprefix $(VIEWS_DIR)/rxba,.gds .lef .v \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 SDC_CHECKS   := $(foreach mode,$(VIEW_MODES),$(VIEWS_WORK)/$(mode)_sdc.check)
 
 # Typical is the nominal extraction, slow and fast its scaled copies
@@ -84,25 +84,29 @@ $(VIEWS_DIR)/rxba_%.spef: $(VIEWS_KEY) $(VIEWS_INPUTS)
 $(VIEWS_DIR)/rxba.lef: $(VIEWS_KEY) $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@rm -f $@
-	@$(VIEWS_ENV) $(OPENROAD) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 5 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@$(VIEWS_ENV) $(OPENROAD) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_WORK)/abstract.log; exit 1; }
 	@grep -h '^flow:' $(VIEWS_WORK)/abstract.log
 
 # Timing view of one corner, in a session with only that corner loaded
 $(VIEWS_DIR)/rxba_%.lib: $(VIEWS_KEY) $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@rm -f $@
-	@$(VIEWS_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/$*_lib.log 2>&1 || { tail -n 5 $(VIEWS_WORK)/$*_lib.log; exit 1; }
+	@$(VIEWS_ENV) VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(VIEWS_WORK)/$*_lib.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_WORK)/$*_lib.log; exit 1; }
 	@grep -h '^flow:' $(VIEWS_WORK)/$*_lib.log
 
 # Constraints of one mode with every value resolved
 $(VIEWS_DIR)/rxba_%.sdc: $(VIEWS_KEY) $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	@rm -f $@
-	@$(VIEWS_ENV) VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl > $(VIEWS_WORK)/$*_sdc.log 2>&1 || { tail -n 5 $(VIEWS_WORK)/$*_sdc.log; exit 1; }
+	@$(VIEWS_ENV) VIEW_MODE=$* $(OPENROAD) flow/views_sdc.tcl > $(VIEWS_WORK)/$*_sdc.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_WORK)/$*_sdc.log; exit 1; }
 	@grep -h '^flow:' $(VIEWS_WORK)/$*_sdc.log
 
 # Read each mode's constraints back in OpenSTA on the views' netlist and parasitics
-$(VIEWS_WORK)/%_sdc.check: $(VIEWS_DIR)/rxba_%.sdc $(VIEWS_DIR)/rxba.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxba_$(corner).spef)
+$(VIEWS_WORK)/%_sdc.check: $(VIEWS_DIR)/rxba_%.sdc $(VIEWS_DIR)/rxba.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/rxba_$(corner).spef)
 	@rm -f $@
 	@CHECK_SDC=$< CHECK_FIGURES=$(VIEWS_WORK)/$*_project.txt CHECK_VIEWS=$(VIEWS_DIR) CHECK_RESULT=$@ \
 	  sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/check_sdc.tcl > $(VIEWS_WORK)/$*_sdc_check.log 2>&1; \

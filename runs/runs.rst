@@ -206,3 +206,12 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 0 (DRC); 0 antenna nets; LVS clean; SIGNOFF PASS
      - 789,669 (placed)
      - ``signoff_5.rst``
+   * - views_1 (d6b1545)
+     - hand-off views and read-back of the signoff_5 layout
+     - +0.010 (flow's extraction)
+     - 0
+     - +0.036 (flow's extraction)
+     - 
+     - 
+     - 
+     - ``views_1.rst``

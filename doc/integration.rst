@@ -1,0 +1,423 @@
+Gargzdai-RXBA integration notes
+===============================
+
+``rxba`` is one flat hard macro in IHP SG13G2 that holds the receive A-MPDU de-aggregator and block-ack scoreboard
+with its 12 SRAMs. You place it as a block with its own power straps, feed it two clocks that rise together, and time
+it from its Liberty views. What happens at its ports cycle by cycle is given in the interface document. This document
+gives what you need to place, power, clock and time the block.
+
+Figures for the base revision come from two runs: the full sign-off run ``signoff_5`` (``runs/signoff_5.rst``) and
+the views run ``views_1`` (``runs/views_1.rst``), which wrote the views of the same layout and read them back.
+
+Revisions
+---------
+
+The block exists in two revisions with the same RTL, floorplan, pins, macros and clock tree. They differ only in the
+cells that the 143 MHz timing ECO resizes, buffers or moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 30 28
+
+   * - Revision
+     - ``clk``
+     - ``clk_axi``
+     - Use
+     - Status
+   * - ``rxba``
+     - 7.246 ns (138 MHz)
+     - 14.492 ns
+     - The 80 MHz part
+     - Signed off (``signoff_5``)
+   * - ``rxba_eco``
+     - 6.993 ns (143 MHz)
+     - 13.986 ns
+     - The part with the 160 MHz channel mode
+     - Not yet measured
+
+Build the views of one revision with ``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
+Each revision gets a folder of its own, ``build/views/rxba/`` or ``build/views/rxba_eco/``. The ECO revision's views
+need its layout in ``build/eco/``, which the ECO stage writes. ``make views-readback`` then loads each revision's
+views as you will and writes ``readback.txt`` into its folder. Run the views with ``-j2`` to write two views at a
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``rxba.gds``
+     - Layout, top cell ``rxba``
+   * - ``rxba.lef``
+     - Abstract: outline, pins, supply straps and obstructions
+   * - ``rxba_slow.lib``, ``rxba_typical.lib``, ``rxba_fast.lib``
+     - Timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (SRAMs at -55 C), each written in a session with
+       only that corner loaded
+   * - ``rxba.v``
+     - Gate-level netlist of the final layout
+   * - ``rxba_slow.spef``, ``rxba_typical.spef``, ``rxba_fast.spef``
+     - Parasitics of the final layout. Typical is the nominal extraction. Slow and fast are copies of it whose
+       capacitance unit is 1.12 pF and 0.88 pF, the spread that sign-off applies to the kit's nominal rules
+   * - ``rxba_func.sdc``, ``rxba_capture.sdc``, ``rxba_shift.sdc``
+     - The block's constraints of each mode, with every value resolved, for the netlist and its parasitics
+   * - ``SHA256SUMS``
+     - Checksums of the files above
+   * - ``readback.txt``
+     - What the views give under a wrapper, beside the block's own timing (``make views-readback``)
+
+The SDC files are written by OpenROAD from the project's constraints of the mode at the revision's period, on the
+revision's final database. They name no script and load in any SDC reader. Port delays use ``-reference_pin`` on the
+clock pin of the register nearest the mean clock arrival, so they only have a meaning with ``rxba.v``. Read with
+``rxba.v`` and the three SPEF files in OpenSTA, each gave the same worst slack as the project's constraints on the
+database, to the sixth decimal, at the slow and fast corners (``views_1``). You will see a warning that ``clk_axi``
+has no path from ``clk`` inside the block. That is expected, because the divider is outside.
+
+Outline and pins
+----------------
+
+The die is 2,551.68 by 1,277.64 um, origin at its lower left corner. Signal pins sit on the die edge, on Metal3 on
+the west and east edges and on Metal2 on the north and south edges. Ranges below are pin centres along the edge,
+from the database's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 10 28 18
+
+   * - Interface
+     - Pins
+     - Edge
+     - Range (um)
+     - Layer
+   * - PHY link (``phy_*``)
+     - 75
+     - west
+     - y = 191.94 to 1,085.70
+     - Metal3
+   * - MPDU link (``mpdu_*``)
+     - 84
+     - east
+     - y = 767.34 to 1,213.38
+     - Metal3
+   * - Bitmap link (``bmp_*``)
+     - 88
+     - east
+     - y = 403.62 to 702.66
+     - Metal3
+   * - AXI4-Lite (``s_axi_*``) and ``irq``
+     - 113
+     - north
+     - x = 450.72 to 1,074.72
+     - Metal2
+   * - ``scan_en``, ``clk``, ``axi_rst_n``, ``rst_n``, ``test_mode``, ``clk_axi``
+     - 6
+     - north
+     - x = 1,169.76 to 1,174.56, in this order from west
+     - Metal2
+   * - ``scan_in[7:0]``
+     - 8
+     - south
+     - x = 30.24 to 289.44
+     - Metal2
+   * - ``scan_out[7:0]``
+     - 8
+     - south
+     - x = 1,980.00 to 2,521.44
+     - Metal2
+
+The clock, reset and test pins sit over the central passage of the macro field, where the clock root is.
+
+Power
+-----
+
+The supply pins are the TopMetal2 straps of the block's grid: 21 ``VDD`` and 21 ``VSS`` straps, horizontal, 3.0 um
+wide, from x = 10.08 to 2,541.60 um. Each net repeats every 60 um and the two nets alternate 30 um apart. The lower
+edges of the ``VSS`` straps are at y = 29.84 to 1,229.84 um and those of the ``VDD`` straps at y = 59.84 to
+1,259.84 um. TopMetal2 is the kit's top metal, so nothing lands on the straps from above. Join every strap on
+TopMetal2 at its west and east ends, 10.08 um inside the die edge.
+
+Sign-off measured the static IR drop at the typical corner (1.20 V) in ``func`` mode at 7.246 ns, with the activity
+of the testbench's sustained workload (37.04 mW), and every TopMetal2 strap held at the ideal supply (``signoff_5``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Net
+     - Drop in the block
+     - Specification's limit
+     - Left for your grid
+   * - ``VDD``
+     - 1.08 mV (0.09%)
+     - 3%
+     - 2.91%
+   * - ``VSS``
+     - 1.63 mV (0.14%)
+     - 3%
+     - 2.86%
+
+The drops add, so the drop of your grid up to the straps, plus the block's, must stay within the limit. The ECO
+revision's drop is not yet measured.
+
+Layers
+------
+
+The abstract covers the whole outline with obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2, the layers
+that the block uses: signals on Metal1 to Metal5, and the grid on Metal1, Metal5, TopMetal1 and TopMetal2. You can
+route nothing over the block, so route around it. The obstructions also cover the pins, so reach each pin from
+outside the die edge on its own layer.
+
+Clocks
+------
+
+``clk`` runs the datapath, the scoreboard and the SRAMs. ``clk_axi`` runs the AXI4-Lite slave and the register file.
+You make ``clk_axi`` by dividing ``clk`` by 2 outside the block. Deliver it on its own pin so that it rises with every
+other rising edge of ``clk`` at the two pins. Every path between the two clocks inside the block is synchronous and
+timed with the two edges together at the pins. An offset between the pins adds to those paths. The block's own
+slack on them (``views_1``, project constraints) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Paths
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` to ``clk_axi``, setup
+     - 2.017 ns
+     - 2.514 ns
+     - 2.798 ns
+   * - ``clk`` to ``clk_axi``, hold
+     - 0.215 ns
+     - 0.129 ns
+     - 0.080 ns
+   * - ``clk_axi`` to ``clk``, setup
+     - 0.516 ns
+     - 2.646 ns
+     - 2.955 ns
+   * - ``clk_axi`` to ``clk``, hold
+     - 0.506 ns
+     - 0.275 ns
+     - 0.135 ns
+
+A late ``clk_axi`` eats the ``clk`` to ``clk_axi`` hold slack, which is 0.080 ns at the fast corner. Match the two
+pins' arrival well within that.
+
+Inside, both clocks run through their own trees. The ``clk_axi`` tree is balanced to the mean register latency of
+``clk`` within 100 ps at every corner (``signoff_5``: +0.034 ns slow, -0.022 ns typical, -0.038 ns fast). The
+latency from each pin to the registers and macros is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Rising edge, earliest to latest
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 2.25 to 3.36 ns
+     - 1.40 to 2.18 ns
+     - 0.94 to 1.52 ns
+   * - ``clk_axi``
+     - 2.64 to 3.07 ns
+     - 1.64 to 1.91 ns
+     - 1.10 to 1.28 ns
+
+These figures are the block timed with its extraction and OCV (``views_1``). The timing views carry the same
+latency without derating as ``min_clock_tree_path`` and ``max_clock_tree_path`` (``clk`` 2.37 to 3.20 ns at the slow
+corner). The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers by about 0.5 ns at the slow
+corner. The port registers sit late in the tree. At the slow corner their mean insertion delay is 2.73 ns (PHY),
+2.75 ns (MPDU), 2.87 ns (bitmap) and 2.91 ns (AXI), with 0.28, 0.34, 0.24 and 0.15 ns of skew (``signoff_5``, clock
+report on sign-off's extraction).
+
+Balance your tree so that the block's port registers see the clock when the registers that face them outside the
+block do. In practice you drive the ``clk`` and ``clk_axi`` pins earlier than those registers by the block's insertion
+delay, about 2.7 to 2.9 ns at the slow corner. With propagated clocks, OpenSTA adds the timing view's clock tree path
+to the block's pins (``report_clock_latency -include_internal_latency``), so a tree builder or a timer that reads
+those attributes can balance to them. The port budgets below assume this balance.
+
+Port budgets
+------------
+
+The block was closed with the outside delays below, as shares of the mode's clock period. They count from the mean
+clock arrival at the block's registers, not from the pin. Your logic must meet the same share on its side of the
+port. Inputs are driven by an ``sg13g2_buf_4`` and outputs load 0.010 pF in the block's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 22 22
+
+   * - Interface
+     - Clock
+     - Outside share
+     - At 138 MHz (``rxba``)
+     - At 143 MHz (``rxba_eco``)
+   * - PHY link, input
+     - ``clk``
+     - 45.76%
+     - 3.316 ns
+     - 3.200 ns
+   * - MPDU link, output
+     - ``clk``
+     - 40.04%
+     - 2.901 ns
+     - 2.800 ns
+   * - Bitmap link, output
+     - ``clk``
+     - 50.05%
+     - 3.627 ns
+     - 3.500 ns
+   * - AXI4-Lite, both ways, and ``irq``
+     - ``clk_axi``
+     - 45.04%
+     - 6.527 ns
+     - 6.299 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 50%
+     - 3.623 ns
+     - 3.497 ns
+
+Minimum delays are 0 on every port. The resets count from the clock edge at the pin instead, with no outside delay,
+and the block bounds each reset from its pin to its synchronizer at half a ``clk`` period.
+
+At the pins, the timing views give the following for the base revision (``views_1``, worst over each bus, from the
+clock edge at the pin):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Slow
+     - Typical
+     - Fast
+   * - ``phy_data`` setup
+     - -1.568 ns
+     - -0.993 ns
+     - -0.693 ns
+   * - ``phy_data`` hold
+     - 2.273 ns
+     - 1.430 ns
+     - 0.988 ns
+   * - ``s_axi_wdata`` setup
+     - 0.769 ns
+     - 0.392 ns
+     - 0.143 ns
+   * - ``s_axi_wdata`` hold
+     - 2.118 ns
+     - 1.318 ns
+     - 0.905 ns
+   * - ``mpdu_data`` clock to output
+     - 4.152 ns
+     - 2.562 ns
+     - 1.688 ns
+   * - ``bmp_data`` clock to output
+     - 4.265 ns
+     - 2.651 ns
+     - 1.761 ns
+   * - ``s_axi_rdata`` clock to output
+     - 4.648 ns
+     - 2.831 ns
+     - 1.831 ns
+
+The negative setup and the long hold of the PHY link are the port registers' insertion delay seen from the pin. They
+match the block's own timing without derating to 0.1 ps on the checks and to 18 ps on the clock-to-output arcs, which
+are tables of load. The ECO revision's arcs are not yet measured.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``axi_rst_n`` the ``clk_axi`` domain. Each is asserted asynchronously and
+released inside the block through a two-stage synchronizer on its own clock. Hold each reset low for at least 8
+cycles of ``clk`` (4 cycles of ``clk_axi``), with both clocks running. You can assert either reset alone or both, in
+any order. The interface document (Resets) gives what each clears.
+
+After ``rst_n`` rises, the block clears its agreement table. Do not let the PHY start a PPDU until
+``STATUS.INIT_DONE`` is set, at most 300 cycles of ``clk`` later. After ``axi_rst_n`` rises, the first AXI access is
+accepted as soon as ready rises, within 4 cycles of ``clk_axi``.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop, stitched into 8 chains after placement. The SRAMs are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chain
+     - Clock
+     - Flip-flops
+     - Ports
+   * - 0, 3
+     - ``clk``
+     - 736 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 1, 2, 4, 5, 6
+     - ``clk``
+     - 737 each
+     - ``scan_in[n]``, ``scan_out[n]``
+   * - 7
+     - ``clk_axi``
+     - 267
+     - ``scan_in[7]``, ``scan_out[7]``
+
+Chains 0 to 6 run in bands from south to north, and no chain mixes clocks. A full load takes 737 shift cycles. The
+lengths are those of the scan stitching in the place stage of the signed-off layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - Functional periods
+   * - ``capture``
+     - 1
+     - 0
+     - One test clock on both clock pins, at most 25 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - One test clock on both clock pins, at most 25 MHz
+
+In both test modes, ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset directly. Hold
+both reset pins inactive while you clock. ``scan_en`` is also the test enable of every clock gate, so the gates are
+open while the chains shift. In the test modes the port shares above apply to the 40 ns test period, which gives
+``scan_in`` and ``scan_out`` 20 ns outside the block. The scan shift simulation of ``signoff_5`` shifted all 8 chains
+of the final netlist.
+
+SRAMs
+-----
+
+The 12 SRAMs are ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (10) and ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (2). Their BIST
+ports are tied inactive inside the block by the wrappers ``rxba_sram_256x64`` and ``rxba_sram_256x32``:
+``A_BIST_EN``, ``A_BIST_CLK`` and the BIST enables at 0, the BIST address, data and mask at 0. ``A_DLY`` is tied to 1,
+the kit's recommended setting. No BIST or memory test pin reaches the block's boundary.
+
+Known weaknesses
+----------------
+
+- The port registers' clock insertion delay is 2.7 to 2.9 ns at the slow corner. Unless your tree drives the clock
+  pins that much earlier, the PHY link's sampling window sits 1.6 to 2.3 ns after the clock edge at the pin, and the
+  outputs change 4.2 to 4.6 ns after it.
+- Setup margin is thin: +0.0097 ns at the slow corner at 138 MHz in sign-off (``signoff_5``). The same layout reads
+  -0.243 ns at 143 MHz, which the ECO revision must close.
+- The timing views are made without derating. Against the block timed with the project's 5% OCV, they read up to
+  0.31 ns optimistic at the slow corner (``s_axi_wdata`` setup 0.769 ns in the view, 1.079 ns with OCV) and 0.17 ns
+  early on the earliest clock-to-output (``mpdu_data`` 3.18 ns, 3.01 ns with OCV). Apply your own OCV to the block's
+  arcs, or time the block flat from ``rxba.v`` and its SPEF with the SDC files.
+- A timing view holds one clock-to-output arc a pin, the latest path, which also serves as the earliest. Each data
+  output comes from one register, so the two differ by about 0.01 ns here.
+- The slow and fast SPEF files are scaled copies of one nominal extraction, not extractions at their corners.
+- The SRAMs have no test access at the boundary, and they are not covered by the scan chains.
+- The ECO revision's figures (latency, arcs, IR drop) are not yet measured. Build its views and read them back once
+  its layout exists, and fill in the columns marked so.

@@ -73,8 +73,12 @@ Closed:
 - The project's own checks beside it, on the same layout: the scan shift simulation through all 8 chains of the
   routed netlist with its bad-input tests, the Icarus four-state check, the floorplan check and the clock report
   (`make signoff`).
-- Hand-off views in `build/flow/views/`: a Liberty timing view for each of the slow, typical and fast corners, each
-  written in a session with only that corner loaded, the abstract LEF, the netlist, the GDS and the constraints.
+- Hand-off views of each revision in `build/views/rxba/` and `build/views/rxba_eco/`: a Liberty timing view for each
+  of the slow, typical and fast corners, each written in a session with only that corner loaded, the abstract LEF,
+  the netlist, the GDS, each corner's SPEF and each mode's SDC with every value resolved. Each SDC reads in OpenSTA
+  on the views' netlist and SPEF with the same worst slack as the project's constraints, and the read-back loads the
+  abstract and timing views under a wrapper beside the block's own timing (`runs/views_1.rst`, base revision).
+  `doc/integration.rst` holds the integration notes.
 - CI (`make ci`) passes on a clean clone of commit 153cad3 in 21 minutes at 4 threads.
 
 Open:
@@ -91,7 +95,7 @@ Open:
   keeps a round only when its extraction reads no worse.
 - The repair rounds still hold their own copy of the net-touch code that the ECO takes from `flow/edit_lib.tcl`; it
   moves there with the next change of the repair stage, since any such change rebuilds every round.
-- The hand-off views are written but no check reads them back: their contents are not verified.
+- The ECO revision's views are not yet built, because its layout does not exist yet.
 - The size bar in `signoff/rxba.limits.toml` is 62,000 cells, twice the specification's "about 31,000 cells"; it
   only loosens the size check, which the design meets at 30,134 logic cells either way.
 
@@ -109,7 +113,8 @@ missing.
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
 | `make signoff` | Builds every result from the committed files through the GDS and the views, then runs `signoff run signoff/rxba.toml` and the project's own checks (hours; `RECORD=1` renews `runs/signoff.csv`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
-| `make views` | The hand-off views of the final block, one timing view a corner, each in a session of its own |
+| `make views`, `make views-rxba`, `make views-rxba_eco` | The hand-off views of both revisions or of one, into `build/views/REVISION/` (`-j2` writes two at a time) |
+| `make views-readback`, `make views-readback-test` | Loads each revision's views as the level above does and writes `readback.txt` beside them; the test shows it failing on damaged views |
 | `make scan-sim`, `make xcheck`, `make clock-report` | The scan shift simulation, the four-state check and the clock report; each has a `-test` target that shows it failing on a bad input |
 | `signoff run signoff/rxba.toml --only bench` | The testbench on the RTL through sign-off |
 

@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/views.mk
 include model/model.mk
 include flow/xcheck.mk
 include flow/scan_sim.mk
@@ -12,7 +13,7 @@ include flow/clock_report.mk
 
 .PHONY: help ci signoff
 help:
-	@echo "targets: ci signoff model synth floorplan place cts route final scan-sim xcheck clock-report"
+	@echo "targets: ci signoff model synth floorplan place cts route final eco-final eco-gds views views-readback scan-sim xcheck clock-report"
 
 # full build through the GDS, the sign-off command and the project's own checks
 signoff:

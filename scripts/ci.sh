@@ -26,6 +26,7 @@ step() {
 }
 
 step function signoff run signoff/rxba.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+step eco-function signoff run signoff/rxba_eco.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci-eco-function
 step xcheck make --no-print-directory xcheck
 step xcheck-bad-input make --no-print-directory xcheck-test
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"

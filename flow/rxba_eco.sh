@@ -18,8 +18,11 @@ record() {
   local setup hold tns overflow drc
   read -r setup hold < "$FLOW_DIR/$stage.slack"
   tns=$(awk '/^tns max / { print $3; exit }' "$FLOW_DIR/logs/${stage}_extract.log")
-  overflow=$(awk '/^Total +[0-9]/ { value = $NF } END { print (value == "" ? "not reported" : value) }' \
-    "$FLOW_DIR/logs/$stage.log")
+  # The incremental router writes its congestion report only when some overflow is left
+  overflow=0
+  if [ -s "$FLOW_DIR/reports/${stage}_congestion.rpt" ]; then
+    overflow=$(grep -o 'overflow:[0-9]*' "$FLOW_DIR/reports/${stage}_congestion.rpt" | awk -F: '{ sum += $2 } END { print sum + 0 }')
+  fi
   drc=missing
   if [ -f "$FLOW_DIR/reports/${stage}_drc.rpt" ]; then
     drc=$(grep -c 'violation type' "$FLOW_DIR/reports/${stage}_drc.rpt" || true)

@@ -64,7 +64,7 @@ proc buffer_long_drives {slack_bound min_slew min_span} {
     set cell [expr {$span > 300 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] -buffer_name eco_drive \
-      -net_name eco_drive
+      -net_name eco_drive_net
     incr inserted
   }
   return $inserted

@@ -92,3 +92,15 @@ reason = "registers are 32-bit words, so address bits 1 and 0 are not decoded, a
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# ECO targets of the specification: at most 5% of the base's 47,292 standard cells touched, at most 3% of their
+# 789,668.6 um2 added
+[[goal]]
+figure = "eco_cells_touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 47292"
+max = 5
+
+[[goal]]
+figure = "eco_area_added_pct"
+value = "100.0 * (cell_area_um2 - 789668.6112) / 789668.6112"
+max = 3

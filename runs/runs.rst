@@ -215,3 +215,65 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 
      - 
      - ``views_1.rst``
+
+143 MHz revision
+----------------
+
+The timing ECO's runs on the base revision's final database, at 6.993 ns. WNS and TNS are the slow corner's setup in
+``func``, hold the worst of both corners, all on the flow's extraction unless a sign-off run is named. Cells touched
+and area added count against the base's 47,292 standard cells and 789,668.6 um2 (``scripts/eco_touch.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 9 9 9 12 12 8 8 10
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Cells touched
+     - Area added
+     - Overflow
+     - DRC
+     - Record
+   * - diagnosis
+     - base database timed at 6.993 ns, every mode and corner
+     - -0.243
+     - -4.171
+     - +0.036
+     - 0
+     - 0
+     - 0
+     - 0
+     - ``rxba_eco_diagnosis.rst``
+   * - eco attempt 1, round 1
+     - routed and extracted, dropped
+     - -0.567
+     - -8.927
+     - +0.037
+     - 234 (0.49%)
+     - 2,001.3 um2 (0.25%)
+     - 0
+     - 0
+     - ``rxba_eco_1.rst``
+   * - eco attempt 2, round 1
+     - routed and extracted, kept
+     - +0.057
+     - 0
+     - +0.040
+     - 186 (0.39%)
+     - 1,939.6 um2 (0.25%)
+     - 0
+     - 0
+     - ``rxba_eco_2.rst``
+   * - views_2 (11e8645)
+     - hand-off views and read-back of the ECO layout
+     - +0.057
+     - 0
+     - +0.040
+     - 186 (0.39%)
+     - 1,939.6 um2 (0.25%)
+     - 0
+     - 0
+     - ``views_2.rst``

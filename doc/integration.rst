@@ -7,7 +7,9 @@ it from its Liberty views. What happens at its ports cycle by cycle is given in 
 gives what you need to place, power, clock and time the block.
 
 Figures for the base revision come from two runs: the full sign-off run ``signoff_5`` (``runs/signoff_5.rst``) and
-the views run ``views_1`` (``runs/views_1.rst``), which wrote the views of the same layout and read them back.
+the views run ``views_1`` (``runs/views_1.rst``), which wrote the views of the same layout and read them back. The
+ECO revision's come from its sign-off run ``signoff_eco_1`` (``runs/rxba_eco_2.rst``) and its views run ``views_2``
+(``runs/views_2.rst``).
 
 Revisions
 ---------
@@ -33,7 +35,7 @@ cells that the 143 MHz timing ECO resizes, buffers or moves.
      - 6.993 ns (143 MHz)
      - 13.986 ns
      - The part with the 160 MHz channel mode
-     - Not yet measured
+     - Signed off (``signoff_eco_1``)
 
 Build the views of one revision with ``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
 Each revision gets a folder of its own, ``build/views/rxba/`` or ``build/views/rxba_eco/``. The ECO revision's views
@@ -157,7 +159,8 @@ of the testbench's sustained workload (37.04 mW), and every TopMetal2 strap held
      - 2.86%
 
 The drops add, so the drop of your grid up to the straps, plus the block's, must stay within the limit. The ECO
-revision's drop is not yet measured.
+revision, measured the same way at 6.993 ns (38.39 mW), drops 1.13 mV on ``VDD`` (0.09%) and 1.68 mV on ``VSS``
+(0.14%) (``signoff_eco_1``).
 
 Layers
 ------
@@ -202,7 +205,9 @@ slack on them (``views_1``, project constraints) is:
      - 0.135 ns
 
 A late ``clk_axi`` eats the ``clk`` to ``clk_axi`` hold slack, which is 0.080 ns at the fast corner. Match the two
-pins' arrival well within that.
+pins' arrival well within that. The table holds for the base revision at 138 MHz. At 143 MHz the ECO revision keeps the
+same hold slack, and its setup slack from ``clk_axi`` to ``clk`` falls to 0.261 ns at the slow corner (``views_2``),
+so a late ``clk_axi`` costs setup there as well.
 
 Inside, both clocks run through their own trees. The ``clk_axi`` tree is balanced to the mean register latency of
 ``clk`` within 100 ps at every corner (``signoff_5``: +0.034 ns slow, -0.022 ns typical, -0.038 ns fast). The
@@ -325,7 +330,8 @@ clock edge at the pin):
 
 The negative setup and the long hold of the PHY link are the port registers' insertion delay seen from the pin. They
 match the block's own timing without derating to 0.1 ps on the checks and to 18 ps on the clock-to-output arcs, which
-are tables of load. The ECO revision's arcs are not yet measured.
+are tables of load. The ECO revision's views give the same latency and input checks to 0.1 ps and clock-to-output
+arcs within 5 ps (``views_2``), since its tree and registers are those of the base.
 
 Resets
 ------
@@ -409,8 +415,8 @@ Known weaknesses
 - The port registers' clock insertion delay is 2.7 to 2.9 ns at the slow corner. Unless your tree drives the clock
   pins that much earlier, the PHY link's sampling window sits 1.6 to 2.3 ns after the clock edge at the pin, and the
   outputs change 4.2 to 4.6 ns after it.
-- Setup margin is thin: +0.0097 ns at the slow corner at 138 MHz in sign-off (``signoff_5``). The same layout reads
-  -0.243 ns at 143 MHz, which the ECO revision must close.
+- Setup margin is thin: +0.0097 ns at the slow corner at 138 MHz (``signoff_5``) and +0.057 ns at 143 MHz
+  (``signoff_eco_1``). Do not run the base revision above 138 MHz.
 - The timing views are made without derating. Against the block timed with the project's 5% OCV, they read up to
   0.31 ns optimistic at the slow corner (``s_axi_wdata`` setup 0.769 ns in the view, 1.079 ns with OCV) and 0.17 ns
   early on the earliest clock-to-output (``mpdu_data`` 3.18 ns, 3.01 ns with OCV). Apply your own OCV to the block's
@@ -419,5 +425,3 @@ Known weaknesses
   output comes from one register, so the two differ by about 0.01 ns here.
 - The slow and fast SPEF files are scaled copies of one nominal extraction, not extractions at their corners.
 - The SRAMs have no test access at the boundary, and they are not covered by the scan chains.
-- The ECO revision's figures (latency, arcs, IR drop) are not yet measured. Build its views and read them back once
-  its layout exists, and fill in the columns marked so.

@@ -215,6 +215,15 @@ run's own reports. Area is the standard-cell area in um2. A dash marks a figure 
      - 
      - 
      - ``views_1.rst``
+   * - signoff_6
+     - full sign-off of the base layout under the current limits
+     - +0.0097 (sign-off)
+     - 0
+     - +0.036 (sign-off)
+     - 0
+     - 0 (DRC); LVS clean; SIGNOFF PASS
+     - 789,669 (placed)
+     - ``signoff_6.rst``
 
 143 MHz revision
 ----------------
@@ -277,3 +286,13 @@ and area added count against the base's 47,292 standard cells and 789,668.6 um2 
      - 0
      - 0
      - ``views_2.rst``
+   * - signoff_eco_1
+     - full sign-off of the ECO layout at 6.993 ns
+     - +0.0568 (sign-off)
+     - 0
+     - +0.040 (sign-off)
+     - 265 by the frozen check's figures (0.56%)
+     - 1,939.6 um2 (0.25%)
+     - 0
+     - 0 (DRC); LVS clean; SIGNOFF PASS
+     - ``rxba_eco_2.rst``

@@ -129,3 +129,36 @@ each database. The incremental global route wrote no congestion report, which it
 
 An earlier build of the same round, before the drive buffers' nets were named apart from the buffers, read +0.061 ns
 of setup with the same cells. Its netlist did not read in Yosys (a cell and a net of one name), so it was not kept.
+
+Sign-off
+--------
+
+``signoff run signoff/rxba_eco.toml -j 8 --record`` (``signoff_eco_1``, 51 minutes) on the layout above. It ended in
+SIGNOFF PASS with 30 checks passed. A first run without
+``--record`` passed every check but ``record``, which wants a row of figures for the new configuration in
+``runs/signoff.csv``. The run with ``--record`` wrote them::
+
+   PASS  frozen       6 of 6 items passed
+           pass logic: 0 changes
+           pass clock_tree: 0 changes
+   PASS  slack        57 of 57 items passed
+           pass setup/func/slow_1p08V_125C: 0.056767 ns, cache_read[15] to stage_cache_data[33]
+           pass hold/func/fast_1p32V_m40C: 0.039947 ns
+   PASS  goals        7 of 7 items passed
+           pass eco_cells_touched_pct: 0.56035 (at most 5)
+           pass eco_area_added_pct: 0.24562 (at most 3)
+   PASS  drc          3 of 3 items passed
+
+Power is 38.39 mW (37.04 mW for the base at 7.246 ns), and the IR drop 1.13 mV on VDD (0.09%) and 1.68 mV on VSS
+(0.14%). Gate-level simulation of the ECO netlist passed all 24 items, and its workload runs print one word per
+cycle, an MPDU latency of 6 cycles and a bitmap latency of 9 cycles, as the RTL does.
+
+The frozen check counts 55 cells added, 129 resized and 81 moved, where the project's own count gives 57, 129 and
+0. It leaves out the two antenna diodes, and it counts the 81 resized cells that legalization also shifted under
+both headings (the project's count puts each of them under resized only). The goal on the touched share adds its
+four figures, so it reads 0.56%, above the exact 0.39%, and still far under 5%.
+
+The project's own checks on this layout all passed: the scan shift simulation through all 8 chains of the ECO
+netlist, the floorplan check (chains, pins, macros and layers unchanged), the clock report (15 of 15, ``clk_axi``
++0.035, -0.020 and -0.037 ns, SRAM leads 0.463 to 0.502 ns at the slow corner), the touch count and its bad-input
+test (four of four cases), and the four-state check of the RTL, which both revisions share.

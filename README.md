@@ -8,12 +8,15 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite. The base revision targets 138 MHz, and a timing ECO raises it
 to 143 MHz.
 
-![Routed design](runs/route_5.png)
+![Routed design of the 143 MHz revision](runs/rxba_eco_2.png)
 
-The design is **signed off at 138 MHz**: the full sign-off run ``signoff_5`` of the layout that the committed flow
-builds ends in SIGNOFF PASS, with every check passed and nothing pending (`runs/signoff_5.rst`). The project's own
-checks pass on the same layout. Setup meets by +0.010 ns at the slow corner and hold by +0.036 ns. The 143 MHz
-timing ECO is not run: the same layout reads -0.243 ns of setup at 6.993 ns.
+The design is **signed off at 138 MHz and at 143 MHz**. Both revisions come from the committed files. The base
+revision ``rxba`` is the layout of the committed flow, and its full sign-off run ends in SIGNOFF PASS (``signoff_6``,
+`runs/signoff_6.rst`). The 143 MHz revision ``rxba_eco`` is a timing ECO on that database. One round buffers 54 long
+wires at their weak drivers, upsizes the chain buffers on the failing paths and repairs the rest with the clock tree,
+registers and SRAMs held. It touches 186 of the base's 47,292 standard cells (0.39%) and adds 1,939.6 um2 (0.25%),
+and its full sign-off run ends in SIGNOFF PASS (``signoff_eco_1``, `runs/rxba_eco_2.rst`). The project's own checks
+pass on both layouts.
 
 ## RTL freeze
 
@@ -26,32 +29,36 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 ## Targets and results
 
-Figures come from the runs named in `runs/runs.rst`. The layout figures are those of the committed flow at commit
-3d0ba15 on the RTL of commit dab1f50: ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`),
-``eco_1`` its timing ECO (`runs/eco_1.rst`) and ``signoff_5`` its full sign-off run (`runs/signoff_5.rst`, figures
-in `runs/signoff.csv`). Later commits change records, documents and the pending list only.
+The base revision's layout figures are those of the committed flow built at commit 3d0ba15 on the RTL of commit
+dab1f50: ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
+(`runs/eco_1.rst`), and ``signoff_5`` and ``signoff_6`` its full sign-off runs (`runs/signoff_5.rst`,
+`runs/signoff_6.rst`). No later commit changes an input of the base's stages, so `make final` rebuilds nothing. The 143 MHz revision's figures
+come from ``make eco-gds`` of commit 11e8645 on that database and its full sign-off run ``signoff_eco_1``
+(`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs.rst`.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained rate | 1 word per cycle | 1.0 | bench `test=workload`, sign-off goals |
-| PHY word to MPDU word | constant, at most 6 cycles | 6, constant in every run | bench, all 12 runs |
-| End of PPDU to first bitmap word | at most 9 cycles, gapless | 9 | bench, all 12 runs |
-| Update rate | one update every 4 cycles | 4 (shortest gap between back-to-back MPDUs of one agreement) | bench `test=workload` |
-| Size | about 31,000 cells | 32,392 cells from synthesis, 30,134 logic cells | signoff_5 |
-| Starting utilization | 52% | 52.0% | floorplan of route_5b, floorplan check |
-| Setup at 138 MHz, slow corner | WNS >= 0 | +0.0097 ns; recovery met | signoff_5 |
-| Setup at 143 MHz, slow corner | WNS >= 0 | -0.243 ns on the flow's extraction of the 138 MHz layout; the 143 MHz ECO is not run | views step of signoff_5 |
-| Hold, every corner and mode | >= 0 | +0.036 ns; SRAM inputs +0.071 ns on the flow's extraction | signoff_5 |
-| SRAM clock lead | about 0.5 ns at the slow corner | 0.463 to 0.502 ns at the slow corner, all 12 macros | signoff_5, clock report |
-| `clk_axi` balance | within 100 ps at every corner | +0.034 ns slow, -0.022 ns typical, -0.038 ns fast | signoff_5, clock report |
-| Port registers, slow corner | measured | insertion 2.73 ns (PHY), 2.75 ns (MPDU), 2.87 ns (bitmap), 2.91 ns (AXI); skew 0.28, 0.34, 0.24, 0.15 ns | signoff_5, clock report |
-| Global routing | no overflow | 0 (30 iterations allowed) | route_5b |
-| Detailed routing | no violation | 0, 4.01 m of wire, every net routed | route_5b, eco_1, signoff_5 |
-| Antennas | none | 0 | signoff_5 |
-| DRC, LVS | clean | 0 DRC violations; LVS clean | signoff_5 |
-| Power | measured | 37.04 mW | signoff_5 |
-| Static IR drop | within 3% per rail | 1.08 mV on VDD (0.09%), 1.63 mV on VSS (0.14%), with ideal supplies at the TopMetal2 pins | signoff_5 |
-| Gate-level simulation | passes from random states and SRAM contents | 24 of 24 items | signoff_5 |
+| Target | Specification | Base `rxba`, 138 MHz | ECO `rxba_eco`, 143 MHz | Run |
+|---|---|---|---|---|
+| Sustained rate | 1 word per cycle | 1.0 (RTL and netlist) | 1.0 (RTL and netlist) | bench `test=workload` in the sign-off runs, gate-level runs of the final netlists |
+| PHY word to MPDU word | constant, at most 6 cycles | 6 (RTL and netlist) | 6 (RTL and netlist) | bench, all 12 runs; gate-level workload runs |
+| End of PPDU to first bitmap word | at most 9 cycles, gapless | 9 (RTL and netlist) | 9 (RTL and netlist) | bench, all 12 runs; gate-level workload runs |
+| Update rate | one update every 4 cycles | 4 | 4 | bench `test=workload` |
+| Size | about 31,000 cells | 30,134 logic cells (32,392 from synthesis) | the same logic; 57 cells added | signoff_5, signoff_eco_1 |
+| Starting utilization | 52% | 52.0% | frozen | floorplan check |
+| Outline | fixed at RTL freeze | 2,551.68 by 1,277.64 um | unchanged (frozen check) | signoff_6, signoff_eco_1 |
+| Setup, slow corner | WNS >= 0 | +0.0097 ns at 7.246 ns | +0.0568 ns at 6.993 ns | signoff_6, signoff_eco_1 |
+| Hold, every corner and mode | >= 0 | +0.036 ns | +0.040 ns | signoff_6, signoff_eco_1 |
+| ECO touch | at most 5% of standard cells | | 186 cells, 0.39% | signoff_eco_1 goals, `scripts/eco_touch.py` |
+| ECO area | at most 3% added | | 1,939.6 um2, 0.25% | signoff_eco_1 goals, `scripts/eco_touch.py` |
+| ECO freeze | RTL, floorplan, pins, macros, clock tree | | logic, ports, pins, pin order, outline and clock tree unchanged | signoff_eco_1 `frozen` |
+| SRAM clock lead | about 0.5 ns at the slow corner | 0.463 to 0.502 ns | 0.463 to 0.502 ns | clock report |
+| `clk_axi` balance | within 100 ps at every corner | +0.034, -0.022, -0.038 ns | +0.035, -0.020, -0.037 ns | clock report (slow, typical, fast) |
+| Port registers, slow corner | measured | insertion 2.73 (PHY), 2.75 (MPDU), 2.87 (bitmap), 2.91 ns (AXI) | the same to 6 ps | clock report |
+| Global routing | no overflow | 0 | 0 | route_5b, ECO round |
+| Detailed routing, antennas | no violation | 0, 4.01 m of wire | 0 | sign-off runs |
+| DRC, LVS | clean | clean | clean | sign-off runs |
+| Power | measured | 37.04 mW | 38.39 mW | sign-off runs, typical corner |
+| Static IR drop | within 3% per rail | 0.09% VDD, 0.14% VSS | 0.09% VDD, 0.14% VSS | sign-off runs, ideal supplies at the TopMetal2 straps |
+| Gate-level simulation | passes from random states | 24 of 24 | 24 of 24 | sign-off runs |
 
 ## What is closed and what is open
 
@@ -66,36 +73,47 @@ Closed:
 - Constraints for `func`, `capture` and `shift`. The reset pins' input delays count from the clock edge at the pin.
 - The flow from synthesis through placement fences, the clock tree, global routing with repair on its routes,
   detailed routing, two repair rounds on the corner-scaled extraction (each trims the `clk_axi` balance and the SRAM
-  leads on its own extraction), a data-path timing ECO on the routed database, the final database, the GDS and the
-  hand-off views (`make final`, `make views`). The stages' own extraction reads the same slack as sign-off's (to
-  0.03 ps on signoff_3 and signoff_4).
-- A full sign-off run of the committed layout: SIGNOFF PASS (`runs/signoff_5.rst`).
-- The project's own checks beside it, on the same layout: the scan shift simulation through all 8 chains of the
-  routed netlist with its bad-input tests, the Icarus four-state check, the floorplan check and the clock report
-  (`make signoff`).
-- Hand-off views of each revision in `build/views/rxba/` and `build/views/rxba_eco/`: a Liberty timing view for each
-  of the slow, typical and fast corners, each written in a session with only that corner loaded, the abstract LEF,
-  the netlist, the GDS, each corner's SPEF and each mode's SDC with every value resolved. Each SDC reads in OpenSTA
-  on the views' netlist and SPEF with the same worst slack as the project's constraints, and the read-back loads the
-  abstract and timing views under a wrapper beside the block's own timing (`runs/views_1.rst`, base revision).
-  `doc/integration.rst` holds the integration notes.
-- CI (`make ci`) passes on a clean clone of commit 153cad3 in 21 minutes at 4 threads.
+  leads on its own extraction), a data-path ECO stage on the routed database, the final database and the GDS
+  (`make final`). The stages' own extraction reads the same slack as sign-off's (to 0.03 ps).
+- The base revision's full sign-off runs: SIGNOFF PASS (`runs/signoff_5.rst`, and `runs/signoff_6.rst` with the
+  update-rate and outline goals of the current limits).
+- The 143 MHz timing ECO (`make eco-gds`, `flow/eco.mk`): rounds on the base's final database, each on its input's
+  own extraction in a new session, with only changed cells legalized and only touched nets routed again, at a fixed
+  7 threads. The diagnosis of the base at 6.993 ns is in `runs/rxba_eco_diagnosis.rst`. The first attempt moved
+  buffers away from weak drivers and read -0.567 ns, so it was dropped (`runs/rxba_eco_1.rst`). The second met
+  timing in one round (`runs/rxba_eco_2.rst`). `signoff run signoff/rxba_eco.toml`: SIGNOFF PASS, with the frozen
+  check and the touch and area goals.
+- The project's own checks on both layouts: the scan shift simulation through all 8 chains of each routed netlist
+  (with its bad-input test on the base), the Icarus four-state check of the RTL, the floorplan check, the clock
+  report, and for the ECO the touch count with its bad-input test (`make signoff`).
+- Hand-off views of each revision in `build/views/rxba/` and `build/views/rxba_eco/` (`make views`): a Liberty timing
+  view for each of the slow, typical and fast corners, each written in a session with only that corner loaded, the
+  abstract LEF, the netlist, the GDS, each corner's SPEF and each mode's SDC with every value resolved. Each SDC reads
+  in OpenSTA on the views' netlist and SPEF with the same worst slack as the project's constraints, and the read-back
+  loads the abstract and timing views under a wrapper beside the block's own timing (`runs/views_1.rst`,
+  `runs/views_2.rst`). `doc/integration.rst` holds the integration notes.
+- CI (`make ci`) passes on a clean clone of commit 153cad3 in 21 minutes at 4 threads; it now also runs the ECO
+  configuration's lock, design and bench checks at 143 MHz.
 
 Open:
-- 143 MHz: the 138 MHz layout reads -0.243 ns of setup at the slow corner at 6.993 ns on the flow's extraction.
-  The timing ECO to 143 MHz is not run.
-- Setup margin at 138 MHz is thin: +0.010 ns on the flow's extraction after the ECO's second round.
+- `make signoff` has not yet run whole from a clean checkout with both revisions. The base was rebuilt from a clean
+  clone for ``signoff_5``, and the ECO revision by `make eco-gds` on that build. Its wall time is estimated at about
+  six hours at 7 threads from the stage times (base about 3.5 hours, ECO 30 minutes, each sign-off run about an
+  hour). No release run has been made.
+- Setup margin at 138 MHz is thin: +0.010 ns. At 143 MHz it is +0.057 ns.
+- The timing views carry no OCV, and read up to 0.31 ns optimistic against the block timed with the project's 5%
+  derate (`doc/integration.rst`).
 - Weakness: timing on global routes, even with the LEF's via resistance and the corner capacitance, read about
   0.37 ns better than the extraction of the same design routed without that repair (`runs/route_5.rst`), so the repair
   rounds after detailed routing still carry most of the closure.
 - Weakness: the clock stage aims the `clk_axi` balance and the SRAM leads on placement estimates, which were off by
   up to 0.14 ns against the extraction; the repair rounds' trims on the extraction correct them, so the clock tree's
   last buffers change after detailed routing.
-- Weakness: an ECO round's pin swaps read 0.045 ns worse once routed in one build (`runs/eco_1.rst`); the stage
-  keeps a round only when its extraction reads no worse.
+- Weakness: in-session timing after an ECO's edits is not a guide. The kept round read -0.32 ns after its own fixes
+  and +0.04 ns after its repair in the session, and +0.057 ns once routed and extracted. Only the extraction of each
+  round decides.
 - The repair rounds still hold their own copy of the net-touch code that the ECO takes from `flow/edit_lib.tcl`; it
   moves there with the next change of the repair stage, since any such change rebuilds every round.
-- The ECO revision's views are not yet built, because its layout does not exist yet.
 - The size bar in `signoff/rxba.limits.toml` is 62,000 cells, twice the specification's "about 31,000 cells"; it
   only loosens the size check, which the design meets at 30,134 logic cells either way.
 
@@ -111,8 +129,9 @@ missing.
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state check and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
-| `make signoff` | Builds every result from the committed files through the GDS and the views, then runs `signoff run signoff/rxba.toml` and the project's own checks (hours; `RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` and the project's own checks on both, and writes the wall time by step to `build/signoff_times.txt` (hours, at 7 threads; `RECORD=1` renews `runs/signoff.csv`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
+| `make eco-final`, `make eco-gds` | The 143 MHz timing ECO on the base's final database, into `build/eco/` (7 threads, fixed) |
 | `make views`, `make views-rxba`, `make views-rxba_eco` | The hand-off views of both revisions or of one, into `build/views/REVISION/` (`-j2` writes two at a time) |
 | `make views-readback`, `make views-readback-test` | Loads each revision's views as the level above does and writes `readback.txt` beside them; the test shows it failing on damaged views |
 | `make scan-sim`, `make xcheck`, `make clock-report` | The scan shift simulation, the four-state check and the clock report; each has a `-test` target that shows it failing on a bad input |

@@ -32,9 +32,9 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 The base revision's layout figures are those of the committed flow built at commit 3d0ba15 on the RTL of commit
 dab1f50: ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
 (`runs/eco_1.rst`), and ``signoff_5`` and ``signoff_6`` its full sign-off runs (`runs/signoff_5.rst`,
-`runs/signoff_6.rst`). No later commit changes an input of the base's stages, so `make final` rebuilds nothing. The 143 MHz revision's figures
-come from ``make eco-gds`` of commit 11e8645 on that database and its full sign-off run ``signoff_eco_1``
-(`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs.rst`.
+`runs/signoff_6.rst`). No later commit changes an input of the base's stages, so `make final` rebuilds nothing.
+The 143 MHz revision's figures come from ``make eco-gds`` of commit 11e8645 on that database and its full sign-off
+run ``signoff_eco_1`` (`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs.rst`.
 
 | Target | Specification | Base `rxba`, 138 MHz | ECO `rxba_eco`, 143 MHz | Run |
 |---|---|---|---|---|
@@ -92,8 +92,8 @@ Closed:
   in OpenSTA on the views' netlist and SPEF with the same worst slack as the project's constraints, and the read-back
   loads the abstract and timing views under a wrapper beside the block's own timing (`runs/views_1.rst`,
   `runs/views_2.rst`). `doc/integration.rst` holds the integration notes.
-- CI (`make ci`) passes on a clean clone of commit 153cad3 in 21 minutes at 4 threads; it now also runs the ECO
-  configuration's lock, design and bench checks at 143 MHz.
+- CI (`make ci`) passes on a clean clone of commit 789d5ff with an empty home folder, 7 of 7 steps in 17 minutes at
+  8 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz.
 
 Open:
 - `make signoff` has not yet run whole from a clean checkout with both revisions. The base was rebuilt from a clean

@@ -30,37 +30,70 @@ step() {
 }
 
 # Run the sign-off command on one configuration, with its log beside its report
-# Set RECORD=1 to renew runs/signoff.csv from this run's figures.
+# Set RECORD=1 to renew runs/signoff.csv from this run's figures, and RELEASE=1 to apply the release bars.
 command_run() {
   local config=$1 threads=$2
-  local record=()
-  if [ "${RECORD:-0}" = 1 ]; then record=(--record); fi
+  local extra=()
+  if [ "${RECORD:-0}" = 1 ]; then extra+=(--record); fi
+  if [ "${RELEASE:-0}" = 1 ]; then extra+=(--release); fi
   mkdir -p build/signoff
-  signoff run "signoff/$config.toml" -j "$threads" --out "build/signoff/$config" "${record[@]}" \
+  signoff run "signoff/$config.toml" -j "$threads" --out "build/signoff/$config" "${extra[@]}" \
     > "build/signoff/$config.log" 2>&1
   local status=$?
   tail -n 3 "build/signoff/$config.log"
   return $status
 }
 
-# Run the base's sign-off beside the ECO rounds, then the ECO revision's
-both_commands() {
-  local eco_status=0 base_status=0
-  command_run rxba 7 &
-  local base=$!
-  make --no-print-directory eco-gds || eco_status=$?
-  wait $base || base_status=$?
-  echo "signoff: base command exit $base_status, ECO layout exit $eco_status"
-  ((eco_status == 0)) || return 1
-  command_run rxba_eco "$THREADS" || return 1
-  ((base_status == 0))
+# Start a step in the background; its result is written to build/signoff_steps/NAME
+background() {
+  local name=$1
+  shift
+  mkdir -p build/signoff_steps
+  rm -f "build/signoff_steps/$name"
+  (
+    start=$SECONDS
+    echo "signoff: $name: $* (in the background)"
+    "$@"
+    echo "$? $((SECONDS - start))" > "build/signoff_steps/$name"
+  ) &
+  pids[$name]=$!
 }
+
+# Wait for a background step and count it
+collect() {
+  local name=$1 status seconds
+  wait "${pids[$name]}"
+  if [ -f "build/signoff_steps/$name" ]; then
+    read -r status seconds < "build/signoff_steps/$name"
+  else
+    status=1
+    seconds=0
+  fi
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $seconds s"
+    times+=("$name $seconds passed")
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "signoff: $name FAILED after $seconds s"
+    times+=("$name $seconds FAILED")
+  fi
+}
+declare -A pids
 
 # Base layout
 step layout make --no-print-directory final NUM_CORES="$THREADS"
 
-# ECO layout and both sign-off runs
-step commands both_commands
+# The base's sign-off runs beside the ECO rounds, and the ECO revision's sign-off beside the views and the
+# own checks; at most two runs of THREADS threads at a time. The base's sign-off reads build/flow, which the
+# base views write to, so the views wait for it.
+background rxba-command command_run rxba "$THREADS"
+step eco-layout make --no-print-directory eco-gds
+if [ -f build/eco/final.gds ]; then
+  background rxba_eco-command command_run rxba_eco "$THREADS"
+fi
+collect rxba-command
 
 # Hand-off views of both revisions
 step views make --no-print-directory views NUM_CORES="$THREADS"
@@ -76,10 +109,18 @@ step clocks make --no-print-directory clock-report CLOCK_DB=build/flow/final.odb
 # Own checks of the ECO revision
 step eco-scan-shift make --no-print-directory scan-sim NETLIST=build/eco/final.v
 step eco-floorplan make --no-print-directory check-floorplan CHECK_ODB=build/eco/final.odb
-step eco-clocks make --no-print-directory clock-report CLOCK_DB=build/eco/final.odb \
-  CLOCK_SPEF_DIR=build/signoff/rxba_eco/parasitics CLOCK_WORK=build/clock_report_eco
 step eco-touch python3 scripts/eco_touch.py build/eco/base.cells build/eco/final.cells
 step eco-touch-bad-input scripts/eco_touch_test.sh
+if [ -n "${pids[rxba_eco-command]:-}" ]; then
+  collect rxba_eco-command
+else
+  failed=$((failed + 1))
+  names+=("rxba_eco-command")
+  echo "signoff: rxba_eco-command not started: no ECO layout"
+  times+=("rxba_eco-command 0 FAILED")
+fi
+step eco-clocks make --no-print-directory clock-report CLOCK_DB=build/eco/final.odb \
+  CLOCK_SPEF_DIR=build/signoff/rxba_eco/parasitics CLOCK_WORK=build/clock_report_eco
 
 # Wall time by step
 {

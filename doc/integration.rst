@@ -9,7 +9,8 @@ gives what you need to place, power, clock and time the block.
 Figures for the base revision come from two runs: the full sign-off run ``signoff_5`` (``runs/signoff_5.rst``) and
 the views run ``views_1`` (``runs/views_1.rst``), which wrote the views of the same layout and read them back. The
 ECO revision's come from its sign-off run ``signoff_eco_1`` (``runs/rxba_eco_2.rst``) and its views run ``views_2``
-(``runs/views_2.rst``).
+(``runs/views_2.rst``). The timing views' own figures, for both revisions, come from ``views_3``
+(``runs/views_3.rst``), which wrote them again with ideal input drivers.
 
 Revisions
 ---------
@@ -230,9 +231,10 @@ latency from each pin to the registers and macros is:
      - 1.64 to 1.91 ns
      - 1.10 to 1.28 ns
 
-These figures are the block timed with its extraction and OCV (``views_1``). The timing views carry the same
-latency without derating as ``min_clock_tree_path`` and ``max_clock_tree_path`` (``clk`` 2.37 to 3.20 ns at the slow
-corner). The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers by about 0.5 ns at the slow
+These figures are the block timed with its extraction, OCV and an ``sg13g2_buf_4`` driving each clock pin
+(``views_1``). The timing views carry the latency from the pin without derating and without that driver as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (``clk`` 2.30 to 3.13 ns, ``clk_axi`` 2.63 to 2.78 ns at the slow
+corner, ``views_3``). The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers by about 0.5 ns at the slow
 corner. The port registers sit late in the tree. At the slow corner their mean insertion delay is 2.73 ns (PHY),
 2.75 ns (MPDU), 2.87 ns (bitmap) and 2.91 ns (AXI), with 0.28, 0.34, 0.24 and 0.15 ns of skew (``signoff_5``, clock
 report on sign-off's extraction).
@@ -248,7 +250,9 @@ Port budgets
 
 The block was closed with the outside delays below, as shares of the mode's clock period. They count from the mean
 clock arrival at the block's registers, not from the pin. Your logic must meet the same share on its side of the
-port. Inputs are driven by an ``sg13g2_buf_4`` and outputs load 0.010 pF in the block's constraints.
+port. Inputs are driven by an ``sg13g2_buf_4`` and outputs load 0.010 pF in the block's constraints. The timing
+views leave the driver to you: every arc starts at the pin with an ideal transition, so your own driver's delay counts
+once, on your side.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +292,7 @@ port. Inputs are driven by an ``sg13g2_buf_4`` and outputs load 0.010 pF in the 
 Minimum delays are 0 on every port. The resets count from the clock edge at the pin instead, with no outside delay,
 and the block bounds each reset from its pin to its synchronizer at half a ``clk`` period.
 
-At the pins, the timing views give the following for the base revision (``views_1``, worst over each bus, from the
+At the pins, the timing views give the following for the base revision (``views_3``, worst over each bus, from the
 clock edge at the pin):
 
 .. list-table::
@@ -300,38 +304,39 @@ clock edge at the pin):
      - Typical
      - Fast
    * - ``phy_data`` setup
-     - -1.568 ns
-     - -0.993 ns
-     - -0.693 ns
+     - -1.518 ns
+     - -0.964 ns
+     - -0.677 ns
    * - ``phy_data`` hold
-     - 2.273 ns
-     - 1.430 ns
-     - 0.988 ns
+     - 2.224 ns
+     - 1.401 ns
+     - 0.971 ns
    * - ``s_axi_wdata`` setup
-     - 0.769 ns
-     - 0.392 ns
-     - 0.143 ns
+     - 0.880 ns
+     - 0.453 ns
+     - 0.175 ns
    * - ``s_axi_wdata`` hold
-     - 2.118 ns
-     - 1.318 ns
-     - 0.905 ns
+     - 2.003 ns
+     - 1.255 ns
+     - 0.872 ns
    * - ``mpdu_data`` clock to output
-     - 4.152 ns
-     - 2.562 ns
-     - 1.688 ns
+     - 4.081 ns
+     - 2.521 ns
+     - 1.664 ns
    * - ``bmp_data`` clock to output
-     - 4.265 ns
-     - 2.651 ns
-     - 1.761 ns
+     - 4.195 ns
+     - 2.610 ns
+     - 1.737 ns
    * - ``s_axi_rdata`` clock to output
-     - 4.648 ns
-     - 2.831 ns
-     - 1.831 ns
+     - 4.507 ns
+     - 2.752 ns
+     - 1.789 ns
 
 The negative setup and the long hold of the PHY link are the port registers' insertion delay seen from the pin. They
-match the block's own timing without derating to 0.1 ps on the checks and to 18 ps on the clock-to-output arcs, which
-are tables of load. The ECO revision's views give the same latency and input checks to 0.1 ps and clock-to-output
-arcs within 5 ps (``views_2``), since its tree and registers are those of the base.
+match the block's own timing without derating and with ideal input drivers to 0.1 ps on the checks and to 18 ps on
+the clock-to-output arcs, which are tables of load. The ECO revision's views give the same latency to 1 ps, the same
+input checks to 5 ps and the same clock-to-output arcs to 4 ps (``views_3``), since its tree and registers are those of
+the base.
 
 Resets
 ------
@@ -413,14 +418,17 @@ Known weaknesses
 ----------------
 
 - The port registers' clock insertion delay is 2.7 to 2.9 ns at the slow corner. Unless your tree drives the clock
-  pins that much earlier, the PHY link's sampling window sits 1.6 to 2.3 ns after the clock edge at the pin, and the
-  outputs change 4.2 to 4.6 ns after it.
+  pins that much earlier, the PHY link's sampling window sits 1.5 to 2.2 ns after the clock edge at the pin, and the
+  outputs change 4.1 to 4.5 ns after it (timing views, slow corner).
 - Setup margin is thin: +0.0097 ns at the slow corner at 138 MHz (``signoff_5``) and +0.057 ns at 143 MHz
   (``signoff_eco_1``). Do not run the base revision above 138 MHz.
-- The timing views are made without derating. Against the block timed with the project's 5% OCV, they read up to
-  0.31 ns optimistic at the slow corner (``s_axi_wdata`` setup 0.769 ns in the view, 1.079 ns with OCV) and 0.17 ns
-  early on the earliest clock-to-output (``mpdu_data`` 3.18 ns, 3.01 ns with OCV). Apply your own OCV to the block's
-  arcs, or time the block flat from ``rxba.v`` and its SPEF with the SDC files.
+- The timing views are made without derating. Against the block timed with the project's constraints as they stand
+  (5% OCV, and an ``sg13g2_buf_4`` on every input, the clock pins included), they read up to 0.35 ns early at the slow
+  corner on the latest clock-to-output (``s_axi_rdata`` 4.507 ns in the view, 4.862 ns), 0.20 ns optimistic on input
+  setup (``s_axi_wdata`` 0.880 ns, 1.079 ns) and 0.10 ns late on the earliest clock-to-output (``mpdu_data`` 3.112 ns,
+  3.012 ns), which is the side that counts for your hold (``views_3``). Your own driver supplies part of that
+  difference. Apply your own OCV to the block's arcs, or time the block flat from ``rxba.v`` and its SPEF with the
+  SDC files.
 - A timing view holds one clock-to-output arc a pin, the latest path, which also serves as the earliest. Each data
   output comes from one register, so the two differ by about 0.01 ns here.
 - The slow and fast SPEF files are scaled copies of one nominal extraction, not extractions at their corners.

@@ -62,7 +62,7 @@ $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final_extract.key $(FLOW_DIR)/final.gds
 
 $(VIEWS_KEY): FORCE
 	@mkdir -p $(VIEWS_WORK)
-	@$(STAMP) $@ flow/setup.tcl flow/parasitics.tcl flow/views.tcl flow/abstract.tcl flow/views_sdc.tcl \
+	@$(STAMP) $@ flow/setup.tcl flow/parasitics.tcl flow/views.tcl flow/views_lib.tcl flow/abstract.tcl flow/views_sdc.tcl \
 	  scripts/check_sdc.tcl constraints/rxba_func.sdc constraints/rxba_capture.sdc constraints/rxba_shift.sdc \
 	  constraints/rxba_ports.sdc /opt/signoff/sdc.tcl REVISION=$(REVISION) CLK_PERIOD=$(VIEWS_PERIOD)
 

@@ -4,6 +4,7 @@
 # and its own extraction: the nominal extraction at the typical corner, and its copies scaled by 1.12 and 0.88 at
 # the slow and fast ones, as the repair rounds time them.
 source flow/setup.tcl
+source flow/views_lib.tcl
 
 set corner $::env(VIEW_CORNER)
 set revision $::env(REVISION)
@@ -20,11 +21,11 @@ define_corners $corner
 foreach lib [dict get $libs $corner] { read_liberty -corner $corner $lib }
 read_spef -corner $corner $flow_dir/[dict get $spefs $corner]
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 # The model's arcs start at the block's pins, so the inputs' driving cell, which the flow's constraints assume, is
-# left to the level above: a zero drive resistance takes its place.
-set_drive 0 [all_inputs]
+# left to the level above.
+read_constraints_ideal_inputs
+set_propagated_clock [all_clocks]
+check_ideal_inputs
 step [format "%s corner at %s ns: setup %.3f ns, hold %.3f ns" $corner $::env(CLK_PERIOD) [worst_slack -max] \
   [worst_slack -min]]
 write_timing_model -library_name ${revision}_$corner -cell_name rxba $views/rxba_$corner.lib

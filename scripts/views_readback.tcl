@@ -149,17 +149,24 @@ if {$side eq "model"} {
   read_spef -corner $corner $flow_dir/[dict get $spefs $corner]
   set ::clock_tree_built 1
   set ::env(CLK_PERIOD) $period
+
+  # Time the block as the timing model is made, without derating and with ideal input drivers
+  # A driving cell, once set, cannot be removed, so this comes before the constraints as they stand.
+  source flow/views_lib.tcl
+  set side block_model
+  read_constraints_ideal_inputs
+  unset_timing_derate
+  set_propagated_clock [all_clocks]
+  check_ideal_inputs
+  measure {}
+
+  # Then with the project's constraints as they stand
+  set side block
   read_constraints
   set_propagated_clock [all_clocks]
   measure {}
   crossing_slack clk clk_axi
   crossing_slack clk_axi clk
-
-  # Time the block again as the timing model is made, without derating and with ideal input drivers
-  set side block_model
-  unset_timing_derate
-  set_drive 0 [all_inputs]
-  measure {}
 } else {
   error "unknown side $side, use model or block"
 }

@@ -92,5 +92,24 @@ sed 's/^create_clock -name clk -period 7.246000 /create_clock -name clk -period 
   > "$work/wrong_period/rxba_func.sdc"
 expect_sdc_failure wrong_period func '^check_sdc: FAIL rxba_func.sdc: worst slack differs'
 
+# Timing views written with the constraints' input driving cell
+# The guard in flow/views.tcl must pass on the constraints as it reads them and stop on a plain read with set_drive 0.
+echo "views_readback_test: driven_inputs"
+for read in ideal plain; do
+  IDEAL_READ=$read FLOW_DIR=$layout CLK_PERIOD=$period openroad -no_init -no_splash -threads "$threads" -exit \
+    tests/cases/ideal_inputs.tcl > "$work/driven_inputs_$read.log" 2>&1
+  eval "status_$read=\$?"
+done
+pattern="inputs have a driver's transition"
+if [ "$status_ideal" -eq 0 ] && grep -q '^flow: every input has ideal drive' "$work/driven_inputs_ideal.log" \
+  && [ "$status_plain" -ne 0 ] && grep -q "$pattern" "$work/driven_inputs_plain.log"; then
+  grep -h "$pattern" "$work/driven_inputs_plain.log" | head -n 1 | sed 's/^/  /'
+  passed=$((passed + 1))
+else
+  echo "  expected the ideal read to pass and the plain one to fail with '$pattern', got exits $status_ideal and" \
+    "$status_plain, see $work/driven_inputs_*.log"
+  failed=$((failed + 1))
+fi
+
 echo "views_readback_test: $passed passed, $failed failed"
 [ $failed -eq 0 ]

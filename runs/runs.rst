@@ -296,3 +296,13 @@ and area added count against the base's 47,292 standard cells and 789,668.6 um2 
      - 0
      - 0 (DRC); LVS clean; SIGNOFF PASS
      - ``rxba_eco_2.rst``
+   * - views_3 (c63f9d4)
+     - both revisions' timing views again, with ideal input drivers, and their read-back
+     - +0.057
+     - 0
+     - +0.040
+     - 186 (0.39%)
+     - 1,939.6 um2 (0.25%)
+     - 0
+     - 0
+     - ``views_3.rst``

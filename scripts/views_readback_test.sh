@@ -26,9 +26,21 @@ copy_views() {
   done
 }
 
+# Count one case: print its matching line if it held, else what was expected
+judge() {
+  local held=$1 log=$2 pattern=$3 expected=$4
+  if ((held)); then
+    grep -hE "$pattern" "$log" | head -n 1 | sed 's/^/  /'
+    passed=$((passed + 1))
+  else
+    echo "  expected $expected, see $log"
+    failed=$((failed + 1))
+  fi
+}
+
 # Run the read-back on a copy and expect it to fail with a matching line
 expect_readback_failure() {
-  local name=$1 pattern=$2
+  local name=$1 pattern=$2 held=0
   echo "views_readback_test: $name"
   READBACK_REVISION=rxba READBACK_VIEWS=$work/$name READBACK_LAYOUT=$layout READBACK_PERIOD=$period \
     READBACK_THREADS=$threads READBACK_WORK=$work/$name/work READBACK_RESULT=$work/$name/readback.txt \
@@ -36,18 +48,15 @@ expect_readback_failure() {
   local status=$?
   if [ $status -ne 0 ] && grep -q '^readback: FAIL' "$work/$name.log" && grep -qE "$pattern" "$work/$name.log" \
     && [ ! -e "$work/$name/readback.txt" ]; then
-    grep -hE "$pattern" "$work/$name.log" | head -n 1 | sed 's/^/  /'
-    passed=$((passed + 1))
-  else
-    echo "  expected a FAIL line, a line matching '$pattern', no readback.txt and a non-zero exit, got exit $status," \
-      "see $work/$name.log"
-    failed=$((failed + 1))
+    held=1
   fi
+  judge $held "$work/$name.log" "$pattern" \
+    "a FAIL line, a line matching '$pattern', no readback.txt and a non-zero exit, got exit $status"
 }
 
 # Run the SDC check on a copy and expect it to fail with a matching line
 expect_sdc_failure() {
-  local name=$1 mode=$2 pattern=$3
+  local name=$1 mode=$2 pattern=$3 held=0
   echo "views_readback_test: $name"
   rm -f "$work/$name.check"
   CHECK_SDC=$work/$name/rxba_$mode.sdc CHECK_FIGURES=build/views/work/rxba/${mode}_project.txt \
@@ -56,13 +65,10 @@ expect_sdc_failure() {
   local status=$?
   if [ $status -ne 0 ] && grep -q '^check_sdc: FAIL' "$work/$name.log" && grep -qE "$pattern" "$work/$name.log" \
     && [ ! -e "$work/$name.check" ]; then
-    grep -hE "$pattern" "$work/$name.log" | head -n 1 | sed 's/^/  /'
-    passed=$((passed + 1))
-  else
-    echo "  expected a FAIL line, a line matching '$pattern', no result and a non-zero exit, got exit $status," \
-      "see $work/$name.log"
-    failed=$((failed + 1))
+    held=1
   fi
+  judge $held "$work/$name.log" "$pattern" \
+    "a FAIL line, a line matching '$pattern', no result and a non-zero exit, got exit $status"
 }
 
 mkdir -p "$work"
@@ -101,15 +107,13 @@ for read in ideal plain; do
   eval "status_$read=\$?"
 done
 pattern="inputs have a driver's transition"
+held=0
 if [ "$status_ideal" -eq 0 ] && grep -q '^flow: every input has ideal drive' "$work/driven_inputs_ideal.log" \
   && [ "$status_plain" -ne 0 ] && grep -q "$pattern" "$work/driven_inputs_plain.log"; then
-  grep -h "$pattern" "$work/driven_inputs_plain.log" | head -n 1 | sed 's/^/  /'
-  passed=$((passed + 1))
-else
-  echo "  expected the ideal read to pass and the plain one to fail with '$pattern', got exits $status_ideal and" \
-    "$status_plain, see $work/driven_inputs_*.log"
-  failed=$((failed + 1))
+  held=1
 fi
+judge $held "$work/driven_inputs_plain.log" "$pattern" \
+  "the ideal read to pass and the plain one to fail with '$pattern', got exits $status_ideal and $status_plain"
 
 echo "views_readback_test: $passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -5,6 +5,12 @@ cd "$(dirname "$0")/.."
 
 # The base layout was built and signed off at 7 threads, and the router's result depends on the thread count
 THREADS=${THREADS:-7}
+# The sign-off command compares a release run's figures with the record and writes the record only in a run of its
+# own, so the two cannot go together.
+if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
+  echo "signoff: RECORD=1 and RELEASE=1 cannot go together: record in one run, release in another"
+  exit 2
+fi
 passed=0
 failed=0
 names=()

@@ -31,14 +31,16 @@ cells that the 143 MHz timing ECO resizes, buffers or moves.
      - 7.246 ns (138 MHz)
      - 14.492 ns
      - The 80 MHz part
-     - Signed off (``signoff_5``)
+     - Signed off (``signoff_5``), release 1.0 (``release_1``)
    * - ``rxba_eco``
      - 6.993 ns (143 MHz)
      - 13.986 ns
      - The part with the 160 MHz channel mode
-     - Signed off (``signoff_eco_1``)
+     - Signed off (``signoff_eco_1``), release 1.0 (``release_1``)
 
-Build the views of one revision with ``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
+Release 1.0 is commit 1243fd6 (``runs/release_1.rst``): ``make signoff`` builds both revisions, their views and
+their checks from a clean checkout in about 3.4 hours at 7 threads. Build the views of one revision with
+``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
 Each revision gets a folder of its own, ``build/views/rxba/`` or ``build/views/rxba_eco/``. The ECO revision's views
 need its layout in ``build/eco/``, which the ECO stage writes. ``make views-readback`` then loads each revision's
 views as you will and writes ``readback.txt`` into its folder. Run the views with ``-j2`` to write two views at a

@@ -306,3 +306,22 @@ and area added count against the base's 47,292 standard cells and 789,668.6 um2 
      - 0
      - 0
      - ``views_3.rst``
+
+Release
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 14 14 16
+
+   * - Run
+     - What
+     - Setup
+     - Hold
+     - Record
+   * - release_1 (1243fd6)
+     - ``make signoff`` on a clean clone (layouts reproduced byte for byte), then ``signoff run --release`` on
+       ``rxba`` (SIGNOFF PASS, 30 passed) and ``rxba_eco`` (SIGNOFF PASS, 31 passed)
+     - +0.009663 (7.246 ns), +0.056767 (6.993 ns)
+     - +0.035728, +0.039929
+     - ``release_1.rst``

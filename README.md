@@ -10,13 +10,15 @@ to 143 MHz.
 
 ![Routed design of the 143 MHz revision](runs/rxba_eco_2.png)
 
-The design is **signed off at 138 MHz and at 143 MHz**. Both revisions come from the committed files. The base
-revision ``rxba`` is the layout of the committed flow, and its full sign-off run ends in SIGNOFF PASS (``signoff_6``,
-`runs/signoff_6.rst`). The 143 MHz revision ``rxba_eco`` is a timing ECO on that database. One round buffers 54 long
+**Release 1.0** (commit 1243fd6, run ``release_1``, `runs/release_1.rst`): the design is **signed off at 138 MHz
+and at 143 MHz**. `make signoff` on a clean clone rebuilt both revisions byte for byte, their views and the project's
+own checks, and `signoff run --release` ends in SIGNOFF PASS on both configurations with nothing pending. The base
+revision ``rxba`` is the layout of the committed flow, and its full sign-off runs end in SIGNOFF PASS (``signoff_6``,
+`runs/signoff_6.rst`; ``release_1``). The 143 MHz revision ``rxba_eco`` is a timing ECO on that database. One round buffers 54 long
 wires at their weak drivers, upsizes the chain buffers on the failing paths and repairs the rest with the clock tree,
 registers and SRAMs held. It touches 186 of the base's 47,292 standard cells (0.39%) and adds 1,939.6 um2 (0.25%),
-and its full sign-off run ends in SIGNOFF PASS (``signoff_eco_1``, `runs/rxba_eco_2.rst`). The project's own checks
-pass on both layouts.
+and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``, `runs/rxba_eco_2.rst`; ``release_1``). The
+project's own checks pass on both layouts.
 
 ## RTL freeze
 
@@ -29,8 +31,10 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 ## Targets and results
 
-The base revision's layout figures are those of the committed flow built at commit 3d0ba15 on the RTL of commit
-dab1f50: ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
+The figures in the table are those of release 1.0, commit 1243fd6: ``release_1`` rebuilt both layouts from a clean
+clone (of 5e1daa3, moved forward to 1243fd6, which changes no input of a layout), and they are the same files as those
+of the runs below (`runs/release_1.rst`). Later commits add records, documents and `scripts/gds_digest.py` only. The base revision's layout
+was first built by the committed flow at commit 3d0ba15 on the RTL of commit dab1f50: ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
 (`runs/eco_1.rst`), and ``signoff_5`` and ``signoff_6`` its full sign-off runs (`runs/signoff_5.rst`,
 `runs/signoff_6.rst`). No later commit changes an input of the base's stages, so `make final` rebuilds nothing.
 The 143 MHz revision's figures come from ``make eco-gds`` of commit 11e8645 on that database and its full sign-off
@@ -45,8 +49,8 @@ run ``signoff_eco_1`` (`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs
 | Size | about 31,000 cells | 30,134 logic cells (32,392 from synthesis) | the same logic; 57 cells added | signoff_5, signoff_eco_1 |
 | Starting utilization | 52% | 52.0% | frozen | floorplan check |
 | Outline | fixed at RTL freeze | 2,551.68 by 1,277.64 um | unchanged (frozen check) | signoff_6, signoff_eco_1 |
-| Setup, slow corner | WNS >= 0 | +0.0097 ns at 7.246 ns | +0.0568 ns at 6.993 ns | signoff_6, signoff_eco_1 |
-| Hold, every corner and mode | >= 0 | +0.036 ns | +0.040 ns | signoff_6, signoff_eco_1 |
+| Setup, slow corner | WNS >= 0 | +0.0097 ns at 7.246 ns | +0.0568 ns at 6.993 ns | signoff_6, signoff_eco_1, release_1 |
+| Hold, every corner and mode | >= 0 | +0.036 ns | +0.040 ns | signoff_6, signoff_eco_1, release_1 |
 | ECO touch | at most 5% of standard cells | | 186 cells, 0.39% | signoff_eco_1 goals, `scripts/eco_touch.py` |
 | ECO area | at most 3% added | | 1,939.6 um2, 0.25% | signoff_eco_1 goals, `scripts/eco_touch.py` |
 | ECO freeze | RTL, floorplan, pins, macros, clock tree | | logic, ports, pins, pin order, outline and clock tree unchanged | signoff_eco_1 `frozen` |
@@ -55,7 +59,7 @@ run ``signoff_eco_1`` (`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs
 | Port registers, slow corner | measured | insertion 2.73 (PHY), 2.75 (MPDU), 2.87 (bitmap), 2.91 ns (AXI) | the same to 6 ps | clock report |
 | Global routing | no overflow | 0 | 0 | route_5b, ECO round |
 | Detailed routing, antennas | no violation | 0, 4.01 m of wire | 0 | sign-off runs |
-| DRC, LVS | clean | clean | clean | sign-off runs |
+| DRC, LVS | clean | clean | clean | sign-off runs (the release runs leave out the kit's extra DRC rules) |
 | Power | measured | 37.04 mW | 38.39 mW | sign-off runs, typical corner |
 | Static IR drop | within 3% per rail | 0.09% VDD, 0.14% VSS | 0.09% VDD, 0.14% VSS | sign-off runs, ideal supplies at the TopMetal2 straps |
 | Gate-level simulation | passes from random states | 24 of 24 | 24 of 24 | sign-off runs |
@@ -86,23 +90,34 @@ Closed:
 - The project's own checks on both layouts: the scan shift simulation through all 8 chains of each routed netlist
   (with its bad-input test on the base), the Icarus four-state check of the RTL, the floorplan check, the clock
   report, and for the ECO the touch count with its bad-input test (`make signoff`).
+- Release 1.0 (`runs/release_1.rst`): `make signoff` on a clean clone rebuilt both layouts, whose databases and
+  netlists equal the signed-off ones byte for byte and whose GDS streams differ only in their dates
+  (`scripts/gds_digest.py`), wrote both revisions' views and passed all 15 steps. `signoff run --release` then ended
+  in SIGNOFF PASS on `signoff/rxba.toml` (30 passed) and `signoff/rxba_eco.toml` (31 passed). The layouts took
+  2 h 57 min at 7 threads and the rest 44 min; the first invocation had asked to record and release in one run,
+  which the sign-off command refuses, so its two sign-off steps failed and it was run again on the finished layouts.
+  `scripts/signoff.sh` now refuses that combination at the start.
 - Hand-off views of each revision in `build/views/rxba/` and `build/views/rxba_eco/` (`make views`): a Liberty timing
   view for each of the slow, typical and fast corners, each written in a session with only that corner loaded, the
   abstract LEF, the netlist, the GDS, each corner's SPEF and each mode's SDC with every value resolved. Each SDC reads
   in OpenSTA on the views' netlist and SPEF with the same worst slack as the project's constraints, and the read-back
   loads the abstract and timing views under a wrapper beside the block's own timing (`runs/views_1.rst`,
-  `runs/views_2.rst`). `doc/integration.rst` holds the integration notes.
-- CI (`make ci`) passes on a clean clone of commit 789d5ff with an empty home folder, 7 of 7 steps in 17 minutes at
-  8 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz.
+  `runs/views_2.rst`). The timing views are written with ideal input drivers and stop unless every input's
+  transition is zero; before commit c63f9d4 they carried the constraints' `sg13g2_buf_4` driver in every arc, which
+  made the clock latency 70 ps (`clk`) and 141 ps (`clk_axi`) too late at the slow corner (`runs/views_3.rst`).
+  `doc/integration.rst` holds the integration notes.
+- CI (`make ci`) passes on a clean clone with an empty home folder, 7 of 7 steps in 18 minutes at 7 threads
+  (commit 6a80049), among them the ECO configuration's lock, design and bench checks at 143 MHz.
 
 Open:
-- `make signoff` has not yet run whole from a clean checkout with both revisions. The base was rebuilt from a clean
-  clone for ``signoff_5``, and the ECO revision by `make eco-gds` on that build. Its wall time is estimated at about
-  six hours at 7 threads from the stage times (base about 3.5 hours, ECO 30 minutes, each sign-off run about an
-  hour). No release run has been made.
+- `make signoff` has not run whole in one uninterrupted invocation: release 1.0 took two (see above). Its wall time in
+  one is estimated at 3.4 hours at 7 threads from the two invocations' steps.
+- The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000
+  cells; ``signoff_6`` and ``signoff_eco_1`` ran them on the same layouts and passed.
 - Setup margin at 138 MHz is thin: +0.010 ns. At 143 MHz it is +0.057 ns.
-- The timing views carry no OCV, and read up to 0.31 ns optimistic against the block timed with the project's 5%
-  derate (`doc/integration.rst`).
+- The timing views carry no OCV and no input driver. Against the block timed with the project's constraints (5%
+  derate, `sg13g2_buf_4` inputs) they read up to 0.355 ns early on the latest clock-to-output and 0.10 ns late on
+  the earliest at the slow corner (`runs/views_3.rst`, `doc/integration.rst`).
 - Weakness: timing on global routes, even with the LEF's via resistance and the corner capacitance, read about
   0.37 ns better than the extraction of the same design routed without that repair (`runs/route_5.rst`), so the repair
   rounds after detailed routing still carry most of the closure.
@@ -129,7 +144,7 @@ missing.
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state check and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
-| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` and the project's own checks on both, and writes the wall time by step to `build/signoff_times.txt` (hours, at 7 threads; `RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times.txt` (about 3.4 hours at 7 threads; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
 | `make eco-final`, `make eco-gds` | The 143 MHz timing ECO on the base's final database, into `build/eco/` (7 threads, fixed) |
 | `make views`, `make views-rxba`, `make views-rxba_eco` | The hand-off views of both revisions or of one, into `build/views/REVISION/` (`-j2` writes two at a time) |

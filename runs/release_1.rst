@@ -5,6 +5,9 @@ Release 1.0
 2026-12-25 at 7 threads a run. The figures below are those of commit 1243fd6. The short records are in
 ``runs/release_1/``: the wall time by step (``signoff_times.txt``), the step lines of the first invocation
 (``first_invocation.txt``) and each release run's check lines (``rxba_release.txt``, ``rxba_eco_release.txt``).
+``signoff_times.txt`` is written by ``scripts/signoff.sh``; the other three are the lines of the runs' logs that
+start with ``signoff``, ``PASS``, ``N/A``, ``FAIL`` or ``SIGNOFF``, taken with ``grep``, with the clone's folder cut
+from the log paths.
 
 What was run
 ------------

@@ -14,9 +14,9 @@ to 143 MHz.
 and at 143 MHz**. `make signoff` on a clean clone rebuilt both revisions byte for byte, their views and the project's
 own checks, and `signoff run --release` ends in SIGNOFF PASS on both configurations with nothing pending. The base
 revision ``rxba`` is the layout of the committed flow, and its full sign-off runs end in SIGNOFF PASS (``signoff_6``,
-`runs/signoff_6.rst`; ``release_1``). The 143 MHz revision ``rxba_eco`` is a timing ECO on that database. One round buffers 54 long
-wires at their weak drivers, upsizes the chain buffers on the failing paths and repairs the rest with the clock tree,
-registers and SRAMs held. It touches 186 of the base's 47,292 standard cells (0.39%) and adds 1,939.6 um2 (0.25%),
+`runs/signoff_6.rst`; ``release_1``). The 143 MHz revision ``rxba_eco`` is a timing ECO on that database. One round
+buffers 54 long wires at their weak drivers, upsizes the chain buffers on the failing paths and repairs the rest with
+the clock tree, registers and SRAMs held. It touches 186 of the base's 47,292 standard cells (0.39%) and adds 1,939.6 um2 (0.25%),
 and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``, `runs/rxba_eco_2.rst`; ``release_1``). The
 project's own checks pass on both layouts.
 
@@ -33,8 +33,9 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 The figures in the table are those of release 1.0, commit 1243fd6: ``release_1`` rebuilt both layouts from a clean
 clone (of 5e1daa3, moved forward to 1243fd6, which changes no input of a layout), and they are the same files as those
-of the runs below (`runs/release_1.rst`). Later commits add records, documents and `scripts/gds_digest.py` only. The base revision's layout
-was first built by the committed flow at commit 3d0ba15 on the RTL of commit dab1f50: ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
+of the runs below (`runs/release_1.rst`). Later commits add records, documents and `scripts/gds_digest.py` only.
+The base revision's layout was first built by the committed flow at commit 3d0ba15 on the RTL of commit dab1f50:
+``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
 (`runs/eco_1.rst`), and ``signoff_5`` and ``signoff_6`` its full sign-off runs (`runs/signoff_5.rst`,
 `runs/signoff_6.rst`). No later commit changes an input of the base's stages, so `make final` rebuilds nothing.
 The 143 MHz revision's figures come from ``make eco-gds`` of commit 11e8645 on that database and its full sign-off

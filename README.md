@@ -16,9 +16,9 @@ own checks, and `signoff run --release` ends in SIGNOFF PASS on both configurati
 revision ``rxba`` is the layout of the committed flow, and its full sign-off runs end in SIGNOFF PASS (``signoff_6``,
 `runs/signoff_6.rst`; ``release_1``). The 143 MHz revision ``rxba_eco`` is a timing ECO on that database. One round
 buffers 54 long wires at their weak drivers, upsizes the chain buffers on the failing paths and repairs the rest with
-the clock tree, registers and SRAMs held. It touches 186 of the base's 47,292 standard cells (0.39%) and adds 1,939.6 um2 (0.25%),
-and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``, `runs/rxba_eco_2.rst`; ``release_1``). The
-project's own checks pass on both layouts.
+the clock tree, registers and SRAMs held. It touches 186 of the base's 47,292 standard cells (0.39%) and adds
+1,939.6 um2 (0.25%), and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``, `runs/rxba_eco_2.rst`;
+``release_1``). The project's own checks pass on both layouts.
 
 ## RTL freeze
 

@@ -107,8 +107,9 @@ Closed:
   transition is zero; before commit c63f9d4 they carried the constraints' `sg13g2_buf_4` driver in every arc, which
   made the clock latency 70 ps (`clk`) and 141 ps (`clk_axi`) too late at the slow corner (`runs/views_3.rst`).
   `doc/integration.rst` holds the integration notes.
-- CI (`make ci`) passes on a clean clone with an empty home folder, 7 of 7 steps in 18 minutes at 7 threads
-  (commit 6a80049), among them the ECO configuration's lock, design and bench checks at 143 MHz.
+- CI (`make ci`) passes on a clean clone of commit 00f813a with an empty home folder, 7 of 7 steps in 13 minutes at
+  8 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz. Later commits change the
+  README only.
 
 Open:
 - `make signoff` has not run whole in one uninterrupted invocation: release 1.0 took two (see above). Its wall time in

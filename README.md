@@ -120,6 +120,8 @@ Open:
 - The timing views carry no OCV and no input driver. Against the block timed with the project's constraints (5%
   derate, `sg13g2_buf_4` inputs) they read up to 0.355 ns early on the latest clock-to-output and 0.10 ns late on
   the earliest at the slow corner (`runs/views_3.rst`, `doc/integration.rst`).
+- The abstract LEF covers the whole outline, pins included, with obstructions on every layer the block uses; no
+  top-level router was tried against it (`doc/integration.rst`, Layers).
 - Weakness: timing on global routes, even with the LEF's via resistance and the corner capacitance, read about
   0.37 ns better than the extraction of the same design routed without that repair (`runs/route_5.rst`), so the repair
   rounds after detailed routing still carry most of the closure.

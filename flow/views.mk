@@ -38,7 +38,7 @@ spef_typical := final.spef
 spef_fast    := final_fast.spef
 
 .PHONY: views views-revision $(addprefix views-,$(REVISIONS)) views-readback $(addprefix views-readback-,$(REVISIONS)) \
-  views-readback-test
+  views-readback-test abstract-test
 
 views: $(addprefix views-,$(REVISIONS))
 
@@ -62,7 +62,7 @@ $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final_extract.key $(FLOW_DIR)/final.gds
 
 $(VIEWS_KEY): FORCE
 	@mkdir -p $(VIEWS_WORK)
-	@$(STAMP) $@ flow/setup.tcl flow/parasitics.tcl flow/views.tcl flow/views_lib.tcl flow/abstract.tcl flow/views_sdc.tcl \
+	@$(STAMP) $@ flow/setup.tcl flow/parasitics.tcl flow/views.tcl flow/views_lib.tcl flow/views_sdc.tcl \
 	  scripts/check_sdc.tcl constraints/rxba_func.sdc constraints/rxba_capture.sdc constraints/rxba_shift.sdc \
 	  constraints/rxba_ports.sdc /opt/signoff/sdc.tcl REVISION=$(REVISION) CLK_PERIOD=$(VIEWS_PERIOD)
 
@@ -81,12 +81,25 @@ $(VIEWS_DIR)/rxba_%.spef: $(VIEWS_KEY) $(VIEWS_INPUTS)
 	cp $(VIEWS_LAYOUT)/$(spef_$*) $@
 
 # Abstract
-$(VIEWS_DIR)/rxba.lef: $(VIEWS_KEY) $(VIEWS_INPUTS)
+# The stock writer covers the pins, so its abstract is opened at each pin, given antenna figures and checked against
+# the layout's metal before it is kept.
+ABSTRACT_KEY := $(VIEWS_WORK)/abstract.key
+
+$(ABSTRACT_KEY): FORCE
+	@mkdir -p $(VIEWS_WORK)
+	@$(STAMP) $@ flow/setup.tcl flow/abstract.py flow/abstract_lef.py scripts/abstract_check.py $(FUNC_SDC) \
+	  REVISION=$(REVISION)
+
+$(VIEWS_DIR)/rxba.lef: $(ABSTRACT_KEY) $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	@rm -f $@
-	@$(VIEWS_ENV) $(OPENROAD) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
-	  || { tail -n 5 $(VIEWS_WORK)/abstract.log; exit 1; }
+	@rm -f $@ $(VIEWS_WORK)/rxba.lef
+	@$(VIEWS_ENV) openroad -python -no_init -no_splash -threads $(NUM_CORES) -exit flow/abstract.py \
+	  > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -n 5 $(VIEWS_WORK)/abstract.log; exit 1; }
 	@grep -h '^flow:' $(VIEWS_WORK)/abstract.log
+	@python3 flow/abstract_lef.py $(VIEWS_WORK)/rxba_raw.lef $(VIEWS_WORK)/rxba_ports.json $(VIEWS_WORK)/rxba.lef
+	@$${PYTHON_EXE:?PYTHON_EXE names no Python with the klayout module} scripts/abstract_check.py \
+	  $(VIEWS_LAYOUT)/final.gds $(VIEWS_WORK)/rxba.lef
+	@cp $(VIEWS_WORK)/rxba.lef $@
 
 # Timing view of one corner, in a session with only that corner loaded
 $(VIEWS_DIR)/rxba_%.lib: $(VIEWS_KEY) $(VIEWS_INPUTS)
@@ -126,3 +139,8 @@ $(addprefix views-readback-,$(REVISIONS)): views-readback-%: views-%
 # Show that the read-back and the constraint check fail on damaged views
 views-readback-test: views-rxba
 	@READBACK_THREADS=$(NUM_CORES) scripts/views_readback_test.sh
+
+# Show that the abstract writer and its check against the layout fail on damaged inputs
+abstract-test: views-rxba
+	@scripts/abstract_lef_test.sh
+	@scripts/abstract_check_test.sh $(VIEWS_ROOT)/rxba/rxba.lef $(layout_rxba)/final.gds

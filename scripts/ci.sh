@@ -29,6 +29,7 @@ step function signoff run signoff/rxba.toml -j "$THREADS" --only lock,design,ben
 step eco-function signoff run signoff/rxba_eco.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci-eco-function
 step xcheck make --no-print-directory xcheck
 step xcheck-bad-input make --no-print-directory xcheck-test
+step abstract-bad-input scripts/abstract_lef_test.sh
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"
 step early make --no-print-directory signoff-early NUM_CORES="$THREADS"
 step floorplan-bad-input make --no-print-directory check-floorplan-test NUM_CORES="$THREADS"

@@ -103,6 +103,7 @@ collect rxba-command
 
 # Hand-off views of both revisions
 step views make --no-print-directory views NUM_CORES="$THREADS"
+step abstract-bad-input make --no-print-directory abstract-test
 
 # Own checks of the base
 step scan-shift make --no-print-directory scan-sim NETLIST=build/flow/final.v

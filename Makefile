@@ -10,10 +10,11 @@ include model/model.mk
 include flow/xcheck.mk
 include flow/scan_sim.mk
 include flow/clock_report.mk
+include flow/trial.mk
 
 .PHONY: help ci signoff
 help:
-	@echo "targets: ci signoff model synth floorplan place cts route final eco-final eco-gds views views-readback scan-sim xcheck clock-report"
+	@echo "targets: ci signoff model synth floorplan place cts route final eco-final eco-gds views views-readback scan-sim xcheck clock-report trial trial-bad"
 
 # full build through the GDS, the sign-off command and the project's own checks
 signoff:

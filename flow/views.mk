@@ -38,7 +38,7 @@ spef_typical := final.spef
 spef_fast    := final_fast.spef
 
 .PHONY: views views-revision $(addprefix views-,$(REVISIONS)) views-readback $(addprefix views-readback-,$(REVISIONS)) \
-  views-readback-test abstract-test
+  views-readback-test abstract-test views-probe $(addprefix views-probe-,$(REVISIONS))
 
 views: $(addprefix views-,$(REVISIONS))
 
@@ -144,3 +144,11 @@ views-readback-test: views-rxba
 abstract-test: views-rxba
 	@scripts/abstract_lef_test.sh
 	@scripts/abstract_check_test.sh $(VIEWS_ROOT)/rxba/rxba.lef $(layout_rxba)/final.gds
+
+# Time the views and the block with the input driver and the derates apart, into build/probe
+# The probe reads the views as they stand and writes nothing into their folders.
+views-probe: $(addprefix views-probe-,$(REVISIONS))
+
+$(addprefix views-probe-,$(REVISIONS)): views-probe-%:
+	@PROBE_VIEWS=$(VIEWS_ROOT)/$* PROBE_LAYOUT=$(layout_$*) PROBE_PERIOD=$(period_$*) PROBE_REVISION=$* \
+	  PROBE_THREADS=$(NUM_CORES) scripts/views_probe.sh

@@ -168,10 +168,72 @@ revision, measured the same way at 6.993 ns (38.39 mW), drops 1.13 mV on ``VDD``
 Layers
 ------
 
-The abstract covers the whole outline with obstructions on Metal1 to Metal5, TopMetal1 and TopMetal2, the layers
-that the block uses: signals on Metal1 to Metal5, and the grid on Metal1, Metal5, TopMetal1 and TopMetal2. You can
-route nothing over the block, so route around it. The obstructions also cover the pins, so reach each pin from
-outside the die edge on its own layer.
+The abstract obstructs the whole outline on every layer that the block uses: Metal1 to Metal5 for signals, and
+Metal1, Metal5, TopMetal1 and TopMetal2 for the grid. On its own layer each pin sits in an opening that leaves the
+layer's minimum spacing round the pin and runs out to the die edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Pins
+     - Layer
+     - Opening
+   * - North and south signal pins
+     - Metal2
+     - 0.62 um wide and 0.93 um deep from the edge (the 0.20 by 0.72 um pin and 0.21 um round it)
+   * - West and east signal pins
+     - Metal3
+     - 0.93 um deep from the edge and 0.62 um wide
+   * - ``VDD`` and ``VSS`` straps
+     - TopMetal2
+     - 7.0 um high (the 3.0 um strap and 2.0 um above and below), across the whole width of the block
+
+You route nothing over the block, and no other net enters an opening. Land on a signal pin from outside the die edge,
+on the pin's layer and in that layer's direction, with a wire no wider than the pin: any wider wire or any via inside
+the outline meets the obstructions. On TopMetal2 you extend each strap from the die edge to its end, 10.08 um inside,
+as ``Power`` describes. The openings hold nothing of the layout but the pins' own metal: ``make views`` checks each
+abstract against the block's GDS before it keeps it, and stops on any other metal there.
+
+Each signal pin carries the antenna figures of what its net reaches inside the block, summed from the cell and SRAM
+abstracts, so that your antenna check counts the block's side of every net. They are given on the pin's layer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 21 21
+
+   * - Pins
+     - Count
+     - ``ANTENNAGATEAREA`` (um2)
+     - ``ANTENNADIFFAREA`` (um2)
+   * - Inputs into an ``sg13g2_buf_4``, ``clk_axi`` among them
+     - 73
+     - 0.3146
+     -
+   * - Inputs into an ``sg13g2_dlygate4sd3_1`` (most of the PHY link, some ``scan_in``)
+     - 76
+     - 0.1092
+     -
+   * - ``clk``, into an ``sg13g2_buf_16``
+     - 1
+     - 1.4508
+     -
+   * - Inputs that reach nothing inside (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_arprot``,
+       ``s_axi_awprot``)
+     - 10
+     -
+     -
+   * - Outputs from an ``sg13g2_buf_4``
+     - 220
+     -
+     - 1.4136
+   * - ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, from an ``sg13g2_tielo``
+     - 2
+     -
+     - 0.2992
+
+No input reaches an antenna diode inside, and the abstract gives no partial metal area, since the block's own metal
+up to its gates passed the block's antenna check. The clock pins are marked ``USE CLOCK``.
 
 Clocks
 ------

@@ -54,7 +54,8 @@ define trial_rejects
 	cat $(1)/check.txt; echo "trial-bad: the trial rejects $(2) as it should"
 endef
 
-# Show that the criterion fails on the stock abstract and on one pin covered in the revision's own
+# Show that the criterion fails on the stock abstract, on one pin covered in the revision's own, and on the same
+# cover run 2 um out past the die edge, which closes the pin to the router
 trial-bad: $(if $(filter $(VIEWS_ROOT)/%,$(TRIAL_BAD_LEF) $(TRIAL_VIEWS)/),views-rxba)
 	@test -f $(TRIAL_BAD_LEF) || { echo "trial-bad: FAIL, no $(TRIAL_BAD_LEF)"; exit 1; }
 	$(call trial_steps,$(TRIAL_BAD_LEF),$(VIEWS_ROOT)/rxba/rxba.gds,$(TRIAL_ROOT)/bad)
@@ -62,4 +63,7 @@ trial-bad: $(if $(filter $(VIEWS_ROOT)/%,$(TRIAL_BAD_LEF) $(TRIAL_VIEWS)/),views
 	@python3 tests/cases/trial_cover_pin.py $(TRIAL_VIEWS)/rxba/rxba.lef $(TRIAL_BAD_PIN) $(TRIAL_ROOT)/bad_pin.lef
 	$(call trial_steps,$(TRIAL_ROOT)/bad_pin.lef,$(VIEWS_ROOT)/rxba/rxba.gds,$(TRIAL_ROOT)/bad_pin)
 	$(call trial_rejects,$(TRIAL_ROOT)/bad_pin,$(TRIAL_ROOT)/bad_pin.lef)
-	@echo "trial-bad: PASS, both bad abstracts fail the trial"
+	@python3 tests/cases/trial_cover_pin.py $(TRIAL_VIEWS)/rxba/rxba.lef $(TRIAL_BAD_PIN) $(TRIAL_ROOT)/bad_edge.lef 2
+	$(call trial_steps,$(TRIAL_ROOT)/bad_edge.lef,$(VIEWS_ROOT)/rxba/rxba.gds,$(TRIAL_ROOT)/bad_edge)
+	$(call trial_rejects,$(TRIAL_ROOT)/bad_edge,$(TRIAL_ROOT)/bad_edge.lef)
+	@echo "trial-bad: PASS, the three bad abstracts fail the trial"

@@ -19,7 +19,8 @@ set inst [$block findInst u_rxba]
 set master [$inst getMaster]
 
 # Make the die with a margin round the block
-# 60.48 um is 126 Metal2 and 144 Metal3 pitches, so the block pins stay on the top's tracks.
+# 60.48 um is 126 Metal2 and 144 Metal3 pitches, so the block pins stay on the top's tracks. It holds two 10 um
+# supply rails a side, 20.48 um clear of the block.
 set margin 60.48
 set block_width [expr {[$master getWidth] / double($dbu)}]
 set block_height [expr {[$master getHeight] / double($dbu)}]
@@ -138,6 +139,7 @@ foreach name {VDD VSS} {
 }
 
 # Route the signals
+# A router that stops, for example on a pin it cannot reach, leaves its nets unrouted for the checks below.
 set_routing_layers -signal Metal2-Metal5
 global_route -verbose
 set router_error ""

@@ -121,6 +121,9 @@ TopMetal2 holds 42 polygons, each one strap with both its extensions from rail t
 Pictures
 --------
 
+``make trial`` draws these with ``tests/cases/trial_picture.tcl`` into ``build/trial/rxba/``, and they are copied
+here from that run.
+
 The north clock, reset and test group on Metal2 alone, where the top's wires meet the block edge:
 
 .. image:: trial_1_rxba_north.png

@@ -26,6 +26,8 @@ proc clock_latency {clock options} {
 
 # Setup and hold seen at the block's pins: the data delay from the port and the check's margin, less the latency
 # of the capturing register's clock
+# Delays are taken from the search's own arrivals, since a path end's data arrival moves by a clock period on a path
+# between clk and clk_axi that starts on a later edge (scan_in[7] into the clk_axi chain).
 # A reset's bound is a set_max_delay to its synchronizer, which the timing model turns into a setup check on the
 # synchronizer's clock. Such an end is counted like a check, as the model counts it.
 proc input_checks {name ports {checks {setup hold}}} {
@@ -36,7 +38,7 @@ proc input_checks {name ports {checks {setup hold}}} {
       -unique_paths_to_endpoint]
     foreach end $ends {
       if {![$end is_check] && !([$end is_path_delay] && [$end target_clk] ne "NULL")} continue
-      set data [ns [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]]
+      set data [ns [expr {[[$end path] arrival] - [[[$end path] start_path] arrival]}]]
       set latency [ns [$end target_clk_delay]]
       set margin [ns [$end margin]]
       set value [expr {$check eq "setup" ? $data + $margin - $latency : $latency - $data + $margin}]
@@ -57,7 +59,7 @@ proc output_delays {name ports path_delay} {
       error "no launching clock in the path tag [[$end path] tag]"
     }
     set edge [ns [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]]
-    set value [expr {[ns [$end data_arrival_time]] - $edge}]
+    set value [expr {[ns [[$end path] arrival]] - $edge}]
     if {$worst eq "" || ($path_delay eq "max" ? $value > $worst : $value < $worst)} { set worst $value }
   }
   if {$worst eq ""} { error "no path to $name" }

@@ -10,7 +10,8 @@ Figures for the base revision come from two runs: the full sign-off run ``signof
 the views run ``views_1`` (``runs/views_1.rst``), which wrote the views of the same layout and read them back. The
 ECO revision's come from its sign-off run ``signoff_eco_1`` (``runs/rxba_eco_2.rst``) and its views run ``views_2``
 (``runs/views_2.rst``). The timing views' own figures, for both revisions, come from ``views_3``
-(``runs/views_3.rst``), which wrote them again with ideal input drivers.
+(``runs/views_3.rst``), which wrote them again with ideal input drivers. What the views miss against the block's own
+timing, split into the input driver's share and the OCV's, comes from ``views_4`` (``runs/views_4.rst``).
 
 Revisions
 ---------
@@ -298,10 +299,12 @@ latency from each pin to the registers and macros is:
 These figures are the block timed with its extraction, OCV and an ``sg13g2_buf_4`` driving each clock pin
 (``views_1``). The timing views carry the latency from the pin without derating and without that driver as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (``clk`` 2.30 to 3.13 ns, ``clk_axi`` 2.63 to 2.78 ns at the slow
-corner, ``views_3``). The earliest ``clk`` sinks are the SRAM clock pins, which lead the registers by about 0.5 ns at the slow
-corner. The port registers sit late in the tree. At the slow corner their mean insertion delay is 2.73 ns (PHY),
-2.75 ns (MPDU), 2.87 ns (bitmap) and 2.91 ns (AXI), with 0.28, 0.34, 0.24 and 0.15 ns of skew (``signoff_5``, clock
-report on sign-off's extraction).
+corner, ``views_3``). Derates that you set do not reach these two attributes. At the slow corner the block's latest
+arrival is 0.230 ns after the view's for ``clk`` and 0.287 ns for ``clk_axi``. The pin's ``sg13g2_buf_4`` makes
+0.070 and 0.141 ns of that and OCV 0.156 and 0.139 ns (``views_4``). The earliest ``clk`` sinks are the SRAM clock
+pins, which lead the registers by about 0.5 ns at the slow corner. The port registers sit late in the tree. At the
+slow corner their mean insertion delay is 2.73 ns (PHY), 2.75 ns (MPDU), 2.87 ns (bitmap) and 2.91 ns (AXI), with
+0.28, 0.34, 0.24 and 0.15 ns of skew (``signoff_5``, clock report on sign-off's extraction).
 
 Balance your tree so that the block's port registers see the clock when the registers that face them outside the
 block do. In practice you drive the ``clk`` and ``clk_axi`` pins earlier than those registers by the block's insertion
@@ -402,6 +405,148 @@ the clock-to-output arcs, which are tables of load. The ECO revision's views giv
 input checks to 5 ps and the same clock-to-output arcs to 4 ps (``views_3``), since its tree and registers are those of
 the base.
 
+Margins on the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing views carry no OCV. ``write_timing_model`` sets the session's derates aside while it times the arcs, so a
+view written with the project's 5%, with 50% or with no derating is the same file (``views_4``). When you time the
+block from its views, add the margins below to reach the block's own timing with the project's constraints. Add each
+to the setup or hold requirement of an input, to the latest clock-to-output and to the latest latency, and take it
+off the earliest clock-to-output and the earliest latency. Each is the worst over the port group and over both
+revisions, which agree to 0.5 ps (``views_4``).
+
+The first column of a corner applies to the view as it is. The second applies when you already time the view with an
+``sg13g2_buf_4`` driving each of the block's inputs and with 5% OCV of your own (``set_timing_derate`` 0.95 and 1.05
+on cell and net delays). Your derates scale the view's clock-to-output arcs, but not its setup and hold arcs or its
+clock tree paths, so most of the margin stays on the inputs. A negative margin means your timing is already
+pessimistic by that much.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Arc
+     - Slow, view
+     - Slow, with your driver and OCV
+     - Fast, view
+     - Fast, with your driver and OCV
+   * - ``clk`` latency, earliest
+     - +0.048 ns
+     - +0.080 ns
+     - +0.026 ns
+     - +0.039 ns
+   * - ``clk`` latency, latest
+     - +0.230 ns
+     - +0.195 ns
+     - +0.097 ns
+     - +0.081 ns
+   * - ``clk_axi`` latency, earliest
+     - -0.002 ns
+     - +0.072 ns
+     - +0.016 ns
+     - +0.042 ns
+   * - ``clk_axi`` latency, latest
+     - +0.287 ns
+     - +0.205 ns
+     - +0.103 ns
+     - +0.075 ns
+   * - ``phy_*`` setup
+     - +0.121 ns
+     - +0.149 ns
+     - +0.057 ns
+     - +0.069 ns
+   * - ``phy_*`` hold
+     - +0.188 ns
+     - +0.159 ns
+     - +0.078 ns
+     - +0.065 ns
+   * - ``s_axi_*`` inputs, setup
+     - +0.285 ns
+     - +0.349 ns
+     - +0.118 ns
+     - +0.140 ns
+   * - ``s_axi_*`` inputs, hold
+     - +0.284 ns
+     - +0.210 ns
+     - +0.103 ns
+     - +0.078 ns
+   * - ``scan_in`` setup
+     - +0.129 ns
+     - +0.158 ns
+     - +0.057 ns
+     - +0.071 ns
+   * - ``scan_in`` hold
+     - +0.207 ns
+     - +0.177 ns
+     - +0.084 ns
+     - +0.071 ns
+   * - ``rst_n`` setup
+     - +0.128 ns
+     - +0.152 ns
+     - +0.057 ns
+     - +0.067 ns
+   * - ``axi_rst_n`` setup
+     - +0.055 ns
+     - +0.119 ns
+     - +0.037 ns
+     - +0.058 ns
+   * - ``mpdu_*`` clock to output, latest
+     - +0.288 ns
+     - +0.025 ns
+     - +0.114 ns
+     - +0.004 ns
+   * - ``bmp_*`` clock to output, latest
+     - +0.267 ns
+     - +0.022 ns
+     - +0.106 ns
+     - +0.004 ns
+   * - ``s_axi_rdata`` clock to output, latest
+     - +0.355 ns
+     - +0.048 ns
+     - +0.126 ns
+     - +0.009 ns
+   * - Other AXI outputs and ``irq``, latest
+     - +0.342 ns
+     - +0.049 ns
+     - +0.122 ns
+     - +0.009 ns
+   * - ``scan_out`` clock to output, latest
+     - +0.271 ns
+     - +0.021 ns
+     - +0.108 ns
+     - +0.004 ns
+   * - ``mpdu_*`` clock to output, earliest
+     - +0.100 ns
+     - -0.023 ns
+     - +0.049 ns
+     - -0.005 ns
+   * - ``bmp_*`` clock to output, earliest
+     - +0.116 ns
+     - -0.023 ns
+     - +0.056 ns
+     - -0.004 ns
+   * - ``s_axi_rdata`` clock to output, earliest
+     - +0.056 ns
+     - -0.049 ns
+     - +0.040 ns
+     - -0.010 ns
+   * - Other AXI outputs and ``irq``, earliest
+     - +0.069 ns
+     - -0.048 ns
+     - +0.044 ns
+     - -0.009 ns
+   * - ``scan_out`` clock to output, earliest
+     - +0.126 ns
+     - -0.023 ns
+     - +0.060 ns
+     - -0.005 ns
+
+Against the view as it is, the OCV makes up 0.115 to 0.390 ns at the slow corner and 0.048 to 0.149 ns at the fast
+one. The driver's share is mostly in the clock pins. Their ``sg13g2_buf_4`` makes ``clk`` 0.070 ns and ``clk_axi``
+0.141 ns later at the slow corner, which makes the clock-to-output arcs later and the setup checks easier by as much.
+The buffers on the data pins add about 0.02 to 0.03 ns. The resets' margins apply to the view's setup check on each
+reset, which the block itself bounds by its ``set_max_delay`` to the synchronizer.
+
 Resets
 ------
 
@@ -486,13 +631,13 @@ Known weaknesses
   outputs change 4.1 to 4.5 ns after it (timing views, slow corner).
 - Setup margin is thin: +0.0097 ns at the slow corner at 138 MHz (``signoff_5``) and +0.057 ns at 143 MHz
   (``signoff_eco_1``). Do not run the base revision above 138 MHz.
-- The timing views are made without derating. Against the block timed with the project's constraints as they stand
-  (5% OCV, and an ``sg13g2_buf_4`` on every input, the clock pins included), they read up to 0.35 ns early at the slow
-  corner on the latest clock-to-output (``s_axi_rdata`` 4.507 ns in the view, 4.862 ns), 0.20 ns optimistic on input
-  setup (``s_axi_wdata`` 0.880 ns, 1.079 ns) and 0.10 ns late on the earliest clock-to-output (``mpdu_data`` 3.112 ns,
-  3.012 ns), which is the side that counts for your hold (``views_3``). Your own driver supplies part of that
-  difference. Apply your own OCV to the block's arcs, or time the block flat from ``rxba.v`` and its SPEF with the
-  SDC files.
+- The timing views carry no OCV, and ``write_timing_model`` cannot put it in (``views_4``). Against the block timed
+  with the project's constraints (5% OCV, and an ``sg13g2_buf_4`` on every input, the clock pins included), they read
+  up to 0.355 ns early at the slow corner on the latest clock-to-output (``s_axi_rdata`` 4.507 ns in the view,
+  4.862 ns), 0.285 ns short on the AXI inputs' setup and hold checks, and 0.126 ns late on the earliest
+  clock-to-output, which is the side that counts for your hold. Your own driver and OCV cover the clock-to-output
+  arcs to within 0.049 ns but leave the input checks as they are. Add the margins in Port budgets, or time the block
+  flat from ``rxba.v`` and its SPEF with the SDC files.
 - A timing view holds one clock-to-output arc a pin, the latest path, which also serves as the earliest. Each data
   output comes from one register, so the two differ by about 0.01 ns here.
 - The slow and fast SPEF files are scaled copies of one nominal extraction, not extractions at their corners.

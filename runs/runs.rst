@@ -306,6 +306,17 @@ and area added count against the base's 47,292 standard cells and 789,668.6 um2 
      - 0
      - 0
      - ``views_3.rst``
+   * - views_4 (636c477)
+     - both revisions' timing views timed beside the block with the input driver and OCV apart; models written with
+       and without derates are identical, so the views stay as they are
+     - +0.057
+     - 0
+     - +0.040
+     - 186 (0.39%)
+     - 1,939.6 um2 (0.25%)
+     - 0
+     - 0
+     - ``views_4.rst``
 
 Release
 -------

@@ -318,6 +318,22 @@ and area added count against the base's 47,292 standard cells and 789,668.6 um2 
      - 0
      - ``views_4.rst``
 
+Trial integration
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - What
+     - Record
+   * - trial_1 (455180c)
+     - both revisions' abstracts of bb26818 placed in a top of the project's own, every pin routed from the die edge
+       and every strap joined at both ends: 382 of 382 nets, 0 open, 0 router and 0 antenna violations, nothing within
+       spacing of an obstruction; the stock abstract fails on clearance, and three bad abstracts fail
+     - ``trial_1.rst``
+
 Release
 -------
 

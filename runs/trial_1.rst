@@ -168,12 +168,28 @@ which cross the TopMetal2 obstruction between the die edge and each strap end. O
 apart. An obstruction that closes a pin's approach from outside stops the router (``DRT-0073``), as the third case
 shows.
 
+Design rules of the merged layout
+---------------------------------
+
+The kit's DRC tables for the layers that the top draws on were run once on each merged GDS, outside the make
+target, with 4 parts a run::
+
+   python $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=trial.gds --topcell=rxba_trial \
+     --table=metaln --table=topmetal1 --table=topvia2 --table=topmetal2 --mp=4 --no_density
+
+The 33 rules of those tables (M2 to M5, TopMetal1, TopVia2 and TopMetal2 widths, spacings, enclosures and areas)
+found no violation in either revision's top, in 173 s (``rxba``) and 185 s (``rxba_eco``)::
+
+   INFO    | ✅ --- KLayout DRC Check Passed: No DRC violations detected in the layout. --- ✅
+
+They check the top's wires and supply joints where they meet the block's own metal, which the abstract hides from the
+router. The other tables (front end, Metal1, vias below TopVia2, density) and the antenna deck were not run.
+
 What was not tried
 ------------------
 
 - Timing at the top. No Liberty view was read.
-- DRC and LVS of the merged GDS. The trial's shapes are checked against the abstract only, by the router and the
-  clearance check.
+- LVS of the merged GDS, and the DRC tables named above as not run.
 - IR drop of the top's rails, and TopMetal2 density in the margin.
 - Antenna figures for the block's own metal on each pin's net. The abstract gives gate and diffusion areas only,
   so the check counts the top's wire alone.

@@ -174,7 +174,7 @@ Design rules of the merged layout
 The kit's DRC tables for the layers that the top draws on were run once on each merged GDS, outside the make
 target, with 4 parts a run::
 
-   python $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=trial.gds --topcell=rxba_trial \
+   $PYTHON_EXE $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=trial.gds --topcell=rxba_trial \
      --table=metaln --table=topmetal1 --table=topvia2 --table=topmetal2 --mp=4 --no_density
 
 The 33 rules of those tables (M2 to M5, TopMetal1, TopVia2 and TopMetal2 widths, spacings, enclosures and areas)

@@ -32,15 +32,16 @@ cells that the 143 MHz timing ECO resizes, buffers or moves.
      - 7.246 ns (138 MHz)
      - 14.492 ns
      - The 80 MHz part
-     - Signed off (``signoff_5``), release 1.0 (``release_1``)
+     - Signed off (``signoff_5``), release 1.1 (``release_2``)
    * - ``rxba_eco``
      - 6.993 ns (143 MHz)
      - 13.986 ns
      - The part with the 160 MHz channel mode
-     - Signed off (``signoff_eco_1``), release 1.0 (``release_1``)
+     - Signed off (``signoff_eco_1``), release 1.1 (``release_2``)
 
-Release 1.0 is commit 1243fd6 (``runs/release_1.rst``): ``make signoff`` builds both revisions, their views and
-their checks from a clean checkout in about 3.4 hours at 7 threads. Build the views of one revision with
+Release 1.1 is commit ad5a4ee (``runs/release_2.rst``): ``make signoff`` built both revisions, their views and
+their checks from a clean checkout in one run of 3 h 42 min at 7 threads. Its layouts are those of release 1.0
+(commit 1243fd6, ``runs/release_1.rst``), and its abstract is the routable one that Layers describes. Build the views of one revision with
 ``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
 Each revision gets a folder of its own, ``build/views/rxba/`` or ``build/views/rxba_eco/``. The ECO revision's views
 need its layout in ``build/eco/``, which the ECO stage writes. ``make views-readback`` then loads each revision's
@@ -56,7 +57,7 @@ time.
    * - ``rxba.gds``
      - Layout, top cell ``rxba``
    * - ``rxba.lef``
-     - Abstract: outline, pins, supply straps and obstructions
+     - Abstract: outline, pins with antenna figures, supply straps, and obstructions opened at the pins
    * - ``rxba_slow.lib``, ``rxba_typical.lib``, ``rxba_fast.lib``
      - Timing views at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C (SRAMs at -55 C), each written in a session with
        only that corner loaded
@@ -234,7 +235,9 @@ abstracts, so that your antenna check counts the block's side of every net. They
      - 0.2992
 
 No input reaches an antenna diode inside, and the abstract gives no partial metal area, since the block's own metal
-up to its gates passed the block's antenna check. The clock pins are marked ``USE CLOCK``.
+up to its gates passed the block's antenna check. With those figures, a 60 um Metal3 wire of minimum width into a
+0.1092 um2 input reaches an antenna ratio of 110 against the limit of 200 (``trial_1``), so keep such a wire under
+about 109 um on one layer, or change layer or add a diode near the pin. The clock pins are marked ``USE CLOCK``.
 
 Clocks
 ------

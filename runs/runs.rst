@@ -352,3 +352,10 @@ Release
      - +0.009663 (7.246 ns), +0.056767 (6.993 ns)
      - +0.035728, +0.039929
      - ``release_1.rst``
+   * - release_2 (ad5a4ee)
+     - one uninterrupted ``make signoff`` with the release bars on a clean clone (layouts equal release 1.0's,
+       routable abstract), 16 of 16 steps in 13,335 s: ``rxba`` (SIGNOFF PASS, 30 passed) and ``rxba_eco``
+       (SIGNOFF PASS, 31 passed)
+     - +0.009663 (7.246 ns), +0.056767 (6.993 ns)
+     - +0.035728, +0.039929
+     - ``release_2.rst``

@@ -10,15 +10,19 @@ to 143 MHz.
 
 ![Routed design of the 143 MHz revision](runs/rxba_eco_2.png)
 
-**Release 1.0** (commit 1243fd6, run ``release_1``, `runs/release_1.rst`): the design is **signed off at 138 MHz
-and at 143 MHz**. `make signoff` on a clean clone rebuilt both revisions byte for byte, their views and the project's
-own checks, and `signoff run --release` ends in SIGNOFF PASS on both configurations with nothing pending. The base
-revision ``rxba`` is the layout of the committed flow, and its full sign-off runs end in SIGNOFF PASS (``signoff_6``,
-`runs/signoff_6.rst`; ``release_1``). The 143 MHz revision ``rxba_eco`` is a timing ECO on that database. One round
-buffers 54 long wires at their weak drivers, upsizes the chain buffers on the failing paths and repairs the rest with
-the clock tree, registers and SRAMs held. It touches 186 of the base's 47,292 standard cells (0.39%) and adds
-1,939.6 um2 (0.25%), and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``, `runs/rxba_eco_2.rst`;
-``release_1``). The project's own checks pass on both layouts.
+**Release 1.1** (commit ad5a4ee, run ``release_2``, `runs/release_2.rst`): the design is **signed off at 138 MHz
+and at 143 MHz**. One uninterrupted `make signoff` with the release bars on a clean clone rebuilt both revisions
+byte for byte as release 1.0 (commit 1243fd6, `runs/release_1.rst`) signed them off, wrote their views and ran the
+project's own checks: 16 of 16 steps in 3 h 42 min at 7 threads, and SIGNOFF PASS on both configurations with
+nothing pending. Release 1.1 adds an abstract that the level above can route to: each pin sits in an opening of the
+obstructions on its own layer, the clock pins are marked, and every pin carries antenna figures. A trial
+integration of each revision routes all 382 pins and joins every supply strap with no violation (`runs/trial_1.rst`).
+The base revision ``rxba`` is the layout of the committed flow, and its full sign-off runs end in SIGNOFF PASS
+(``signoff_6``, `runs/signoff_6.rst`; ``release_2``). The 143 MHz revision ``rxba_eco`` is a timing ECO on that
+database. One round buffers 54 long wires at their weak drivers, upsizes the chain buffers on the failing paths and
+repairs the rest with the clock tree, registers and SRAMs held. It touches 186 of the base's 47,292 standard cells
+(0.39%) and adds 1,939.6 um2 (0.25%), and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``,
+`runs/rxba_eco_2.rst`; ``release_2``). The project's own checks pass on both layouts.
 
 ## RTL freeze
 
@@ -31,9 +35,9 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 ## Targets and results
 
-The figures in the table are those of release 1.0, commit 1243fd6: ``release_1`` rebuilt both layouts from a clean
-clone (of 5e1daa3, moved forward to 1243fd6, which changes no input of a layout), and they are the same files as those
-of the runs below (`runs/release_1.rst`). Later commits add records, documents and `scripts/gds_digest.py` only.
+The figures in the table are those of release 1.1, commit ad5a4ee: ``release_2`` rebuilt both layouts from a clean
+clone, and they are the same files as those of release 1.0 (``release_1``, commit 1243fd6) and of the runs below
+(`runs/release_2.rst`). Later commits add records and documents only.
 The base revision's layout was first built by the committed flow at commit 3d0ba15 on the RTL of commit dab1f50:
 ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
 (`runs/eco_1.rst`), and ``signoff_5`` and ``signoff_6`` its full sign-off runs (`runs/signoff_5.rst`,
@@ -50,8 +54,8 @@ run ``signoff_eco_1`` (`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs
 | Size | about 31,000 cells | 30,134 logic cells (32,392 from synthesis) | the same logic; 57 cells added | signoff_5, signoff_eco_1 |
 | Starting utilization | 52% | 52.0% | frozen | floorplan check |
 | Outline | fixed at RTL freeze | 2,551.68 by 1,277.64 um | unchanged (frozen check) | signoff_6, signoff_eco_1 |
-| Setup, slow corner | WNS >= 0 | +0.0097 ns at 7.246 ns | +0.0568 ns at 6.993 ns | signoff_6, signoff_eco_1, release_1 |
-| Hold, every corner and mode | >= 0 | +0.036 ns | +0.040 ns | signoff_6, signoff_eco_1, release_1 |
+| Setup, slow corner | WNS >= 0 | +0.0097 ns at 7.246 ns | +0.0568 ns at 6.993 ns | signoff_6, signoff_eco_1, release_1, release_2 |
+| Hold, every corner and mode | >= 0 | +0.036 ns | +0.040 ns | signoff_6, signoff_eco_1, release_1, release_2 |
 | ECO touch | at most 5% of standard cells | | 186 cells, 0.39% | signoff_eco_1 goals, `scripts/eco_touch.py` |
 | ECO area | at most 3% added | | 1,939.6 um2, 0.25% | signoff_eco_1 goals, `scripts/eco_touch.py` |
 | ECO freeze | RTL, floorplan, pins, macros, clock tree | | logic, ports, pins, pin order, outline and clock tree unchanged | signoff_eco_1 `frozen` |
@@ -64,6 +68,7 @@ run ``signoff_eco_1`` (`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs
 | Power | measured | 37.04 mW | 38.39 mW | sign-off runs, typical corner |
 | Static IR drop | within 3% per rail | 0.09% VDD, 0.14% VSS | 0.09% VDD, 0.14% VSS | sign-off runs, ideal supplies at the TopMetal2 straps |
 | Gate-level simulation | passes from random states | 24 of 24 | 24 of 24 | sign-off runs |
+| Abstract | routable from the level above | 382 of 382 pins routed, 0 violations, 0 antenna violations, 42 of 42 strap ends joined | the same abstract | trial_1, release_2 |
 
 ## What is closed and what is open
 
@@ -91,13 +96,15 @@ Closed:
 - The project's own checks on both layouts: the scan shift simulation through all 8 chains of each routed netlist
   (with its bad-input test on the base), the Icarus four-state check of the RTL, the floorplan check, the clock
   report, and for the ECO the touch count with its bad-input test (`make signoff`).
-- Release 1.0 (`runs/release_1.rst`): `make signoff` on a clean clone rebuilt both layouts, whose databases and
-  netlists equal the signed-off ones byte for byte and whose GDS streams differ only in their dates
-  (`scripts/gds_digest.py`), wrote both revisions' views and passed all 15 steps. `signoff run --release` then ended
-  in SIGNOFF PASS on `signoff/rxba.toml` (30 passed) and `signoff/rxba_eco.toml` (31 passed). The layouts took
-  2 h 57 min at 7 threads and the rest 44 min; the first invocation had asked to record and release in one run,
-  which the sign-off command refuses, so its two sign-off steps failed and it was run again on the finished layouts.
-  `scripts/signoff.sh` now refuses that combination at the start.
+- Release 1.1 (`runs/release_2.rst`): one uninterrupted `make signoff` with `RELEASE=1` on a clean clone of ad5a4ee
+  beside the checkout passed all 16 steps in 13,335 s at 7 threads: base layout 9,585 s, ECO layout 1,523 s, the
+  two release runs 1,016 s and 1,186 s beside the ECO layout and the views, the views 1,132 s. `signoff run
+  --release` ended in SIGNOFF PASS on `signoff/rxba.toml` (30 passed) and `signoff/rxba_eco.toml` (31 passed), with
+  release 1.0's figures to the last digit. Both revisions' databases and netlists equal release 1.0's byte for byte,
+  and their GDS streams give release 1.0's digests (`scripts/gds_digest.py`). The step times include other work on
+  the machine during the base layout.
+- Release 1.0 (`runs/release_1.rst`, commit 1243fd6) took two invocations: the first asked to record and release in
+  one run, which the sign-off command refuses, and `scripts/signoff.sh` now refuses that combination at the start.
 - Hand-off views of each revision in `build/views/rxba/` and `build/views/rxba_eco/` (`make views`): a Liberty timing
   view for each of the slow, typical and fast corners, each written in a session with only that corner loaded, the
   abstract LEF, the netlist, the GDS, each corner's SPEF and each mode's SDC with every value resolved. Each SDC reads
@@ -107,21 +114,38 @@ Closed:
   transition is zero; before commit c63f9d4 they carried the constraints' `sg13g2_buf_4` driver in every arc, which
   made the clock latency 70 ps (`clk`) and 141 ps (`clk_axi`) too late at the slow corner (`runs/views_3.rst`).
   `doc/integration.rst` holds the integration notes.
-- CI (`make ci`) passes on a clean clone of commit 00f813a with an empty home folder, 7 of 7 steps in 13 minutes at
-  8 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz. Later commits change the
-  README only.
+- The abstract (`flow/abstract.py`, `flow/abstract_lef.py`): the stock writer's abstract is opened on each pin's own
+  layer by the layer's minimum spacing out to the die edge (the TopMetal2 straps out to both edges), the clock pins
+  are marked `USE CLOCK`, and every signal pin that reaches a gate or a driver inside carries `ANTENNAGATEAREA` or
+  `ANTENNADIFFAREA` summed from the cell and SRAM abstracts. `scripts/abstract_check.py` reads the block's GDS and
+  stops `make views` on any metal in an opening that is not the pin's own, and on a used metal left unobstructed;
+  `make abstract-test` shows both scripts failing on damaged inputs. The trial integration `trial_1`
+  (`make trial`, `runs/trial_1.rst`) places each revision's abstract in a top of the project's own and routes all
+  382 nets from the die edge with no open net, no router or antenna violation and no wire within spacing of an
+  obstruction, with every strap joined at both ends on TopMetal2; `make trial-bad` shows the criterion failing on the
+  stock abstract and on two damaged ones.
+- CI (`make ci`) passes on a clean clone of commit dc07c54 with an empty home folder, 8 of 8 steps in 18 minutes at
+  4 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's
+  bad-input test. Later commits change records and documents only.
 
 Open:
-- `make signoff` has not run whole in one uninterrupted invocation: release 1.0 took two (see above). Its wall time in
-  one is estimated at 3.4 hours at 7 threads from the two invocations' steps.
 - The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000
   cells; ``signoff_6`` and ``signoff_eco_1`` ran them on the same layouts and passed.
 - Setup margin at 138 MHz is thin: +0.010 ns. At 143 MHz it is +0.057 ns.
-- The timing views carry no OCV and no input driver. Against the block timed with the project's constraints (5%
-  derate, `sg13g2_buf_4` inputs) they read up to 0.355 ns early on the latest clock-to-output and 0.10 ns late on
-  the earliest at the slow corner (`runs/views_3.rst`, `doc/integration.rst`).
-- The abstract LEF covers the whole outline, pins included, with obstructions on every layer the block uses; no
-  top-level router was tried against it (`doc/integration.rst`, Layers).
+- The timing views carry no OCV and no input driver, since `write_timing_model` sets the session's derates aside
+  (a view written with 5%, 50% or no derate is the same file). Against the block timed with the project's
+  constraints they read up to 0.355 ns early at the slow corner; with the integrator's own `sg13g2_buf_4` and 5% OCV
+  the input checks still miss up to 0.349 ns. `doc/integration.rst` (Margins on the timing views) gives the margin
+  to add for each arc class (`runs/views_4.rst`).
+- The abstract gives no partial metal area on its pins, so the level above's antenna check counts only its own
+  wire into the block's gates. The trial integration used OpenROAD's router only, read no timing, and ran the kit's
+  metal and top-metal DRC tables but not LVS on the merged layout (`runs/trial_1.rst`).
+- Weakness: the trial's supply joint is the project's own choice, not one the notes prescribe, and the trial's
+  open-net check has been seen to fail only on unrouted nets, never on a routed net that misses its block pin. The
+  views probe timed the `func` mode only, with an `sg13g2_buf_4` as the level above's driver (`runs/views_4.rst`).
+- OpenROAD's router also routes to release 1.0's stock abstract without a violation: it lands each wire on the
+  covered pin at the block edge. Only the trial's own clearance check, which wants every top wire the layer's
+  spacing away from an obstruction, fails that abstract (`runs/trial_1.rst`).
 - Weakness: timing on global routes, even with the LEF's via resistance and the corner capacitance, read about
   0.37 ns better than the extraction of the same design routed without that repair (`runs/route_5.rst`), so the repair
   rounds after detailed routing still carry most of the closure.
@@ -148,10 +172,13 @@ missing.
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state check and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
-| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times.txt` (about 3.4 hours at 7 threads; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
+| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times.txt` (3 h 42 min at 7 threads in ``release_2``; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
 | `make eco-final`, `make eco-gds` | The 143 MHz timing ECO on the base's final database, into `build/eco/` (7 threads, fixed) |
 | `make views`, `make views-rxba`, `make views-rxba_eco` | The hand-off views of both revisions or of one, into `build/views/REVISION/` (`-j2` writes two at a time) |
+| `make abstract-test` | Shows the abstract writer and its check against the layout failing on damaged inputs |
+| `make trial`, `make trial-rxba`, `make trial-rxba_eco`, `make trial-bad` | The trial integration of each revision's abstract in a top of the project's own, into `build/trial/`; `trial-bad` passes only if the stock abstract and two damaged ones fail (outside CI, under a minute each) |
+| `make views-probe` | Times each revision's timing views beside the block with the input driver and the derates apart, into `build/probe/` |
 | `make views-readback`, `make views-readback-test` | Loads each revision's views as the level above does and writes `readback.txt` beside them; the test shows it failing on damaged views |
 | `make scan-sim`, `make xcheck`, `make clock-report` | The scan shift simulation, the four-state check and the clock report; each has a `-test` target that shows it failing on a bad input |
 | `signoff run signoff/rxba.toml --only bench` | The testbench on the RTL through sign-off |

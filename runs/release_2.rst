@@ -129,5 +129,11 @@ stock abstract, and the new one with an obstruction over ``clk``)::
 
 The third bad abstract of ``trial_1``, which stops the router, came with a later commit and was not run here.
 
-Not run on this build: ``make views-readback`` and ``make views-probe`` (they ran on the same timing views in
-``views_3`` and ``views_4``), ``make ci`` (run separately on a clean clone) and ``make model``.
+The clone was then moved forward to b55e30e, which adds the read-back's move of its figure procedures
+(``scripts/views_figures.tcl``) and records, and changes no input of the layouts or views. There ``make views-readback
+NUM_CORES=4`` read both revisions' views with the new abstract (270 s) and wrote ``readback.txt`` files equal to
+those of ``views_3`` and ``views_4``, and ``make views-readback-test NUM_CORES=4`` passed its 5 bad-input cases
+(92 s).
+
+Not run on this build: ``make views-probe`` (it ran on the same timing views in ``views_4``), ``make ci`` (run
+separately on a clean clone) and ``make model``.

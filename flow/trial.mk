@@ -18,7 +18,7 @@ define trial_steps
 	  > $(3)/route.log 2>&1 || echo "trial: openroad exited with status $$?"; \
 	grep -h '^trial:' $(3)/route.log; \
 	if [ -f $(3)/trial.def ]; then \
-	  klayout -zz -r flow/gds.py -rd top_name=rxba_trial -rd def_file=$(3)/trial.def -rd out_file=$(3)/trial.gds \
+	  klayout -zz -r flow/gds.py -rd top_name=rxba_wrapper -rd def_file=$(3)/trial.def -rd out_file=$(3)/trial.gds \
 	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lef_files="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(1)" \
 	    -rd gds_files="$(2)" > $(3)/gds.log 2>&1; \

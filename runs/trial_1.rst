@@ -26,9 +26,12 @@ trial targets from rebuilding the views first, as they do by default. Results ar
 The top
 -------
 
-``tests/cases/trial_top.v`` holds ``rxba_trial``, with one port for each of the block's 382 signal pins and the
-instance ``u_rxba``. ``tests/cases/trial_top.tcl`` reads the kit's technology and cell LEF and the abstract, and
-then builds the top as follows.
+In this run ``tests/cases/trial_top.v`` held ``rxba_trial``, with one port for each of the block's 382 signal pins
+and the instance ``u_rxba``. That netlist was the views' read-back wrapper under another name, so the trial now links
+``rxba_wrapper`` from ``tests/cases/rxba_wrapper.v`` instead. ``make trial trial-bad`` with the wrapper gave the same
+results for both revisions and the three bad abstracts, and a routed DEF that differs from this run's only in its
+``DESIGN`` line. ``tests/cases/trial_top.tcl`` reads the kit's technology and cell LEF and the abstract, and then
+builds the top as follows.
 
 .. list-table::
    :header-rows: 1

@@ -20,6 +20,20 @@ if ! "$python" scripts/abstract_check.py "$gds" "$lef" > "$work/good.log" 2>&1; 
 fi
 echo "abstract_check_test: the abstract as written passes"
 
+# Check a damaged abstract, which must fail with the given message
+expect_failure() {
+  local name=$1 pattern=$2
+  "$python" scripts/abstract_check.py "$gds" "$work/$name.lef" > "$work/$name.log" 2>&1
+  local status=$?
+  if [ $status -eq 1 ] && grep -q "FAIL.*$pattern" "$work/$name.log"; then
+    echo "abstract_check_test: $name fails as expected: $(grep -m1 FAIL "$work/$name.log")"
+  else
+    cat "$work/$name.log"
+    echo "abstract_check_test: FAIL: $name gave exit status $status"
+    exit 1
+  fi
+}
+
 # Remove the large Metal2 obstructions, which opens most of the block's own Metal2
 awk '/^  OBS/ { obs = 1 } obs && /LAYER/ { metal2 = ($2 == "Metal2") }
   obs && metal2 && $1 == "RECT" && $4 - $2 > 100 { next } { print }' "$lef" > "$work/open_metal2.lef"
@@ -29,25 +43,9 @@ if ((removed < 1)); then
   exit 1
 fi
 echo "abstract_check_test: $removed Metal2 obstructions removed"
-"$python" scripts/abstract_check.py "$gds" "$work/open_metal2.lef" > "$work/open_metal2.log" 2>&1
-status=$?
-if [ $status -eq 1 ] && grep -q 'FAIL' "$work/open_metal2.log"; then
-  echo "abstract_check_test: the opened abstract fails as expected: $(grep -m1 FAIL "$work/open_metal2.log")"
-else
-  cat "$work/open_metal2.log"
-  echo "abstract_check_test: FAIL: the opened abstract gave exit status $status"
-  exit 1
-fi
+expect_failure open_metal2 "in the abstract's openings"
 
 # Leave Metal4 without obstruction
 awk '/^  OBS/ { obs = 1 } obs && /LAYER/ { skip = ($2 == "Metal4") } !(obs && skip)' "$lef" > "$work/no_metal4.lef"
-"$python" scripts/abstract_check.py "$gds" "$work/no_metal4.lef" > "$work/no_metal4.log" 2>&1
-status=$?
-if [ $status -eq 1 ] && grep -q 'FAIL.*Metal4' "$work/no_metal4.log"; then
-  echo "abstract_check_test: the abstract without Metal4 fails as expected: $(grep -m1 FAIL "$work/no_metal4.log")"
-else
-  cat "$work/no_metal4.log"
-  echo "abstract_check_test: FAIL: the abstract without Metal4 gave exit status $status"
-  exit 1
-fi
+expect_failure no_metal4 "Metal4"
 echo "abstract_check_test: PASS"

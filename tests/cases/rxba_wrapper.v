@@ -1,4 +1,4 @@
-// Wrapper of the rxba hard macro for reading back its views
+// Wrapper of the rxba hard macro for the views' read-back and the trial integration
 
 module rxba_wrapper (
   input         clk,

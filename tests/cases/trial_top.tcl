@@ -8,8 +8,9 @@ file mkdir $out_dir
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
 read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 read_lef $abstract
-read_verilog tests/cases/trial_top.v
-link_design rxba_trial
+# Link the wrapper that the views' read-back also uses, one top port a block port
+read_verilog tests/cases/rxba_wrapper.v
+link_design rxba_wrapper
 puts "trial: abstract $abstract"
 
 set tech [ord::get_db_tech]

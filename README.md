@@ -37,7 +37,8 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 The figures in the table are those of release 1.1, commit ad5a4ee: ``release_2`` rebuilt both layouts from a clean
 clone, and they are the same files as those of release 1.0 (``release_1``, commit 1243fd6) and of the runs below
-(`runs/release_2.rst`). Later commits add records and documents only.
+(`runs/release_2.rst`). Later commits add records, documents, the views probe and changes to the read-back, trial
+and test scripts, none of them an input of a layout or a view.
 The base revision's layout was first built by the committed flow at commit 3d0ba15 on the RTL of commit dab1f50:
 ``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
 (`runs/eco_1.rst`), and ``signoff_5`` and ``signoff_6`` its full sign-off runs (`runs/signoff_5.rst`,

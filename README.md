@@ -125,9 +125,9 @@ Closed:
   382 nets from the die edge with no open net, no router or antenna violation and no wire within spacing of an
   obstruction, with every strap joined at both ends on TopMetal2; `make trial-bad` shows the criterion failing on the
   stock abstract and on two damaged ones.
-- CI (`make ci`) passes on a clean clone of commit dc07c54 with an empty home folder, 8 of 8 steps in 18 minutes at
-  4 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's
-  bad-input test. Later commits change records and documents only.
+- CI (`make ci`) passes on a clean clone of commit e5816ad with an empty home folder, 8 of 8 steps in 15 minutes at
+  8 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's
+  bad-input test. Later commits change the README only.
 
 Open:
 - The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000

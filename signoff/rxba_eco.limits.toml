@@ -86,3 +86,12 @@ max = 4
 [[goal]]
 figure = "die_area_um2"
 max = 3260130
+
+# Area and power recovery for release 2.0: release 1.1 measured 791,608 um2 of standard cells and 38.39 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 745000
+
+[[goal]]
+figure = "power_mw"
+max = 36.1

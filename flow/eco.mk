@@ -2,7 +2,7 @@
 # The ECO starts from the base revision's final database, which the base flow rebuilds unchanged, and writes its own
 # folder. Its rounds run at a fixed thread count, so that they repeat exactly.
 
-ECO_DIR     := build/eco
+ECO_DIR     := build/eco$(BUILD_SUFFIX)
 ECO_THREADS := 7
 ECO_PERIOD  := 6.993
 

@@ -1,7 +1,7 @@
 # Final database of the rxba block
 source flow/setup.tcl
 
-load_design eco
+load_design $::env(FINAL_INPUT)
 global_connect
 check_placement -verbose
 write_db $flow_dir/final.odb

@@ -1,6 +1,19 @@
 # Implementation flow of the rxba block
 
+# Flow revision: 1 builds release 1.1's layout, 2 the recovered layout with shared ties, the matched clock tree and
+# post-route recovery
+FLOW_REV      ?= 1
+ifeq ($(FLOW_REV),2)
+BUILD_SUFFIX  := 2
+FLOW_DIR      ?= build/flow2
+CTS_SCRIPT    := flow/clock_tree.tcl
+FINAL_INPUT   := recover
+else
+BUILD_SUFFIX  :=
 FLOW_DIR      ?= build/flow
+CTS_SCRIPT    := flow/cts.tcl
+FINAL_INPUT   := eco
+endif
 DESIGN_JSON   ?= design.json
 DESIGN_TOP    ?= rxba
 NUM_CORES     ?= 8
@@ -25,14 +38,14 @@ MAX_ROUTING_LAYER := Metal5
 
 FUNC_SDC := constraints/rxba_func.sdc constraints/rxba_ports.sdc
 
-export FLOW_DIR DESIGN_JSON DESIGN_TOP NUM_CORES CLK_PERIOD CACHE_ENTRIES PLATFORM_DIR SRAM_DIR MACROS \
+export FLOW_REV FINAL_INPUT FLOW_DIR DESIGN_JSON DESIGN_TOP NUM_CORES CLK_PERIOD CACHE_ENTRIES PLATFORM_DIR SRAM_DIR MACROS \
   SLOW_LIB FAST_LIB TYP_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYP_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAMP    := python3 flow/stamp.py
 RUN      = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports;
 
-.PHONY: ci-flow synth floorplan place cts route repair eco final place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
+.PHONY: ci-flow synth floorplan place cts route repair eco recover final place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
   signoff-early flow-clean FORCE
 FORCE:
 
@@ -43,6 +56,7 @@ cts: $(FLOW_DIR)/cts.odb
 route: $(FLOW_DIR)/route.odb
 repair: $(FLOW_DIR)/repair.odb
 eco: $(FLOW_DIR)/eco.odb
+recover: $(FLOW_DIR)/recover.odb
 final: $(FLOW_DIR)/final.gds
 
 # Stage stamps hold a hash of each stage's own inputs, so a fresh checkout redoes nothing that did not change
@@ -57,7 +71,7 @@ $(FLOW_DIR)/floorplan.key: FORCE
 
 $(FLOW_DIR)/cts.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/clock_lib.tcl flow/cts.tcl $(FUNC_SDC)
+	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/clock_lib.tcl $(CTS_SCRIPT) $(FUNC_SDC)
 
 $(FLOW_DIR)/route.key: FORCE
 	@mkdir -p $(FLOW_DIR)
@@ -76,11 +90,12 @@ $(FLOW_DIR)/eco.key: FORCE
 
 $(FLOW_DIR)/final.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/final.tcl flow/gds.py
+	@$(STAMP) $@ flow/setup.tcl flow/final.tcl flow/gds.py $(if $(filter 2,$(FLOW_REV)),FINAL_INPUT=recover)
 
 $(FLOW_DIR)/place.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/fences.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC)
+	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/fences.tcl flow/pins.tcl flow/scan.tcl flow/place.tcl $(FUNC_SDC) \
+	  $(if $(filter 2,$(FLOW_REV)),flow/ties.tcl FLOW_REV=2)
 
 # Synthesis
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.key
@@ -110,7 +125,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key $(FLOW_DIR)/place.odb
 	@echo "flow: cts"
 	@rm -f $@
-	@$(RUN) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/cts.log | grep -E '^(flow|\[ERROR|Error|worst)'
+	@$(RUN) $(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(FLOW_DIR)/logs/cts.log | grep -E '^(flow|\[ERROR|Error|worst)'
 
 # Fill, global and detailed routing
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.key $(FLOW_DIR)/cts.odb
@@ -131,7 +146,21 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key $(FLOW_DIR)/repair.odb
 	@rm -f $@
 	@$(RUN) bash flow/eco.sh 2>&1 | tee $(FLOW_DIR)/logs/eco.log | grep -E '^(flow|\[ERROR|Error|worst)'
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/recover.key: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(STAMP) $@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/recover.tcl \
+	  flow/recover.sh $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  RECOVER_SETUP_FLOOR=$(RECOVER_SETUP_FLOOR)
+
+# Area and power recovery on the routed database, above a floor of setup slack
+RECOVER_SETUP_FLOOR ?= 0.0097
+export RECOVER_SETUP_FLOOR
+$(FLOW_DIR)/recover.odb: $(FLOW_DIR)/recover.key $(FLOW_DIR)/eco.odb
+	@echo "flow: recover"
+	@rm -f $@
+	@$(RUN) bash flow/recover.sh 2>&1 | tee $(FLOW_DIR)/logs/recover.log | grep -E '^(flow|\[ERROR|Error|worst)'
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/$(FINAL_INPUT).odb
 	@echo "flow: final"
 	@rm -f $@
 	@$(RUN) $(OPENROAD) flow/final.tcl > $(FLOW_DIR)/logs/final.log 2>&1

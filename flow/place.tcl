@@ -30,6 +30,13 @@ write_db $flow_dir/global_place.odb
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# Share the tie cells between nearby loads
+# The floorplan gives every load its own tie, so the loads are placed first and then gathered by location.
+if {[info exists ::env(FLOW_REV)] && $::env(FLOW_REV) == 2} {
+  step "tie sharing"
+  source flow/ties.tcl
+}
+
 step "port buffers"
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4

@@ -1,17 +1,17 @@
 # Hand-off views of the rxba block
 
-VIEWS_ROOT := build/views
+VIEWS_ROOT := build/views$(BUILD_SUFFIX)
 REVISIONS  := rxba rxba_eco
 REVISION   ?= rxba
 
 # Final layout and core clock period of each revision
 # The eco stage writes the ECO revision's layout together with its extraction.
 layout_rxba     := $(FLOW_DIR)
-layout_rxba_eco := build/eco
+layout_rxba_eco := $(ECO_DIR)
 period_rxba     := 7.246
 period_rxba_eco := 6.993
 inputs_rxba     := $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_fast.spef
-inputs_rxba_eco := build/eco/final.gds
+inputs_rxba_eco := $(ECO_DIR)/final.gds
 
 ifeq ($(filter $(REVISION),$(REVISIONS)),)
 $(error REVISION is $(REVISION), where one of $(REVISIONS) was expected)

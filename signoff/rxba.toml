@@ -4,10 +4,14 @@ design = "design.json"
 # clk_axi is clk divided by 2 outside the block, and in the test modes both pins carry one test clock
 related_clocks = [["clk", "clk_axi"]]
 
+# Build folders: flow and eco for release 1.1's flow, flow2 and eco2 for flow revision 2 (-D flow=flow2 -D eco=eco2)
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "build/$flow/synth.v"
+odb = "build/$flow/final.odb"
+gds = "build/$flow/final.gds"
 
 # Functional mode at the base revision's period
 [[mode]]

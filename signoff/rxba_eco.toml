@@ -5,17 +5,22 @@ design = "design_eco.json"
 related_clocks = [["clk", "clk_axi"]]
 
 # The base revision's netlist and the ECO's layout
+# Build folders: flow and eco for release 1.1's flow, flow2 and eco2 for flow revision 2 (-D flow=flow2 -D eco=eco2)
+[vars]
+flow = "flow"
+eco = "eco"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/eco/final.odb"
-gds = "build/eco/final.gds"
+synth = "build/$flow/synth.v"
+odb = "build/$eco/final.odb"
+gds = "build/$eco/final.gds"
 
 # What the ECO keeps from the base revision's final database
 # The specification freezes the RTL, floorplan, pins, macros and clock tree, and lets the ECO resize, buffer and move
 # other cells. logic allows only sizes, buffers, inverter pairs, clones and like-pin swaps. ports, pins, pin_order and
 # outline hold the floorplan and pin map. clock_tree holds the tree's cells, places and sinks.
 [frozen]
-start = "build/eco/base.odb"
+start = "build/$eco/base.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the 143 MHz revision is a timing ECO on the signed-off base: RTL, floorplan, pins, macros and clock tree stay as built"
 

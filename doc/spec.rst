@@ -602,6 +602,57 @@ the slow corner and 0.05 ns earlier at the fast one, so the clock stage aims it 
 estimate, which centres the two corners. ``scripts/clock_report.sh`` measures the lead, the balance and
 the latency and skew of the port registers at the slow, typical and fast corners.
 
+Clock trees of flow revision 2
+------------------------------
+
+Flow revision 2 (``FLOW_REV=2``) drops the spines, taps and balancing chains of release 1.1 and lets the tree
+builder match the branches by construction. A ``sg13g2_buf_16`` beside the ``clk`` pin drives the roots. The builder
+then makes one H-tree over the free registers and one over the 32 clock gates, with the trees behind the gates built
+first. Leaves are ``sg13g2_buf_4`` over clusters of at most 8 registers within 60 um (about 20 to 40 fF each), and
+branches are ``sg13g2_buf_8`` or ``sg13g2_buf_16`` as the builder's wire characterization picks them, with a buffer at
+least every 300 um. Level balancing gives every path from the pin the same number of stages, which puts five
+``sg13g2_buf_16`` at the root of the free registers' tree and two to four at the gates' tree, since a gate and its
+tree are deeper than the free registers' leaves. These are the builder's own; no chain is added to balance a group.
+
+The insertion delay follows from the stages. In the clock stage's estimate at the slow corner a stage of the tree
+takes 0.11 to 0.29 ns, and the free registers sit behind 15 of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16
+
+   * - Stages to a free register of mean latency
+     - Stages
+     - ns
+   * - Pin buffer
+     - 1
+     - 0.15
+   * - Level-balancing buffers
+     - 5
+     - 0.62
+   * - Root and H-tree branches
+     - 8
+     - 1.41
+   * - Leaf
+     - 1
+     - 0.19
+   * - Total
+     - 15
+     - 2.38
+
+A gated register sits behind the pin buffer, the gates' tree (three to seven stages with its balancing buffers, and a
+repeater that repair puts on the 300 um from the pin to its root), the gate (0.31 ns) and two or three stages below
+it. The 5,157 ``clk`` registers then range from 1.93 to 2.80 ns around a mean of 2.35 ns, against 3.17 ns for
+release 1.1's balanced groups. On global routes the mean rose to 2.77 ns (``runs/cts_4.rst``).
+
+The SRAM clock pins keep release 1.1's branch: one driver in the passage beside each channel, which hangs on the
+ungated tree net near it whose arrival gives the lead, and one buffer beside each pin. The driver's net is chosen
+again until it no longer moves, since the delay from the driver to its pins depends on the net it hangs on, and the
+driver is then sized to the mean lead of its pins. The estimate aims at 0.55 ns, since the repair stage can delay an
+early pin on the extraction but not advance a late one. ``clk_axi`` gets its own H-tree, and the only chain of the
+network delays its root to the mean register latency of ``clk``. It aims 0.20 ns behind ``clk`` in the estimate,
+since on global routes it came out 0.26 ns earlier against ``clk`` than there.
+
 RTL freeze
 ----------
 

@@ -359,3 +359,26 @@ Release
      - +0.009663 (7.246 ns), +0.056767 (6.993 ns)
      - +0.035728, +0.039929
      - ``release_2.rst``
+
+Area and power recovery
+-----------------------
+
+Runs toward release 2.0 (flow revision 2, ``FLOW_REV=2``). Figures of the clock runs are on global routes before
+repair, at the slow corner, over the 5,157 ``clk`` registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What
+     - Record
+   * - power_1
+     - release 1.1's two layouts sorted by cell class with the sign-off's power by instance: the free-running clock
+       tree draws 14.3 of 37.0 mW, 7,095 ties take 51,493 um2
+     - ``power_1.rst``
+   * - cts_4 (c1 to c5)
+     - the tree builder's H-tree over both clocks without balancing chains: 37,115 um2 of clock buffers against
+       68,671, mean latency 2.774 ns against 3.242, WNS -1.708 against -1.574 and hold -0.306 against -0.178 ns
+       (c5 against release 1.1's clock stage)
+     - ``cts_4.rst``

@@ -11,6 +11,13 @@ if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
   echo "signoff: RECORD=1 and RELEASE=1 cannot go together: record in one run, release in another"
   exit 2
 fi
+# Flow revision: 1 is release 1.1's flow, 2 the recovered one, each in its own build folders
+export FLOW_REV=${FLOW_REV:-1}
+suffix=""
+if [ "$FLOW_REV" = 2 ]; then suffix=2; fi
+flow=build/flow$suffix
+eco=build/eco$suffix
+out=build/signoff$suffix
 passed=0
 failed=0
 names=()
@@ -42,11 +49,13 @@ command_run() {
   local extra=()
   if [ "${RECORD:-0}" = 1 ]; then extra+=(--record); fi
   if [ "${RELEASE:-0}" = 1 ]; then extra+=(--release); fi
-  mkdir -p build/signoff
-  signoff run "signoff/$config.toml" -j "$threads" --out "build/signoff/$config" "${extra[@]}" \
-    > "build/signoff/$config.log" 2>&1
+  mkdir -p "$out"
+  local folders=(-D "flow=flow$suffix")
+  if [ "$config" = rxba_eco ]; then folders+=(-D "eco=eco$suffix"); fi
+  signoff run "signoff/$config.toml" "${folders[@]}" -j "$threads" --out "$out/$config" "${extra[@]}" \
+    > "$out/$config.log" 2>&1
   local status=$?
-  tail -n 3 "build/signoff/$config.log"
+  tail -n 3 "$out/$config.log"
   return $status
 }
 
@@ -92,11 +101,11 @@ declare -A pids
 step layout make --no-print-directory final NUM_CORES="$THREADS"
 
 # The base's sign-off runs beside the ECO rounds, and the ECO revision's sign-off beside the views and the
-# own checks; at most two runs of THREADS threads at a time. The base's sign-off reads build/flow, which the
+# own checks; at most two runs of THREADS threads at a time. The base's sign-off reads the flow folder, which the
 # base views write to, so the views wait for it.
 background rxba-command command_run rxba "$THREADS"
 step eco-layout make --no-print-directory eco-gds
-if [ -f build/eco/final.gds ]; then
+if [ -f "$eco/final.gds" ]; then
   background rxba_eco-command command_run rxba_eco "$THREADS"
 fi
 collect rxba-command
@@ -106,18 +115,18 @@ step views make --no-print-directory views NUM_CORES="$THREADS"
 step abstract-bad-input make --no-print-directory abstract-test
 
 # Own checks of the base
-step scan-shift make --no-print-directory scan-sim NETLIST=build/flow/final.v
-step scan-shift-bad-input make --no-print-directory scan-sim-test NETLIST=build/flow/final.v
+step scan-shift make --no-print-directory scan-sim NETLIST="$flow/final.v"
+step scan-shift-bad-input make --no-print-directory scan-sim-test NETLIST="$flow/final.v"
 step four-state make --no-print-directory xcheck
 step floorplan make --no-print-directory check-floorplan
-step clocks make --no-print-directory clock-report CLOCK_DB=build/flow/final.odb \
-  CLOCK_SPEF_DIR=build/signoff/rxba/parasitics CLOCK_WORK=build/clock_report
+step clocks make --no-print-directory clock-report CLOCK_DB="$flow/final.odb" \
+  CLOCK_SPEF_DIR="$out/rxba/parasitics" CLOCK_WORK="build/clock_report$suffix"
 
 # Own checks of the ECO revision
-step eco-scan-shift make --no-print-directory scan-sim NETLIST=build/eco/final.v
-step eco-floorplan make --no-print-directory check-floorplan CHECK_ODB=build/eco/final.odb
-step eco-touch python3 scripts/eco_touch.py build/eco/base.cells build/eco/final.cells
-step eco-touch-bad-input scripts/eco_touch_test.sh
+step eco-scan-shift make --no-print-directory scan-sim NETLIST="$eco/final.v"
+step eco-floorplan make --no-print-directory check-floorplan CHECK_ODB="$eco/final.odb"
+step eco-touch python3 scripts/eco_touch.py "$eco/base.cells" "$eco/final.cells"
+step eco-touch-bad-input scripts/eco_touch_test.sh "$eco/base.cells"
 if [ -n "${pids[rxba_eco-command]:-}" ]; then
   collect rxba_eco-command
 else
@@ -126,15 +135,15 @@ else
   echo "signoff: rxba_eco-command not started: no ECO layout"
   times+=("rxba_eco-command 0 FAILED")
 fi
-step eco-clocks make --no-print-directory clock-report CLOCK_DB=build/eco/final.odb \
-  CLOCK_SPEF_DIR=build/signoff/rxba_eco/parasitics CLOCK_WORK=build/clock_report_eco
+step eco-clocks make --no-print-directory clock-report CLOCK_DB="$eco/final.odb" \
+  CLOCK_SPEF_DIR="$out/rxba_eco/parasitics" CLOCK_WORK="build/clock_report_eco$suffix"
 
 # Wall time by step
 {
   echo "step seconds result"
   printf '%s\n' "${times[@]}"
   echo "total $((SECONDS - start_all))"
-} | tee build/signoff_times.txt
+} | tee "build/signoff_times$suffix.txt"
 
 if ((failed)); then
   echo "signoff: failed steps: ${names[*]}"

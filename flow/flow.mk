@@ -90,7 +90,7 @@ $(FLOW_DIR)/eco.key: FORCE
 
 $(FLOW_DIR)/final.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/final.tcl flow/gds.py $(if $(filter 2,$(FLOW_REV)),FINAL_INPUT=recover)
+	@$(STAMP) $@ flow/setup.tcl flow/final.tcl flow/gds.py $(if $(filter 2,$(FLOW_REV)),FINAL_INPUT=$(FINAL_INPUT))
 
 $(FLOW_DIR)/place.key: FORCE
 	@mkdir -p $(FLOW_DIR)

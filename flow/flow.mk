@@ -7,7 +7,7 @@ ifeq ($(FLOW_REV),2)
 BUILD_SUFFIX  := 2
 FLOW_DIR      ?= build/flow2
 CTS_SCRIPT    := flow/clock_tree.tcl
-FINAL_INPUT   := recover
+FINAL_INPUT   ?= eco
 else
 BUILD_SUFFIX  :=
 FLOW_DIR      ?= build/flow

@@ -35,7 +35,10 @@ clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_b
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -balance_levels -obstruction_aware -distance_between_buffers 300 \
   -dont_use_dummy_load
-repair_clock_nets -max_wire_length 800
+# Repeat clock wires longer than 500 um
+# At 800 um one branch of a gated tree drove four registers 650 um away, whose pins reached 158.6 ps of slew at the
+# typical corner against sign-off's 150 ps (runs/route_6.rst).
+repair_clock_nets -max_wire_length 500
 step "[split_clock_fanout $block 8] clock buffers split to a fanout of 8"
 
 # Drive the core tree's roots from one buffer beside the clk pin

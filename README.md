@@ -24,6 +24,21 @@ repairs the rest with the clock tree, registers and SRAMs held. It touches 186 o
 (0.39%) and adds 1,939.6 um2 (0.25%), and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``,
 `runs/rxba_eco_2.rst`; ``release_2``). The project's own checks pass on both layouts.
 
+**Release 2.0 in work: area and power recovery** (flow revision 2, `FLOW_REV=2`, kept out of the default `make
+signoff` until both revisions end with nothing failing). The default flow still builds release 1.1's layouts, and
+release 1.1 is rebuilt from its commit: `git checkout ad5a4ee && THREADS=7 make signoff`. Flow revision 2 shares
+each tie cell among up to 8 loads within 40 um (1,362 ties in place of 7,095) and lets the tree builder match the
+clock branches by construction, with `sg13g2_buf_4` leaves and no balancing chain but the `clk_axi` root's
+(`doc/spec.rst`, Clock trees of flow revision 2). Its base layout ``flow2`` (flow of commit 57362f2,
+`runs/route_6.rst`) meets both locked goals of the 138 MHz revision, 719,342 um2 of standard cells (goal 735,000;
+release 1.1 789,669) and 28.31 mW (goal 34.8; release 1.1 37.04), with setup +0.0044 ns and hold +0.041 ns, and its
+port registers sit 2.15 to 2.26 ns behind the clock pin at the slow corner (release 1.1: 2.73 to 2.91). It is not
+signed off: four clock pins reach 158.6 ps of slew at the typical corner against 150, and its sign-off run also
+flags the record of release 1.1's figures and the two goal rows it no longer needs. Its 143 MHz revision ``eco2``
+meets 6.993 ns on the ECO stage's extraction, touching 0.58% of the cells. Power and area by cell class of
+release 1.1 are in `runs/power_1.rst`, and the recovery stage after routing, which has not yet kept a round, in
+`runs/recover_1.rst`.
+
 ## RTL freeze
 
 The RTL is frozen at commit 83ad33c, with this outline: die 2,551.7 by 1,277.6 um, core 2,531.5 by 1,255.0 um
@@ -129,6 +144,25 @@ Closed:
   8 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's
   bad-input test. Later commits change the README only.
 
+Open (release 2.0, flow revision 2):
+- The locked area and power goals stand in `signoff/pending` with release 1.1's figures, since the default flow
+  builds release 1.1's layouts. Flow revision 2's base meets both (`runs/route_6.rst`); its 143 MHz revision's
+  sign-off figures are not recorded yet.
+- Flow revision 2's base fails sign-off's clock slew check on four pins (158.6 ps at typical, limit 150), which a
+  buffer of a gated tree drives from 650 um away. The clock stage now repeats clock wires every 500 um in place of
+  800, which took the worst clock-pin slew of its estimate from 0.236 to 0.119 ns at the slow corner and the mean
+  latency from 2.346 to 2.393 ns on the same placement. No full build has run with that change, so ``flow2`` is the
+  flow of commit 57362f2.
+- Setup at 138 MHz in flow revision 2 ends at +0.0044 ns, below release 1.1's +0.0097 ns, which the job does not
+  allow. Four SRAM leads are 0.383 to 0.392 ns against the clock report's 0.40 ns floor.
+- The port registers' insertion delay is 2.207 to 2.263 ns on the MPDU, bitmap and AXI ports against the 2.2 ns aim.
+  The tree builder's five level-balancing buffers at the root of the free registers' tree (about 0.62 ns) stand;
+  no tree without them has been built (`runs/cts_4.rst`).
+- The recovery stage after routing (`flow/recover.sh`) saved 15,000 to 21,000 um2 on release 1.1's base but fell
+  below the setup floor in both rounds, which were dropped (`runs/recover_1.rst`). Flow revision 2 does not use it.
+- Not yet done for release 2.0: the views, abstract, trial integration, views probe and integration notes of the
+  recovered layouts, `runs/signoff.csv` renewed with `--record`, and the release run.
+
 Open:
 - The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000
   cells; ``signoff_6`` and ``signoff_eco_1`` ran them on the same layouts and passed.
@@ -175,6 +209,7 @@ missing.
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
 | `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times.txt` (3 h 42 min at 7 threads in ``release_2``; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
+| `FLOW_REV=2 make ...` | Any target with flow revision 2, into `build/flow2/`, `build/eco2/` and `build/signoff2/`; `make recover` runs the recovery stage on `build/flow2/eco.odb` |
 | `make eco-final`, `make eco-gds` | The 143 MHz timing ECO on the base's final database, into `build/eco/` (7 threads, fixed) |
 | `make views`, `make views-rxba`, `make views-rxba_eco` | The hand-off views of both revisions or of one, into `build/views/REVISION/` (`-j2` writes two at a time) |
 | `make abstract-test` | Shows the abstract writer and its check against the layout failing on damaged inputs |

@@ -382,3 +382,12 @@ repair, at the slow corner, over the 5,157 ``clk`` registers.
        68,671, mean latency 2.774 ns against 3.242, WNS -1.708 against -1.574 and hold -0.306 against -0.178 ns
        (c5 against release 1.1's clock stage)
      - ``cts_4.rst``
+   * - recover_1
+     - the recovery stage after routing on release 1.1's base: 14,889 to 21,035 um2 saved, setup -0.083 and
+       -0.124 ns on the extraction against a floor of +0.0097 ns, so no round kept
+     - ``recover_1.rst``
+   * - route_6 (flow2, flow2a)
+     - flow revision 2 through sign-off: with the new clock stage 719,342 um2, 28.31 mW, setup +0.0044, hold
+       +0.0407 ns, clock slew 158.6 ps on four pins (FAIL); with release 1.1's clock stage 747,164 um2, 36.97 mW,
+       +0.0806 and +0.0412 ns
+     - ``route_6.rst``

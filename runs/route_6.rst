@@ -130,7 +130,12 @@ The clock report on ``flow2`` with the sign-off extraction puts the port registe
 the 0.40 ns floor: the bitmap words 2 and 3 of both ways at 0.383 to 0.392 ns.
 
 The 143 MHz revision ``eco2``: the ECO stage met 6.993 ns in its second round (setup +0.088 ns, hold +0.040 ns on
-its extraction), touching 241 of the base's standard cells (0.58%) and adding 2,830.5 um2 (0.39%).
+its extraction), touching 241 of the base's standard cells (0.58%) and adding 2,830.5 um2 (0.39%), as
+``scripts/eco_touch.py`` counts them. Its sign-off run (``-D flow=flow2 -D eco=eco2``) reads 722,173 um2 (goal
+745,000; release 1.1 791,608), 29.34 mW (goal 36.1; release 1.1 38.39), setup +0.0882 ns and hold +0.0404 ns, and
+passes the frozen check. It fails on the same four clock pins (158.7 ps), on the record and on the two goal rows it
+no longer needs. Its touch and area goals pass, but ``signoff/rxba_eco.toml`` writes them against release 1.1's
+base (47,292 cells, 789,668.6 um2), so their figures (0.72% and -8.55%) do not describe this ECO.
 
 Misses
 ------

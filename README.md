@@ -35,7 +35,8 @@ release 1.1 789,669) and 28.31 mW (goal 34.8; release 1.1 37.04), with setup +0.
 port registers sit 2.15 to 2.26 ns behind the clock pin at the slow corner (release 1.1: 2.73 to 2.91). It is not
 signed off: four clock pins reach 158.6 ps of slew at the typical corner against 150, and its sign-off run also
 flags the record of release 1.1's figures and the two goal rows it no longer needs. Its 143 MHz revision ``eco2``
-meets 6.993 ns on the ECO stage's extraction, touching 0.58% of the cells. Power and area by cell class of
+meets both of its goals too, 722,173 um2 (goal 745,000) and 29.34 mW (goal 36.1), with setup +0.088 ns, and
+touches 0.58% of the cells; it fails on the same four clock pins. Power and area by cell class of
 release 1.1 are in `runs/power_1.rst`, and the recovery stage after routing, which has not yet kept a round, in
 `runs/recover_1.rst`.
 
@@ -140,14 +141,16 @@ Closed:
   382 nets from the die edge with no open net, no router or antenna violation and no wire within spacing of an
   obstruction, with every strap joined at both ends on TopMetal2; `make trial-bad` shows the criterion failing on the
   stock abstract and on two damaged ones.
-- CI (`make ci`) passes on a clean clone of commit e5816ad with an empty home folder, 8 of 8 steps in 15 minutes at
-  8 threads, among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's
-  bad-input test. Later commits change the README only.
+- CI (`make ci`) passes on a clean clone of commit 1686b0d with an empty home folder, 8 of 8 steps at 6 threads,
+  among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's bad-input
+  test. Later commits change the README, the run records and the pending rows' reasons only.
 
 Open (release 2.0, flow revision 2):
 - The locked area and power goals stand in `signoff/pending` with release 1.1's figures, since the default flow
-  builds release 1.1's layouts. Flow revision 2's base meets both (`runs/route_6.rst`); its 143 MHz revision's
-  sign-off figures are not recorded yet.
+  builds release 1.1's layouts. Both revisions of flow revision 2 meet them (`runs/route_6.rst`).
+- The ECO configuration's touch and area goals are written against release 1.1's base (47,292 cells,
+  789,668.6 um2), so on flow revision 2 they pass with figures that do not describe its ECO; `scripts/eco_touch.py`
+  counts 0.58% and 0.39% against its own base.
 - Flow revision 2's base fails sign-off's clock slew check on four pins (158.6 ps at typical, limit 150), which a
   buffer of a gated tree drives from 650 um away. The clock stage now repeats clock wires every 500 um in place of
   800, which took the worst clock-pin slew of its estimate from 0.236 to 0.119 ns at the slow corner and the mean

@@ -156,8 +156,8 @@ Open (release 2.0, flow revision 2):
   800, which took the worst clock-pin slew of its estimate from 0.236 to 0.119 ns at the slow corner and the mean
   latency from 2.346 to 2.393 ns on the same placement. No full build has run with that change, so ``flow2`` is the
   flow of commit 57362f2.
-- Setup at 138 MHz in flow revision 2 ends at +0.0044 ns, below release 1.1's +0.0097 ns, which the job does not
-  allow. Four SRAM leads are 0.383 to 0.392 ns against the clock report's 0.40 ns floor.
+- Setup at 138 MHz in flow revision 2 ends at +0.0044 ns, below release 1.1's +0.0097 ns, the least
+  that release 2.0 may end with. Four SRAM leads are 0.383 to 0.392 ns against the clock report's 0.40 ns floor.
 - The port registers' insertion delay is 2.207 to 2.263 ns on the MPDU, bitmap and AXI ports against the 2.2 ns aim.
   The tree builder's five level-balancing buffers at the root of the free registers' tree (about 0.62 ns) stand;
   no tree without them has been built (`runs/cts_4.rst`).

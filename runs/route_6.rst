@@ -137,6 +137,10 @@ passes the frozen check. It fails on the same four clock pins (158.7 ps), on the
 no longer needs. Its touch and area goals pass, but ``signoff/rxba_eco.toml`` writes them against release 1.1's
 base (47,292 cells, 789,668.6 um2), so their figures (0.72% and -8.55%) do not describe this ECO.
 
+The project's own checks on ``flow2``: the scan shift simulation of ``build/flow2/final.v`` passes (8 chains, 3,044
+shift cycles), the four-state check of the RTL passes, the floorplan check passes with 0 failures, and the clock
+report passes 11 of its 15 checks (``runs/route_6/clock_report.txt``).
+
 Misses
 ------
 

@@ -82,9 +82,10 @@ step "SRAM clock lead"
 # Feed the SRAM clock pins through one driver in the passage beside each channel and one buffer beside each pin, since
 # the channels between the bitmap macros hold no ungated register whose tree could feed them. Each channel's driver
 # then hangs on the ungated tree net near it whose arrival gives the lead.
-# The target is 0.05 ns over the designed 0.50 ns, since the repair stage can delay an early pin on the extraction but
-# not advance a late one.
-set lead_target 0.55
+# The target is 0.15 ns over the designed 0.50 ns. The repair stage can delay an early pin on the extraction but not
+# advance a late one, and the extraction reads the register tree earlier than this estimate does while the SRAM
+# branch keeps its delay: at a target of 0.55 the routed leads came out 0.38 to 0.47 ns (route_6).
+set lead_target 0.65
 set passage_center [expr {$core_x + $passage_x}]
 set channel_y [dict create \
   c [expr {$core_y + ([lindex $row_y 4] + $macro_height + [lindex $row_y 5]) / 2.0}] \

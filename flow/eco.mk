@@ -5,6 +5,8 @@
 ECO_DIR     := build/eco$(BUILD_SUFFIX)
 ECO_THREADS := 7
 ECO_PERIOD  := 6.993
+# Flow revision 2 takes its ECO rounds on to setup slack over release 1.1's +0.057 ns at this period
+ECO_REV_FLOOR := $(if $(filter 2,$(FLOW_REV)),0.062,0)
 
 .PHONY: eco-final eco-gds
 eco-final: $(ECO_DIR)/final.odb
@@ -14,7 +16,7 @@ $(ECO_DIR)/eco.key: FORCE
 	@mkdir -p $(ECO_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/cell_table.tcl \
 	  flow/rxba_eco_lib.tcl flow/rxba_eco.tcl flow/rxba_eco.sh scripts/eco_touch.py $(FUNC_SDC) ECO_PERIOD=$(ECO_PERIOD) \
-	  ECO_THREADS=$(ECO_THREADS) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	  ECO_THREADS=$(ECO_THREADS) ECO_REV_FLOOR=$(ECO_REV_FLOOR) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 # Frozen base
 $(ECO_DIR)/base.odb: $(FLOW_DIR)/final.odb
@@ -39,7 +41,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.key $(ECO_DIR)/base.slack
 	@echo "flow: eco revision at $(ECO_PERIOD) ns"
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
 	@rm -f $@
-	@$(RUN) FLOW_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_THREADS) bash flow/rxba_eco.sh 2>&1 \
+	@$(RUN) FLOW_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_THREADS) ECO_SETUP_FLOOR=$(ECO_REV_FLOOR) bash flow/rxba_eco.sh 2>&1 \
 	  | tee $(ECO_DIR)/logs/rxba_eco.log | grep -E '^(flow|eco_touch|\[ERROR|Error)'
 	@$(RUN) FLOW_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit flow/final.tcl > $(ECO_DIR)/logs/final.log 2>&1
 

@@ -8,11 +8,16 @@ BUILD_SUFFIX  := 2
 FLOW_DIR      ?= build/flow2
 CTS_SCRIPT    := flow/clock_tree.tcl
 FINAL_INPUT   ?= eco
+# The base's timing ECO goes on to setup slack over release 1.1's +0.0097 ns, with 5 ps for the sign-off's reading
+BASE_ECO_FLOOR  := 0.015
+BASE_ECO_ROUNDS := 3
 else
 BUILD_SUFFIX  :=
 FLOW_DIR      ?= build/flow
 CTS_SCRIPT    := flow/cts.tcl
 FINAL_INPUT   := eco
+BASE_ECO_FLOOR  := 0
+BASE_ECO_ROUNDS := 2
 endif
 DESIGN_JSON   ?= design.json
 DESIGN_TOP    ?= rxba
@@ -38,7 +43,7 @@ MAX_ROUTING_LAYER := Metal5
 
 FUNC_SDC := constraints/rxba_func.sdc constraints/rxba_ports.sdc
 
-export FLOW_REV FINAL_INPUT FLOW_DIR DESIGN_JSON DESIGN_TOP NUM_CORES CLK_PERIOD CACHE_ENTRIES PLATFORM_DIR SRAM_DIR MACROS \
+export FLOW_REV FINAL_INPUT BASE_ECO_FLOOR BASE_ECO_ROUNDS FLOW_DIR DESIGN_JSON DESIGN_TOP NUM_CORES CLK_PERIOD CACHE_ENTRIES PLATFORM_DIR SRAM_DIR MACROS \
   SLOW_LIB FAST_LIB TYP_LIB MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYP_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
@@ -71,7 +76,8 @@ $(FLOW_DIR)/floorplan.key: FORCE
 
 $(FLOW_DIR)/cts.key: FORCE
 	@mkdir -p $(FLOW_DIR)
-	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/clock_lib.tcl $(CTS_SCRIPT) $(FUNC_SDC)
+	@$(STAMP) $@ flow/setup.tcl flow/outline.tcl flow/clock_lib.tcl $(CTS_SCRIPT) $(FUNC_SDC) \
+	  $(if $(filter 2,$(FLOW_REV)),flow/clock_tree_lib.tcl)
 
 $(FLOW_DIR)/route.key: FORCE
 	@mkdir -p $(FLOW_DIR)
@@ -81,12 +87,12 @@ $(FLOW_DIR)/route.key: FORCE
 $(FLOW_DIR)/repair.key: FORCE
 	@mkdir -p $(FLOW_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/clock_lib.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/trim.tcl flow/repair.tcl flow/repair.sh $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(if $(filter 2,$(FLOW_REV)),FLOW_REV=2)
 
 $(FLOW_DIR)/eco.key: FORCE
 	@mkdir -p $(FLOW_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/eco.tcl flow/eco.sh $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
-	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) BASE_ECO_FLOOR=$(BASE_ECO_FLOOR) BASE_ECO_ROUNDS=$(BASE_ECO_ROUNDS)
 
 $(FLOW_DIR)/final.key: FORCE
 	@mkdir -p $(FLOW_DIR)

@@ -44,7 +44,13 @@ global_route -start_incremental
 step "clock trims"
 # The AXI balance at both corners and the SRAM leads at the slow corner, on this round's extraction
 trim_axi_balance $block
-trim_sram_leads $block 0.50
+if {[info exists ::env(FLOW_REV)] && $::env(FLOW_REV) == 2} {
+  # The address paths into the aggregate SRAMs bound the base's setup slack in route_6 (+0.004 ns), and their read
+  # paths had over 1 ns to spare: their clock leads by 0.45 ns, within the clock report's 0.40 to 0.60 ns.
+  trim_sram_leads $block 0.50 {*u_agr_way* 0.45}
+} else {
+  trim_sram_leads $block 0.50
+}
 
 step "SRAM input slew"
 step "[buffer_macro_inputs $block 0.55 sg13g2_buf_8] SRAM input nets buffered"

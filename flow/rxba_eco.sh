@@ -39,7 +39,7 @@ echo "stage,setup_ns,tns_ns,hold_ns,cells_touched,area_added_um2,overflow,drc,ke
 input=base
 for ((round = 1; round <= rounds; round++)); do
   read -r setup hold < "$FLOW_DIR/$input.slack"
-  if awk -v setup="$setup" -v hold="$hold" 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then break; fi
+  if awk -v setup="$setup" -v hold="$hold" -v floor="${ECO_SETUP_FLOOR:-0}" 'BEGIN { exit !(setup >= floor && hold >= 0) }'; then break; fi
   stage=round_$round
   echo "flow: eco round $round from $input (setup $setup ns, hold $hold ns)"
   ECO_IN=$input ECO_OUT=$stage ECO_BOUND=$bound run_openroad flow/rxba_eco.tcl > "$FLOW_DIR/logs/$stage.log" 2>&1 || {

@@ -86,10 +86,14 @@ proc sram_lead_error {} {
 
 # Bring each SRAM clock pin to the designed lead at the slow corner, by the sizes of its own buffer and of the two
 # delay buffers ahead of it, and by one more delay buffer where sizes are not enough
-proc trim_sram_leads {block target} {
-  set ::trim_lead_target $target
+# Pairs of a name pattern and a target in overrides set the target of the matching SRAMs.
+proc trim_sram_leads {block target {overrides {}}} {
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set ::trim_lead_target $target
+    foreach {pattern value} $overrides {
+      if {[string match $pattern [$inst getName]]} { set ::trim_lead_target $value }
+    }
     set iterm [$inst findITerm A_CLK]
     if {$iterm eq "NULL"} { error "[$inst getName] has no A_CLK pin" }
     set ::trim_sram_pin [get_pins [iterm_pin_name $iterm]]
@@ -104,7 +108,7 @@ proc trim_sram_leads {block target} {
     set error [trim_by_size $buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} sram_lead_error 0.01]
     # The pin's load is small, so sizes move it by 0.02 ns or so. A lead still far over gets one more delay buffer,
     # about 0.13 ns, and the sizes are tried again. Its new net has no parasitics, and is a few um long.
-    set late [expr {$::trim_clk_slow - [get_property $::trim_sram_pin arrival_max_rise] - $target}]
+    set late [expr {$::trim_clk_slow - [get_property $::trim_sram_pin arrival_max_rise] - $::trim_lead_target}]
     if {$error > 0.06 && $late > 0} {
       add_delay_buffer $block $local sg13g2_buf_4
       set ahead [[[$local findITerm A] getNet] getFirstOutput]
@@ -112,7 +116,7 @@ proc trim_sram_leads {block target} {
         sram_lead_error 0.01
     }
     set after [expr {$::trim_clk_slow - [get_property $::trim_sram_pin arrival_max_rise]}]
-    step [format "%-44s lead %.3f ns, was %.3f ns" [$inst getName] $after $before]
+    step [format "%-44s lead %.3f ns, was %.3f ns, target %.2f ns" [$inst getName] $after $before $::trim_lead_target]
   }
 }
 

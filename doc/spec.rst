@@ -648,10 +648,16 @@ release 1.1's balanced groups. On global routes the mean rose to 2.77 ns (``runs
 The SRAM clock pins keep release 1.1's branch: one driver in the passage beside each channel, which hangs on the
 ungated tree net near it whose arrival gives the lead, and one buffer beside each pin. The driver's net is chosen
 again until it no longer moves, since the delay from the driver to its pins depends on the net it hangs on, and the
-driver is then sized to the mean lead of its pins. The estimate aims at 0.55 ns, since the repair stage can delay an
-early pin on the extraction but not advance a late one. ``clk_axi`` gets its own H-tree, and the only chain of the
-network delays its root to the mean register latency of ``clk``. It aims 0.20 ns behind ``clk`` in the estimate,
-since on global routes it came out 0.26 ns earlier against ``clk`` than there.
+driver is then sized to the mean lead of its pins, and each pin's buffer to its own lead, each size judged on a new
+estimate of the wires. The estimate aims at 0.55 ns, since the repair stage can delay an early pin on the extraction
+but not advance a late one. Up to ``route_6`` the sizes were judged on the estimate from before each swap, which read
+the leads up to 0.29 ns longer than a new session did, and the leads came out 0.38 to 0.47 ns after repair
+(``runs/cts_5.rst``). The repair stage trims each pin to 0.50 ns on its extraction, and the two aggregate SRAMs to
+0.45 ns, since their address paths from the header parser bound the base's setup slack in ``route_6`` while their
+read paths kept 1.69 ns. ``clk_axi`` gets its own H-tree, and the only chain of the network delays its root to the
+mean register latency of ``clk``. It aims 0.10 ns behind ``clk`` in the estimate, since on ``route_6``'s extraction
+it came out 0.056 ns later against ``clk`` than in a new session's estimate at the slow corner and 0.10 ns earlier
+at the fast corner than at the slow one.
 
 RTL freeze
 ----------

@@ -82,10 +82,11 @@ step "SRAM clock lead"
 # Feed the SRAM clock pins through one driver in the passage beside each channel and one buffer beside each pin, since
 # the channels between the bitmap macros hold no ungated register whose tree could feed them. Each channel's driver
 # then hangs on the ungated tree net near it whose arrival gives the lead.
-# The target is 0.15 ns over the designed 0.50 ns. The repair stage can delay an early pin on the extraction but not
-# advance a late one, and the extraction reads the register tree earlier than this estimate does while the SRAM
-# branch keeps its delay: at a target of 0.55 the routed leads came out 0.38 to 0.47 ns (route_6).
-set lead_target 0.65
+# The target is 0.05 ns over the designed 0.50 ns, since the repair stage can delay an early pin on the extraction but
+# not advance a late one. Every size below is judged on a new estimate of the wires (resize_estimated): judged on
+# the estimate from before the swap, as up to route_6, the leads read up to 0.29 ns longer than a new session read
+# on the saved database, and came out 0.38 to 0.47 ns after repair (runs/cts_5.rst).
+set lead_target 0.55
 set passage_center [expr {$core_x + $passage_x}]
 set channel_y [dict create \
   c [expr {$core_y + ([lindex $row_y 4] + $macro_height + [lindex $row_y 5]) / 2.0}] \
@@ -170,14 +171,14 @@ dict for {channel net} $channel_nets {
   set best_master [$driver getMaster]
   set best_error 1e9
   foreach name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-    $driver swapMaster [[ord::get_db] findMaster $name]
+    resize_estimated $driver $name
     set error [expr {abs($register_mean - [mean_arrival $pins] - $lead_target)}]
     if {$error < $best_error} {
       set best_error $error
       set best_master [$driver getMaster]
     }
   }
-  $driver swapMaster $best_master
+  resize_estimated $driver [$best_master getName]
   step [format "channel %s driver as %s: mean lead %.3f ns" $channel [$best_master getName] \
     [expr {$register_mean - [mean_arrival $pins]}]]
 }
@@ -185,20 +186,19 @@ detailed_placement
 estimate_parasitics -placement
 
 # Size each pin's buffer to the lead nearest the target
-# The size changes only the buffer's own delay, so every lead is read on the same parasitics.
 foreach buffer $sram_buffers {
   set pin [get_pins [iterm_pin_name [lindex [clock_loads [[$buffer findITerm X] getNet]] 0]]]
   set best_master [$buffer getMaster]
   set best_error 1e9
   foreach name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-    $buffer swapMaster [[ord::get_db] findMaster $name]
+    resize_estimated $buffer $name
     set error [expr {abs($register_mean - [get_property $pin arrival_max_rise] - $lead_target)}]
     if {$error < $best_error} {
       set best_error $error
       set best_master [$buffer getMaster]
     }
   }
-  $buffer swapMaster $best_master
+  resize_estimated $buffer [$best_master getName]
   step [format "  %-48s lead %.3f ns as %s" [get_full_name $pin] \
     [expr {$register_mean - [get_property $pin arrival_max_rise]}] [$best_master getName]]
 }
@@ -214,11 +214,12 @@ set_dont_touch [get_nets $branch_nets]
 step "AXI clock balance"
 # Delay the AXI clock to the mean register latency of the core clock: first by whole buffers of the delay chain, to
 # within one buffer's delay, then by the sizes of the chain's last buffers. The AXI port has its own root, so this
-# is the one delay chain of the clock network. The AXI delay is mostly cells and the core tree's partly wire, so on
-# global routes the AXI clock came out 0.26 ns earlier against clk than in this estimate at the slow corner (clock
-# stage c5 of runs/cts_4.rst). The estimate therefore aims it 0.20 ns behind clk, and the repair stage trims it
-# again on the extraction at both corners.
-set axi_lead -0.20
+# is the one delay chain of the clock network. The AXI delay is mostly cells and the core tree's partly wire, so the
+# two move apart between corners and against the estimate. On route_6's clock stage a new session's estimate put
+# clk_axi 0.164 ns behind clk at the slow corner, and the extraction of its routes 0.108 ns behind at the slow corner
+# and 0.007 ns at the fast one (runs/cts_5.rst). The estimate therefore aims it 0.10 ns behind clk, which centres
+# the two corners on the extraction, and the repair stage trims it again there.
+set axi_lead -0.10
 set axi_net [[$block findBTerm clk_axi] getNet]
 set axi_registers [clock_registers $axi_net]
 set axi_root [[lindex [clock_loads $axi_net] 0] getInst]
@@ -234,7 +235,7 @@ for {set round 0} {$round < 30} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-# Resize the chain's buffers nearest the root, one at a time; a size change keeps the wires, so the estimate stands
+# Resize the chain's buffers nearest the root, one at a time, each size on a new estimate
 set chain {}
 for {set index 0} {[$block findInst [$axi_root getName]_delay$index] ne "NULL"} {incr index} {
   lappend chain [$block findInst [$axi_root getName]_delay$index]
@@ -244,14 +245,14 @@ foreach inst $chain {
   set best_master [$inst getMaster]
   set best_error [expr {abs([axi_offset] - $axi_lead)}]
   foreach name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
-    $inst swapMaster [[ord::get_db] findMaster $name]
+    resize_estimated $inst $name
     set error [expr {abs([axi_offset] - $axi_lead)}]
     if {$error < $best_error - 0.002} {
       set best_error $error
       set best_master [$inst getMaster]
     }
   }
-  $inst swapMaster $best_master
+  resize_estimated $inst [$best_master getName]
   step [format "  %s as %s: clk_axi %.3f ns ahead of clk" [$inst getName] [$best_master getName] [axi_offset]]
   if {$best_error < 0.01} break
 }

@@ -73,3 +73,12 @@ proc tree_points_near {block x y distance} {
   }
   return $points
 }
+
+# Give a cell another master and estimate the wires again
+# The placement estimate of a net depends on its driver and loads: read on the estimate from before a swap, a
+# channel driver taken from sg13g2_buf_4 to sg13g2_buf_16 read 41 ps early, and a pin buffer taken from sg13g2_buf_4
+# to sg13g2_buf_8 read 120 ps early (runs/cts_5.rst).
+proc resize_estimated {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  estimate_parasitics -placement
+}

@@ -1,6 +1,6 @@
 # Trial integration of the block's abstract
 
-TRIAL_ROOT    := build/trial
+TRIAL_ROOT    := build/trial$(BUILD_SUFFIX)
 TRIAL_THREADS := 4
 # Folder of the abstracts under trial, one subfolder a revision
 TRIAL_VIEWS   ?= $(VIEWS_ROOT)

@@ -145,10 +145,11 @@ abstract-test: views-rxba
 	@scripts/abstract_lef_test.sh
 	@scripts/abstract_check_test.sh $(VIEWS_ROOT)/rxba/rxba.lef $(layout_rxba)/final.gds
 
-# Time the views and the block with the input driver and the derates apart, into build/probe
+# Time the views and the block with the input driver and the derates apart, into build/probe (build/probe2 for flow
+# revision 2)
 # The probe reads the views as they stand and writes nothing into their folders.
 views-probe: $(addprefix views-probe-,$(REVISIONS))
 
 $(addprefix views-probe-,$(REVISIONS)): views-probe-%:
 	@PROBE_VIEWS=$(VIEWS_ROOT)/$* PROBE_LAYOUT=$(layout_$*) PROBE_PERIOD=$(period_$*) PROBE_REVISION=$* \
-	  PROBE_THREADS=$(NUM_CORES) scripts/views_probe.sh
+	  PROBE_THREADS=$(NUM_CORES) PROBE_WORK=build/probe$(BUILD_SUFFIX)/$* scripts/views_probe.sh

@@ -110,7 +110,13 @@ proc trim_sram_leads {block target {overrides {}}} {
     # about 0.13 ns, and the sizes are tried again. Its new net has no parasitics, and is a few um long.
     set late [expr {$::trim_clk_slow - [get_property $::trim_sram_pin arrival_max_rise] - $::trim_lead_target}]
     if {$error > 0.06 && $late > 0} {
+      # Lift the clock stage's dont-touch off the branch net for the edit, and put it on both halves again
+      set branch [[$local findITerm A] getNet]
+      set held [$branch isDoNotTouch]
+      $branch setDoNotTouch 0
       add_delay_buffer $block $local sg13g2_buf_4
+      $branch setDoNotTouch $held
+      [[$local findITerm A] getNet] setDoNotTouch $held
       set ahead [[[$local findITerm A] getNet] getFirstOutput]
       trim_by_size [list $local [$ahead getInst]] {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
         sram_lead_error 0.01

@@ -134,22 +134,28 @@ views-readback: $(addprefix views-readback-,$(REVISIONS))
 
 $(addprefix views-readback-,$(REVISIONS)): views-readback-%: views-%
 	@READBACK_VIEWS=$(VIEWS_ROOT)/$* READBACK_LAYOUT=$(layout_$*) READBACK_PERIOD=$(period_$*) READBACK_REVISION=$* \
-	  READBACK_THREADS=$(NUM_CORES) scripts/views_readback.sh
+	  READBACK_THREADS=$(NUM_CORES) READBACK_WORK=$(VIEWS_ROOT)/work/$*/readback scripts/views_readback.sh
 
 # Show that the read-back and the constraint check fail on damaged views
 views-readback-test: views-rxba
-	@READBACK_THREADS=$(NUM_CORES) scripts/views_readback_test.sh
+	@READBACK_THREADS=$(NUM_CORES) READBACK_VIEWS=$(VIEWS_ROOT)/rxba READBACK_TEST_WORK=$(VIEWS_ROOT)/work/readback_test \
+	  READBACK_PROJECT=$(VIEWS_ROOT)/work/rxba READBACK_LAYOUT=$(layout_rxba) scripts/views_readback_test.sh
 
 # Show that the abstract writer and its check against the layout fail on damaged inputs
+ABSTRACT_TEST_WORK ?= build/abstract_test$(BUILD_SUFFIX)
+
 abstract-test: views-rxba
-	@scripts/abstract_lef_test.sh
-	@scripts/abstract_check_test.sh $(VIEWS_ROOT)/rxba/rxba.lef $(layout_rxba)/final.gds
+	@ABSTRACT_TEST_WORK=$(ABSTRACT_TEST_WORK) scripts/abstract_lef_test.sh
+	@ABSTRACT_TEST_WORK=$(ABSTRACT_TEST_WORK) scripts/abstract_check_test.sh $(VIEWS_ROOT)/rxba/rxba.lef \
+	  $(layout_rxba)/final.gds
 
 # Time the views and the block with the input driver and the derates apart, into build/probe (build/probe2 for flow
 # revision 2)
 # The probe reads the views as they stand and writes nothing into their folders.
+PROBE_ROOT := build/probe$(BUILD_SUFFIX)
+
 views-probe: $(addprefix views-probe-,$(REVISIONS))
 
 $(addprefix views-probe-,$(REVISIONS)): views-probe-%:
 	@PROBE_VIEWS=$(VIEWS_ROOT)/$* PROBE_LAYOUT=$(layout_$*) PROBE_PERIOD=$(period_$*) PROBE_REVISION=$* \
-	  PROBE_THREADS=$(NUM_CORES) PROBE_WORK=build/probe$(BUILD_SUFFIX)/$* scripts/views_probe.sh
+	  PROBE_THREADS=$(NUM_CORES) PROBE_WORK=$(PROBE_ROOT)/$* scripts/views_probe.sh

@@ -9,6 +9,7 @@ views=${READBACK_VIEWS:-build/views/rxba}
 layout=${READBACK_LAYOUT:-build/flow}
 period=${READBACK_PERIOD:-7.246}
 work=${READBACK_TEST_WORK:-build/views/work/readback_test}
+project=${READBACK_PROJECT:-build/views/work/rxba}
 threads=${READBACK_THREADS:-4}
 passed=0
 failed=0
@@ -59,7 +60,7 @@ expect_sdc_failure() {
   local name=$1 mode=$2 pattern=$3 held=0
   echo "views_readback_test: $name"
   rm -f "$work/$name.check"
-  CHECK_SDC=$work/$name/rxba_$mode.sdc CHECK_FIGURES=build/views/work/rxba/${mode}_project.txt \
+  CHECK_SDC=$work/$name/rxba_$mode.sdc CHECK_FIGURES=$project/${mode}_project.txt \
     CHECK_VIEWS=$work/$name CHECK_RESULT=$work/$name.check \
     sta -no_init -no_splash -threads "$threads" -exit scripts/check_sdc.tcl > "$work/$name.log" 2>&1
   local status=$?

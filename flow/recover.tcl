@@ -175,7 +175,9 @@ close $sdc
 if {$uncertainty eq ""} { error "no setup uncertainty found in constraints/rxba_ports.sdc" }
 set_clock_uncertainty -setup [expr {$uncertainty + $margin}] [all_clocks]
 set_dont_use [get_lib_cells */sg13g2_dlygate*]
-for {set pass 1} {$pass <= 4} {incr pass} {
+# RECOVER_POWER_PASSES sets the number of passes; 0 leaves the command out.
+set power_passes [expr {[info exists ::env(RECOVER_POWER_PASSES)] ? $::env(RECOVER_POWER_PASSES) : 4}]
+for {set pass 1} {$pass <= $power_passes} {incr pass} {
   set start [rsz::design_area]
   repair_timing -recover_power 100
   set saved [expr {($start - [rsz::design_area]) * 1e12}]
@@ -196,7 +198,8 @@ foreach inst $held { $inst setDoNotTouch 1 }
 # Keep every downsized cell under a slew of 1.0 ns, two thirds of the flow's limit
 # A weak driver on a long wire reads much slower once its net is routed again. On release 1.1's layout, two buffers
 # taken from sg13g2_buf_8 to sg13g2_buf_1 read 1.5 ns of slew and lost 0.23 ns against the session's estimate.
-set slew_limit 1.0
+# RECOVER_SLEW_LIMIT sets another limit.
+set slew_limit [expr {[info exists ::env(RECOVER_SLEW_LIMIT)] ? $::env(RECOVER_SLEW_LIMIT) : 1.0}]
 set start [dict get [area_by_class $block] total]
 set downsized [downsize_spare_buffers $block $margin 0.5 $slew_limit]
 step [format "%d buffers and inverters downsized on paths with slack to spare, %.0f um2 saved" $downsized \
@@ -242,6 +245,12 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 }
 report_worst_slack -max
 report_worst_slack -min
+# The session's setup slack at the 2,000 worst endpoints, to set beside the round's extraction
+set file [open $flow_dir/$output.session_slack w]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1] {
+  puts $file [format "%s %.4f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+close $file
 
 # Count the changes
 set resized 0

@@ -35,6 +35,10 @@ step "[upsize_chain_buffers $bound] chain buffers upsized"
 report_worst_slack -max
 
 # Hold the clock tree and the SRAMs in the repair
+# Flow revision 2 leaves the SRAMs free: they have no other size and stay fixed in place, and the resizer stops with
+# RSZ-3009 where it must buffer a net that a held SRAM loads (a write-data net of the bitmap macros, in the second
+# round on route_7's base).
+set hold_macros [expr {![info exists ::env(FLOW_REV)] || $::env(FLOW_REV) != 2}]
 set held_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -44,7 +48,7 @@ foreach net [$block getNets] {
 }
 set held_cells 0
 foreach inst [$block getInsts] {
-  set held [[$inst getMaster] isBlock]
+  set held [expr {$hold_macros && [[$inst getMaster] isBlock]}]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set held 1 }
   }
@@ -53,7 +57,7 @@ foreach inst [$block getInsts] {
     incr held_cells
   }
 }
-step "$held_nets clock nets and $held_cells clock cells and SRAMs held"
+step "$held_nets clock nets and $held_cells clock cells[expr {$hold_macros ? { and SRAMs} : {}}] held"
 
 # Keep every register at its size, since each is a sink of the frozen tree
 set registers {}

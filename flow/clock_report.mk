@@ -1,8 +1,8 @@
 # Clock measurement at every corner
 
-CLOCK_DB       ?= build/flow/final.odb
+CLOCK_DB       ?= $(FLOW_DIR)/final.odb
 CLOCK_SPEF_DIR ?=
-CLOCK_WORK     ?= build/clock_report
+CLOCK_WORK     ?= build/clock_report$(BUILD_SUFFIX)
 
 export CLOCK_DB CLOCK_SPEF_DIR CLOCK_WORK
 

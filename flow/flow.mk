@@ -1,13 +1,13 @@
 # Implementation flow of the rxba block
 
-# Flow revision: 1 builds release 1.1's layout, 2 the recovered layout with shared ties, the matched clock tree and
-# post-route recovery
-FLOW_REV      ?= 1
+# Flow revision: 2 (the default) shares tie cells and builds the matched clock tree; 1 builds release 1.1's stages
+# Each revision has its own build folders. Revision 2 ends with one round of the recovery stage.
+FLOW_REV      ?= 2
 ifeq ($(FLOW_REV),2)
 BUILD_SUFFIX  := 2
 FLOW_DIR      ?= build/flow2
 CTS_SCRIPT    := flow/clock_tree.tcl
-FINAL_INPUT   ?= eco
+FINAL_INPUT   ?= recover
 # The base's timing ECO goes on to setup slack over release 1.1's +0.0097 ns, with 5 ps for the sign-off's reading
 BASE_ECO_FLOOR  := 0.015
 BASE_ECO_ROUNDS := 3
@@ -156,15 +156,19 @@ $(FLOW_DIR)/recover.key: FORCE
 	@mkdir -p $(FLOW_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/recover.tcl \
 	  flow/recover.sh $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
-	  RECOVER_SETUP_FLOOR=$(RECOVER_SETUP_FLOOR)
+	  RECOVER_SETUP_FLOOR=$(RECOVER_SETUP_FLOOR) RECOVER_ROUNDS=$(RECOVER_ROUNDS) RECOVER_THREADS=$(RECOVER_THREADS)
 
 # Area and power recovery on the routed database, above a floor of setup slack
+# One round, at a fixed thread count so that it repeats exactly.
 RECOVER_SETUP_FLOOR ?= 0.0097
-export RECOVER_SETUP_FLOOR
+RECOVER_ROUNDS      := 1
+RECOVER_THREADS     := 4
+export RECOVER_SETUP_FLOOR RECOVER_ROUNDS
 $(FLOW_DIR)/recover.odb: $(FLOW_DIR)/recover.key $(FLOW_DIR)/eco.odb
 	@echo "flow: recover"
 	@rm -f $@
-	@$(RUN) bash flow/recover.sh 2>&1 | tee $(FLOW_DIR)/logs/recover.log | grep -E '^(flow|\[ERROR|Error|worst)'
+	@$(RUN) NUM_CORES=$(RECOVER_THREADS) bash flow/recover.sh 2>&1 | tee $(FLOW_DIR)/logs/recover.log \
+	  | grep -E '^(flow|\[ERROR|Error|worst)'
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/$(FINAL_INPUT).odb
 	@echo "flow: final"

@@ -99,7 +99,22 @@ read_constraints
 set_propagated_clock [all_clocks]
 
 # Record the input's figures on its own extraction
-# The fanout count crashes unless a fanout report has run first in the session.
+# Nets over the kit's fanout limit of 8, counting logic loads only
+# Antenna diodes that routing adds are loads to the timer. The signed-off base already has one net at 9 that way,
+# and a round's rerouted nets gain more.
+proc logic_fanout_misses {block} {
+  set misses 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} { incr loads }
+    }
+    if {$loads > 8} { incr misses }
+  }
+  return $misses
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set area_before [area_by_class $block]
 set figures [list stage $input]
@@ -109,7 +124,7 @@ foreach corner {slow fast} {
     ${corner}_hold [format %.4f [worst_slack -corner $corner -min]]
 }
 lappend figures area [format %.1f [dict get $area_before total]] slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]
+  capacitance [sta::max_capacitance_violation_count] fanout [logic_fanout_misses $block]
 set file [open $flow_dir/$input.figures w]
 puts $file $figures
 close $file

@@ -1,6 +1,6 @@
 # Scan shift simulation
 
-NETLIST ?= build/flow/final.v
+NETLIST ?= $(FLOW_DIR)/final.v
 
 .PHONY: scan-sim scan-sim-test
 

@@ -11,8 +11,8 @@ if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then
   echo "signoff: RECORD=1 and RELEASE=1 cannot go together: record in one run, release in another"
   exit 2
 fi
-# Flow revision: 1 is release 1.1's flow, 2 the recovered one, each in its own build folders
-export FLOW_REV=${FLOW_REV:-1}
+# Flow revision: 2 (the default) or 1, release 1.1's flow stages, each in its own build folders
+export FLOW_REV=${FLOW_REV:-2}
 suffix=""
 if [ "$FLOW_REV" = 2 ]; then suffix=2; fi
 flow=build/flow$suffix

@@ -43,7 +43,7 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.key $(ECO_DIR)/base.slack
 	@rm -f $@
 	@$(RUN) FLOW_DIR=$(ECO_DIR) CLK_PERIOD=$(ECO_PERIOD) NUM_CORES=$(ECO_THREADS) ECO_SETUP_FLOOR=$(ECO_REV_FLOOR) bash flow/rxba_eco.sh 2>&1 \
 	  | tee $(ECO_DIR)/logs/rxba_eco.log | grep -E '^(flow|eco_touch|\[ERROR|Error)'
-	@$(RUN) FLOW_DIR=$(ECO_DIR) openroad -no_init -no_splash -exit flow/final.tcl > $(ECO_DIR)/logs/final.log 2>&1
+	@$(RUN) FLOW_DIR=$(ECO_DIR) FINAL_INPUT=eco openroad -no_init -no_splash -exit flow/final.tcl > $(ECO_DIR)/logs/final.log 2>&1
 
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb
 	@$(RUN) klayout -zz -r flow/gds.py -rd top_name=$(DESIGN_TOP) -rd def_file=$(ECO_DIR)/final.def \

@@ -391,3 +391,22 @@ repair, at the slow corner, over the 5,157 ``clk`` registers.
        +0.0407 ns, clock slew 158.6 ps on four pins (FAIL); with release 1.1's clock stage 747,164 um2, 36.97 mW,
        +0.0806 and +0.0412 ns
      - ``route_6.rst``
+   * - cts_5
+     - the clock stage's sizes were judged on the estimate from before each swap, which read the SRAM leads up to
+       0.29 ns long; judged on a new estimate, a new session reads the stage's own leads (0.452 to 0.613 ns)
+     - ``cts_5.rst``
+   * - recover_2 (rounds A, B, C)
+     - the recovery stage on flow revision 2: on ``route_6``'s base 15,400 um2 saved but setup -0.018 and -0.045 ns
+       (dropped); on ``route_7``'s base 14,972 um2 saved with setup +0.0270 and hold +0.0337 ns (kept)
+     - ``recover_2.rst``
+   * - route_7
+     - flow revision 2 signed off with ``--record``: recovered base 707,772 um2, 28.34 mW, setup +0.0270, hold
+       +0.0337 ns; 143 MHz revision 710,292 um2, 29.38 mW, setup +0.0577, hold +0.0440 ns; both SIGNOFF PASS, as
+       were the base before recovery (722,744 um2, 28.59 mW, +0.0327 ns) and its 143 MHz revision
+     - ``route_7.rst``
+   * - views_5
+     - the hand-off views, read-back, abstract test and views probe of ``route_7``'s two revisions
+     - ``views_5.rst``
+   * - trial_2
+     - the trial integration of ``route_7``'s abstracts, and ``make trial-bad``
+     - ``trial_2.rst``

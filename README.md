@@ -8,37 +8,23 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite. The base revision targets 138 MHz, and a timing ECO raises it
 to 143 MHz.
 
-![Routed design of the 143 MHz revision](runs/rxba_eco_2.png)
+![Routed base revision of flow revision 2](runs/route_7.png)
 
-**Release 1.1** (commit ad5a4ee, run ``release_2``, `runs/release_2.rst`): the design is **signed off at 138 MHz
-and at 143 MHz**. One uninterrupted `make signoff` with the release bars on a clean clone rebuilt both revisions
-byte for byte as release 1.0 (commit 1243fd6, `runs/release_1.rst`) signed them off, wrote their views and ran the
-project's own checks: 16 of 16 steps in 3 h 42 min at 7 threads, and SIGNOFF PASS on both configurations with
-nothing pending. Release 1.1 adds an abstract that the level above can route to: each pin sits in an opening of the
-obstructions on its own layer, the clock pins are marked, and every pin carries antenna figures. A trial
-integration of each revision routes all 382 pins and joins every supply strap with no violation (`runs/trial_1.rst`).
-The base revision ``rxba`` is the layout of the committed flow, and its full sign-off runs end in SIGNOFF PASS
-(``signoff_6``, `runs/signoff_6.rst`; ``release_2``). The 143 MHz revision ``rxba_eco`` is a timing ECO on that
-database. One round buffers 54 long wires at their weak drivers, upsizes the chain buffers on the failing paths and
-repairs the rest with the clock tree, registers and SRAMs held. It touches 186 of the base's 47,292 standard cells
-(0.39%) and adds 1,939.6 um2 (0.25%), and its full sign-off runs end in SIGNOFF PASS (``signoff_eco_1``,
-`runs/rxba_eco_2.rst`; ``release_2``). The project's own checks pass on both layouts.
+**Flow revision 2, the candidate for release 2.0** (`runs/route_7.rst`): the default flow now shares tie cells,
+builds a clock tree matched by construction, recovers area after routing and closes both revisions above release
+1.1's setup slack. Both revisions end in **SIGNOFF PASS** with the locked area and power goals met: the base at
+138 MHz has 707,772 um2 of standard cells (goal 735,000; release 1.1 789,669) and draws 28.34 mW (goal 34.8;
+release 1.1 37.04), with setup +0.0270 ns and hold +0.0337 ns; the 143 MHz revision has 710,292 um2 (goal
+745,000; release 1.1 791,608) and draws 29.38 mW (goal 36.1; release 1.1 38.39), with setup +0.0577 ns
+and hold +0.0440 ns. The base is the flow of commit 69e8cba through its ECO stage with one recovery round of
+commit 7c5c3b9's stage on it, and the 143 MHz revision is the ECO stage of commit 9d96e30 on that base;
+`runs/signoff.csv` holds their figures. Release 2.0's one uninterrupted release run on a clean clone has not been
+run yet, so release 1.1 stays the last release.
 
-**Release 2.0 in work: area and power recovery** (flow revision 2, `FLOW_REV=2`, kept out of the default `make
-signoff` until both revisions end with nothing failing). The default flow still builds release 1.1's layouts, and
-release 1.1 is rebuilt from its commit: `git checkout ad5a4ee && THREADS=7 make signoff`. Flow revision 2 shares
-each tie cell among up to 8 loads within 40 um (1,362 ties in place of 7,095) and lets the tree builder match the
-clock branches by construction, with `sg13g2_buf_4` leaves and no balancing chain but the `clk_axi` root's
-(`doc/spec.rst`, Clock trees of flow revision 2). Its base layout ``flow2`` (flow of commit 57362f2,
-`runs/route_6.rst`) meets both locked goals of the 138 MHz revision, 719,342 um2 of standard cells (goal 735,000;
-release 1.1 789,669) and 28.31 mW (goal 34.8; release 1.1 37.04), with setup +0.0044 ns and hold +0.041 ns, and its
-port registers sit 2.15 to 2.26 ns behind the clock pin at the slow corner (release 1.1: 2.73 to 2.91). It is not
-signed off: four clock pins reach 158.6 ps of slew at the typical corner against 150, and its sign-off run also
-flags the record of release 1.1's figures and the two goal rows it no longer needs. Its 143 MHz revision ``eco2``
-meets both of its goals too, 722,173 um2 (goal 745,000) and 29.34 mW (goal 36.1), with setup +0.088 ns, and
-touches 0.58% of the cells; it fails on the same four clock pins. Power and area by cell class of
-release 1.1 are in `runs/power_1.rst`, and the recovery stage after routing, which has not yet kept a round, in
-`runs/recover_1.rst`.
+**Release 1.1** (commit ad5a4ee, run ``release_2``, `runs/release_2.rst`) is signed off at 138 MHz and at 143 MHz.
+Rebuild it from its commit: `git checkout ad5a4ee && THREADS=7 make signoff` (3 h 42 min at 7 threads). At later
+commits `FLOW_REV=1` selects its flow stages, but its sign-off configurations and record are release 1.1's only at
+that commit.
 
 ## RTL freeze
 
@@ -51,41 +37,38 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 ## Targets and results
 
-The figures in the table are those of release 1.1, commit ad5a4ee: ``release_2`` rebuilt both layouts from a clean
-clone, and they are the same files as those of release 1.0 (``release_1``, commit 1243fd6) and of the runs below
-(`runs/release_2.rst`). Later commits add records, documents, the views probe and changes to the read-back, trial
-and test scripts, none of them an input of a layout or a view.
-The base revision's layout was first built by the committed flow at commit 3d0ba15 on the RTL of commit dab1f50:
-``route_5b`` is its build through the repair rounds (`runs/route_5.rst`), ``eco_1`` its data-path ECO stage
-(`runs/eco_1.rst`), and ``signoff_5`` and ``signoff_6`` its full sign-off runs (`runs/signoff_5.rst`,
-`runs/signoff_6.rst`). No later commit changes an input of the base's stages, so `make final` rebuilds nothing.
-The 143 MHz revision's figures come from ``make eco-gds`` of commit 11e8645 on that database and its full sign-off
-run ``signoff_eco_1`` (`runs/rxba_eco_2.rst`). Every run is listed in `runs/runs.rst`.
+The figures are those of flow revision 2's layouts (``route_7``, `runs/route_7.rst`): the base built by the flow of
+commit 69e8cba with one recovery round of commit 7c5c3b9's stage after its ECO stage, and the 143 MHz revision made
+by the ECO stage of commit 9d96e30 on that base, both signed off with ``--record``. Release 1.1's figures (commit ad5a4ee, ``release_2``,
+`runs/release_2.rst`) stand beside them. Every run is listed in `runs/runs.rst`.
 
-| Target | Specification | Base `rxba`, 138 MHz | ECO `rxba_eco`, 143 MHz | Run |
-|---|---|---|---|---|
-| Sustained rate | 1 word per cycle | 1.0 (RTL and netlist) | 1.0 (RTL and netlist) | bench `test=workload` in the sign-off runs, gate-level runs of the final netlists |
-| PHY word to MPDU word | constant, at most 6 cycles | 6 (RTL and netlist) | 6 (RTL and netlist) | bench, all 12 runs; gate-level workload runs |
-| End of PPDU to first bitmap word | at most 9 cycles, gapless | 9 (RTL and netlist) | 9 (RTL and netlist) | bench, all 12 runs; gate-level workload runs |
-| Update rate | one update every 4 cycles | 4 | 4 | bench `test=workload` |
-| Size | about 31,000 cells | 30,134 logic cells (32,392 from synthesis) | the same logic; 57 cells added | signoff_5, signoff_eco_1 |
-| Starting utilization | 52% | 52.0% | frozen | floorplan check |
-| Outline | fixed at RTL freeze | 2,551.68 by 1,277.64 um | unchanged (frozen check) | signoff_6, signoff_eco_1 |
-| Setup, slow corner | WNS >= 0 | +0.0097 ns at 7.246 ns | +0.0568 ns at 6.993 ns | signoff_6, signoff_eco_1, release_1, release_2 |
-| Hold, every corner and mode | >= 0 | +0.036 ns | +0.040 ns | signoff_6, signoff_eco_1, release_1, release_2 |
-| ECO touch | at most 5% of standard cells | | 186 cells, 0.39% | signoff_eco_1 goals, `scripts/eco_touch.py` |
-| ECO area | at most 3% added | | 1,939.6 um2, 0.25% | signoff_eco_1 goals, `scripts/eco_touch.py` |
-| ECO freeze | RTL, floorplan, pins, macros, clock tree | | logic, ports, pins, pin order, outline and clock tree unchanged | signoff_eco_1 `frozen` |
-| SRAM clock lead | about 0.5 ns at the slow corner | 0.463 to 0.502 ns | 0.463 to 0.502 ns | clock report |
-| `clk_axi` balance | within 100 ps at every corner | +0.034, -0.022, -0.038 ns | +0.035, -0.020, -0.037 ns | clock report (slow, typical, fast) |
-| Port registers, slow corner | measured | insertion 2.73 (PHY), 2.75 (MPDU), 2.87 (bitmap), 2.91 ns (AXI) | the same to 6 ps | clock report |
-| Global routing | no overflow | 0 | 0 | route_5b, ECO round |
-| Detailed routing, antennas | no violation | 0, 4.01 m of wire | 0 | sign-off runs |
-| DRC, LVS | clean | clean | clean | sign-off runs (the release runs leave out the kit's extra DRC rules) |
-| Power | measured | 37.04 mW | 38.39 mW | sign-off runs, typical corner |
-| Static IR drop | within 3% per rail | 0.09% VDD, 0.14% VSS | 0.09% VDD, 0.14% VSS | sign-off runs, ideal supplies at the TopMetal2 straps |
-| Gate-level simulation | passes from random states | 24 of 24 | 24 of 24 | sign-off runs |
-| Abstract | routable from the level above | 382 of 382 pins routed, 0 violations, 0 antenna violations, 42 of 42 strap ends joined | the same abstract | trial_1, release_2 |
+| Target | Specification | Base `rxba`, 138 MHz | ECO `rxba_eco`, 143 MHz | Release 1.1, base / ECO | Run |
+|---|---|---|---|---|---|
+| Sustained rate | 1 word per cycle | 1.0 (RTL and netlist) | 1.0 (RTL and netlist) | 1.0 / 1.0 | bench `test=workload` in the sign-off runs, gate-level runs of the final netlists |
+| PHY word to MPDU word | constant, at most 6 cycles | 6 | 6 | 6 / 6 | bench, all 12 runs; gate-level workload runs |
+| End of PPDU to first bitmap word | at most 9 cycles, gapless | 9 | 9 | 9 / 9 | bench, all 12 runs; gate-level workload runs |
+| Update rate | one update every 4 cycles | 4 | 4 | 4 / 4 | bench `test=workload` |
+| Size | about 31,000 cells | 30,134 logic cells (32,392 from synthesis) | the same logic; 82 cells added | the same | sign-off runs |
+| Starting utilization | 52% | 52.0% | frozen | 52.0% | floorplan check |
+| Outline | fixed at RTL freeze | 2,551.68 by 1,277.64 um | unchanged (frozen check) | the same | sign-off runs |
+| Setup, slow corner | WNS >= 0, and not below release 1.1 | +0.0270 ns at 7.246 ns | +0.0577 ns at 6.993 ns | +0.0097 / +0.0568 ns | sign-off runs |
+| Hold, every corner and mode | >= 0 | +0.0337 ns | +0.0440 ns | +0.036 / +0.040 ns | sign-off runs |
+| Standard-cell area | at most 735,000 / 745,000 um2 | 707,772 um2 | 710,292 um2 | 789,669 / 791,608 um2 | sign-off runs, `goals` |
+| Power, typical corner, sign-off workload | at most 34.8 / 36.1 mW | 28.34 mW | 29.38 mW | 37.04 / 38.39 mW | sign-off runs, `goals` |
+| Clock network | measured | 1,442 buffers and 32 gates, 38,736 um2, 10.38 mW | the same tree | 1,842 buffers and 32 gates, 69,734 um2, 18.74 mW | `scripts/power_groups.py`, `runs/route_7.rst`, `runs/power_1.rst` |
+| Tie cells | measured | 1,362 cells, 9,885 um2 | the same | 7,095 cells, 51,493 um2 | `runs/route_7.rst`, `runs/power_1.rst` |
+| ECO touch | at most 5% of standard cells | | 238 cells, 0.57% (sign-off counts 321 with the moved cells, 0.77%) | 186 cells, 0.39% | ECO sign-off `goals`, `scripts/eco_touch.py` |
+| ECO area | at most 3% added | | 2,520.2 um2, 0.36% | 1,939.6 um2, 0.25% | ECO sign-off `goals`, `scripts/eco_touch.py` |
+| ECO freeze | RTL, floorplan, pins, macros, clock tree | | logic, ports, pins, pin order, outline and clock tree unchanged | the same | ECO sign-off `frozen` |
+| SRAM clock lead | about 0.5 ns at the slow corner | 0.423 to 0.489 ns | 0.419 to 0.486 ns | 0.463 to 0.502 ns | clock report |
+| `clk_axi` balance | within 100 ps at every corner | +0.010, -0.018, -0.021 ns | +0.011, -0.018, -0.021 ns | +0.034, -0.022, -0.038 ns (base) | clock report (slow, typical, fast) |
+| Port registers, slow corner | insertion at most 2.2 ns (aim) | 2.15 (PHY), 2.20 (MPDU), 2.20 (bitmap), 2.34 ns (AXI) | the same to 4 ps | 2.73, 2.75, 2.87, 2.91 ns (base) | clock report |
+| Global routing | no overflow | 0 | 0 | 0 / 0 | route stage, ECO rounds |
+| Detailed routing, antennas | no violation | 0, 3.97 m of wire | 0 | 0 / 0 | sign-off runs |
+| DRC, LVS | clean | clean | clean | clean | sign-off runs, with the kit's extra DRC rules |
+| Static IR drop | within 3% per rail | 0.07% VDD, 0.09% VSS | 0.08% VDD, 0.09% VSS | 0.09% VDD, 0.14% VSS | sign-off runs, ideal supplies at the TopMetal2 straps |
+| Gate-level simulation | passes from random states | 24 of 24 | 24 of 24 | 24 of 24 | sign-off runs |
+| Abstract | routable from the level above | 382 of 382 pins routed, 0 violations, 0 antenna violations | 382 of 382 pins routed, 0 violations | the same | ``trial_2``, `runs/trial_2.rst` |
 
 ## What is closed and what is open
 
@@ -102,6 +85,24 @@ Closed:
   detailed routing, two repair rounds on the corner-scaled extraction (each trims the `clk_axi` balance and the SRAM
   leads on its own extraction), a data-path ECO stage on the routed database, the final database and the GDS
   (`make final`). The stages' own extraction reads the same slack as sign-off's (to 0.03 ps).
+- Flow revision 2, the default (`FLOW_REV=2`, folders `build/flow2`, `build/eco2`, `build/views2`,
+  `build/signoff2`): one tie cell serves up to 8 loads within 40 um (`flow/ties.tcl`, with its bad-input test
+  `scripts/ties_test.sh`), and the clock stage (`flow/clock_tree.tcl`) lets the tree builder make H-trees matched
+  by construction, with `sg13g2_buf_4` leaves, a repeater every 500 um of clock wire, the SRAM channel drivers on the
+  tree net whose arrival gives their lead, and no balancing chain but the `clk_axi` root's. The structure, its
+  stages and its insertion delay are derived in `doc/spec.rst` (Clock trees of flow revision 2); the experiments
+  are in `runs/cts_4.rst` and `runs/cts_5.rst`. The base's ECO stage goes on for up to three rounds until setup reaches
+  +0.015 ns, and the 143 MHz ECO until +0.062 ns, and one recovery round follows the base's ECO stage. Area and power by class of release 1.1 are in `runs/power_1.rst`, and of flow
+  revision 2 in `runs/route_7.rst`.
+- Recovery after routing (`flow/recover.sh`, `flow/recover.tcl`): one round on the ECO stage's database downsizes
+  buffers, inverters and logic on paths with setup to spare, holds every cell on a net under 0.5 ns of slack, routes
+  the touched nets again and is kept only if its own extraction keeps setup at release 1.1's +0.0097 ns or more,
+  hold at zero or more and no new slew, capacitance or logic-fanout miss. On ``route_7``'s base it saved 14,972 um2
+  (`runs/recover_2.rst`).
+- Flow revision 2's sign-off runs with `--record` (``route_7``, `runs/route_7.rst`): SIGNOFF PASS on
+  `signoff/rxba.toml` (29 passed) and `signoff/rxba_eco.toml` (30 passed), with the locked area and
+  power goals met, `signoff/pending` empty and `runs/signoff.csv` renewed. The 143 MHz revision met 6.993 ns on the
+  recovered base's final database (two rounds kept, +0.036 and +0.0577 ns; a third read +0.0588 ns with 2 ps less hold and was dropped), with the frozen check passing.
 - The base revision's full sign-off runs: SIGNOFF PASS (`runs/signoff_5.rst`, and `runs/signoff_6.rst` with the
   update-rate and outline goals of the current limits).
 - The 143 MHz timing ECO (`make eco-gds`, `flow/eco.mk`): rounds on the base's final database, each on its input's
@@ -122,7 +123,8 @@ Closed:
   the machine during the base layout.
 - Release 1.0 (`runs/release_1.rst`, commit 1243fd6) took two invocations: the first asked to record and release in
   one run, which the sign-off command refuses, and `scripts/signoff.sh` now refuses that combination at the start.
-- Hand-off views of each revision in `build/views/rxba/` and `build/views/rxba_eco/` (`make views`): a Liberty timing
+- Hand-off views of each revision in `build/views2/rxba/` and `build/views2/rxba_eco/` (`make views`; release 1.1's in
+  `build/views/` with `FLOW_REV=1`), renewed for flow revision 2's layouts in ``views_5`` (`runs/views_5.rst`): a Liberty timing
   view for each of the slow, typical and fast corners, each written in a session with only that corner loaded, the
   abstract LEF, the netlist, the GDS, each corner's SPEF and each mode's SDC with every value resolved. Each SDC reads
   in OpenSTA on the views' netlist and SPEF with the same worst slack as the project's constraints, and the read-back
@@ -140,36 +142,38 @@ Closed:
   (`make trial`, `runs/trial_1.rst`) places each revision's abstract in a top of the project's own and routes all
   382 nets from the die edge with no open net, no router or antenna violation and no wire within spacing of an
   obstruction, with every strap joined at both ends on TopMetal2; `make trial-bad` shows the criterion failing on the
-  stock abstract and on two damaged ones.
+  stock abstract and on two damaged ones. On flow revision 2's layouts the trial ``trial_2`` (`runs/trial_2.rst`)
+  routes all 382 nets of each revision with no violation, and `make trial-bad` rejects the three bad abstracts.
 - CI (`make ci`) passes on a clean clone of commit 1686b0d with an empty home folder, 8 of 8 steps at 6 threads,
   among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's bad-input
   test. Later commits change the README, the run records and the pending rows' reasons only.
 
-Open (release 2.0, flow revision 2):
-- The locked area and power goals stand in `signoff/pending` with release 1.1's figures, since the default flow
-  builds release 1.1's layouts. Both revisions of flow revision 2 meet them (`runs/route_6.rst`).
-- The ECO configuration's touch and area goals are written against release 1.1's base (47,292 cells,
-  789,668.6 um2), so on flow revision 2 they pass with figures that do not describe its ECO; `scripts/eco_touch.py`
-  counts 0.58% and 0.39% against its own base.
-- Flow revision 2's base fails sign-off's clock slew check on four pins (158.6 ps at typical, limit 150), which a
-  buffer of a gated tree drives from 650 um away. The clock stage now repeats clock wires every 500 um in place of
-  800, which took the worst clock-pin slew of its estimate from 0.236 to 0.119 ns at the slow corner and the mean
-  latency from 2.346 to 2.393 ns on the same placement. No full build has run with that change, so ``flow2`` is the
-  flow of commit 57362f2.
-- Setup at 138 MHz in flow revision 2 ends at +0.0044 ns, below release 1.1's +0.0097 ns, the least
-  that release 2.0 may end with. Four SRAM leads are 0.383 to 0.392 ns against the clock report's 0.40 ns floor.
-- The port registers' insertion delay is 2.207 to 2.263 ns on the MPDU, bitmap and AXI ports against the 2.2 ns aim.
-  The tree builder's five level-balancing buffers at the root of the free registers' tree (about 0.62 ns) stand;
-  no tree without them has been built (`runs/cts_4.rst`).
-- The recovery stage after routing (`flow/recover.sh`) saved 15,000 to 21,000 um2 on release 1.1's base but fell
-  below the setup floor in both rounds, which were dropped (`runs/recover_1.rst`). Flow revision 2 does not use it.
-- Not yet done for release 2.0: the views, abstract, trial integration, views probe and integration notes of the
-  recovered layouts, `runs/signoff.csv` renewed with `--record`, and the release run.
+Open (release 2.0):
+- Release 2.0's release run, one uninterrupted `make signoff` with `RELEASE=1` on a clean clone, has not been run.
+  Until it has, release 1.1 is the last release.
+- The recovery stage keeps its round only on a base with setup to spare: on bases at their floor every round read
+  below it once routed and extracted, by 0.02 to 0.13 ns, since rerouting moves the wires of nets whose cells it
+  holds (295 endpoints lost over 50 ps against the session in one round), and ECO rounds after it did not converge
+  (`runs/recover_1.rst`, `runs/recover_2.rst`). On ``route_7``'s base, at +0.0327 ns, it kept +0.0270 ns. It runs
+  one round; a second was not tried. The round in ``route_7`` was run in a scratch folder by the stage of commit
+  117616a and taken over, since the committed stage differs only in counting fanout misses on logic loads; the
+  release run will make it with the committed stage.
+- The port registers' insertion delay misses the 2.2 ns aim at the slow corner on the AXI port (2.336 ns) and on the
+  bitmap port by 4 ps (2.204 ns). The AXI registers follow the mean latency of `clk`, to which `clk_axi` is
+  balanced, and the tree builder's five level-balancing buffers at the root of the free registers' tree (about
+  0.62 ns) stand; no tree without them has been built (`runs/cts_4.rst`).
+- The two aggregate SRAMs' clock leads are 0.423 and 0.429 ns on the recovered base, 23 to 29 ps over the clock
+  report's 0.40 ns floor. The repair stage trims them to 0.45 ns, since their address paths bound the base's setup
+  in ``route_6``, and the ECO and recovery rounds moved them by up to 35 ps after that.
+- `signoff/rxba_eco.toml` writes the ECO's touch and area goals against the base's 41,656 cells and 707,772.0 um2,
+  so a change of the base needs them renewed with it; `scripts/eco_touch.py` counts from the base itself.
+- At this commit `FLOW_REV=1` rebuilds release 1.1's flow stages, but the sign-off configurations and record are
+  flow revision 2's; release 1.1 is rebuilt from its own commit.
 
 Open:
 - The release runs leave out the kit's extra DRC rules, as the sign-off command does at a release of over 10,000
   cells; ``signoff_6`` and ``signoff_eco_1`` ran them on the same layouts and passed.
-- Setup margin at 138 MHz is thin: +0.010 ns. At 143 MHz it is +0.057 ns.
+- Setup margin at 138 MHz is +0.027 ns, and at 143 MHz +0.058 ns, 0.9 ps over release 1.1's +0.0568 ns.
 - The timing views carry no OCV and no input driver, since `write_timing_model` sets the session's derates aside
   (a view written with 5%, 50% or no derate is the same file). Against the block timed with the project's
   constraints they read up to 0.355 ns early at the slow corner; with the integrator's own `sg13g2_buf_4` and 5% OCV
@@ -210,14 +214,14 @@ missing.
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state check and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
-| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times.txt` (3 h 42 min at 7 threads in ``release_2``; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make final` | Flow stages; each saves a database under `build/flow/` and is redone only when its inputs change |
-| `FLOW_REV=2 make ...` | Any target with flow revision 2, into `build/flow2/`, `build/eco2/` and `build/signoff2/`; `make recover` runs the recovery stage on `build/flow2/eco.odb` |
-| `make eco-final`, `make eco-gds` | The 143 MHz timing ECO on the base's final database, into `build/eco/` (7 threads, fixed) |
-| `make views`, `make views-rxba`, `make views-rxba_eco` | The hand-off views of both revisions or of one, into `build/views/REVISION/` (`-j2` writes two at a time) |
+| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times2.txt` (release 1.1's took 3 h 42 min at 7 threads in ``release_2``; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make recover`, `make final` | Flow stages; each saves a database under `build/flow2/` and is redone only when its inputs change |
+| `FLOW_REV=1 make ...` | Any flow target with release 1.1's stages, into `build/flow/`, `build/eco/` and `build/signoff/` (the sign-off configurations and record stay flow revision 2's) |
+| `make eco-final`, `make eco-gds` | The 143 MHz timing ECO on the base's final database, into `build/eco2/` (7 threads, fixed) |
+| `make views`, `make views-rxba`, `make views-rxba_eco` | The hand-off views of both revisions or of one, into `build/views2/REVISION/` (`-j2` writes two at a time) |
 | `make abstract-test` | Shows the abstract writer and its check against the layout failing on damaged inputs |
-| `make trial`, `make trial-rxba`, `make trial-rxba_eco`, `make trial-bad` | The trial integration of each revision's abstract in a top of the project's own, into `build/trial/`; `trial-bad` passes only if the stock abstract and two damaged ones fail (outside CI, under a minute each) |
-| `make views-probe` | Times each revision's timing views beside the block with the input driver and the derates apart, into `build/probe/` |
+| `make trial`, `make trial-rxba`, `make trial-rxba_eco`, `make trial-bad` | The trial integration of each revision's abstract in a top of the project's own, into `build/trial2/`; `trial-bad` passes only if the stock abstract and two damaged ones fail (outside CI, under a minute each) |
+| `make views-probe` | Times each revision's timing views beside the block with the input driver and the derates apart, into `build/probe2/` |
 | `make views-readback`, `make views-readback-test` | Loads each revision's views as the level above does and writes `readback.txt` beside them; the test shows it failing on damaged views |
 | `make scan-sim`, `make xcheck`, `make clock-report` | The scan shift simulation, the four-state check and the clock report; each has a `-test` target that shows it failing on a bad input |
 | `signoff run signoff/rxba.toml --only bench` | The testbench on the RTL through sign-off |

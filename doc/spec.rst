@@ -643,7 +643,9 @@ takes 0.11 to 0.29 ns, and the free registers sit behind 15 of them:
 A gated register sits behind the pin buffer, the gates' tree (three to seven stages with its balancing buffers, and a
 repeater that repair puts on the 300 um from the pin to its root), the gate (0.31 ns) and two or three stages below
 it. The 5,157 ``clk`` registers then range from 1.93 to 2.80 ns around a mean of 2.35 ns, against 3.17 ns for
-release 1.1's balanced groups. On global routes the mean rose to 2.77 ns (``runs/cts_4.rst``).
+release 1.1's balanced groups. On global routes the mean rose to 2.77 ns (``runs/cts_4.rst``). On the signed-off
+layout the port registers sit at 2.148 (PHY), 2.200 (MPDU), 2.204 (bitmap) and 2.336 ns (AXI) at the slow corner,
+against 2.73 to 2.91 ns in release 1.1 (``runs/route_7.rst``).
 
 The SRAM clock pins keep release 1.1's branch: one driver in the passage beside each channel, which hangs on the
 ungated tree net near it whose arrival gives the lead, and one buffer beside each pin. The driver's net is chosen

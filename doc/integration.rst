@@ -6,12 +6,10 @@ with its 12 SRAMs. You place it as a block with its own power straps, feed it tw
 it from its Liberty views. What happens at its ports cycle by cycle is given in the interface document. This document
 gives what you need to place, power, clock and time the block.
 
-Figures for the base revision come from two runs: the full sign-off run ``signoff_5`` (``runs/signoff_5.rst``) and
-the views run ``views_1`` (``runs/views_1.rst``), which wrote the views of the same layout and read them back. The
-ECO revision's come from its sign-off run ``signoff_eco_1`` (``runs/rxba_eco_2.rst``) and its views run ``views_2``
-(``runs/views_2.rst``). The timing views' own figures, for both revisions, come from ``views_3``
-(``runs/views_3.rst``), which wrote them again with ideal input drivers. What the views miss against the block's own
-timing, split into the input driver's share and the OCV's, comes from ``views_4`` (``runs/views_4.rst``).
+The figures describe the layouts of flow revision 2. Both revisions were built and signed off in ``route_7``
+(``runs/route_7.rst``). Their views, the read-back of those views, and the probe that times them against the block
+with the input driver and the OCV apart come from ``views_5`` (``runs/views_5.rst``). The trial integration of both
+revisions' abstracts is ``trial_2`` (``runs/trial_2.rst``).
 
 Revisions
 ---------
@@ -32,21 +30,25 @@ cells that the 143 MHz timing ECO resizes, buffers or moves.
      - 7.246 ns (138 MHz)
      - 14.492 ns
      - The 80 MHz part
-     - Signed off (``signoff_5``), release 1.1 (``release_2``)
+     - Signed off (``route_7``)
    * - ``rxba_eco``
      - 6.993 ns (143 MHz)
      - 13.986 ns
      - The part with the 160 MHz channel mode
-     - Signed off (``signoff_eco_1``), release 1.1 (``release_2``)
+     - Signed off (``route_7``)
 
-Release 1.1 is commit ad5a4ee (``runs/release_2.rst``): ``make signoff`` built both revisions, their views and
-their checks from a clean checkout in one run of 3 h 42 min at 7 threads. Its layouts are those of release 1.0
-(commit 1243fd6, ``runs/release_1.rst``), and its abstract is the routable one that Layers describes. Build the views of one revision with
-``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
-Each revision gets a folder of its own, ``build/views/rxba/`` or ``build/views/rxba_eco/``. The ECO revision's views
-need its layout in ``build/eco/``, which the ECO stage writes. ``make views-readback`` then loads each revision's
-views as you will and writes ``readback.txt`` into its folder. Run the views with ``-j2`` to write two views at a
-time.
+The base layout is the one that the flow of commit 69e8cba builds through its ECO stage, followed by one recovery
+round of the stage of commit 7c5c3b9 (``runs/recover_2.rst``, round C). From that commit on, flow revision 2 ends
+with this round, which downsizes buffers and gates on paths with setup to spare and reroutes the nets that it
+changes. The ECO revision is the one that the ECO stage of commit 9d96e30 makes on the recovered base. The
+layouts have not been through a release run, so release 1.1 (commit ad5a4ee, ``runs/release_2.rst``) remains the last release. Its layouts are those of
+release 1.0 (commit 1243fd6, ``runs/release_1.rst``).
+
+Build the views of one revision with ``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
+Each revision gets a folder of its own, ``build/views2/rxba/`` or ``build/views2/rxba_eco/`` (``build/views/``
+with ``FLOW_REV=1``). The ECO revision's views need its layout in ``build/eco2/``, which the ECO stage writes.
+``make views-readback`` then loads each revision's views as you will and writes ``readback.txt`` into its folder.
+Run the views with ``-j2`` to write two views at a time. The abstract is the routable one that Layers describes.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +78,10 @@ time.
 The SDC files are written by OpenROAD from the project's constraints of the mode at the revision's period, on the
 revision's final database. They name no script and load in any SDC reader. Port delays use ``-reference_pin`` on the
 clock pin of the register nearest the mean clock arrival, so they only have a meaning with ``rxba.v``. Read with
-``rxba.v`` and the three SPEF files in OpenSTA, each gave the same worst slack as the project's constraints on the
-database, to the sixth decimal, at the slow and fast corners (``views_1``). You will see a warning that ``clk_axi``
-has no path from ``clk`` inside the block. That is expected, because the divider is outside.
+``rxba.v`` and the three SPEF files in OpenSTA, each file of both revisions gave the same worst slack as the
+project's constraints on the database, to the sixth decimal, at the slow and fast corners (``views_5``). You will
+see a warning that ``clk_axi`` has no path from ``clk`` inside the block. That is
+expected, because the divider is outside.
 
 Outline and pins
 ----------------
@@ -144,7 +147,7 @@ edges of the ``VSS`` straps are at y = 29.84 to 1,229.84 um and those of the ``V
 TopMetal2 at its west and east ends, 10.08 um inside the die edge.
 
 Sign-off measured the static IR drop at the typical corner (1.20 V) in ``func`` mode at 7.246 ns, with the activity
-of the testbench's sustained workload (37.04 mW), and every TopMetal2 strap held at the ideal supply (``signoff_5``).
+of the testbench's sustained workload (28.34 mW), and every TopMetal2 strap held at the ideal supply (``route_7``).
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +158,17 @@ of the testbench's sustained workload (37.04 mW), and every TopMetal2 strap held
      - Specification's limit
      - Left for your grid
    * - ``VDD``
-     - 1.08 mV (0.09%)
+     - 0.90 mV (0.07%)
+     - 3%
+     - 2.93%
+   * - ``VSS``
+     - 1.06 mV (0.09%)
      - 3%
      - 2.91%
-   * - ``VSS``
-     - 1.63 mV (0.14%)
-     - 3%
-     - 2.86%
 
 The drops add, so the drop of your grid up to the straps, plus the block's, must stay within the limit. The ECO
-revision, measured the same way at 6.993 ns (38.39 mW), drops 1.13 mV on ``VDD`` (0.09%) and 1.68 mV on ``VSS``
-(0.14%) (``signoff_eco_1``).
+revision, measured the same way at 6.993 ns (29.38 mW), drops 0.93 mV on ``VDD`` (0.08%) and 1.09 mV on ``VSS``
+(0.09%) (``route_7``).
 
 Layers
 ------
@@ -209,11 +212,11 @@ abstracts, so that your antenna check counts the block's side of every net. They
      - ``ANTENNAGATEAREA`` (um2)
      - ``ANTENNADIFFAREA`` (um2)
    * - Inputs into an ``sg13g2_buf_4``, ``clk_axi`` among them
-     - 73
+     - 90
      - 0.3146
      -
-   * - Inputs into an ``sg13g2_dlygate4sd3_1`` (most of the PHY link, some ``scan_in``)
-     - 76
+   * - Inputs into an ``sg13g2_dlygate4sd3_1`` (most of the PHY link, and ``scan_in[0]``)
+     - 59
      - 0.1092
      -
    * - ``clk``, into an ``sg13g2_buf_16``
@@ -236,7 +239,7 @@ abstracts, so that your antenna check counts the block's side of every net. They
 
 No input reaches an antenna diode inside, and the abstract gives no partial metal area, since the block's own metal
 up to its gates passed the block's antenna check. With those figures, a 60 um Metal3 wire of minimum width into a
-0.1092 um2 input reaches an antenna ratio of 110 against the limit of 200 (``trial_1``), so keep such a wire under
+0.1092 um2 input reaches an antenna ratio of 110 against the limit of 200 (``trial_2``), so keep such a wire under
 about 109 um on one layer, or change layer or add a diode near the pin. The clock pins are marked ``USE CLOCK``.
 
 Clocks
@@ -246,7 +249,7 @@ Clocks
 You make ``clk_axi`` by dividing ``clk`` by 2 outside the block. Deliver it on its own pin so that it rises with every
 other rising edge of ``clk`` at the two pins. Every path between the two clocks inside the block is synchronous and
 timed with the two edges together at the pins. An offset between the pins adds to those paths. The block's own
-slack on them (``views_1``, project constraints) is:
+slack on them (``views_5``, project constraints) is:
 
 .. list-table::
    :header-rows: 1
@@ -257,30 +260,31 @@ slack on them (``views_1``, project constraints) is:
      - Typical
      - Fast
    * - ``clk`` to ``clk_axi``, setup
-     - 2.017 ns
-     - 2.514 ns
-     - 2.798 ns
+     - 2.012 ns
+     - 2.534 ns
+     - 2.827 ns
    * - ``clk`` to ``clk_axi``, hold
-     - 0.215 ns
-     - 0.129 ns
-     - 0.080 ns
-   * - ``clk_axi`` to ``clk``, setup
-     - 0.516 ns
-     - 2.646 ns
-     - 2.955 ns
-   * - ``clk_axi`` to ``clk``, hold
      - 0.506 ns
-     - 0.275 ns
-     - 0.135 ns
+     - 0.323 ns
+     - 0.212 ns
+   * - ``clk_axi`` to ``clk``, setup
+     - 0.373 ns
+     - 2.357 ns
+     - 2.786 ns
+   * - ``clk_axi`` to ``clk``, hold
+     - 0.962 ns
+     - 0.562 ns
+     - 0.336 ns
 
-A late ``clk_axi`` eats the ``clk`` to ``clk_axi`` hold slack, which is 0.080 ns at the fast corner. Match the two
-pins' arrival well within that. The table holds for the base revision at 138 MHz. At 143 MHz the ECO revision keeps the
-same hold slack, and its setup slack from ``clk_axi`` to ``clk`` falls to 0.261 ns at the slow corner (``views_2``),
-so a late ``clk_axi`` costs setup there as well.
+A late ``clk_axi`` eats the ``clk`` to ``clk_axi`` hold slack, which is 0.212 ns at the fast corner. Match the two
+pins' arrival well within that. The table holds for the base revision at 138 MHz. At 143 MHz the ECO revision keeps
+the hold slack between the clocks to within 5 ps, and its setup slack from ``clk_axi`` to ``clk`` falls to 0.116 ns
+at the slow corner (``views_5``), so a late ``clk_axi`` costs setup there as well.
 
-Inside, both clocks run through their own trees. The ``clk_axi`` tree is balanced to the mean register latency of
-``clk`` within 100 ps at every corner (``signoff_5``: +0.034 ns slow, -0.022 ns typical, -0.038 ns fast). The
-latency from each pin to the registers and macros is:
+Inside, both clocks run through their own trees, each an H-tree from the tree builder with ``sg13g2_buf_4`` leaves
+(specification, Clock trees of flow revision 2). The ``clk_axi`` tree is balanced to the mean register latency of
+``clk`` within 100 ps at every corner (``route_7``: +0.010 ns slow, -0.018 ns typical, -0.021 ns fast). The latency
+from each pin to the registers and macros is:
 
 .. list-table::
    :header-rows: 1
@@ -291,27 +295,30 @@ latency from each pin to the registers and macros is:
      - Typical
      - Fast
    * - ``clk``
-     - 2.25 to 3.36 ns
-     - 1.40 to 2.18 ns
-     - 0.94 to 1.52 ns
+     - 1.74 to 2.89 ns
+     - 1.11 to 1.84 ns
+     - 0.74 to 1.24 ns
    * - ``clk_axi``
-     - 2.64 to 3.07 ns
-     - 1.64 to 1.91 ns
-     - 1.10 to 1.28 ns
+     - 2.05 to 2.48 ns
+     - 1.28 to 1.55 ns
+     - 0.85 to 1.04 ns
 
 These figures are the block timed with its extraction, OCV and an ``sg13g2_buf_4`` driving each clock pin
-(``views_1``). The timing views carry the latency from the pin without derating and without that driver as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (``clk`` 2.30 to 3.13 ns, ``clk_axi`` 2.63 to 2.78 ns at the slow
-corner, ``views_3``). Derates that you set do not reach these two attributes. At the slow corner the block's latest
-arrival is 0.230 ns after the view's for ``clk`` and 0.287 ns for ``clk_axi``. The pin's ``sg13g2_buf_4`` makes
-0.070 and 0.141 ns of that and OCV 0.156 and 0.139 ns (``views_4``). The earliest ``clk`` sinks are the SRAM clock
-pins, which lead the registers by about 0.5 ns at the slow corner. The port registers sit late in the tree. At the
-slow corner their mean insertion delay is 2.73 ns (PHY), 2.75 ns (MPDU), 2.87 ns (bitmap) and 2.91 ns (AXI), with
-0.28, 0.34, 0.24 and 0.15 ns of skew (``signoff_5``, clock report on sign-off's extraction).
+(``views_5``). The timing views carry the latency from the pin without derating and without that driver as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (``clk`` 1.78 to 2.70 ns, ``clk_axi`` 2.02 to 2.22 ns at the slow
+corner, ``views_5``). The ECO revision's views give the same ``clk_axi`` path and a ``clk`` path up to 3 ps later.
+Derates that you set do not reach these two attributes. At the slow corner the block's latest arrival is 0.191 ns
+after the view's for ``clk`` and 0.260 ns for ``clk_axi``. The pin's ``sg13g2_buf_4`` makes 0.054 and 0.142 ns of
+that and OCV 0.135 and 0.111 ns (``views_5``, worst of the two revisions). The earliest ``clk`` sinks are the SRAM
+clock pins, which lead the registers by about 0.5 ns at the slow corner. The ``clk`` port registers sit a little
+ahead of the mean register latency of ``clk`` (2.33 ns at the slow corner), and the AXI port registers at the mean of
+``clk_axi`` (2.34 ns). At the slow corner their mean insertion delay is 2.15 ns (PHY), 2.20 ns (MPDU), 2.20 ns
+(bitmap) and 2.34 ns (AXI), with 0.14, 0.48, 0.45 and 0.20 ns of skew (``route_7``, clock report on sign-off's
+extraction).
 
 Balance your tree so that the block's port registers see the clock when the registers that face them outside the
 block do. In practice you drive the ``clk`` and ``clk_axi`` pins earlier than those registers by the block's insertion
-delay, about 2.7 to 2.9 ns at the slow corner. With propagated clocks, OpenSTA adds the timing view's clock tree path
+delay, about 2.1 to 2.3 ns at the slow corner. With propagated clocks, OpenSTA adds the timing view's clock tree path
 to the block's pins (``report_clock_latency -include_internal_latency``), so a tree builder or a timer that reads
 those attributes can balance to them. The port budgets below assume this balance.
 
@@ -362,7 +369,7 @@ once, on your side.
 Minimum delays are 0 on every port. The resets count from the clock edge at the pin instead, with no outside delay,
 and the block bounds each reset from its pin to its synchronizer at half a ``clk`` period.
 
-At the pins, the timing views give the following for the base revision (``views_3``, worst over each bus, from the
+At the pins, the timing views give the following for the base revision (``views_5``, worst over each bus, from the
 clock edge at the pin):
 
 .. list-table::
@@ -374,49 +381,49 @@ clock edge at the pin):
      - Typical
      - Fast
    * - ``phy_data`` setup
-     - -1.518 ns
-     - -0.964 ns
-     - -0.677 ns
+     - -0.936 ns
+     - -0.610 ns
+     - -0.431 ns
    * - ``phy_data`` hold
-     - 2.224 ns
-     - 1.401 ns
-     - 0.971 ns
+     - 1.764 ns
+     - 1.101 ns
+     - 0.751 ns
    * - ``s_axi_wdata`` setup
-     - 0.880 ns
-     - 0.453 ns
-     - 0.175 ns
+     - 2.375 ns
+     - 1.335 ns
+     - 0.726 ns
    * - ``s_axi_wdata`` hold
-     - 2.003 ns
-     - 1.255 ns
-     - 0.872 ns
+     - 1.367 ns
+     - 0.874 ns
+     - 0.610 ns
    * - ``mpdu_data`` clock to output
-     - 4.081 ns
-     - 2.521 ns
-     - 1.664 ns
+     - 4.193 ns
+     - 2.577 ns
+     - 1.686 ns
    * - ``bmp_data`` clock to output
-     - 4.195 ns
-     - 2.610 ns
-     - 1.737 ns
+     - 4.386 ns
+     - 2.677 ns
+     - 1.735 ns
    * - ``s_axi_rdata`` clock to output
-     - 4.507 ns
-     - 2.752 ns
-     - 1.789 ns
+     - 4.275 ns
+     - 2.592 ns
+     - 1.659 ns
 
 The negative setup and the long hold of the PHY link are the port registers' insertion delay seen from the pin. They
-match the block's own timing without derating and with ideal input drivers to 0.1 ps on the checks and to 18 ps on
-the clock-to-output arcs, which are tables of load. The ECO revision's views give the same latency to 1 ps, the same
-input checks to 5 ps and the same clock-to-output arcs to 4 ps (``views_3``), since its tree and registers are those of
-the base.
+match the block's own timing without derating and with ideal input drivers to 0.1 ps on the checks and to 16 ps on
+the clock-to-output arcs, which are tables of load. The ECO revision's views give the same latency to 3 ps, the same
+input checks to 4 ps and the same clock-to-output arcs to 4 ps (``views_5``). Its ECO touches no clock buffer and
+no register.
 
 Margins on the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The timing views carry no OCV. ``write_timing_model`` sets the session's derates aside while it times the arcs, so a
-view written with the project's 5%, with 50% or with no derating is the same file (``views_4``). When you time the
-block from its views, add the margins below to reach the block's own timing with the project's constraints. Add each
-to the setup or hold requirement of an input, to the latest clock-to-output and to the latest latency, and take it
-off the earliest clock-to-output and the earliest latency. Each is the worst over the port group and over both
-revisions, which agree to 0.5 ps (``views_4``).
+view written with the project's 5%, with 50% or with no derating is the same file (``views_4``, and again in
+``views_5``). When you time the block from its views, add the margins below to reach the block's own timing with the
+project's constraints. Add each to the setup or hold requirement of an input, to the latest clock-to-output and to
+the latest latency, and take it off the earliest clock-to-output and the earliest latency. Each is the worst over the
+port group and over both revisions, which agree to 1 ps (``views_5``).
 
 The first column of a corner applies to the view as it is. The second applies when you already time the view with an
 ``sg13g2_buf_4`` driving each of the block's inputs and with 5% OCV of your own (``set_timing_derate`` 0.95 and 1.05
@@ -434,120 +441,120 @@ pessimistic by that much.
      - Fast, view
      - Fast, with your driver and OCV
    * - ``clk`` latency, earliest
-     - +0.048 ns
-     - +0.080 ns
-     - +0.026 ns
-     - +0.039 ns
+     - +0.038 ns
+     - +0.061 ns
+     - +0.020 ns
+     - +0.030 ns
    * - ``clk`` latency, latest
-     - +0.230 ns
-     - +0.195 ns
-     - +0.097 ns
-     - +0.081 ns
-   * - ``clk_axi`` latency, earliest
-     - -0.002 ns
-     - +0.072 ns
-     - +0.016 ns
-     - +0.042 ns
-   * - ``clk_axi`` latency, latest
-     - +0.287 ns
-     - +0.205 ns
-     - +0.103 ns
-     - +0.075 ns
-   * - ``phy_*`` setup
-     - +0.121 ns
-     - +0.149 ns
-     - +0.057 ns
-     - +0.069 ns
-   * - ``phy_*`` hold
-     - +0.188 ns
-     - +0.159 ns
-     - +0.078 ns
-     - +0.065 ns
-   * - ``s_axi_*`` inputs, setup
-     - +0.285 ns
-     - +0.349 ns
-     - +0.118 ns
-     - +0.140 ns
-   * - ``s_axi_*`` inputs, hold
-     - +0.284 ns
-     - +0.210 ns
-     - +0.103 ns
-     - +0.078 ns
-   * - ``scan_in`` setup
-     - +0.129 ns
-     - +0.158 ns
-     - +0.057 ns
-     - +0.071 ns
-   * - ``scan_in`` hold
-     - +0.207 ns
-     - +0.177 ns
-     - +0.084 ns
-     - +0.071 ns
-   * - ``rst_n`` setup
-     - +0.128 ns
-     - +0.152 ns
-     - +0.057 ns
+     - +0.191 ns
+     - +0.167 ns
+     - +0.079 ns
      - +0.067 ns
-   * - ``axi_rst_n`` setup
-     - +0.055 ns
-     - +0.119 ns
-     - +0.037 ns
+   * - ``clk_axi`` latency, earliest
+     - -0.034 ns
+     - +0.041 ns
+     - +0.003 ns
+     - +0.028 ns
+   * - ``clk_axi`` latency, latest
+     - +0.260 ns
+     - +0.178 ns
+     - +0.092 ns
+     - +0.064 ns
+   * - ``phy_*`` setup
+     - +0.113 ns
+     - +0.131 ns
+     - +0.050 ns
      - +0.058 ns
-   * - ``mpdu_*`` clock to output, latest
-     - +0.288 ns
+   * - ``phy_*`` hold
+     - +0.143 ns
+     - +0.124 ns
+     - +0.060 ns
+     - +0.051 ns
+   * - ``s_axi_*`` inputs, setup
+     - +0.268 ns
+     - +0.332 ns
+     - +0.109 ns
+     - +0.131 ns
+   * - ``s_axi_*`` inputs, hold
+     - +0.244 ns
+     - +0.172 ns
+     - +0.087 ns
+     - +0.063 ns
+   * - ``scan_in`` setup
+     - +0.109 ns
+     - +0.128 ns
+     - +0.049 ns
+     - +0.057 ns
+   * - ``scan_in`` hold
+     - +0.144 ns
+     - +0.127 ns
+     - +0.061 ns
+     - +0.052 ns
+   * - ``rst_n`` setup
+     - +0.136 ns
+     - +0.150 ns
+     - +0.056 ns
+     - +0.063 ns
+   * - ``axi_rst_n`` setup
+     - +0.024 ns
+     - +0.090 ns
      - +0.025 ns
-     - +0.114 ns
-     - +0.004 ns
+     - +0.047 ns
+   * - ``mpdu_*`` clock to output, latest
+     - +0.256 ns
+     - +0.017 ns
+     - +0.099 ns
+     - +0.003 ns
    * - ``bmp_*`` clock to output, latest
-     - +0.267 ns
-     - +0.022 ns
-     - +0.106 ns
-     - +0.004 ns
+     - +0.260 ns
+     - +0.016 ns
+     - +0.101 ns
+     - +0.003 ns
    * - ``s_axi_rdata`` clock to output, latest
-     - +0.355 ns
-     - +0.048 ns
-     - +0.126 ns
-     - +0.009 ns
+     - +0.347 ns
+     - +0.051 ns
+     - +0.121 ns
+     - +0.010 ns
    * - Other AXI outputs and ``irq``, latest
-     - +0.342 ns
-     - +0.049 ns
-     - +0.122 ns
-     - +0.009 ns
+     - +0.344 ns
+     - +0.051 ns
+     - +0.119 ns
+     - +0.010 ns
    * - ``scan_out`` clock to output, latest
-     - +0.271 ns
-     - +0.021 ns
-     - +0.108 ns
-     - +0.004 ns
+     - +0.250 ns
+     - +0.017 ns
+     - +0.096 ns
+     - +0.003 ns
    * - ``mpdu_*`` clock to output, earliest
-     - +0.100 ns
-     - -0.023 ns
-     - +0.049 ns
-     - -0.005 ns
-   * - ``bmp_*`` clock to output, earliest
-     - +0.116 ns
-     - -0.023 ns
-     - +0.056 ns
+     - +0.106 ns
+     - -0.018 ns
+     - +0.047 ns
      - -0.004 ns
+   * - ``bmp_*`` clock to output, earliest
+     - +0.112 ns
+     - -0.018 ns
+     - +0.049 ns
+     - -0.003 ns
    * - ``s_axi_rdata`` clock to output, earliest
-     - +0.056 ns
+     - +0.035 ns
      - -0.049 ns
-     - +0.040 ns
+     - +0.032 ns
      - -0.010 ns
    * - Other AXI outputs and ``irq``, earliest
-     - +0.069 ns
+     - +0.038 ns
      - -0.048 ns
-     - +0.044 ns
+     - +0.030 ns
      - -0.009 ns
    * - ``scan_out`` clock to output, earliest
-     - +0.126 ns
-     - -0.023 ns
-     - +0.060 ns
-     - -0.005 ns
+     - +0.116 ns
+     - -0.018 ns
+     - +0.052 ns
+     - -0.004 ns
 
-Against the view as it is, the OCV makes up 0.115 to 0.390 ns at the slow corner and 0.048 to 0.149 ns at the fast
-one. The driver's share is mostly in the clock pins. Their ``sg13g2_buf_4`` makes ``clk`` 0.070 ns and ``clk_axi``
-0.141 ns later at the slow corner, which makes the clock-to-output arcs later and the setup checks easier by as much.
-The buffers on the data pins add about 0.02 to 0.03 ns. The resets' margins apply to the view's setup check on each
+Against the view as it is, the OCV makes up 0.089 to 0.373 ns at the slow corner and 0.038 to 0.140 ns at the fast
+one. The driver's share is mostly in the clock pins. Their ``sg13g2_buf_4`` makes ``clk`` 0.054 ns and ``clk_axi``
+0.142 ns later at the slow corner, which makes the clock-to-output arcs later and the setup checks easier by as much.
+The buffers on the data pins add about 0.02 to 0.04 ns. The resets' margins apply to the view's setup check on each
 reset, which the block itself bounds by its ``set_max_delay`` to the synchronizer.
 
 Resets
@@ -615,8 +622,8 @@ lengths are those of the scan stitching in the place stage of the signed-off lay
 In both test modes, ``test_mode`` bypasses the reset synchronizers, so the tester drives every reset directly. Hold
 both reset pins inactive while you clock. ``scan_en`` is also the test enable of every clock gate, so the gates are
 open while the chains shift. In the test modes the port shares above apply to the 40 ns test period, which gives
-``scan_in`` and ``scan_out`` 20 ns outside the block. The scan shift simulation of ``signoff_5`` shifted all 8 chains
-of the final netlist.
+``scan_in`` and ``scan_out`` 20 ns outside the block. The scan shift simulation shifted all 8 chains of both
+revisions' final netlists (``route_7``).
 
 SRAMs
 -----
@@ -629,18 +636,18 @@ the kit's recommended setting. No BIST or memory test pin reaches the block's bo
 Known weaknesses
 ----------------
 
-- The port registers' clock insertion delay is 2.7 to 2.9 ns at the slow corner. Unless your tree drives the clock
-  pins that much earlier, the PHY link's sampling window sits 1.5 to 2.2 ns after the clock edge at the pin, and the
-  outputs change 4.1 to 4.5 ns after it (timing views, slow corner).
-- Setup margin is thin: +0.0097 ns at the slow corner at 138 MHz (``signoff_5``) and +0.057 ns at 143 MHz
-  (``signoff_eco_1``). Do not run the base revision above 138 MHz.
-- The timing views carry no OCV, and ``write_timing_model`` cannot put it in (``views_4``). Against the block timed
-  with the project's constraints (5% OCV, and an ``sg13g2_buf_4`` on every input, the clock pins included), they read
-  up to 0.355 ns early at the slow corner on the latest clock-to-output (``s_axi_rdata`` 4.507 ns in the view,
-  4.862 ns), 0.285 ns short on the AXI inputs' setup and hold checks, and 0.126 ns late on the earliest
-  clock-to-output, which is the side that counts for your hold. Your own driver and OCV cover the clock-to-output
-  arcs to within 0.049 ns but leave the input checks as they are. Add the margins in Port budgets, or time the block
-  flat from ``rxba.v`` and its SPEF with the SDC files.
+- The port registers' clock insertion delay is 2.1 to 2.3 ns at the slow corner. Unless your tree drives the clock
+  pins that much earlier, the PHY link's sampling window sits 0.9 to 1.8 ns after the clock edge at the pin, and the
+  outputs change 4.2 to 4.4 ns after it (timing views, slow corner).
+- Setup margin is thin: +0.0270 ns at the slow corner at 138 MHz and +0.058 ns at 143 MHz (``route_7``). Do not run
+  the base revision above 138 MHz.
+- The timing views carry no OCV, and ``write_timing_model`` cannot put it in (``views_4``, ``views_5``). Against the
+  block timed with the project's constraints (5% OCV, and an ``sg13g2_buf_4`` on every input, the clock pins
+  included), the views read up to 0.347 ns early at the slow corner on the latest clock-to-output
+  (``s_axi_rdata`` 4.275 ns in the view, 4.623 ns), 0.268 ns short on the AXI inputs' setup and hold checks, and
+  0.116 ns late on the earliest clock-to-output, which is the side that counts for your hold. Your own driver and
+  OCV cover the clock-to-output arcs to within 0.051 ns but leave the input checks as they are. Add the margins in
+  Port budgets, or time the block flat from ``rxba.v`` and its SPEF with the SDC files.
 - A timing view holds one clock-to-output arc a pin, the latest path, which also serves as the earliest. Each data
   output comes from one register, so the two differ by about 0.01 ns here.
 - The slow and fast SPEF files are scaled copies of one nominal extraction, not extractions at their corners.

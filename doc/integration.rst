@@ -41,8 +41,8 @@ The base layout is the one that the flow of commit 69e8cba builds through its EC
 round of the stage of commit 7c5c3b9 (``runs/recover_2.rst``, round C). From that commit on, flow revision 2 ends
 with this round, which downsizes buffers and gates on paths with setup to spare and reroutes the nets that it
 changes. The ECO revision is the one that the ECO stage of commit 9d96e30 makes on the recovered base. The
-layouts have not been through a release run, so release 1.1 (commit ad5a4ee, ``runs/release_2.rst``) remains the last release. Its layouts are those of
-release 1.0 (commit 1243fd6, ``runs/release_1.rst``).
+layouts have not been through a release run, so release 1.1 (commit ad5a4ee, ``runs/release_2.rst``) remains the
+last release. Its layouts are those of release 1.0 (commit 1243fd6, ``runs/release_1.rst``).
 
 Build the views of one revision with ``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
 Each revision gets a folder of its own, ``build/views2/rxba/`` or ``build/views2/rxba_eco/`` (``build/views/``

@@ -67,7 +67,8 @@ reads the same figures and ends in SIGNOFF PASS (29 passed, ``runs/route_7/rxba_
      - FAIL: clocks, goals, record
      - PASS
 
-By class (``scripts/power_groups.py`` on the sign-off run's power table, ``runs/route_7/power_rxba_before_recovery.txt``):
+By class (``scripts/power_groups.py`` on the sign-off run's power table,
+``runs/route_7/power_rxba_before_recovery.txt``):
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,8 @@ builds a clock tree matched by construction, recovers area after routing and clo
 release 1.1 37.04), with setup +0.0270 ns and hold +0.0337 ns; the 143 MHz revision has 710,292 um2 (goal
 745,000; release 1.1 791,608) and draws 29.38 mW (goal 36.1; release 1.1 38.39), with setup +0.0577 ns
 and hold +0.0440 ns. The base is the flow of commit 69e8cba through its ECO stage with one recovery round of
-commit 7c5c3b9's stage on it, and the 143 MHz revision is the ECO stage of commit 9d96e30 on that base;
+commit 7c5c3b9's stage on it (made in a scratch run by the stage of commit 117616a, which differs only in how it
+counts fanout misses), and the 143 MHz revision is the ECO stage of commit 9d96e30 on that base;
 `runs/signoff.csv` holds their figures. Release 2.0's one uninterrupted release run on a clean clone has not been
 run yet, so release 1.1 stays the last release.
 
@@ -144,9 +145,9 @@ Closed:
   obstruction, with every strap joined at both ends on TopMetal2; `make trial-bad` shows the criterion failing on the
   stock abstract and on two damaged ones. On flow revision 2's layouts the trial ``trial_2`` (`runs/trial_2.rst`)
   routes all 382 nets of each revision with no violation, and `make trial-bad` rejects the three bad abstracts.
-- CI (`make ci`) passes on a clean clone of commit 1686b0d with an empty home folder, 8 of 8 steps at 6 threads,
-  among them the ECO configuration's lock, design and bench checks at 143 MHz and the abstract writer's bad-input
-  test. Later commits change the README, the run records and the pending rows' reasons only.
+- CI (`make ci`) passes on a clean clone of commit 7c5c3b9 with an empty home folder, 8 of 8 steps in 896 s at 4
+  threads, with flow revision 2's placement (shared ties) in its flow step, and on commit 86b936e in 667 s at 8
+  threads. Later commits change the README, the run records and the integration notes only.
 
 Open (release 2.0):
 - Release 2.0's release run, one uninterrupted `make signoff` with `RELEASE=1` on a clean clone, has not been run.
@@ -176,12 +177,14 @@ Open:
 - Setup margin at 138 MHz is +0.027 ns, and at 143 MHz +0.058 ns, 0.9 ps over release 1.1's +0.0568 ns.
 - The timing views carry no OCV and no input driver, since `write_timing_model` sets the session's derates aside
   (a view written with 5%, 50% or no derate is the same file). Against the block timed with the project's
-  constraints they read up to 0.355 ns early at the slow corner; with the integrator's own `sg13g2_buf_4` and 5% OCV
-  the input checks still miss up to 0.349 ns. `doc/integration.rst` (Margins on the timing views) gives the margin
-  to add for each arc class (`runs/views_4.rst`).
+  constraints they read up to 0.347 ns early at the slow corner on the latest clock-to-output and 0.268 ns short on
+  the AXI inputs' checks; the integrator's own `sg13g2_buf_4` and 5% OCV cover the clock-to-output arcs to within
+  0.051 ns but leave the input checks as they are. `doc/integration.rst` (Margins on the timing views) gives the
+  margin to add for each arc class (`runs/views_4.rst`, `runs/views_5.rst`).
 - The abstract gives no partial metal area on its pins, so the level above's antenna check counts only its own
   wire into the block's gates. The trial integration used OpenROAD's router only, read no timing, and ran the kit's
-  metal and top-metal DRC tables but not LVS on the merged layout (`runs/trial_1.rst`).
+  metal and top-metal DRC tables but not LVS on the merged layout (`runs/trial_1.rst`); on flow revision 2's
+  layouts it ran no DRC on the merged layout (`runs/trial_2.rst`).
 - Weakness: the trial's supply joint is the project's own choice, not one the notes prescribe, and the trial's
   open-net check has been seen to fail only on unrouted nets, never on a routed net that misses its block pin. The
   views probe timed the `func` mode only, with an `sg13g2_buf_4` as the level above's driver (`runs/views_4.rst`).

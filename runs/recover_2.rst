@@ -127,9 +127,10 @@ base, and ``wire11167`` five gates and four diodes). The stage now counts logic 
 Flow revision 2 now ends with one such round at a fixed 4 threads (``RECOVER_ROUNDS``, ``RECOVER_THREADS`` in
 ``flow/flow.mk``), and its final database comes from it.
 
-The round's database in ``build/flow2`` is round C's, copied from its scratch folder, since the committed stage
-differs from the one that ran only in how it counts fanout misses; the record's figures were read again with the
-committed ``flow/recover.tcl``.
+The round's database in ``build/flow2`` is round C's, copied from its scratch folder. The committed stage was then
+run as ``flow/flow.mk`` runs it (4 threads, one round, floor 0.0097 ns) on a copy of the same ECO database: it kept
+its round in 47 minutes, with the same figures, and its ``recover_1.odb`` equals round C's byte for byte (the SPEF
+files differ only in their date line).
 
 Not done
 --------

@@ -264,5 +264,5 @@ Misses
   0.136 ns. The AXI registers follow the mean latency of ``clk``, to which ``clk_axi`` is balanced, and the five
   level-balancing buffers at the root of the free registers' tree stand (``runs/cts_4.rst``).
 - The 143 MHz revision ends 4 ps under its ECO stage's aim of +0.062 ns, though over release 1.1's figure.
-- The recovery round was run in a scratch folder by the stage of commit 117616a and copied into the flow folder
-  (``runs/recover_2.rst``); the flow has not yet made it itself.
+- The recovery round was run in a scratch folder by the stage of commit 117616a and copied into the flow folder.
+  The committed stage, run the same way afterwards, made the same database byte for byte (``runs/recover_2.rst``).

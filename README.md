@@ -17,8 +17,8 @@ builds a clock tree matched by construction, recovers area after routing and clo
 release 1.1 37.04), with setup +0.0270 ns and hold +0.0337 ns; the 143 MHz revision has 710,292 um2 (goal
 745,000; release 1.1 791,608) and draws 29.38 mW (goal 36.1; release 1.1 38.39), with setup +0.0577 ns
 and hold +0.0440 ns. The base is the flow of commit 69e8cba through its ECO stage with one recovery round of
-commit 7c5c3b9's stage on it (made in a scratch run by the stage of commit 117616a, which differs only in how it
-counts fanout misses), and the 143 MHz revision is the ECO stage of commit 9d96e30 on that base;
+commit 7c5c3b9's stage on it (made in a scratch run by the stage of commit 117616a; the committed stage gives the
+same database byte for byte), and the 143 MHz revision is the ECO stage of commit 9d96e30 on that base;
 `runs/signoff.csv` holds their figures. Release 2.0's one uninterrupted release run on a clean clone has not been
 run yet, so release 1.1 stays the last release.
 
@@ -156,9 +156,7 @@ Open (release 2.0):
   below it once routed and extracted, by 0.02 to 0.13 ns, since rerouting moves the wires of nets whose cells it
   holds (295 endpoints lost over 50 ps against the session in one round), and ECO rounds after it did not converge
   (`runs/recover_1.rst`, `runs/recover_2.rst`). On ``route_7``'s base, at +0.0327 ns, it kept +0.0270 ns. It runs
-  one round; a second was not tried. The round in ``route_7`` was run in a scratch folder by the stage of commit
-  117616a and taken over, since the committed stage differs only in counting fanout misses on logic loads; the
-  release run will make it with the committed stage.
+  one round; a second was not tried.
 - The port registers' insertion delay misses the 2.2 ns aim at the slow corner on the AXI port (2.336 ns) and on the
   bitmap port by 4 ps (2.204 ns). The AXI registers follow the mean latency of `clk`, to which `clk_axi` is
   balanced, and the tree builder's five level-balancing buffers at the root of the free registers' tree (about

@@ -415,6 +415,11 @@ the clock-to-output arcs, which are tables of load. The ECO revision's views giv
 input checks to 4 ps and the same clock-to-output arcs to 4 ps (``views_5``). Its ECO touches no clock buffer and
 no register.
 
+The AXI arcs are longer than on the base before recovery (``s_axi_rdata`` 3.883 ns, ``s_axi_wdata`` setup 1.393 ns
+in the slow view): the recovery round downsized the long-wire repeaters on those port nets from ``sg13g2_buf_8`` to
+``sg13g2_buf_1``, where the block had 2.7 to 6 ns of slack (``views_5``, traced paths). A level above that needs
+more of that budget names it in the block's port constraints.
+
 Margins on the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -92,12 +92,55 @@ worst of the two revisions.
 
 The earlier pass on the base before recovery read an ``s_axi_wdata`` setup of 1.393 ns and an ``s_axi_rdata``
 clock-to-output of 3.883 ns in the slow view. The recovered base reads 2.375 and 4.275 ns, with the same clock cells
-and the same abstract, so the change lies in the cells and wires that the recovery round changed on those paths. It
-was not traced further. Both figures are within the port budgets that the block was closed with, since sign-off
+and the same abstract. Both figures are within the port budgets that the block was closed with, since sign-off
 timed them with the project's constraints.
+
+Traced afterwards with ``runs/views_5/port_paths.tcl`` (2 threads), which reads each base's final database, its slow
+extraction and its views' resolved ``func`` constraints, as the slow view was written. Excerpts are in
+``runs/views_5/port_paths_recovered.txt`` and ``runs/views_5/port_paths_before_recovery.txt``. The clock paths reach
+the root buffer ``clkbuf_0_clk_axi`` within 3 ps of each other. The change lies in the long-wire repeaters on the
+port nets, which the recovery round downsized from ``sg13g2_buf_8`` to ``sg13g2_buf_1`` (cell names from each
+layout's ``final.v``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner, block constraints
+     - Before recovery
+     - Recovered
+   * - Latest ``s_axi_rdata`` arrival
+     - 4.211 ns (bit 30), slack 6.003 ns
+     - 4.623 ns (bit 21), slack 5.595 ns
+   * - Repeaters ``load_slew12874``, ``wire12873`` on the bit-21 path
+     - ``sg13g2_buf_8``
+     - ``sg13g2_buf_1``; 0.717 ns on ``wire12873``
+   * - Worst ``s_axi_wdata`` setup slack
+     - 3.756 ns (bit 0)
+     - 2.720 ns (bit 1)
+   * - Input repeaters ``wire13853``, ``wire13859``
+     - ``sg13g2_buf_8``
+     - ``sg13g2_buf_1``; 0.639 ns on ``wire13853``
+
+These paths had 2.7 to 6 ns of slack at the block, so the round spent that slack as it is meant to. A level above
+that wants the earlier port timing back has to ask for it as a budget in the block's constraints.
+
+Bad-input cases, run afterwards
+-------------------------------
+
+Run by hand at commit d0e3b1a on the base's views (``build/views2/rxba``), with the flow's library variables set as
+``make`` sets them and 2 threads:
+
+- ``scripts/views_readback_test.sh``, with ``READBACK_VIEWS=build/views2/rxba`` and ``READBACK_LAYOUT=build/flow2``:
+  ``views_readback_test: 5 passed, 0 failed``. Each damaged copy failed on its own item (truncated typical view,
+  ``clk_axi`` pin missing from the abstract, an SDC that names the sign-off tool's folder, a wrong period, driven
+  inputs).
+- The probe with ``PROBE_CORNERS=slow`` on a copy of those views whose slow timing view was cut at half its length:
+  exit 1 and no ``probe.txt``::
+
+     [ERROR STA-0164] .../probe_bad_views/rxba_slow.lib line 4573, syntax error
+     probe: FAIL rxba: the model side did not finish at the slow corner, see .../probe_bad/model_slow.log
 
 Not run
 -------
 
-- ``make views-readback-test`` and the probe's bad-input case, which earlier views runs ran.
 - The views in a reader other than OpenROAD, OpenSTA and KLayout.

@@ -359,6 +359,13 @@ Release
      - +0.009663 (7.246 ns), +0.056767 (6.993 ns)
      - +0.035728, +0.039929
      - ``release_2.rst``
+   * - release_3 (d0e3b1a)
+     - release 2.0: one uninterrupted ``make signoff`` with the release bars on a clean clone (layouts equal
+       ``route_7``'s byte for byte), 16 of 16 steps in 13,861 s: ``rxba`` (SIGNOFF PASS, 30 passed; 707,772 um2,
+       28.34 mW) and ``rxba_eco`` (SIGNOFF PASS, 31 passed; 710,292 um2, 29.38 mW)
+     - +0.027045 (7.246 ns), +0.057653 (6.993 ns)
+     - +0.033654, +0.043953
+     - ``release_3.rst``
 
 Area and power recovery
 -----------------------

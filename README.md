@@ -8,23 +8,22 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite. The base revision targets 138 MHz, and a timing ECO raises it
 to 143 MHz.
 
-![Routed base revision of flow revision 2](runs/route_7.png)
+![Routed base revision of release 2.0](runs/route_7.png)
 
-**Flow revision 2, the candidate for release 2.0** (`runs/route_7.rst`): the default flow now shares tie cells,
-builds a clock tree matched by construction, recovers area after routing and closes both revisions above release
-1.1's setup slack. Both revisions end in **SIGNOFF PASS** with the locked area and power goals met: the base at
-138 MHz has 707,772 um2 of standard cells (goal 735,000; release 1.1 789,669) and draws 28.34 mW (goal 34.8;
-release 1.1 37.04), with setup +0.0270 ns and hold +0.0337 ns; the 143 MHz revision has 710,292 um2 (goal
-745,000; release 1.1 791,608) and draws 29.38 mW (goal 36.1; release 1.1 38.39), with setup +0.0577 ns
-and hold +0.0440 ns. The base is the flow of commit 69e8cba through its ECO stage with one recovery round of
-commit 7c5c3b9's stage on it (made in a scratch run by the stage of commit 117616a; the committed stage gives the
-same database byte for byte), and the 143 MHz revision is the ECO stage of commit 9d96e30 on that base;
-`runs/signoff.csv` holds their figures. Release 2.0's one uninterrupted release run on a clean clone has not been
-run yet, so release 1.1 stays the last release.
+**Release 2.0** (commit d0e3b1a, run ``release_3``, `runs/release_3.rst`) is signed off at 138 MHz and at 143 MHz
+with the release bars. It is flow revision 2, the default flow: it shares tie cells, builds a clock tree matched by
+construction, recovers area after routing and closes both revisions above release 1.1's setup slack, with release
+1.1's RTL, outline, pins, macro placement and power grid. Both revisions end in **SIGNOFF PASS** with the locked
+area and power goals met: the base at 138 MHz has 707,772 um2 of standard cells (goal 735,000; release 1.1 789,669)
+and draws 28.34 mW (goal 34.8; release 1.1 37.04), with setup +0.0270 ns and hold +0.0337 ns; the 143 MHz revision
+has 710,292 um2 (goal 745,000; release 1.1 791,608) and draws 29.38 mW (goal 36.1; release 1.1 38.39), with setup
++0.0577 ns and hold +0.0440 ns. One uninterrupted `THREADS=7 RELEASE=1 make signoff` on a clean clone of d0e3b1a
+passed all 16 steps in 13,861 s (3 h 51 min) and rebuilt both layouts byte for byte as ``route_7``
+(`runs/route_7.rst`) had signed them off with `--record`; `runs/signoff.csv` holds their figures.
 
-**Release 1.1** (commit ad5a4ee, run ``release_2``, `runs/release_2.rst`) is signed off at 138 MHz and at 143 MHz.
-Rebuild it from its commit: `git checkout ad5a4ee && THREADS=7 make signoff` (3 h 42 min at 7 threads). At later
-commits `FLOW_REV=1` selects its flow stages, but its sign-off configurations and record are release 1.1's only at
+**Release 1.1**, the previous release (commit ad5a4ee, run ``release_2``, `runs/release_2.rst`), is signed off at
+138 MHz and at 143 MHz. Rebuild it from its commit: `git checkout ad5a4ee && THREADS=7 make signoff` (3 h 42 min at
+7 threads). At later commits `FLOW_REV=1` selects its flow stages, but its sign-off configurations and record are release 1.1's only at
 that commit.
 
 ## RTL freeze
@@ -38,10 +37,10 @@ decision cycle, and the aging sweep held off the memories during ADD and DELETE)
 
 ## Targets and results
 
-The figures are those of flow revision 2's layouts (``route_7``, `runs/route_7.rst`): the base built by the flow of
-commit 69e8cba with one recovery round of commit 7c5c3b9's stage after its ECO stage, and the 143 MHz revision made
-by the ECO stage of commit 9d96e30 on that base, both signed off with ``--record``. Release 1.1's figures (commit ad5a4ee, ``release_2``,
-`runs/release_2.rst`) stand beside them. Every run is listed in `runs/runs.rst`.
+The figures are those of release 2.0's layouts, signed off with ``--record`` in ``route_7`` (`runs/route_7.rst`)
+and rebuilt byte for byte, with the same figures, by the release run ``release_3`` of commit d0e3b1a
+(`runs/release_3.rst`). Release 1.1's figures (commit ad5a4ee, ``release_2``, `runs/release_2.rst`) stand beside
+them. Every run is listed in `runs/runs.rst`.
 
 | Target | Specification | Base `rxba`, 138 MHz | ECO `rxba_eco`, 143 MHz | Release 1.1, base / ECO | Run |
 |---|---|---|---|---|---|
@@ -122,6 +121,15 @@ Closed:
   release 1.0's figures to the last digit. Both revisions' databases and netlists equal release 1.0's byte for byte,
   and their GDS streams give release 1.0's digests (`scripts/gds_digest.py`). The step times include other work on
   the machine during the base layout.
+- Release 2.0 (`runs/release_3.rst`): one uninterrupted `make signoff` with `RELEASE=1` on a clean clone of d0e3b1a
+  beside the checkout, with an empty home folder, passed all 16 steps in 13,861 s at 7 threads: base layout 9,988 s
+  (its recovery round at 4 threads), ECO layout 2,400 s, the two release runs 770 s and 823 s, the views 746 s.
+  `signoff run --release` ended in SIGNOFF PASS on `signoff/rxba.toml` (30 passed) and `signoff/rxba_eco.toml`
+  (31 passed), with ``route_7``'s figures and the area and power goals met. Both revisions' databases and netlists
+  equal ``route_7``'s byte for byte, their GDS streams give the same digests (`scripts/gds_digest.py`), and the
+  views equal ``views_5``'s but for dates and a folder name in comments.
+  In the same clone afterwards, `make trial trial-bad`, `make views-readback` and `make views-probe` passed, with the
+  read-back and probe figures of ``views_5``.
 - Release 1.0 (`runs/release_1.rst`, commit 1243fd6) took two invocations: the first asked to record and release in
   one run, which the sign-off command refuses, and `scripts/signoff.sh` now refuses that combination at the start.
 - Hand-off views of each revision in `build/views2/rxba/` and `build/views2/rxba_eco/` (`make views`; release 1.1's in
@@ -150,8 +158,6 @@ Closed:
   threads. Later commits change the README, the run records and the integration notes only.
 
 Open (release 2.0):
-- Release 2.0's release run, one uninterrupted `make signoff` with `RELEASE=1` on a clean clone, has not been run.
-  Until it has, release 1.1 is the last release.
 - The recovery stage keeps its round only on a base with setup to spare: on bases at their floor every round read
   below it once routed and extracted, by 0.02 to 0.13 ns, since rerouting moves the wires of nets whose cells it
   holds (295 endpoints lost over 50 ps against the session in one round), and ECO rounds after it did not converge
@@ -200,6 +206,10 @@ Open:
   round decides.
 - The repair rounds still hold their own copy of the net-touch code that the ECO takes from `flow/edit_lib.tcl`; it
   moves there with the next change of the repair stage, since any such change rebuilds every round.
+- `flow/clock_tree.tcl` repeats 25 lines of `flow/cts.tcl` (the `clk_axi` chain's balance and sizing loop), and
+  `flow/eco.tcl` and `flow/rxba_eco.tcl` share their 17-line session preamble (`duplicates` lists both pairs).
+  Release 1.1's stage is kept as released; moving the loop into `flow/clock_lib.tcl` would change both revisions'
+  clock-stage inputs and rebuild their layouts.
 - The size bar in `signoff/rxba.limits.toml` is 62,000 cells, twice the specification's "about 31,000 cells"; it
   only loosens the size check, which the design meets at 30,134 logic cells either way.
 
@@ -215,7 +225,7 @@ missing.
 |---|---|
 | `make ci` | The test command: sign-off's function checks (lock, design, bench, coverage, mutants), the four-state check and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks on the placed design, and the floorplan check's bad-input test |
 | `make model` | Runs the two protocol models (outside CI, about 8 minutes) |
-| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times2.txt` (release 1.1's took 3 h 42 min at 7 threads in ``release_2``; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
+| `make signoff` | Builds both revisions from the committed files through the GDS and the views, runs `signoff run` on `signoff/rxba.toml` and `signoff/rxba_eco.toml` (two at a time at most, beside the ECO rounds and the views) and the project's own checks on both, and writes the wall time by step to `build/signoff_times2.txt` (release 2.0's took 3 h 51 min at 7 threads in ``release_3``, release 1.1's 3 h 42 min in ``release_2``; `RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`, not both in one run) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make repair`, `make eco`, `make recover`, `make final` | Flow stages; each saves a database under `build/flow2/` and is redone only when its inputs change |
 | `FLOW_REV=1 make ...` | Any flow target with release 1.1's stages, into `build/flow/`, `build/eco/` and `build/signoff/` (the sign-off configurations and record stay flow revision 2's) |
 | `make eco-final`, `make eco-gds` | The 143 MHz timing ECO on the base's final database, into `build/eco2/` (7 threads, fixed) |

@@ -153,9 +153,9 @@ Closed:
   obstruction, with every strap joined at both ends on TopMetal2; `make trial-bad` shows the criterion failing on the
   stock abstract and on two damaged ones. On flow revision 2's layouts the trial ``trial_2`` (`runs/trial_2.rst`)
   routes all 382 nets of each revision with no violation, and `make trial-bad` rejects the three bad abstracts.
-- CI (`make ci`) passes on a clean clone of commit 7c5c3b9 with an empty home folder, 8 of 8 steps in 896 s at 4
-  threads, with flow revision 2's placement (shared ties) in its flow step, and on commit 86b936e in 667 s at 8
-  threads. Later commits change the README, the run records and the integration notes only.
+- CI (`make ci`) passes on a clean clone with an empty home folder: on commit 7c5c3b9, 8 of 8 steps in 896 s at 4
+  threads, with flow revision 2's placement (shared ties) in its flow step, and on commit 986b09b, release 2.0's
+  records, 8 of 8 in 679 s at 8 threads. Later commits change the README only.
 
 Open (release 2.0):
 - The recovery stage keeps its round only on a base with setup to spare: on bases at their floor every round read

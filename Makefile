@@ -11,6 +11,7 @@ include flow/xcheck.mk
 include flow/scan_sim.mk
 include flow/clock_report.mk
 include flow/trial.mk
+include flow/lostirq.mk
 
 .PHONY: help ci signoff
 help:

@@ -136,3 +136,75 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
      - The register side raises a new request only when the core's taken and done flags are both low, so the old
        command has finished and its response is gone.
      - Bench run ``reset_axi``.
+
+Release 2.1
+-----------
+
+The plan of release 2.1, a lost-event interrupt added to both revisions by a functional ECO, was reviewed in the same
+way. E0 is the fault of release 2.0 that the release fixes, and E1 to E5 are faults of the first plan. The bench runs
+below are those of the testbench with the test patch of release 2.1.
+
+Parts that were worked through and held: equivalence pairs renamed registers, and release 2.0's databases are rebuilt
+byte for byte from the RTL, so the frozen design needs no committed netlist. Whether a clock leaf near each new
+flip-flop has a sink to spare was not counted beforehand. The ECO stage finds out, and stops with an error when a
+clock has no such leaf.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E0
+     - The block loses work in four ways: a lookup dropped on a full queue, a late PPDU, an update beyond the 16
+       streamed agreements and a timeout report lost on a full queue. Release 2.0 shows them only in counters and
+       ``TIMEOUT.OVERFLOW``, which software must poll, so a loss between two polls is seen late or not at all.
+     - medium
+     - The LOST interrupt, ``IRQ_STATUS[2]`` with its enable ``IRQ_ENABLE[2]``, set in every ``clk`` cycle that
+       holds one of the four events.
+     - The bench runs of E1 to E3.
+   * - E1
+     - ``TIMEOUT.OVERFLOW`` stays set until a pop. A fifth timeout report is lost, LOST is set and cleared, and a
+       sixth is lost while the flag is still high. A LOST that follows the flag's rising edge misses the sixth, and
+       one that follows its level cannot be cleared, so ``irq`` stays high.
+     - high
+     - The event is each lost report, whatever the flag holds.
+     - Bench runs with a second lost report after LOST is cleared while OVERFLOW is still set, and with a report
+       lost in the cycle of a pop.
+   * - E2
+     - ``LATE_PPDUS`` can advance by two in one cycle, late PPDUs can come in consecutive cycles, and events of
+       several kinds can meet in one cycle. A scheme that takes an event from a change in a counter's lowest bit sees
+       none for an advance of two, or for two advances within one ``clk_axi`` period, and takes the clear of a
+       counter by ``rst_n`` for an event.
+     - high
+     - The event is the cycle in which a counter advances or a report is lost, not a change of a register. The
+       event is gated by the core's reset sample, so a counter cleared by ``rst_n`` is no event.
+     - Bench runs with an advance of two, events in consecutive cycles, two kinds of event in one cycle, and
+       ``rst_n`` alone with counters above zero.
+   * - E3
+     - LOST is a ``clk_axi`` register, and ``clk_axi`` rises with every other ``clk`` edge, so the latency from an
+       event on ``clk`` is one or two ``clk`` cycles by phase. A latency fixed in ``clk`` cycles fails the bench in
+       one phase.
+     - medium
+     - The interface document gives the latency in ``clk_axi`` cycles and how it depends on the phase.
+     - Bench runs with an event in each phase of ``clk`` against ``clk_axi``.
+   * - E4
+     - The 143 MHz revision was to be made again from the changed base by the timing ECO stage, which picks its
+       cells afresh. Its setup slack of +0.0577 ns (``route_7``) would then rest on chance, and the touch goals
+       would count against the wrong database.
+     - medium
+     - The same functional ECO stage runs on each revision's own routed database, in place. Each revision keeps its
+       own slack and is counted against its own release 2.0 database.
+     - Records of the ECO stage on both revisions, with figures before and after (``runs/lostirq_1.rst``).
+   * - E5
+     - The plan committed release 2.0's netlist, changed ``rtl/`` and ``tb/`` in place and put the ECO's checks in
+       the base configuration, so make would no longer rebuild release 2.0 from its own sources.
+     - high
+     - ``rtl/``, ``tb/`` and the flow stay at release 2.0. The patches in ``eco/lostirq/`` are applied by make to a
+       copy under ``build/``. Two new sign-off configurations, ``rxba_lostirq`` and ``rxba_eco_lostirq``, have the
+       limits of ``rxba`` and ``rxba_eco``, a ``[frozen]`` table against each revision's release 2.0 database, and
+       their own touch and area goals.
+     - The sign-off runs of both new configurations, with their ``frozen``, ``equiv`` and ``rtl`` checks.

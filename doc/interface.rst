@@ -4,6 +4,10 @@ Gargzdai-RXBA interface
 This document gives what is seen at the ports and registers of ``rxba``. It is written so that you can verify the
 block from it alone. Internal structure is in the specification.
 
+It describes release 2.1, which adds the lost-event interrupt (``IRQ_STATUS[2]``, LOST) to both revisions. The RTL in
+``rtl/`` is release 2.0's and stays frozen. Release 2.1's RTL is that RTL with the patch ``eco/lostirq/rtl.patch``,
+which make applies to a copy, and the two routed revisions get the change by a functional ECO.
+
 Ports
 -----
 
@@ -379,12 +383,12 @@ as 0. Reads have no side effects.
      - RW1C / RO
      - 0
      - [0] CMD_DONE, set when a command ends, write 1 to clear. [1] TIMEOUT, high while the timeout queue is not
-       empty (read-only)
+       empty (read-only). [2] LOST, set by a lost event (see Interrupt), write 1 to clear
    * - 0x014
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - [1:0] enables for the ``IRQ_STATUS`` bits. ``irq`` is the OR of the enabled status bits
+     - [2:0] enables for the ``IRQ_STATUS`` bits. ``irq`` is the OR of the enabled status bits
    * - 0x018
      - ``AGE_TICK``
      - RW
@@ -482,6 +486,62 @@ raising ``awready`` and ``wready`` together, and gives the response in a later c
 the cycles in which the reset synchronizer is still releasing. A read and a write accepted in the same cycle on one
 register: the read returns the value before the write.
 
+Interrupt
+~~~~~~~~~
+
+``irq`` is registered on ``clk_axi`` and is ``|(IRQ_STATUS[2:0] & IRQ_ENABLE[2:0])``.
+
+LOST (``IRQ_STATUS[2]``) tells you that the block has lost work. It is set for every ``clk`` cycle that holds at
+least one of the events below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Seen in
+   * - A lookup is dropped on a full queue
+     - ``UPDATE_DROPS`` advances
+   * - A PPDU is late
+     - ``LATE_PPDUS`` advances, by more than one in the cycle in which the PPDUs that waited for the stream decision
+       are found late
+   * - An agreement beyond the 16 streamed ones is updated
+     - ``STREAM_OVERFLOW`` advances
+   * - A timeout report is lost on a full queue
+     - ``TIMEOUT.OVERFLOW`` is set, or stays set
+
+The event is the cycle in which a counter advances or a report is lost, not a change in the value of a register.
+Every lost report is an event, whatever ``OVERFLOW`` already holds, and so is a report lost in the cycle of a pop.
+Several events in one cycle, or in consecutive cycles, set the bit as one. A counter cleared by ``rst_n`` is no event.
+FCS and delimiter errors belong to the channel, not to the block, and do not set LOST.
+
+You clear LOST by writing 1 to bit 2 of ``IRQ_STATUS`` with ``wstrb[0]``, as for ``CMD_DONE``. The counters and
+``TIMEOUT`` show which events came.
+
+The event's cycle is the ``clk`` cycle that ends at the edge at which the counter advances, or at which the lost
+report would have entered the queue. A PPDU found late at its first word has its event in the cycle that begins at the
+``clk`` edge after the one that samples that word. A PPDU that starts 1 to 4 cycles after the previous end word can
+wait for the stream decision (see Bitmap stream), and is then found late in the cycle that begins 6 edges after that
+end word is sampled. Each event reaches LOST at exactly one ``clk_axi`` edge, and which edge depends on the phase of
+its cycle against ``clk_axi``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - The event's ``clk`` cycle begins
+     - LOST is set at
+     - ``irq`` rises at
+   * - At a rising edge of ``clk_axi``
+     - The next ``clk_axi`` edge, one ``clk_axi`` cycle later
+     - The edge after that, two ``clk_axi`` cycles later
+   * - Half-way through a ``clk_axi`` cycle
+     - The second ``clk_axi`` edge, one and a half ``clk_axi`` cycles later
+     - The third ``clk_axi`` edge, two and a half ``clk_axi`` cycles later
+
+Counted from the ``clk`` edge at which the counter advances, LOST is set 1 ``clk`` cycle later in the first phase and
+2 in the second. ``irq`` rises only when ``IRQ_ENABLE[2]`` is set.
+
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -493,10 +553,18 @@ Outcomes where requests meet
      - Outcome
    * - CMD_DONE is set by a command's end in the cycle in which software clears it
      - The bit stays set
+   * - LOST is set by an event at the ``clk_axi`` edge of the write that clears it
+     - The bit stays set
+   * - Several events in one ``clk`` cycle, of one kind or of several, or events in consecutive cycles
+     - LOST is set as by one event. Each counter advances by its own count
    * - A timeout report is added in the cycle in which software removes one
      - Both take effect
    * - A timeout is found while the queue (4 entries) is full
-     - The report is lost and OVERFLOW is set
+     - The report is lost, and OVERFLOW and LOST are set
+   * - A timeout report is lost while OVERFLOW is still set from an earlier loss
+     - LOST is set again if you have cleared it. OVERFLOW stays set
+   * - A timeout report is lost in the cycle of a pop
+     - The pop takes effect, OVERFLOW is set after it, and LOST is set
    * - A write to ``CMD`` while BUSY
      - Ignored, SLVERR
    * - ADD or DELETE posted during a PPDU or its stream
@@ -517,14 +585,11 @@ Outcomes where requests meet
      - The sweep waits out the command, and no report of the agreement is added once the DELETE is done; a report
        queued before it stays in the queue
    * - A lookup when the queue is full
-     - Dropped, ``UPDATE_DROPS`` advances
+     - Dropped, ``UPDATE_DROPS`` advances, LOST is set
    * - A PPDU that starts during the previous stream
-     - Late, see the bitmap stream
-
-Interrupt
-~~~~~~~~~
-
-``irq`` is registered on ``clk_axi`` and is ``|(IRQ_STATUS[1:0] & IRQ_ENABLE[1:0])``.
+     - Late, see the bitmap stream. LOST is set
+   * - ``rst_n`` clears counters that are above zero
+     - No event. LOST keeps its value
 
 Aging
 -----
@@ -557,13 +622,17 @@ running. In ``test_mode`` the synchronizers are bypassed.
        when ``INIT_DONE`` is set at the edge that samples its first word. Until the first start or end word after the
        reset, valid words give no MPDU link word, because a PPDU may have been running through the reset. A command
        that the core had accepted ends with ABORTED. A command posted but not yet accepted runs after the sweep. The AXI side
-       keeps its registers.
+       keeps its registers, LOST and ``IRQ_ENABLE`` included. An event in the last cycles before ``rst_n`` is
+       asserted still sets LOST, at the edge given in Interrupt.
    * - ``axi_rst_n`` alone
-     - Clears the AXI slave and every register on ``clk_axi`` (``AGE_TICK`` returns to 0, so aging stops). Traffic
-       and the windows are not affected. A command already accepted by the core finishes there, its response is
-       discarded, and the AXI side hands over no new command until the core is free and that response is gone.
+     - Clears the AXI slave and every register on ``clk_axi`` (``AGE_TICK`` returns to 0, so aging stops, and LOST
+       and ``IRQ_ENABLE`` return to 0). Traffic and the windows are not affected. A command already accepted by the
+       core finishes there, its response is discarded, and the AXI side hands over no new command until the core is
+       free and that response is gone. An event whose ``clk_axi`` edge (see Interrupt) comes while the AXI side is in
+       reset, the edge at which the synchronizer releases it included, is not recorded. Events that reach LOST at
+       later edges are recorded. The counters count every event through the reset.
    * - both
-     - Both of the above. Every agreement is invalid after the sweep.
+     - Both of the above. Every agreement is invalid after the sweep, and LOST and its enable are 0.
 
 The first AXI access after ``axi_rst_n`` is released is accepted as soon as ready rises, within 4 cycles of
 ``clk_axi``. The PHY must not start a PPDU until ``STATUS.INIT_DONE`` is set, which is at most 300 cycles of ``clk``

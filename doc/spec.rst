@@ -9,7 +9,9 @@ streams the windows that the PPDU touched to the transmit frame builder, startin
 Software sets up agreements over AXI4-Lite.
 
 The block is one flat hard macro in IHP SG13G2, with 12 single-port SRAM macros. It is signed off at 138 MHz (the
-base revision) and raised to 143 MHz (the ECO revision) by a timing ECO on the frozen database.
+base revision) and raised to 143 MHz (the ECO revision) by a timing ECO on the frozen database. That is release 2.0.
+Release 2.1 adds a lost-event interrupt to both revisions by a functional ECO on their signed-off databases. The
+frozen RTL stays release 2.0's, and the change is the ECO's patch (see Release 2.1).
 
 What is seen at the ports and registers is given in the interface document, which you need for verification. This
 document gives the structure that produces it, the budgets, and the floorplan.
@@ -318,6 +320,9 @@ levels. The request and its fields are held until the core answers, so neither s
    * - ``cfg_age_tick``, ``cfg_age_limit``
      - ``clk_axi``
      - aging settings
+   * - ``core_lost_event``
+     - ``clk``
+     - a lost event, held for two cycles (release 2.1)
 
 The register side raises the request only when ``core_cmd_taken`` and ``core_cmd_done`` are both low. After an AXI
 reset this makes it wait until a command that the core still runs has finished and its response has been cleared. A
@@ -325,6 +330,33 @@ request seen to be taken, followed by ``core_init_done`` low, ends with ABORTED 
 yet taken stays up through a core reset and runs after the sweep. The ``CMD`` write response is given at once. The
 ``TIMEOUT_POP`` write response is given after the pop handshake completes, so a following read of ``TIMEOUT`` sees
 the new head.
+
+Lost events
+~~~~~~~~~~~
+
+Release 2.1 reports lost work in ``IRQ_STATUS[2]`` (LOST). Each unit gives its event as a pulse in the cycle in which
+its counter advances or its report is lost: ``rxba_scoreboard`` a lookup dropped on a full queue,
+``rxba_bitmap_stream`` a late PPDU (``late_event``, a start found late or a decision that finds waiting PPDUs late) and
+an update beyond the touched list (``overflow_event``), and ``rxba_aging`` every report that does not fit in the
+timeout queue (``report_lost``), whatever ``core_timeout_overflow`` holds and also in the cycle of a pop. The pulses
+come from the conditions that advance the counters, not from their values, so an advance of two is one event and a
+counter cleared by ``rst_n`` is none.
+
+The scoreboard takes the OR of the four pulses, gated by its ``rst_sync_n``, into a flip-flop and copies that into a
+second one. ``core_lost_event`` is the OR of the two, so it is high for two ``clk`` cycles after each event. Neither
+flip-flop has a reset. The gate keeps the clear of a counter from counting as an event, and an event in the last
+cycles before ``rst_n`` is asserted still reaches the register side.
+
+In ``rxba_regs``, LOST is a ``clk_axi`` flip-flop that ``core_lost_event`` sets and that a write of 1 to bit 2 of
+``IRQ_STATUS`` with ``wstrb[0]`` clears. The set wins over a clear at the same edge. ``IRQ_ENABLE`` grows to three
+bits, and ``irq`` takes the OR of the three enabled status bits. LOST and the enable bit are reset by the AXI side's
+``rst_async_n`` only, so a core reset leaves them as they are.
+
+``core_lost_event`` reaches LOST without a synchronizer, in the same way as the counters are sampled, because
+``clk_axi`` is ``clk`` divided by 2 and rises with ``clk``. The path is timed as a single-cycle path between the two
+clocks. A pulse of one ``clk`` cycle would be missed whenever it fell between two ``clk_axi`` edges. Held for two
+cycles it spans exactly one ``clk_axi`` edge, so every event is sampled once in either phase, and LOST is set 1 or 2
+``clk`` cycles after the counter advances. The interface document gives this latency in ``clk_axi`` cycles.
 
 Memories
 --------
@@ -684,6 +716,36 @@ Changes since the freeze:
      - The aging sweep waits from an ADD or DELETE's read to its write. A bench phase failed: a sweep that read a
        set while a DELETE held the memories reported the deleted agreement and wrote a stale age into its row (found
        first by the pipeline model, case C9).
+   * - ``rxba_scoreboard``, ``rxba_bitmap_stream``, ``rxba_aging``, ``rxba_regs``, ``rxba``
+     - Release 2.1, the lost-event interrupt (``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]``), as the patch
+       ``eco/lostirq/rtl.patch``. The block lost work in four ways (dropped lookups, late PPDUs, updates beyond the
+       streamed agreements and lost timeout reports) that only registers polled by software showed (design review,
+       Release 2.1, finding E0).
+
+Release 2.1
+-----------
+
+Release 2.1 is a functional ECO on both signed-off release 2.0 databases, the base at 138 MHz and the ECO revision
+at 143 MHz. The frozen RTL, testbench and flow scripts stay as released, so make still rebuilds release 2.0's
+databases. The RTL and test changes are the patches ``eco/lostirq/rtl.patch`` and ``eco/lostirq/tb.patch``, which
+``make lostirq-src`` applies to a copy in ``build/lostirq/src/``. The patched RTL is synthesized with the frozen
+script and settings.
+
+The ECO stage (``make lostirq``) runs on each revision's own routed database in place. The 143 MHz revision is not
+made again from the changed base, because the timing ECO stage picks its cells afresh and its slack would then rest on
+chance. ``flow/patch_cones.py`` compares the synthesis of the patched RTL with the release netlist and gives the new
+registers, their cones and the changed next states. The two release registers whose next state changes (read data bit
+2 and ``irq``) take it from the gates in ``eco/lostirq/patch.v``, which the script checks against that synthesis. The
+new cells are added by script in free sites, in place of fill cells, and no cell of release 2.0 moves or changes size.
+Each new flip-flop is a scan flip-flop. It is hung on a leaf of its clock that has room for one more sink (at most 8),
+placed among that leaf's sinks and threaded into a scan chain of its clock. The nets whose pins changed are then
+routed again.
+
+Each revision therefore keeps the cells on which its release 2.0 setup slack rests (+0.0577 ns at 143 MHz in
+``route_7``), and its changes are counted against its own release 2.0 database. The sign-off configurations
+``rxba_lostirq`` and ``rxba_eco_lostirq`` have the limits of ``rxba`` and ``rxba_eco``, a ``[frozen]`` table against
+the revision's release 2.0 database (ports, pins, pin order, outline and placement), and their own goals: at most 1%
+of the release's standard cells touched and at most 0.5% of its standard-cell area added.
 
 Budgets
 -------

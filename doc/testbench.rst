@@ -6,6 +6,11 @@ document. It places the design once, as ``dut``, with default parameters, and re
 ``CONFIG``. It uses no hierarchical reference, no DPI and no file output, so the same bench runs on the RTL and on the
 synthesized and routed netlists.
 
+This document describes the bench of release 2.1, which adds the lost-event interrupt (``IRQ_STATUS[2]``, LOST). The
+bench in ``tb/`` is release 2.0's and stays frozen. Release 2.1's changes to it, the lost test included, are the patch
+``eco/lostirq/tb.patch``, which ``make lostirq-src`` applies together with the RTL patch to a copy in
+``build/lostirq/src``.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
@@ -34,7 +39,11 @@ Build the bench with Verilator from the project's root, with the RTL files of ``
      SRAM_MODELS CLOCK_GATE_MODEL RTL_FILES tb/rxba_model_pkg.sv tb/rxba_tb.sv -o rxba_tb
    build/tb/obj/rxba_tb +test=framing +seed=1 +period_ns=7.246
 
-``+test`` selects the run and ``+seed`` (default 1) its random choices. The generator has its own random number
+For release 2.1, run ``make lostirq-src`` first and build from ``build/lostirq/src/rtl`` and ``build/lostirq/src/tb``,
+the files that ``design_lostirq.json`` lists, in place of ``rtl`` and ``tb``.
+
+``+test`` selects the test and ``+seed`` (default 1) its random choices. A comma-separated list of tests
+(``+test=registers,lost``) runs them one after another in one simulation. The generator has its own random number
 generator, so a seed gives the same traffic in every simulator. ``+period_ns`` sets the ``clk`` period (default
 7.246 ns). ``clk_axi`` toggles at every rising edge of ``clk``, so it rises with every other one. A run passes when its
 last line is ``BENCH PASS``. Every failed check prints a ``BENCH FAIL`` line with the cycle, and a run stops after 25
@@ -82,7 +91,7 @@ checked with the loose bounds that the interface allows.
 Runs
 ----
 
-Give these plusargs to the sign-off configuration, one run each. Together they take about 235,000 cycles.
+Give these plusargs to the sign-off configuration, one run each. Together they take about 256,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +163,12 @@ Give these plusargs to the sign-off configuration, one run each. Together they t
        response. A command runs whole or not at all, ends with its own result, ABORTED or the result of a run after
        the sweep, and a new ADD posted right after an AXI reset gets its own result.
      - R5, S1, C6
-   * - ``+test=registers``
+   * - ``+test=registers,lost``
      - Reset values, every read-write register with unused bits and byte strobes, read-only registers that ignore
-       writes, SLVERR at unmapped addresses, ``IRQ_STATUS`` write-one-to-clear with strobes, ``irq``, a timeout pop
-       on an empty queue, write address before or after write data, slow response ready, a write or a read presented
-       while the response to the previous one is held, and a read and a write of one register presented together.
+       writes, SLVERR at unmapped addresses, ``IRQ_STATUS`` write-one-to-clear with strobes, ``irq`` with each enable
+       alone, a timeout pop on an empty queue, write address before or after write data, slow response ready, a write
+       or a read presented while the response to the previous one is held, and a read and a write of one register
+       presented together. Then the lost test, described below.
      - none
    * - ``+test=random +seed=7``
      - Traffic, commands, READs during traffic and resets mixed by the seed.
@@ -216,6 +226,117 @@ The core reset run posts an ADD right after a release of ``rst_n``, and rewrites
 ``CMD_WINDOW`` before ``INIT_DONE``. The ADD must run after the sweep with the TA, TID, SSN and size that were in the
 registers when ``CMD`` was written, as a READ afterwards shows.
 
+Lost-event interrupt
+--------------------
+
+The lost test checks LOST and ``irq`` at the exact ``clk_axi`` edge of each event. It runs after the registers test in
+one simulation, because the sign-off bench check takes at most twelve runs and release 2.0 uses all of them. The
+registers test runs first, with the same traffic as before.
+
+The bench numbers each ``clk`` cycle by the edge that ends it, so the counter of an event in cycle k advances at edge
+k. ``clk_axi`` rises at the even edges. LOST takes the event at edge k + 1 when k is odd, where the event's cycle
+begins at a ``clk_axi`` edge, and at edge k + 2 when k is even. The bench finds each event's cycle from its cause at
+the ports through the constants below, which are in ``rxba_model_pkg.sv``. They were read from the RTL and measured in
+simulation of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Constant
+     - Cycles
+     - From, to
+   * - ``LATE_START_DELAY``
+     - 2
+     - The start word of a late PPDU, to its event
+   * - ``LATE_DECISION_DELAY``
+     - 7
+     - The end word of a PPDU whose stream is still undecided, to the event of the PPDUs that started in its settle
+       cycles and are found late by the decision
+   * - ``OVERFLOW_DELAY``
+     - 6
+     - The last word of a minimum MPDU that is the last of its PPDU and updates a 17th agreement, to its event
+   * - ``REPORT_DELAY``
+     - 2
+     - The sweep's read of a set, counted from the sweep's start as the aging run counts it, to the reports of that set
+   * - ``POP_DELAY``
+     - 3
+     - The ``clk_axi`` edge that takes a write to ``TIMEOUT_POP``, to the cycle of the pop
+   * - ``IRQ_DELAY``
+     - 2
+     - The edge that sets LOST, to the edge that raises ``irq``
+
+The lost test prints the latencies that it measures, from the start of the event's ``clk`` cycle. LOST is measured
+with reads of ``IRQ_STATUS`` at the planned edge, which must still find it clear, and one ``clk_axi`` edge later, which
+must find it set. ``irq`` is measured at the port. The run ``test=registers,lost`` prints these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - The event's ``clk`` cycle begins
+     - LOST set after
+     - ``irq`` rises after
+   * - At a rising edge of ``clk_axi``
+     - 2 ``clk`` cycles
+     - 4 ``clk`` cycles
+   * - Half-way through a ``clk_axi`` cycle
+     - 3 ``clk`` cycles
+     - 5 ``clk`` cycles
+
+The test has these phases. Unless the table says otherwise, only ``IRQ_ENABLE[2]`` is set, and ``irq`` must rise at the
+edge that the event's cycle gives and change at no other time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Phase
+     - Checks
+   * - Lost timeout reports
+     - ``AGE_LIMIT`` 1 and agreements only in sets 10, 12, 14, 16, 60, 150 and both ways of 220, so one sweep gives
+       each report in a known cycle. The first four fill the queue. Set 60's report is lost with LOST disabled, and
+       ``irq`` stays low while LOST reads 1. LOST is cleared while ``OVERFLOW`` stays set, and set 150's lost report
+       sets it again. The two reports of set 220 come in the cycle of a pop. LOST is set, ``OVERFLOW`` reads 1 after
+       the pop, and the queue holds the three older reports and way 0's.
+   * - A late PPDU alone
+     - A PPDU of one word during a stream, in each phase, with LOST enabled and disabled (``IRQ_ENABLE`` 3, with
+       ``CMD_DONE`` and ``TIMEOUT`` clear). Writes with bit 2 clear, or without ``wstrb[0]``, must leave LOST set.
+       ``irq`` must fall one ``clk_axi`` cycle after the clear.
+   * - A stream overflow alone
+     - A PPDU of minimum MPDUs of 17 agreements, in each phase, with LOST enabled and disabled
+   * - FCS and delimiter errors
+     - FCS errors, corrupt delimiters of every kind and cut MPDUs advance their counters, and LOST stays clear
+   * - Two late PPDUs in one cycle
+     - Two PPDUs of one word start right after the end word of a PPDU whose only MPDU ends in its last word. Both
+       wait for the stream decision, and ``LATE_PPDUS`` advances by two at the decision, in each phase.
+   * - Close events
+     - Late PPDUs in consecutive cycles, and a late start in the cycle of a stream overflow, in each phase
+   * - Clear and event
+     - LOST is set by one late PPDU. The write that clears it is taken at the edge that takes a second one's event, in
+       each phase, and LOST stays set with ``irq`` high throughout. Taken one ``clk_axi`` edge earlier, ``irq`` falls
+       and rises again. Taken one edge later, ``irq`` falls and LOST reads 0.
+   * - ``axi_rst_n`` alone
+     - 34 resets of 8 ``clk`` cycles in mid-traffic, asserted in each cycle from 12 before a late PPDU's event to 4
+       after it, in each phase. LOST is 1 only when the event's edge comes after the edge at which the synchronizer
+       releases, which holds for 5 of them. ``IRQ_STATUS`` is read in the first cycle after the release, with ready
+       within 4 ``clk_axi`` cycles, and ``IRQ_ENABLE`` reads 0.
+   * - ``rst_n`` alone
+     - 10 resets of 8 cycles, asserted in each cycle from 1 before a late PPDU's event to 3 after it, in each phase,
+       with the counters above 0. A reset in the event's cycle or before it stops the event, and a later one lets it
+       set LOST at its edge. Clearing the counters sets nothing. ``IRQ_STATUS`` is read in the first cycle after the
+       release.
+   * - Resets from a random state
+     - 9 rounds of ``rst_n`` alone, ``axi_rst_n`` alone and both, in mid-traffic, with LOST set in every other round and
+       random enables. ``IRQ_STATUS`` is read in the first cycle after the release. ``rst_n`` alone keeps LOST, the
+       enables and ``irq``. The others clear LOST and the enables.
+   * - ``axi_rst_n`` in test mode
+     - With ``test_mode`` high the reset bypasses its synchronizer. It clears LOST, and the first read after the
+       release waits 1 ``clk_axi`` cycle for ready, as in normal operation, where the same read waits 3.
+
+Where an earlier test reads ``IRQ_STATUS``, it also expects LOST: clear in the commands run, set in the aging run once
+the timeout queue has overflowed.
+
 Figures
 -------
 
@@ -245,11 +366,18 @@ Limits
 
 The bench does not reach an age of 255, because that takes 261,120 cycles at the shortest tick. It cannot see the
 4-cycle bound on a started ADD or DELETE, only that the command ends after the stream it waits for. The collision of
-a timeout report with a pop, and of a command's end with a write that clears ``CMD_DONE``, happen only by chance.
+a command's end with a write that clears ``CMD_DONE`` happens only by chance. A timeout report meets a pop in its cycle
+only in the lost test, where the queue is full.
 Scan shift and capture are tested by their own simulation, not by this bench.
 
 ``UPDATE_DROPS`` is only checked to stay 0. Eligible MPDUs reach the scoreboard at least 4 cycles apart, and the
-scoreboard takes a lookup every 4 cycles, so no traffic that the PHY link can carry fills the lookup queue.
+scoreboard takes a lookup every 4 cycles, so no traffic that the PHY link can carry fills the lookup queue. For the
+same reason no run makes the lost event of a dropped lookup.
+
+The ports show whether a pop came after a lost report, not whether it came in the report's own cycle or before it,
+because both give the same queue. That the lost test's pop meets the reports in their own cycle rests on
+``POP_DELAY`` and ``REPORT_DELAY``. ``OVERFLOW_DELAY`` holds for the MPDU that the lost test sends, and the bench uses
+it for no other.
 
 Mutants without a test
 ----------------------

@@ -1,7 +1,7 @@
 # Hand-off views of the rxba block
 
 VIEWS_ROOT := build/views$(BUILD_SUFFIX)
-REVISIONS  := rxba rxba_eco
+REVISIONS  := rxba rxba_eco rxba_lostirq rxba_eco_lostirq
 REVISION   ?= rxba
 
 # Final layout and core clock period of each revision
@@ -12,6 +12,13 @@ period_rxba     := 7.246
 period_rxba_eco := 6.993
 inputs_rxba     := $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_fast.spef
 inputs_rxba_eco := $(ECO_DIR)/final.gds
+# Release 2.1: the lost-event interrupt ECO of each revision, which writes its own extraction
+layout_rxba_lostirq     := build/lostirq/rxba
+layout_rxba_eco_lostirq := build/lostirq/rxba_eco
+period_rxba_lostirq     := 7.246
+period_rxba_eco_lostirq := 6.993
+inputs_rxba_lostirq     := build/lostirq/rxba/final.gds
+inputs_rxba_eco_lostirq := build/lostirq/rxba_eco/final.gds
 
 ifeq ($(filter $(REVISION),$(REVISIONS)),)
 $(error REVISION is $(REVISION), where one of $(REVISIONS) was expected)

@@ -27,7 +27,13 @@ step() {
 
 step function signoff run signoff/rxba.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 step eco-function signoff run signoff/rxba_eco.toml -j "$THREADS" --only lock,design,bench --out build/signoff/ci-eco-function
+step lostirq-sources make --no-print-directory lostirq-src
+step lostirq-function signoff run signoff/rxba_lostirq.toml -j "$THREADS" --only lock,design,bench,coverage,mutants \
+  --out build/signoff/ci-lostirq-function
+step eco-lostirq-function signoff run signoff/rxba_eco_lostirq.toml -j "$THREADS" --only lock,design,bench \
+  --out build/signoff/ci-eco-lostirq-function
 step xcheck make --no-print-directory xcheck
+step lostirq-xcheck make --no-print-directory lostirq-xcheck
 step xcheck-bad-input make --no-print-directory xcheck-test
 step abstract-bad-input scripts/abstract_lef_test.sh
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"

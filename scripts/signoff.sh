@@ -50,7 +50,8 @@ command_run() {
   if [ "${RECORD:-0}" = 1 ]; then extra+=(--record); fi
   if [ "${RELEASE:-0}" = 1 ]; then extra+=(--release); fi
   mkdir -p "$out"
-  local folders=(-D "flow=flow$suffix")
+  local folders=()
+  if [ "$config" = rxba ] || [ "$config" = rxba_eco ]; then folders+=(-D "flow=flow$suffix"); fi
   if [ "$config" = rxba_eco ]; then folders+=(-D "eco=eco$suffix"); fi
   signoff run "signoff/$config.toml" "${folders[@]}" -j "$threads" --out "$out/$config" "${extra[@]}" \
     > "$out/$config.log" 2>&1
@@ -137,6 +138,25 @@ else
 fi
 step eco-clocks make --no-print-directory clock-report CLOCK_DB="$eco/final.odb" \
   CLOCK_SPEF_DIR="$out/rxba_eco/parasitics" CLOCK_WORK="build/clock_report_eco$suffix"
+
+# Release 2.1: the lost-event interrupt by functional ECO on both revisions' final databases
+step lostirq-layout make --no-print-directory -j 2 lostirq-gds
+for config in rxba_lostirq rxba_eco_lostirq; do
+  background "$config-command" command_run "$config" "$THREADS"
+done
+step lostirq-views make --no-print-directory views-rxba_lostirq views-rxba_eco_lostirq NUM_CORES=2
+step lostirq-four-state make --no-print-directory lostirq-xcheck
+for revision in rxba rxba_eco; do
+  step "${revision}_lostirq-scan-shift" make --no-print-directory scan-sim NETLIST="build/lostirq/$revision/final.v"
+  step "${revision}_lostirq-floorplan" make --no-print-directory check-floorplan CHECK_ODB="build/lostirq/$revision/final.odb"
+done
+for config in rxba_lostirq rxba_eco_lostirq; do
+  collect "$config-command"
+done
+for revision in rxba rxba_eco; do
+  step "${revision}_lostirq-clocks" make --no-print-directory clock-report CLOCK_DB="build/lostirq/$revision/final.odb" \
+    CLOCK_SPEF_DIR="$out/${revision}_lostirq/parasitics" CLOCK_WORK="build/clock_report_${revision}_lostirq"
+done
 
 # Wall time by step
 {

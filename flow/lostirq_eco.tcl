@@ -1,0 +1,421 @@
+# Functional ECO of the lost-event interrupt
+# Works on a revision's routed release 2.0 database in place. The patch from flow/patch_cones.py gives the new
+# registers, the gates of their cones and of the changed next states, and the gates that only fed the replaced
+# next states. No cell of the release moves or changes size.
+source flow/setup.tcl
+source flow/routing.tcl
+source flow/parasitics.tcl
+source flow/edit_lib.tcl
+
+set stage_in $::env(ECO_IN)
+set stage_out $::env(ECO_OUT)
+load_design $stage_in
+set_routing
+set_cut_resistances
+set db [ord::get_db]
+set block [ord::get_db_block]
+source $flow_dir/patch.tcl
+snapshot_design $block
+
+# Time the start on its own extraction, for the arrival of every net that the patch reads
+read_extracted $stage_in
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# Largest fanout of a clock leaf and reach of a shared tie, as the tree and tie stages build them
+set leaf_fanout 8
+set tie_fanout 8
+set tie_reach 40.0
+
+# Return a patch name as the database keeps it
+# The database escapes the brackets inside a Verilog escaped name, but not those of a bus bit, and the patch writes
+# both alike, so a net is looked up both ways.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet [db_name $name]]
+  if {$net eq "NULL"} { set net [$block findNet $name] }
+  if {$net eq "NULL"} { error "patch: no net $name in the database" }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} { error "patch: no instance $name in the database" }
+  return $inst
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} { error "patch: no master $name" }
+  return $master
+}
+
+# Return the net of a patch reference, creating the patch's own nets on first use
+# Constants are left to the placement step, which finds each pin a tie cell nearby.
+proc patch_net {reference} {
+  lassign $reference kind name
+  switch $kind {
+    net { return [find_net $name] }
+    new {
+      set net [[ord::get_db_block] findNet [db_name $name]]
+      if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] [db_name $name]] }
+      return $net
+    }
+    constant { return "constant $name" }
+  }
+  error "patch: unknown reference $reference"
+}
+
+# Return the latest arrival at a net's driver, in ns, and the driver's centre
+proc driver_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    return [list $arrival [inst_centre $inst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$found} { return [list 0.0 [list $x $y]] }
+  }
+  error "patch: net [$net getName] has no driver"
+}
+
+proc connect_pin {inst pin reference} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "patch: [$inst getName] has no pin $pin" }
+  set net [patch_net $reference]
+  if {[lindex $net 0] eq "constant"} {
+    lappend ::tie_pins [list $iterm [lindex $net 1]]
+    return
+  }
+  $iterm connect $net
+}
+
+# Centre of an instance in dbu
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find each new register's latest input among the nets of the release that its next state reads
+# The register is placed at that net's driver, so the input with the least time left reaches it on the shortest
+# wire. A register that reads only new registers is placed at the first of them.
+set cone_drivers [dict create]
+foreach cell $patch_cells {
+  lassign $cell master connections output_pin output_net
+  dict set cone_drivers $output_net $connections
+}
+set anchors [dict create]
+foreach register $patch_registers {
+  lassign $register name clock q_net d_reference
+  set latest {}
+  set sources {}
+  set pending [list $d_reference]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set reference [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lassign $reference kind net_name
+    if {[dict exists $seen $reference]} continue
+    dict set seen $reference 1
+    if {$kind eq "net"} {
+      lassign [driver_arrival [find_net $net_name]] arrival centre
+      if {$latest eq {} || $arrival > [lindex $latest 0]} { set latest [list $arrival $centre $net_name] }
+    } elseif {$kind eq "new" && [dict exists $cone_drivers $net_name]} {
+      foreach {pin input} [dict get $cone_drivers $net_name] { lappend pending $input }
+    } elseif {$kind eq "new"} {
+      lappend sources $net_name
+    }
+  }
+  if {$latest ne {}} {
+    dict set anchors $name [lindex $latest 1]
+    step [format "%s: latest input %s at %.3f ns" $name [lindex $latest 2] [lindex $latest 0]]
+  } else {
+    dict set anchors $name [list from $sources]
+  }
+}
+
+# Remove the gates that only fed the replaced next states
+set removed 0
+foreach name $patch_remove {
+  set inst [find_inst $name]
+  set freed {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend freed $net }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $freed {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  incr removed
+}
+step "$removed gates removed"
+
+# Add the gates
+set ::tie_pins {}
+set added {}
+foreach cell $patch_cells {
+  lassign $cell master connections output_pin output_net
+  set inst [odb::dbInst_create $block [find_master $master] lostirq_$output_net]
+  foreach {pin reference} $connections { connect_pin $inst $pin $reference }
+  connect_pin $inst $output_pin [list new $output_net]
+  lappend added $inst
+}
+step "[llength $added] gates added"
+
+# Add the registers as scan flip-flops
+set registers {}
+set scan_master [find_master sg13g2_sdfrbpq_1]
+foreach register $patch_registers {
+  lassign $register name clock q_net d_reference reset_reference
+  set inst [odb::dbInst_create $block $scan_master [db_name $name]]
+  connect_pin $inst D $d_reference
+  connect_pin $inst Q [list new $q_net]
+  connect_pin $inst RESET_B $reset_reference
+  lappend registers [list $inst $clock $name]
+  lappend added $inst
+}
+step "[llength $registers] registers added"
+
+# Reconnect the changed next states
+foreach change $patch_reconnect {
+  lassign $change name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [patch_net $reference]
+}
+step "[llength $patch_reconnect] next states reconnected"
+
+# Place each new cell at the centre of the pins that it connects, fixed ones first
+# A few passes let cells that only meet other new cells settle between them. Cells listed in fixed stay put.
+proc place_at_centres {cells fixed} {
+  set placed [dict create]
+  foreach inst $fixed { dict set placed [$inst getName] 1 }
+  for {set pass 0} {$pass < 6} {incr pass} {
+    foreach inst $cells {
+      if {[lsearch -exact $fixed $inst] >= 0} continue
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          if {[lsearch -exact $cells $other_inst] >= 0 && ![dict exists $placed [$other_inst getName]]} continue
+          lassign [inst_centre $other_inst] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+        foreach bterm [$net getBTerms] {
+          lassign [$bterm getFirstPinLocation] found x y
+          if {!$found} continue
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      if {$count == 0} continue
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setOrient R0
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+  foreach inst $cells {
+    if {![dict exists $placed [$inst getName]]} { error "patch: [$inst getName] meets no placed pin" }
+  }
+}
+place_at_centres $added {}
+
+# Place each register at its anchor, and hang it on the leaf of its clock whose sinks lie nearest, among the leaves
+# with room for one more sink
+set leaf_nets [dict create]
+foreach {root names} $patch_leaves {
+  set nets {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend nets $net }
+  }
+  dict set leaf_nets $root $nets
+}
+set register_cells {}
+set register_places [dict create]
+foreach register $registers {
+  lassign $register inst clock name
+  set anchor [dict get $anchors $name]
+  if {[lindex $anchor 0] eq "from"} {
+    set sources [lindex $anchor 1]
+    set anchor {}
+    foreach source $sources {
+      foreach other $patch_registers {
+        if {[lindex $other 2] eq $source} { set anchor [dict get $register_places [lindex $other 0]] }
+      }
+    }
+    if {$anchor eq {}} { error "patch: no anchor for $name" }
+  }
+  lassign $anchor x y
+  dict set register_places $name [list $x $y]
+  set best {}
+  foreach net [dict get $leaf_nets $clock] {
+    set sinks 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [inst_centre [$iterm getInst]] sink_x sink_y
+      incr sum_x $sink_x
+      incr sum_y $sink_y
+      incr sinks
+    }
+    if {$sinks == 0 || $sinks >= $leaf_fanout} continue
+    set distance [expr {abs($sum_x / $sinks - $x) + abs($sum_y / $sinks - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net $sinks] }
+  }
+  if {$best eq {}} { error "patch: no leaf of $clock has room for [$inst getName]" }
+  lassign $best distance net sinks
+  [$inst findITerm CLK] connect $net
+  $inst setLocation $x $y
+  $inst setOrient R0
+  $inst setPlacementStatus PLACED
+  lappend register_cells $inst
+  step [format "%s on leaf %s (%d sinks before), whose sinks lie %.1f um from it" [$inst getName] [$net getName] \
+    $sinks [ord::dbu_to_microns $distance]]
+}
+place_at_centres $added $register_cells
+
+# Thread each register into the scan chain of its clock, in front of the nearest flip-flop of that clock
+foreach register $registers {
+  lassign $register inst clock
+  lassign [inst_centre $inst] x y
+  set clock_net [[$inst findITerm CLK] getNet]
+  set best {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [lsearch -exact $added $other] >= 0} continue
+    set scan_in [$other findITerm SCD]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} continue
+    set other_clock [[$other findITerm CLK] getNet]
+    if {$other_clock eq "NULL" || [lsearch -exact [dict get $leaf_nets $clock] $other_clock] < 0} continue
+    lassign [inst_centre $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $other] }
+  }
+  if {$best eq {}} { error "patch: no scan flip-flop of $clock near [$inst getName]" }
+  set next [lindex $best 1]
+  set next_scan_in [$next findITerm SCD]
+  set chain_net [$next_scan_in getNet]
+  [$inst findITerm SCD] connect $chain_net
+  [$inst findITerm SCE] connect [[$next findITerm SCE] getNet]
+  $next_scan_in disconnect
+  $next_scan_in connect [[$inst findITerm Q] getNet]
+  step "[$inst getName] threaded into the scan chain in front of [$next getName]"
+}
+
+# Tie each constant pin to a shared tie cell nearby, or to a new one
+foreach entry $::tie_pins {
+  lassign $entry iterm value
+  set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set inst [$iterm getInst]
+  lassign [inst_centre $inst] x y
+  set best {}
+  foreach tie [$block getInsts] {
+    if {[[$tie getMaster] getName] ne $master} continue
+    set tie_output {}
+    foreach tie_iterm [$tie getITerms] {
+      if {[$tie_iterm isOutputSignal]} { set tie_output [$tie_iterm getNet] }
+    }
+    if {$tie_output eq {} || $tie_output eq "NULL"} continue
+    if {[llength [$tie_output getITerms]] - 1 >= $tie_fanout} continue
+    lassign [inst_centre $tie] tie_x tie_y
+    set distance [ord::dbu_to_microns [expr {abs($tie_x - $x) + abs($tie_y - $y)}]]
+    if {$distance > $tie_reach} continue
+    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $tie_output] }
+  }
+  if {$best eq {}} {
+    set tie [odb::dbInst_create $block [find_master $master] lostirq_tie_[$inst getName]]
+    set tie_net [odb::dbNet_create $block lostirq_tie_net_[$inst getName]]
+    foreach tie_iterm [$tie getITerms] {
+      if {[$tie_iterm isOutputSignal]} { $tie_iterm connect $tie_net }
+    }
+    $tie setLocation $x $y
+    $tie setOrient R0
+    $tie setPlacementStatus PLACED
+    lappend added $tie
+    $iterm connect $tie_net
+    step "[$inst getName]/[[$iterm getMTerm] getName] tied to a new $master"
+  } else {
+    $iterm connect [lindex $best 1]
+    step [format "%s/%s tied to %s, %.1f um away" [$inst getName] [[$iterm getMTerm] getName] \
+      [[lindex $best 1] getName] [lindex $best 0]]
+  }
+}
+
+# Buffer the new nets that run long, with every cell and net of the release held
+# The events and the interrupt cross the block, and a small gate cannot drive such a wire within the slew limit.
+set new_cells [dict create]
+foreach inst $added { dict set new_cells [$inst getName] 1 }
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+set held_nets 0
+foreach net [$block getNets] {
+  set new_net 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} { set new_net 1 }
+  }
+  if {!$new_net} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+step "$held_nets nets of the release held"
+estimate_parasitics -placement
+set_max_transition 1.5 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+foreach inst [$block getInsts] {
+  if {![dict exists $new_cells [$inst getName]] && [$inst isDoNotTouch]} continue
+  if {![dict exists $new_cells [$inst getName]]} { lappend added $inst }
+}
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# Legalize the new cells in free sites, with every cell of the release locked
+remove_fillers
+set_routing_adjustments
+global_route -start_incremental
+legalize_changed $block
+check_placement -verbose
+global_connect
+
+# Route the nets whose pins changed
+step "[drop_touched_wires $block] nets to route again"
+global_route -end_incremental -congestion_report_file $flow_dir/reports/${stage_out}_congestion.rpt
+detailed_route -output_drc $flow_dir/reports/${stage_out}_drc.rpt -droute_end_iter 24 -verbose 1
+
+# Repair antennas with diodes, legalizing only the new cells
+# The flow's own antenna loop legalizes every cell, which the frozen placement must not risk.
+for {set pass 0} {$pass <= 3} {incr pass} {
+  set violations [check_antennas]
+  step "$violations antenna violations"
+  if {$violations == 0 || $pass == 3} break
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  legalize_changed $block
+  detailed_route -output_drc $flow_dir/reports/${stage_out}_drc.rpt -droute_end_iter 24 -verbose 1
+}
+
+step "fill"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+write_db $flow_dir/$stage_out.odb

@@ -6,6 +6,13 @@ with its 12 SRAMs. You place it as a block with its own power straps, feed it tw
 it from its Liberty views. What happens at its ports cycle by cycle is given in the interface document. This document
 gives what you need to place, power, clock and time the block.
 
+Release 2.1 adds the lost-event interrupt (``IRQ_STATUS[2]``, LOST, with its enable ``IRQ_ENABLE[2]``) to both
+revisions by a functional ECO on their release 2.0 layouts, which keeps every port, pin, cell place and the clock tree
+of release 2.0 and adds @CELLS@ cells. The interface document gives the bit and its latency: LOST is set at the first
+or second ``clk_axi`` edge after the event's ``clk`` cycle begins, by the phase of that cycle, and ``irq`` rises one
+``clk_axi`` edge later. The views of the two release 2.1 revisions, ``rxba_lostirq`` and ``rxba_eco_lostirq``, are
+given where they differ from release 2.0's below (@VIEWSRUN@).
+
 The figures describe the layouts of flow revision 2. Both revisions were built and signed off in ``route_7``
 (``runs/route_7.rst``). Their views, the read-back of those views, and the probe that times them against the block
 with the input driver and the OCV apart come from ``views_5`` (``runs/views_5.rst``). The trial integration of both
@@ -36,6 +43,16 @@ cells that the 143 MHz timing ECO resizes, buffers or moves.
      - 13.986 ns
      - The part with the 160 MHz channel mode
      - Signed off (``route_7``), release 2.0 (``release_3``)
+   * - ``rxba_lostirq``
+     - 7.246 ns (138 MHz)
+     - 14.492 ns
+     - The 80 MHz part, release 2.1
+     - @STATUS21@
+   * - ``rxba_eco_lostirq``
+     - 6.993 ns (143 MHz)
+     - 13.986 ns
+     - The 160 MHz part, release 2.1
+     - @STATUS21@
 
 The base layout is the one that the flow of commit 69e8cba builds through its ECO stage, followed by one recovery
 round of the stage of commit 7c5c3b9 (``runs/recover_2.rst``, round C). From that commit on, flow revision 2 ends

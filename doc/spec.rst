@@ -733,13 +733,20 @@ script and settings.
 
 The ECO stage (``make lostirq``) runs on each revision's own routed database in place. The 143 MHz revision is not
 made again from the changed base, because the timing ECO stage picks its cells afresh and its slack would then rest on
-chance. ``flow/patch_cones.py`` compares the synthesis of the patched RTL with the release netlist and gives the new
-registers, their cones and the changed next states. The two release registers whose next state changes (read data bit
-2 and ``irq``) take it from the gates in ``eco/lostirq/patch.v``, which the script checks against that synthesis. The
-new cells are added by script in free sites, in place of fill cells, and no cell of release 2.0 moves or changes size.
-Each new flip-flop is a scan flip-flop. It is hung on a leaf of its clock that has room for one more sink (at most 8),
-placed among that leaf's sinks and threaded into a scan chain of its clock. The nets whose pins changed are then
-routed again.
+chance. ``flow/patch_cones.py`` compares the synthesis of the patched RTL with the release netlist on random vectors
+and gives the new registers and the changed next states. The next states of ``irq_enable[2]`` and ``irq_lost`` are
+copied from the synthesis back to the nets that the release already has. The other three (the first hold flip-flop,
+read data bit 2 and ``irq``) take the gates in ``eco/lostirq/patch.v``, which the script checks against that
+synthesis. The lost timeout report reaches the hold flip-flop through one gate, from the net that already carries it
+to ``TIMEOUT.OVERFLOW``, because the aging queue's count leaves it less than 0.5 ns before the clock edge.
+
+The new cells are added by script in free sites, in place of fill cells, and no cell of release 2.0 moves or changes
+size. Each new flip-flop is a scan flip-flop placed at the driver of its latest input, hung on the nearest leaf of its
+clock that has room for one more sink (at most 8) and whose registers have 0.2 ns of setup and 0.1 ns of hold slack to
+spare, and threaded into a scan chain of its clock in front of the nearest flip-flop of that clock. A gate that reads
+nets of the release sits at their drivers, so that those nets gain only a short stub. The resizer then buffers the new
+nets that run long and sizes the new cells, with every cell and net of the release held, and the nets whose pins
+changed are routed again.
 
 Each revision therefore keeps the cells on which its release 2.0 setup slack rests (+0.0577 ns at 143 MHz in
 ``route_7``), and its changes are counted against its own release 2.0 database. The sign-off configurations

@@ -5,7 +5,7 @@ LOSTIRQ_DIR     := build/lostirq
 LOSTIRQ_SRC     := $(LOSTIRQ_DIR)/src
 LOSTIRQ_PATCHES := eco/lostirq/rtl.patch eco/lostirq/tb.patch
 
-.PHONY: lostirq-src lostirq-synth lostirq-xcheck
+.PHONY: lostirq-src lostirq-synth lostirq-xcheck lostirq-patch-test lostirq-picture
 
 lostirq-src: $(LOSTIRQ_SRC)/src.key
 lostirq-synth: $(LOSTIRQ_DIR)/synth/synth.v
@@ -24,6 +24,10 @@ $(LOSTIRQ_SRC)/src.key: FORCE
 # Four-state reset check of the patched RTL
 lostirq-xcheck: $(LOSTIRQ_SRC)/src.key
 	@scripts/xcheck.sh $(LOSTIRQ_SRC)/rtl build/xcheck/lostirq
+
+# Show that the patch's check against the synthesis fails on damaged hand patches
+lostirq-patch-test: $(LOSTIRQ_DIR)/rxba/start.odb $(LOSTIRQ_DIR)/synth/synth.v
+	@scripts/patch_cones_test.sh $(LOSTIRQ_DIR)/rxba/start.v $(LOSTIRQ_DIR)/synth/synth.v
 
 # Synthesize the patched RTL with the frozen design's script and settings
 # Its own folder keeps the frozen stage rules of flow.mk apart from this file's.
@@ -87,3 +91,14 @@ $(LOSTIRQ_DIR)/$(1)/final.gds: $(LOSTIRQ_DIR)/$(1)/final.odb
 	  2>&1 | tee $(LOSTIRQ_DIR)/$(1)/logs/gds.log | grep '^gds:'
 endef
 $(foreach revision,$(LOSTIRQ_REVISIONS),$(eval $(call lostirq_rules,$(revision))))
+
+# Layout pictures with the new cells highlighted
+lostirq-picture: $(foreach revision,$(LOSTIRQ_REVISIONS),$(LOSTIRQ_DIR)/$(revision)/final.odb)
+	@for revision in $(LOSTIRQ_REVISIONS); do \
+	  FLOW_DIR=$(LOSTIRQ_DIR)/$$revision PICTURE_FILE=$(LOSTIRQ_DIR)/$$revision/new_cells.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/lostirq_picture.tcl > $(LOSTIRQ_DIR)/$$revision/logs/picture.log 2>&1; \
+	  grep -h '^picture:' $(LOSTIRQ_DIR)/$$revision/logs/picture.log; \
+	  FLOW_DIR=$(LOSTIRQ_DIR)/$$revision PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(LOSTIRQ_DIR)/$$revision/logs/final_picture.log 2>&1; \
+	  echo "picture: $(LOSTIRQ_DIR)/$$revision/new_cells.png, $(LOSTIRQ_DIR)/$$revision/final.png"; \
+	done

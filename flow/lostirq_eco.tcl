@@ -25,8 +25,14 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
+# Open an incremental global route before any edit, so that every net that the edits touch is routed again
+remove_fillers
+set_routing_adjustments
+global_route -start_incremental
+
 # Largest fanout of a clock leaf and reach of a shared tie, as the tree and tie stages build them
 set leaf_fanout 8
+set max_fanout 8
 set tie_fanout 8
 set tie_reach 40.0
 
@@ -57,12 +63,32 @@ proc find_master {name} {
   return $master
 }
 
+# Tell whether a net of the release can take no new load: a port, which must meet a buffer first, or a net at the
+# fanout limit
+proc net_full {net} {
+  if {[llength [$net getBTerms]]} { return 1 }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return [expr {$loads >= $::max_fanout}]
+}
+
 # Return the net of a patch reference, creating the patch's own nets on first use
+# A net that can take no new load gives way to another net of the same value that the patch lists.
 # Constants are left to the placement step, which finds each pin a tie cell nearby.
 proc patch_net {reference} {
   lassign $reference kind name
   switch $kind {
-    net { return [find_net $name] }
+    net {
+      set net [find_net $name]
+      if {![net_full $net]} { return $net }
+      foreach other [dict get $::patch_equivalents $name] {
+        set net [find_net $other]
+        if {![net_full $net]} { return $net }
+      }
+      error "patch: $name and every net of its value are ports or at the fanout limit"
+    }
     new {
       set net [[ord::get_db_block] findNet [db_name $name]]
       if {$net eq "NULL"} { set net [odb::dbNet_create [ord::get_db_block] [db_name $name]] }
@@ -144,6 +170,32 @@ foreach register $patch_registers {
   }
 }
 
+# Rate each clock leaf by the slack of its sinks
+# A new sink slows the leaf by some tens of picoseconds, which its own registers' launch and capture then carry. A
+# leaf is taken only if every path through its registers has 0.2 ns of setup and 0.1 ns of hold slack to spare.
+set leaf_setup_margin 0.2
+set leaf_hold_margin 0.1
+set leaf_slack [dict create]
+foreach {root names} $patch_leaves {
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set setup 1e9
+    set hold 1e9
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      foreach pin_name {D Q} {
+        if {[$inst findITerm $pin_name] eq "NULL"} continue
+        set pin [get_pins [$inst getName]/$pin_name]
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        if {$pin_name eq "D"} { set hold [expr {min($hold, [get_property $pin slack_min])}] }
+      }
+    }
+    dict set leaf_slack $name [list $setup $hold]
+  }
+}
+
 # Remove the gates that only fed the replaced next states
 set removed 0
 foreach name $patch_remove {
@@ -197,38 +249,48 @@ foreach change $patch_reconnect {
 step "[llength $patch_reconnect] next states reconnected"
 
 # Place each new cell at the centre of the pins that it connects, fixed ones first
-# A few passes let cells that only meet other new cells settle between them. Cells listed in fixed stay put.
+# A gate that reads nets of the release sits at the centre of their drivers, so that each of those nets only gains a
+# short stub, and the new gate drives the way on. Other gates settle between their pins over a few passes. Cells
+# listed in fixed stay put.
 proc place_at_centres {cells fixed} {
+  set new_cells [dict create]
+  foreach inst $cells { dict set new_cells [$inst getName] 1 }
   set placed [dict create]
   foreach inst $fixed { dict set placed [$inst getName] 1 }
   for {set pass 0} {$pass < 6} {incr pass} {
     foreach inst $cells {
       if {[lsearch -exact $fixed $inst] >= 0} continue
-      set sum_x 0
-      set sum_y 0
-      set count 0
+      set old_points {}
+      set points {}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         foreach other [$net getITerms] {
           set other_inst [$other getInst]
           if {$other_inst eq $inst} continue
-          if {[lsearch -exact $cells $other_inst] >= 0 && ![dict exists $placed [$other_inst getName]]} continue
-          lassign [inst_centre $other_inst] x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
+          set other_new [dict exists $new_cells [$other_inst getName]]
+          if {$other_new && ![dict exists $placed [$other_inst getName]]} continue
+          lappend points [inst_centre $other_inst]
+          if {[$iterm isInputSignal] && [$other isOutputSignal] && !$other_new} {
+            lappend old_points [inst_centre $other_inst]
+          }
         }
         foreach bterm [$net getBTerms] {
           lassign [$bterm getFirstPinLocation] found x y
           if {!$found} continue
-          incr sum_x $x
-          incr sum_y $y
-          incr count
+          lappend points [list $x $y]
+          if {[$iterm isInputSignal]} { lappend old_points [list $x $y] }
         }
       }
-      if {$count == 0} continue
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      if {[llength $old_points]} { set points $old_points }
+      if {![llength $points]} continue
+      set sum_x 0
+      set sum_y 0
+      foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+      }
+      $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
       $inst setOrient R0
       $inst setPlacementStatus PLACED
       dict set placed [$inst getName] 1
@@ -281,6 +343,8 @@ foreach register $registers {
       incr sinks
     }
     if {$sinks == 0 || $sinks >= $leaf_fanout} continue
+    lassign [dict get $leaf_slack [$net getName]] setup hold
+    if {$setup < $leaf_setup_margin || $hold < $leaf_hold_margin} continue
     set distance [expr {abs($sum_x / $sinks - $x) + abs($sum_y / $sinks - $y)}]
     if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net $sinks] }
   }
@@ -291,8 +355,9 @@ foreach register $registers {
   $inst setOrient R0
   $inst setPlacementStatus PLACED
   lappend register_cells $inst
-  step [format "%s on leaf %s (%d sinks before), whose sinks lie %.1f um from it" [$inst getName] [$net getName] \
-    $sinks [ord::dbu_to_microns $distance]]
+  lassign [dict get $leaf_slack [$net getName]] setup hold
+  step [format "%s on leaf %s (%d sinks before, slack %.3f ns setup, %.3f ns hold), whose sinks lie %.1f um from it" \
+    [$inst getName] [$net getName] $sinks $setup $hold [ord::dbu_to_microns $distance]]
 }
 place_at_centres $added $register_cells
 
@@ -364,6 +429,7 @@ foreach entry $::tie_pins {
 
 # Buffer the new nets that run long, with every cell and net of the release held
 # The events and the interrupt cross the block, and a small gate cannot drive such a wire within the slew limit.
+# Every other net keeps the parasitics of the start's extraction.
 set new_cells [dict create]
 foreach inst $added { dict set new_cells [$inst getName] 1 }
 foreach inst [$block getInsts] {
@@ -383,7 +449,15 @@ foreach net [$block getNets] {
 step "$held_nets nets of the release held"
 estimate_parasitics -placement
 set_max_transition 1.5 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length 300 -slew_margin 20 -cap_margin 20
+
+# Size and buffer the new paths for 0.3 ns of setup slack and 0.05 ns of hold slack
+# The events come from three units up to 700 um apart, and a gate of the smallest size loses more than a nanosecond
+# on such a wire. Only new cells and nets can change here.
+repair_timing -setup -setup_margin 0.3 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+report_worst_slack -max
+report_worst_slack -min
 foreach inst [$block getInsts] {
   if {![dict exists $new_cells [$inst getName]] && [$inst isDoNotTouch]} continue
   if {![dict exists $new_cells [$inst getName]]} { lappend added $inst }
@@ -392,9 +466,6 @@ foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 # Legalize the new cells in free sites, with every cell of the release locked
-remove_fillers
-set_routing_adjustments
-global_route -start_incremental
 legalize_changed $block
 check_placement -verbose
 global_connect

@@ -315,6 +315,8 @@ def main():
             if library.get(master) is None or master.startswith("sg13g2_slgcp") or "clknet" in net:
                 continue
             rank = 1 if master.startswith(skip_masters) else 0
+        elif net in old.ports:
+            rank = 2
         else:
             rank = 0
         by_value.setdefault(value, []).append((rank, net))
@@ -491,6 +493,16 @@ def main():
             if root in leaves:
                 leaves[root].add(old.instances[name][1]["CLK"])
 
+    # List the nets of the same value as each net that the patch reads, for the stage to take one with room
+    # A port must meet a buffer first, and a driver has a fanout limit, so the stage may need another copy.
+    read_nets = {entry[1] for _, inputs, _, _ in cells for entry in inputs.values() if entry[0] == "net"}
+    read_nets |= {entry[1] for register in registers for entry in register[3:] if entry[0] == "net"}
+    read_nets |= {entry[1] for _, _, entry in reconnect if entry[0] == "net"}
+    equivalents = {}
+    for net in sorted(read_nets):
+        equivalents[net] = [other for _, other in by_value.get(old_values[net], [])
+                            if other != net and other not in old.ports]
+
     # Write the patch
     def reference(entry):
         kind, value = entry
@@ -511,6 +523,9 @@ def main():
         out.write("}\nset patch_remove {\n")
         for name in sorted(dead):
             out.write(f"  {{{name}}}\n")
+        out.write("}\nset patch_equivalents {\n")
+        for net in sorted(equivalents):
+            out.write(f"  {{{net}}} {{{' '.join('{' + other + '}' for other in equivalents[net])}}}\n")
         out.write("}\nset patch_leaves {\n")
         for root in sorted(leaves):
             out.write(f"  {root} {{{' '.join(sorted(leaves[root]))}}}\n")

@@ -417,3 +417,115 @@ repair, at the slow corner, over the 5,157 ``clk`` registers.
    * - trial_2
      - the trial integration of ``route_7``'s abstracts, and ``make trial-bad``
      - ``trial_2.rst``
+
+History of the releases
+-----------------------
+
+The block's README gives the state of the latest release. This section keeps what earlier READMEs said was closed and
+open, as of release 2.0 (commit d0e3b1a and its README commit 4ac074c).
+
+Closed by release 2.0 and before:
+
+- Specification, interface, review table and protocol models (``doc/``, ``model/``). ``make model`` passes both Murphi
+  models in six configurations, each under five minutes on one thread, and ``make model-bad`` shows seven known faults
+  reported, among them the aging sweep left free during ADD and DELETE.
+- RTL of every unit of the plan, with all 12 macros, scan ports and clock gates (``rtl/``).
+- Testbench and reference model (``tb/``): all 12 runs pass; coverage 98.4% of lines and 97.8% of branches; mutants
+  28 of 30 and 18 of 20 caught. The four survivors are argued equivalent in ``doc/testbench.rst``, by reasoning and
+  simulation, not by proof.
+- Constraints for ``func``, ``capture`` and ``shift``. The reset pins' input delays count from the clock edge at the pin.
+- The flow from synthesis through placement fences, the clock tree, global routing with repair on its routes,
+  detailed routing, two repair rounds on the corner-scaled extraction (each trims the ``clk_axi`` balance and the SRAM
+  leads on its own extraction), a data-path ECO stage on the routed database, the final database and the GDS
+  (``make final``). The stages' own extraction reads the same slack as sign-off's (to 0.03 ps).
+- Flow revision 2, the default (``FLOW_REV=2``, folders ``build/flow2``, ``build/eco2``, ``build/views2``,
+  ``build/signoff2``): one tie cell serves up to 8 loads within 40 um (``flow/ties.tcl``, with its bad-input test
+  ``scripts/ties_test.sh``), and the clock stage (``flow/clock_tree.tcl``) lets the tree builder make H-trees matched
+  by construction, with ``sg13g2_buf_4`` leaves, a repeater every 500 um of clock wire, the SRAM channel drivers on the
+  tree net whose arrival gives their lead, and no balancing chain but the ``clk_axi`` root's. The structure, its
+  stages and its insertion delay are derived in ``doc/spec.rst`` (Clock trees of flow revision 2); the experiments
+  are in ``runs/cts_4.rst`` and ``runs/cts_5.rst``. The base's ECO stage goes on for up to three rounds until setup reaches
+  +0.015 ns, and the 143 MHz ECO until +0.062 ns, and one recovery round follows the base's ECO stage. Area and power by class of release 1.1 are in ``runs/power_1.rst``, and of flow
+  revision 2 in ``runs/route_7.rst``.
+- Recovery after routing (``flow/recover.sh``, ``flow/recover.tcl``): one round on the ECO stage's database downsizes
+  buffers, inverters and logic on paths with setup to spare, holds every cell on a net under 0.5 ns of slack, routes
+  the touched nets again and is kept only if its own extraction keeps setup at release 1.1's +0.0097 ns or more,
+  hold at zero or more and no new slew, capacitance or logic-fanout miss. On ``route_7``'s base it saved 14,972 um2
+  (``runs/recover_2.rst``).
+- Flow revision 2's sign-off runs with ``--record`` (``route_7``, ``runs/route_7.rst``): SIGNOFF PASS on
+  ``signoff/rxba.toml`` (29 passed) and ``signoff/rxba_eco.toml`` (30 passed), with the locked area and
+  power goals met, ``signoff/pending`` empty and ``runs/signoff.csv`` renewed. The 143 MHz revision met 6.993 ns on the
+  recovered base's final database (two rounds kept, +0.036 and +0.0577 ns; a third read +0.0588 ns with 2 ps less hold and was dropped), with the frozen check passing.
+- The base revision's full sign-off runs: SIGNOFF PASS (``runs/signoff_5.rst``, and ``runs/signoff_6.rst`` with the
+  update-rate and outline goals of the current limits).
+- The 143 MHz timing ECO (``make eco-gds``, ``flow/eco.mk``): rounds on the base's final database, each on its input's
+  own extraction in a new session, with only changed cells legalized and only touched nets routed again, at a fixed
+  7 threads. The diagnosis of the base at 6.993 ns is in ``runs/rxba_eco_diagnosis.rst``. The first attempt moved
+  buffers away from weak drivers and read -0.567 ns, so it was dropped (``runs/rxba_eco_1.rst``). The second met
+  timing in one round (``runs/rxba_eco_2.rst``). ``signoff run signoff/rxba_eco.toml``: SIGNOFF PASS, with the frozen
+  check and the touch and area goals.
+- The project's own checks on both layouts: the scan shift simulation through all 8 chains of each routed netlist
+  (with its bad-input test on the base), the Icarus four-state check of the RTL, the floorplan check, the clock
+  report, and for the ECO the touch count with its bad-input test (``make signoff``).
+- Release 1.1 (``runs/release_2.rst``): one uninterrupted ``make signoff`` with ``RELEASE=1`` on a clean clone of ad5a4ee
+  beside the checkout passed all 16 steps in 13,335 s at 7 threads: base layout 9,585 s, ECO layout 1,523 s, the
+  two release runs 1,016 s and 1,186 s beside the ECO layout and the views, the views 1,132 s. ``signoff run
+  --release`` ended in SIGNOFF PASS on ``signoff/rxba.toml`` (30 passed) and ``signoff/rxba_eco.toml`` (31 passed), with
+  release 1.0's figures to the last digit. Both revisions' databases and netlists equal release 1.0's byte for byte,
+  and their GDS streams give release 1.0's digests (``scripts/gds_digest.py``). The step times include other work on
+  the machine during the base layout.
+- Release 2.0 (``runs/release_3.rst``): one uninterrupted ``make signoff`` with ``RELEASE=1`` on a clean clone of d0e3b1a
+  beside the checkout, with an empty home folder, passed all 16 steps in 13,861 s at 7 threads: base layout 9,988 s
+  (its recovery round at 4 threads), ECO layout 2,400 s, the two release runs 770 s and 823 s, the views 746 s.
+  ``signoff run --release`` ended in SIGNOFF PASS on ``signoff/rxba.toml`` (30 passed) and ``signoff/rxba_eco.toml``
+  (31 passed), with ``route_7``'s figures and the area and power goals met. Both revisions' databases and netlists
+  equal ``route_7``'s byte for byte, their GDS streams give the same digests (``scripts/gds_digest.py``), and the
+  views equal ``views_5``'s but for dates and a folder name in comments.
+  In the same clone afterwards, ``make trial trial-bad``, ``make views-readback`` and ``make views-probe`` passed, with the
+  read-back and probe figures of ``views_5``.
+- Release 1.0 (``runs/release_1.rst``, commit 1243fd6) took two invocations: the first asked to record and release in
+  one run, which the sign-off command refuses, and ``scripts/signoff.sh`` now refuses that combination at the start.
+- Hand-off views of each revision in ``build/views2/rxba/`` and ``build/views2/rxba_eco/`` (``make views``; release 1.1's in
+  ``build/views/`` with ``FLOW_REV=1``), renewed for flow revision 2's layouts in ``views_5`` (``runs/views_5.rst``): a Liberty timing
+  view for each of the slow, typical and fast corners, each written in a session with only that corner loaded, the
+  abstract LEF, the netlist, the GDS, each corner's SPEF and each mode's SDC with every value resolved. Each SDC reads
+  in OpenSTA on the views' netlist and SPEF with the same worst slack as the project's constraints, and the read-back
+  loads the abstract and timing views under a wrapper beside the block's own timing (``runs/views_1.rst``,
+  ``runs/views_2.rst``). The timing views are written with ideal input drivers and stop unless every input's
+  transition is zero; before commit c63f9d4 they carried the constraints' ``sg13g2_buf_4`` driver in every arc, which
+  made the clock latency 70 ps (``clk``) and 141 ps (``clk_axi``) too late at the slow corner (``runs/views_3.rst``).
+  ``doc/integration.rst`` holds the integration notes.
+- The abstract (``flow/abstract.py``, ``flow/abstract_lef.py``): the stock writer's abstract is opened on each pin's own
+  layer by the layer's minimum spacing out to the die edge (the TopMetal2 straps out to both edges), the clock pins
+  are marked ``USE CLOCK``, and every signal pin that reaches a gate or a driver inside carries ``ANTENNAGATEAREA`` or
+  ``ANTENNADIFFAREA`` summed from the cell and SRAM abstracts. ``scripts/abstract_check.py`` reads the block's GDS and
+  stops ``make views`` on any metal in an opening that is not the pin's own, and on a used metal left unobstructed;
+  ``make abstract-test`` shows both scripts failing on damaged inputs. The trial integration ``trial_1``
+  (``make trial``, ``runs/trial_1.rst``) places each revision's abstract in a top of the project's own and routes all
+  382 nets from the die edge with no open net, no router or antenna violation and no wire within spacing of an
+  obstruction, with every strap joined at both ends on TopMetal2; ``make trial-bad`` shows the criterion failing on the
+  stock abstract and on two damaged ones. On flow revision 2's layouts the trial ``trial_2`` (``runs/trial_2.rst``)
+  routes all 382 nets of each revision with no violation, and ``make trial-bad`` rejects the three bad abstracts.
+- CI (``make ci``) passes on a clean clone with an empty home folder: on commit 7c5c3b9, 8 of 8 steps in 896 s at 4
+  threads, with flow revision 2's placement (shared ties) in its flow step, and on commit 986b09b, release 2.0's
+  records, 8 of 8 in 679 s at 8 threads. Later commits change the README only.
+
+
+Open at release 2.0:
+
+- The recovery stage keeps its round only on a base with setup to spare: on bases at their floor every round read
+  below it once routed and extracted, by 0.02 to 0.13 ns, since rerouting moves the wires of nets whose cells it
+  holds (295 endpoints lost over 50 ps against the session in one round), and ECO rounds after it did not converge
+  (``runs/recover_1.rst``, ``runs/recover_2.rst``). On ``route_7``'s base, at +0.0327 ns, it kept +0.0270 ns. It runs
+  one round; a second was not tried.
+- The port registers' insertion delay misses the 2.2 ns aim at the slow corner on the AXI port (2.336 ns) and on the
+  bitmap port by 4 ps (2.204 ns). The AXI registers follow the mean latency of ``clk``, to which ``clk_axi`` is
+  balanced, and the tree builder's five level-balancing buffers at the root of the free registers' tree (about
+  0.62 ns) stand; no tree without them has been built (``runs/cts_4.rst``).
+- The two aggregate SRAMs' clock leads are 0.423 and 0.429 ns on the recovered base, 23 to 29 ps over the clock
+  report's 0.40 ns floor. The repair stage trims them to 0.45 ns, since their address paths bound the base's setup
+  in ``route_6``, and the ECO and recovery rounds moved them by up to 35 ps after that.
+- ``signoff/rxba_eco.toml`` writes the ECO's touch and area goals against the base's 41,656 cells and 707,772.0 um2,
+  so a change of the base needs them renewed with it; ``scripts/eco_touch.py`` counts from the base itself.
+- At this commit ``FLOW_REV=1`` rebuilds release 1.1's flow stages, but the sign-off configurations and record are
+  flow revision 2's; release 1.1 is rebuilt from its own commit.

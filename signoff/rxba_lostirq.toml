@@ -12,12 +12,10 @@ gds = "build/lostirq/rxba/final.gds"
 
 # What the functional ECO keeps from release 2.0's final database
 # The ECO adds the lost-event interrupt's cells in free sites and moves, resizes or removes no cell of release 2.0.
-# The filler cells that the new cells replace are the only cells removed.
 [frozen]
 start = "build/lostirq/rxba/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "release 2.1 is a functional ECO on release 2.0's signed-off database: ports, pin shapes and order, outline and the placement of every cell stay; fill cells give way to the new cells"
+reason = "release 2.1 is a functional ECO on release 2.0's signed-off database: ports, pin shapes and order, outline and the placement of every cell stay"
 
 # Functional mode at the base revision's period
 [[mode]]

@@ -609,17 +609,24 @@ Every flip-flop is a scan flip-flop, stitched into 8 chains after placement. The
      - ``clk``
      - 736 each
      - ``scan_in[n]``, ``scan_out[n]``
-   * - 1, 2, 4, 5, 6
+   * - 1, 2, 5, 6
      - ``clk``
      - 737 each
      - ``scan_in[n]``, ``scan_out[n]``
+   * - 4
+     - ``clk``
+     - 737 (release 2.0), 739 (release 2.1)
+     - ``scan_in[4]``, ``scan_out[4]``
    * - 7
      - ``clk_axi``
-     - 267
+     - 267 (release 2.0), 269 (release 2.1)
      - ``scan_in[7]``, ``scan_out[7]``
 
-Chains 0 to 6 run in bands from south to north, and no chain mixes clocks. A full load takes 737 shift cycles. The
-lengths are those of the scan stitching in the place stage of the signed-off layout.
+Chains 0 to 6 run in bands from south to north, and no chain mixes clocks. A full load takes 737 shift cycles in
+release 2.0 and 739 in release 2.1. The lengths are those of the scan stitching in the place stage of the signed-off
+layout. Release 2.1's ECO threads its two ``clk`` flip-flops (``lost_event`` and ``lost_event_held``) into chain 4 in
+front of ``u_scoreboard.u_aging.queue_count[0]``, and its two ``clk_axi`` flip-flops (``irq_enable[2]`` and
+``irq_lost``) into chain 7 in front of ``u_axi_slave.s_axi_rdata[11]``, in both revisions (``lostirq_1``).
 
 .. list-table::
    :header-rows: 1
@@ -646,7 +653,7 @@ In both test modes, ``test_mode`` bypasses the reset synchronizers, so the teste
 both reset pins inactive while you clock. ``scan_en`` is also the test enable of every clock gate, so the gates are
 open while the chains shift. In the test modes the port shares above apply to the 40 ns test period, which gives
 ``scan_in`` and ``scan_out`` 20 ns outside the block. The scan shift simulation shifted all 8 chains of both
-revisions' final netlists (``route_7``).
+revisions' final netlists (``route_7``), and of both release 2.1 revisions' (``lostirq_1``).
 
 SRAMs
 -----

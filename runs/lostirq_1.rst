@@ -32,7 +32,63 @@ and removed 26 of the release, since the synthesis had grouped the read multiple
 Attempts
 --------
 
-@ATTEMPTS@
+Each attempt ran on both revisions from their release 2.0 databases. The slack is the stage's own extraction at the
+slow corner (``flow/extract.tcl``), which reads release 2.0's starts at +0.0270 ns (138 MHz) and +0.0577 ns
+(143 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 14 22
+
+   * - Try
+     - Change
+     - 138 MHz setup
+     - 143 MHz setup
+     - Cause found
+   * - 1
+     - Whole cones copied (58 gates added, 26 removed), registers at the centre of their pins
+     - not measured
+     - not measured
+     - The stage wrote its database under a net's name (a variable reused), so the run was not extracted
+   * - 2
+     - Hand patches for read data bit 2 and ``irq`` (25 gates), registers moved among the sinks of the nearest
+       clock leaf with room
+     - -4.964 ns
+     - not kept
+     - The first hold flip-flop sat 246 um from the aging queue, whose lost report comes 0.5 ns before the edge, and
+       an ``sg13g2_nor3_1`` drove 0.201 pF (3.86 ns slew) to it
+   * - 3
+     - Hand patch for the first hold flip-flop (the lost report through one gate), each register at the driver of
+       its latest input
+     - +0.0274 ns
+     - +0.0273 ns
+     - Two new sinks on ``clknet_leaf_13_clk_axi`` delayed the launch of ``cfg_age_tick[12]`` by 35 ps and its
+       clock-to-output by 20 ps, on the 143 MHz revision's path to ``aging_set[1]``
+   * - 3b
+     - As 3, with leaves taken only where their registers have 0.2 ns setup and 0.1 ns hold slack to spare
+     - +0.0274 ns
+     - +0.0328 ns
+     - Long stubs from the stream's overflow nets to a gate placed between its pins slowed ``list_id[56]`` by 124 ps
+   * - 4
+     - Gates that read nets of the release placed at those nets' drivers
+     - +0.0180 ns
+     - -0.0071 ns
+     - New ``sg13g2_nand3_1`` and ``sg13g2_nand2_1`` drove 700 um unbuffered (1.18 and 1.27 ns), and a new wire
+       beside ``net9468`` on the lookup's SRAM address path added 4 fF (10 ps)
+   * - 5
+     - New nets over 300 um buffered and new cells sized by the resizer, with every cell and net of the release held
+     - +0.0277 ns
+     - +0.0580 ns
+     - 13 new nets were left unrouted: the incremental global route had opened after the edits, so nets whose cells
+       legalization did not move were never marked (sign-off's ``routing`` and ``parasitics`` failed)
+   * - 6
+     - The incremental route opened before any edit; a read of an input port or of a net at its fanout limit moved
+       to an equivalent net (sign-off's ``electrical`` had found 15 ports meeting logic and a fanout of 9)
+     - @SETUP6@
+     - @SETUP6ECO@
+     - Kept
+
+The sixth attempt is the stage as committed.
 
 Figures
 -------

@@ -142,7 +142,7 @@ Release 2.1
 
 The plan of release 2.1, a lost-event interrupt added to both revisions by a functional ECO, was reviewed in the same
 way. E0 is the fault of release 2.0 that the release fixes, and E1 to E5 are faults of the first plan. The bench runs
-below are those of the testbench with the test patch of release 2.1.
+below are phases of the run ``test=registers,lost`` of the testbench with the test patch of release 2.1.
 
 Parts that were worked through and held: equivalence pairs renamed registers, and release 2.0's databases are rebuilt
 byte for byte from the RTL, so the frozen design needs no committed netlist. Whether a clock leaf near each new
@@ -165,15 +165,16 @@ clock has no such leaf.
      - medium
      - The LOST interrupt, ``IRQ_STATUS[2]`` with its enable ``IRQ_ENABLE[2]``, set in every ``clk`` cycle that
        holds one of the four events.
-     - The bench runs of E1 to E3.
+     - The lost test's phases of E1 to E3, one for each event that the ports can make (the dropped lookup cannot
+       be made at the ports, so its path rests on the sign-off command's ``equiv``).
    * - E1
      - ``TIMEOUT.OVERFLOW`` stays set until a pop. A fifth timeout report is lost, LOST is set and cleared, and a
        sixth is lost while the flag is still high. A LOST that follows the flag's rising edge misses the sixth, and
        one that follows its level cannot be cleared, so ``irq`` stays high.
      - high
      - The event is each lost report, whatever the flag holds.
-     - Bench runs with a second lost report after LOST is cleared while OVERFLOW is still set, and with a report
-       lost in the cycle of a pop.
+     - Lost test, phase of lost timeout reports: a second lost report after LOST is cleared while OVERFLOW is still
+       set, and a report lost in the cycle of a pop.
    * - E2
      - ``LATE_PPDUS`` can advance by two in one cycle, late PPDUs can come in consecutive cycles, and events of
        several kinds can meet in one cycle. A scheme that takes an event from a change in a counter's lowest bit sees
@@ -182,15 +183,15 @@ clock has no such leaf.
      - high
      - The event is the cycle in which a counter advances or a report is lost, not a change of a register. The
        event is gated by the core's reset sample, so a counter cleared by ``rst_n`` is no event.
-     - Bench runs with an advance of two, events in consecutive cycles, two kinds of event in one cycle, and
-       ``rst_n`` alone with counters above zero.
+     - Lost test, phases of two in one cycle, close events and ``rst_n`` alone: an advance of two, events in
+       consecutive cycles, two kinds of event in one cycle, and ``rst_n`` alone with counters above zero.
    * - E3
      - LOST is a ``clk_axi`` register, and ``clk_axi`` rises with every other ``clk`` edge, so the latency from an
        event on ``clk`` is one or two ``clk`` cycles by phase. A latency fixed in ``clk`` cycles fails the bench in
        one phase.
      - medium
      - The interface document gives the latency in ``clk_axi`` cycles and how it depends on the phase.
-     - Bench runs with an event in each phase of ``clk`` against ``clk_axi``.
+     - Lost test: every event is run in each phase of ``clk`` against ``clk_axi``, and the clear against the event.
    * - E4
      - The 143 MHz revision was to be made again from the changed base by the timing ECO stage, which picks its
        cells afresh. Its setup slack of +0.0577 ns (``route_7``) would then rest on chance, and the touch goals
@@ -198,7 +199,8 @@ clock has no such leaf.
      - medium
      - The same functional ECO stage runs on each revision's own routed database, in place. Each revision keeps its
        own slack and is counted against its own release 2.0 database.
-     - Records of the ECO stage on both revisions, with figures before and after (``runs/lostirq_1.rst``).
+     - Records of the ECO stage on both revisions, with figures before and after (``runs/lostirq_1.rst``). Both
+       keep their release 2.0 setup slack.
    * - E5
      - The plan committed release 2.0's netlist, changed ``rtl/`` and ``tb/`` in place and put the ECO's checks in
        the base configuration, so make would no longer rebuild release 2.0 from its own sources.

@@ -8,10 +8,10 @@ gives what you need to place, power, clock and time the block.
 
 Release 2.1 adds the lost-event interrupt (``IRQ_STATUS[2]``, LOST, with its enable ``IRQ_ENABLE[2]``) to both
 revisions by a functional ECO on their release 2.0 layouts, which keeps every port, pin, cell place and the clock tree
-of release 2.0 and adds @CELLS@ cells. The interface document gives the bit and its latency: LOST is set at the first
+of release 2.0 and adds 39 cells (``lostirq_1``). The interface document gives the bit and its latency: LOST is set at the first
 or second ``clk_axi`` edge after the event's ``clk`` cycle begins, by the phase of that cycle, and ``irq`` rises one
 ``clk_axi`` edge later. The views of the two release 2.1 revisions, ``rxba_lostirq`` and ``rxba_eco_lostirq``, are
-given where they differ from release 2.0's below (@VIEWSRUN@).
+given where they differ from release 2.0's below (``lostirq_1``, ``runs/lostirq_1.rst``).
 
 The figures describe the layouts of flow revision 2. Both revisions were built and signed off in ``route_7``
 (``runs/route_7.rst``). Their views, the read-back of those views, and the probe that times them against the block
@@ -47,12 +47,12 @@ cells that the 143 MHz timing ECO resizes, buffers or moves.
      - 7.246 ns (138 MHz)
      - 14.492 ns
      - The 80 MHz part, release 2.1
-     - @STATUS21@
+     - Signed off (``lostirq_1``), release 2.1 pending its release run
    * - ``rxba_eco_lostirq``
      - 6.993 ns (143 MHz)
      - 13.986 ns
      - The 160 MHz part, release 2.1
-     - @STATUS21@
+     - Signed off (``lostirq_1``), release 2.1 pending its release run
 
 The base layout is the one that the flow of commit 69e8cba builds through its ECO stage, followed by one recovery
 round of the stage of commit 7c5c3b9 (``runs/recover_2.rst``, round C). From that commit on, flow revision 2 ends
@@ -437,6 +437,37 @@ The AXI arcs are longer than on the base before recovery (``s_axi_rdata`` 3.883 
 in the slow view): the recovery round downsized the long-wire repeaters on those port nets from ``sg13g2_buf_8`` to
 ``sg13g2_buf_1``, where the block had 2.7 to 6 ns of slack (``views_5``, traced paths). A level above that needs
 more of that budget names it in the block's port constraints.
+
+Release 2.1's views give the arcs below at the slow corner where they differ from release 2.0's by more than 5 ps
+(read-back of ``lostirq_1``). Every other arc of the table above, and every latency, is within 5 ps. The
+``s_axi_rdata`` arc grew because the ECO's router rerouted the repeated output net of ``s_axi_rdata[7]`` around the
+new wires, although its pins did not change, and the antenna repair then put a diode on it. The block meets its port
+budget on this path with 5.5 ns to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Arc, slow corner
+     - ``rxba``
+     - ``rxba_lostirq``
+     - ``rxba_eco``
+     - ``rxba_eco_lostirq``
+   * - ``s_axi_wdata`` setup
+     - 2.375 ns
+     - 2.364 ns
+     - 2.375 ns
+     - 2.341 ns
+   * - ``s_axi_rdata`` clock to output, latest
+     - 4.275 ns
+     - 4.407 ns
+     - 4.275 ns
+     - 4.384 ns
+   * - ``s_axi_rdata`` clock to output, earliest
+     - 3.175 ns
+     - 3.181 ns
+     - 3.175 ns
+     - 3.178 ns
 
 Margins on the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -84,8 +84,8 @@ slow corner (``flow/extract.tcl``), which reads release 2.0's starts at +0.0270 
    * - 6
      - The incremental route opened before any edit; a read of an input port or of a net at its fanout limit moved
        to an equivalent net (sign-off's ``electrical`` had found 15 ports meeting logic and a fanout of 9)
-     - @SETUP6@
-     - @SETUP6ECO@
+     - +0.0278 ns
+     - +0.0580 ns
      - Kept
 
 The sixth attempt is the stage as committed.
@@ -93,9 +93,104 @@ The sixth attempt is the stage as committed.
 Figures
 -------
 
-@FIGURES@
+The sixth attempt's databases, signed off with ``--record`` (``runs/lostirq_1/rxba_lostirq_signoff.txt``,
+``runs/lostirq_1/rxba_eco_lostirq_signoff.txt``): SIGNOFF PASS on both, 30 checks passed each, with ``frozen``
+(ports, pins, pin order, outline, placement), ``equiv`` and ``rtl`` against the patched RTL, the kit's extra DRC
+rules and the goals. Setup, hold and TNS are at the slow corner, hold the worst of every corner and mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - ``rxba``, release 2.0
+     - ``rxba_lostirq``
+     - ``rxba_eco``, release 2.0
+     - ``rxba_eco_lostirq``
+   * - Setup (WNS)
+     - +0.027045 ns
+     - +0.027819 ns
+     - +0.057653 ns
+     - +0.057951 ns
+   * - TNS
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Hold
+     - +0.033654 ns
+     - +0.033537 ns
+     - +0.043953 ns
+     - +0.043971 ns
+   * - Standard-cell area
+     - 707,772.0 um2
+     - 708,452.4 um2
+     - 710,292.2 um2
+     - 710,972.6 um2
+   * - Power (typical, sign-off workload)
+     - 28.34 mW
+     - 28.37 mW
+     - 29.38 mW
+     - 29.41 mW
+   * - Cells added, resized, moved, removed
+     -
+     - 39, 0, 0, 0
+     -
+     - 39, 0, 0, 0
+   * - Cells touched (goal at most 1%)
+     -
+     - 0.094%
+     -
+     - 0.093%
+   * - Area added (goal at most 0.5%)
+     -
+     - 0.096%
+     -
+     - 0.096%
+   * - Nets rerouted (sign-off)
+     -
+     - 147
+     -
+     - 138
+   * - Static IR drop, worst rail
+     - 0.09%
+     - 0.088%
+     - 0.09%
+     - 0.091%
+
+The 39 cells are the 4 flip-flops, 23 gates of the patch and 12 buffers that the resizer put on 9 long new nets;
+``scripts/eco_touch.py`` also counts the 3 antenna diodes (42 cells, 680 um2, 0.10%). The new flip-flops share the
+tie cell ``net2800`` (8 um away) and no new tie was needed. ``lost_event`` and ``lost_event_held`` hang on
+``clknet_leaf_282_clk_regs`` (5 sinks before) in both revisions; ``irq_enable[2]`` and ``irq_lost`` hang on
+``clknet_leaf_13_clk_axi`` (5 sinks) in the base and ``clknet_leaf_8_clk_axi`` (2 sinks) in the 143 MHz revision,
+since leaf 13 carries a path with 0.239 ns of setup slack at 143 MHz.
+
+Of the nets of the release, 42 changed pins (the nets that the patch reads, the two clock leaves, the scan links and
+the tie) and were routed again. The detailed router also rerouted 66 nets (22 of them clock nets, among them the
+roots ``clknet_0_clk`` and ``clknet_0_clk_regs``) in the base and 57 (17) in the 143 MHz revision whose pins did not
+change (``scripts/route_changes.py`` on the two DEF files, ``runs/lostirq_1/*_route_changes.txt``; the script fails
+on a file without a NETS section). The clock report still passes on both (``clk_axi`` balance +0.015, -0.015,
+-0.019 ns and +0.013, -0.016, -0.020 ns at the slow, typical and fast corners; SRAM leads 0.422 to 0.489 ns and 0.419
+to 0.486 ns against release 2.0's 0.423 to 0.489 ns and 0.419 to 0.486 ns).
+
+The scan shift simulation passes on both final netlists: chain 4 has 739 flip-flops and chain 7 has 269, two more
+each than release 2.0. The views of both revisions read back, the SDC checks pass in all three modes, and the trial
+integration routes all 382 nets of each abstract with no violation (``runs/lostirq_1/trial.txt``). The abstracts
+equal release 2.0's byte for byte.
+
+.. image:: lostirq_1_rxba_new_cells.png
+
+The picture shows the base with only the macros and the 42 new cells, each marked by a 30 um square: the register
+and AXI read logic at the top, the hold flip-flops by the aging queue and the stream's gates to the east. The 143 MHz
+revision's picture is the same image.
 
 What was not checked
 --------------------
 
-@UNCHECKED@
+- The dropped-lookup event cannot be made at the ports, so no bench run sets LOST through it; its two gates rest on
+  ``equiv``.
+- ``routes only the nets that it touched`` holds for the router's input, not its output: 66 and 57 nets of the release
+  were rerouted around the new wires. Holding them as special nets while the changed nets are routed was not tried.
+- The random vectors of ``flow/patch_cones.py`` can miss a rare difference. A net that the vectors seldom set or
+  clear is copied rather than matched, and the sign-off command's ``equiv`` is the proof.
+- Release 2.1 has not had its release run (``make signoff`` with ``RELEASE=1`` from a clean clone).

@@ -418,6 +418,23 @@ repair, at the slow corner, over the 5,157 ``clk`` registers.
      - the trial integration of ``route_7``'s abstracts, and ``make trial-bad``
      - ``trial_2.rst``
 
+Lost-event interrupt (release 2.1)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What
+     - Record
+   * - lostirq_1
+     - the functional ECO of the lost-event interrupt on both release 2.0 databases, six attempts; the last signed
+       off with ``--record``: ``rxba_lostirq`` SIGNOFF PASS (708,452 um2, 28.37 mW, setup +0.027819, hold
+       +0.033537 ns) and ``rxba_eco_lostirq`` SIGNOFF PASS (710,973 um2, 29.41 mW, +0.057951, +0.043971 ns), 39 cells
+       added in each, none of release 2.0 moved or resized; views, read-back, probe and trial of both
+     - ``lostirq_1.rst``
+
 History of the releases
 -----------------------
 

@@ -35,3 +35,41 @@ rxba_eco,setup_slack_ns,0.057653
 rxba_eco,synth_cells,32392
 rxba_eco,timed_endpoints,37750
 rxba_eco,wire_length_um,3.97467e+06
+rxba_eco_lostirq,bench_bitmap_latency_cycles,9
+rxba_eco_lostirq,bench_cycles_per_update,4
+rxba_eco_lostirq,bench_mpdu_latency_cycles,6
+rxba_eco_lostirq,bench_words_per_cycle,1
+rxba_eco_lostirq,cell_area_um2,710973
+rxba_eco_lostirq,core_area_um2,3.17696e+06
+rxba_eco_lostirq,die_area_um2,3.26013e+06
+rxba_eco_lostirq,eco_area_added_pct,0.0957916
+rxba_eco_lostirq,eco_cells_touched_pct,0.09344
+rxba_eco_lostirq,excepted_endpoints,3596
+rxba_eco_lostirq,exceptions,6
+rxba_eco_lostirq,hold_slack_ns,0.043971
+rxba_eco_lostirq,max_delays_ns,23.4965
+rxba_eco_lostirq,period_ns,6.993
+rxba_eco_lostirq,power_mw,29.4071
+rxba_eco_lostirq,setup_slack_ns,0.057951
+rxba_eco_lostirq,synth_cells,32432
+rxba_eco_lostirq,timed_endpoints,37780
+rxba_eco_lostirq,wire_length_um,3.98224e+06
+rxba_lostirq,bench_bitmap_latency_cycles,9
+rxba_lostirq,bench_cycles_per_update,4
+rxba_lostirq,bench_mpdu_latency_cycles,6
+rxba_lostirq,bench_words_per_cycle,1
+rxba_lostirq,cell_area_um2,708452
+rxba_lostirq,core_area_um2,3.17696e+06
+rxba_lostirq,die_area_um2,3.26013e+06
+rxba_lostirq,eco_area_added_pct,0.0961326
+rxba_lostirq,eco_cells_touched_pct,0.093624
+rxba_lostirq,excepted_endpoints,3596
+rxba_lostirq,exceptions,6
+rxba_lostirq,hold_slack_ns,0.033537
+rxba_lostirq,max_delays_ns,23.623
+rxba_lostirq,period_ns,7.246
+rxba_lostirq,power_mw,28.3698
+rxba_lostirq,setup_slack_ns,0.027819
+rxba_lostirq,synth_cells,32432
+rxba_lostirq,timed_endpoints,37780
+rxba_lostirq,wire_length_um,3.97788e+06

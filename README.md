@@ -67,7 +67,8 @@ Closed:
   (pass), four-state check of the patched RTL, and the patch check's bad-input test (`make lostirq-patch-test`).
 - The views of both 2.1 revisions (`make views-rxba_lostirq views-rxba_eco_lostirq`), their read-back and probe,
   and the trial integration of both abstracts; the abstracts equal release 2.0's byte for byte.
-- CI (`make ci`) passes on a clean clone with an empty home folder (@CI@).
+- CI (`make ci`) passes on a clean clone with an empty home folder: on commit 2eac7fe, 12 of 12 steps in 1,254 s
+  at 8 threads. Later commits change the README only.
 
 Open:
 - Release 2.1 has no release run yet: `make signoff` with `RELEASE=1` from a clean clone, with its wall time by

@@ -181,10 +181,13 @@ clock has no such leaf.
        none for an advance of two, or for two advances within one ``clk_axi`` period, and takes the clear of a
        counter by ``rst_n`` for an event.
      - high
-     - The event is the cycle in which a counter advances or a report is lost, not a change of a register. The
-       event is gated by the core's reset sample, so a counter cleared by ``rst_n`` is no event.
+     - The event is the cycle in which a counter advances or a report is lost, not a change of a register, so a
+       counter cleared by ``rst_n`` is no event. The event is also gated by the core's reset sample.
      - Lost test, phases of two in one cycle, close events and ``rst_n`` alone: an advance of two, events in
-       consecutive cycles, two kinds of event in one cycle, and ``rst_n`` alone with counters above zero.
+       consecutive cycles, two kinds of event in one cycle, and ``rst_n`` alone with counters above zero. The
+       gate is not seen at the ports; ``make lostirq-gate-proof`` shows that the events are already low in every
+       cycle where the reset sample is low, so the gate never changes the event (Testbench, section Mutants
+       without a test).
    * - E3
      - LOST is a ``clk_axi`` register, and ``clk_axi`` rises with every other ``clk`` edge, so the latency from an
        event on ``clk`` is one or two ``clk`` cycles by phase. A latency fixed in ``clk`` cycles fails the bench in

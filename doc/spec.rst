@@ -344,8 +344,9 @@ counter cleared by ``rst_n`` is none.
 
 The scoreboard takes the OR of the four pulses, gated by its ``rst_sync_n``, into a flip-flop and copies that into a
 second one. ``core_lost_event`` is the OR of the two, so it is high for two ``clk`` cycles after each event. Neither
-flip-flop has a reset. The gate keeps the clear of a counter from counting as an event, and an event in the last
-cycles before ``rst_n`` is asserted still reaches the register side.
+flip-flop has a reset, so an event in the last cycles before ``rst_n`` is asserted still reaches the register side.
+The gate is a guard: the pulses are already low in every cycle where ``rst_sync_n`` is low, once the pin has been
+sampled on two edges, which ``make lostirq-gate-proof`` proves, so the gate never changes the flip-flop's input.
 
 In ``rxba_regs``, LOST is a ``clk_axi`` flip-flop that ``core_lost_event`` sets and that a write of 1 to bit 2 of
 ``IRQ_STATUS`` with ``wstrb[0]`` clears. The set wins over a clear at the same edge. ``IRQ_ENABLE`` grows to three

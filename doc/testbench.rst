@@ -423,3 +423,22 @@ cycle, which the second and fourth rows rule out.
        word and 4 or more otherwise. The lookup would have to wait 1 or 2 cycles. The one header that can wait, the
        first TID of a PPDU in the settle cycles (see ``UPDATE_DROPS``), is in word 3 with its MPDU ending in word 4
        and waits 1 cycle, and a first TID in the last word of its MPDU comes after the decision.
+
+Release 2.1 adds one change that the ports cannot show: the ``rst_sync_n`` gate of the lost event's first hold
+flip-flop in ``rxba_scoreboard`` taken out. With it taken out, the bench still passes. The gate differs from no gate
+only in a cycle where ``rst_sync_n`` is low and one of the four events is high, and ``make lostirq-gate-proof``
+(``scripts/lost_gate_proof.sh``) shows with Yosys's SAT solver that no such cycle exists once the reset pin has been
+sampled on two ``clk`` edges:
+
+- In ``rxba_reset_sync`` outside test mode, from any state, two edges later and from then on, ``rst_sync_n`` low means
+  ``rst_async_n`` low. In test mode both follow the pin.
+- In ``rxba_aging``, from any state, one edge later, the timeout queue holds at most four reports.
+- In ``rxba_scoreboard`` with ``rst_async_n`` low, for any state of its flip-flops, any SRAM read data and any
+  inputs, the dropped lookup, the late PPDU and the stream overflow are low, and so is the lost report while the
+  queue holds at most four reports.
+
+The model samples the pin and the asynchronous resets at clock steps (``async2sync``). A pulse of the pin between two
+edges only clears the release stages of ``rxba_reset_sync``, which holds ``rst_async_n`` low and cannot break the
+first claim. ``make lostirq-gate-proof-test`` runs the proof on damaged copies of the RTL and sees it fail on each: a
+reset released one stage early, a queue count no longer held at four, a late PPDU taken from the front end's strobe
+alone, the gate removed (the proof is refused, as it is about the gated register) and a missing file.

@@ -5,7 +5,7 @@ LOSTIRQ_DIR     := build/lostirq
 LOSTIRQ_SRC     := $(LOSTIRQ_DIR)/src
 LOSTIRQ_PATCHES := eco/lostirq/rtl.patch eco/lostirq/tb.patch
 
-.PHONY: lostirq-src lostirq-synth lostirq-xcheck lostirq-patch-test lostirq-picture
+.PHONY: lostirq-src lostirq-synth lostirq-xcheck lostirq-patch-test lostirq-picture lostirq-gate-proof lostirq-gate-proof-test
 
 lostirq-src: $(LOSTIRQ_SRC)/src.key
 lostirq-synth: $(LOSTIRQ_DIR)/synth/synth.v
@@ -24,6 +24,13 @@ $(LOSTIRQ_SRC)/src.key: FORCE
 # Four-state reset check of the patched RTL
 lostirq-xcheck: $(LOSTIRQ_SRC)/src.key
 	@scripts/xcheck.sh $(LOSTIRQ_SRC)/rtl build/xcheck/lostirq
+
+# Proof that the rst_sync_n gate of the lost event never changes its flip-flop's input, and its bad-input test
+lostirq-gate-proof: $(LOSTIRQ_SRC)/src.key
+	@scripts/lost_gate_proof.sh $(LOSTIRQ_SRC)/rtl build/lost_gate_proof
+
+lostirq-gate-proof-test: $(LOSTIRQ_SRC)/src.key
+	@scripts/lost_gate_proof_test.sh $(LOSTIRQ_SRC)/rtl
 
 # Show that the patch's check against the synthesis fails on damaged hand patches
 lostirq-patch-test: $(LOSTIRQ_DIR)/rxba/start.odb $(LOSTIRQ_DIR)/synth/synth.v

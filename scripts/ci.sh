@@ -34,6 +34,8 @@ step eco-lostirq-function signoff run signoff/rxba_eco_lostirq.toml -j "$THREADS
   --out build/signoff/ci-eco-lostirq-function
 step xcheck make --no-print-directory xcheck
 step lostirq-xcheck make --no-print-directory lostirq-xcheck
+step lostirq-gate-proof make --no-print-directory lostirq-gate-proof
+step lostirq-gate-proof-bad-input make --no-print-directory lostirq-gate-proof-test
 step xcheck-bad-input make --no-print-directory xcheck-test
 step abstract-bad-input scripts/abstract_lef_test.sh
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"

@@ -147,6 +147,8 @@ done
 step lostirq-views make --no-print-directory views-rxba_lostirq views-rxba_eco_lostirq NUM_CORES=2
 step lostirq-four-state make --no-print-directory lostirq-xcheck
 step lostirq-patch-bad-input make --no-print-directory lostirq-patch-test
+step lostirq-gate-proof make --no-print-directory lostirq-gate-proof
+step lostirq-gate-proof-bad-input make --no-print-directory lostirq-gate-proof-test
 for revision in rxba rxba_eco; do
   step "${revision}_lostirq-scan-shift" make --no-print-directory scan-sim NETLIST="build/lostirq/$revision/final.v"
   step "${revision}_lostirq-floorplan" make --no-print-directory check-floorplan CHECK_ODB="build/lostirq/$revision/final.odb"

@@ -75,7 +75,9 @@ Open:
   step, has not been run, so release 2.1 has no release commit. The figures above come from this checkout's build.
 - The dropped-lookup event cannot be made at the ports (no legal traffic fills the lookup queue), so no bench test
   sets LOST by it. Its path to LOST rests on the equivalence proof. The `rst_sync_n` gate of the first hold flip-flop
-  is not seen at the ports either: a hand mutant that removes it survives the bench.
+  is not seen at the ports either: a hand mutant that removes it survives the bench. `make lostirq-gate-proof` shows
+  with Yosys's SAT solver that the gate never changes the flip-flop's input once the reset pin has been sampled on
+  two clock edges, so no test can catch that mutant; the model samples resets at clock steps (`async2sync`).
 - The design check allows 12 bench runs and release 2.0 uses all 12, so the lost-event test runs in the same
   simulation as the registers test (`+test=registers,lost`).
 - The ECO's detailed route also rerouted 66 and 57 nets of the release whose pins did not change, 22 and 17 of
@@ -98,14 +100,14 @@ installs Debian's `rumur` if it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks of release 2.0 and 2.1, the four-state checks, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
+| `make ci` | The test command: sign-off's function checks of release 2.0 and 2.1, the four-state checks, the proof of the lost event's reset gate and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
 | `make signoff` | Builds release 2.0's two revisions and release 2.1's two ECOs from the committed files through the GDS, runs `signoff run` on all four configurations and the project's own checks, and writes the wall time by step to `build/signoff_times2.txt` (`RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`) |
 | `make synth` ... `make final`, `make eco-gds` | Release 2.0's flow stages into `build/flow2/` and its 143 MHz timing ECO into `build/eco2/`; each is redone only when its inputs change |
 | `make lostirq-src`, `make lostirq-synth` | The patched copy of the RTL and testbench, and its synthesis |
 | `make lostirq-gds` | The lost-event interrupt ECO on both revisions, into `build/lostirq/rxba/` and `build/lostirq/rxba_eco/` |
 | `make views`, `make views-REVISION` | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of `rxba`, `rxba_eco`, `rxba_lostirq` or `rxba_eco_lostirq`, into `build/views2/REVISION/` |
 | `make views-readback`, `make views-probe`, `make trial`, `make trial-bad` | The views read back as the level above does, timed beside the block, and the trial integration of each abstract |
-| `make scan-sim`, `make xcheck`, `make lostirq-xcheck`, `make clock-report`, `make lostirq-patch-test` | The project's own checks; each has a test that shows it failing on a bad input |
+| `make scan-sim`, `make xcheck`, `make lostirq-xcheck`, `make clock-report`, `make lostirq-patch-test`, `make lostirq-gate-proof` | The project's own checks; each has a test that shows it failing on a bad input |
 | `make model` | The two protocol models (outside CI) |
 | `signoff run signoff/rxba_lostirq.toml --only bench` | The testbench of release 2.1 on the patched RTL through sign-off (after `make lostirq-src`) |
 

@@ -424,9 +424,10 @@ cycle, which the second and fourth rows rule out.
        first TID of a PPDU in the settle cycles (see ``UPDATE_DROPS``), is in word 3 with its MPDU ending in word 4
        and waits 1 cycle, and a first TID in the last word of its MPDU comes after the decision.
 
-Release 2.1 adds one change that the ports cannot show: the ``rst_sync_n`` gate of the lost event's first hold
-flip-flop in ``rxba_scoreboard`` taken out. With it taken out, the bench still passes. The gate differs from no gate
-only in a cycle where ``rst_sync_n`` is low and one of the four events is high, and ``make lostirq-gate-proof``
+Release 2.1 adds one change that the ports cannot show: the ``rst_sync_n`` gate of the lost event's first hold flip-flop
+in ``rxba_scoreboard`` taken out. With it taken out, the run ``test=registers,lost`` still passes with seeds 1, 2 and 3
+under Verilator, as it does on the patched RTL; the other runs were not repeated on that copy. The gate differs from no
+gate only in a cycle where ``rst_sync_n`` is low and one of the four events is high, and ``make lostirq-gate-proof``
 (``scripts/lost_gate_proof.sh``) shows with Yosys's SAT solver that no such cycle exists once the reset pin has been
 sampled on two ``clk`` edges:
 

@@ -190,7 +190,8 @@ What was not checked
 - The dropped-lookup event cannot be made at the ports, so no bench run sets LOST through it; its two gates rest on
   ``equiv``.
 - ``routes only the nets that it touched`` holds for the router's input, not its output: 66 and 57 nets of the release
-  were rerouted around the new wires. Holding them as special nets while the changed nets are routed was not tried.
+  were rerouted around the new wires. Holding them as fixed wiring while the changed nets are routed was tried later
+  on the base revision (``lostirq_2.rst``) and not adopted.
 - The random vectors of ``flow/patch_cones.py`` can miss a rare difference. A net that the vectors seldom set or
   clear is copied rather than matched, and the sign-off command's ``equiv`` is the proof.
 - Release 2.1 has not had its release run (``make signoff`` with ``RELEASE=1`` from a clean clone).

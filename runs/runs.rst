@@ -434,6 +434,11 @@ Lost-event interrupt (release 2.1)
        +0.033537 ns) and ``rxba_eco_lostirq`` SIGNOFF PASS (710,973 um2, 29.41 mW, +0.057951, +0.043971 ns), 39 cells
        added in each, none of release 2.0 moved or resized; views, read-back, probe and trial of both
      - ``lostirq_1.rst``
+   * - lostirq_2
+     - experiment on the base revision, not adopted: the release's wires held as FIXED wiring during the ECO's
+       detailed route, but for the nets within 1 um of a new cell. 33 nets of the release rerouted (2 clock nets)
+       against 66 (22), but 9 nets of the release left without wires and setup 0.34 ps below the start's
+     - ``lostirq_2.rst``
 
 History of the releases
 -----------------------

@@ -82,8 +82,9 @@ Open:
   simulation as the registers test (`+test=registers,lost`).
 - The ECO's detailed route also rerouted 66 and 57 nets of the release whose pins did not change, 22 and 17 of
   them clock nets, and an antenna diode on the rerouted output net of `s_axi_rdata[7]` lengthened the views'
-  `s_axi_rdata` clock-to-output arc by 0.13 ns (`doc/integration.rst`). Holding the other wires as special nets
-  while the changed ones are routed has not been tried.
+  `s_axi_rdata` clock-to-output arc by 0.13 ns (`doc/integration.rst`). An experiment that held the other wires as
+  fixed wiring (`runs/lostirq_2.rst`) halved the rerouted nets but left 9 nets of the release without wires and
+  lost 0.34 ps of setup, so it was not adopted; the cause of the lost wires was not found.
 - The port registers' insertion delay misses the 2.2 ns aim at the slow corner on the AXI port (2.342 ns) and the
   bitmap port (2.204 ns), as in release 2.0. The recovery stage ran one round; a second was not tried.
 - The timing views carry no OCV and no input driver; `doc/integration.rst` (Margins on the timing views) gives the

@@ -69,10 +69,12 @@ Why it was not adopted
 
 - Nine nets of the release lost their wires: ``clknet_leaf_19_clk_axi``, ``net10142``, ``net13237``, ``net13238``,
   ``net7192``, ``net7227`` and three nets of ``u_regs`` near the new register cells, with the router reporting no
-  violation. A recount of the nets within 1 um of the new cells on the start's geometry does not list them, so they
-  were held when the router ran. Why they lost their wires was not found: the rewrite, the router's writing back of
-  fixed nets and the diode repair were not traced further. Sign-off's LVS and connectivity checks would fail such a
-  layout; none was run on it.
+  violation. They were held: the stage's list of free nets, written out in a second run, does not hold them. That
+  second run, with DEF written before and after the first detailed route, ended with the same DEF as the first and
+  shows their FIXED wires intact after the first detailed route. So they were lost in the antenna loop (the diode
+  repair, the legalization of the diodes and the second detailed route); which step removed them was not traced,
+  and the stage's write-back to ROUTED skipped them without a word because it did not check for a missing wire.
+  Sign-off's LVS and connectivity checks would fail such a layout; none was run on it.
 - Setup falls 0.34 ps below the start's at the flow's extraction. The worst path (``u_header_parse.fe_hdr_ta[18]``
   to ``u_scoreboard.u_agr_way0``'s address) is release 2.0's. The clock root net ``clk_root_out`` gains 1.73 fF of
   coupling to ``net7181``, a net of the release whose pins changed (it gained the input of the hand-patched clear
@@ -80,5 +82,6 @@ Why it was not adopted
   0.7 ps later and the capture clock 0.6 ps later, both through the root, and the data path takes 0.3 ps more, most
   of it at the gate that drives ``u_scoreboard.lookup_set[2]``.
 
-What would be needed: find why the nine nets lost their wires, keep the old wire of a net that only gains a pin and
-route just the new branch, and keep new wires off the clock trunks. None of these was tried.
+What would be needed: find which step of the antenna loop removes the nine wires (or hold nets only through the
+first detailed route), stop on a held net without a wire, keep the old wire of a net that only gains a pin and route
+just the new branch, and keep new wires off the clock trunks. None of these was tried.

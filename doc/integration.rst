@@ -37,30 +37,32 @@ cells that the 143 MHz timing ECO resizes, buffers or moves.
      - 7.246 ns (138 MHz)
      - 14.492 ns
      - The 80 MHz part
-     - Signed off (``route_7``), release 2.0 (``release_3``)
+     - Signed off (``route_7``), release 2.0 (``release_3``), rebuilt in release 2.1 (``release_4``)
    * - ``rxba_eco``
      - 6.993 ns (143 MHz)
      - 13.986 ns
      - The part with the 160 MHz channel mode
-     - Signed off (``route_7``), release 2.0 (``release_3``)
+     - Signed off (``route_7``), release 2.0 (``release_3``), rebuilt in release 2.1 (``release_4``)
    * - ``rxba_lostirq``
      - 7.246 ns (138 MHz)
      - 14.492 ns
      - The 80 MHz part, release 2.1
-     - Signed off (``lostirq_1``), release 2.1 pending its release run
+     - Signed off (``lostirq_1``), release 2.1 (``release_4``)
    * - ``rxba_eco_lostirq``
      - 6.993 ns (143 MHz)
      - 13.986 ns
      - The 160 MHz part, release 2.1
-     - Signed off (``lostirq_1``), release 2.1 pending its release run
+     - Signed off (``lostirq_1``), release 2.1 (``release_4``)
 
 The base layout is the one that the flow of commit 69e8cba builds through its ECO stage, followed by one recovery
 round of the stage of commit 7c5c3b9 (``runs/recover_2.rst``, round C). From that commit on, flow revision 2 ends
 with this round, which downsizes buffers and gates on paths with setup to spare and reroutes the nets that it
 changes. The ECO revision is the one that the ECO stage of commit 9d96e30 makes on the recovered base. These
 layouts are release 2.0: the release run of commit d0e3b1a (``runs/release_3.rst``) rebuilt both byte for byte from a
-clean clone and signed them off with the release bars. The previous release, 1.1 (commit ad5a4ee,
-``runs/release_2.rst``), has release 1.0's layouts.
+clean clone and signed them off with the release bars. Release 2.1's two revisions are the functional ECO of
+``lostirq_1`` on these layouts; the release run of commit 042b4b9 (``runs/release_4.rst``) rebuilt all four layouts
+byte for byte and signed them off with the release bars. Release 1.1 (commit ad5a4ee, ``runs/release_2.rst``)
+has release 1.0's layouts.
 
 Build the views of one revision with ``make views-rxba`` or ``make views-rxba_eco``, or both with ``make views``.
 Each revision gets a folder of its own, ``build/views2/rxba/`` or ``build/views2/rxba_eco/`` (``build/views/``

@@ -366,6 +366,14 @@ Release
      - +0.027045 (7.246 ns), +0.057653 (6.993 ns)
      - +0.033654, +0.043953
      - ``release_3.rst``
+   * - release_4 (042b4b9)
+     - release 2.1: one uninterrupted ``make signoff`` with the release bars on a clean clone (release 2.0's layouts
+       and both functional ECOs equal ``route_7``'s and ``lostirq_1``'s byte for byte), 28 of 28 steps in 19,494 s:
+       ``rxba`` and ``rxba_eco`` as in ``release_3``, ``rxba_lostirq`` (SIGNOFF PASS, 31 passed; 7.0845e+05 um2,
+       28.37 mW) and ``rxba_eco_lostirq`` (SIGNOFF PASS, 31 passed; 7.1097e+05 um2, 29.407 mW)
+     - +0.027819 (7.246 ns), +0.057951 (6.993 ns)
+     - +0.033537, +0.043971
+     - ``release_4.rst``
 
 Area and power recovery
 -----------------------
@@ -505,6 +513,12 @@ Closed by release 2.0 and before:
   views equal ``views_5``'s but for dates and a folder name in comments.
   In the same clone afterwards, ``make trial trial-bad``, ``make views-readback`` and ``make views-probe`` passed, with the
   read-back and probe figures of ``views_5``.
+- Release 2.1 (``runs/release_4.rst``): one uninterrupted ``make signoff`` with ``RELEASE=1`` on a clean clone of
+  042b4b9 beside the checkout, with an empty home folder, passed all 28 steps in 19,494 s at 7 threads, with a CI run and
+  experiments beside it. ``make views`` built both functional ECOs as the inputs of their views. All four
+  configurations ended in SIGNOFF PASS with the release bars and the figures of ``route_7`` and ``lostirq_1``; all
+  four layouts equal those runs' byte for byte. In the same clone, ``make trial trial-bad``, ``make views-readback``
+  and ``make views-probe`` passed on all four revisions.
 - Release 1.0 (``runs/release_1.rst``, commit 1243fd6) took two invocations: the first asked to record and release in
   one run, which the sign-off command refuses, and ``scripts/signoff.sh`` now refuses that combination at the start.
 - Hand-off views of each revision in ``build/views2/rxba/`` and ``build/views2/rxba_eco/`` (``make views``; release 1.1's in

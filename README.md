@@ -14,7 +14,7 @@ The base revision runs at 138 MHz, and a timing ECO raises it to 143 MHz.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
-| 2.1 | none yet: its release run has not been made | Release 2.0 with the lost-event interrupt (`IRQ_STATUS[2]`), put into both routed revisions by a functional ECO | `make signoff` |
+| 2.1 | 042b4b9 | Release 2.0 with the lost-event interrupt (`IRQ_STATUS[2]`), put into both routed revisions by a functional ECO (`runs/release_4.rst`) | `git checkout 042b4b9 && THREADS=7 make signoff` (5 h 25 min with other load) |
 | 2.0 | d0e3b1a | Area and power recovery of flow revision 2, signed off at 138 and 143 MHz (`runs/release_3.rst`) | `git checkout d0e3b1a && THREADS=7 make signoff` (3 h 51 min) |
 | 1.1 | ad5a4ee | Routable abstract, trial integration, timing views with margins (`runs/release_2.rst`) | `git checkout ad5a4ee && THREADS=7 make signoff` (3 h 42 min) |
 
@@ -27,7 +27,9 @@ Interrupt) describe the block of release 2.1.
 ## Targets and results
 
 The release 2.1 figures are those of the sign-off runs with `--record` of commit 1252699 (``lostirq_1``,
-`runs/lostirq_1.rst`; `runs/signoff.csv`). Release 2.0's (``route_7``, rebuilt by ``release_3``) stand beside them.
+`runs/lostirq_1.rst`; `runs/signoff.csv`); the release run of commit 042b4b9 (``release_4``) rebuilt the same layouts
+byte for byte and its four release sign-offs print the same figures. Release 2.0's (``route_7``, rebuilt by
+``release_3`` and ``release_4``) stand beside them.
 
 | Target | Specification | `rxba_lostirq`, 138 MHz | `rxba_eco_lostirq`, 143 MHz | Release 2.0, base / ECO | Run |
 |---|---|---|---|---|---|
@@ -55,6 +57,10 @@ The release 2.1 figures are those of the sign-off runs with `--record` of commit
 ## Status
 
 Closed:
+- Release 2.1 (`runs/release_4.rst`): one uninterrupted `THREADS=7 RELEASE=1 make signoff` on a clean clone of
+  042b4b9 passed all 28 steps in 19,494 s. It rebuilt release 2.0's layouts and both ECOs byte for byte, and all four
+  configurations end in **SIGNOFF PASS** with the release bars. Trial, read-back and probe of all four revisions
+  passed in the same clone.
 - Releases 2.0 and 1.1 as recorded in `runs/runs.rst`; both rebuild from their commits.
 - Release 2.1's function: the RTL patch, the testbench patch with the lost-event test, and the specification,
   interface and review table (findings E0 to E5 in `doc/design_review.rst`). Coverage 98.4% of lines and 98.1% of
@@ -67,12 +73,13 @@ Closed:
   (pass), four-state check of the patched RTL, and the patch check's bad-input test (`make lostirq-patch-test`).
 - The views of both 2.1 revisions (`make views-rxba_lostirq views-rxba_eco_lostirq`), their read-back and probe,
   and the trial integration of both abstracts; the abstracts equal release 2.0's byte for byte.
-- CI (`make ci`) passes on a clean clone with an empty home folder: on commit 2eac7fe, 12 of 12 steps in 1,254 s
-  at 8 threads. Later commits change the README only.
+- CI (`make ci`) passes on a clean clone with an empty home folder: on commit 9cf894d, 14 of 14 steps at 4
+  threads (about 20 minutes); on 2eac7fe, 12 of 12 steps in 1,254 s at 8 threads. Later commits change records and
+  documents only.
+- The proof that the lost event's `rst_sync_n` gate never changes its flip-flop's input (`make lostirq-gate-proof`,
+  7 SAT claims) with its bad-input test (6 of 6), added after the release commit; it runs in CI.
 
 Open:
-- Release 2.1 has no release run yet: `make signoff` with `RELEASE=1` from a clean clone, with its wall time by
-  step, has not been run, so release 2.1 has no release commit. The figures above come from this checkout's build.
 - The dropped-lookup event cannot be made at the ports (no legal traffic fills the lookup queue), so no bench test
   sets LOST by it. Its path to LOST rests on the equivalence proof. The `rst_sync_n` gate of the first hold flip-flop
   is not seen at the ports either: a hand mutant that removes it survives the bench. `make lostirq-gate-proof` shows

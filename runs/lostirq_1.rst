@@ -194,4 +194,5 @@ What was not checked
   on the base revision (``lostirq_2.rst``) and not adopted.
 - The random vectors of ``flow/patch_cones.py`` can miss a rare difference. A net that the vectors seldom set or
   clear is copied rather than matched, and the sign-off command's ``equiv`` is the proof.
-- Release 2.1 has not had its release run (``make signoff`` with ``RELEASE=1`` from a clean clone).
+- Release 2.1 had not had its release run when this record was written; ``release_4`` (``runs/release_4.rst``) made it
+  later and rebuilt these layouts byte for byte.

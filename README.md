@@ -73,9 +73,8 @@ Closed:
   (pass), four-state check of the patched RTL, and the patch check's bad-input test (`make lostirq-patch-test`).
 - The views of both 2.1 revisions (`make views-rxba_lostirq views-rxba_eco_lostirq`), their read-back and probe,
   and the trial integration of both abstracts; the abstracts equal release 2.0's byte for byte.
-- CI (`make ci`) passes on a clean clone with an empty home folder: on commit 9cf894d, 14 of 14 steps at 4
-  threads (about 20 minutes); on 2eac7fe, 12 of 12 steps in 1,254 s at 8 threads. Later commits change records and
-  documents only.
+- CI (`make ci`) passes on a clean clone with an empty home folder: on commit 8a1f73f, 14 of 14 steps in 931 s at
+  8 threads (and on 9cf894d at 4 threads). Later commits change records and documents only.
 - The proof that the lost event's `rst_sync_n` gate never changes its flip-flop's input (`make lostirq-gate-proof`,
   7 SAT claims) with its bad-input test (6 of 6), added after the release commit; it runs in CI.
 

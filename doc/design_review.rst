@@ -279,3 +279,45 @@ sign-off runs of the spare databases show it (``runs/spares_1.rst``).
      - low
      - Each group holds an ``sg13g2_dlygate4sd3_1``.
      - Hold figures of the metal-only sign-off runs.
+
+Command window and aging reset
+------------------------------
+
+Two faults of release 2.1's RTL are repaired in ``rtl/``, and every layout is built again from it. The rows give the
+failing case, the repair and the checks that fail on the RTL before the repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 5-word PPDUs with a stream, each starting at the first edge at which it is not late. A posted ADD or DELETE
+       needs the stream idle and no PPDU open or starting, and the next start reaches stage 2 in the first cycle after
+       the stream's tail, so the command waits for as long as the PPDUs follow.
+     - high
+     - The command may also start in the stream's tail cycles and in the cycle of a PPDU start (Commands in the
+       specification).
+     - ``make command-gap``, case A (ADD of a new agreement that the following PPDUs carry, DELETE of the agreement
+       that they carry); ``make command-gap-test`` shows the cases failing on the RTL before the repair.
+   * - C2
+     - The same PPDUs with the FCS failing, 0 to 5 idle cycles apart. The next PPDU is open when the settle and
+       decision cycles end, so the command waits for the whole run.
+     - high
+     - The command may also start in settle and decision cycles whose touched list is empty. With 4 or 5 idle cycles
+       it now runs between the PPDUs. With 0 to 3 it still waits (open, see Commands in the specification).
+     - ``make command-gap``, case B with 0 to 5 idle cycles. The cases with 0 to 3 idle cycles fail and are listed as
+       open.
+   * - C3
+     - ``axi_rst_n`` falls within the setup and hold window of a ``clk`` edge that reads ``cfg_age_limit`` or
+       ``cfg_age_tick``. Their asynchronous clear reaches the timeout queue and the sweep between edges, so the queue
+       count can take a value that is neither the old nor the new one.
+     - high
+     - ``AGE_TICK`` and ``AGE_LIMIT`` have no asynchronous reset and are cleared by ``rst_sync_n``, as the command
+       fields are. The specification's list of flip-flops under the rule holds them.
+     - ``make reset-race``: no ``clk_axi`` flip-flop read by ``clk`` logic has an asynchronous reset, on the RTL and
+       on the release 2.1 patch; ``make reset-race-test`` catches the RTL before the repair.

@@ -46,9 +46,10 @@ Each reset has an ``rxba_reset_sync`` on its own clock. The wrapper gives two ou
 
 The flip-flops that carry a transfer between the clocks have no asynchronous reset. Because their clear is
 synchronous on both edges, an assertion close to a clock edge cannot clear some bits of a command and not others.
-They are the command request and its fields and the timeout-pop request on ``clk_axi``, and the command
-taken, done and result flags, the timeout queue head, the initialization flag and the counters on ``clk``. In
-``test_mode`` both outputs follow the pin, so scan controls every reset.
+They are the command request and its fields, the timeout-pop request and the aging settings (``AGE_TICK`` and
+``AGE_LIMIT``) on ``clk_axi``, and the command taken, done and result flags, the timeout queue head, the
+initialization flag and the counters on ``clk``. In ``test_mode`` both outputs follow the pin, so scan controls every
+reset.
 
 The minimum reset length is 8 cycles of ``clk``. That covers the two synchronizer stages of ``clk_axi`` (4 cycles of
 ``clk``), one full ``clk_axi`` cycle for the command handshake to see the cleared flags, and margin.
@@ -458,9 +459,19 @@ held until the decision, commits in the last of its own settle cycles.
 Commands
 ~~~~~~~~
 
-ADD and DELETE run only while the block is quiet: after the last word of a stream, or after the last update of a PPDU
-that touched nothing has settled, and before the next PPDU start. A started command finishes within 4 cycles, before
-the first lookup of a new PPDU can reach the SRAMs. READ runs at any time, at the command priority. A DELETE
+ADD and DELETE start only where they can meet neither an update nor a stream. No lookup, read, compare or update may
+be in flight, and the stream must be idle, in its tail cycles, or in settle and decision cycles whose touched list is
+empty. No PPDU that makes lookups may be open, though a late PPDU may, and so may a PPDU that starts in the same
+cycle. That PPDU's first header comes 3 cycles later, so the command's hold of the memories delays its first lookup
+by one cycle at most, and that lookup still commits in the PPDU's own settle cycles. A started command finishes
+within 4 cycles.
+
+After a PPDU with a stream, a waiting command therefore runs in the stream's tail cycles, before any PPDU that is not
+late can start. After a PPDU without a stream, its last update retires up to 4 cycles after the end word (stage 2),
+so the command runs before the next PPDU's first lookup when that PPDU's start word follows the end word by 4 or
+more idle cycles. A PPDU that starts sooner is processed first, and the command waits for the next such gap or for a
+stream. A start within 3 idle cycles leaves no 4 free cycles between the two PPDUs' updates, and holding the new
+PPDU's first lookup longer would let its last update miss its own stream decision. READ runs at any time, at the command priority. A DELETE
 invalidates a cached entry without write-back and clears the row's valid bit. An ADD compares TA and TID with both
 valid ways of the set, so a repeated ADD gives EXISTS, picks a free way, writes the agreement and window state rows
 and clears the four bitmap rows of that way.

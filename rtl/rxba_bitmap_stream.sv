@@ -24,7 +24,7 @@ module rxba_bitmap_stream #(
   output logic                          accept_hold_next,
   output logic                          ppdu_open_next,
   output logic                          header_ignore_next,
-  output logic                          stream_idle,
+  output logic                          command_window,
 
   output logic [CACHE_ENTRIES-1:0]      cache_select,
   output logic [CACHE_ENTRIES-1:0][3:0] cache_read,
@@ -165,7 +165,13 @@ module rxba_bitmap_stream #(
   assign header_ignore = ppdu_late || (resolve_late && ppdu_undecided);
   assign header_hold   = ppdu_undecided && !decide_now;
   assign header_flush  = resolve_late || ppdu_restart;
-  assign stream_idle   = mode == MODE_IDLE && !ppdu_open && !fe_ppdu_start;
+
+  // An ADD or DELETE may start outside a stream, in the settle and decision cycles that find no stream, and in the
+  // tail, while no PPDU that makes lookups is open. A PPDU that starts in the same cycle has its first header 3
+  // cycles later, so the command delays its first lookup by one cycle at most, and that lookup still commits in the
+  // PPDU's own settle cycles.
+  assign command_window = (mode == MODE_IDLE || mode == MODE_TAIL || ((mode == MODE_SETTLE || decide_now) && !stream_exists))
+                       && (!ppdu_open || ppdu_late);
 
   // judge the open PPDU
   always_comb begin

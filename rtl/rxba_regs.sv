@@ -157,8 +157,6 @@ module rxba_regs #(
   always_ff @(posedge clk_axi or negedge rst_async_n) begin
     if (!rst_async_n) begin
       irq_enable      <= 2'd0;
-      cfg_age_tick    <= 20'd0;
-      cfg_age_limit   <= 8'd0;
       command_ta_low  <= 32'd0;
       command_ta_high <= 20'd0;
       command_ssn     <= 12'd0;
@@ -166,10 +164,6 @@ module rxba_regs #(
     end else begin
       if (write_irq_enable)
         irq_enable <= (irq_enable & ~byte_mask[1:0]) | (write_data[1:0] & byte_mask[1:0]);
-      if (write_age_tick)
-        cfg_age_tick <= (cfg_age_tick & ~byte_mask[19:0]) | (write_data[19:0] & byte_mask[19:0]);
-      if (write_age_limit)
-        cfg_age_limit <= (cfg_age_limit & ~byte_mask[7:0]) | (write_data[7:0] & byte_mask[7:0]);
       if (write_ta_low)
         command_ta_low <= (command_ta_low & ~byte_mask) | (write_data & byte_mask);
       if (write_ta_high)
@@ -178,6 +172,21 @@ module rxba_regs #(
         command_ssn <= (command_ssn & ~byte_mask[11:0]) | (write_data[11:0] & byte_mask[11:0]);
       if (write_window)
         command_size_m1 <= (command_size_m1 & ~byte_mask[23:16]) | (write_data[23:16] & byte_mask[23:16]);
+    end
+  end
+
+  // Write the aging settings
+  // The core reads them, so they take the synchronous clear of the command fields and an AXI reset changes them only
+  // at a clock edge.
+  always_ff @(posedge clk_axi) begin
+    if (!rst_sync_n) begin
+      cfg_age_tick  <= 20'd0;
+      cfg_age_limit <= 8'd0;
+    end else begin
+      if (write_age_tick)
+        cfg_age_tick <= (cfg_age_tick & ~byte_mask[19:0]) | (write_data[19:0] & byte_mask[19:0]);
+      if (write_age_limit)
+        cfg_age_limit <= (cfg_age_limit & ~byte_mask[7:0]) | (write_data[7:0] & byte_mask[7:0]);
     end
   end
 

@@ -274,7 +274,7 @@ module rxba_scoreboard #(
   logic                            header_ignore;
   logic                            header_hold;
   logic                            header_flush;
-  logic                            stream_idle;
+  logic                            command_window;
   logic                            quiet;
   logic [CACHE_ENTRIES-1:0]        cache_select;
   logic [CACHE_ENTRIES-1:0][3:0]   cache_read;
@@ -1086,7 +1086,7 @@ module rxba_scoreboard #(
     .accept_hold_next    (accept_hold_next),
     .ppdu_open_next      (ppdu_open_next),
     .header_ignore_next  (header_ignore_next),
-    .stream_idle         (stream_idle),
+    .command_window      (command_window),
     .cache_select        (cache_select),
     .cache_read          (cache_read),
     .cache_word          (cache_word),
@@ -1147,7 +1147,7 @@ module rxba_scoreboard #(
   );
 
   // commands run quiet, except READ
-  assign quiet = stream_idle && queue_count == 2'd0 && !read_valid && !compare_valid && !update_valid;
+  assign quiet = command_window && queue_count == 2'd0 && !read_valid && !compare_valid && !update_valid;
 
   rxba_config #(
     .CACHE_ENTRIES (CACHE_ENTRIES)

@@ -1,7 +1,7 @@
 # Gargzdai-RXBA sign-off limits of release 2.1 at 143 MHz (the timing ECO revision with the lost-event interrupt by functional ECO), from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000                  # planned size of the requirements: about 31,000 cells
 
 [limits]
 ir_drop_pct = 3

@@ -1,7 +1,7 @@
 # Gargzdai-RXBA sign-off limits of release 2.2 at 143 MHz: the base layers with spare cells (the timing ECO revision of release 2.0 with its spare groups), from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000                  # planned size of the requirements: about 31,000 cells
 
 [limits]
 ir_drop_pct = 3

@@ -1,7 +1,7 @@
 # Gargzdai-RXBA sign-off limits of release 2.2 at 138 MHz: the lost-event interrupt by metal-only ECO on the base layers with spare cells, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000
+cells = 31000                  # planned size of the requirements: about 31,000 cells
 
 [limits]
 ir_drop_pct = 3

@@ -64,7 +64,7 @@ diff -ruN a/rtl/rxba_bitmap_stream.sv b/rtl/rxba_bitmap_stream.sv
  );
  
    typedef enum logic [1:0] {
-@@ -528,6 +530,10 @@
+@@ -534,6 +536,10 @@
      end
    end
  
@@ -99,25 +99,24 @@ diff -ruN a/rtl/rxba_regs.sv b/rtl/rxba_regs.sv
    logic [31:0] command_ta_low;
    logic [19:0] command_ta_high;
    logic [11:0] command_ssn;
-@@ -156,7 +158,7 @@
+@@ -156,14 +158,14 @@
    // Write the read-write registers
    always_ff @(posedge clk_axi or negedge rst_async_n) begin
      if (!rst_async_n) begin
 -      irq_enable      <= 2'd0;
 +      irq_enable      <= 3'd0;
-       cfg_age_tick    <= 20'd0;
-       cfg_age_limit   <= 8'd0;
        command_ta_low  <= 32'd0;
-@@ -165,7 +167,7 @@
+       command_ta_high <= 20'd0;
+       command_ssn     <= 12'd0;
        command_size_m1 <= 8'd0;
      end else begin
        if (write_irq_enable)
 -        irq_enable <= (irq_enable & ~byte_mask[1:0]) | (write_data[1:0] & byte_mask[1:0]);
 +        irq_enable <= (irq_enable & ~byte_mask[2:0]) | (write_data[2:0] & byte_mask[2:0]);
-       if (write_age_tick)
-         cfg_age_tick <= (cfg_age_tick & ~byte_mask[19:0]) | (write_data[19:0] & byte_mask[19:0]);
-       if (write_age_limit)
-@@ -304,11 +306,22 @@
+       if (write_ta_low)
+         command_ta_low <= (command_ta_low & ~byte_mask) | (write_data & byte_mask);
+       if (write_ta_high)
+@@ -313,11 +315,22 @@
        irq_command_done <= 1'b0;
    end
  
@@ -141,7 +140,7 @@ diff -ruN a/rtl/rxba_regs.sv b/rtl/rxba_regs.sv
    end
  
    // Select the read data
-@@ -324,9 +337,9 @@
+@@ -333,9 +346,9 @@
        WORD_STATUS:
          read_data[2:0] = {core_timeout_valid, command_busy, core_init_done};
        WORD_IRQ_STATUS:

@@ -301,7 +301,7 @@ stream is never late. Whether the previous PPDU has a stream is known only once 
 first lookup of a PPDU that starts within a few words of the previous end can wait a cycle. That is not seen at the
 ports.
 
-While ``bmp_valid`` is low, ``bmp_data``, ``bmp_agreement`` and ``bmp_ssn`` are 0.
+While ``bmp_valid`` is low, every other bitmap output is 0.
 
 Update capacity
 ~~~~~~~~~~~~~~~
@@ -337,10 +337,12 @@ polls ``CMD_STATUS`` until ``BUSY`` is clear. One command is in progress at a ti
      - Finds (TA, TID). If found, the result is OK with the identifier, and ``READ_STATE`` gives its current start,
        size and age. Else the result is NOT_FOUND.
 
-ADD and DELETE wait until the block is quiet: no PPDU open, no update of the last PPDU pending and no stream pending
-or running. Once started they finish within 4 cycles, before a new PPDU can make its first lookup. A PPDU that starts
-while an ADD or DELETE waits is processed first. READ runs at any time. A READ that meets an update of the same
-agreement returns the state before or after that update (the order is free).
+ADD and DELETE wait for the last update of the PPDU in progress and for its stream, and run before the next PPDU's
+first lookup. After a PPDU with a stream they run during the stream's last words, before the next PPDU can start
+without being late. After a PPDU without a stream they run before the next PPDU when its start word follows the end
+word by at least 4 idle cycles. A PPDU that starts sooner is processed first, and the command waits for the next
+such gap or for a stream. Once started they finish within 4 cycles. READ runs at any time. A READ that meets an
+update of the same agreement returns the state before or after that update (the order is free).
 
 With one hash over 256 sets of two ways, adds begin to fail on a full set long before 512 agreements. With n
 agreements on random addresses, the expected number of failed adds is 256 * E[max(X - 2, 0)] for X ~ Poisson(n/256):
@@ -350,8 +352,8 @@ agreements on, because three agreements can share a set.
 Registers
 ---------
 
-All registers are 32 bits wide, at word addresses. Byte strobes apply to every read-write register. Unused bits read
-as 0. Reads have no side effects.
+All registers are 32 bits wide, at word addresses. Address bits 1:0 are ignored. Byte strobes apply to every
+read-write register. Unused bits read as 0. Reads have no side effects.
 
 .. list-table::
    :header-rows: 1
@@ -418,14 +420,15 @@ as 0. Reads have no side effects.
      - ``CMD``
      - WO
      - 
-     - [1:0] operation: 1 ADD, 2 DELETE, 3 READ, 0 no action. Needs ``wstrb[0]``. A write while busy is ignored and
-       answered with SLVERR
+     - [1:0] operation: 1 ADD, 2 DELETE, 3 READ, 0 no action. Needs ``wstrb[0]``. Without it the write starts
+       nothing and is answered OKAY, or SLVERR while busy. A write while busy is ignored and answered with SLVERR
    * - 0x030
      - ``CMD_STATUS``
      - RO
      - 0
      - [0] BUSY, [6:4] RESULT (0 OK, 1 NOT_FOUND, 2 SET_FULL, 3 EXISTS, 4 ABORTED), [24:16] AGREEMENT identifier
-       (0 unless RESULT is OK). Operation 0 is not a command: the write is accepted and nothing starts
+       (0 unless RESULT is OK). While BUSY is set, RESULT and AGREEMENT keep the previous command's values.
+       Operation 0 is not a command: the write is accepted and nothing starts
    * - 0x034
      - ``READ_STATE``
      - RO
@@ -441,7 +444,8 @@ as 0. Reads have no side effects.
      - ``TIMEOUT_POP``
      - WO
      - 
-     - writing 1 to bit 0 removes the oldest report and clears OVERFLOW
+     - writing 1 to bit 0 removes the oldest report and clears OVERFLOW. Needs ``wstrb[0]``. A pop of an empty queue
+       changes nothing
    * - 0x080
      - ``MPDU_OK``
      - RO
@@ -473,9 +477,10 @@ as 0. Reads have no side effects.
      - 0
      - [15:0] updates of agreements beyond the 16 streamed ones, wrapping
 
-Any other address answers SLVERR, with read data 0. A write to a read-only register is ignored and answered OKAY.
-The counters and the core's status are in the ``clk`` domain and are reset by ``rst_n``. Every other register is
-reset by ``axi_rst_n``.
+Any other address answers SLVERR, with read data 0. A read of ``CMD`` or ``TIMEOUT_POP`` answers OKAY with data 0.
+A write to a read-only register is ignored and answered OKAY. The counters, ``TIMEOUT``, ``STATUS.INIT_DONE``,
+``STATUS.TIMEOUT_PENDING`` and ``IRQ_STATUS.TIMEOUT`` are in the ``clk`` domain and are reset by ``rst_n``. Every
+other register, ``CMD_STATUS`` and ``READ_STATE`` included, is reset by ``axi_rst_n``.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -522,8 +527,8 @@ The event's cycle is the ``clk`` cycle that ends at the edge at which the counte
 report would have entered the queue. A PPDU found late at its first word has its event in the cycle that begins at the
 ``clk`` edge after the one that samples that word. A PPDU that starts 1 to 4 cycles after the previous end word can
 wait for the stream decision (see Bitmap stream), and is then found late in the cycle that begins 6 edges after that
-end word is sampled. Each event reaches LOST at exactly one ``clk_axi`` edge, and which edge depends on the phase of
-its cycle against ``clk_axi``:
+end word is sampled. Which of the two cycles applies to such a PPDU is not specified. Each event reaches LOST at
+exactly one ``clk_axi`` edge, and which edge depends on the phase of its cycle against ``clk_axi``:
 
 .. list-table::
    :header-rows: 1
@@ -558,21 +563,24 @@ Outcomes where requests meet
    * - Several events in one ``clk`` cycle, of one kind or of several, or events in consecutive cycles
      - LOST is set as by one event. Each counter advances by its own count
    * - A timeout report is added in the cycle in which software removes one
-     - Both take effect
+     - Both take effect. A pop frees its place for a report of the same cycle, so a report is lost only when no place
+       is free after the pop
    * - A timeout is found while the queue (4 entries) is full
      - The report is lost, and OVERFLOW and LOST are set
    * - A timeout report is lost while OVERFLOW is still set from an earlier loss
      - LOST is set again if you have cleared it. OVERFLOW stays set
    * - A timeout report is lost in the cycle of a pop
-     - The pop takes effect, OVERFLOW is set after it, and LOST is set
+     - The pop takes effect, OVERFLOW is set after it, and LOST is set. Of two reports of one set that find one place,
+       way 0's takes it
    * - A write to ``CMD`` while BUSY
      - Ignored, SLVERR
    * - ADD or DELETE posted during a PPDU or its stream
-     - Waits, then runs before the next PPDU's first lookup; the stream carries the PPDU's own windows
+     - Waits, then runs before the next PPDU's first lookup; the stream carries the PPDU's own windows. Without a
+       stream, a next PPDU that starts within 3 idle cycles of the end word is processed first (see Commands)
    * - DELETE of a cached agreement
      - The cached copy is dropped, the row is made invalid
    * - DELETE of an agreement touched by the last PPDU
-     - Cannot meet its stream, because DELETE waits for the stream's end
+     - Cannot meet its stream, because DELETE waits until the stream has read its last window
    * - ADD of a TA and TID that already exist
      - EXISTS, nothing written
    * - ADD to a set with both ways valid
@@ -599,8 +607,9 @@ agreement once and advances its age by one, up to 255. When an advance makes the
 the agreement's identifier is added to the timeout queue. An agreement that is updated has its age cleared, so an
 agreement is reported after ``AGE_LIMIT`` sweeps without an update, within one sweep. A tick that comes while a sweep
 is still running is skipped. A sweep takes 512 to about 1,024 cycles, depending on traffic, so at an ``AGE_TICK``
-near 1024 under heavy traffic a tick can be skipped. An agreement with an update in flight is not advanced by that
-sweep. Both ways of one set can be reported together, way 0 first. Aging does not delete agreements.
+near 1024 under heavy traffic a tick can be skipped. An agreement with an update in flight, or whose cache entry
+such an update refills, is not advanced by that sweep. Both ways of one set can be reported together, way 0 first.
+Aging does not delete agreements.
 
 Resets
 ------
@@ -620,10 +629,10 @@ running. In ``test_mode`` the synchronizers are bypassed.
        initialization sweep of 256 cycles makes every agreement invalid. ``STATUS.INIT_DONE`` is low until it ends. A
        PPDU that starts before the sweep ends is ignored whole: no MPDU link word and no update. A PPDU is accepted
        when ``INIT_DONE`` is set at the edge that samples its first word. Until the first start or end word after the
-       reset, valid words give no MPDU link word, because a PPDU may have been running through the reset. A command
-       that the core had accepted ends with ABORTED. A command posted but not yet accepted runs after the sweep. The AXI side
-       keeps its registers, LOST and ``IRQ_ENABLE`` included. An event in the last cycles before ``rst_n`` is
-       asserted still sets LOST, at the edge given in Interrupt.
+       reset, valid words give no MPDU link word, because a PPDU may have been running through the reset. That end
+       word gives none either. A command that the core had accepted ends with ABORTED. A command posted but not yet
+       accepted runs after the sweep. The AXI side keeps its registers, LOST and ``IRQ_ENABLE`` included. An event
+       in the last cycles before ``rst_n`` is asserted still sets LOST, at the edge given in Interrupt.
    * - ``axi_rst_n`` alone
      - Clears the AXI slave and every register on ``clk_axi`` (``AGE_TICK`` returns to 0, so aging stops, and LOST
        and ``IRQ_ENABLE`` return to 0). Traffic and the windows are not affected. A command already accepted by the
@@ -635,8 +644,8 @@ running. In ``test_mode`` the synchronizers are bypassed.
      - Both of the above. Every agreement is invalid after the sweep, and LOST and its enable are 0.
 
 The first AXI access after ``axi_rst_n`` is released is accepted as soon as ready rises, within 4 cycles of
-``clk_axi``. The PHY must not start a PPDU until ``STATUS.INIT_DONE`` is set, which is at most 300 cycles of ``clk``
-after ``rst_n`` rises.
+``clk_axi`` after the pin rises. The PHY must not start a PPDU until ``STATUS.INIT_DONE`` is set, which is at most 300
+cycles of ``clk`` after ``rst_n`` rises.
 
 A reset that is asserted in any cycle of a command transfer between the clocks never leaves a mixed command: the
 command either runs whole or not at all, and its result is either given or replaced by ABORTED (core reset) or

@@ -12,6 +12,7 @@ include flow/scan_sim.mk
 include flow/clock_report.mk
 include flow/trial.mk
 include flow/lostirq.mk
+include flow/reset_race.mk
 include flow/spares.mk
 
 .PHONY: help ci signoff

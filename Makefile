@@ -13,6 +13,7 @@ include flow/clock_report.mk
 include flow/trial.mk
 include flow/lostirq.mk
 include flow/reset_race.mk
+include flow/command_gap.mk
 include flow/spares.mk
 
 .PHONY: help ci signoff

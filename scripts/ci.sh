@@ -45,6 +45,8 @@ step lostirq-gate-proof-bad-input make --no-print-directory lostirq-gate-proof-t
 step xcheck-bad-input make --no-print-directory xcheck-test
 step reset-race make --no-print-directory reset-race
 step reset-race-bad-input make --no-print-directory reset-race-test
+step command-gap make --no-print-directory command-gap-repaired
+step command-gap-bad-input make --no-print-directory command-gap-test
 step abstract-bad-input scripts/abstract_lef_test.sh
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"
 step early make --no-print-directory signoff-early NUM_CORES="$THREADS"

@@ -1,0 +1,29 @@
+# Command gap tests
+
+COMMAND_GAP_REPAIRED := stream_add stream_delete idle4_add idle4_delete idle5_add idle5_delete
+COMMAND_GAP_TEST_LOG := build/command_gap/before_repair.log
+
+.PHONY: command-gap command-gap-test command-gap-repaired
+
+# Run every case on rtl/
+command-gap:
+	@scripts/command_gap.sh
+
+# Show that the cases that pass on rtl/ fail on the RTL before the repair
+command-gap-test:
+	@mkdir -p $(dir $(COMMAND_GAP_TEST_LOG))
+	@echo "command_gap_test: $(words $(COMMAND_GAP_REPAIRED)) cases on the RTL before the repair, each must fail"
+	@BEFORE_REPAIR=1 CASES="$(COMMAND_GAP_REPAIRED)" scripts/command_gap.sh | tee $(COMMAND_GAP_TEST_LOG); \
+	status=$${PIPESTATUS[0]}; \
+	passed=$$(grep -c '^command_gap: case [a-z0-9_]*: PASS' $(COMMAND_GAP_TEST_LOG)); \
+	failed=$$(grep -c '^command_gap: case [a-z0-9_]*: FAIL, cycle' $(COMMAND_GAP_TEST_LOG)); \
+	if [ $$status -eq 1 ] && [ $$passed -eq 0 ] && [ $$failed -eq $(words $(COMMAND_GAP_REPAIRED)) ]; then \
+	  echo "command_gap_test: PASS, all $$failed cases fail before the repair"; \
+	else \
+	  echo "command_gap_test: FAIL, exit $$status, $$passed passed and $$failed failed with a verdict"; \
+	  exit 1; \
+	fi
+
+# Run the cases that the repair closes, as CI does
+command-gap-repaired:
+	@CASES="$(COMMAND_GAP_REPAIRED)" scripts/command_gap.sh

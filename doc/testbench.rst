@@ -83,8 +83,8 @@ What every run checks
    * - Counters
      - All six counters are read when the block is quiet and must equal the model's.
 
-The model processes each PPDU whole when its first word is sent. That is exact because ADD and DELETE run only while
-the block is quiet and a late PPDU makes no update. A READ during traffic may return the state before or after any
+The model processes each PPDU whole when its first word is sent. That is exact because ADD and DELETE run only
+between the updates of two PPDUs and a late PPDU makes no update. A READ during traffic may return the state before or after any
 update of the PPDU in flight, so its start is checked against every state the agreement had in that PPDU. Aging is
 checked with the loose bounds that the interface allows.
 
@@ -336,6 +336,43 @@ edge that the event's cycle gives and change at no other time.
 
 Where an earlier test reads ``IRQ_STATUS``, it also expects LOST: clear in the commands run, set in the aging run once
 the timeout queue has overflowed.
+
+Command-gap runs
+----------------
+
+``make command-gap`` builds the bench with ``tests/command_gap/tb.patch`` applied to a copy and runs
+``+test=command_gap`` once for each case. The cases send PPDUs of five words, each a minimum MPDU of one agreement,
+and post an ADD of a new agreement or a DELETE while the first PPDU runs. The model takes the command between the
+first PPDU and the second, so the bench's own MPDU and stream checks fail if the block runs it anywhere else. The
+command's end is also judged at ``irq`` (command interrupt enabled) against the second PPDU's earliest lookup, 5
+cycles after its start word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Cases
+     - Traffic
+     - Result on ``rtl/``
+   * - ``stream_add``, ``stream_delete``
+     - FCS good, each PPDU at its first start that is not late after the previous stream. The ADD's PPDUs from the
+       second on also carry an MPDU of the new agreement, and the DELETE removes the traffic's own agreement.
+     - pass
+   * - ``idle4_*``, ``idle5_*``
+     - FCS failing, no stream, 4 or 5 idle cycles between an end word and the next start word
+     - pass
+   * - ``good4_*``, ``good5_*``
+     - The first PPDU with its FCS failing, the second 4 or 5 idle cycles later with its FCS good, and two more at
+       their first starts that are not late. At 4 idle cycles the command starts in the second PPDU's start cycle and
+       delays its lookup by one cycle, whose stream must still come 9 cycles after the end word. The DELETE removes a
+       second agreement that one earlier PPDU has brought into the cache.
+     - pass
+   * - ``idle0_*`` to ``idle3_*``
+     - the same with 0 to 3 idle cycles
+     - fail: the command waits for the whole run (open, see Commands in the specification)
+
+``make command-gap-repaired`` runs the passing cases, as CI does. ``make command-gap-test`` applies
+``tests/cases/before_repair.patch`` to a copy of the RTL and passes only if every one of those cases fails there.
 
 Figures
 -------

@@ -8,6 +8,7 @@ all_cases="stream_add stream_delete"
 for idle in 0 1 2 3 4 5; do
   all_cases="$all_cases idle${idle}_add idle${idle}_delete"
 done
+all_cases="$all_cases good4_add good4_delete good5_add good5_delete"
 cases=${CASES:-$all_cases}
 rtl_dir=${RTL_DIR:-rtl}
 before_repair=${BEFORE_REPAIR:-0}
@@ -38,6 +39,12 @@ case_args() {
     idle[0-9]_delete | idle[0-9][0-9]_delete)
       idle=${1#idle}
       echo "+op=delete +stream=0 +idle=${idle%_delete}" ;;
+    good[0-9]_add | good[0-9][0-9]_add)
+      idle=${1#good}
+      echo "+op=add +stream=0 +good=1 +idle=${idle%_add}" ;;
+    good[0-9]_delete | good[0-9][0-9]_delete)
+      idle=${1#good}
+      echo "+op=delete +stream=0 +good=1 +idle=${idle%_delete}" ;;
     *) return 1 ;;
   esac
 }

@@ -3,8 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The base layout was built and signed off at 7 threads, and the router's result depends on the thread count
-THREADS=${THREADS:-7}
+# The base layout is built and signed off at 12 threads, and the router's result depends on the thread count
+THREADS=${THREADS:-12}
 # The sign-off command compares a release run's figures with the record and writes the record only in a run of its
 # own, so the two cannot go together.
 if [ "${RECORD:-0}" = 1 ] && [ "${RELEASE:-0}" = 1 ]; then

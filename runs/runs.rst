@@ -479,6 +479,24 @@ Spare cells and metal-only ECO (release 2.2)
        verdict and no recorded figure.
      - ``signoff.csv``
 
+Repair of the command window and the aging reset
+------------------------------------------------
+
+Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What
+     - Record
+   * - repair_1
+     - base revision, synthesis to the recovery round: 32,450 cells; setup -0.163 ns after repair, -0.057 ns after
+       the timing ECO (hold +0.037 ns); the recovery round read -0.064 ns and was dropped; 720,057 um2. Not closed:
+       four endpoints fail behind an ``sg13g2_xnor2_1`` with a 1.28 ns slew
+     - ``repair_1.rst``
+
 History of the releases
 -----------------------
 

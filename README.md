@@ -8,7 +8,7 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite, and an interrupt reports commands, timeouts and lost work.
 The base revision runs at 138 MHz, and a timing ECO raises it to 143 MHz.
 
-![Spare groups of the base revision (dark squares) and the spares that the metal-only ECO uses (green), run metal_1](runs/metal_1_rxba_spares.png)
+![Base revision of the repaired RTL after routing, its timing ECO and recovery round, run repair_1](runs/repair_1.png)
 
 ## Releases
 
@@ -61,43 +61,43 @@ byte for byte and its four release sign-offs print the same figures. Release 2.0
 
 ## Status
 
-Release 2.2, built on commit 4856fa3 (records `runs/spares_1.rst`, `runs/metal_1.rst`):
-- Spare stage on both revisions: 63 and 60 groups of 19 cells (2.44% and 2.31% of release 2.0's standard-cell
-  area), every register within 140.2 and 141.5 um of a group's cell, 0 nets of the release rerouted, only the 252
-  and 240 new tie nets routed. Spare map check PASS with its bad-input test (6 of 6), scan shift PASS with the 126
-  unused spare flip-flops named as such.
-- Metal-only stage on both revisions: 39 gates, 4 flip-flops and 9 and 6 buffers from the spares, no cell added,
-  removed, resized or moved, 0 nets of the release rerouted with the same pins, 0 clock nets rerouted other than
-  the four leaves that gained a sink. The patch, remapped onto the spare mix, agrees with the patched RTL's
-  synthesis. Setup +0.029 and +0.058 ns at the flow's extraction.
-- `rxba_spares` and `rxba_eco_spares` end in **SIGNOFF PASS** with `--record` (30 passed each): setup +0.026909
-  and +0.057653 ns (at least +0.0260 and +0.0566 ns), hold +0.033660 and +0.044041 ns, spares 2.44% and 2.31% of
-  the standard-cell area, no cell of release 2.0 moved, resized or removed, 28.35 and 29.38 mW.
-- CI passes on a clean clone with an empty home folder: commit 4856fa3, 18 of 18 steps at 4 threads, beside the
-  sign-off runs.
+The RTL in `rtl/` now holds two repairs of release 2.1's RTL (commit 3250ed9), and every layout is being built
+again from it:
+- A posted ADD or DELETE no longer waits for as long as PPDUs follow closely. It may start in the stream's tail
+  cycles, in settle and decision cycles that find no stream, and in the cycle of a PPDU start (specification,
+  Commands). `make command-gap` runs 18 cases: ADD and DELETE posted during 30 PPDUs at their first non-late starts
+  after a stream, during PPDUs without a stream 0 to 5 idle cycles apart, and during a PPDU without a stream followed
+  by one with a stream. 10 pass on `rtl/` and all 10 fail on the RTL before the repair (`make command-gap-test`).
+- `AGE_TICK` and `AGE_LIMIT` are cleared by the synchronized AXI reset and have no asynchronous reset, as the command
+  fields. `make reset-race` finds the nine `clk_axi` flip-flops that `clk` logic reads, none with an asynchronous
+  reset, on `rtl/` and on the release 2.1 patch; its bad-input test (8 of 8) catches the RTL before the repair.
+- The locked bench passes on the repaired RTL and on the release 2.1 patch (sign-off `design` and `bench`), and CI
+  passes on a clean clone with an empty home folder: commit cb82829, 22 of 22 steps at 4 threads.
+- The lock now plans 31,000 cells. Sign-off's `size` passes on all eight configurations: 30,188 logic cells of
+  32,450 (`rxba`, `rxba_eco`, `rxba_spares`, `rxba_eco_spares`) and 30,168 of 32,442 (the four configurations of the
+  patched RTL), at most 46,500.
 
-Open in release 2.2:
-- The clock leaves that gained a sink move their old sinks' arrivals by up to 6.37 ps (base) and 7.38 ps (ECO
-  revision) at the slow corner, against the 5 ps of the requirement, after two attempts (`runs/metal_1.rst`). The
-  router routes each changed leaf whole; a third attempt with flip-flop places within about 1.5 um of a leaf's
-  wires has not been run.
-- 24 of 63 and 29 of 60 groups have a qualifying ungated leaf within the 6.3 um stub. The capture banks in channels
-  A and B have only gated leaves, and reach comes first (`runs/spares_1.rst`). No group could be added for logic
-  density under the 2.5% cap.
-- `rxba_metal` ends in **SIGNOFF PASS** with `--record` (30 passed): setup +0.029183 ns, hold +0.033660 ns, no
-  cell added, removed, resized or moved, `frozen` with `base_layers`, `equiv` and `rtl` against the patched RTL.
-  `rxba_eco_metal` was still in its last check (`mutants`) at landing, with 28 checks passed and setup +0.057645 ns,
-  so it has no verdict yet.
-- Not yet run: the release run of release 2.2, its views with read-back and probe, the view-arc comparison with
-  release 2.0's views (`make metal-view-arcs`), the trial integration of the metal revisions, and the lost-event
-  test at gate level on the metal netlists beyond sign-off's `gatesim`.
+Open:
+- 8 of the 18 command-gap cases fail: after a PPDU without a stream, a next PPDU that starts within 3 idle cycles of
+  its end word is still processed first, so the command waits for as long as such PPDUs follow. The last update
+  retires 4 cycles after the end word and the next PPDU's first lookup can come one cycle later, so the command's 4
+  cycles fit only by holding that lookup, and a short PPDU's last update would then miss its own stream decision
+  (listed in `signoff/pending`).
+- The base layout of the repaired RTL (run `repair_1`, `runs/repair_1.rst`, at 12 threads) ends its timing ECO at
+  -0.057 ns of setup at the slow corner, against WNS >= 0. Its worst paths start at the lookup's row registers, where
+  an `sg13g2_xnor2_1` drives 0.098 pF with a 1.28 ns slew. It is not signed off.
+- Not rebuilt on the repaired RTL: the 143 MHz timing ECO, release 2.1's functional ECO and release 2.2's spare and
+  metal-only stages. The functional ECO's hand-written gates (`eco/lostirq/patch.v`) name nets of release 2.0's
+  netlist and must be derived again for the new one. `rxba_eco`, `rxba_lostirq`, `rxba_eco_lostirq`,
+  `rxba_spares`, `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal` have no sign-off of the repaired RTL beyond
+  the function and size checks above.
+- The protocol models (`make model`, outside CI) keep the earlier, stricter start rule for commands and were not run
+  again.
 
-Release 2.1 and earlier:
-- Release 2.1 (`runs/release_4.rst`): one uninterrupted `THREADS=7 RELEASE=1 make signoff` on a clean clone of
-  042b4b9 passed all 28 steps in 19,494 s, and all four configurations end in **SIGNOFF PASS** with the release bars.
-  Its open items stay as listed there and in `runs/runs.rst`; the functional ECO rerouted 66 and 57 release nets,
-  which release 2.2's metal-only stage does not.
-- Releases 2.0 and 1.1 as recorded in `runs/runs.rst`; all three rebuild from their commits.
+Release 2.2 stopped at commit 930c6c5, before its release run, with the records `runs/spares_1.rst` and
+`runs/metal_1.rst`; its layouts are those of release 2.0's RTL and will be built again on the repaired one.
+Release 2.1 (`runs/release_4.rst`) is the last release. It has both faults above. Releases 2.0 and 1.1 are recorded
+in `runs/runs.rst`; all three rebuild from their commits.
 
 ## Tools
 
@@ -109,7 +109,7 @@ installs Debian's `rumur` if it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks of releases 2.0, 2.1 and 2.2, the four-state checks, the proof of the lost event's reset gate and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
+| `make ci` | The test command: sign-off's function checks of releases 2.0, 2.1 and 2.2, the command-gap cases that pass and the reset race check with their bad-input tests, the four-state checks, the proof of the lost event's reset gate and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
 | `make signoff` | Builds release 2.0's two revisions, release 2.2's two spare databases and two metal-only ECOs from the committed files through the GDS, runs `signoff run` on all six configurations and the project's own checks, and writes the wall time by step to `build/signoff_times2.txt` (`RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`) |
 | `make synth` ... `make final`, `make eco-gds` | Release 2.0's flow stages into `build/flow2/` and its 143 MHz timing ECO into `build/eco2/`; each is redone only when its inputs change |
 | `make lostirq-src`, `make lostirq-synth` | The patched copy of the RTL and testbench, and its synthesis |
@@ -119,6 +119,8 @@ installs Debian's `rumur` if it is missing.
 | `make views`, `make views-REVISION` | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of `rxba`, `rxba_eco`, `rxba_lostirq` or `rxba_eco_lostirq`, into `build/views2/REVISION/` |
 | `make views-readback`, `make views-probe`, `make trial`, `make trial-bad` | The views read back as the level above does, timed beside the block, and the trial integration of each abstract |
 | `make scan-sim`, `make xcheck`, `make lostirq-xcheck`, `make clock-report`, `make lostirq-patch-test`, `make lostirq-gate-proof` | The project's own checks; each has a test that shows it failing on a bad input |
+| `make command-gap`, `make command-gap-repaired`, `make command-gap-test` | The command-gap cases on `rtl/` (all 18, and the 10 that pass, as in CI), and the bad-input run on the RTL before the repair |
+| `make reset-race`, `make reset-race-test` | The check that no `clk_axi` flip-flop read by `clk` logic has an asynchronous reset, and its bad-input test |
 | `make model` | The two protocol models (outside CI) |
 | `signoff run signoff/rxba_lostirq.toml --only bench` | The testbench of release 2.1 on the patched RTL through sign-off (after `make lostirq-src`) |
 

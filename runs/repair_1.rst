@@ -51,10 +51,24 @@ slew and takes 1.03 ns (``repair_1/rxba_worst_path.txt``). The slew is under the
 buffers it. The launching register also sits 0.72 ns later on the clock tree (2.777 ns) than the capturing one
 (2.056 ns).
 
+Sign-off
+--------
+
+``signoff run signoff/rxba.toml -D flow=flow2 -j 12`` on this layout ends in SIGNOFF FAIL with 28 checks passed
+(DRC with the kit's extra rules, LVS, antennas, IR drop, ``equiv``, ``rtl``, ``gatesim``, ``mutants``, ``coverage``
+and the goals among them) and two failed (``repair_1/rxba_signoff.txt``)::
+
+   fail setup/func/slow_1p08V_125C: -0.057022 ns (at least 0), u_scoreboard.u_lookup.agr_row1[47]$_DFF_P_/Q to
+        u_scoreboard.step_way_start[2]$_DFFE_PP_/D; 2 of 11734 endpoints miss, by 0.1134 ns in all
+   fail excepted_endpoints: 3556, recorded as 3584 (within 0.02)
+   fail power_mw: 28.961, recorded as 28.344 (within 0.567)
+
+The record still holds release 2.0's figures and was not renewed, since the layout is not closed. Hold is +0.0366 ns,
+the standard-cell area 720,060 um2 (goal 735,000) and power 28.96 mW (goal 34.8).
+
 Next
 ----
 
 A scripted step of the timing ECO that buffers or moves the drivers of extracted nets above about 0.6 ns of slew on
 the failing paths, and a new run from the ECO stage. The 143 MHz timing ECO, the release 2.1 functional ECO and the
-release 2.2 stages follow on the closed base. Not run here: sign-off of this layout's GDS at the release bars, the
-views, and every later stage.
+release 2.2 stages follow on the closed base. Not run here: the release bars, the views, and every later stage.

@@ -493,8 +493,9 @@ Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threa
      - Record
    * - repair_1
      - base revision, synthesis to the recovery round: 32,450 cells; setup -0.163 ns after repair, -0.057 ns after
-       the timing ECO (hold +0.037 ns); the recovery round read -0.064 ns and was dropped; 720,057 um2. Not closed:
-       four endpoints fail behind an ``sg13g2_xnor2_1`` with a 1.28 ns slew
+       the timing ECO (hold +0.037 ns); the recovery round read -0.064 ns and was dropped; 720,057 um2. Sign-off:
+       SIGNOFF FAIL, 28 passed, ``slack`` (-0.057022 ns, 2 endpoints) and ``record`` failed; the failing paths run
+       behind an ``sg13g2_xnor2_1`` with a 1.28 ns slew
      - ``repair_1.rst``
 
 History of the releases

@@ -85,7 +85,9 @@ Open:
   (listed in `signoff/pending`).
 - The base layout of the repaired RTL (run `repair_1`, `runs/repair_1.rst`, at 12 threads) ends its timing ECO at
   -0.057 ns of setup at the slow corner, against WNS >= 0. Its worst paths start at the lookup's row registers, where
-  an `sg13g2_xnor2_1` drives 0.098 pF with a 1.28 ns slew. It is not signed off.
+  an `sg13g2_xnor2_1` drives 0.098 pF with a 1.28 ns slew. Its sign-off (`signoff/rxba.toml`) ends in SIGNOFF FAIL
+  with 28 checks passed, DRC and LVS among them, and `slack` (2 endpoints, -0.057022 ns) and `record` failed, so it
+  is not signed off.
 - Not rebuilt on the repaired RTL: the 143 MHz timing ECO, release 2.1's functional ECO and release 2.2's spare and
   metal-only stages. The functional ECO's hand-written gates (`eco/lostirq/patch.v`) name nets of release 2.0's
   netlist and must be derived again for the new one. `rxba_eco`, `rxba_lostirq`, `rxba_eco_lostirq`,

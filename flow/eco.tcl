@@ -1,7 +1,7 @@
 # Timing ECO round of the repaired, routed rxba block
 # Data paths only: the clock tree is left as built and trimmed. The round reads its input's extraction in a new
-# session, upsizes the weakest buffers on the worst setup paths, repairs slew, setup and hold, legalizes only the new
-# and resized cells, and routes the touched nets again.
+# session, strengthens the slow drivers and upsizes the weakest buffers on the worst setup paths, repairs slew, setup
+# and hold, legalizes only the new and resized cells, and routes the touched nets again.
 source flow/setup.tcl
 source flow/routing.tcl
 source flow/parasitics.tcl
@@ -26,6 +26,7 @@ set_routing_adjustments
 global_route -start_incremental
 
 step "repair"
+step "[strengthen_slow_drivers $output 0.05 0.5 100] slow drivers strengthened on the worst setup paths"
 step "[upsize_path_buffers 0.05 50] buffers upsized on the worst setup paths"
 report_worst_slack -max
 set_max_transition 1.5 [current_design]

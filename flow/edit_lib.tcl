@@ -95,3 +95,48 @@ proc upsize_path_buffers {slack_bound path_count} {
   }
   return [llength $resized]
 }
+
+# Strengthen the slow drivers on the worst setup paths
+# The resizer reads some long nets lighter than their extraction, so its own repair leaves a gate of a single size
+# driving them with over 1 ns of slew. A driver with a stronger size of its own takes it; any other gets a buffer
+# beside it for all its loads.
+proc strengthen_slow_drivers {prefix slack_bound slew_bound path_count} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set buffer_master [$db findMaster sg13g2_buf_4]
+  set done {}
+  foreach path [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
+                  -slack_max $slack_bound] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+      if {[get_property $pin slew_max] <= $slew_bound} continue
+      set sta_net [get_nets -of_objects $pin]
+      set net_name [get_full_name $sta_net]
+      if {[lsearch -exact $done $net_name] >= 0} continue
+      set net [sta::sta_to_db_net $sta_net]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+      lappend done $net_name
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      set stronger [$db findMaster [regsub {_1$} $master _2]]
+      if {[string match *_1 $master] && $stronger ne "NULL"} {
+        $inst swapMaster $stronger
+      } else {
+        # insert_buffer stops with a segmentation fault on a routed net, so the buffer is connected by hand
+        set index [llength $done]
+        set buffer [odb::dbInst_create $block $buffer_master "${prefix}_slow_buffer_$index"]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set inner [odb::dbNet_create $block "${prefix}_slow_net_$index"]
+        set driver [sta::sta_to_db_pin $pin]
+        $driver disconnect
+        $driver connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+      }
+    }
+  }
+  return [llength $done]
+}

@@ -3,19 +3,19 @@ rxba,bench_bitmap_latency_cycles,9
 rxba,bench_cycles_per_update,4
 rxba,bench_mpdu_latency_cycles,6
 rxba,bench_words_per_cycle,1
-rxba,cell_area_um2,707772
+rxba,cell_area_um2,720284
 rxba,core_area_um2,3.17696e+06
 rxba,die_area_um2,3.26013e+06
-rxba,excepted_endpoints,3584
+rxba,excepted_endpoints,3556
 rxba,exceptions,6
-rxba,hold_slack_ns,0.033654
+rxba,hold_slack_ns,0.03901
 rxba,max_delays_ns,23.623
 rxba,period_ns,7.246
-rxba,power_mw,28.3444
-rxba,setup_slack_ns,0.027045
-rxba,synth_cells,32392
-rxba,timed_endpoints,37750
-rxba,wire_length_um,3.97034e+06
+rxba,power_mw,28.9624
+rxba,setup_slack_ns,0.084979
+rxba,synth_cells,32450
+rxba,timed_endpoints,37652
+rxba,wire_length_um,3.9617e+06
 rxba_eco,bench_bitmap_latency_cycles,9
 rxba_eco,bench_cycles_per_update,4
 rxba_eco,bench_mpdu_latency_cycles,6

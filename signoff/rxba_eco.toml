@@ -98,14 +98,14 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# ECO targets of the specification: at most 5% of the base's 41,656 standard cells touched, at most 3% of their
-# 707,772.0 um2 added
+# ECO targets of the specification: at most 5% of the base's 41,395 standard cells touched, at most 3% of their
+# 720,284.1 um2 added
 [[goal]]
 figure = "eco_cells_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 41656"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 41395"
 max = 5
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 707772.0384) / 707772.0384"
+value = "100.0 * (cell_area_um2 - 720284.1) / 720284.1"
 max = 3

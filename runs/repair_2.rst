@@ -1,0 +1,52 @@
+repair_2: base layout of the repaired RTL with the slow drivers strengthened
+============================================================================
+
+``repair_2`` reruns the base revision from the timing ECO on, with the ECO step of commit c041ff4, on ``repair_1``'s
+routed and repaired database (``make final NUM_CORES=12``; synthesis to repair are unchanged, so make kept them).
+Timing is at the slow corner at 7.246 ns, from the extraction.
+
+Cause and fix
+-------------
+
+In ``repair_1`` the ECO rounds could not move the worst paths (``repair_1.rst``): their drivers, an
+``sg13g2_xnor2_1`` of the lookup compare and ``sg13g2_o21ai_1`` gates of the step registers' next state, have no
+stronger size, drive long nets with 0.7 to 1.3 ns of slew, and look lighter to the resizer than to the extraction.
+The ECO round now takes the paths under 0.05 ns of slack at the extraction, and gives every driver above 0.5 ns of
+slew its next size, or a ``sg13g2_buf_4`` beside it that drives all its loads. OpenROAD's ``insert_buffer`` stops
+with a segmentation fault on a routed net, so the step connects the buffer in the database itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - ``repair_1``
+     - ``repair_2``
+     - Note
+   * - repair
+     - -0.163 ns
+     - -0.163 ns
+     - the same database
+   * - ECO round 1
+     - -0.091 ns
+     - -0.055 ns
+     - 13 drivers strengthened
+   * - ECO round 2
+     - -0.057 ns
+     - +0.085 ns, hold +0.039 ns
+     - 1 more; the ECO stops at its floor
+   * - recovery round
+     - -0.064 ns, dropped
+     - -0.082 ns, hold -0.009 ns, dropped
+     - the final database is the ECO's, 720,284 um2
+
+The flow's lines::
+
+   flow: eco_1 extracted: setup -0.055 ns, hold 0.027 ns
+   flow: eco_2 extracted: setup 0.085 ns, hold 0.039 ns
+   flow: recover round 1 dropped (setup -0.08209166911933444 ns, hold -0.009284573372920928 ns, floor 0.0097 ns)
+   flow: recover keeps eco (setup 0.08493206378586728 ns, hold 0.039009685474918454 ns)
+
+The recovery round resized 1,960 cells and rerouted 3,333 nets, and read below its floor once routed and extracted,
+as it did on release 2.0's bases at their floor (``recover_1.rst``), so this base carries about 17,000 um2 that a
+kept round would have saved. Its area is still under the goal of 735,000 um2.

@@ -43,6 +43,9 @@ $(LOSTIRQ_DIR)/synth/synth.v: $(LOSTIRQ_SRC)/src.key FORCE
 
 # Functional ECO of each revision, on its own release 2.0 database: rxba at 138 MHz, rxba_eco at 143 MHz
 LOSTIRQ_THREADS := 7
+# The hand-written gates of eco/lostirq/patch.v name nets of release 2.0's netlist, so the repaired base takes the
+# synthesis's own cones (LOSTIRQ_HAND=eco/lostirq/patch.v runs them on release 2.0, at commit 930c6c5)
+LOSTIRQ_HAND ?=
 LOSTIRQ_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LOSTIRQ_REVISIONS := rxba rxba_eco
 lostirq_start  = $(if $(filter rxba_eco,$(1)),$(ECO_DIR),$(FLOW_DIR))
@@ -56,7 +59,7 @@ define lostirq_rules
 $(LOSTIRQ_DIR)/$(1)/eco.key: FORCE
 	@mkdir -p $(LOSTIRQ_DIR)/$(1)
 	@$$(STAMP) $$@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/patch_cones.py \
-	  flow/lostirq_eco.tcl flow/final.tcl eco/lostirq/patch.v $(FUNC_SDC) CLK_PERIOD=$(call lostirq_period,$(1)) LOSTIRQ_THREADS=$(LOSTIRQ_THREADS) \
+	  flow/lostirq_eco.tcl flow/final.tcl $(LOSTIRQ_HAND) $(FUNC_SDC) CLK_PERIOD=$(call lostirq_period,$(1)) LOSTIRQ_THREADS=$(LOSTIRQ_THREADS) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 # Start from the release's final database and netlist, unchanged
@@ -71,7 +74,7 @@ $(LOSTIRQ_DIR)/$(1)/final.odb: $(LOSTIRQ_DIR)/$(1)/eco.key $(LOSTIRQ_DIR)/$(1)/s
 	@rm -f $$@
 	@$$(RUN) mkdir -p $(LOSTIRQ_DIR)/$(1)/logs $(LOSTIRQ_DIR)/$(1)/reports; \
 	  python3 flow/patch_cones.py $(LOSTIRQ_DIR)/$(1)/start.v $(LOSTIRQ_DIR)/synth/synth.v $(LOSTIRQ_LIB) \
-	    $(LOSTIRQ_DIR)/$(1)/patch.tcl --hand eco/lostirq/patch.v | tee $(LOSTIRQ_DIR)/$(1)/logs/patch.log | grep -v '^patch:   '; \
+	    $(LOSTIRQ_DIR)/$(1)/patch.tcl $(if $(LOSTIRQ_HAND),--hand $(LOSTIRQ_HAND)) | tee $(LOSTIRQ_DIR)/$(1)/logs/patch.log | grep -v '^patch:   '; \
 	  export FLOW_DIR=$(LOSTIRQ_DIR)/$(1) CLK_PERIOD=$(call lostirq_period,$(1)); \
 	  EXTRACT_STAGE=start openroad -no_init -no_splash -threads $(LOSTIRQ_THREADS) -exit flow/extract.tcl \
 	    > $(LOSTIRQ_DIR)/$(1)/logs/start_extract.log 2>&1; \

@@ -50,3 +50,49 @@ The flow's lines::
 The recovery round resized 1,960 cells and rerouted 3,333 nets, and read below its floor once routed and extracted,
 as it did on release 2.0's bases at their floor (``recover_1.rst``), so this base carries about 17,000 um2 that a
 kept round would have saved. Its area is still under the goal of 735,000 um2.
+
+143 MHz revision
+----------------
+
+``make eco-gds`` (the timing ECO of release 2.0's flow, unchanged apart from the slow-driver step it shares) took the
+base from -0.168 ns at 6.993 ns to +0.065 ns in one round, hold +0.035 ns::
+
+   flow: round_1 extracted: setup 0.065 ns, hold 0.035 ns
+   eco_touch: base 41395 standard cells, 720284.1 um2
+   eco_touch: added 56, removed 0, resized 147, moved 0
+   eco_touch: touched 203 cells, 0.49% of the base (limit 5.0%)
+   eco_touch: area added 1946.9 um2, 0.27% of the base (limit 3.0%)
+
+Sign-off
+--------
+
+Both revisions were signed off with ``--record`` at 7 threads (``repair_2/rxba_signoff.txt``,
+``repair_2/rxba_eco_signoff.txt``), and ``runs/signoff.csv`` holds their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``rxba``, 7.246 ns
+     - ``rxba_eco``, 6.993 ns
+   * - Verdict
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+   * - Setup, slow corner
+     - +0.084979 ns
+     - +0.065136 ns
+   * - Hold
+     - +0.039010 ns
+     - +0.034520 ns
+   * - Standard-cell area
+     - 720,280 um2
+     - 722,230 um2
+   * - Power, typical corner
+     - 28.96 mW
+     - 30.02 mW
+   * - ECO touch and area
+     -
+     - 0.71% and 0.27% (sign-off's count)
+
+Not run on these layouts: the views, the trial integration, the scan shift and clock reports, and the release bars.

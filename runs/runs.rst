@@ -497,6 +497,15 @@ Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threa
        SIGNOFF FAIL, 28 passed, ``slack`` (-0.057022 ns, 2 endpoints) and ``record`` failed; the failing paths run
        behind an ``sg13g2_xnor2_1`` with a 1.28 ns slew
      - ``repair_1.rst``
+   * - repair_2
+     - the timing ECO with the slow-driver step, from ``repair_1``'s repaired database: +0.085 ns (hold +0.039 ns,
+       720,284 um2, recovery round dropped); 143 MHz revision +0.065 ns in one round. ``rxba`` SIGNOFF PASS (29
+       passed) and ``rxba_eco`` SIGNOFF PASS (30 passed), both with ``--record``
+     - ``repair_2.rst``
+   * - lostirq_3
+     - the lost-event ECO on ``repair_2``'s base with the synthesis's own cones: -2.425 ns behind the copied cone of
+       the aging queue's lost report; not signed off
+     - ``lostirq_3.rst``
 
 History of the releases
 -----------------------

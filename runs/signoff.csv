@@ -20,21 +20,21 @@ rxba_eco,bench_bitmap_latency_cycles,9
 rxba_eco,bench_cycles_per_update,4
 rxba_eco,bench_mpdu_latency_cycles,6
 rxba_eco,bench_words_per_cycle,1
-rxba_eco,cell_area_um2,710292
+rxba_eco,cell_area_um2,722231
 rxba_eco,core_area_um2,3.17696e+06
 rxba_eco,die_area_um2,3.26013e+06
-rxba_eco,eco_area_added_pct,0.356075
-rxba_eco,eco_cells_touched_pct,0.770597
-rxba_eco,excepted_endpoints,3584
+rxba_eco,eco_area_added_pct,0.270295
+rxba_eco,eco_cells_touched_pct,0.712646
+rxba_eco,excepted_endpoints,3556
 rxba_eco,exceptions,6
-rxba_eco,hold_slack_ns,0.043953
+rxba_eco,hold_slack_ns,0.03452
 rxba_eco,max_delays_ns,23.4965
 rxba_eco,period_ns,6.993
-rxba_eco,power_mw,29.3803
-rxba_eco,setup_slack_ns,0.057653
-rxba_eco,synth_cells,32392
-rxba_eco,timed_endpoints,37750
-rxba_eco,wire_length_um,3.97467e+06
+rxba_eco,power_mw,30.0149
+rxba_eco,setup_slack_ns,0.065136
+rxba_eco,synth_cells,32450
+rxba_eco,timed_endpoints,37652
+rxba_eco,wire_length_um,3.96484e+06
 rxba_eco_lostirq,bench_bitmap_latency_cycles,9
 rxba_eco_lostirq,bench_cycles_per_update,4
 rxba_eco_lostirq,bench_mpdu_latency_cycles,6

@@ -8,7 +8,7 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite, and an interrupt reports commands, timeouts and lost work.
 The base revision runs at 138 MHz, and a timing ECO raises it to 143 MHz.
 
-![Base revision of the repaired RTL after routing, its timing ECO and recovery round, run repair_1](runs/repair_1.png)
+![Base revision of the repaired RTL, signed off at 138 MHz, run repair_2](runs/repair_2.png)
 
 ## Releases
 
@@ -18,20 +18,21 @@ The base revision runs at 138 MHz, and a timing ECO raises it to 143 MHz.
 | 2.0 | d0e3b1a | Area and power recovery of flow revision 2, signed off at 138 and 143 MHz (`runs/release_3.rst`) | `git checkout d0e3b1a && THREADS=7 make signoff` (3 h 51 min) |
 | 1.1 | ad5a4ee | Routable abstract, trial integration, timing views with margins (`runs/release_2.rst`) | `git checkout ad5a4ee && THREADS=7 make signoff` (3 h 42 min) |
 
-Release 2.2 is in work and has no release run yet. It adds spare cell groups to both revisions' base layers
-(`make spares`) and makes release 2.1's lost-event interrupt again by a metal-only ECO on them (`make metal`); the
-specification (`doc/spec.rst`, Spare cells and Release 2.2) describes both stages. Until its release run, release
-2.1 is the block that ships.
+Release 2.1 has two faults of its RTL, which `rtl/` now repairs (see Status): a posted ADD or DELETE can wait for as
+long as PPDUs follow closely, and an AXI reset clears the aging settings between clock edges. The repaired RTL has
+no release yet. Release 2.2 (spare cells and a metal-only ECO) stopped before its release run and is to be built
+again on the repaired RTL.
 
-Release 2.1 keeps release 2.0's RTL, testbench and flow as they are, so `make` still rebuilds release 2.0's
-databases byte for byte. The change is a set of patches in `eco/lostirq/` (RTL, testbench and hand-written gates),
-which make applies to a copy in `build/lostirq/src/`, and a scripted ECO stage (`flow/lostirq_eco.tcl`) on each
-revision's final database. The specification (`doc/spec.rst`, Release 2.1) and the interface (`doc/interface.rst`,
-Interrupt) describe the block of release 2.1.
+Release 2.1 keeps release 2.0's RTL, testbench and flow as they were, and adds the lost-event interrupt by patches in
+`eco/lostirq/` (RTL, testbench and hand-written gates), which make applies to a copy in `build/lostirq/src/`, and a
+scripted ECO stage (`flow/lostirq_eco.tcl`) on each revision's final database. The specification (`doc/spec.rst`,
+Release 2.1) and the interface (`doc/interface.rst`, Interrupt) describe the block with the interrupt and the
+repairs.
 
 ## Targets and results
 
-The release 2.1 figures are those of the sign-off runs with `--record` of commit 1252699 (``lostirq_1``,
+This table gives release 2.1's figures, before the repairs; those of the repaired layouts are in Status. The release
+2.1 figures are those of the sign-off runs with `--record` of commit 1252699 (``lostirq_1``,
 `runs/lostirq_1.rst`; `runs/signoff.csv`); the release run of commit 042b4b9 (``release_4``) rebuilt the same layouts
 byte for byte and its four release sign-offs print the same figures. Release 2.0's (``route_7``, rebuilt by
 ``release_3`` and ``release_4``) stand beside them.
@@ -61,8 +62,8 @@ byte for byte and its four release sign-offs print the same figures. Release 2.0
 
 ## Status
 
-The RTL in `rtl/` now holds two repairs of release 2.1's RTL (commit 3250ed9), and every layout is being built
-again from it:
+The RTL in `rtl/` holds two repairs of release 2.1's RTL (commit 3250ed9), and both revisions of release 2.0's
+flow are built again from it (run `repair_2`, `runs/repair_2.rst`, at 12 threads):
 - A posted ADD or DELETE no longer waits for as long as PPDUs follow closely. It may start in the stream's tail
   cycles, in settle and decision cycles that find no stream, and in the cycle of a PPDU start (specification,
   Commands). `make command-gap` runs 18 cases: ADD and DELETE posted during 30 PPDUs at their first non-late starts
@@ -71,11 +72,21 @@ again from it:
 - `AGE_TICK` and `AGE_LIMIT` are cleared by the synchronized AXI reset and have no asynchronous reset, as the command
   fields. `make reset-race` finds the nine `clk_axi` flip-flops that `clk` logic reads, none with an asynchronous
   reset, on `rtl/` and on the release 2.1 patch; its bad-input test (8 of 8) catches the RTL before the repair.
-- The locked bench passes on the repaired RTL and on the release 2.1 patch (sign-off `design` and `bench`), and CI
-  passes on a clean clone with an empty home folder: commit cb82829, 22 of 22 steps at 4 threads.
-- The lock now plans 31,000 cells. Sign-off's `size` passes on all eight configurations: 30,188 logic cells of
-  32,450 (`rxba`, `rxba_eco`, `rxba_spares`, `rxba_eco_spares`) and 30,168 of 32,442 (the four configurations of the
-  patched RTL), at most 46,500.
+- The timing ECO now strengthens the slow drivers of the worst setup paths (commit c041ff4), which closed the base
+  from -0.057 ns (`repair_1`) to +0.085 ns.
+- The lock plans 31,000 cells. Sign-off's `size` passes on all eight configurations: 30,188 logic cells of 32,450
+  (`rxba`, `rxba_eco`, `rxba_spares`, `rxba_eco_spares`) and 30,168 of 32,442 (the four configurations of the patched
+  RTL), at most 46,500.
+- CI passes on a clean clone with an empty home folder: commit cb82829, 22 of 22 steps at 4 threads.
+
+| Configuration | Verdict (`--record`) | Setup, slow corner | Hold | Standard-cell area | Power, typical corner |
+|---|---|---|---|---|---|
+| `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.084979 ns | +0.039010 ns | 720,280 um2 (at most 735,000) | 28.96 mW (at most 34.8) |
+| `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.065136 ns | +0.034520 ns | 722,230 um2 (at most 745,000) | 30.02 mW (at most 36.1) |
+
+Both also meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4 cycles),
+DRC with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`. The
+143 MHz ECO touches 0.71% of the base's cells and adds 0.27% of its area.
 
 Open:
 - 8 of the 18 command-gap cases fail: after a PPDU without a stream, a next PPDU that starts within 3 idle cycles of
@@ -83,23 +94,24 @@ Open:
   retires 4 cycles after the end word and the next PPDU's first lookup can come one cycle later, so the command's 4
   cycles fit only by holding that lookup, and a short PPDU's last update would then miss its own stream decision
   (listed in `signoff/pending`).
-- The base layout of the repaired RTL (run `repair_1`, `runs/repair_1.rst`, at 12 threads) ends its timing ECO at
-  -0.057 ns of setup at the slow corner, against WNS >= 0. Its worst paths start at the lookup's row registers, where
-  an `sg13g2_xnor2_1` drives 0.098 pF with a 1.28 ns slew. Its sign-off (`signoff/rxba.toml`) ends in SIGNOFF FAIL
-  with 28 checks passed, DRC and LVS among them, and `slack` (2 endpoints, -0.057022 ns) and `record` failed, so it
-  is not signed off.
-- Not rebuilt on the repaired RTL: the 143 MHz timing ECO, release 2.1's functional ECO and release 2.2's spare and
-  metal-only stages. The functional ECO's hand-written gates (`eco/lostirq/patch.v`) name nets of release 2.0's
-  netlist and must be derived again for the new one. `rxba_eco`, `rxba_lostirq`, `rxba_eco_lostirq`,
-  `rxba_spares`, `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal` have no sign-off of the repaired RTL beyond
-  the function and size checks above.
+- Release 2.1's functional ECO on the repaired base reads -2.425 ns (`runs/lostirq_3.rst`). The hand-written gates
+  that closed it on release 2.0 (`eco/lostirq/patch.v`, run by `make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch.v`
+  at commit 930c6c5) name nets of release 2.0's netlist and must be written again for the new one. Until then
+  `rxba_lostirq` and `rxba_eco_lostirq` have no layout of the repaired RTL.
+- Release 2.2's spare and metal-only stages have not been run on the repaired RTL. They use the same hand-written
+  gates, so `make spares` stops there too, and `rxba_spares`, `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal`
+  have no sign-off of the repaired RTL beyond the function and size checks. `scripts/patch_cones_test.sh` and the
+  spare stages run at commit 930c6c5.
+- Not run on the repaired layouts: the hand-off views, the trial integration, the views probe and the release run.
+  The recovery round was dropped on the base (it read -0.082 ns), so the base keeps about 17,000 um2 that a kept
+  round would save.
 - The protocol models (`make model`, outside CI) keep the earlier, stricter start rule for commands and were not run
   again.
 
 Release 2.2 stopped at commit 930c6c5, before its release run, with the records `runs/spares_1.rst` and
-`runs/metal_1.rst`; its layouts are those of release 2.0's RTL and will be built again on the repaired one.
-Release 2.1 (`runs/release_4.rst`) is the last release. It has both faults above. Releases 2.0 and 1.1 are recorded
-in `runs/runs.rst`; all three rebuild from their commits.
+`runs/metal_1.rst`; its layouts are those of release 2.0's RTL. Release 2.1 (`runs/release_4.rst`) is the last
+release. It has both faults above. Releases 2.0 and 1.1 are recorded in `runs/runs.rst`; all three rebuild from their
+commits.
 
 ## Tools
 
@@ -112,7 +124,7 @@ installs Debian's `rumur` if it is missing.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks of releases 2.0, 2.1 and 2.2, the command-gap cases that pass and the reset race check with their bad-input tests, the four-state checks, the proof of the lost event's reset gate and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
-| `make signoff` | Builds release 2.0's two revisions, release 2.2's two spare databases and two metal-only ECOs from the committed files through the GDS, runs `signoff run` on all six configurations and the project's own checks, and writes the wall time by step to `build/signoff_times2.txt` (`RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | Builds both revisions at 12 threads, release 2.2's two spare databases and two metal-only ECOs (which stop at the hand-written gates, see Status) from the committed files through the GDS, runs `signoff run` on those configurations and the project's own checks, and writes the wall time by step to `build/signoff_times2.txt` (`RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`) |
 | `make synth` ... `make final`, `make eco-gds` | Release 2.0's flow stages into `build/flow2/` and its 143 MHz timing ECO into `build/eco2/`; each is redone only when its inputs change |
 | `make lostirq-src`, `make lostirq-synth` | The patched copy of the RTL and testbench, and its synthesis |
 | `make lostirq-gds` | Release 2.1's lost-event interrupt ECO on both revisions, into `build/lostirq/rxba/` and `build/lostirq/rxba_eco/` |

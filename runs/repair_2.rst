@@ -95,4 +95,26 @@ Both revisions were signed off with ``--record`` at 7 threads (``repair_2/rxba_s
      -
      - 0.71% and 0.27% (sign-off's count)
 
-Not run on these layouts: the views, the trial integration, the scan shift and clock reports, and the release bars.
+Own checks
+----------
+
+On both final databases, run by hand with the targets that ``make signoff`` uses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check
+     - ``rxba``
+     - ``rxba_eco``
+   * - Scan shift (``make scan-sim``)
+     - PASS, 8 chains, 5,424 of 5,424 flip-flops, longest 737
+     - PASS, the same chains
+   * - Floorplan (``make check-floorplan``)
+     - PASS, 0 failed
+     - PASS, 0 failed
+   * - Clock report (``make clock-report``)
+     - CLOCK PASS, 15 checks; SRAM leads 0.438 to 0.517 ns, ``clk_axi`` balance -0.055, -0.054, -0.040 ns
+     - CLOCK PASS, 15 checks; SRAM leads 0.438 to 0.516 ns, ``clk_axi`` balance -0.054, -0.054, -0.040 ns
+
+Not run on these layouts: the views, the trial integration and the release bars.

@@ -86,7 +86,8 @@ flow are built again from it (run `repair_2`, `runs/repair_2.rst`, at 12 threads
 
 Both also meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4 cycles),
 DRC with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`. The
-143 MHz ECO touches 0.71% of the base's cells and adds 0.27% of its area.
+143 MHz ECO touches 0.71% of the base's cells and adds 0.27% of its area. The scan shift (8 chains, longest 737),
+floorplan check and clock report (SRAM leads 0.438 to 0.517 ns, `clk_axi` balance within 0.055 ns) pass on both.
 
 Open:
 - 8 of the 18 command-gap cases fail: after a PPDU without a stream, a next PPDU that starts within 3 idle cycles of

@@ -43,9 +43,9 @@ $(LOSTIRQ_DIR)/synth/synth.v: $(LOSTIRQ_SRC)/src.key FORCE
 
 # Functional ECO of each revision, on its own release 2.0 database: rxba at 138 MHz, rxba_eco at 143 MHz
 LOSTIRQ_THREADS := 7
-# The hand-written gates of eco/lostirq/patch.v name nets of release 2.0's netlist, so the repaired base takes the
-# synthesis's own cones (LOSTIRQ_HAND=eco/lostirq/patch.v runs them on release 2.0, at commit 930c6c5)
-LOSTIRQ_HAND ?=
+# Hand-written gates of the changed next states, checked against the synthesis by patch_cones.py. They name nets of
+# the base's netlist: patch_repaired.v those of the repaired RTL, patch.v those of release 2.0 (commit 930c6c5).
+LOSTIRQ_HAND ?= eco/lostirq/patch_repaired.v
 LOSTIRQ_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LOSTIRQ_REVISIONS := rxba rxba_eco
 lostirq_start  = $(if $(filter rxba_eco,$(1)),$(ECO_DIR),$(FLOW_DIR))

@@ -117,4 +117,24 @@ On both final databases, run by hand with the targets that ``make signoff`` uses
      - CLOCK PASS, 15 checks; SRAM leads 0.438 to 0.517 ns, ``clk_axi`` balance -0.055, -0.054, -0.040 ns
      - CLOCK PASS, 15 checks; SRAM leads 0.438 to 0.516 ns, ``clk_axi`` balance -0.054, -0.054, -0.040 ns
 
-Not run on these layouts: the views, the trial integration and the release bars.
+Views
+-----
+
+``make views-rxba views-rxba_eco`` wrote both revisions' hand-off views into ``build/views2/``, and then, on them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Result on ``rxba`` and ``rxba_eco``
+   * - ``make views-readback-rxba views-readback-rxba_eco``
+     - PASS on both
+   * - ``make views-probe-rxba views-probe-rxba_eco``
+     - PASS on both
+   * - ``make trial-rxba trial-rxba_eco``
+     - PASS on both: 382 of 382 nets routed, 0 open, 0 router violations, 0 near obstructions, 0 antenna nets
+   * - ``make trial-bad``
+     - PASS: the three bad abstracts fail the trial
+
+Not run on these layouts: the release bars and the view-arc comparison with release 2.0's views.

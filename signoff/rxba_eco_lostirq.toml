@@ -10,12 +10,12 @@ synth = "build/lostirq/synth/synth.v"
 odb = "build/lostirq/rxba_eco/final.odb"
 gds = "build/lostirq/rxba_eco/final.gds"
 
-# What the functional ECO keeps from release 2.0's final database
-# The ECO adds the lost-event interrupt's cells in free sites and moves, resizes or removes no cell of release 2.0.
+# What the functional ECO keeps from the base's final database
+# The ECO adds the lost-event interrupt's cells in free sites and moves, resizes or removes no cell of the base.
 [frozen]
 start = "build/lostirq/rxba_eco/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 2.1 is a functional ECO on release 2.0's signed-off database: ports, pin shapes and order, outline and the placement of every cell stay"
+reason = "release 2.1 is a functional ECO on the base's signed-off database: ports, pin shapes and order, outline and the placement of every cell stay"
 
 # Functional mode at the ECO revision's period
 [[mode]]
@@ -91,14 +91,14 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# Functional ECO targets: at most 1% of release 2.0's 41,738 standard cells touched, at most 0.5% of their
-# 710,292.2 um2 added
+# Functional ECO targets: at most 1% of the base's 41,451 standard cells touched, at most 0.5% of their
+# 722,231.0 um2 added
 [[goal]]
 figure = "eco_cells_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 41738"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 41451"
 max = 1
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 710292.24) / 710292.24"
+value = "100.0 * (cell_area_um2 - 722231.0) / 722231.0"
 max = 0.5

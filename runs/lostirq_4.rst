@@ -1,0 +1,39 @@
+lostirq_4: the lost-event ECO on the repaired base with hand patches of its own netlist
+=======================================================================================
+
+``lostirq_4`` runs release 2.1's functional ECO stage on both revisions of ``repair_2``
+(``make -j 2 lostirq-gds``), with ``eco/lostirq/patch_repaired.v``. That file holds release 2.1's three hand patches
+(the lost event, read data bit 2, ``irq``) with every net input traced again in the repaired netlist. Three nets
+kept their names, the reset sample moved from ``net10020`` to ``net10040``, and the stream's overflow and late
+events come from other nets. The late event takes an ``sg13g2_nand2b_1``, since the new netlist holds ``late_start``
+in true polarity only. ``flow/patch_cones.py`` finds each hand patch equal to the patched RTL's synthesis on 262,144
+random vectors, and ``scripts/patch_cones_test.sh`` now runs on this file (5 of 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``rxba`` (7.246 ns)
+     - ``rxba_eco`` (6.993 ns)
+   * - Start, extracted
+     - +0.085 ns, hold +0.039 ns
+     - +0.065 ns, hold +0.035 ns
+   * - After the ECO, extracted
+     - +0.083 ns, hold +0.039 ns
+     - -0.030 ns, hold +0.035 ns
+   * - Cells added, removed, resized, moved
+     - 52, 0, 0, 0 (0.13%)
+     - 51, 0, 0, 0 (0.12%)
+   * - Area added
+     - 716.7 um2 (0.10%)
+     - 711.2 um2 (0.10%)
+
+Against ``lostirq_3`` (no hand patch) the base goes from -2.425 ns to +0.083 ns: the lost report now takes one gate
+from the aging queue's own net, and the flip-flop sits at that net's driver.
+
+The 143 MHz revision misses by 0.030 ns on three ``clk_axi`` to ``clk`` paths, from ``u_regs.cfg_age_tick[16]`` to
+``u_aging.aging_set[2]``, ``[1]`` and ``[5]``. Its worst stage, ``u_aging.init_done_sg13g2_nand3_1_B``, drives 0.053
+pF where it drove 0.046 pF in the base (0.645 ns against 0.573 ns), because the stage rerouted that net among its 94
+nets; the path had +0.077 ns in the base. A buffer beside that gate, by a step like the timing ECO's slow-driver
+step but adding cells only, is the next fix.

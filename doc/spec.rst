@@ -750,8 +750,9 @@ made again from the changed base, because the timing ECO stage picks its cells a
 chance. ``flow/patch_cones.py`` compares the synthesis of the patched RTL with the release netlist on random vectors
 and gives the new registers and the changed next states. The next states of ``irq_enable[2]`` and ``irq_lost`` are
 copied from the synthesis back to the nets that the release already has. The other three (the first hold flip-flop,
-read data bit 2 and ``irq``) take the gates in ``eco/lostirq/patch.v``, which the script checks against that
-synthesis. The lost timeout report reaches the hold flip-flop through one gate, from the net that already carries it
+read data bit 2 and ``irq``) take hand-written gates, which the script checks against that synthesis. The gates name
+nets of the base's netlist, so each base has its own file: ``eco/lostirq/patch_repaired.v`` for the repaired RTL,
+and ``eco/lostirq/patch.v`` for release 2.0's. The lost timeout report reaches the hold flip-flop through one gate, from the net that already carries it
 to ``TIMEOUT.OVERFLOW``, because the aging queue's count leaves it less than 0.5 ns before the clock edge.
 
 The new cells are added by script in free sites, in place of fill cells, and no cell of release 2.0 moves or changes

@@ -59,7 +59,7 @@ define lostirq_rules
 $(LOSTIRQ_DIR)/$(1)/eco.key: FORCE
 	@mkdir -p $(LOSTIRQ_DIR)/$(1)
 	@$$(STAMP) $$@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/patch_cones.py \
-	  flow/lostirq_eco.tcl flow/final.tcl $(LOSTIRQ_HAND) $(FUNC_SDC) CLK_PERIOD=$(call lostirq_period,$(1)) LOSTIRQ_THREADS=$(LOSTIRQ_THREADS) \
+	  flow/lostirq_eco.tcl flow/lostirq_fix.tcl flow/final.tcl $(LOSTIRQ_HAND) $(FUNC_SDC) CLK_PERIOD=$(call lostirq_period,$(1)) LOSTIRQ_THREADS=$(LOSTIRQ_THREADS) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 # Start from the release's final database and netlist, unchanged
@@ -85,6 +85,12 @@ $(LOSTIRQ_DIR)/$(1)/final.odb: $(LOSTIRQ_DIR)/$(1)/eco.key $(LOSTIRQ_DIR)/$(1)/s
 	  EXTRACT_STAGE=lostirq openroad -no_init -no_splash -threads $(LOSTIRQ_THREADS) -exit flow/extract.tcl \
 	    > $(LOSTIRQ_DIR)/$(1)/logs/lostirq_extract.log 2>&1; \
 	  grep -h '^flow:' $(LOSTIRQ_DIR)/$(1)/logs/lostirq_extract.log; \
+	  ECO_IN=lostirq openroad -no_init -no_splash -threads $(LOSTIRQ_THREADS) -exit flow/lostirq_fix.tcl \
+	    > $(LOSTIRQ_DIR)/$(1)/logs/lostirq_fix.log 2>&1 || { grep -E '^(\[ERROR|Error)' $(LOSTIRQ_DIR)/$(1)/logs/lostirq_fix.log; exit 1; }; \
+	  grep -h '^flow:' $(LOSTIRQ_DIR)/$(1)/logs/lostirq_fix.log; \
+	  EXTRACT_STAGE=lostirq openroad -no_init -no_splash -threads $(LOSTIRQ_THREADS) -exit flow/extract.tcl \
+	    > $(LOSTIRQ_DIR)/$(1)/logs/lostirq_fix_extract.log 2>&1; \
+	  grep -h '^flow:' $(LOSTIRQ_DIR)/$(1)/logs/lostirq_fix_extract.log; \
 	  for suffix in "" _slow _fast; do cp $(LOSTIRQ_DIR)/$(1)/lostirq$$$$suffix.spef $(LOSTIRQ_DIR)/$(1)/final$$$$suffix.spef; done; \
 	  for stage in start lostirq; do \
 	    TABLE_STAGE=$$$$stage openroad -no_init -no_splash -exit flow/cell_table.tcl > $(LOSTIRQ_DIR)/$(1)/logs/$$$${stage}_table.log 2>&1; \

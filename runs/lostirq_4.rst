@@ -35,5 +35,22 @@ from the aging queue's own net, and the flip-flop sits at that net's driver.
 The 143 MHz revision misses by 0.030 ns on three ``clk_axi`` to ``clk`` paths, from ``u_regs.cfg_age_tick[16]`` to
 ``u_aging.aging_set[2]``, ``[1]`` and ``[5]``. Its worst stage, ``u_aging.init_done_sg13g2_nand3_1_B``, drives 0.053
 pF where it drove 0.046 pF in the base (0.645 ns against 0.573 ns), because the stage rerouted that net among its 94
-nets; the path had +0.077 ns in the base. A buffer beside that gate, by a step like the timing ECO's slow-driver
-step but adding cells only, is the next fix.
+nets; the path had +0.077 ns in the base. 
+Fix
+---
+
+A new step of the stage (``flow/lostirq_fix.tcl``) reads the ECO's extraction and, where a path fails, gives every
+driver above 0.4 ns of slew on the failing paths a ``sg13g2_buf_4`` beside it for all its loads. It adds cells only,
+legalizes them with every other cell locked, routes the changed nets and extracts again. A database with no failing
+path is left as it is, which is the case of the 138 MHz revision (built and signed off before the step existed).
+On a copy of the 143 MHz database it buffered the one ``sg13g2_nand3_1`` and read +0.060 ns, hold +0.034 ns::
+
+   flow: u_scoreboard.u_aging.init_done_sg13g2_nand3_1_B_Y buffered after sg13g2_nand3_1 u_scoreboard.u_aging.init_done_sg13g2_nand3_1_B
+   flow: lostirq extracted: setup 0.060 ns, hold 0.034 ns
+
+Sign-off
+--------
+
+``rxba_lostirq`` ends in SIGNOFF PASS with ``--record`` (30 passed, ``lostirq_4/rxba_lostirq_signoff.txt``): setup
++0.082747 ns, hold +0.039010 ns, 721,000 um2, 29.00 mW, 0.11% of the base's cells touched and 0.10% of its area
+added, ``frozen`` (ports, pins, pin order, outline, placement), ``equiv`` and ``rtl`` against the patched RTL.

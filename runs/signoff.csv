@@ -76,21 +76,21 @@ rxba_lostirq,bench_bitmap_latency_cycles,9
 rxba_lostirq,bench_cycles_per_update,4
 rxba_lostirq,bench_mpdu_latency_cycles,6
 rxba_lostirq,bench_words_per_cycle,1
-rxba_lostirq,cell_area_um2,708452
+rxba_lostirq,cell_area_um2,721001
 rxba_lostirq,core_area_um2,3.17696e+06
 rxba_lostirq,die_area_um2,3.26013e+06
-rxba_lostirq,eco_area_added_pct,0.0961326
-rxba_lostirq,eco_cells_touched_pct,0.093624
-rxba_lostirq,excepted_endpoints,3596
+rxba_lostirq,eco_area_added_pct,0.0995064
+rxba_lostirq,eco_cells_touched_pct,0.106293
+rxba_lostirq,excepted_endpoints,3572
 rxba_lostirq,exceptions,6
-rxba_lostirq,hold_slack_ns,0.033537
+rxba_lostirq,hold_slack_ns,0.03901
 rxba_lostirq,max_delays_ns,23.623
 rxba_lostirq,period_ns,7.246
-rxba_lostirq,power_mw,28.3698
-rxba_lostirq,setup_slack_ns,0.027819
-rxba_lostirq,synth_cells,32432
-rxba_lostirq,timed_endpoints,37780
-rxba_lostirq,wire_length_um,3.97788e+06
+rxba_lostirq,power_mw,28.9983
+rxba_lostirq,setup_slack_ns,0.082747
+rxba_lostirq,synth_cells,32442
+rxba_lostirq,timed_endpoints,37684
+rxba_lostirq,wire_length_um,3.97501e+06
 rxba_metal,bench_bitmap_latency_cycles,9
 rxba_metal,bench_cycles_per_update,4
 rxba_metal,bench_mpdu_latency_cycles,6

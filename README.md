@@ -95,15 +95,15 @@ Open:
   retires 4 cycles after the end word and the next PPDU's first lookup can come one cycle later, so the command's 4
   cycles fit only by holding that lookup, and a short PPDU's last update would then miss its own stream decision
   (listed in `signoff/pending`).
-- Release 2.1's functional ECO on the repaired base reads -2.425 ns (`runs/lostirq_3.rst`). The hand-written gates
-  that closed it on release 2.0 (`eco/lostirq/patch.v`, run by `make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch.v`
-  at commit 930c6c5) name nets of release 2.0's netlist and must be written again for the new one. Until then
-  `rxba_lostirq` and `rxba_eco_lostirq` have no layout of the repaired RTL.
-- Release 2.2's spare and metal-only stages have not been run on the repaired RTL. They use the same hand-written
-  gates, so `make spares` stops there too, and `rxba_spares`, `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal`
-  have no sign-off of the repaired RTL beyond the function and size checks. `scripts/patch_cones_test.sh` and the
-  spare stages run at commit 930c6c5.
-- Not run on the repaired layouts: the hand-off views, the trial integration, the views probe and the release run.
+- Release 2.1's functional ECO on the repaired bases (`runs/lostirq_4.rst`), with hand-written gates traced again in
+  the repaired netlist (`eco/lostirq/patch_repaired.v`; `eco/lostirq/patch.v` is release 2.0's, run by
+  `make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch.v` at commit 930c6c5): the 138 MHz revision reads +0.083 ns and
+  the 143 MHz revision -0.030 ns, on `clk_axi` to `clk` paths from `cfg_age_tick[16]` to `aging_set`, where the
+  stage rerouted a net behind an `sg13g2_nand3_1` and added 7 fF. Their sign-off results are below.
+- Release 2.2's spare and metal-only stages have not been run on the repaired RTL. They take release 2.0's
+  hand-written gates (`eco/lostirq/patch.v`), so `make spares` stops there, and `rxba_spares`, `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal`
+  have no sign-off of the repaired RTL beyond the function and size checks. The spare stages run at commit 930c6c5.
+- Views, read-back, probe and trial pass on both repaired revisions (`runs/repair_2.rst`). Not run: the release run.
   The recovery round was dropped on the base (it read -0.082 ns), so the base keeps about 17,000 um2 that a kept
   round would save.
 - The protocol models (`make model`, outside CI) keep the earlier, stricter start rule for commands and were not run

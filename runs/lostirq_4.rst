@@ -48,6 +48,15 @@ On a copy of the 143 MHz database it buffered the one ``sg13g2_nand3_1`` and rea
    flow: u_scoreboard.u_aging.init_done_sg13g2_nand3_1_B_Y buffered after sg13g2_nand3_1 u_scoreboard.u_aging.init_done_sg13g2_nand3_1_B
    flow: lostirq extracted: setup 0.060 ns, hold 0.034 ns
 
+The 143 MHz revision's stage was then run again with the step (``make build/lostirq/rxba_eco/final.gds``) and gave
+the same result::
+
+   flow: lostirq extracted: setup -0.030 ns, hold 0.035 ns
+   flow: 1 slow drivers buffered on the failing paths
+   flow: lostirq extracted: setup 0.060 ns, hold 0.034 ns
+   eco_touch: added 52, removed 0, resized 0, moved 0
+   eco_touch: area added 725.8 um2, 0.10% of the base (limit 0.5%)
+
 Sign-off
 --------
 

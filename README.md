@@ -77,7 +77,7 @@ flow are built again from it (run `repair_2`, `runs/repair_2.rst`, at 12 threads
 - The lock plans 31,000 cells. Sign-off's `size` passes on all eight configurations: 30,188 logic cells of 32,450
   (`rxba`, `rxba_eco`, `rxba_spares`, `rxba_eco_spares`) and 30,168 of 32,442 (the four configurations of the patched
   RTL), at most 46,500.
-- CI passes on a clean clone with an empty home folder: commit 5fddf5a, 22 of 22 steps at 3 threads.
+- CI passes on a clean clone with an empty home folder: commit 08945b7, 22 of 22 steps at 3 threads.
 
 | Configuration | Verdict (`--record`) | Setup, slow corner | Hold | Standard-cell area | Power, typical corner |
 |---|---|---|---|---|---|

@@ -63,3 +63,7 @@ Sign-off
 ``rxba_lostirq`` ends in SIGNOFF PASS with ``--record`` (30 passed, ``lostirq_4/rxba_lostirq_signoff.txt``): setup
 +0.082747 ns, hold +0.039010 ns, 721,000 um2, 29.00 mW, 0.11% of the base's cells touched and 0.10% of its area
 added, ``frozen`` (ports, pins, pin order, outline, placement), ``equiv`` and ``rtl`` against the patched RTL.
+
+``rxba_eco_lostirq`` ends in SIGNOFF PASS with ``--record`` (30 passed, ``lostirq_4/rxba_eco_lostirq_signoff.txt``):
+setup +0.060198 ns, hold +0.034439 ns, 722,960 um2, 30.05 mW, 0.11% of the base's cells touched and 0.10% of its
+area added.

@@ -506,6 +506,12 @@ Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threa
      - the lost-event ECO on ``repair_2``'s base with the synthesis's own cones: -2.425 ns behind the copied cone of
        the aging queue's lost report; not signed off
      - ``lostirq_3.rst``
+   * - lostirq_4
+     - the lost-event ECO on both repaired revisions with hand patches traced in the repaired netlist: +0.083 ns at
+       138 MHz; -0.030 ns at 143 MHz, +0.060 ns after the new fix step buffered one ``sg13g2_nand3_1``; 52 cells
+       added on each, none moved or resized. ``rxba_lostirq`` and ``rxba_eco_lostirq`` SIGNOFF PASS (30 passed
+       each) with ``--record``
+     - ``lostirq_4.rst``
 
 History of the releases
 -----------------------

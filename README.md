@@ -84,8 +84,9 @@ flow are built again from it (run `repair_2`, `runs/repair_2.rst`, at 12 threads
 | `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.084979 ns | +0.039010 ns | 720,280 um2 (at most 735,000) | 28.96 mW (at most 34.8) |
 | `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.065136 ns | +0.034520 ns | 722,230 um2 (at most 745,000) | 30.02 mW (at most 36.1) |
 | `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.082747 ns | +0.039010 ns | 721,000 um2, 0.11% of the base's cells touched, 0.10% area added | 29.00 mW |
+| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.060198 ns | +0.034439 ns | 722,960 um2, 0.11% touched, 0.10% added | 30.05 mW |
 
-All three also meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4
+All four also meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4
 cycles), DRC with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`.
 The 143 MHz ECO touches 0.71% of the base's cells and adds 0.27% of its area. On `rxba` and `rxba_eco`, the scan
 shift (8 chains, longest 737), floorplan check and clock report (SRAM leads 0.438 to 0.517 ns, `clk_axi` balance
@@ -93,7 +94,9 @@ within 0.055 ns) pass, and their views pass read-back, the probe and the trial i
 0 violations).
 
 Release 2.1's functional ECO on the repaired base takes hand-written gates traced again in the repaired netlist
-(`eco/lostirq/patch_repaired.v`, `runs/lostirq_4.rst`): 52 cells added, none moved, resized or removed.
+(`eco/lostirq/patch_repaired.v`, `runs/lostirq_4.rst`): 52 cells added on each revision, none moved, resized or
+removed. On the 143 MHz revision a rerouted net behind an `sg13g2_nand3_1` read -0.030 ns, and the stage's fix step
+(`flow/lostirq_fix.tcl`) buffers that gate.
 `eco/lostirq/patch.v` is release 2.0's, run by `make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch.v` at commit
 930c6c5.
 
@@ -103,10 +106,6 @@ Open:
   retires 4 cycles after the end word and the next PPDU's first lookup can come one cycle later, so the command's 4
   cycles fit only by holding that lookup, and a short PPDU's last update would then miss its own stream decision
   (listed in `signoff/pending`).
-- The 143 MHz revision of release 2.1's functional ECO (`rxba_eco_lostirq`) read -0.030 ns, on `clk_axi` to `clk`
-  paths from `cfg_age_tick[16]` to `aging_set` where the stage rerouted a net behind an `sg13g2_nand3_1`. The stage's
-  new fix step (`flow/lostirq_fix.tcl`) buffers that gate and read +0.060 ns on a copy (`runs/lostirq_4.rst`); the
-  configuration has no sign-off yet.
 - Release 2.2's spare and metal-only stages have not been run on the repaired RTL. They take release 2.0's
   hand-written gates (`eco/lostirq/patch.v`), so `make spares` stops there, and `rxba_spares`,
   `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal` have no sign-off of the repaired RTL beyond the function and

@@ -110,7 +110,8 @@ Open:
   hand-written gates (`eco/lostirq/patch.v`), so `make spares` stops there, and `rxba_spares`,
   `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal` have no sign-off of the repaired RTL beyond the function and
   size checks. The spare stages run at commit 930c6c5.
-- The release run has not been made. The recovery round was dropped on the base (it read -0.082 ns), so the base
+- The release run has not been made, and `make signoff` does not build or sign off the two release 2.1 ECO
+  configurations (`make lostirq-gds` builds them). The recovery round was dropped on the base (it read -0.082 ns), so the base
   keeps about 17,000 um2 that a kept round would save.
 - The protocol models (`make model`, outside CI) keep the earlier, stricter start rule for commands and were not run
   again.

@@ -811,9 +811,10 @@ is removed. A group holds the cells below, all ``dont_touch`` and fixed in place
      - 2 each
      - The group's own ties
 
-The mix comes from release 2.1's patch. Remapped onto the mix by ABC, the patch takes 39 gates (15 NAND, 11 NOR, 7
-inverters, 3 OAI, 2 multiplexers and 1 AOI) and 4 flip-flops, and every next state still agrees with the patched
-RTL's synthesis. The NAND and NOR gates therefore come in pairs. A group is 274.0 um2.
+The mix comes from release 2.1's patch. Remapped onto the mix by ABC, the patch as traced in the repaired netlist
+takes 45 gates (15 NAND, 13 NOR, 10 inverters, 3 OAI, 2 multiplexers and 2 AOI) and 4 flip-flops, and every next
+state still agrees with the patched RTL's synthesis. The NAND and NOR gates therefore come in pairs. A group is
+274.0 um2.
 
 Every spare input is tied to the group's own tie cells, at most 8 pins on each. A spare flip-flop has CLK, D, SCD
 and SCE tied low and RESET_B tied high, so it holds still, and it is on no scan chain. Every spare output is open.
@@ -829,11 +830,14 @@ Spread
 Every register of the release lies within 150 um, in a straight line, of a cell of a group. The groups are sited by
 script (``flow/spare_sites.py``) in this order:
 
-1. A group goes at the driver of each input of the waiting change, one for the inputs within 80 um of each other,
-   so that the change's gates sit beside the release's nets that they read (the lost timeout report comes less
-   than 0.5 ns before the clock edge, and several of the other inputs lie on paths with little slack).
+1. A group goes at the driver of each input of the waiting change that needs one, one for the inputs within 80 um
+   of each other, so that the change's gates sit beside the release's nets that they read. An input needs one when
+   it arrives within 2.0 ns of the period of a clock that it reaches through the change, or when its driver has
+   less than 0.5 ns of setup slack, which a long wire's load would take. On the repaired layouts 6 of the 36 inputs
+   need one (the lost timeout report, the AXI read data and four inputs of the lost event on ``clk``), in 5 groups.
 2. For each clock of the change's registers, groups go at the places on that clock's leaves nearest the driver of
-   the change's latest input, until two flip-flops have such a place.
+   the change's latest input, until two flip-flops on two different leaves have such a place. These places are
+   kept for the change's flip-flops.
 3. Groups go where a clock leaf with room also reaches at least 60 registers that no group reaches yet, then
    wherever they reach the most registers not yet reached. A group that others cover is dropped.
 4. Groups are added where the logic per group is densest while the spares stay under 2.2% of the release's
@@ -844,9 +848,11 @@ A group may sit in a routing channel, but not within 10 um of an SRAM's pin edge
 spare pin sits under Metal2 tracks that no wire of the release takes, since the router holds those wires. Spares
 other than those of step 1 keep 10 um from the cells of paths with less than 0.15 ns of setup slack, and 5 um from
 their output wires and from the clock trunks (the nets with a non-default rule). A tie wire beside such a net adds
-its coupling to that path, which cost up to 4 ps of setup in the first sitings (``runs/spares_1.rst``). The flip-flops'
-places on the leaves are claimed before any other cell, and each tie cell sits at the centre of the pins that it
-holds.
+its coupling to that path, which cost up to 4 ps of setup in the first sitings (``runs/spares_1.rst``). A group's
+cells also stay on the side of every such wire on which its first cell lies, unless no place on that side is free
+within 80 um, because a tie wire that crosses one adds its crossing capacitance (1.5 ps on one path of the repaired
+base, ``runs/spares_2.rst``). The flip-flops' places on the leaves are claimed before any other cell, and each tie
+cell sits at the centre of the pins that it holds.
 
 Clock leaves
 ~~~~~~~~~~~~
@@ -871,27 +877,33 @@ A metal-only change follows these rules.
 - A new register takes a spare flip-flop whose CLK pin lies within the stub of a qualifying leaf of its clock. It is
   threaded into a scan chain of that clock in front of the nearest flip-flop of the clock, with the nearest scan
   enable net that is under the fanout limit.
-- A gate that reads a net of the release takes the net's pin nearest the spare, among the net and its equivalents
-  with room under the fanout limit, so that the net gains a short stub.
-- A new net longer than 300 um is driven through the free spare buffer that lies best on its way, within 150 um of
-  its driver.
+- A gate that reads nets of the release takes the free spare of its master nearest the centre of those nets' pins,
+  and each net's pin nearest the spare, among the net and its equivalents with room under the fanout limit, so that
+  a release net gains only a stub and the new nets carry the distance. Other gates sit at the centre of the pins
+  that they connect.
+- A new net longer than 300 um, or longer than 100 um with less than 1.0 ns of setup slack at its driver on
+  estimated wires, is driven through a free spare buffer within 150 um of its driver, chosen near the driver and on
+  the way to the loads. The nets with the least slack choose first.
 - A hold miss takes a spare delay cell, and a new net over the antenna rule takes the free spare diode nearest its
   loads.
-- Only nets whose pins change are routed, with every other wire held (``flow/hold_route.tcl``).
+- Only nets whose pins change are routed, with every other wire held (``flow/hold_route.tcl``), together with the
+  tie nets of spare groups whose pins' box covers a spare that the change takes, since their held wires may run over
+  that spare's pins.
 
 Release 2.2
 -----------
 
 Release 2.2 ships the lost-event interrupt of release 2.1 as a metal-only change. Each revision's base layers are
-fixed first, as release 2.0's cells with spare groups added (see Spare cells), and the interrupt then goes in by
-changing metal and vias only. The function, the RTL and testbench patches in ``eco/lostirq/``, the interface and
+fixed first, as the cells of the repaired RTL's layout with spare groups added (see Spare cells), and the interrupt
+then goes in by changing metal and vias only. The function, the RTL and testbench patches in ``eco/lostirq/``, the interface and
 the tests stay as in release 2.1. Release 2.2 replaces release 2.1 as the block that ships, and release 2.1 rebuilds
 from its own commit.
 
-The spare stage (``make spares``, ``flow/spares.tcl``) runs on a copy of each revision's release 2.0 final database.
+The spare stage (``make spares``, ``flow/spares.tcl``) runs on a copy of each revision's final database.
 It sites and adds the groups, routes only their tie nets, and writes a record of the groups, their leaves and the
 trial of the waiting change (``make spares-trial``). The metal-only stage (``make metal``, ``flow/metal_eco.tcl``)
-runs on a copy of each revision's spare database. Its patch is release 2.1's, remapped onto the spare mix by
+runs on a copy of each revision's spare database. Its patch is release 2.1's as traced in the repaired netlist
+(``eco/lostirq/patch_repaired.v``), remapped onto the spare mix by
 ``flow/spare_remap.sh`` and checked against the patched RTL's synthesis by ``flow/patch_cones.py``. The stage adds,
 moves, resizes and removes no cell, fill and diodes included.
 
@@ -901,10 +913,10 @@ non-default rule keep their wider spacing. The session stops with an error on an
 net that ends open and on any held net whose wiring changes, and the wires of the routed nets are then copied into
 the database.
 
-The sign-off configurations are ``rxba_spares`` and ``rxba_eco_spares`` for the base layers, against release 2.0's
-RTL and final databases, and ``rxba_metal`` and ``rxba_eco_metal`` for the metal-only ECO, against the patched RTL and
-the spare databases, with ``base_layers`` frozen. All four have the limits of ``rxba`` and ``rxba_eco`` and hold
-setup at release 2.0's recorded figure less 1 ps: +0.0260 ns at 138 MHz and +0.0566 ns at 143 MHz.
+The sign-off configurations are ``rxba_spares`` and ``rxba_eco_spares`` for the base layers, against the RTL and the
+revisions' final databases, and ``rxba_metal`` and ``rxba_eco_metal`` for the metal-only ECO, against the patched RTL
+and the spare databases, with ``base_layers`` frozen. All four have the limits of ``rxba`` and ``rxba_eco`` and hold
+setup at the revision's recorded figure less 1 ps: +0.0839 ns at 138 MHz and +0.0641 ns at 143 MHz.
 
 Budgets
 -------

@@ -29,8 +29,9 @@ source $::env(METAL_PLAN)
 set leaf_fanout 8
 set max_fanout 8
 set buffer_length_um 300.0
+set tight_length_um 100.0
+set tight_slack_ns 1.0
 set buffer_reach_um 150.0
-set release_weight 4
 
 # Gather the unused spares by master
 set pool [dict create]
@@ -131,7 +132,7 @@ dict for {name flop} $register_flops {
 }
 
 # Drive the long new nets through a spare buffer beside their driver
-set buffered [buffer_long_nets $buffer_length_um pool]
+set buffered [buffer_long_nets $buffer_length_um $tight_length_um $tight_slack_ns pool]
 step "$buffered new nets buffered"
 
 # Time the patch on estimated wires
@@ -144,7 +145,9 @@ if {$trial} {
 
 # Route the nets whose pins changed, with every other wire held
 set changed [changed_nets $block]
-step "[llength $changed] nets to route"
+set covering [covering_tie_nets $block $changed]
+step "[llength $changed] nets to route, and [llength $covering] tie nets of spare groups over taken spares"
+set changed [concat $changed $covering]
 route_held $changed metal
 
 # Put a spare diode on each net that breaks the antenna rule, and route it again

@@ -134,9 +134,10 @@ proc register_anchor {register} {
 }
 
 # Give each patch gate the free spare of its master nearest the centre of the pins that it connects
-# The release's pins and the chosen flip-flops are fixed points, a pin of the release counting several times, so
-# that the gate sits by the release's net and the new net, not the release's, carries the distance. Gates between new gates settle over a few passes,
-# each pass choosing afresh from the places of the last.
+# A gate that reads nets of the release sits at the centre of those nets' nearest pins alone, so that each release
+# net gains only a stub and the new nets, which the stage may buffer, carry the distance. The other gates sit at the
+# centre of the chosen flip-flops and of the gates that they connect, and settle over a few passes, each pass
+# choosing afresh from the places of the last.
 proc assign_gates {cells registers reconnect register_flops pool_name} {
   upvar $pool_name pool
   set fixed [dict create]
@@ -160,14 +161,15 @@ proc assign_gates {cells registers reconnect register_flops pool_name} {
     foreach cell $cells {
       lassign $cell master connections output_pin output_net
       set points {}
+      set release_points {}
       foreach {pin reference} $connections {
         lassign $reference kind name
         if {$kind eq "net" && [dict exists $places $output_net]} {
           set tap [nearest_tap $reference [dict get $places $output_net]]
           dict set ::input_nets $output_net/$pin [lindex $tap 0]
-          lappend points {*}[lrepeat $::release_weight [lindex $tap 1]]
+          lappend release_points [lindex $tap 1]
         } elseif {$kind eq "net"} {
-          lappend points {*}[lrepeat $::release_weight [lindex [driver_arrival [find_net $name]] 1]]
+          lappend release_points [lindex [driver_arrival [find_net $name]] 1]
         } elseif {[dict exists $places $name]} {
           lappend points [dict get $places $name]
         } elseif {[dict exists $fixed $name/driver]} {
@@ -182,6 +184,7 @@ proc assign_gates {cells registers reconnect register_flops pool_name} {
           }
         }
       }
+      if {[llength $release_points]} { set points $release_points }
       if {![llength $points]} continue
       set sum_x 0
       set sum_y 0
@@ -345,15 +348,25 @@ proc net_length {net} {
 
 # Drive each new net longer than the given length from the free spare buffer that lies best on its way, within reach
 # of its driver
-proc buffer_long_nets {length_um pool_name} {
+proc buffer_long_nets {length_um tight_length_um tight_slack_ns pool_name} {
   upvar $pool_name pool
   set block [ord::get_db_block]
   set buffered 0
+  # The nets on the tightest paths choose first, by the setup slack at their drivers on estimated wires
+  estimate_parasitics -placement
+  set order {}
   foreach net $::new_nets {
-    set length [net_length $net]
-    if {$length <= $length_um} continue
     set driver [net_driver $net]
     if {$driver eq "NULL"} continue
+    set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    if {![string is double -strict $slack]} { set slack 1e9 }
+    lappend order [list $slack $net]
+  }
+  foreach item [lsort -real -index 0 $order] {
+    lassign $item slack net
+    set length [net_length $net]
+    if {$length <= $length_um && !($slack < $tight_slack_ns && $length > $tight_length_um)} continue
+    set driver [net_driver $net]
     lassign [inst_centre [$driver getInst]] x y
     set sum_x 0
     set sum_y 0
@@ -373,7 +386,8 @@ proc buffer_long_nets {length_um pool_name} {
       lassign [inst_centre $inst] buffer_x buffer_y
       set near [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
       if {$near > [ord::microns_to_dbu $::buffer_reach_um]} continue
-      set cost [expr {$near + abs($buffer_x - $load_x) + abs($buffer_y - $load_y)}]
+      # The buffer sits on the way, nearer the driver, so that the gate drives a stub and the buffer the wire
+      set cost [expr {2 * $near + abs($buffer_x - $load_x) + abs($buffer_y - $load_y)}]
       if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $inst $near] }
     }
     if {$best eq {}} {
@@ -387,8 +401,8 @@ proc buffer_long_nets {length_um pool_name} {
     rewire $driver $head
     rewire [$buffer findITerm A] $head
     rewire [$buffer findITerm X] $net
-    step [format "%s (%.0f um) driven by %s, %.1f um from its driver" [$net getName] $length [$buffer getName] \
-      [ord::dbu_to_microns [lindex $best 2]]]
+    step [format "%s (%.0f um, %.3f ns of estimated slack) driven by %s, %.1f um from its driver" [$net getName] \
+      $length $slack [$buffer getName] [ord::dbu_to_microns [lindex $best 2]]]
     incr buffered
   }
   return $buffered
@@ -423,6 +437,40 @@ proc changed_nets {block} {
       continue
     }
     lappend names $name
+  }
+  return $names
+}
+
+# Return the tie nets of spare groups that keep their pins but whose pins' box covers a spare that the change takes:
+# their held wires may run over that spare's pins, so they are routed again with the changed nets
+proc covering_tie_nets {block changed} {
+  set used_boxes {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] || ![spare_used $inst]} continue
+    set box [$inst getBBox]
+    lappend used_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set names {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match spare_*_tie*_net $name] || [lsearch -exact $changed $name] >= 0} continue
+    if {[llength [$net getITerms]] < 2 || [$net getWire] eq "NULL"} continue
+    set x_low 1e12; set y_low 1e12; set x_high -1e12; set y_high -1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x_low [expr {min($x_low, [$box xMin])}]
+      set y_low [expr {min($y_low, [$box yMin])}]
+      set x_high [expr {max($x_high, [$box xMax])}]
+      set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    foreach used $used_boxes {
+      lassign $used ux_low uy_low ux_high uy_high
+      if {$ux_low < $x_high && $ux_high > $x_low && $uy_low < $y_high && $uy_high > $y_low} {
+        lappend names $name
+        break
+      }
+    }
   }
   return $names
 }

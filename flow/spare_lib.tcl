@@ -122,8 +122,8 @@ proc reference_key {reference} {
   return [list [lindex $reference 0] [lindex $reference 1]]
 }
 
-# Write one line for each release net that the patch reads: its driver's place and latest arrival, and the clock
-# and required time of the registers that it reaches through the patch
+# Write one line for each release net that the patch reads: its driver's latest arrival and worst setup slack, its
+# place, and the clock of each register that it reaches through the patch; then each clock's period
 proc write_patch_inputs {block channel} {
   set loads [dict create]
   foreach cell $::patch_cells {
@@ -164,15 +164,21 @@ proc write_patch_inputs {block channel} {
       set inst [$driver getInst]
       set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
       set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      set slack [get_property $pin slack_max]
       set place [inst_centre $inst]
     } else {
       set bterm [lindex [$net getBTerms] 0]
       lassign [$bterm getFirstPinLocation] found x y
       set arrival 0.0
+      set slack [get_property [get_ports [$bterm getName]] slack_max]
       set place [list $x $y]
     }
-    puts $channel [list input [$net getName] $arrival {*}$place $reached]
+    if {![string is double -strict $slack]} { error "spares: no setup slack at the driver of [$net getName]: $slack" }
+    puts $channel [list input [$net getName] $arrival $slack {*}$place $reached]
     incr inputs
+  }
+  foreach clock [all_clocks] {
+    puts $channel [list period [get_property $clock name] [get_property $clock period]]
   }
   step "$inputs patch inputs written"
 }

@@ -48,8 +48,14 @@ CRITICAL_WIRE_UM = 5.0
 TRACK_PITCH = 480
 WIRE_MARGIN = 300
 
-# The waiting change: gate groups at its inputs' drivers, merged within this distance, and flip-flops for each clock
+# The waiting change: gate groups at the drivers of its inputs that need one, merged within this distance, and
+# flip-flops for each clock. An input needs a group beside its driver where its arrival lies within
+# ANCHOR_PATH_NS of the period of a clock that it reaches through the change, which leaves little room for the
+# change's gates and a long wire, or where the driver's own worst setup slack is under ANCHOR_NET_NS, which a long
+# wire's load on the release's net would take (about 4.3 ps/fF at drive 1, 14 to 22 fF from 150 um off).
 ANCHOR_MERGE_UM = 80.0
+ANCHOR_PATH_NS = 2.0
+ANCHOR_NET_NS = 0.5
 PATCH_FLOPS = 2
 
 
@@ -318,6 +324,48 @@ class Keepout:
         return not any(low < x_high and x_low < high for low, high in self.spans.get(y // self.height, ()))
 
 
+class WireIndex:
+    """Wire shapes of near-critical nets and clock trunks, to tell whether a straight line crosses one."""
+
+    def __init__(self, bucket):
+        self.bucket = bucket
+        self.boxes = {}
+
+    def add(self, x1, y1, x2, y2):
+        for bx in range(x1 // self.bucket, x2 // self.bucket + 1):
+            for by in range(y1 // self.bucket, y2 // self.bucket + 1):
+                self.boxes.setdefault((bx, by), []).append((x1, y1, x2, y2))
+
+    def crosses(self, x0, y0, x1, y1):
+        seen = set()
+        for bx in range(min(x0, x1) // self.bucket, max(x0, x1) // self.bucket + 1):
+            for by in range(min(y0, y1) // self.bucket, max(y0, y1) // self.bucket + 1):
+                for box in self.boxes.get((bx, by), ()):
+                    if box in seen:
+                        continue
+                    seen.add(box)
+                    if segment_meets_box(x0, y0, x1, y1, box):
+                        return True
+        return False
+
+
+def segment_meets_box(x0, y0, x1, y1, box):
+    """Tell whether the segment from (x0, y0) to (x1, y1) meets the box (Liang-Barsky clipping)."""
+    low, high = 0.0, 1.0
+    for delta, start, edge_low, edge_high in ((x1 - x0, x0, box[0], box[2]), (y1 - y0, y0, box[1], box[3])):
+        if delta == 0:
+            if start < edge_low or start > edge_high:
+                return False
+            continue
+        t1, t2 = (edge_low - start) / delta, (edge_high - start) / delta
+        if t1 > t2:
+            t1, t2 = t2, t1
+        low, high = max(low, t1), min(high, t2)
+        if low > high:
+            return False
+    return True
+
+
 # Siting
 
 def main():
@@ -385,6 +433,7 @@ def main():
     wire_ff_um = wire_capacitance(arguments.platform_rc, "Metal2") * 1000 * 1.12
     leaves = []
     inputs = []
+    periods = {}
     critical = []
     for line in open(arguments.data):
         words = line.split()
@@ -408,10 +457,14 @@ def main():
             critical.append((int(match.group(2)), int(match.group(3)), int(match.group(4)), int(match.group(5)),
                              match.group(6).replace("{", "").replace("}", "").split()))
         elif words[0] == "input":
-            match = re.match(r"input (\{[^}]*\}|\S+) (\S+) (\S+) (\S+) \{?(.*?)\}?$", line.strip())
-            name, arrival, x, y, reached = match.groups()
+            match = re.match(r"input (\{[^}]*\}|\S+) (\S+) (\S+) (\S+) (\S+) \{?(.*?)\}?$", line.strip())
+            if not match:
+                fail(f"unparsed input line: {line.strip()}")
+            name, arrival, slack, x, y, reached = match.groups()
             clocks = re.findall(r"(?:^|[{\s])(clk_axi|clk)(?=\s)", reached)
-            inputs.append((name.strip("{}"), float(arrival), int(x), int(y), clocks))
+            inputs.append((name.strip("{}"), float(arrival), float(slack), int(x), int(y), clocks))
+        elif words[0] == "period":
+            periods[words[1]] = float(words[2])
     log(f"{len(leaves)} ungated clock leaves with room; CLK pin {clock_pin_ff:.2f} fF, wire {wire_ff_um:.3f} fF/um")
     if not leaves:
         fail("no clock leaf has room")
@@ -422,6 +475,8 @@ def main():
     for x1, y1, x2, y2, names in critical:
         keepout.add(x1 - cell_margin, y1 - cell_margin, x2 + cell_margin, y2 + cell_margin)
         critical_nets.update(names)
+    # A group's cells lie on its centre's side of every such wire, so that the group's tie wires need not cross one
+    guarded = WireIndex(int(GROUP_RADIUS_UM * dbu / 2))
     wires = 0
     for name in critical_nets:
         entry = nets.get(name) or nets.get(name.replace("[", "\\[").replace("]", "\\]"))
@@ -429,6 +484,8 @@ def main():
             fail(f"critical net {name} is not in the DEF")
         for layer, x1, y1, x2, y2 in route_shapes(entry):
             keepout.add(x1 - wire_margin, y1 - wire_margin, x2 + wire_margin, y2 + wire_margin)
+            if layer.startswith("Metal"):
+                guarded.add(x1, y1, x2, y2)
             wires += 1
     trunks = 0
     for name, entry in nets.items():
@@ -437,6 +494,8 @@ def main():
         trunks += 1
         for layer, x1, y1, x2, y2 in route_shapes(entry):
             keepout.add(x1 - wire_margin, y1 - wire_margin, x2 + wire_margin, y2 + wire_margin)
+            if layer.startswith("Metal"):
+                guarded.add(x1, y1, x2, y2)
             wires += 1
     log(f"{len(critical)} near-critical cells, and {wires} shapes of their {len(critical_nets)} nets and of "
         f"{trunks} clock trunks, kept clear")
@@ -474,10 +533,14 @@ def main():
     target = int(math.ceil(AREA_PCT / 100 * cell_area / group_area))
     centres = []
 
-    def nearest_slot(x, y, clock, taken):
+    def nearest_slot(x, y, clock, taken, used_leaves):
         best = None
         for slot in slots:
             if slot["leaf"]["clock"] != clock or (slot["x"], slot["y"]) in taken:
+                continue
+            if slot["leaf"]["name"] in used_leaves:
+                continue
+            if any(ty == slot["y"] and abs(tx - slot["x"]) < flop_width for tx, ty in taken):
                 continue
             distance = abs(slot["x"] - x) + abs(slot["y"] - y)
             if best is None or distance < best[0]:
@@ -488,42 +551,63 @@ def main():
     # A group at the driver of each input of the waiting change, which the keep-out does not move: a gate of the
     # change beside the driver adds a stub to the release's net, where a gate farther off would add a long wire
     taken = set()
-    for name, arrival, x, y, reached in sorted(inputs, key=lambda item: -item[1]):
+    for clock in {clock for _, _, _, _, _, reached in inputs for clock in reached}:
+        if clock not in periods:
+            fail(f"no period of clock {clock} in {arguments.data}")
+    needing = 0
+    for name, arrival, slack, x, y, reached in sorted(inputs, key=lambda item: -item[1]):
         if not reached or arrival <= 0.0:
             continue
+        if slack >= ANCHOR_NET_NS and all(periods[clock] - arrival >= ANCHOR_PATH_NS for clock in reached):
+            continue
+        needing += 1
         if any(abs(x - cx) + abs(y - cy) < ANCHOR_MERGE_UM * dbu for cx, cy, _, _ in centres):
             continue
         centres.append((x, y, None, f"patch input {name}"))
+    log(f"{needing} of {len(inputs)} patch inputs need a group at their driver, in {len(centres)} groups")
 
-    # Two flip-flops on leaves of each clock of the change's registers, near the driver of its latest input there
+    # Two flip-flops on leaves of each clock of the change's registers, near the driver of its latest input there.
+    # The metal-only stage gives each leaf one new sink at most, so the two lie on different leaves.
     latest = {}
-    for name, arrival, x, y, reached in sorted(inputs, key=lambda item: -item[1]):
+    for name, arrival, slack, x, y, reached in sorted(inputs, key=lambda item: -item[1]):
         for clock in reached:
             latest.setdefault(clock, (x, y))
     for clock, (x, y) in sorted(latest.items()):
         found = 0
+        used_leaves = set()
         while found < PATCH_FLOPS:
-            best = nearest_slot(x, y, clock, taken)
+            best = nearest_slot(x, y, clock, taken, used_leaves)
             if best is None:
-                fail(f"no flip-flop place on a leaf of {clock} for the waiting change")
+                fail(f"no flip-flop place on a free leaf of {clock} for the waiting change")
             slot = best[1]
             taken.add((slot["x"], slot["y"]))
+            used_leaves.add(slot["leaf"]["name"])
             second = None
-            for other in sorted(slots, key=lambda item: abs(item["x"] - slot["x"]) + abs(item["y"] - slot["y"])):
-                if abs(other["x"] - slot["x"]) + abs(other["y"] - slot["y"]) > GROUP_RADIUS_UM * dbu:
+            if found + 1 < PATCH_FLOPS:
+                for other in sorted(slots, key=lambda item: abs(item["x"] - slot["x"]) + abs(item["y"] - slot["y"])):
+                    if abs(other["x"] - slot["x"]) + abs(other["y"] - slot["y"]) > GROUP_RADIUS_UM * dbu:
+                        break
+                    if other["leaf"]["clock"] != clock or (other["x"], other["y"]) in taken:
+                        continue
+                    if other["leaf"]["name"] in used_leaves:
+                        continue
+                    if any(ty == other["y"] and abs(tx - other["x"]) < flop_width for tx, ty in taken):
+                        continue
+                    second = other
                     break
-                if other["leaf"]["clock"] != clock or (other["x"], other["y"]) in taken:
-                    continue
-                if other["y"] == slot["y"] and abs(other["x"] - slot["x"]) < flop_width:
-                    continue
-                second = other
-                break
             if second:
                 taken.add((second["x"], second["y"]))
+                used_leaves.add(second["leaf"]["name"])
             centres.append((slot["x"], slot["y"], slot, f"patch register on {clock}"))
             pairs[len(centres) - 1] = second
             found += 2 if second else 1
     log(f"{len(centres)} groups at the drivers of the patch's inputs")
+    # The places of the change's flip-flops are kept for their own groups
+    reserved = {(item["x"], item["y"]) for number, (_, _, slot, reason) in enumerate(centres)
+                if reason.startswith("patch register") for item in (slot, pairs.get(number)) if item is not None}
+
+    def overlaps_reserved(item):
+        return any(ry == item["y"] and abs(rx - item["x"]) < flop_width for rx, ry in reserved)
 
     register_x = numpy.array([x for _, (x, y) in registers], dtype=float)
     register_y = numpy.array([y for _, (x, y) in registers], dtype=float)
@@ -536,7 +620,7 @@ def main():
     for cx, cy, _, _ in centres:
         covered |= covered_by(cx, cy)
     anchored = len(centres)
-    candidates = [(slot["x"], slot["y"], slot) for slot in slots]
+    candidates = [(slot["x"], slot["y"], slot) for slot in slots if not overlaps_reserved(slot)]
     step = 20 * dbu
     for row_y in sorted(row_set.free):
         if row_y % (2 * row_set.height) != 0:
@@ -590,6 +674,8 @@ def main():
         for other in sorted(slots, key=lambda item: abs(item["x"] - cx) + abs(item["y"] - cy)):
             if abs(other["x"] - cx) + abs(other["y"] - cy) > REACH_UM * dbu:
                 break
+            if overlaps_reserved(other):
+                continue
             if alone <= covered_by(other["x"], other["y"]):
                 new_cover = list(covered_by(other["x"], other["y"]))
                 counts[list(mine)] -= 1
@@ -597,7 +683,7 @@ def main():
                 centres[index] = (other["x"], other["y"], other, reason)
                 moved += 1
                 break
-    taken = {(slot["x"], slot["y"]) for _, _, slot, _ in centres if slot}
+    taken = {(slot["x"], slot["y"]) for _, _, slot, _ in centres if slot} | reserved
     log(f"{len(centres)} groups after pruning, {moved} moved onto a leaf's place, "
         f"{sum(1 for centre in centres if centre[2] is None)} with none")
 
@@ -627,6 +713,7 @@ def main():
     # Place each group's cells near its centre
     groups = []
     crowded_cells = []
+    crossing_cells = []
     # Claim the flip-flops' places on the leaves first, so that no group's other cells take them
     def slot_free(slot):
         return any(low <= slot["x"] and slot["x"] + flop_width <= high for low, high in row_set.free[slot["y"]])
@@ -634,12 +721,21 @@ def main():
     flop_plan = {}
     for number, (cx, cy, slot, reason) in enumerate(centres):
         chosen = [item for item in (slot, pairs.get(number)) if item is not None and slot_free(item)]
+        if reason.startswith("patch register") and len(chosen) != len([item for item in (slot, pairs.get(number))
+                                                                       if item is not None]):
+            fail(f"the place of a flip-flop of the waiting change at ({cx / dbu:.1f}, {cy / dbu:.1f}) is taken")
         clock = chosen[0]["leaf"]["clock"] if chosen else None
         for other in sorted(slots, key=lambda item: (clock is not None and item["leaf"]["clock"] != clock,
                                                      abs(item["x"] - cx) + abs(item["y"] - cy))):
             if len(chosen) >= 2:
                 break
             if abs(other["x"] - cx) + abs(other["y"] - cy) > GROUP_RADIUS_UM * dbu or other in chosen:
+                continue
+            if overlaps_reserved(other) and other not in (slot, pairs.get(number)):
+                continue
+            if not reason.startswith("patch input") and chosen and \
+                    guarded.crosses(chosen[0]["x"] + flop_width // 2, chosen[0]["y"] + flop_height // 2,
+                                    other["x"] + flop_width // 2, other["y"] + flop_height // 2):
                 continue
             if not slot_free(other) or any(item["y"] == other["y"] and abs(item["x"] - other["x"]) < flop_width
                                            for item in chosen):
@@ -656,6 +752,9 @@ def main():
         flop_slots, claimed = flop_plan[number]
         fillers = list(claimed)
         anchored_group = reason.startswith("patch input")
+        # The group's first cell is the point whose side of each guarded wire the others keep
+        reference = [(slot_item["x"] + flop_width // 2, slot_item["y"] + flop_height // 2)
+                     for slot_item in flop_slots[:1]]
 
         def place_cell(role, master, at_x, at_y):
             width, height = size(master)
@@ -676,21 +775,31 @@ def main():
                         if abs(x - at_x) <= radius * dbu and clear_of_blocks(x, row_y, x + width, row_y + height) and \
                                 (anchored_group or keepout.clear(row_y, x, x + width)):
                             crowded = not tracks.reachable(row_y, x, macros[master], dbu)
+                            crossing = not anchored_group and bool(reference) and \
+                                guarded.crosses(reference[0][0], reference[0][1], x + width // 2, row_y + height // 2)
                             distance = abs(x + width / 2 - at_x) + abs(row_y + height / 2 - at_y)
-                            if best is None or (crowded, distance) < best[0]:
-                                best = ((crowded, distance), row_y, x)
+                            if best is None or (crowded, crossing, distance) < best[0]:
+                                best = ((crowded, crossing, distance), row_y, x)
                         x += 480
-                if best is not None and not best[0][0]:
+                # A place across a guarded wire is taken only once twice the group's radius finds none on this side
+                if best is not None and not best[0][0] and (not best[0][1] or radius >= 2 * GROUP_RADIUS_UM):
                     place = (best[1], best[2])
+                    if best[0][1]:
+                        crossing_cells.append(f"{name}_{role}")
                 elif best is not None and crowded_best is None:
                     crowded_best = best
                 radius *= 2
             if place is None and crowded_best is not None:
-                crowded_cells.append(f"{name}_{role}")
+                if crowded_best[0][0]:
+                    crowded_cells.append(f"{name}_{role}")
+                if crowded_best[0][1]:
+                    crossing_cells.append(f"{name}_{role}")
                 place = (crowded_best[1], crowded_best[2])
             if place is None:
                 fail(f"{name}: no free place for {role} within {8 * GROUP_RADIUS_UM} um of the centre")
             row_y, x = place
+            if not reference:
+                reference.append((x + width // 2, row_y + height // 2))
             fillers.extend(row_set.claim(row_y, x, x + width))
             orient = "R0" if row_set.orient[row_y] == "N" else "MX"
             cells.append((f"{name}_{role}", master, x, row_y, orient, role))
@@ -733,6 +842,8 @@ def main():
                        "ties": ties, "slots": flop_slots})
 
     log(f"{len(crowded_cells)} cells placed with a pin under the release's Metal2: {' '.join(crowded_cells)}")
+    log(f"{len(crossing_cells)} cells placed across a near-critical wire or clock trunk from their group's first cell: "
+        f"{' '.join(crossing_cells)}")
 
     if len(groups) * group_area > AREA_CAP_PCT / 100 * cell_area:
         fail(f"{len(groups)} groups take more than {AREA_CAP_PCT}% of the release's standard-cell area")

@@ -1,5 +1,5 @@
 # Release 2.2: spare cell groups in the base layers of both revisions, and the lost-event interrupt by metal-only ECO
-# Both stages work on copies of release 2.0's final databases, which stay as built.
+# Both stages work on copies of the final databases of both revisions ($(FLOW_DIR), $(ECO_DIR)), which stay as built.
 
 SPARES_DIR       := build/spares
 METAL_DIR        := build/metal
@@ -20,7 +20,7 @@ $(SPARES_DIR)/$(1)/spares.key: FORCE
 	@mkdir -p $(SPARES_DIR)/$(1)
 	@$$(STAMP) $$@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/spare_lib.tcl \
 	  flow/spares.tcl flow/spare_sites.py flow/hold_route.tcl flow/hold_lib.tcl flow/final.tcl flow/patch_cones.py \
-	  flow/patch_verilog.tcl flow/spare_liberty.py flow/spare_remap.sh eco/lostirq/patch.v $(FUNC_SDC) SPARE_MIX="$(SPARE_MIX)" CLK_PERIOD=$(call spares_period,$(1)) SPARES_THREADS=$(SPARES_THREADS) \
+	  flow/patch_verilog.tcl flow/spare_liberty.py flow/spare_remap.sh $(LOSTIRQ_HAND) $(FUNC_SDC) SPARE_MIX="$(SPARE_MIX)" CLK_PERIOD=$(call spares_period,$(1)) SPARES_THREADS=$(SPARES_THREADS) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 # Start from the release's final database, netlist and extraction, unchanged
@@ -37,7 +37,7 @@ $(SPARES_DIR)/$(1)/final.odb: $(SPARES_DIR)/$(1)/spares.key $(SPARES_DIR)/$(1)/s
 	@rm -f $$@
 	@$$(RUN) mkdir -p $(SPARES_DIR)/$(1)/logs $(SPARES_DIR)/$(1)/reports; \
 	  python3 flow/patch_cones.py $(SPARES_DIR)/$(1)/start.v $(LOSTIRQ_DIR)/synth/synth.v $(LOSTIRQ_LIB) \
-	    $(SPARES_DIR)/$(1)/patch_cells.tcl --hand eco/lostirq/patch.v > $(SPARES_DIR)/$(1)/logs/patch_cells.log; \
+	    $(SPARES_DIR)/$(1)/patch_cells.tcl --hand $(LOSTIRQ_HAND) > $(SPARES_DIR)/$(1)/logs/patch_cells.log; \
 	  tclsh flow/patch_verilog.tcl $(SPARES_DIR)/$(1)/patch_cells.tcl $(SPARES_DIR)/$(1)/start.v $(SPARES_DIR)/$(1)/hand.v \
 	    > $(SPARES_DIR)/$(1)/logs/patch_verilog.log; \
 	  python3 flow/spare_liberty.py $(LOSTIRQ_LIB) $(SPARES_DIR)/$(1)/spare_mix.lib $(SPARE_MIX); \

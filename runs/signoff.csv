@@ -58,20 +58,20 @@ rxba_eco_spares,bench_bitmap_latency_cycles,9
 rxba_eco_spares,bench_cycles_per_update,4
 rxba_eco_spares,bench_mpdu_latency_cycles,6
 rxba_eco_spares,bench_words_per_cycle,1
-rxba_eco_spares,cell_area_um2,726731
+rxba_eco_spares,cell_area_um2,738395
 rxba_eco_spares,core_area_um2,3.17696e+06
 rxba_eco_spares,die_area_um2,3.26013e+06
-rxba_eco_spares,excepted_endpoints,3584
+rxba_eco_spares,excepted_endpoints,3556
 rxba_eco_spares,exceptions,6
-rxba_eco_spares,hold_slack_ns,0.044041
+rxba_eco_spares,hold_slack_ns,0.035457
 rxba_eco_spares,max_delays_ns,23.4965
 rxba_eco_spares,period_ns,6.993
-rxba_eco_spares,power_mw,29.3843
-rxba_eco_spares,setup_slack_ns,0.057653
-rxba_eco_spares,spare_area_added_pct,2.31432
-rxba_eco_spares,synth_cells,32392
-rxba_eco_spares,timed_endpoints,37750
-rxba_eco_spares,wire_length_um,3.98542e+06
+rxba_eco_spares,power_mw,30.0192
+rxba_eco_spares,setup_slack_ns,0.065099
+rxba_eco_spares,spare_area_added_pct,2.23813
+rxba_eco_spares,synth_cells,32450
+rxba_eco_spares,timed_endpoints,37652
+rxba_eco_spares,wire_length_um,3.97557e+06
 rxba_lostirq,bench_bitmap_latency_cycles,9
 rxba_lostirq,bench_cycles_per_update,4
 rxba_lostirq,bench_mpdu_latency_cycles,6
@@ -112,17 +112,17 @@ rxba_spares,bench_bitmap_latency_cycles,9
 rxba_spares,bench_cycles_per_update,4
 rxba_spares,bench_mpdu_latency_cycles,6
 rxba_spares,bench_words_per_cycle,1
-rxba_spares,cell_area_um2,725032
+rxba_spares,cell_area_um2,737271
 rxba_spares,core_area_um2,3.17696e+06
 rxba_spares,die_area_um2,3.26013e+06
-rxba_spares,excepted_endpoints,3584
+rxba_spares,excepted_endpoints,3556
 rxba_spares,exceptions,6
-rxba_spares,hold_slack_ns,0.03366
+rxba_spares,hold_slack_ns,0.038868
 rxba_spares,max_delays_ns,23.623
 rxba_spares,period_ns,7.246
-rxba_spares,power_mw,28.3501
-rxba_spares,setup_slack_ns,0.026909
-rxba_spares,spare_area_added_pct,2.43869
-rxba_spares,synth_cells,32392
-rxba_spares,timed_endpoints,37750
-rxba_spares,wire_length_um,3.98352e+06
+rxba_spares,power_mw,28.9707
+rxba_spares,setup_slack_ns,0.084557
+rxba_spares,spare_area_added_pct,2.35829
+rxba_spares,synth_cells,32450
+rxba_spares,timed_endpoints,37652
+rxba_spares,wire_length_um,3.97407e+06

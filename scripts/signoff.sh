@@ -139,8 +139,28 @@ fi
 step eco-clocks make --no-print-directory clock-report CLOCK_DB="$eco/final.odb" \
   CLOCK_SPEF_DIR="$out/rxba_eco/parasitics" CLOCK_WORK="build/clock_report_eco$suffix"
 
+# Release 2.1: the lost-event interrupt by functional ECO on both revisions. Its sign-offs run beside the spare
+# stage, which reads neither of their folders.
+step lostirq-layout make --no-print-directory -j 2 lostirq-gds
+for config in rxba_lostirq rxba_eco_lostirq; do
+  if [ -f "build/lostirq/${config%_lostirq}/final.gds" ]; then
+    background "$config-command" command_run "$config" "$THREADS"
+  fi
+done
+step lostirq-patch-bad-input make --no-print-directory lostirq-patch-test
+
 # Release 2.2: spare groups in both revisions' base layers, and the lost-event interrupt by metal-only ECO on them
 step spares-layout make --no-print-directory -j 2 spares-gds
+for config in rxba_lostirq rxba_eco_lostirq; do
+  if [ -n "${pids[$config-command]:-}" ]; then
+    collect "$config-command"
+  else
+    failed=$((failed + 1))
+    names+=("$config-command")
+    echo "signoff: $config-command not started: no layout"
+    times+=("$config-command 0 FAILED")
+  fi
+done
 step spares-trial make --no-print-directory spares-trial
 for config in rxba_spares rxba_eco_spares; do
   background "$config-command" command_run "$config" "$THREADS"

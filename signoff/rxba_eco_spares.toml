@@ -4,18 +4,18 @@ design = "design_eco.json"
 # clk_axi is clk divided by 2 outside the block, and in the test modes both pins carry one test clock
 related_clocks = [["clk", "clk_axi"]]
 
-# Release 2.0's synthesis and the 143 MHz revision's layout with spare groups
+# The synthesis of rtl/ and the 143 MHz revision's layout with spare groups
 [files]
 synth = "build/flow2/synth.v"
 odb = "build/spares/rxba_eco/final.odb"
 gds = "build/spares/rxba_eco/final.gds"
 
-# What the spare stage keeps from release 2.0's final database
+# What the spare stage keeps from the revision's final database
 # The groups go into free sites, and only their tie nets are routed.
 [frozen]
 start = "build/spares/rxba_eco/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the base layers with spare cells are release 2.0's signed-off database with spare groups in free sites: ports, pin shapes and order, outline and the placement of every cell stay"
+reason = "the base layers with spare cells are the revision's signed-off database with spare groups in free sites: ports, pin shapes and order, outline and the placement of every cell stay"
 
 # Functional mode at the ECO revision's period
 [[mode]]
@@ -91,11 +91,11 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# Spare groups: 0.8% to 2.5% of release 2.0's 710,292.2 um2 of standard cells added, and no cell of release 2.0
-# moved, resized or removed
+# Spare groups: 0.8% to 2.5% of the revision's 722,231.0 um2 of standard cells added, and no cell of the
+# revision moved, resized or removed
 [[goal]]
 figure = "spare_area_added_pct"
-value = "100.0 * (cell_area_um2 - 710292.24) / 710292.24"
+value = "100.0 * (cell_area_um2 - 722230.992) / 722230.992"
 min = 0.8
 max = 2.5
 
@@ -111,7 +111,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# Setup at release 2.0's recorded figure less 1 ps
+# Setup at the revision's recorded figure (+0.065136 ns) less 1 ps
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0566
+min = 0.0641

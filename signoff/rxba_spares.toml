@@ -4,18 +4,18 @@ design = "design.json"
 # clk_axi is clk divided by 2 outside the block, and in the test modes both pins carry one test clock
 related_clocks = [["clk", "clk_axi"]]
 
-# Release 2.0's synthesis and the 138 MHz revision's layout with spare groups
+# The synthesis of rtl/ and the 138 MHz revision's layout with spare groups
 [files]
 synth = "build/flow2/synth.v"
 odb = "build/spares/rxba/final.odb"
 gds = "build/spares/rxba/final.gds"
 
-# What the spare stage keeps from release 2.0's final database
+# What the spare stage keeps from the revision's final database
 # The groups go into free sites, and only their tie nets are routed.
 [frozen]
 start = "build/spares/rxba/start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the base layers with spare cells are release 2.0's signed-off database with spare groups in free sites: ports, pin shapes and order, outline and the placement of every cell stay"
+reason = "the base layers with spare cells are the revision's signed-off database with spare groups in free sites: ports, pin shapes and order, outline and the placement of every cell stay"
 
 # Functional mode at the base revision's period
 [[mode]]
@@ -91,11 +91,11 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# Spare groups: 0.8% to 2.5% of release 2.0's 707,772.0 um2 of standard cells added, and no cell of release 2.0
-# moved, resized or removed
+# Spare groups: 0.8% to 2.5% of the revision's 720,284.1 um2 of standard cells added, and no cell of the
+# revision moved, resized or removed
 [[goal]]
 figure = "spare_area_added_pct"
-value = "100.0 * (cell_area_um2 - 707772.0384) / 707772.0384"
+value = "100.0 * (cell_area_um2 - 720284.1408) / 720284.1408"
 min = 0.8
 max = 2.5
 
@@ -111,7 +111,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# Setup at release 2.0's recorded figure less 1 ps
+# Setup at the revision's recorded figure (+0.084979 ns) less 1 ps
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.026
+min = 0.0839

@@ -419,11 +419,11 @@ it for no other.
 Mutants without a test
 ----------------------
 
-Every mutant that survived the sign-off runs got a sharper check, except the four below. Each changes nothing at the
+Every mutant that survived the sign-off runs got a sharper check, except the five below. Each changes nothing at the
 ports of a block that is used as the interface document describes, for the reason given, so no test can catch it.
 The runs also pass on a copy of the RTL with each of them applied, and the coverage report never reaches the second
 slot of the lookup queue, a dropped lookup, a verdict held for a lookup in flight or a verdict in the window step
-cycle, which the second and fourth rows rule out.
+cycle, which the second, fourth and fifth rows rule out.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +441,12 @@ cycle, which the second and fourth rows rule out.
        acknowledge low. The term is therefore 1 whenever it is used. With unrelated clocks it would not be.
    * - ``rxba_scoreboard``, ``UPDATE_DROPS``
      - bit 6 of the count taken as 1 in the increment
-     - The counter only moves when a lookup finds the queue of two full. A header waits only for the stream decision,
-       and only the first TID of a PPDU that starts in the 4 settle cycles after a PPDU without a stream, for one
-       cycle. Every other accept condition is met when a header arrives, because eligible TIDs are at least 36 bytes
-       apart, each verdict comes at least one cycle before the next TID, and an ADD or DELETE ends before the first
-       TID of a new PPDU. The queue never holds more than one header.
+     - The counter only moves when a lookup finds the queue of two full. A header waits for one cycle at most: the
+       first TID of a PPDU that starts in the 4 settle cycles after a PPDU without a stream waits for the stream
+       decision, the first TID of a PPDU that starts in an ADD or DELETE's first cycle waits for the command's last
+       cycle, and a TID 4 cycles after a TID that waited waits for the lookup spacing. Eligible TIDs are at least 36
+       bytes apart and each verdict comes at least one cycle before the next TID, so the queue never holds more than
+       one header.
    * - ``rxba_bitmap_stream``, ``mode_count``
      - no reset
      - The count is read only in the settle and tail states of the stream. Every step into either state loads it
@@ -460,6 +461,17 @@ cycle, which the second and fourth rows rule out.
        word and 4 or more otherwise. The lookup would have to wait 1 or 2 cycles. The one header that can wait, the
        first TID of a PPDU in the settle cycles (see ``UPDATE_DROPS``), is in word 3 with its MPDU ending in word 4
        and waits 1 cycle, and a first TID in the last word of its MPDU comes after the decision.
+   * - ``rxba_scoreboard``, ``queue_ta``
+     - bit 23 of the second slot inverted
+     - The second slot is read only when the head leaves with two headers queued, so a header would have to arrive
+       while another one waits. An ADD or DELETE starts only with the queue empty, no lookup in flight and no PPDU
+       open that makes lookups, and every header of a PPDU comes by its end word. The one header that can meet a
+       started command is therefore the first TID of a PPDU that starts in the command's first cycle. It comes 3
+       cycles after the start, which is no earlier than the last cycle that the command holds the memories, so it
+       waits 1 cycle at most. A PPDU that starts in the settle cycles also gets its stream decision by then, so the
+       two waits overlap. Each later TID comes at least 4 cycles after the one before and waits at most 1 cycle for
+       the lookup spacing. The command-gap cases with 4 idle cycles start the command in that cycle, and all 18 cases
+       give the same results with the bit inverted as on ``rtl/``.
 
 Release 2.1 adds one change that the ports cannot show: the ``rst_sync_n`` gate of the lost event's first hold flip-flop
 in ``rxba_scoreboard`` taken out. With it taken out, the run ``test=registers,lost`` still passes with seeds 1, 2 and 3

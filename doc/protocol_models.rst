@@ -42,7 +42,8 @@ order of arrival, and compare against it.
      - The message model and the scripted pipeline run prove that the block can always return to quiet (Rumur
        ``liveness``). The free-running pipeline runs report as errors a lookup that would have to wait for the
        previous update (which covers a second update of one entry), a victim with an update in flight, a lookup or
-       command that meets another SRAM request, and a stream word with no bitmap ready.
+       command that meets another SRAM request, a header that arrives while another waits, and a stream word with no
+       bitmap ready.
 
 Message model
 -------------
@@ -52,6 +53,11 @@ start). The front end sends PPDU start, lookup, verdict and PPDU end through a q
 follow the PPDU end and the start of a late PPDU. The scoreboard serves lookup read, victim write-back, stream read,
 command and aging through one arbiter in that order of priority. The command transfer is the four-phase level
 handshake, with core reset and AXI reset possible in every state.
+
+An ADD or DELETE runs only in the command window. No update may be in flight and no PPDU that makes lookups may be
+open, though the start message of one may still wait in the channel, which stands for the cycle of the PPDU start.
+The stream must be idle, past its last bitmap, or settling with nothing touched. A command runs in one step here, so
+the delay that it can give a PPDU's first lookup is checked only in the pipeline model.
 
 It runs in two configurations. ``messages_traffic`` has the aging sweep and READ commands at any time.
 ``messages_commands`` has ADD, DELETE and READ on keys 0 and 2 and no aging. Both have traffic, the stream and both
@@ -76,11 +82,19 @@ The aging sweep is the RTL's: it reads a set, waits a cycle and decides in the n
 in the decide cycle, a read that is wasted when the set needs an age write. The decision sees only the fills already
 in flight from cycle 5. An age write waits while a lookup compares and takes the port only when it is free, and a
 write-back, a command write, a compare or a fill of its row drops it. A sweep covers the sets in order and can start
-in any idle cycle. With ``COMMANDS`` set, a DELETE or an ADD of agreement A can start once in every quiet gap between
-PPDUs. It reads, decides and writes in 4 cycles as ``rxba_config`` does, empties the write-back register while it
-holds the memories, and an ADD writes A's bitmap rows from that register. The sweep does not use the port from the
-read of an ADD or DELETE to its write, as in the RTL (``command_exclusive``). A sweep step on an agreement deleted
-after the sweep read its set, or an age write to a row that is no longer valid, is an error.
+in any idle cycle.
+
+With ``COMMANDS`` set, a DELETE or an ADD of agreement A can start once after each PPDU, in any cycle of the command
+window (``command_window``). The update pipeline must be empty, no header may be waiting, and no PPDU may be open
+unless it is late. The stream must be idle, in its tail, or in settle and decision cycles while the touched list is
+empty. The cycle of a PPDU start belongs to the window, and a PPDU can start while a command runs. In these runs a
+PPDU's first header comes at least 3 cycles after its start, as from the front end, so it can arrive in the command's
+write cycle at the earliest. A header that arrives while the command holds the memories waits one cycle, the headers
+after it wait for the 4-cycle lookup spacing, and a verdict that comes while its update is still in cycle 5 is held
+for it. The command reads, decides and writes in 4 cycles as ``rxba_config`` does, empties the write-back register
+while it holds the memories, and an ADD writes A's bitmap rows from that register. The sweep does not use the port
+from the read of an ADD or DELETE to its write, as in the RTL (``command_exclusive``). A sweep step on an agreement
+deleted after the sweep read its set, or an age write to a row that is no longer valid, is an error.
 
 The SRAM port ranks requests as the arbiter does: lookup read, write-back, stream read, command, aging. A lookup, a
 write-back or a command that finds the port taken is an error, and the stream and aging wait.
@@ -100,10 +114,14 @@ write-back or a command that finds the port taken is an error, and the stream an
      - The traffic of ``pipeline_free`` with the aging sweep over both sets.
      - Every MPDU sets bit 0 of its window (distance 0), because aging never reads a window and the window step never
        reads an age. No commands.
+   * - ``pipeline_commands_free``
+     - The traffic of ``pipeline_free``, late PPDUs and long MPDUs included, with DELETE and ADD of A in the command
+       window.
+     - Aging.
    * - ``pipeline_commands``
-     - The traffic and aging of ``pipeline_aging`` with DELETE and ADD of A between PPDUs.
-     - Long MPDUs and late PPDUs, which only change the traffic inside a PPDU, where no command runs. Both are
-       covered with aging in ``pipeline_aging``.
+     - The traffic and aging of ``pipeline_aging`` with DELETE and ADD of A in the command window.
+     - Long MPDUs and late PPDUs. Both are covered with commands in ``pipeline_commands_free`` and with aging in
+       ``pipeline_aging``.
    * - ``pipeline_script``
      - 4 entries and agreements A to E in three sets, with A, B, C, D, E, A in one PPDU, free length, spacing and
        verdicts, and the aging sweep. E evicts A, the final A misses and evicts B, and the stream then sends B from
@@ -126,12 +144,19 @@ What the reduction leaves out
   message model configuration. In the pipeline model they do, in ``pipeline_commands``.
 - In ``pipeline_free`` only agreement A moves its window or sends old MPDUs. B and C only set bit 0. The scripted run
   only sets bit 0. Late PPDUs carry no MPDUs in the pipeline model. The pipeline model has no READ command and no
-  resets, its commands touch agreement A only, and a PPDU does not start while a command runs.
+  resets, and its commands touch agreement A only. The pipeline runs without commands let a PPDU's first header
+  follow its start in the next cycle, which is more traffic than the front end sends.
+- The pipeline model has no undecided PPDU. A PPDU that starts in the settle cycles is late and carries no MPDUs, so
+  a command started in those cycles never meets the held headers of a PPDU that the decision finds not late.
+- The pipeline model's stream has one tail cycle instead of four, the cycle after the last bitmap's fourth word, and
+  a PPDU that starts after that cycle is not late. A command in the tail can therefore be followed by a PPDU with
+  lookups sooner than in the RTL.
 - The victim select takes the invalid entry first and then the least recently used entry. The RTL's exclusion of
   the entry of the latest listed commit is left out, because with 2 or more entries and at most 16 agreements that
   entry is the most recently used one.
-- The touched list limit of 16, ``STREAM_OVERFLOW``, the lookup queue of two entries, its drop counter and the PPDU
-  restart are not modelled, because no model reaches more touched agreements or lookups than they hold. The capture
+- The touched list limit of 16, ``STREAM_OVERFLOW``, the drop counter of the lookup queue and the PPDU restart are
+  not modelled, because no model reaches more touched agreements or lookups than they hold. In place of the queue of
+  two entries, the pipeline model holds one waiting header, which is all that a command's delay needs. The capture
   banks are modelled as one capture per reader, so the rule that no stream read follows a lookup read (assertion
   ``no_stream_read_after_lookup``) rests on the RTL assertion and the testbench.
 - The initialization sweep is one step, and the stream's 64-bit words exist only in the pipeline model.
@@ -171,14 +196,19 @@ The models hold only with these rules. Each one is a decision that the specifica
    stays cached. Each uncached row is read into the stream buffer while the previous bitmap goes out, and the stream
    read ranks above commands and aging, so the stream has no gap.
 #. A late PPDU makes no lookup at all, not only no update, so the stream's reads never wait for the port.
-#. ADD and DELETE start only when no PPDU is open, no front-end message is pending, no update is in flight and no
-   stream is owed or running.
+#. ADD and DELETE start only in the command window. No lookup may wait or be in flight, no PPDU that makes lookups
+   may be open, and the stream must be idle, in its tail, or in settle and decision cycles with an empty touched
+   list. A late PPDU may be open, and a PPDU may start in the same cycle. That PPDU's first header can then come
+   while the command writes, so its lookup waits one cycle and the lookups after it wait for the 4-cycle spacing
+   (case C10). The verdict of a short MPDU then comes while its update is in cycle 5, and it is held for that
+   update. A command in the settle cycles of a PPDU that touched an agreement can drop the entry that the stream is
+   about to send (case C11).
 #. The AXI side raises a request only when ``core_cmd_taken`` and ``core_cmd_done`` are both low, also right after
    an AXI reset (case C6). A request seen taken that then sees ``core_cmd_taken`` low without ``core_cmd_done`` ends
    with ABORTED.
 #. With the front end's spacing, no lookup has to wait for the previous update, so a second update of one entry
-   never waits either. The pipeline model holds that as an invariant, so the stall that the specification requires
-   cannot be reached by a testbench.
+   never waits either. This also holds for lookups that a command has delayed by one cycle. The pipeline model
+   holds that as an invariant, so the stall that the specification requires cannot be reached by a testbench.
 #. An ADD writes the bitmap rows from the write-back register, so the register must be emptied while an ADD or
    DELETE holds the memories. Otherwise the new agreement starts with the window of the last victim (case C8).
 #. The sweep does not use the port from the read of an ADD or DELETE to its write. A sweep that read a set in the
@@ -191,8 +221,8 @@ Results
 -------
 
 The runs below are from ``make model`` and ``make model-bad`` on the model of this commit's RTL, each verifier on
-one thread. The run time includes
-the liveness search where there is one.
+one thread. The run time includes the liveness search where there is one. Times are wall-clock seconds as the check
+script prints them, and they vary with the load on the machine.
 
 .. list-table::
    :header-rows: 1
@@ -206,32 +236,37 @@ the liveness search where there is one.
    * - ``messages_traffic``
      - no error found
      - 2,710,316
-     - 88
+     - 65
      -
    * - ``messages_commands``
      - no error found
-     - 3,087,510
-     - 88
+     - 3,098,952
+     - 72
      -
    * - ``pipeline_free``
      - no error found
      - 232,612
-     - 22
+     - 18
      -
    * - ``pipeline_aging``
      - no error found
      - 1,792,100
-     - 126
+     - 99
+     -
+   * - ``pipeline_commands_free``
+     - no error found
+     - 948,406
+     - 71
      -
    * - ``pipeline_commands``
      - no error found
-     - 1,368,594
-     - 80
+     - 3,838,152
+     - 196
      -
    * - ``pipeline_script``
      - no error found
      - 292,902
-     - 45
+     - 32
      -
    * - ``bad_early_stream_messages``
      - error, as intended
@@ -241,7 +276,7 @@ the liveness search where there is one.
    * - ``bad_victim_buffer``
      - error, as intended
      - 16,561
-     - 2
+     - 1
      - fill uses a stale SRAM row
    * - ``bad_early_stream_pipeline``
      - error, as intended
@@ -251,7 +286,7 @@ the liveness search where there is one.
    * - ``bad_late_writeback``
      - error, as intended
      - 8,793
-     - 0
+     - 1
      - lookup read meets the victim write-back
    * - ``bad_flight_from_commit``
      - error, as intended
@@ -260,18 +295,46 @@ the liveness search where there is one.
      - data invariant: a current copy differs from the reference
    * - ``bad_unemptied_register``
      - error, as intended
-     - 68,795
-     - 4
+     - 80,977
+     - 3
      - data invariant: a current copy differs from the reference
    * - ``bad_unheld_aging``
      - error, as intended
-     - 119
+     - 160
      - 0
      - aging steps an agreement deleted after its read
+   * - ``bad_unheld_lookup``
+     - error, as intended
+     - 71
+     - 0
+     - command meets a lookup, write-back or stream read
+   * - ``bad_settle_command``
+     - error, as intended
+     - 5,443
+     - 1
+     - stream gap: no bitmap ready
 
-``pipeline_aging`` is the closest to the limit. Cut its traffic before you add anything to it. Aging with moving
-windows in one run passed 3.5 million states in 400 s without finishing, and commands with aging, long MPDUs and
-late PPDUs passed 4.9 million in 7 minutes, which is why the runs are split as above.
+The command window changed the state counts of the runs with ADD and DELETE only. Both were run with the earlier
+rule and with the command window on the same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Run
+     - Earlier rule
+     - Command window
+   * - ``messages_commands``
+     - 3,087,510 states, 71 s
+     - 3,098,952 states, 72 s
+   * - ``pipeline_commands``
+     - 1,368,594 states, 63 s
+     - 3,838,152 states, 196 s
+
+``pipeline_commands`` is now the closest to the limit, because commands start in more cycles and PPDUs start while
+they run. Cut its traffic before you add anything to it. With the earlier rule, aging with moving windows in one run
+passed 3.5 million states in 400 s without finishing, and commands with aging, long MPDUs and late PPDUs passed 4.9
+million in 7 minutes, which is why the runs are split as above.
 
 Counterexamples and the bench runs that cover them
 --------------------------------------------------
@@ -337,3 +400,17 @@ last word. Scale the agreement count to ``CACHE_ENTRIES`` where a case says so.
        added again into the same row. No report may name a deleted agreement, and a READ after the ADD must give
        age 0. The RTL holds the sweep from the DELETE's read to its write (assertion ``memories_held_by_command``).
        The aging run's C9 phase fails five times on the RTL without that wait, and passes with it.
+   * - C10
+     - A DELETE of A starts in the cycle of a PPDU start, and the PPDU's first lookup (a short MPDU of A, 3 cycles
+       after the start) is read in the DELETE's write cycle instead of waiting a cycle (``bad_unheld_lookup``).
+     - After an idle gap, post an ADD of a new agreement so that the core takes it in the cycle of a PPDU start,
+       with that agreement's TID 3 cycles after the start and further short MPDUs of it at the minimum spacing, FCS
+       pass and fail. The stream must carry the new agreement with the bits of every passing MPDU. Repeat with a
+       DELETE of a cached agreement that the PPDU carries, none of whose MPDUs may then update it.
+   * - C11
+     - A DELETE of A starts in a settle cycle after A's update has committed and drops A's entry, so the stream finds
+       no bitmap for A (``bad_settle_command``).
+     - One PPDU with one passing short MPDU of A, with a DELETE of A posted to reach the core in the settle cycles.
+       The DELETE must wait for the stream's tail, and the stream must carry A with its bit set.
+
+C10 and C11 have no bench run yet. The traffic above is what those runs need.

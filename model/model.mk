@@ -8,6 +8,7 @@ MODEL_PIPELINE := $(MODEL_DIR)/rxba_pipeline.m
 MODEL_FREE := AGING=0
 MODEL_AGING := AGING=1 DISTANCES=1
 MODEL_COMMANDS := COMMANDS=1 AGING=1 DISTANCES=1 LONG_MPDUS=0 LATE_PPDUS=0
+MODEL_COMMANDS_FREE := COMMANDS=1 AGING=0
 MODEL_SCRIPT := SCRIPTED=1 ENTRIES=4 AGREEMENTS=5 SETS=3 ROWS=6 DISTANCES=1
 
 .PHONY: model model-bad model-tools
@@ -24,6 +25,7 @@ model: model-tools
 	$(MODEL_CHECK) messages_commands $(MODEL_MESSAGES) pass stuttering AGING=0 ALL_COMMANDS=1 || status=1; \
 	$(MODEL_CHECK) pipeline_free $(MODEL_PIPELINE) pass stuck $(MODEL_FREE) || status=1; \
 	$(MODEL_CHECK) pipeline_aging $(MODEL_PIPELINE) pass stuck $(MODEL_AGING) || status=1; \
+	$(MODEL_CHECK) pipeline_commands_free $(MODEL_PIPELINE) pass stuck $(MODEL_COMMANDS_FREE) || status=1; \
 	$(MODEL_CHECK) pipeline_commands $(MODEL_PIPELINE) pass stuck $(MODEL_COMMANDS) || status=1; \
 	$(MODEL_CHECK) pipeline_script $(MODEL_PIPELINE) pass stuck $(MODEL_SCRIPT) || status=1; \
 	exit $$status
@@ -39,4 +41,6 @@ model-bad: model-tools
 	$(MODEL_CHECK) bad_flight_from_commit $(MODEL_PIPELINE) fail stuck FAULT=4 $(MODEL_AGING) || status=1; \
 	$(MODEL_CHECK) bad_unemptied_register $(MODEL_PIPELINE) fail stuck FAULT=5 COMMANDS=1 AGING=0 DISTANCES=1 || status=1; \
 	$(MODEL_CHECK) bad_unheld_aging $(MODEL_PIPELINE) fail stuck FAULT=6 $(MODEL_COMMANDS) || status=1; \
+	$(MODEL_CHECK) bad_unheld_lookup $(MODEL_PIPELINE) fail stuck FAULT=7 $(MODEL_COMMANDS_FREE) || status=1; \
+	$(MODEL_CHECK) bad_settle_command $(MODEL_PIPELINE) fail stuck FAULT=8 $(MODEL_COMMANDS_FREE) || status=1; \
 	exit $$status

@@ -192,10 +192,20 @@ begin
     & exists r: row_t do touched[r] & !sent[r] & !cached(r) endexists;
 end;
 
+-- An ADD or DELETE starts with no update in flight and no PPDU open that makes lookups, though the start of one
+-- may still wait in the channel. The stream must be idle, past its last bitmap, or settling with nothing touched.
+function command_window(): boolean;
+begin
+  return update = UP_IDLE & (fe_count = 0 | fe[0].kind = FE_PPDU_START)
+    & phase != PH_INIT & phase != PH_PPDU
+    & (phase = PH_QUIET
+       | (stream = SM_STREAM & forall r: row_t do touched[r] -> sent[r] endforall)
+       | (stream = SM_COLLECT & forall r: row_t do !touched[r] endforall));
+end;
+
 function command_wants_port(): boolean;
 begin
-  return core_cmd = CC_BUSY
-    & (core_op = OP_READ | (phase = PH_QUIET & update = UP_IDLE & fe_count = 0 & !stream_owed));
+  return core_cmd = CC_BUSY & (core_op = OP_READ | command_window());
 end;
 
 procedure touch_lru(e: entry_t);
@@ -656,7 +666,7 @@ begin
   axi := AX_TAKEN;
 end;
 
--- arbiter, priority 4; ADD and DELETE only while quiet
+-- arbiter, priority 4; ADD and DELETE only in the command window
 rule "command runs"
   command_wants_port() & update != UP_LOOKUP & update != UP_WRITEBACK & !stream_wants_port()
 ==>

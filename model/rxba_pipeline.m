@@ -4,7 +4,9 @@ const
   -- 1 writes the victim back through a buffer after the next lookup read, 2 starts the stream in cycle 4,
   -- 3 writes the victim back from its entry in cycle 6, 4 marks an entry in flight only from cycle 6,
   -- 5 lets an ADD write the bitmap rows from a write-back register that was not emptied,
-  -- 6 lets the aging sweep use the memories while an ADD or DELETE holds them
+  -- 6 lets the aging sweep use the memories while an ADD or DELETE holds them,
+  -- 7 reads a PPDU's first lookup while the command started in its start cycle still holds the memories,
+  -- 8 starts an ADD or DELETE in the settle cycles of a PPDU that touched an agreement
   FAULT: 0;
   AGING: 1;
   COMMANDS: 0;
@@ -26,6 +28,8 @@ const
   EARLY_STREAM_CYCLE: 2;
   VERDICT_DELAY: 4;
   WORDS: 4;
+  FIRST_HEADER: 3;
+  SPACING: 4;
 
 type
   row_t: 0..ROWS-1;
@@ -87,6 +91,11 @@ var
   script: script_t;
   verdict_line: array [1..VERDICT_DELAY] of boolean;
   verdict_pass: array [1..VERDICT_DELAY] of boolean;
+  verdict_held: boolean;
+  verdict_held_pass: boolean;
+  start_wait: 0..FIRST_HEADER-1;
+  held_lookup: stage_t;
+  lookup_wait: 0..SPACING-1;
   end_timer: 0..STREAM_CYCLE;
   stream_owed: boolean;
 
@@ -239,9 +248,15 @@ begin
        & forall i: 0..WINDOW-1 do entry_bit(e, i) = state.window.bits[i] endforall;
 end;
 
-function quiet(): boolean;
+-- An ADD or DELETE starts with the stream idle, in its tail (the cycle after the last bitmap) or in settle and
+-- decision cycles with nothing touched, while no PPDU that makes lookups is open and no lookup is in flight.
+function command_window(): boolean;
 begin
-  return link = LINK_IDLE & !stream_owed & !mpdu_open & !s3.valid & !s4.valid & !s5.valid & !s6.valid;
+  return (!stream_owed
+          | (streaming & word = 0 & forall r: row_t do touched[r] -> sent[r] endforall)
+          | (!streaming & (FAULT = 8 | forall r: row_t do !touched[r] endforall)))
+       & link != LINK_PPDU & !mpdu_open & !held_lookup.valid
+       & !s3.valid & !s4.valid & !s5.valid & !s6.valid;
 end;
 
 procedure clear_stage(var stage: stage_t);
@@ -301,6 +316,11 @@ begin
     verdict_line[i] := false;
     undefine verdict_pass[i];
   endfor;
+  verdict_held := false;
+  undefine verdict_held_pass;
+  start_wait := 0;
+  clear_stage(held_lookup);
+  lookup_wait := 0;
   end_timer := 0;
   stream_owed := false;
   clear_stage(s3);
@@ -346,7 +366,8 @@ end;
 procedure clock(event: 0..5; agreement: agreement_t; distance: dist_t; pass: boolean; tick: boolean;
                 start_command: boolean; add: boolean);
 var
-  lookup: boolean; port: boolean;
+  header: boolean; hold: boolean; lookup: boolean; port: boolean;
+  lookup_agreement: agreement_t; lookup_seq: seq_t;
   n3: stage_t; n4: stage_t; n5: stage_t; n6: stage_t; stepped: stage_t;
   victim: entry_t; found: boolean; row: row_t; e: entry_t;
   verdict_now: boolean; pass_now: boolean; last_word: boolean;
@@ -359,13 +380,42 @@ begin
   clear_stage(n5);
   clear_stage(n6);
 
+  -- A header waits one cycle while an ADD or DELETE holds the memories, which happens only to the first header of
+  -- a PPDU that started with the command. Later headers then wait for the 4-cycle lookup spacing.
+  header := (event = 2 | event = 3) & link = LINK_PPDU;
+  hold := (FAULT != 7 & command != COMMAND_IDLE) | lookup_wait > 0;
+  lookup := false;
+  undefine lookup_agreement;
+  undefine lookup_seq;
+  if held_lookup.valid & !hold then
+    lookup := true;
+    lookup_agreement := held_lookup.agreement;
+    lookup_seq := held_lookup.seq;
+    clear_stage(held_lookup);
+  endif;
+  if header then
+    if held_lookup.valid | lookup then
+      error "a header arrives while the previous one waits";
+    elsif hold then
+      held_lookup.valid := true;
+      held_lookup.agreement := agreement;
+      held_lookup.seq := (reference[agreement].window.start + distance_value(distance)) % SEQ_MOD;
+    else
+      lookup := true;
+      lookup_agreement := agreement;
+      lookup_seq := (reference[agreement].window.start + distance_value(distance)) % SEQ_MOD;
+    endif;
+  endif;
+
   -- the lookup read ranks first and joins the port last
-  lookup := (event = 2 | event = 3) & link = LINK_PPDU;
   port := lookup;
 
-  -- take the verdict registered in cycle 5
-  verdict_now := verdict_line[VERDICT_DELAY];
-  pass_now := verdict_now & verdict_pass[VERDICT_DELAY];
+  -- take the verdict registered in cycle 5, or the one held for a late update
+  if verdict_held & verdict_line[VERDICT_DELAY] then
+    error "two verdicts for one update";
+  endif;
+  verdict_now := verdict_line[VERDICT_DELAY] | verdict_held;
+  pass_now := (verdict_line[VERDICT_DELAY] & verdict_pass[VERDICT_DELAY]) | (verdict_held & verdict_held_pass);
 
   -- the stream reads its first bitmap in the cycle that the timer runs out
   stream_now := stream_owed & end_timer <= 1;
@@ -376,9 +426,9 @@ begin
       stalled := true;
     endif;
     n3.valid := true;
-    n3.agreement := agreement;
-    n3.row := row_of(agreement);
-    n3.seq := (reference[agreement].window.start + distance_value(distance)) % SEQ_MOD;
+    n3.agreement := lookup_agreement;
+    n3.row := row_of(lookup_agreement);
+    n3.seq := lookup_seq;
     n3.found := row_valid[n3.row];
     if n3.found & !stale(sram[n3.row]) then
       n3.data := sram[n3.row];
@@ -796,6 +846,26 @@ begin
     n6 := stepped;
   endif;
 
+  -- hold a verdict that comes while its update, read a cycle late, is still in cycle 5
+  if verdict_held & s6.valid then
+    verdict_held := false;
+    undefine verdict_held_pass;
+  endif;
+  if verdict_line[VERDICT_DELAY] & !s6.valid & s5.valid then
+    verdict_held := true;
+    verdict_held_pass := verdict_pass[VERDICT_DELAY];
+  endif;
+
+  -- count down the lookup spacing and the wait for a PPDU's first header
+  if lookup then
+    lookup_wait := SPACING - 1;
+  elsif lookup_wait > 0 then
+    lookup_wait := lookup_wait - 1;
+  endif;
+  if start_wait > 0 then
+    start_wait := start_wait - 1;
+  endif;
+
   -- front end of this cycle: stage 2 holds the header's hash
   last_word := false;
   switch event
@@ -804,8 +874,10 @@ begin
       link := LINK_LATE;
     else
       link := LINK_PPDU;
+      if COMMANDS = 1 then
+        start_wait := FIRST_HEADER - 1;
+      endif;
     endif;
-    command_done := false;
   case 2, 3:
     if link = LINK_PPDU & SCRIPTED = 1 then
       script := script + 1;
@@ -820,6 +892,7 @@ begin
     mpdu_open := false;
     if link = LINK_PPDU then
       stream_owed := true;
+      command_done := false;
       if FAULT = 2 then
         end_timer := EARLY_STREAM_CYCLE;
       else
@@ -871,10 +944,10 @@ end;
 function header_allowed(): boolean;
 begin
   -- gap counts the cycles after the last word's cycle, so this cycle is gap + 1 after it
-  return link = LINK_PPDU & !mpdu_open & gap = GAP - 1 & (SCRIPTED = 0 | script < SCRIPT_LENGTH);
+  return link = LINK_PPDU & !mpdu_open & gap = GAP - 1 & start_wait = 0 & (SCRIPTED = 0 | script < SCRIPT_LENGTH);
 end;
 
--- a sweep starts at any idle cycle; a command starts only while the block is quiet, once between PPDUs
+-- a sweep starts at any idle cycle; a command starts in the command window, once after each PPDU
 function tick_allowed(tick: boolean): boolean;
 begin
   return !tick | (AGING = 1 & sweep = SWEEP_IDLE);
@@ -883,7 +956,7 @@ end;
 function command_allowed(start_command: boolean; add: boolean): boolean;
 begin
   return (!start_command & !add)
-       | (start_command & COMMANDS = 1 & command = COMMAND_IDLE & !command_done & quiet());
+       | (start_command & COMMANDS = 1 & command = COMMAND_IDLE & !command_done & command_window());
 end;
 
 ruleset tick: boolean; start_command: boolean; add: boolean do
@@ -896,7 +969,6 @@ ruleset tick: boolean; start_command: boolean; add: boolean do
 
   rule "PPDU start"
     link = LINK_IDLE & (SCRIPTED = 0 | script = 0) & (LATE_PPDUS = 1 | !stream_owed)
-    & command = COMMAND_IDLE & !start_command
     & tick_allowed(tick) & command_allowed(start_command, add)
   ==>
   begin
@@ -932,7 +1004,7 @@ ruleset tick: boolean; start_command: boolean; add: boolean do
     rule "PPDU end"
       link != LINK_IDLE & (pass | mpdu_open)
       & (SCRIPTED = 0 | link = LINK_LATE | script = SCRIPT_LENGTH)
-      & tick_allowed(tick) & !start_command & !add
+      & tick_allowed(tick) & command_allowed(start_command, add)
     ==>
     begin
       clock(5, 0, 0, pass, tick, start_command, add);

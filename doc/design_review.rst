@@ -245,8 +245,8 @@ sign-off runs of the spare databases show it (``runs/spares_1.rst``).
      - Release 2.0's recorded setup at 143 MHz is +0.057653 ns, under a floor of +0.0577 ns, so a spare
        configuration would fail with no change to timing.
      - high
-     - Each new configuration's goal on ``setup_slack_ns`` is release 2.0's recorded figure less 1 ps: +0.0260 ns at
-       138 MHz and +0.0566 ns at 143 MHz.
+     - Each new configuration's goal on ``setup_slack_ns`` is its revision's recorded figure less 1 ps. On the
+       layouts of the repaired RTL that is +0.0839 ns at 138 MHz and +0.0641 ns at 143 MHz.
      - The goals in the sign-off runs with ``--record`` of the four configurations.
    * - P3
      - A clock leaf that gains a sink cannot keep its wires and gain a branch, since the router routes a changed net
@@ -267,7 +267,8 @@ sign-off runs of the spare databases show it (``runs/spares_1.rst``).
        22 fF on its net, which the metal-only stage can neither size nor buffer away.
      - medium
      - The patch is mapped onto the spare database and timed before the base is fixed (the spare stage's trial), and
-       a group goes at the driver of each late input of the patch.
+       a group goes at the driver of each input of the patch that arrives within 2.0 ns of its clock period or whose
+       driver has less than 0.5 ns of setup slack.
      - The trial in the spare stage's record; setup of the metal-only sign-off runs.
    * - P6
      - Sharing the release's tie cells would give their nets new loads, so those nets would be rerouted.

@@ -773,8 +773,8 @@ Spare cells
 -----------
 
 Each revision's base layers carry spare cell groups, so that a late change needs new metal and via masks only.
-The groups go into free sites of the routed release 2.0 database, and no cell of the release moves, changes size or
-is removed. A group holds the cells below, all ``dont_touch`` and fixed in place.
+The groups go into free sites of the revision's routed final database, and no cell of the revision moves, changes size
+or is removed. A group holds the cells below, all ``dont_touch`` and fixed in place.
 
 .. list-table::
    :header-rows: 1
@@ -784,7 +784,7 @@ is removed. A group holds the cells below, all ``dont_touch`` and fixed in place
      - Count
      - Use
    * - ``sg13g2_sdfrbpq_1``
-     - 2
+     - 1
      - A new register or a register stage, of the kind that the design uses
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
@@ -813,8 +813,9 @@ is removed. A group holds the cells below, all ``dont_touch`` and fixed in place
 
 The mix comes from release 2.1's patch. Remapped onto the mix by ABC, the patch as traced in the repaired netlist
 takes 45 gates (15 NAND, 13 NOR, 10 inverters, 3 OAI, 2 multiplexers and 2 AOI) and 4 flip-flops, and every next
-state still agrees with the patched RTL's synthesis. The NAND and NOR gates therefore come in pairs. A group is
-274.0 um2.
+state still agrees with the patched RTL's synthesis. The NAND and NOR gates therefore come in pairs. A group holds
+one flip-flop, since the base revision of the repaired RTL has 720,284 um2 of standard cells and the groups that reach
+needs leave room under its limit of 735,000 um2 for one only. A group is 210.5 um2.
 
 Every spare input is tied to the group's own tie cells, at most 8 pins on each. A spare flip-flop has CLK, D, SCD
 and SCE tied low and RESET_B tied high, so it holds still, and it is on no scan chain. Every spare output is open.
@@ -840,9 +841,9 @@ script (``flow/spare_sites.py``) in this order:
    kept for the change's flip-flops.
 3. Groups go where a clock leaf with room also reaches at least 60 registers that no group reaches yet, then
    wherever they reach the most registers not yet reached. A group that others cover is dropped.
-4. Groups are added where the logic per group is densest while the spares stay under 2.2% of the release's
-   standard-cell area. Reach alone takes more than that, so the groups follow the registers' density and no group
-   is added for logic density. The stage stops above 2.5%.
+4. Groups are added where the logic per group is densest while the spares stay under 2.2% of the revision's
+   standard-cell area and the revision stays under its area limit (735,000 um2 at 138 MHz, 745,000 um2 at
+   143 MHz). The stage stops above 2.5% or at the limit.
 
 A group may sit in a routing channel, but not within 10 um of an SRAM's pin edge, and never in a macro halo. Each
 spare pin sits under Metal2 tracks that no wire of the release takes, since the router holds those wires. Spares

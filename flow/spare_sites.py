@@ -9,8 +9,9 @@ import sys
 import numpy
 
 # Group mix, placed in this order: flip-flops first, ties last
+# One flip-flop a group keeps the base within its area limit, since reach alone needs about 60 groups.
 MIX = [
-    ("flop0", "sg13g2_sdfrbpq_1"), ("flop1", "sg13g2_sdfrbpq_1"),
+    ("flop0", "sg13g2_sdfrbpq_1"),
     ("mux", "sg13g2_mux2_1"), ("delay", "sg13g2_dlygate4sd3_1"), ("buffer", "sg13g2_buf_4"),
     ("aoi", "sg13g2_a21oi_1"), ("oai", "sg13g2_o21ai_1"),
     ("nand0", "sg13g2_nand2_1"), ("nand1", "sg13g2_nand2_1"),
@@ -26,6 +27,8 @@ TIE_FANOUT = 8
 # Spread
 # Groups go first where a leaf's place also reaches at least SLOT_GAIN_MIN registers not yet reached.
 REACH_UM = 150.0
+# A group's nearest cell can lie a few um from its centre, and the spare map check measures to the cells
+CENTRE_REACH_UM = REACH_UM - 5.0
 AREA_PCT = 2.2
 AREA_CAP_PCT = 2.5
 GROUP_RADIUS_UM = 40.0
@@ -57,6 +60,7 @@ ANCHOR_MERGE_UM = 80.0
 ANCHOR_PATH_NS = 2.0
 ANCHOR_NET_NS = 0.5
 PATCH_FLOPS = 2
+GROUP_FLOPS = sum(1 for role, _ in MIX if role.startswith("flop"))
 
 
 
@@ -378,6 +382,8 @@ def main():
     parser.add_argument("plan")
     parser.add_argument("record")
     parser.add_argument("--prefix", default="spare")
+    parser.add_argument("--area-limit", type=float, required=True,
+                        help="the revision's limit on standard-cell area with the groups, in um2")
     arguments = parser.parse_args()
 
     macros = read_lefs(arguments.lefs.split())
@@ -530,7 +536,9 @@ def main():
 
     # Group centres: anchors of the waiting change, then reach, then density
     group_area = sum(size(master)[0] * size(master)[1] for _, master in MIX) / dbu / dbu
-    target = int(math.ceil(AREA_PCT / 100 * cell_area / group_area))
+    # Density groups stop at AREA_PCT, and below the revision's area limit
+    target = min(int(math.ceil(AREA_PCT / 100 * cell_area / group_area)),
+                 int(math.floor((arguments.area_limit - cell_area) / group_area)))
     centres = []
 
     def nearest_slot(x, y, clock, taken, used_leaves):
@@ -583,7 +591,7 @@ def main():
             taken.add((slot["x"], slot["y"]))
             used_leaves.add(slot["leaf"]["name"])
             second = None
-            if found + 1 < PATCH_FLOPS:
+            if found + 1 < PATCH_FLOPS and GROUP_FLOPS > 1:
                 for other in sorted(slots, key=lambda item: abs(item["x"] - slot["x"]) + abs(item["y"] - slot["y"])):
                     if abs(other["x"] - slot["x"]) + abs(other["y"] - slot["y"]) > GROUP_RADIUS_UM * dbu:
                         break
@@ -613,7 +621,7 @@ def main():
     register_y = numpy.array([y for _, (x, y) in registers], dtype=float)
 
     def covered_by(cx, cy):
-        inside = numpy.hypot(register_x - cx, register_y - cy) <= REACH_UM * dbu
+        inside = numpy.hypot(register_x - cx, register_y - cy) <= CENTRE_REACH_UM * dbu
         return set(numpy.nonzero(inside)[0].tolist())
 
     covered = set()
@@ -627,7 +635,8 @@ def main():
             continue
         for x_low, x_high in row_set.free[row_y]:
             for x in range(x_low - x_low % step + step, x_high, step):
-                if clear_of_blocks(x, row_y, x + 1, row_y + 1):
+                # A centre in the keep-out would put the group's cells far from it, out of the reach it counts
+                if clear_of_blocks(x, row_y, x + 1, row_y + 1) and keepout.clear(row_y, x, x + 1):
                     candidates.append((x, row_y, None))
     reach = [covered_by(x, y) for x, y, _ in candidates]
     log(f"{len(candidates)} candidate centres")
@@ -645,7 +654,7 @@ def main():
         gains = [len(items - covered) for items in reach]
         index = max(range(len(candidates)), key=lambda item: gains[item])
         if gains[index] == 0:
-            fail(f"{len(registers) - len(covered)} registers lie beyond {REACH_UM} um of every place")
+            fail(f"{len(registers) - len(covered)} registers lie beyond {CENTRE_REACH_UM} um of every place")
         x, y, slot = candidates[index]
         centres.append((x, y, slot, "reach"))
         covered |= reach[index]
@@ -727,7 +736,7 @@ def main():
         clock = chosen[0]["leaf"]["clock"] if chosen else None
         for other in sorted(slots, key=lambda item: (clock is not None and item["leaf"]["clock"] != clock,
                                                      abs(item["x"] - cx) + abs(item["y"] - cy))):
-            if len(chosen) >= 2:
+            if len(chosen) >= GROUP_FLOPS:
                 break
             if abs(other["x"] - cx) + abs(other["y"] - cy) > GROUP_RADIUS_UM * dbu or other in chosen:
                 continue
@@ -847,6 +856,9 @@ def main():
 
     if len(groups) * group_area > AREA_CAP_PCT / 100 * cell_area:
         fail(f"{len(groups)} groups take more than {AREA_CAP_PCT}% of the release's standard-cell area")
+    if cell_area + len(groups) * group_area >= arguments.area_limit:
+        fail(f"{len(groups)} groups bring the standard cells to {cell_area + len(groups) * group_area:.0f} um2, "
+             f"over the limit of {arguments.area_limit:.0f} um2")
 
     # Plan for the stage
     with open(arguments.plan, "w") as plan:
@@ -904,7 +916,7 @@ def main():
         record.write(f"groups {len(groups)}, {group_area:.1f} um2 each, {added:.0f} um2 added, "
                      f"{100 * added / cell_area:.2f}% of {cell_area:.0f} um2 of cells\n")
         record.write(f"registers {len(registers)}, farthest from a group centre {reach_worst:.1f} um "
-                     f"(limit {REACH_UM:.0f})\n")
+                     f"(limit {CENTRE_REACH_UM:.0f})\n")
         record.write(f"leaf stub: {ARRIVAL_BUDGET_PS} ps over the leaf buffer's delay per fF, less the CLK pin's "
                      f"{clock_pin_ff:.2f} fF, at {wire_ff_um:.3f} fF/um\n")
         record.write("group centre_x_um centre_y_um reason clk_leaf clk_stub_um clk_limit_um "

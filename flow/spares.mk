@@ -9,6 +9,8 @@ SPARES_THREADS   := 7
 SPARES_REVISIONS := rxba rxba_eco
 spares_start  = $(if $(filter rxba_eco,$(1)),$(ECO_DIR),$(FLOW_DIR))
 spares_period = $(if $(filter rxba_eco,$(1)),$(ECO_PERIOD),$(CLK_PERIOD))
+# The revision's locked limit on standard-cell area, which the groups must leave room under
+spares_area_limit = $(shell python3 -c 'import tomllib; goals = tomllib.load(open("signoff/$(1)_spares.limits.toml", "rb"))["goal"]; print(next(goal["max"] for goal in goals if goal["figure"] == "cell_area_um2"))')
 
 .PHONY: spares spares-gds spares-trial spare-check spare-check-test
 spares: $(foreach revision,$(SPARES_REVISIONS),$(SPARES_DIR)/$(revision)/final.odb)
@@ -21,6 +23,7 @@ $(SPARES_DIR)/$(1)/spares.key: FORCE
 	@$$(STAMP) $$@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/spare_lib.tcl \
 	  flow/spares.tcl flow/spare_sites.py flow/hold_route.tcl flow/hold_lib.tcl flow/final.tcl flow/patch_cones.py \
 	  flow/patch_verilog.tcl flow/spare_liberty.py flow/spare_remap.sh $(LOSTIRQ_HAND) $(FUNC_SDC) SPARE_MIX="$(SPARE_MIX)" CLK_PERIOD=$(call spares_period,$(1)) SPARES_THREADS=$(SPARES_THREADS) \
+	  SPARE_AREA_LIMIT=$(call spares_area_limit,$(1)) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 # Start from the release's final database, netlist and extraction, unchanged
@@ -48,7 +51,7 @@ $(SPARES_DIR)/$(1)/final.odb: $(SPARES_DIR)/$(1)/spares.key $(SPARES_DIR)/$(1)/s
 	    $(SPARES_DIR)/$(1)/patch.tcl --hand $(SPARES_DIR)/$(1)/remapped.v > $(SPARES_DIR)/$(1)/logs/patch.log; \
 	  grep -h 'hand patch of' $(SPARES_DIR)/$(1)/logs/patch.log; \
 	  export FLOW_DIR=$(SPARES_DIR)/$(1) CLK_PERIOD=$(call spares_period,$(1)) SPARE_THREADS=$(SPARES_THREADS); \
-	  SPARE_IN=start SPARE_OUT=spares SPARE_PATCH=$(SPARES_DIR)/$(1)/patch.tcl \
+	  SPARE_AREA_LIMIT=$(call spares_area_limit,$(1)) SPARE_IN=start SPARE_OUT=spares SPARE_PATCH=$(SPARES_DIR)/$(1)/patch.tcl \
 	    openroad -no_init -no_splash -threads $(SPARES_THREADS) -exit flow/spares.tcl \
 	    > $(SPARES_DIR)/$(1)/logs/spares.log 2>&1 || { grep -E '^(\[ERROR|Error|spares: FAIL|hold: FAIL)' $(SPARES_DIR)/$(1)/logs/spares.log; exit 1; }; \
 	  grep -h -E '^(flow|spares|hold):' $(SPARES_DIR)/$(1)/logs/spares.log; \

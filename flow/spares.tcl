@@ -34,7 +34,8 @@ close $data
 set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
 foreach master $macro_masters { lappend lefs $sram_dir/lef/$master.lef }
 exec python3 flow/spare_sites.py $flow_dir/$stage_in.def $lefs $flow_dir/spare_data.txt $::env(SLOW_LIB) \
-  $platform_dir/setRC.tcl $flow_dir/spare_plan.tcl $flow_dir/spare_record.txt >@ stdout 2>@ stdout
+  $platform_dir/setRC.tcl $flow_dir/spare_plan.tcl $flow_dir/spare_record.txt --area-limit $::env(SPARE_AREA_LIMIT) \
+  >@ stdout 2>@ stdout
 source $flow_dir/spare_plan.tcl
 
 # Remove the fill under the groups

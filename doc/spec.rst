@@ -829,7 +829,8 @@ Spread
 ~~~~~~
 
 Every register of the release lies within 150 um, in a straight line, of a cell of a group. The groups are sited by
-script (``flow/spare_sites.py``) in this order:
+script (``flow/spare_sites.py``), which counts reach within 145 um of a group's centre, since the nearest cell can lie
+a few um from it, and puts no centre in the keep-out below. The steps are, in order:
 
 1. A group goes at the driver of each input of the waiting change that needs one, one for the inputs within 80 um
    of each other, so that the change's gates sit beside the release's nets that they read. An input needs one when

@@ -513,16 +513,18 @@ Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threa
        each) with ``--record``
      - ``lostirq_4.rst``
    * - spares_2
-     - release 2.2's spare groups on both repaired revisions, with groups only at the drivers that need one and a
-       group's cells on one side of near-critical wires: 62 and 59 groups (2.36%, 2.24%), 0 nets of the revisions
-       rerouted. ``rxba_eco_spares`` SIGNOFF PASS (30 passed, +0.065099 ns) and ``rxba_spares`` SIGNOFF FAIL (29
-       passed, 737,271 um2 over the locked 735,000 um2), both with ``--record``
+     - release 2.2's spare groups on both repaired revisions, with groups only at the drivers that need one, one
+       flip-flop a group, cells on one side of near-critical wires and the density step below the area limit: 69 and
+       76 groups (2.02%, 2.21%), 0 nets of the revisions rerouted. ``rxba_spares`` SIGNOFF_SPARES_BASE and
+       ``rxba_eco_spares`` SIGNOFF PASS (30 passed, +0.065785 ns), both with ``--record``. An earlier siting of 62
+       groups of two flip-flops missed the base's area limit (737,271 um2)
      - ``spares_2.rst``
    * - metal_2
-     - the lost-event interrupt by metal-only ECO on the ``spares_2`` databases: routed clean, no cell added or moved;
-       setup -0.115 ns (138 MHz) and -0.156 ns (143 MHz) into the lost event's register, whose nearest qualifying
-       spare flip-flop lies 133 and 179 um from the driver of its late input; leaf sinks moved up to 13.6 ps.
-       ``rxba_metal`` and ``rxba_eco_metal`` SIGNOFF FAIL, not recorded
+     - the lost-event interrupt by metal-only ECO on the ``spares_2`` databases, no cell added or moved: the base's
+       stage stops with a release net over the antenna rule; the 143 MHz revision routes clean at -0.169 ns into the
+       lost event's register, whose nearest qualifying spare flip-flop lies 179 um from the driver of its late input,
+       and leaf sinks move up to 39.4 ps. ``rxba_eco_metal`` SIGNOFF OPEN (28 passed, ``slack`` and ``goals``
+       pending) with ``--record``
      - ``metal_2.rst``
 
 History of the releases

@@ -54,24 +54,41 @@ rxba_eco_lostirq,setup_slack_ns,0.060198
 rxba_eco_lostirq,synth_cells,32442
 rxba_eco_lostirq,timed_endpoints,37684
 rxba_eco_lostirq,wire_length_um,3.97816e+06
+rxba_eco_metal,bench_bitmap_latency_cycles,9
+rxba_eco_metal,bench_cycles_per_update,4
+rxba_eco_metal,bench_mpdu_latency_cycles,6
+rxba_eco_metal,bench_words_per_cycle,1
+rxba_eco_metal,cell_area_um2,738227
+rxba_eco_metal,core_area_um2,3.17696e+06
+rxba_eco_metal,die_area_um2,3.26013e+06
+rxba_eco_metal,excepted_endpoints,3568
+rxba_eco_metal,exceptions,6
+rxba_eco_metal,hold_slack_ns,0.03774
+rxba_eco_metal,max_delays_ns,23.4965
+rxba_eco_metal,period_ns,6.993
+rxba_eco_metal,power_mw,30.0676
+rxba_eco_metal,setup_slack_ns,-0.168786
+rxba_eco_metal,synth_cells,32442
+rxba_eco_metal,timed_endpoints,37682
+rxba_eco_metal,wire_length_um,3.99649e+06
 rxba_eco_spares,bench_bitmap_latency_cycles,9
 rxba_eco_spares,bench_cycles_per_update,4
 rxba_eco_spares,bench_mpdu_latency_cycles,6
 rxba_eco_spares,bench_words_per_cycle,1
-rxba_eco_spares,cell_area_um2,738395
+rxba_eco_spares,cell_area_um2,738227
 rxba_eco_spares,core_area_um2,3.17696e+06
 rxba_eco_spares,die_area_um2,3.26013e+06
 rxba_eco_spares,excepted_endpoints,3556
 rxba_eco_spares,exceptions,6
-rxba_eco_spares,hold_slack_ns,0.035457
+rxba_eco_spares,hold_slack_ns,0.036247
 rxba_eco_spares,max_delays_ns,23.4965
 rxba_eco_spares,period_ns,6.993
-rxba_eco_spares,power_mw,30.0192
-rxba_eco_spares,setup_slack_ns,0.065099
-rxba_eco_spares,spare_area_added_pct,2.23813
+rxba_eco_spares,power_mw,30.0209
+rxba_eco_spares,setup_slack_ns,0.065785
+rxba_eco_spares,spare_area_added_pct,2.21477
 rxba_eco_spares,synth_cells,32450
 rxba_eco_spares,timed_endpoints,37652
-rxba_eco_spares,wire_length_um,3.97557e+06
+rxba_eco_spares,wire_length_um,3.97395e+06
 rxba_lostirq,bench_bitmap_latency_cycles,9
 rxba_lostirq,bench_cycles_per_update,4
 rxba_lostirq,bench_mpdu_latency_cycles,6
@@ -112,17 +129,17 @@ rxba_spares,bench_bitmap_latency_cycles,9
 rxba_spares,bench_cycles_per_update,4
 rxba_spares,bench_mpdu_latency_cycles,6
 rxba_spares,bench_words_per_cycle,1
-rxba_spares,cell_area_um2,737271
+rxba_spares,cell_area_um2,734807
 rxba_spares,core_area_um2,3.17696e+06
 rxba_spares,die_area_um2,3.26013e+06
 rxba_spares,excepted_endpoints,3556
 rxba_spares,exceptions,6
-rxba_spares,hold_slack_ns,0.038868
+rxba_spares,hold_slack_ns,0.039042
 rxba_spares,max_delays_ns,23.623
 rxba_spares,period_ns,7.246
-rxba_spares,power_mw,28.9707
-rxba_spares,setup_slack_ns,0.084557
-rxba_spares,spare_area_added_pct,2.35829
+rxba_spares,power_mw,28.9702
+rxba_spares,setup_slack_ns,0.085079
+rxba_spares,spare_area_added_pct,2.01621
 rxba_spares,synth_cells,32450
 rxba_spares,timed_endpoints,37652
-rxba_spares,wire_length_um,3.97407e+06
+rxba_spares,wire_length_um,3.97066e+06

@@ -20,8 +20,8 @@ The base revision runs at 138 MHz, and a timing ECO raises it to 143 MHz.
 
 Release 2.1 has two faults of its RTL, which `rtl/` now repairs (see Status): a posted ADD or DELETE can wait for as
 long as PPDUs follow closely, and an AXI reset clears the aging settings between clock edges. The repaired RTL has
-no release yet. Release 2.2 (spare cells and a metal-only ECO) stopped before its release run and is to be built
-again on the repaired RTL.
+no release yet. Release 2.2 (spare cells and a metal-only ECO) is built again on the repaired layouts, and its
+metal-only ECO does not close timing there (see Status).
 
 Release 2.1 keeps release 2.0's RTL, testbench and flow as they were, and adds the lost-event interrupt by patches in
 `eco/lostirq/` (RTL, testbench and hand-written gates), which make applies to a copy in `build/lostirq/src/`, and a
@@ -77,21 +77,32 @@ flow are built again from it (run `repair_2`, `runs/repair_2.rst`, at 12 threads
 - The lock plans 31,000 cells. Sign-off's `size` passes on all eight configurations: 30,188 logic cells of 32,450
   (`rxba`, `rxba_eco`, `rxba_spares`, `rxba_eco_spares`) and 30,168 of 32,442 (the four configurations of the patched
   RTL), at most 46,500.
+- The protocol models follow the repaired command window (`make model`, outside CI): 7 configurations pass and
+  `make model-bad` reports all 9 known faults, among them a first lookup not held behind a command.
 - CI passes on a clean clone with an empty home folder: commit 08945b7, 22 of 22 steps at 3 threads.
 
-| Configuration | Verdict (`--record`) | Setup, slow corner | Hold | Standard-cell area | Power, typical corner |
-|---|---|---|---|---|---|
-| `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.084979 ns | +0.039010 ns | 720,280 um2 (at most 735,000) | 28.96 mW (at most 34.8) |
-| `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.065136 ns | +0.034520 ns | 722,230 um2 (at most 745,000) | 30.02 mW (at most 36.1) |
-| `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.082747 ns | +0.039010 ns | 721,000 um2, 0.11% of the base's cells touched, 0.10% area added | 29.00 mW |
-| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.060198 ns | +0.034439 ns | 722,960 um2, 0.11% touched, 0.10% added | 30.05 mW |
+The figures below come from the sign-off runs of `repair_2` and `lostirq_4` (layouts of commits c041ff4 and
+08945b7) and of `spares_2` and `metal_2` (the stages of commit 0e8555e), recorded in `runs/signoff.csv` unless
+marked.
 
-All four also meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4
+| Configuration | Verdict | Setup, slow corner | Hold | Standard-cell area | Power, typical corner |
+|---|---|---|---|---|---|
+| `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed (`--record`) | +0.084979 ns | +0.039010 ns | 720,280 um2 (at most 735,000) | 28.96 mW (at most 34.8) |
+| `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed (`--record`) | +0.065136 ns | +0.034520 ns | 722,230 um2 (at most 745,000) | 30.02 mW (at most 36.1) |
+| `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed (`--record`) | +0.082747 ns | +0.039010 ns | 721,000 um2, 0.11% of the base's cells touched, 0.10% area added | 29.00 mW |
+| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed (`--record`) | +0.060198 ns | +0.034439 ns | 722,960 um2, 0.11% touched, 0.10% added | 30.05 mW |
+| `rxba_spares`, 138 MHz, spare groups | SPARES_BASE_VERDICT | +0.085079 ns | +0.039042 ns | 734,807 um2 (at most 735,000); 2.02% spare area | 28.97 mW |
+| `rxba_eco_spares`, 143 MHz, spare groups | **SIGNOFF PASS**, 30 passed (`--record`) | +0.065785 ns | +0.036247 ns | 738,227 um2; 2.21% spare area | 30.02 mW |
+| `rxba_metal`, 138 MHz, metal-only ECO | not run: the metal-only stage stops at the antenna rule | | | | |
+| `rxba_eco_metal`, 143 MHz, metal-only ECO | SIGNOFF OPEN, 28 passed, `slack` and `goals` listed open (`--record`) | -0.168786 ns | +0.037740 ns | 738,227 um2 | 30.07 mW |
+
+The seven that ran meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4
 cycles), DRC with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`.
 The 143 MHz ECO touches 0.71% of the base's cells and adds 0.27% of its area. On `rxba` and `rxba_eco`, the scan
 shift (8 chains, longest 737), floorplan check and clock report (SRAM leads 0.438 to 0.517 ns, `clk_axi` balance
 within 0.055 ns) pass, and their views pass read-back, the probe and the trial integration (382 of 382 nets routed,
-0 violations).
+0 violations). The spare map check passes on both spare databases (every register within 143.6 and
+140.7 um of a group's cell) and its bad-input test catches 6 of 6 damaged copies.
 
 Release 2.1's functional ECO on the repaired base takes hand-written gates traced again in the repaired netlist
 (`eco/lostirq/patch_repaired.v`, `runs/lostirq_4.rst`): 52 cells added on each revision, none moved, resized or
@@ -100,26 +111,37 @@ removed. On the 143 MHz revision a rerouted net behind an `sg13g2_nand3_1` read 
 `eco/lostirq/patch.v` is release 2.0's, run by `make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch.v` at commit
 930c6c5.
 
+Release 2.2's spare stage on the repaired layouts (`runs/spares_2.rst`) puts a group only at the drivers of the
+inputs of the waiting change that need one (6 of 36), gives each group one flip-flop and keeps the change's
+flip-flops on two leaves of each clock, keeps a group's cells on one side of near-critical wires, and stops adding
+groups below the revision's area limit: 69 and 76 groups (2.02% and 2.21%), 0 nets of the revisions rerouted, and
+setup within 0.5 ps of each revision.
+
 Open:
 - 8 of the 18 command-gap cases fail: after a PPDU without a stream, a next PPDU that starts within 3 idle cycles of
-  its end word is still processed first, so the command waits for as long as such PPDUs follow. The last update
-  retires 4 cycles after the end word and the next PPDU's first lookup can come one cycle later, so the command's 4
-  cycles fit only by holding that lookup, and a short PPDU's last update would then miss its own stream decision
-  (listed in `signoff/pending`).
-- Release 2.2's spare and metal-only stages have not been run on the repaired RTL. They take release 2.0's
-  hand-written gates (`eco/lostirq/patch.v`), so `make spares` stops there, and `rxba_spares`,
-  `rxba_eco_spares`, `rxba_metal` and `rxba_eco_metal` have no sign-off of the repaired RTL beyond the function and
-  size checks. The spare stages run at commit 930c6c5.
-- The release run has not been made, and `make signoff` does not build or sign off the two release 2.1 ECO
-  configurations (`make lostirq-gds` builds them). The recovery round was dropped on the base (it read -0.082 ns), so the base
-  keeps about 17,000 um2 that a kept round would save.
-- The protocol models (`make model`, outside CI) keep the earlier, stricter start rule for commands and were not run
-  again.
+  its end word is still processed first, so the command waits for as long as such PPDUs follow. With no idle cycle
+  the scoreboard is busy in every cycle (lookup, read, compare and the update that waits for the FCS verdict), the
+  last update retires 4 cycles after the end word and the next PPDU's first lookup can come one cycle later. The
+  command's 4 cycles fit only by holding that lookup, and a short PPDU's last update would then miss its own stream
+  decision (listed in `signoff/pending`).
+- Release 2.2's metal-only ECO gives no usable layout (`runs/metal_2.rst`). On the base the stage stops with a
+  release net over the antenna rule, the nearest free spare diode 452 um from its load. On the 143 MHz revision it
+  routes clean but misses setup (-0.169 ns at sign-off) on the path into the lost event's register: its nearest
+  spare flip-flop on a qualifying leaf lies 179 um (133 um on the base) from the driver of the lost timeout report,
+  which arrives 0.21 ns (0.24 ns) before the register's required time. The leaves that gained a sink move their old
+  sinks by up to 39.4 ps, against 5 ps (`make metal-leaf-arrivals`), and setup arcs of its views at the AXI ports
+  grow by up to 1.69 ns (`make metal-view-arcs`). On the earlier siting with two flip-flops a group, both revisions
+  routed and missed setup by 0.115 and 0.156 ns. A metal-only change on these layouts needs a spare flip-flop place
+  on a qualifying leaf near that driver, which the spare stage's rules do not give. `runs/signoff.csv` still holds
+  `rxba_metal`'s figures of release 2.2's first build (`runs/metal_1.rst`), on release 2.0's RTL.
+- The release run has not been made. `make signoff` now also builds and signs off the two release 2.1 ECO
+  configurations, a step that has not been run through `make signoff` yet.
+- The protocol models leave out what their abstraction cannot show of the repaired command window: undecided PPDUs,
+  and three of the stream's four tail cycles (`doc/protocol_models.rst`).
 
-Release 2.2 stopped at commit 930c6c5, before its release run, with the records `runs/spares_1.rst` and
-`runs/metal_1.rst`; its layouts are those of release 2.0's RTL. Release 2.1 (`runs/release_4.rst`) is the last
-release. It has both faults above. Releases 2.0 and 1.1 are recorded in `runs/runs.rst`; all three rebuild from their
-commits.
+Release 2.2's first build stopped at commit 930c6c5 with the records `runs/spares_1.rst` and `runs/metal_1.rst`, on
+release 2.0's RTL. Release 2.1 (`runs/release_4.rst`) is the last release. It has both faults above. Releases 2.0 and 1.1 are
+recorded in `runs/runs.rst`; all three rebuild from their commits.
 
 ## Tools
 
@@ -132,7 +154,7 @@ installs Debian's `rumur` if it is missing.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's function checks of releases 2.0, 2.1 and 2.2, the command-gap cases that pass and the reset race check with their bad-input tests, the four-state checks, the proof of the lost event's reset gate and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
-| `make signoff` | Builds both revisions at 12 threads, release 2.2's two spare databases and two metal-only ECOs (which stop at the hand-written gates, see Status) from the committed files through the GDS, runs `signoff run` on those configurations and the project's own checks, and writes the wall time by step to `build/signoff_times2.txt` (`RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`) |
+| `make signoff` | Builds both revisions at 12 threads, release 2.1's two functional ECOs, release 2.2's two spare databases and two metal-only ECOs from the committed files through the GDS, runs `signoff run` on those eight configurations and the project's own checks, and writes the wall time by step to `build/signoff_times2.txt` (`RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`) |
 | `make synth` ... `make final`, `make eco-gds` | Release 2.0's flow stages into `build/flow2/` and its 143 MHz timing ECO into `build/eco2/`; each is redone only when its inputs change |
 | `make lostirq-src`, `make lostirq-synth` | The patched copy of the RTL and testbench, and its synthesis |
 | `make lostirq-gds` | Release 2.1's lost-event interrupt ECO on both revisions, into `build/lostirq/rxba/` and `build/lostirq/rxba_eco/` |

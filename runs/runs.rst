@@ -515,7 +515,7 @@ Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threa
    * - spares_2
      - release 2.2's spare groups on both repaired revisions, with groups only at the drivers that need one, one
        flip-flop a group, cells on one side of near-critical wires and the density step below the area limit: 69 and
-       76 groups (2.02%, 2.21%), 0 nets of the revisions rerouted. ``rxba_spares`` SIGNOFF_SPARES_BASE and
+       76 groups (2.02%, 2.21%), 0 nets of the revisions rerouted. ``rxba_spares`` SIGNOFF PASS (30 passed, +0.085079 ns, 734,807 um2) and
        ``rxba_eco_spares`` SIGNOFF PASS (30 passed, +0.065785 ns), both with ``--record``. An earlier siting of 62
        groups of two flip-flops missed the base's area limit (737,271 um2)
      - ``spares_2.rst``

@@ -55,7 +55,7 @@ Lines of the stage and of ``scripts/route_changes.py`` on the base revision::
      - 734,807 um2 (735,000)
      - 738,227 um2 (745,000)
    * - Sign-off with ``--record``
-     - SPARES_BASE_VERDICT
+     - SIGNOFF PASS, 30 passed
      - SIGNOFF PASS, 30 passed
 
 How the siting came about

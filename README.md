@@ -91,7 +91,7 @@ marked.
 | `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed (`--record`) | +0.065136 ns | +0.034520 ns | 722,230 um2 (at most 745,000) | 30.02 mW (at most 36.1) |
 | `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed (`--record`) | +0.082747 ns | +0.039010 ns | 721,000 um2, 0.11% of the base's cells touched, 0.10% area added | 29.00 mW |
 | `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed (`--record`) | +0.060198 ns | +0.034439 ns | 722,960 um2, 0.11% touched, 0.10% added | 30.05 mW |
-| `rxba_spares`, 138 MHz, spare groups | SPARES_BASE_VERDICT | +0.085079 ns | +0.039042 ns | 734,807 um2 (at most 735,000); 2.02% spare area | 28.97 mW |
+| `rxba_spares`, 138 MHz, spare groups | **SIGNOFF PASS**, 30 passed (`--record`) | +0.085079 ns | +0.039042 ns | 734,807 um2 (at most 735,000); 2.02% spare area | 28.97 mW |
 | `rxba_eco_spares`, 143 MHz, spare groups | **SIGNOFF PASS**, 30 passed (`--record`) | +0.065785 ns | +0.036247 ns | 738,227 um2; 2.21% spare area | 30.02 mW |
 | `rxba_metal`, 138 MHz, metal-only ECO | not run: the metal-only stage stops at the antenna rule | | | | |
 | `rxba_eco_metal`, 143 MHz, metal-only ECO | SIGNOFF OPEN, 28 passed, `slack` and `goals` listed open (`--record`) | -0.168786 ns | +0.037740 ns | 738,227 um2 | 30.07 mW |

@@ -79,7 +79,8 @@ flow are built again from it (run `repair_2`, `runs/repair_2.rst`, at 12 threads
   RTL), at most 46,500.
 - The protocol models follow the repaired command window (`make model`, outside CI): 7 configurations pass and
   `make model-bad` reports all 9 known faults, among them a first lookup not held behind a command.
-- CI passes on a clean clone with an empty home folder: commit 08945b7, 22 of 22 steps at 3 threads.
+- CI passes on a clean clone with an empty home folder: commit c76941c, 22 of 22 steps at 3 threads; the later
+  commits change records and the README only.
 
 The figures below come from the sign-off runs of `repair_2` and `lostirq_4` (layouts of commits c041ff4 and
 08945b7) and of `spares_2` and `metal_2` (the stages of commit 0e8555e), recorded in `runs/signoff.csv` unless

@@ -1,7 +1,9 @@
 # Command gap tests
 
-COMMAND_GAP_REPAIRED := stream_add stream_delete idle4_add idle4_delete idle5_add idle5_delete \
-                        good4_add good4_delete good5_add good5_delete
+COMMAND_GAP_REPAIRED := stream_add stream_delete \
+                        $(foreach idle,0 1 2 3 4 5,idle$(idle)_add idle$(idle)_delete) \
+                        good4_add good4_delete good5_add good5_delete \
+                        $(foreach idle,0 1 2 3,next$(idle)_add next$(idle)_delete)
 COMMAND_GAP_TEST_LOG := build/command_gap/before_repair.log
 
 .PHONY: command-gap command-gap-test command-gap-repaired

@@ -16,6 +16,8 @@ module rxba_agreement_lookup (
   input  logic [47:0]      command_ta,
   input  logic [3:0]       command_tid,
   input  logic [7:0]       command_set,
+  input  logic             delete_mask,
+  input  logic [8:0]       delete_id,
   input  logic [1:0]       agr_read,
   input  logic [1:0]       state_read,
 
@@ -51,6 +53,7 @@ module rxba_agreement_lookup (
   logic             issue_command;
   logic [47:0]      compare_ta;
   logic [3:0]       compare_tid;
+  logic [1:0]       way_deleted;
 
   // hash TA and TID to a set
   assign hdr_set = hdr_ta[7:0] ^ hdr_ta[15:8] ^ hdr_ta[23:16] ^ hdr_ta[31:24] ^ hdr_ta[39:32] ^ hdr_ta[47:40]
@@ -128,10 +131,12 @@ module rxba_agreement_lookup (
     compare_set <= issue_command ? command_set : issue_set;
   end
 
-  // compare both ways
+  // Compare both ways. A lookup that read after a DELETE's boundary no longer finds its agreement.
   for (genvar way = 0; way < 2; way++) begin : g_way
+    assign way_deleted[way] = delete_mask && delete_id == {way[0], compare_set};
     assign row_valid[way]   = agr_row[way][52];
-    assign row_match[way]   = agr_row[way][52] && agr_row[way][51:48] == compare_tid && agr_row[way][47:0] == compare_ta;
+    assign row_match[way]   = agr_row[way][52] && !way_deleted[way] && agr_row[way][51:48] == compare_tid
+                           && agr_row[way][47:0] == compare_ta;
     assign row_start[way]   = state_row[way][11:0];
     assign row_size_m1[way] = state_row[way][19:12];
     assign row_age[way]     = state_row[way][27:20];

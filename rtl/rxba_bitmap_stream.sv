@@ -25,6 +25,7 @@ module rxba_bitmap_stream #(
   output logic                          ppdu_open_next,
   output logic                          header_ignore_next,
   output logic                          command_window,
+  output logic                          stream_done,
 
   output logic [CACHE_ENTRIES-1:0]      cache_select,
   output logic [CACHE_ENTRIES-1:0][3:0] cache_read,
@@ -166,12 +167,13 @@ module rxba_bitmap_stream #(
   assign header_hold   = ppdu_undecided && !decide_now;
   assign header_flush  = resolve_late || ppdu_restart;
 
-  // An ADD or DELETE may start outside a stream, in the settle and decision cycles that find no stream, and in the
-  // tail, while no PPDU that makes lookups is open. A PPDU that starts in the same cycle has its first header 3
-  // cycles later, so the command delays its first lookup by one cycle at most, and that lookup still commits in the
-  // PPDU's own settle cycles.
+  // The quiet window of an ADD or DELETE: the settle and decision cycles that find no stream, and the tail, while no
+  // PPDU that makes lookups is open.
   assign command_window = (mode == MODE_IDLE || mode == MODE_TAIL || ((mode == MODE_SETTLE || decide_now) && !stream_exists))
                        && (!ppdu_open || ppdu_late);
+
+  // nothing listed, and the last bitmap has left the pins
+  assign stream_done = list_count == 5'd0 && mode != MODE_TAIL;
 
   // judge the open PPDU
   always_comb begin

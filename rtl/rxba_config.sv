@@ -15,12 +15,19 @@ module rxba_config #(
   input  logic [7:0]                    cfg_cmd_size_m1,
 
   input  logic                          init_done,
+  input  logic                          delete_ready,
+  input  logic                          boundary,
   input  logic                          quiet,
+  input  logic                          ppdu_start,
+  input  logic                          lookups_begin,
+  output logic                          command_apply,
 
   output logic                          command_read,
   output logic                          command_write,
-  output logic                          command_exclusive,
-  output logic                          command_exclusive_next,
+  output logic                          command_arm,
+  output logic                          command_active,
+  output logic                          command_clearing,
+  output logic                          delete_mask,
   output logic                          command_add,
   output logic                          command_way,
   output logic [7:0]                    command_set,
@@ -66,6 +73,7 @@ module rxba_config #(
     STEP_WAIT,
     STEP_ACCESS,
     STEP_DECIDE,
+    STEP_ARM,
     STEP_WRITE,
     STEP_DONE
   } step_t;
@@ -78,12 +86,16 @@ module rxba_config #(
   logic                       response_clear;
   logic [1:0][CACHE_ENTRIES-1:0] way_entry_match;
   logic [1:0][27:0]           way_state;
-  logic [CACHE_ENTRIES-1:0]   entry_match;
   logic [27:0]                cached_state;
   logic [2:0]                 decide_result;
   logic [8:0]                 decide_agreement;
   logic [27:0]                decide_state;
   logic                       decide_write;
+  logic                       delete_armed;
+  logic                       start_seen;
+  logic                       overtaken;
+  logic [1:0]                 mask_delay;
+  logic [CACHE_ENTRIES-1:0]   delete_entry;
 
   // take a request once the last response is gone
   assign accept         = step == STEP_IDLE && cfg_cmd_req && !core_cmd_taken && !core_cmd_done && init_done;
@@ -109,10 +121,18 @@ module rxba_config #(
     end
   end
 
-  // ADD and DELETE start only while the block is quiet
-  assign command_read      = step == STEP_WAIT && command_op != 2'd0 && (!modify || quiet);
-  assign command_write     = step == STEP_WRITE;
-  assign command_add       = command_op == OP_ADD;
+  // An ADD writes, and a DELETE arms its mask, at a boundary between the lookups of two PPDUs: in the quiet window
+  // after the PPDU in progress, or, once a PPDU that started while the command waits has begun its lookups, at the
+  // boundary after that PPDU. A DELETE then writes once the lookups that read before the boundary have compared, no
+  // update of the agreement is in flight and the stream has sent every listed window.
+  assign command_apply    = boundary && (quiet || overtaken);
+  assign command_read     = step == STEP_WAIT && command_op != 2'd0;
+  assign command_arm      = step == STEP_ARM;
+  assign command_write    = step == STEP_WRITE && (command_add || (mask_delay[1] && delete_ready));
+  assign command_add      = command_op == OP_ADD;
+  assign command_active   = modify && (step == STEP_ACCESS || step == STEP_DECIDE || step == STEP_ARM
+                                       || step == STEP_WRITE);
+  assign command_clearing = command_add && (step == STEP_ACCESS || step == STEP_DECIDE || step == STEP_WRITE);
 
   // find a cached copy of the agreement, for both ways before the way is known
   for (genvar way = 0; way < 2; way++) begin : g_way
@@ -126,10 +146,15 @@ module rxba_config #(
     end
   end
 
-  assign entry_match  = way_entry_match[found_way];
   assign cached_state = way_state[found_way];
 
-  assign entry_drop = step == STEP_DECIDE && command_op == OP_DELETE && found ? entry_match : '0;
+  // drop the cached copy with the row
+  always_comb begin
+    for (int entry = 0; entry < CACHE_ENTRIES; entry++)
+      delete_entry[entry] = entry_valid[entry] && entry_id[entry] == {command_way, command_set};
+  end
+
+  assign entry_drop = step == STEP_WRITE && command_op == OP_DELETE && command_grant ? delete_entry : '0;
 
   // decide the result from both ways of the set
   always_comb begin
@@ -170,20 +195,43 @@ module rxba_config #(
                || (step == STEP_DECIDE && !decide_write)
                || (step == STEP_WRITE && command_grant);
 
-  // An ADD or DELETE holds the memories from its read to its write. The flag is registered from the next step, so
-  // the lookup accept can be decided a cycle ahead.
-  assign command_exclusive_next = modify && ((step == STEP_WAIT && command_read && command_grant)
-                                          || step == STEP_ACCESS
-                                          || (step == STEP_DECIDE && decide_write)
-                                          || (step == STEP_WRITE && !command_grant));
+  // A lookup compares two cycles after its read, so the mask reaches the compare two cycles after the boundary and
+  // spares the lookups of the PPDU before it.
+  assign delete_mask = mask_delay[1];
 
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      step              <= STEP_IDLE;
-      command_way       <= 1'b0;
-      command_exclusive <= 1'b0;
+      start_seen <= 1'b0;
+      overtaken  <= 1'b0;
+    end else if (step == STEP_IDLE) begin
+      start_seen <= 1'b0;
+      overtaken  <= 1'b0;
     end else begin
-      command_exclusive <= command_exclusive_next;
+      if (ppdu_start)
+        start_seen <= 1'b1;
+      if (start_seen && lookups_begin)
+        overtaken <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      delete_armed <= 1'b0;
+      mask_delay   <= '0;
+    end else begin
+      if (step == STEP_IDLE)
+        delete_armed <= 1'b0;
+      else if (command_arm && command_grant)
+        delete_armed <= 1'b1;
+      mask_delay <= {mask_delay[0], delete_armed && step != STEP_IDLE};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      step        <= STEP_IDLE;
+      command_way <= 1'b0;
+    end else begin
       case (step)
         STEP_IDLE: begin
           if (accept)
@@ -200,10 +248,16 @@ module rxba_config #(
         end
         STEP_DECIDE: begin
           command_way <= decide_agreement[8];
-          if (decide_write)
-            step <= STEP_WRITE;
-          else
+          if (!decide_write)
             step <= STEP_DONE;
+          else if (command_op == OP_DELETE)
+            step <= STEP_ARM;
+          else
+            step <= STEP_WRITE;
+        end
+        STEP_ARM: begin
+          if (command_grant)
+            step <= STEP_WRITE;
         end
         STEP_WRITE: begin
           if (command_grant)

@@ -117,7 +117,6 @@ module rxba_scoreboard #(
   logic                            ppdu_open_next;
   logic                            header_ignore_next;
   logic                            header_ignore_early;
-  logic                            command_exclusive_next;
   logic                            accept_queue;
   logic                            accept_bypass;
   logic                            lookup_read;
@@ -205,7 +204,14 @@ module rxba_scoreboard #(
   logic [8:0]                      row_read_id;
   logic                            command_read;
   logic                            command_write;
-  logic                            command_exclusive;
+  logic                            command_arm;
+  logic                            command_active;
+  logic                            command_clearing;
+  logic                            delete_mask;
+  logic                            delete_ready;
+  logic                            lookups_started;
+  logic                            boundary;
+  logic                            writeback_zero;
   logic                            command_add;
   logic                            command_way;
   logic [7:0]                      command_set;
@@ -274,8 +280,11 @@ module rxba_scoreboard #(
   logic                            header_ignore;
   logic                            header_hold;
   logic                            header_flush;
+  logic                            stream_done;
   logic                            command_window;
   logic                            quiet;
+  logic                            lookups_begin;
+  logic                            command_apply;
   logic [CACHE_ENTRIES-1:0]        cache_select;
   logic [CACHE_ENTRIES-1:0][3:0]   cache_read;
   logic [1:0]                      cache_word;
@@ -349,7 +358,7 @@ module rxba_scoreboard #(
       accept_open         <= 1'b0;
       header_ignore_early <= 1'b0;
     end else begin
-      accept_open         <= init_done_next && !command_exclusive_next && !lookup_read && accept_wait <= 2'd1
+      accept_open         <= init_done_next && !lookup_read && accept_wait <= 2'd1
                           && update_free_next && !accept_hold_next && !(rx_start && ppdu_open_next);
       header_ignore_early <= header_ignore_next;
     end
@@ -416,6 +425,21 @@ module rxba_scoreboard #(
     else if (lookup_drop)
       cnt_update_drops <= cnt_update_drops + 16'd1;
   end
+
+  // A boundary is a cycle after the last lookup of one PPDU and before the first header of the next. Every header
+  // of a PPDU reaches the scoreboard by its end word.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      lookups_started <= 1'b0;
+    else if (fe_ppdu_start || fe_ppdu_end)
+      lookups_started <= 1'b0;
+    else if (header_arrives)
+      lookups_started <= 1'b1;
+  end
+
+  assign boundary      = core_init_done && !lookups_started && queue_count == 2'd0
+                      && !(fe_hdr_valid && !header_ignore_early);
+  assign lookups_begin = header_arrives && !lookups_started;
 
   // carry the lookup through the read
   always_ff @(posedge clk or negedge rst_async_n) begin
@@ -629,7 +653,7 @@ module rxba_scoreboard #(
 
     rxba_clock_gate u_writeback_gate (
       .clk         (clk),
-      .enable      (compare_valid || command_exclusive),
+      .enable      (compare_valid || command_clearing),
       .test_enable (scan_en),
       .gated_clk   (writeback_clk)
     );
@@ -647,14 +671,24 @@ module rxba_scoreboard #(
       end
     end
 
-    // An ADD clears the bitmap rows with this register, emptied while the command holds the memories.
+    // An ADD clears the bitmap rows with this register, emptied in the cycles between compares.
     always_ff @(posedge writeback_clk) begin
-      writeback_word <= command_exclusive ? 64'd0 : victim_word;
+      writeback_word <= compare_valid ? victim_word : 64'd0;
       word_entry     <= hit ? hit_entry : victim_entry;
     end
 
     assign writeback_window[64 * word +: 64] = writeback_word;
     assign update_word_entry[word]           = word_entry;
+  end
+
+  // note when the write-back register holds an ADD's empty rows
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n)
+      writeback_zero <= 1'b0;
+    else if (compare_valid)
+      writeback_zero <= 1'b0;
+    else if (command_clearing)
+      writeback_zero <= 1'b1;
   end
 
   // pick an empty entry, else the least recently used one that is not the last listed
@@ -793,21 +827,22 @@ module rxba_scoreboard #(
   end
 
   // Arbitrate: lookup, write-back, stream, command, aging. The other requests are decided among themselves from
-  // registers, and the lookup, whose accept is the latest signal, joins at the last gate. A stream read or a command
-  // write never meets a lookup (assertions below), so neither is gated by one. Aging also waits from the read of an
-  // ADD or DELETE to its write, because a sweep that read the set in between would decide on a row and an entry
-  // that the command has changed, and report a deleted agreement.
+  // registers, and the lookup, whose accept is the latest signal, joins at the last gate. A stream read never meets
+  // a lookup (assertions below), so it is not gated by one. An ADD writes only at a boundary, where no lookup can
+  // read. Aging waits from the read of an ADD or DELETE to its write, because a sweep that read the set in between
+  // would decide on a row and an entry that the command has changed, and report a deleted agreement.
   assign stream_read         = row_read && !writeback && !init_active;
   assign other_busy          = init_active || writeback || row_read;
   assign command_free        = !other_busy && (command_read || command_write);
-  assign aging_free          = !other_busy && !command_read && !command_exclusive && (aging_read || aging_write);
+  assign aging_free          = !other_busy && !command_read && !command_active && (aging_read || aging_write);
   assign higher_than_command = other_busy || lookup_read;
-  assign command_grant       = command_free && !lookup_read;
-  assign aging_grant         = aging_free && !lookup_read;
   assign command_read_grant  = !higher_than_command && command_read;
-  assign command_write_grant = !other_busy && command_write;
-  assign aging_read_grant    = !higher_than_command && !command_read && !command_exclusive && aging_read;
-  assign aging_write_grant   = !higher_than_command && !command_read && !command_exclusive && aging_write;
+  assign command_write_grant = !other_busy && command_write
+                            && (command_add ? command_apply && writeback_zero : !lookup_read);
+  assign command_grant       = command_read_grant || command_write_grant || (command_arm && command_apply);
+  assign aging_grant         = aging_free && !lookup_read;
+  assign aging_read_grant    = !higher_than_command && !command_read && !command_active && aging_read;
+  assign aging_write_grant   = !higher_than_command && !command_read && !command_active && aging_write;
 
   // the hash joins last, so the header path to the address pins stays short
   always_comb begin
@@ -877,6 +912,8 @@ module rxba_scoreboard #(
     .command_ta      (command_ta),
     .command_tid     (command_tid),
     .command_set     (command_set),
+    .delete_mask     (delete_mask),
+    .delete_id       ({command_way, command_set}),
     .agr_read        (agr_read),
     .state_read      (state_read),
     .agr_way0_data   (agr_way0_data[52:0]),
@@ -1087,6 +1124,7 @@ module rxba_scoreboard #(
     .ppdu_open_next      (ppdu_open_next),
     .header_ignore_next  (header_ignore_next),
     .command_window      (command_window),
+    .stream_done         (stream_done),
     .cache_select        (cache_select),
     .cache_read          (cache_read),
     .cache_word          (cache_word),
@@ -1146,8 +1184,11 @@ module rxba_scoreboard #(
     .core_timeout_pop_ack  (core_timeout_pop_ack)
   );
 
-  // commands run quiet, except READ
+  // the quiet window, with no lookup in flight
   assign quiet = command_window && queue_count == 2'd0 && !read_valid && !compare_valid && !update_valid;
+
+  // a DELETE waits out its agreement's update and the stream
+  assign delete_ready = stream_done && !(update_valid && update_id == {command_way, command_set});
 
   rxba_config #(
     .CACHE_ENTRIES (CACHE_ENTRIES)
@@ -1162,11 +1203,18 @@ module rxba_scoreboard #(
     .cfg_cmd_ssn            (cfg_cmd_ssn),
     .cfg_cmd_size_m1        (cfg_cmd_size_m1),
     .init_done              (core_init_done),
+    .delete_ready           (delete_ready),
+    .boundary               (boundary),
     .quiet                  (quiet),
+    .ppdu_start             (fe_ppdu_start),
+    .lookups_begin          (lookups_begin),
+    .command_apply          (command_apply),
     .command_read           (command_read),
     .command_write          (command_write),
-    .command_exclusive      (command_exclusive),
-    .command_exclusive_next (command_exclusive_next),
+    .command_arm            (command_arm),
+    .command_active         (command_active),
+    .command_clearing       (command_clearing),
+    .delete_mask            (delete_mask),
     .command_add            (command_add),
     .command_way            (command_way),
     .command_set            (command_set),
@@ -1208,15 +1256,16 @@ module rxba_scoreboard #(
     (compare_valid && found) |-> !update_valid);
   victim_never_in_flight : assert property (@(posedge clk) disable iff (!rst_async_n)
     (compare_valid && found && !hit) |-> (victim_entry & entry_in_flight) == '0);
-  modify_command_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
-    command_exclusive |-> !lookup_read && !writeback && !row_read);
-  command_write_exclusive : assert property (@(posedge clk) disable iff (!rst_async_n)
-    command_write |-> command_exclusive && writeback_window == '0);
-  memories_held_by_command : assert property (@(posedge clk) disable iff (!rst_async_n)
-    command_exclusive |-> agr_read == '0 && state_read == '0 && (command_write || state_write == '0));
+  command_write_alone : assert property (@(posedge clk) disable iff (!rst_async_n)
+    command_write_grant |-> !lookup_read && !writeback && !row_read && !aging_read_grant && !aging_write_grant);
+  add_writes_empty_rows : assert property (@(posedge clk) disable iff (!rst_async_n)
+    (command_write_grant && command_add) |-> boundary && writeback_window == '0);
+  command_applied_between_ppdus : assert property (@(posedge clk) disable iff (!rst_async_n)
+    command_apply |-> boundary && !lookup_read);
+  delete_meets_no_update : assert property (@(posedge clk) disable iff (!rst_async_n)
+    (command_write_grant && !command_add) |-> stream_done && !(update_valid && update_id == {command_way, command_set}));
   accept_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
-    can_accept == (core_init_done && !command_exclusive && accept_wait == 2'd0 && update_free && !header_hold
-                   && !header_flush));
+    can_accept == (core_init_done && accept_wait == 2'd0 && update_free && !header_hold && !header_flush));
   ignore_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
     header_ignore_early == header_ignore);
   word_selects_registered : assert property (@(posedge clk) disable iff (!rst_async_n)

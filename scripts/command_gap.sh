@@ -9,6 +9,9 @@ for idle in 0 1 2 3 4 5; do
   all_cases="$all_cases idle${idle}_add idle${idle}_delete"
 done
 all_cases="$all_cases good4_add good4_delete good5_add good5_delete"
+for idle in 0 1 2 3; do
+  all_cases="$all_cases next${idle}_add next${idle}_delete"
+done
 cases=${CASES:-$all_cases}
 rtl_dir=${RTL_DIR:-rtl}
 before_repair=${BEFORE_REPAIR:-0}
@@ -45,6 +48,12 @@ case_args() {
     good[0-9]_delete | good[0-9][0-9]_delete)
       idle=${1#good}
       echo "+op=delete +stream=0 +good=1 +idle=${idle%_delete}" ;;
+    next[0-9]_add | next[0-9][0-9]_add)
+      idle=${1#next}
+      echo "+op=add +stream=0 +next=1 +idle=${idle%_add}" ;;
+    next[0-9]_delete | next[0-9][0-9]_delete)
+      idle=${1#next}
+      echo "+op=delete +stream=0 +next=1 +idle=${idle%_delete}" ;;
     *) return 1 ;;
   esac
 }
@@ -108,7 +117,7 @@ for name in $cases; do
   read -r -a plusargs <<< "$(case_args "$name")"
   timeout 60 "$work/obj/rxba_tb" +test=command_gap "${plusargs[@]}" +seed=1 +period_ns=7.246 > "$log" 2>&1
   status=$?
-  ends=$(grep -m 1 -o 'the [A-Z]* ends [0-9]* or [0-9]* cycles after the first end word.*' "$log")
+  ends=$(grep -m 1 -o 'the [A-Z]* ends [0-9]* or [0-9]* cycles after the end word of PPDU [0-9]*' "$log")
   if [ $status -eq 0 ] && ! grep -q '%Error' "$log" && [ "$(grep '^BENCH' "$log" | tail -n 1)" = "BENCH PASS" ]; then
     echo "command_gap: case $name: PASS, ${ends:-no end reported}"
     passed=$((passed + 1))

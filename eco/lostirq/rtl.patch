@@ -1,4 +1,4 @@
-diff -ruN a/rtl/rxba.sv b/rtl/rxba.sv
+diff -u a/rtl/rxba.sv b/rtl/rxba.sv
 --- a/rtl/rxba.sv
 +++ b/rtl/rxba.sv
 @@ -128,6 +128,7 @@
@@ -29,7 +29,7 @@ diff -ruN a/rtl/rxba.sv b/rtl/rxba.sv
    );
  
  endmodule
-diff -ruN a/rtl/rxba_aging.sv b/rtl/rxba_aging.sv
+diff -u a/rtl/rxba_aging.sv b/rtl/rxba_aging.sv
 --- a/rtl/rxba_aging.sv
 +++ b/rtl/rxba_aging.sv
 @@ -40,7 +40,8 @@
@@ -50,10 +50,10 @@ diff -ruN a/rtl/rxba_aging.sv b/rtl/rxba_aging.sv
  
    // protocol rules
  `ifndef __ICARUS__
-diff -ruN a/rtl/rxba_bitmap_stream.sv b/rtl/rxba_bitmap_stream.sv
+diff -u a/rtl/rxba_bitmap_stream.sv b/rtl/rxba_bitmap_stream.sv
 --- a/rtl/rxba_bitmap_stream.sv
 +++ b/rtl/rxba_bitmap_stream.sv
-@@ -46,7 +46,9 @@
+@@ -47,7 +47,9 @@
    output logic [11:0]                   bmp_ssn,
  
    output logic [15:0]                   cnt_late_ppdus,
@@ -64,7 +64,7 @@ diff -ruN a/rtl/rxba_bitmap_stream.sv b/rtl/rxba_bitmap_stream.sv
  );
  
    typedef enum logic [1:0] {
-@@ -534,6 +536,10 @@
+@@ -536,6 +538,10 @@
      end
    end
  
@@ -75,7 +75,7 @@ diff -ruN a/rtl/rxba_bitmap_stream.sv b/rtl/rxba_bitmap_stream.sv
    // protocol rules
  `ifndef __ICARUS__
    read_select_registered : assert property (@(posedge clk) disable iff (!rst_async_n)
-diff -ruN a/rtl/rxba_regs.sv b/rtl/rxba_regs.sv
+diff -u a/rtl/rxba_regs.sv b/rtl/rxba_regs.sv
 --- a/rtl/rxba_regs.sv
 +++ b/rtl/rxba_regs.sv
 @@ -43,7 +43,8 @@
@@ -152,7 +152,7 @@ diff -ruN a/rtl/rxba_regs.sv b/rtl/rxba_regs.sv
        WORD_AGE_TICK:
          read_data[19:0] = cfg_age_tick;
        WORD_AGE_LIMIT:
-diff -ruN a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
+diff -u a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
 --- a/rtl/rxba_scoreboard.sv
 +++ b/rtl/rxba_scoreboard.sv
 @@ -51,7 +51,8 @@
@@ -165,7 +165,7 @@ diff -ruN a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
  );
  
    localparam int RANK_BITS = CACHE_ENTRIES > 1 ? $clog2(CACHE_ENTRIES) : 1;
-@@ -129,6 +130,11 @@
+@@ -128,6 +129,11 @@
    logic                            enqueue;
    logic                            queue_space;
    logic                            lookup_drop;
@@ -177,9 +177,9 @@ diff -ruN a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
  
    // update pipeline
    logic                            read_valid;
-@@ -417,6 +423,17 @@
-       cnt_update_drops <= cnt_update_drops + 16'd1;
-   end
+@@ -441,6 +447,17 @@
+                       && !(fe_hdr_valid && !header_ignore_early);
+   assign lookups_begin = header_arrives && !lookups_started;
  
 +  // Hold each lost event for two cycles for the register side
 +  // clk_axi rises on every other clk edge, so exactly one clk_axi edge sees the held event. The two flip-flops have no
@@ -195,7 +195,7 @@ diff -ruN a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
    // carry the lookup through the read
    always_ff @(posedge clk or negedge rst_async_n) begin
      if (!rst_async_n) begin
-@@ -1104,7 +1121,9 @@
+@@ -1142,7 +1159,9 @@
      .bmp_agreement       (bmp_agreement),
      .bmp_ssn             (bmp_ssn),
      .cnt_late_ppdus      (cnt_late_ppdus),
@@ -206,7 +206,7 @@ diff -ruN a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
    );
  
    // aging and timeouts
-@@ -1143,7 +1162,8 @@
+@@ -1181,7 +1200,8 @@
      .core_timeout_valid    (core_timeout_valid),
      .core_timeout_overflow (core_timeout_overflow),
      .core_timeout_id       (core_timeout_id),
@@ -215,4 +215,4 @@ diff -ruN a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
 +    .report_lost           (report_lost)
    );
  
-   // commands run quiet, except READ
+   // the quiet window, with no lookup in flight

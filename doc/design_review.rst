@@ -45,8 +45,9 @@ budget (1.3 ns left at 143 MHz without the clock lead), the 9-cycle bitmap path,
      - DELETE and ADD of a touched agreement in mid-PPDU: the stream sends an empty window under the old identifier,
        and a delete can meet an update waiting for a long MPDU's verdict.
      - medium
-     - ADD and DELETE run only between the end of a stream and the next PPDU start, and finish within 4 cycles.
-       READ runs at any time.
+     - ADD and DELETE take effect only between two PPDUs' lookups. A DELETE hides its agreement from later lookups
+       there and ends only once no update of it is in flight and the stream has sent its last word. READ runs at
+       any time.
      - Bench run ``commands`` (delete and add posted in mid-PPDU wait; the bitmaps are the PPDU's); message model.
    * - R5
      - ``axi_rst_n`` asserts just before the ``clk`` edge that takes a posted command, so the command bits clear at
@@ -284,8 +285,8 @@ sign-off runs of the spare databases show it (``runs/spares_1.rst``).
 Command window and aging reset
 ------------------------------
 
-Two faults of release 2.1's RTL are repaired in ``rtl/``, and every layout is built again from it. The rows give the
-failing case, the repair and the checks that fail on the RTL before the repair.
+Faults of release 2.1's RTL repaired in ``rtl/``, from which every layout is built again. The rows give the failing
+case, the repair and the checks that fail on the RTL before the repair.
 
 .. list-table::
    :header-rows: 1
@@ -301,18 +302,20 @@ failing case, the repair and the checks that fail on the RTL before the repair.
        needs the stream idle and no PPDU open or starting, and the next start reaches stage 2 in the first cycle after
        the stream's tail, so the command waits for as long as the PPDUs follow.
      - high
-     - The command may also start in the stream's tail cycles and in the cycle of a PPDU start (Commands in the
-       specification).
+     - The command applies in the stream's tail cycles, at a boundary between the two PPDUs' lookups, without holding
+       the memories (Commands in the specification).
      - ``make command-gap``, case A (ADD of a new agreement that the following PPDUs carry, DELETE of the agreement
        that they carry); ``make command-gap-test`` shows the cases failing on the RTL before the repair.
    * - C2
      - The same PPDUs with the FCS failing, 0 to 5 idle cycles apart. The next PPDU is open when the settle and
        decision cycles end, so the command waits for the whole run.
      - high
-     - The command may also start in settle and decision cycles whose touched list is empty. With 4 or 5 idle cycles
-       it now runs between the PPDUs. With 0 to 3 it still waits (open, see Commands in the specification).
-     - ``make command-gap``, case B with 0 to 5 idle cycles. The cases with 0 to 3 idle cycles fail and are listed as
-       open.
+     - The command no longer holds every memory for 4 cycles. It reads in a free cycle and applies at a boundary
+       between two PPDUs' lookups: in the quiet window when the next start follows by 4 or more idle cycles, else at
+       the boundary after the PPDU that started while it waited (Commands in the specification).
+     - ``make command-gap``, case B with 0 to 5 idle cycles, and the cases ``next0`` to ``next3``, whose second PPDU
+       carries the command's agreement and shows the order; ``make command-gap-test`` shows all 26 cases failing on
+       the RTL before the repair.
    * - C3
      - ``axi_rst_n`` falls within the setup and hold window of a ``clk`` edge that reads ``cfg_age_limit`` or
        ``cfg_age_tick``. Their asynchronous clear reaches the timeout queue and the sweep between edges, so the queue

@@ -4,9 +4,9 @@ Gargzdai-RXBA interface
 This document gives what is seen at the ports and registers of ``rxba``. It is written so that you can verify the
 block from it alone. Internal structure is in the specification.
 
-It describes release 2.1, which adds the lost-event interrupt (``IRQ_STATUS[2]``, LOST) to both revisions. The RTL in
-``rtl/`` is release 2.0's and stays frozen. Release 2.1's RTL is that RTL with the patch ``eco/lostirq/rtl.patch``,
-which make applies to a copy, and the two routed revisions get the change by a functional ECO.
+It describes the block built from the RTL in ``rtl/`` with the patch ``eco/lostirq/rtl.patch``, which adds the
+lost-event interrupt (``IRQ_STATUS[2]``, LOST). make applies the patch to a copy, and the routed revisions get the
+change by a functional ECO.
 
 Ports
 -----
@@ -337,12 +337,27 @@ polls ``CMD_STATUS`` until ``BUSY`` is clear. One command is in progress at a ti
      - Finds (TA, TID). If found, the result is OK with the identifier, and ``READ_STATE`` gives its current start,
        size and age. Else the result is NOT_FOUND.
 
-ADD and DELETE wait for the last update of the PPDU in progress and for its stream, and run before the next PPDU's
-first lookup. After a PPDU with a stream they run during the stream's last words, before the next PPDU can start
-without being late. After a PPDU without a stream they run before the next PPDU when its start word follows the end
-word by at least 4 idle cycles. A PPDU that starts sooner is processed first, and the command waits for the next
-such gap or for a stream. Once started they finish within 4 cycles. READ runs at any time. A READ that meets an
-update of the same agreement returns the state before or after that update (the order is free).
+ADD and DELETE take effect between the lookups of two PPDUs, so every MPDU of a PPDU is judged against the same
+agreements. After a PPDU with a stream, a waiting command runs during the stream's last words, before the next PPDU
+can start without being late. After a PPDU without a stream it runs before the next PPDU when that PPDU's start word
+follows the end word by at least 4 idle cycles. A PPDU that starts sooner is processed first, and the command then
+runs once that PPDU's lookups are done, before the first lookup of the PPDU after it, however closely that one
+follows. A command therefore never waits for idle cycles, nor for more than one PPDU after the one in progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Command
+     - End, in cycles after the PPDU that it follows
+   * - ADD
+     - At most 8 after its end word. When that PPDU has a stream, at most 2 after its last bitmap word
+   * - DELETE
+     - At most 12 after its end word. When that PPDU has a stream, after its last bitmap word and at most 5 later
+
+A DELETE waits until the stream has sent its last bitmap word, so a stream that carries the agreement's window is
+complete before the DELETE ends. READ runs at any time. A READ that meets an update of the same agreement returns the
+state before or after that update (the order is free).
 
 With one hash over 256 sets of two ways, adds begin to fail on a full set long before 512 agreements. With n
 agreements on random addresses, the expected number of failed adds is 256 * E[max(X - 2, 0)] for X ~ Poisson(n/256):
@@ -576,11 +591,12 @@ Outcomes where requests meet
      - Ignored, SLVERR
    * - ADD or DELETE posted during a PPDU or its stream
      - Waits, then runs before the next PPDU's first lookup; the stream carries the PPDU's own windows. Without a
-       stream, a next PPDU that starts within 3 idle cycles of the end word is processed first (see Commands)
+       stream, a next PPDU that starts within 3 idle cycles of the end word is processed first, and the command runs
+       before the first lookup of the PPDU after it (see Agreement commands)
    * - DELETE of a cached agreement
      - The cached copy is dropped, the row is made invalid
    * - DELETE of an agreement touched by the last PPDU
-     - Cannot meet its stream, because DELETE waits until the stream has read its last window
+     - Cannot meet its stream, because DELETE waits until the stream has sent its last bitmap word
    * - ADD of a TA and TID that already exist
      - EXISTS, nothing written
    * - ADD to a set with both ways valid

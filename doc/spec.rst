@@ -10,10 +10,10 @@ Software sets up agreements over AXI4-Lite.
 
 The block is one flat hard macro in IHP SG13G2, with 12 single-port SRAM macros. It is signed off at 138 MHz (the
 base revision) and raised to 143 MHz (the ECO revision) by a timing ECO on the frozen database. That is release 2.0.
-Release 2.1 adds a lost-event interrupt to both revisions by a functional ECO on their signed-off databases. The
-frozen RTL stays release 2.0's, and the change is the ECO's patch (see Release 2.1). Release 2.2 adds spare cell
-groups to both revisions' base layers and makes the same interrupt again by a metal-only ECO on them (see Spare
-cells and Release 2.2).
+Release 2.1 adds a lost-event interrupt to both revisions by a functional ECO on their signed-off databases, and the
+change is the ECO's patch to the RTL in ``rtl/`` (see Release 2.1). Release 2.2 adds spare cell groups to both
+revisions' base layers and makes the same interrupt again by a metal-only ECO on them (see Spare cells and Release
+2.2).
 
 What is seen at the ports and registers is given in the interface document, which you need for verification. This
 document gives the structure that produces it, the budgets, and the floorplan.
@@ -175,7 +175,7 @@ write data pulled the cache entries toward the channels and out of the east zone
 compare cycle, so the copy equals the entry in the write-back cycle. Each 64-bit word of the write-back and fill
 registers has its own copies of the victim and entry selects, under its own clock gates, so each select drives 64
 bits and synthesis does not merge the copies. An ADD clears the bitmap rows from the write-back register, which is
-emptied while an ADD or DELETE holds the memories, so no gate sits between the register and the macro pins. The
+loaded with zeros between compares while the ADD waits, so no gate sits between the register and the macro pins. The
 write-back state (start, size and age) is still read from the entry in cycle 5, so an aging step of cycle 4 is
 carried.
 
@@ -459,23 +459,41 @@ held until the decision, commits in the last of its own settle cycles.
 Commands
 ~~~~~~~~
 
-ADD and DELETE start only where they can meet neither an update nor a stream. No lookup, read, compare or update may
-be in flight, and the stream must be idle, in its tail cycles, or in settle and decision cycles whose touched list is
-empty. No PPDU that makes lookups may be open, though a late PPDU may, and so may a PPDU that starts in the same
-cycle. That PPDU's first header comes 3 cycles later, so the command's hold of the memories delays its first lookup
-by one cycle at most, and that lookup still commits in the PPDU's own settle cycles. A started command finishes
-within 4 cycles.
+An ADD or DELETE reads both ways of its set in a free memory cycle, at the command priority, and decides its result
+two cycles later from the compare stage, as a lookup does. It never holds the memories, so lookups, write-backs and
+stream reads go on around it. Its effect is placed at a boundary between the lookups of two PPDUs: a cycle after the
+last lookup of one PPDU and before the first header of the next, with no header queued. Every header of a PPDU
+reaches the scoreboard by its end word, so a flag that the first header of a PPDU sets and its start and end words
+clear marks the boundaries. Nothing but a command changes a row's valid bit, so the result read before the boundary
+still holds there.
 
-After a PPDU with a stream, a waiting command therefore runs in the stream's tail cycles, before any PPDU that is not
-late can start. After a PPDU without a stream, its last update retires up to 4 cycles after the end word (stage 2),
-so the command runs before the next PPDU's first lookup when that PPDU's start word follows the end word by 4 or
-more idle cycles. A PPDU that starts sooner is processed first, and the command waits for the next such gap or for a
-stream. A start within 3 idle cycles leaves no 4 free cycles between the two PPDUs' updates, and holding the new
-PPDU's first lookup longer would let its last update miss its own stream decision. READ runs at any time, at the command priority. A DELETE
-invalidates a cached entry without write-back and clears the row's valid bit. An ADD compares TA and TID with both
-valid ways of the set, so a repeated ADD gives EXISTS, picks a free way, writes the agreement and window state rows
-and clears the four bitmap rows of that way.
+The command applies at a boundary in one of two cases. The first is the quiet window after the PPDU in progress: no
+lookup, read, compare or update in flight, and the stream idle, in its tail cycles, or in settle and decision cycles
+whose touched list is empty, with no PPDU open that makes lookups. After a PPDU with a stream that is the stream's
+tail, before any PPDU that is not late can start. After a PPDU without a stream, its last update retires up to 4
+cycles after the end word (stage 2), so the window comes when the next start word follows the end word by 4 or more
+idle cycles. The second case is the boundary after a PPDU that started while the command waited and has begun its
+lookups. A PPDU that starts within 3 idle cycles of a PPDU without a stream is therefore processed first, and the
+command applies at the end of its lookups however closely the next PPDU follows. Between two minimum PPDUs at 0 idle
+cycles that boundary lasts 3 cycles, and its write-back cycle takes at most one of them.
 
+An ADD writes the agreement row, the window state row and the four bitmap rows of the free way at the boundary, in a
+cycle without a write-back or stream read. The bitmap rows come from the write-back register, which is loaded with
+zeros in every cycle from the command's read on except a compare cycle, so an ADD writes in a cycle where the
+register has not been loaded by a compare since. No lookup reads at a boundary, so the write enables need no gate
+from the late accept.
+
+A DELETE arms a mask at the boundary. Two cycles later, when the lookups that read before the boundary have compared,
+the mask clears the match of its way and set in the compare stage, so the lookups of the next PPDU no longer find the
+agreement. The DELETE then waits until no update of the agreement is in flight and the stream is done (touched list
+empty and not in the tail), and writes the row's valid bit low and drops the cached entry without write-back in a
+cycle with no lookup read, write-back or stream read. A stream that carries the agreement is therefore sent whole,
+and no update of the agreement meets the DELETE. The mask stays set until the command's response is taken, after the
+row is invalid.
+
+READ runs at any time, at the command priority. An ADD compares TA and TID with both valid ways of the set, so a
+repeated ADD gives EXISTS, picks a free way, writes the agreement and window state rows and clears the four bitmap
+rows of that way.
 Aging
 ~~~~~
 
@@ -496,10 +514,10 @@ deleted agreement is added after that, and an ADD that reuses the row starts at 
 ran stays in the timeout queue, so you can still pop a report of an agreement that you have just deleted. Compare its
 identifier with your own table before you act on it.
 
-To keep this rule, the sweep waits while an ADD or DELETE holds the memories, from the command's read to its write
-(3 cycles). A sweep that read the set in those cycles would decide after the DELETE had dropped the cached entry, on
-the row's old valid bit and age, and could report the agreement that was just deleted. The wait costs the sweep at
-most 4 cycles for each ADD or DELETE.
+To keep this rule, the sweep waits from an ADD or DELETE's read to its write. A sweep that read the set in those
+cycles would decide after the DELETE had dropped the cached entry, on the row's old valid bit and age, and could
+report the agreement that was just deleted. The wait lasts until the command's boundary, and for a DELETE until its
+stream is done.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -739,10 +757,9 @@ Changes since the freeze:
 Release 2.1
 -----------
 
-Release 2.1 is a functional ECO on both signed-off release 2.0 databases, the base at 138 MHz and the ECO revision
-at 143 MHz. The frozen RTL, testbench and flow scripts stay as released, so make still rebuilds release 2.0's
-databases. The RTL and test changes are the patches ``eco/lostirq/rtl.patch`` and ``eco/lostirq/tb.patch``, which
-``make lostirq-src`` applies to a copy in ``build/lostirq/src/``. The patched RTL is synthesized with the frozen
+Release 2.1 is a functional ECO on both signed-off databases, the base at 138 MHz and the ECO revision at 143 MHz.
+The RTL and test changes are the patches ``eco/lostirq/rtl.patch`` and ``eco/lostirq/tb.patch``, which
+``make lostirq-src`` applies to a copy in ``build/lostirq/src/``. The patched RTL is synthesized with the base's
 script and settings.
 
 The ECO stage (``make lostirq``) runs on each revision's own routed database in place. The 143 MHz revision is not

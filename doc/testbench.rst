@@ -220,7 +220,7 @@ that read which moves by 2 cycles from one turn of its group to the next and by 
 so that the 12 sweeps reach offsets over about 14 cycles. After each sweep it pops every report, adds each deleted
 agreement again, checks that the ADD takes the same row, and checks with a READ that its age is 0. The phase prints the
 offsets that the first DELETE of each sweep reached. At the end it reads every agreement back, and each start and size
-must be the model's, because an age write granted while a command holds the memories would write the whole row.
+must be the model's, because an age write granted between a command's read and its write would write the whole row.
 
 The core reset run posts an ADD right after a release of ``rst_n``, and rewrites ``CMD_TA_LO``, ``CMD_TA_HI`` and
 ``CMD_WINDOW`` before ``INIT_DONE``. The ADD must run after the sweep with the TA, TID, SSN and size that were in the
@@ -342,37 +342,34 @@ Command-gap runs
 
 ``make command-gap`` builds the bench with ``tests/command_gap/tb.patch`` applied to a copy and runs
 ``+test=command_gap`` once for each case. The cases send PPDUs of five words, each a minimum MPDU of one agreement,
-and post an ADD of a new agreement or a DELETE while the first PPDU runs. The model takes the command between the
-first PPDU and the second, so the bench's own MPDU and stream checks fail if the block runs it anywhere else. The
-command's end is also judged at ``irq`` (command interrupt enabled) against the second PPDU's earliest lookup, 5
-cycles after its start word.
+and post an ADD of a new agreement or a DELETE while the first PPDU runs. The model takes the command after the
+first PPDU, or after the second when that one starts within 3 idle cycles of a first PPDU without a stream, so the
+bench's own MPDU and stream checks fail if the block runs it anywhere else. The command's end is taken from ``irq``
+(command interrupt enabled) and judged against the end word and last bitmap word of the PPDU that it follows, with
+the bounds of the interface, and an ADD also against the next PPDU's earliest lookup, 5 cycles after its start word.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 20 80
 
    * - Cases
      - Traffic
-     - Result on ``rtl/``
    * - ``stream_add``, ``stream_delete``
      - FCS good, each PPDU at its first start that is not late after the previous stream. The ADD's PPDUs from the
        second on also carry an MPDU of the new agreement, and the DELETE removes the traffic's own agreement.
-     - pass
-   * - ``idle4_*``, ``idle5_*``
-     - FCS failing, no stream, 4 or 5 idle cycles between an end word and the next start word
-     - pass
+   * - ``idle0_*`` to ``idle5_*``
+     - FCS failing, no stream, 0 to 5 idle cycles between an end word and the next start word, 30 PPDUs
    * - ``good4_*``, ``good5_*``
      - The first PPDU with its FCS failing, the second 4 or 5 idle cycles later with its FCS good, and two more at
-       their first starts that are not late. At 4 idle cycles the command starts in the second PPDU's start cycle and
-       delays its lookup by one cycle, whose stream must still come 9 cycles after the end word. The DELETE removes a
-       second agreement that one earlier PPDU has brought into the cache.
-     - pass
-   * - ``idle0_*`` to ``idle3_*``
-     - the same with 0 to 3 idle cycles
-     - fail: the command waits for the whole run (open, see Commands in the specification)
+       their first starts that are not late. The DELETE removes a second agreement that one earlier PPDU has brought
+       into the cache.
+   * - ``next0_*`` to ``next3_*``
+     - The first PPDU with its FCS failing, the second 0 to 3 idle cycles later with a good MPDU of the new agreement
+       (ADD) or of the deleted one (DELETE). The second PPDU is processed first, so it has no stream after the ADD
+       and a stream of the deleted agreement after the DELETE.
 
-``make command-gap-repaired`` runs the passing cases, as CI does. ``make command-gap-test`` applies
-``tests/cases/before_repair.patch`` to a copy of the RTL and passes only if every one of those cases fails there.
+Every case passes on ``rtl/``. ``make command-gap-repaired`` runs them all, as CI does. ``make command-gap-test``
+applies ``tests/cases/before_repair.patch`` to a copy of the RTL and passes only if every case fails there.
 
 Figures
 -------
@@ -401,8 +398,8 @@ their mean spacing is 4.5 cycles.
 Limits
 ------
 
-The bench does not reach an age of 255, because that takes 261,120 cycles at the shortest tick. It cannot see the
-4-cycle bound on a started ADD or DELETE, only that the command ends after the stream it waits for. The collision of
+The bench does not reach an age of 255, because that takes 261,120 cycles at the shortest tick. The bounds on the
+end of an ADD or DELETE are judged only in the command-gap runs. The collision of
 a command's end with a write that clears ``CMD_DONE`` happens only by chance. A timeout report meets a pop in its cycle
 only in the lost test, where the queue is full.
 Scan shift and capture are tested by their own simulation, not by this bench.
@@ -441,10 +438,9 @@ cycle, which the second, fourth and fifth rows rule out.
        acknowledge low. The term is therefore 1 whenever it is used. With unrelated clocks it would not be.
    * - ``rxba_scoreboard``, ``UPDATE_DROPS``
      - bit 6 of the count taken as 1 in the increment
-     - The counter only moves when a lookup finds the queue of two full. A header waits for one cycle at most: the
-       first TID of a PPDU that starts in the 4 settle cycles after a PPDU without a stream waits for the stream
-       decision, the first TID of a PPDU that starts in an ADD or DELETE's first cycle waits for the command's last
-       cycle, and a TID 4 cycles after a TID that waited waits for the lookup spacing. Eligible TIDs are at least 36
+     - The counter only moves when a lookup finds the queue of two full. A header waits for one cycle at most: the first TID of a PPDU that starts in the 4 settle cycles after a PPDU without a stream waits for the stream
+       decision, and a TID 4 cycles after a TID that waited waits for the lookup spacing. A command never holds a
+       lookup. Eligible TIDs are at least 36
        bytes apart and each verdict comes at least one cycle before the next TID, so the queue never holds more than
        one header.
    * - ``rxba_bitmap_stream``, ``mode_count``
@@ -464,14 +460,10 @@ cycle, which the second, fourth and fifth rows rule out.
    * - ``rxba_scoreboard``, ``queue_ta``
      - bit 23 of the second slot inverted
      - The second slot is read only when the head leaves with two headers queued, so a header would have to arrive
-       while another one waits. An ADD or DELETE starts only with the queue empty, no lookup in flight and no PPDU
-       open that makes lookups, and every header of a PPDU comes by its end word. The one header that can meet a
-       started command is therefore the first TID of a PPDU that starts in the command's first cycle. It comes 3
-       cycles after the start, which is no earlier than the last cycle that the command holds the memories, so it
-       waits 1 cycle at most. A PPDU that starts in the settle cycles also gets its stream decision by then, so the
-       two waits overlap. Each later TID comes at least 4 cycles after the one before and waits at most 1 cycle for
-       the lookup spacing. The command-gap cases with 4 idle cycles start the command in that cycle, and all 18 cases
-       give the same results with the bit inverted as on ``rtl/``.
+       while another one waits. No command holds a lookup, so the one header that can wait is the first TID of a
+       PPDU that starts in the settle cycles, until the stream decision (see ``UPDATE_DROPS``). Each later TID comes
+       at least 4 cycles after the one before and waits at most 1 cycle for the lookup spacing. All 26 command-gap
+       cases give the same results with the bit inverted as on ``rtl/``.
 
 Release 2.1 adds one change that the ports cannot show: the ``rst_sync_n`` gate of the lost event's first hold flip-flop
 in ``rxba_scoreboard`` taken out. With it taken out, the run ``test=registers,lost`` still passes with seeds 1, 2 and 3

@@ -40,6 +40,7 @@ dict for {fence box} $fence_boxes {
 # ahead of each write-back flip-flop are added below by their nets.
 set word_channel {0 channel_a 1 channel_a 2 channel_b 3 channel_b}
 array set fence_of {}
+set writeback_fenced 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set name [$inst getName]
@@ -49,8 +50,9 @@ foreach inst [$block getInsts] {
     set fence_of($name) channel_c
   } elseif {[regexp {^u_scoreboard\.gen_bitmap_capture\\\[[01]\\\]\.captured_row\\\[([0-9]+)\\\]\$_DFF_P_(_[0-9]+)?$} $name -> bit]} {
     set fence_of($name) [dict get $word_channel [expr {$bit / 64}]]
-  } elseif {[regexp {^u_scoreboard\.gen_writeback_word\\\[([0-3])\\\]\.(writeback_word\\\[[0-9]+\\\]\$_SDFF_PP0_|u_writeback_gate\.u_cell)(_[0-9]+)?$} $name -> word]} {
+  } elseif {[regexp {^u_scoreboard\.gen_writeback_word\\\[([0-3])\\\]\.(writeback_word\\\[[0-9]+\\\]\$_SDFF_P[NP]0_|u_writeback_gate\.u_cell)(_[0-9]+)?$} $name -> word cell tie]} {
     set fence_of($name) [dict get $word_channel $word]
+    if {[string match writeback_word* $cell] && $tie eq ""} { incr writeback_fenced }
   } elseif {[regexp {^u_scoreboard\.u_(config|aging)\.} $name]} {
     continue
   } elseif {[regexp {^(u_scoreboard|u_mpdu_out)\.} $name]} {
@@ -76,7 +78,9 @@ foreach inst [$block getInsts] {
   if {$driver ne "NULL"} { set fence_of([[$driver getInst] getName]) [dict get $word_channel $word] }
 }
 
-# Fail on a fence that matched nothing, since a renamed register would silently empty it
+# Fail on a fence that matched nothing, or on write-back flip-flops left out, since a renamed register would
+# silently empty it
+if {$writeback_fenced != 256} { error "fences: $writeback_fenced of the 256 write-back flip-flops matched" }
 set count [dict create]
 foreach name [array names fence_of] {
   [$block findGroup $fence_of($name)] addInst [$block findInst $name]

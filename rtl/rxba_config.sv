@@ -92,6 +92,7 @@ module rxba_config #(
   logic [27:0]                decide_state;
   logic                       decide_write;
   logic                       delete_armed;
+  logic                       drop_pending;
   logic                       start_seen;
   logic                       overtaken;
   logic [1:0]                 mask_delay;
@@ -148,13 +149,14 @@ module rxba_config #(
 
   assign cached_state = way_state[found_way];
 
-  // drop the cached copy with the row
+  // Drop the cached copy in the cycle after the row's write, from registers alone. No lookup can find the agreement
+  // by then, and an entry that another fill has just taken no longer matches.
   always_comb begin
     for (int entry = 0; entry < CACHE_ENTRIES; entry++)
       delete_entry[entry] = entry_valid[entry] && entry_id[entry] == {command_way, command_set};
   end
 
-  assign entry_drop = step == STEP_WRITE && command_op == OP_DELETE && command_grant ? delete_entry : '0;
+  assign entry_drop = drop_pending ? delete_entry : '0;
 
   // decide the result from both ways of the set
   always_comb begin
@@ -217,13 +219,15 @@ module rxba_config #(
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       delete_armed <= 1'b0;
+      drop_pending <= 1'b0;
       mask_delay   <= '0;
     end else begin
       if (step == STEP_IDLE)
         delete_armed <= 1'b0;
       else if (command_arm && command_grant)
         delete_armed <= 1'b1;
-      mask_delay <= {mask_delay[0], delete_armed && step != STEP_IDLE};
+      drop_pending <= step == STEP_WRITE && command_op == OP_DELETE && command_grant;
+      mask_delay   <= {mask_delay[0], delete_armed && step != STEP_IDLE};
     end
   end
 

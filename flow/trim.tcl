@@ -14,12 +14,15 @@ proc mean_property {pins property} {
 }
 
 # Buffers of the delay chain from a clock port to the root of its tree, port side first
+# An antenna diode that the router's repair put on a net of the chain is not a load of the clock.
 proc port_delay_chain {block port} {
   set chain {}
   set net [[$block findBTerm $port] getNet]
   while 1 {
-    set loads [clock_loads $net]
+    set loads [lsearch -all -inline -not -glob [lmap load [clock_loads $net] {
+      list [[[$load getInst] getMaster] getName] $load}] {sg13g2_antenna*}]
     if {[llength $loads] != 1} break
+    set loads [list [lindex $loads 0 1]]
     set inst [[lindex $loads 0] getInst]
     if {![regexp {_delay[0-9]+$} [$inst getName]]} break
     lappend chain $inst

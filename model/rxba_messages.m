@@ -1,7 +1,8 @@
 -- rxba scoreboard message model
 
 const
-  -- 1 starts the stream at the PPDU end, before the last update settles
+  -- 1 starts the stream at the PPDU end, before the last update settles, 2 applies an ADD or DELETE outside a
+  -- boundary, 3 lets a DELETE write while an update of its agreement is in flight
   FAULT: 0;
   AGING: 1;
   ALL_COMMANDS: 0;
@@ -70,8 +71,9 @@ type
   op_t: enum { OP_ADD, OP_DELETE, OP_READ };
   result_t: enum { RES_OK, RES_NOT_FOUND, RES_SET_FULL, RES_EXISTS };
   axi_t: enum { AX_IDLE, AX_REQ, AX_TAKEN, AX_DROP, AX_RECOVER };
-  core_cmd_t: enum { CC_IDLE, CC_BUSY, CC_DONE };
+  core_cmd_t: enum { CC_IDLE, CC_BUSY, CC_APPLY, CC_ARMED, CC_DONE };
   aging_t: enum { AG_IDLE, AG_WRITE };
+  view_t: enum { VIEW_NONE, VIEW_FOUND, VIEW_MISSING };
 
 var
   -- memories and cache
@@ -88,6 +90,7 @@ var
 
   -- scoreboard update
   phase: phase_t;
+  lookups_started: boolean;
   update: update_t;
   upd_key: key_t;
   upd_seq: seq_t;
@@ -111,7 +114,11 @@ var
   core_cmd: core_cmd_t;
   core_op: op_t;
   core_key: key_t;
+  core_row: row_t;
   core_orphan: boolean;
+  start_seen: boolean;
+  overtaken: boolean;
+  view: view_t;
   cmd_taken: boolean;
   cmd_done: boolean;
 
@@ -192,9 +199,9 @@ begin
     & exists r: row_t do touched[r] & !sent[r] & !cached(r) endexists;
 end;
 
--- An ADD or DELETE starts with no update in flight and no PPDU open that makes lookups, though the start of one
--- may still wait in the channel. The stream must be idle, past its last bitmap, or settling with nothing touched.
-function command_window(): boolean;
+-- The quiet window: no update in flight and no PPDU open that makes lookups, though the start of one may still wait
+-- in the channel. The stream must be idle, past its last bitmap, or settling with nothing touched.
+function quiet(): boolean;
 begin
   return update = UP_IDLE & (fe_count = 0 | fe[0].kind = FE_PPDU_START)
     & phase != PH_INIT & phase != PH_PPDU
@@ -203,9 +210,36 @@ begin
        | (stream = SM_COLLECT & forall r: row_t do !touched[r] endforall));
 end;
 
+-- A boundary lies between the lookups of two PPDUs: no lookup taken since the last PPDU start or end, none next in
+-- the channel, and the last one taken has read its set, as it does at once in the RTL.
+function boundary(): boolean;
+begin
+  return phase != PH_INIT & !lookups_started & update != UP_LOOKUP
+    & !(fe_count > 0 & fe[0].kind = FE_LOOKUP);
+end;
+
+-- an ADD writes, or a DELETE arms its mask, in the quiet window or once a later PPDU has begun its lookups
+function command_applies(): boolean;
+begin
+  return core_cmd = CC_APPLY & (FAULT = 2 | boundary()) & (quiet() | overtaken);
+end;
+
+-- a DELETE writes once the stream is done and no update of its agreement is in flight
+function delete_ready(): boolean;
+begin
+  return core_cmd = CC_ARMED & stream = SM_COLLECT & (forall r: row_t do !touched[r] endforall)
+    & (FAULT = 3 | !((update = UP_WRITEBACK | update = UP_VERDICT) & upd_match & upd_row = core_row));
+end;
+
 function command_wants_port(): boolean;
 begin
-  return core_cmd = CC_BUSY & (core_op = OP_READ | command_window());
+  return core_cmd = CC_BUSY | (command_applies() & core_op = OP_ADD) | delete_ready();
+end;
+
+-- aging keeps off the memories from the read of an ADD or DELETE to its write
+function command_active(): boolean;
+begin
+  return core_cmd = CC_APPLY | core_cmd = CC_ARMED;
 end;
 
 procedure touch_lru(e: entry_t);
@@ -313,6 +347,28 @@ begin
   cache[e].rank := rank;
 end;
 
+procedure clear_command();
+begin
+  core_cmd := CC_IDLE;
+  undefine core_op;
+  undefine core_key;
+  undefine core_row;
+  undefine core_orphan;
+  start_seen := false;
+  overtaken := false;
+  view := VIEW_NONE;
+end;
+
+-- the command has its result
+procedure finish_command();
+begin
+  undefine core_row;
+  start_seen := false;
+  overtaken := false;
+  cmd_done := true;
+  core_cmd := CC_DONE;
+end;
+
 procedure reset_core();
 begin
   for e: entry_t do
@@ -330,12 +386,10 @@ begin
   for i: 0..FE_DEPTH-1 do undefine fe[i]; endfor;
   fe_count := 0;
   phase := PH_INIT;
+  lookups_started := false;
   clear_update();
   clear_stream();
-  core_cmd := CC_IDLE;
-  undefine core_op;
-  undefine core_key;
-  undefine core_orphan;
+  clear_command();
   cmd_taken := false;
   cmd_done := false;
   clear_aging();
@@ -437,10 +491,19 @@ begin
       error "unexpected PPDU start";
     endif;
     phase := PH_PPDU;
+    lookups_started := false;
+    if (core_cmd = CC_BUSY | core_cmd = CC_APPLY) & core_op != OP_READ then
+      start_seen := true;
+    endif;
+    view := VIEW_NONE;
   case FE_LOOKUP:
     if phase != PH_PPDU | update != UP_IDLE then
       error "unexpected lookup";
     endif;
+    if !lookups_started & start_seen then
+      overtaken := true;
+    endif;
+    lookups_started := true;
     update := UP_LOOKUP;
     upd_key := message.key;
     upd_seq := message.seq;
@@ -449,6 +512,9 @@ begin
       error "unexpected verdict";
     endif;
     if upd_match & message.pass then
+      if !reference[upd_key].valid then
+        error "ownership: update commits to a deleted agreement";
+      endif;
       if upd_hit then
         cache[upd_entry].state.window := apply(cache[upd_entry].state.window, upd_seq);
       else
@@ -477,6 +543,7 @@ begin
       error "unexpected PPDU end";
     endif;
     phase := PH_SETTLE;
+    lookups_started := false;
     -- the stream must not start before the last update settles
     if FAULT = 1 then
       settled := true;
@@ -499,15 +566,26 @@ rule "lookup read"
 ==>
 var set: set_t; row: row_t; victim: entry_t; found: boolean;
 begin
+  -- an armed DELETE hides its agreement from the lookups taken after its boundary
   set := key_set(upd_key);
   upd_match := false;
   for way: 0..WAYS-1 do
     row := row_of(set, way);
-    if sram[row].valid & sram[row].key = upd_key then
+    if sram[row].valid & sram[row].key = upd_key & !(core_cmd = CC_ARMED & upd_key = core_key) then
       upd_match := true;
       upd_row := row;
     endif;
   endfor;
+
+  -- every lookup of the command's key in one PPDU sees it the same, from before or after the command
+  if core_cmd != CC_IDLE & core_op != OP_READ & upd_key = core_key then
+    if view = VIEW_NONE then
+      if upd_match then view := VIEW_FOUND; else view := VIEW_MISSING; endif;
+    elsif (view = VIEW_FOUND) != upd_match then
+      error "order: one PPDU sees an agreement both before and after its command";
+    endif;
+  endif;
+
   if !upd_match then
     update := UP_VERDICT;
   elsif cached(upd_row) then
@@ -666,9 +744,9 @@ begin
   axi := AX_TAKEN;
 end;
 
--- arbiter, priority 4; ADD and DELETE only in the command window
-rule "command runs"
-  command_wants_port() & update != UP_LOOKUP & update != UP_WRITEBACK & !stream_wants_port()
+-- arbiter, priority 4: a READ, or the read of an ADD or DELETE, which decides at once
+rule "command reads its set"
+  core_cmd = CC_BUSY & update != UP_LOOKUP & update != UP_WRITEBACK & !stream_wants_port()
 ==>
 var set: set_t; row: row_t; found: boolean; free: boolean; free_row: row_t; state: state_t; result: result_t;
 begin
@@ -698,34 +776,16 @@ begin
         endif;
       endfor;
       if free then
-        assert !cached(free_row) "ADD to a cached row";
-        state.window.start := 0;
-        for i: 0..WINDOW-1 do state.window.bits[i] := false; endfor;
-        state.age := 0;
-        sram[free_row].valid := true;
-        sram[free_row].key := core_key;
-        sram_write(free_row, state, false);
-        cancel_aging(free_row);
-        reference[core_key].valid := true;
-        reference[core_key].row := free_row;
-        reference[core_key].state := state;
-        reference[core_key].touched := false;
-        result := RES_OK;
+        core_row := free_row;
+        core_cmd := CC_APPLY;
       else
         result := RES_SET_FULL;
       endif;
     endif;
   case OP_DELETE:
     if found then
-      if cached(free_row) then
-        empty_entry(entry_of(free_row));
-      endif;
-      undefine sram[free_row];
-      sram[free_row].valid := false;
-      cancel_aging(free_row);
-      undefine reference[core_key];
-      reference[core_key].valid := false;
-      result := RES_OK;
+      core_row := free_row;
+      core_cmd := CC_APPLY;
     else
       result := RES_NOT_FOUND;
     endif;
@@ -747,8 +807,58 @@ begin
       result := RES_NOT_FOUND;
     endif;
   endswitch;
-  cmd_done := true;
-  core_cmd := CC_DONE;
+  if core_cmd = CC_BUSY then
+    finish_command();
+  endif;
+end;
+
+-- arbiter, priority 4
+rule "ADD writes at a boundary"
+  command_applies() & core_op = OP_ADD & update != UP_WRITEBACK & !stream_wants_port()
+==>
+var state: state_t;
+begin
+  if sram[core_row].valid then
+    error "ADD writes a valid row";
+  endif;
+  assert !cached(core_row) "ADD to a cached row";
+  state.window.start := 0;
+  for i: 0..WINDOW-1 do state.window.bits[i] := false; endfor;
+  state.age := 0;
+  sram[core_row].valid := true;
+  sram[core_row].key := core_key;
+  sram_write(core_row, state, false);
+  cancel_aging(core_row);
+  reference[core_key].valid := true;
+  reference[core_key].row := core_row;
+  reference[core_key].state := state;
+  reference[core_key].touched := false;
+  finish_command();
+end;
+
+rule "DELETE arms its mask at a boundary"
+  command_applies() & core_op = OP_DELETE
+==>
+begin
+  start_seen := false;
+  overtaken := false;
+  core_cmd := CC_ARMED;
+end;
+
+-- arbiter, priority 4
+rule "DELETE writes"
+  delete_ready() & update != UP_LOOKUP & update != UP_WRITEBACK & !stream_wants_port()
+==>
+begin
+  if cached(core_row) then
+    empty_entry(entry_of(core_row));
+  endif;
+  undefine sram[core_row];
+  sram[core_row].valid := false;
+  cancel_aging(core_row);
+  undefine reference[core_key];
+  reference[core_key].valid := false;
+  finish_command();
 end;
 
 rule "core releases command"
@@ -757,10 +867,7 @@ rule "core releases command"
 begin
   cmd_taken := false;
   cmd_done := false;
-  core_cmd := CC_IDLE;
-  undefine core_op;
-  undefine core_key;
-  undefine core_orphan;
+  clear_command();
 end;
 
 ---------------------------------------------------------------- aging
@@ -768,7 +875,7 @@ end;
 -- arbiter, priority 5; the sweep order does not matter, so any row can be next
 ruleset row: row_t do
 rule "aging read"
-  AGING = 1 & aging = AG_IDLE & phase != PH_INIT
+  AGING = 1 & aging = AG_IDLE & phase != PH_INIT & !command_active()
   & update != UP_LOOKUP & update != UP_WRITEBACK & !stream_wants_port() & !command_wants_port()
 ==>
 var e: entry_t;
@@ -797,7 +904,7 @@ end;
 endruleset;
 
 rule "aging write"
-  aging = AG_WRITE
+  aging = AG_WRITE & !command_active()
   & update != UP_LOOKUP & update != UP_WRITEBACK & !stream_wants_port() & !command_wants_port()
 ==>
 var state: state_t;

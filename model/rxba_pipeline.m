@@ -4,14 +4,20 @@ const
   -- 1 writes the victim back through a buffer after the next lookup read, 2 starts the stream in cycle 4,
   -- 3 writes the victim back from its entry in cycle 6, 4 marks an entry in flight only from cycle 6,
   -- 5 lets an ADD write the bitmap rows from a write-back register that was not emptied,
-  -- 6 lets the aging sweep use the memories while an ADD or DELETE holds them,
-  -- 7 reads a PPDU's first lookup while the command started in its start cycle still holds the memories,
-  -- 8 starts an ADD or DELETE in the settle cycles of a PPDU that touched an agreement
+  -- 6 lets the aging sweep use the memories while an ADD or DELETE is active,
+  -- 7 lets an ADD write in any free cycle after its decision, not only at a boundary,
+  -- 8 lets a DELETE write before the stream is done, 9 while an update of its agreement is in flight,
+  -- 10 lets the DELETE mask reach the compare in the cycle after the arm, 11 never sets overtaken,
+  -- 12 drops the mask with the DELETE's write
   FAULT: 0;
   AGING: 1;
   COMMANDS: 0;
+  -- 1 DELETE only, 2 ADD only with agreement 0 deleted at the start, 3 both
+  COMMAND_OPS: 3;
   LONG_MPDUS: 1;
   LATE_PPDUS: 1;
+  UNDECIDED_PPDUS: 1;
+  END_WORD_MPDUS: 1;
   SCRIPTED: 0;
   ENTRIES: 2;
   AGREEMENTS: 3;
@@ -74,9 +80,10 @@ type
     data: state_t;
   end;
 
-  link_t: enum { LINK_IDLE, LINK_PPDU, LINK_LATE };
+  link_t: enum { LINK_IDLE, LINK_PPDU, LINK_UNDECIDED, LINK_LATE };
   sweep_t: enum { SWEEP_IDLE, SWEEP_READ, SWEEP_WAIT, SWEEP_DECIDE, SWEEP_WRITE };
-  command_t: enum { COMMAND_IDLE, COMMAND_ACCESS, COMMAND_DECIDE, COMMAND_WRITE };
+  command_t: enum { COMMAND_IDLE, COMMAND_WAIT, COMMAND_ACCESS, COMMAND_DECIDE, COMMAND_ARM, COMMAND_WRITE };
+  view_t: enum { VIEW_NONE, VIEW_FOUND, VIEW_MISSING };
 
 var
   sram: array [row_t] of state_t;
@@ -134,6 +141,13 @@ var
   command: command_t;
   command_add: boolean;
   command_done: boolean;
+  start_seen: boolean;
+  overtaken: boolean;
+  passed: boolean;
+  mask: 0..3;
+  writeback_zero: boolean;
+  lookups_started: boolean;
+  view: view_t;
 
 -- agreement a sits in set a / 2, way a % 2
 function row_of(a: agreement_t): row_t;
@@ -221,11 +235,17 @@ begin
   return (s5.valid & !s5.hit & s5.row = row) | (s6.valid & !s6.hit & s6.row = row);
 end;
 
--- An ADD or DELETE holds the memories from the cycle after its read to its write, and aging waits for it. A sweep
--- that read a set in between would decide on a row and an entry that the command has changed.
-function command_exclusive(): boolean;
+-- Aging keeps off the memories from the read of an ADD or DELETE to its write. A sweep that read a set in between
+-- would decide on a row and an entry that the command has changed.
+function command_active(): boolean;
 begin
-  return FAULT != 6 & command != COMMAND_IDLE;
+  return FAULT != 6 & command != COMMAND_IDLE & command != COMMAND_WAIT;
+end;
+
+-- the command has read its set but not yet written an ADD or armed a DELETE
+function before_apply(): boolean;
+begin
+  return command != COMMAND_IDLE & (command != COMMAND_WRITE | command_add);
 end;
 
 function stale(state: state_t): boolean;
@@ -248,21 +268,70 @@ begin
        & forall i: 0..WINDOW-1 do entry_bit(e, i) = state.window.bits[i] endforall;
 end;
 
--- An ADD or DELETE starts with the stream idle, in its tail (the cycle after the last bitmap) or in settle and
--- decision cycles with nothing touched, while no PPDU that makes lookups is open and no lookup is in flight.
-function command_window(): boolean;
+-- The quiet window: the stream idle, in its tail (the cycle after the last bitmap) or in settle and decision cycles
+-- with nothing touched, no PPDU open that makes lookups, and no lookup waiting or in flight.
+function quiet(): boolean;
 begin
   return (!stream_owed
           | (streaming & word = 0 & forall r: row_t do touched[r] -> sent[r] endforall)
-          | (!streaming & (FAULT = 8 | forall r: row_t do !touched[r] endforall)))
-       & link != LINK_PPDU & !mpdu_open & !held_lookup.valid
+          | (!streaming & forall r: row_t do !touched[r] endforall))
+       & (link = LINK_IDLE | link = LINK_LATE) & !mpdu_open & !held_lookup.valid
        & !s3.valid & !s4.valid & !s5.valid & !s6.valid;
+end;
+
+-- nothing touched, and the tail is over
+function stream_done(): boolean;
+begin
+  return !stream_owed | (!streaming & forall r: row_t do !touched[r] endforall);
+end;
+
+-- the stream decides in this cycle whether there is a stream
+function deciding(): boolean;
+begin
+  return stream_owed & end_timer <= 1 & !streaming;
+end;
+
+function no_stream(): boolean;
+begin
+  return deciding() & forall r: row_t do !touched[r] endforall;
+end;
+
+-- a PPDU that starts now is undecided
+function undecided_start(): boolean;
+begin
+  return UNDECIDED_PPDUS = 1 & stream_owed & !streaming & !deciding() & forall r: row_t do !touched[r] endforall;
+end;
+
+-- a DELETE writes once no update of its agreement is in flight and the stream is done
+function delete_ready(): boolean;
+begin
+  return (FAULT = 8 | stream_done())
+       & (FAULT = 9 | !((s5.valid & s5.row = row_of(0)) | (s6.valid & s6.row = row_of(0))));
+end;
+
+-- A lookup compares two cycles after its read, so the mask reaches the compare two cycles after the arm and spares
+-- the lookups that read before the boundary.
+function mask_on(): boolean;
+begin
+  return mask = 3 | (FAULT = 10 & mask > 0);
 end;
 
 procedure clear_stage(var stage: stage_t);
 begin
   undefine stage;
   stage.valid := false;
+end;
+
+procedure end_command();
+begin
+  command := COMMAND_IDLE;
+  undefine command_add;
+  command_done := true;
+  start_seen := false;
+  overtaken := false;
+  passed := false;
+  mask := 0;
+  writeback_zero := false;
 end;
 
 procedure touch_lru(e: entry_t);
@@ -297,7 +366,7 @@ begin
   state.age := 0;
   for r: row_t do
     undefine sram[r];
-    row_valid[r] := r < AGREEMENTS;
+    row_valid[r] := r < AGREEMENTS & !(COMMAND_OPS = 2 & r = row_of(0));
   endfor;
   for a: agreement_t do
     sram[row_of(a)] := state;
@@ -356,14 +425,22 @@ begin
   command := COMMAND_IDLE;
   undefine command_add;
   command_done := false;
+  start_seen := false;
+  overtaken := false;
+  passed := false;
+  mask := 0;
+  writeback_zero := false;
+  lookups_started := false;
+  view := VIEW_NONE;
 end;
 
 -- One clock cycle. Every decision reads the registers as they were at the start of the cycle, so the reads come
 -- before the writes below. The front-end inputs of this cycle are the rule's parameters:
 -- event 0 nothing, 1 PPDU start, 2 header of a short MPDU (its last word too), 3 header of a long MPDU,
--- 4 last word of a long MPDU, 5 PPDU end word (with the last word of an open MPDU).
--- tick starts an aging sweep, start_command starts an ADD (add true) or DELETE of agreement 0.
-procedure clock(event: 0..5; agreement: agreement_t; distance: dist_t; pass: boolean; tick: boolean;
+-- 4 last word of a long MPDU, 5 PPDU end word (with the last word of an open MPDU),
+-- 6 PPDU end word that holds the header of a short MPDU.
+-- tick starts an aging sweep, start_command posts an ADD (add true) or DELETE of agreement 0.
+procedure clock(event: 0..6; agreement: agreement_t; distance: dist_t; pass: boolean; tick: boolean;
                 start_command: boolean; add: boolean);
 var
   header: boolean; hold: boolean; lookup: boolean; port: boolean;
@@ -374,16 +451,32 @@ var
   stream_now: boolean; state: state_t; key: agreement_t; source: boolean;
   age: age_t; advance: boolean; any_write: boolean; cancel: boolean; written: boolean;
   live: array [way_t] of boolean;
+  boundary: boolean; applies: boolean; ready: boolean; active: boolean; settling: boolean; decided: boolean;
+  zero: boolean; held_bits: bits_t; match: boolean; wrote: boolean; queued: boolean; missed: boolean;
+  masked: boolean;
 begin
   clear_stage(n3);
   clear_stage(n4);
   clear_stage(n5);
   clear_stage(n6);
 
-  -- A header waits one cycle while an ADD or DELETE holds the memories, which happens only to the first header of
-  -- a PPDU that started with the command. Later headers then wait for the 4-cycle lookup spacing.
-  header := (event = 2 | event = 3) & link = LINK_PPDU;
-  hold := (FAULT != 7 & command != COMMAND_IDLE) | lookup_wait > 0;
+  -- take the command's conditions from the registers
+  header := (event = 2 | event = 3 | event = 6) & (link = LINK_PPDU | link = LINK_UNDECIDED);
+  boundary := !lookups_started & !held_lookup.valid & !header;
+  applies := boundary & (quiet() | overtaken);
+  ready := delete_ready();
+  active := command_active();
+  settling := undecided_start();
+  decided := no_stream();
+  zero := writeback_zero;
+  masked := mask = 3;
+  held_bits := writeback_bits;
+  queued := held_lookup.valid;
+  missed := false;
+
+  -- A header of an undecided PPDU waits for the stream decision, and a header that follows a held one waits for
+  -- the 4-cycle lookup spacing.
+  hold := (link = LINK_UNDECIDED & !decided) | lookup_wait > 0;
   lookup := false;
   undefine lookup_agreement;
   undefine lookup_seq;
@@ -463,8 +556,24 @@ begin
     if sweep = SWEEP_DECIDE then
       error "aging decides in a compare cycle";
     endif;
-    if !s4.found then
-      -- no agreement, no update
+    match := s4.found & !(mask_on() & s4.row = row_of(0));
+
+    -- every lookup of agreement 0 in one PPDU sees it the same, from before or after the command
+    if (command != COMMAND_IDLE | command_done) & s4.row = row_of(0) then
+      if view = VIEW_NONE then
+        if match then view := VIEW_FOUND; else view := VIEW_MISSING; endif;
+      elsif (view = VIEW_FOUND) != match then
+        error "order: one PPDU sees agreement A both before and after its command";
+      endif;
+    endif;
+
+    if !match then
+      -- no agreement, no update, and a verdict held for it is dropped
+      missed := true;
+      if verdict_held then
+        verdict_held := false;
+        undefine verdict_held_pass;
+      endif;
     elsif cached(s4.row) then
       e := entry_of(s4.row);
       if in_flight(e) then
@@ -581,8 +690,15 @@ begin
       endif;
       if source then
         key := agreement_of(row);
+        if !row_valid[row] then
+          error "ownership: stream sends a deleted agreement";
+        endif;
         if state.window != reference[key].window then
           error "data: streamed bitmap differs from the reference window";
+        endif;
+        if link = LINK_UNDECIDED then
+          link := LINK_LATE;
+          clear_stage(held_lookup);
         endif;
         sent[row] := true;
         streaming := true;
@@ -597,6 +713,9 @@ begin
         undefine last_commit;
         streaming := false;
         stream_owed := false;
+        if link = LINK_UNDECIDED then
+          link := LINK_PPDU;
+        endif;
       endif;
     else
       word := (word + 1) % WORDS;
@@ -616,11 +735,93 @@ begin
     endif;
   endif;
 
-  -- a command read or write ranks above aging
-  if (command = COMMAND_IDLE & start_command) | command = COMMAND_WRITE then
-    if port then error "command meets a lookup, write-back or stream read"; endif;
-    port := true;
+  -- ADD or DELETE of agreement 0: read in a free cycle, decide two cycles later, apply at a boundary
+  wrote := false;
+  if command = COMMAND_IDLE & start_command then
+    command := COMMAND_WAIT;
+    command_add := add;
+
+    -- The boundary flag is kept only from the post to the end of the PPDU in which the command ends. A PPDU open at
+    -- the post may be taken as started, because the command cannot apply before its end anyway: quiet needs it
+    -- closed, and overtaken needs a later PPDU.
+    lookups_started := link = LINK_PPDU | link = LINK_UNDECIDED;
   endif;
+
+  -- an ADD reloads the write-back register with zeros in every cycle but a compare
+  if FAULT != 5 & (command = COMMAND_ACCESS | command = COMMAND_DECIDE | command = COMMAND_WRITE) & command_add then
+    if s4.valid then
+      writeback_zero := false;
+    else
+      for i: 0..WINDOW-1 do writeback_bits[i] := false; endfor;
+      writeback_zero := true;
+    endif;
+  endif;
+
+  -- the mask follows the arm by two registers
+  if mask = 1 | mask = 2 then
+    mask := mask + 1;
+  endif;
+
+  -- the command ranks above aging
+  switch command
+  case COMMAND_WAIT:
+    if !port then
+      port := true;
+      command := COMMAND_ACCESS;
+    endif;
+
+  case COMMAND_ACCESS:
+    command := COMMAND_DECIDE;
+
+  case COMMAND_DECIDE:
+    if command_add = row_valid[row_of(0)] then
+      end_command();
+    elsif command_add then
+      command := COMMAND_WRITE;
+    else
+      command := COMMAND_ARM;
+    endif;
+
+  case COMMAND_ARM:
+    if applies then
+      mask := 1;
+      start_seen := false;
+      overtaken := false;
+      passed := false;
+      command := COMMAND_WRITE;
+    endif;
+
+  case COMMAND_WRITE:
+    row := row_of(0);
+    if command_add then
+      if (FAULT = 7 | applies) & (FAULT = 5 | zero) & !port then
+        port := true;
+        wrote := true;
+        row_valid[row] := true;
+        sram[row].window.start := 0;
+        sram[row].window.bits := held_bits;
+        sram[row].age := 0;
+        reference[0].window.start := 0;
+        for i: 0..WINDOW-1 do reference[0].window.bits[i] := false; endfor;
+        reference[0].age := 0;
+        end_command();
+        if FAULT != 5 & !(n5.valid & n5.writeback) then undefine writeback_bits; endif;
+      endif;
+    elsif masked & ready & !port then
+      port := true;
+      wrote := true;
+      if cached(row) then
+        cache[entry_of(row)].valid := false;
+      endif;
+      row_valid[row] := false;
+
+      -- The mask stays set until the response is taken, so the lookup read in the previous cycle misses too.
+      if FAULT != 12 & n4.valid & n4.row = row then
+        n4.found := false;
+      endif;
+      end_command();
+    endif;
+  endswitch;
 
   -- aging sweep over the sets in order
   if AGING = 1 then
@@ -632,7 +833,7 @@ begin
       endif;
 
     case SWEEP_READ:
-      if !port & !command_exclusive() then
+      if !port & !active then
         port := true;
         capture_aging(aging_set);
         sweep := SWEEP_WAIT;
@@ -655,7 +856,7 @@ begin
               undefine sram[row];
               reference[agreement_of(row)].age := cache[e].state.age;
             endif;
-          elsif !row_valid[row] | (command = COMMAND_WRITE & !command_add & row = row_of(0)) then
+          elsif !row_valid[row] then
             error "ownership: aging steps an agreement deleted after its read";
           elsif !fill_started(row) then
             if isundefined(aging_age[way]) then
@@ -674,7 +875,7 @@ begin
 
       -- the next set is read in this cycle, and the read is wasted when this set needs a write
       if any_write then
-        if aging_set < SETS - 1 & !port & !command_exclusive() then
+        if aging_set < SETS - 1 & !port & !active then
           port := true;
         endif;
         sweep := SWEEP_WRITE;
@@ -683,7 +884,7 @@ begin
         undefine aging_set;
       else
         aging_set := aging_set + 1;
-        if !port & !command_exclusive() then
+        if !port & !active then
           port := true;
           capture_aging(aging_set);
           sweep := SWEEP_WAIT;
@@ -707,7 +908,7 @@ begin
         for way: way_t do
           row := row_in(aging_set, way);
           cancel := (s5.valid & s5.writeback & FAULT != 1 & FAULT != 3 & cache[s5.entry].row = row)
-                  | (command = COMMAND_WRITE & row = row_of(0))
+                  | (wrote & row = row_of(0))
                   | (s4.valid & s4.found & s4.row = row)
                   | fill_started(row);
           live[way] := write_pending[way] & !cancel;
@@ -715,7 +916,7 @@ begin
 
         -- the write waits out a compare cycle and takes the port only when it is free
         written := false;
-        if !s4.valid & !port & !command_exclusive() then
+        if !s4.valid & !port & !active then
           for way: way_t do
             row := row_in(aging_set, way);
             if !written & write_pending[way] & !fill_started(row) then
@@ -747,52 +948,6 @@ begin
     endswitch;
   endif;
 
-  -- ADD or DELETE of agreement 0: read, decide, write, holding the memories and the write-back register
-  switch command
-  case COMMAND_IDLE:
-    if start_command then
-      command := COMMAND_ACCESS;
-      command_add := add;
-    endif;
-  case COMMAND_ACCESS:
-    if FAULT != 5 then
-      for i: 0..WINDOW-1 do writeback_bits[i] := false; endfor;
-    endif;
-    command := COMMAND_DECIDE;
-  case COMMAND_DECIDE:
-    if FAULT != 5 then
-      for i: 0..WINDOW-1 do writeback_bits[i] := false; endfor;
-    endif;
-    if command_add = row_valid[row_of(0)] then
-      command := COMMAND_IDLE;
-      undefine command_add;
-      command_done := true;
-      if FAULT != 5 then undefine writeback_bits; endif;
-    else
-      if !command_add & cached(row_of(0)) then
-        cache[entry_of(row_of(0))].valid := false;
-      endif;
-      command := COMMAND_WRITE;
-    endif;
-  case COMMAND_WRITE:
-    row := row_of(0);
-    if command_add then
-      row_valid[row] := true;
-      sram[row].window.start := 0;
-      sram[row].window.bits := writeback_bits;
-      sram[row].age := 0;
-      reference[0].window.start := 0;
-      for i: 0..WINDOW-1 do reference[0].window.bits[i] := false; endfor;
-      reference[0].age := 0;
-    else
-      row_valid[row] := false;
-    endif;
-    command := COMMAND_IDLE;
-    undefine command_add;
-    command_done := true;
-    if FAULT != 5 then undefine writeback_bits; endif;
-  endswitch;
-
   -- the window of the last commit lands in its entry
   if landing then
     cache[landing_entry].state.window.bits := landing_bits;
@@ -807,6 +962,9 @@ begin
     if pass_now then
       if stream_now then
         error "order: update commits after its stream has started";
+      endif;
+      if !row_valid[s6.row] then
+        error "ownership: update commits to a deleted agreement";
       endif;
       if s6.hit & (!cache[e].valid | cache[e].row != s6.row) then
         error "ownership: hit entry changed owner before the commit";
@@ -846,12 +1004,12 @@ begin
     n6 := stepped;
   endif;
 
-  -- hold a verdict that comes while its update, read a cycle late, is still in cycle 5
+  -- hold a verdict that comes before its update, read late, has reached cycle 6
   if verdict_held & s6.valid then
     verdict_held := false;
     undefine verdict_held_pass;
   endif;
-  if verdict_line[VERDICT_DELAY] & !s6.valid & s5.valid then
+  if verdict_line[VERDICT_DELAY] & !s6.valid & (queued | s3.valid | (s4.valid & !missed) | s5.valid) then
     verdict_held := true;
     verdict_held_pass := verdict_pass[VERDICT_DELAY];
   endif;
@@ -866,17 +1024,51 @@ begin
     start_wait := start_wait - 1;
   endif;
 
+  -- A PPDU's first header ends a boundary and may overtake a waiting command. At most one PPDU that started while
+  -- the command waits may begin its lookups before the command applies, and at most one after a DELETE's boundary
+  -- before its write.
+  if (command != COMMAND_IDLE | command_done) & header & !lookups_started then
+    view := VIEW_NONE;
+    if before_apply() & start_seen then
+      if passed then
+        error "progress: a second PPDU begins its lookups before the command applies";
+      endif;
+      passed := true;
+      if FAULT != 11 then
+        overtaken := true;
+      endif;
+    elsif command = COMMAND_WRITE & !command_add then
+      if passed then
+        error "progress: a second PPDU begins its lookups before the DELETE writes";
+      endif;
+      passed := true;
+    endif;
+  endif;
+  if command = COMMAND_IDLE & !command_done then
+    lookups_started := false;
+    view := VIEW_NONE;
+  elsif event = 1 | event = 5 | event = 6 then
+    lookups_started := false;
+  elsif header then
+    lookups_started := true;
+  endif;
+  if event = 1 & before_apply() then
+    start_seen := true;
+  endif;
+
   -- front end of this cycle: stage 2 holds the header's hash
   last_word := false;
   switch event
   case 1:
-    if stream_owed then
-      link := LINK_LATE;
-    else
+    if !stream_owed then
       link := LINK_PPDU;
-      if COMMANDS = 1 then
-        start_wait := FIRST_HEADER - 1;
-      endif;
+    elsif settling then
+      link := LINK_UNDECIDED;
+    else
+      link := LINK_LATE;
+    endif;
+    if link = LINK_UNDECIDED | (link = LINK_PPDU & COMMANDS = 1) then
+      start_wait := FIRST_HEADER - 1;
     endif;
   case 2, 3:
     if link = LINK_PPDU & SCRIPTED = 1 then
@@ -887,8 +1079,8 @@ begin
   case 4:
     mpdu_open := false;
     last_word := true;
-  case 5:
-    last_word := mpdu_open;
+  case 5, 6:
+    last_word := mpdu_open | event = 6;
     mpdu_open := false;
     if link = LINK_PPDU then
       stream_owed := true;
@@ -944,10 +1136,17 @@ end;
 function header_allowed(): boolean;
 begin
   -- gap counts the cycles after the last word's cycle, so this cycle is gap + 1 after it
-  return link = LINK_PPDU & !mpdu_open & gap = GAP - 1 & start_wait = 0 & (SCRIPTED = 0 | script < SCRIPT_LENGTH);
+  return (link = LINK_PPDU | link = LINK_UNDECIDED) & !mpdu_open & gap = GAP - 1 & start_wait = 0
+       & (SCRIPTED = 0 | script < SCRIPT_LENGTH);
 end;
 
--- a sweep starts at any idle cycle; a command starts in the command window, once after each PPDU
+-- an undecided PPDU ends only in the decision cycle, where it is found late or not
+function end_allowed(): boolean;
+begin
+  return link != LINK_IDLE & (link != LINK_UNDECIDED | deciding());
+end;
+
+-- a sweep starts at any idle cycle; a command is posted in any cycle, once after each PPDU
 function tick_allowed(tick: boolean): boolean;
 begin
   return !tick | (AGING = 1 & sweep = SWEEP_IDLE);
@@ -956,7 +1155,8 @@ end;
 function command_allowed(start_command: boolean; add: boolean): boolean;
 begin
   return (!start_command & !add)
-       | (start_command & COMMANDS = 1 & command = COMMAND_IDLE & !command_done & command_window());
+       | (start_command & COMMANDS = 1 & command = COMMAND_IDLE & !command_done
+          & (COMMAND_OPS = 3 | add = (COMMAND_OPS = 2)));
 end;
 
 ruleset tick: boolean; start_command: boolean; add: boolean do
@@ -968,7 +1168,8 @@ ruleset tick: boolean; start_command: boolean; add: boolean do
   end;
 
   rule "PPDU start"
-    link = LINK_IDLE & (SCRIPTED = 0 | script = 0) & (LATE_PPDUS = 1 | !stream_owed)
+    link = LINK_IDLE & (SCRIPTED = 0 | script = 0)
+    & (LATE_PPDUS = 1 | !stream_owed | undecided_start() | no_stream())
     & tick_allowed(tick) & command_allowed(start_command, add)
   ==>
   begin
@@ -978,7 +1179,7 @@ ruleset tick: boolean; start_command: boolean; add: boolean do
   ruleset agreement: agreement_t; distance: dist_t; pass: boolean do
     rule "short MPDU"
       header_allowed() & (SCRIPTED = 0 | agreement = script_key(script))
-      & distance_allowed(agreement, distance) & tick_allowed(tick) & !start_command & !add
+      & distance_allowed(agreement, distance) & tick_allowed(tick) & command_allowed(start_command, add)
     ==>
     begin
       clock(2, agreement, distance, pass, tick, start_command, add);
@@ -986,23 +1187,32 @@ ruleset tick: boolean; start_command: boolean; add: boolean do
 
     rule "header of a long MPDU"
       LONG_MPDUS = 1 & header_allowed() & (SCRIPTED = 0 | agreement = script_key(script)) & pass
-      & distance_allowed(agreement, distance) & tick_allowed(tick) & !start_command & !add
+      & distance_allowed(agreement, distance) & tick_allowed(tick) & command_allowed(start_command, add)
     ==>
     begin
       clock(3, agreement, distance, pass, tick, start_command, add);
+    end;
+
+    -- The PHY can end a PPDU in the word that holds the last MPDU's TID, and that MPDU then fails its FCS.
+    rule "short MPDU in the PPDU end word"
+      END_WORD_MPDUS = 1 & SCRIPTED = 0 & !pass & header_allowed() & (link = LINK_PPDU | no_stream())
+      & distance_allowed(agreement, distance) & tick_allowed(tick) & command_allowed(start_command, add)
+    ==>
+    begin
+      clock(6, agreement, distance, pass, tick, start_command, add);
     end;
   endruleset;
 
   ruleset pass: boolean do
     rule "last word of a long MPDU"
-      mpdu_open & tick_allowed(tick) & !start_command & !add
+      mpdu_open & tick_allowed(tick) & command_allowed(start_command, add)
     ==>
     begin
       clock(4, 0, 0, pass, tick, start_command, add);
     end;
 
     rule "PPDU end"
-      link != LINK_IDLE & (pass | mpdu_open)
+      end_allowed() & (pass | mpdu_open)
       & (SCRIPTED = 0 | link = LINK_LATE | script = SCRIPT_LENGTH)
       & tick_allowed(tick) & command_allowed(start_command, add)
     ==>
@@ -1019,13 +1229,15 @@ invariant "ownership: one entry per row"
     (a != b & cache[a].valid & cache[b].valid) -> cache[a].row != cache[b].row
   endforall endforall;
 
+invariant "ownership: cached rows are valid agreements"
+  forall e: entry_t do cache[e].valid -> row_valid[cache[e].row] endforall;
+
 invariant "data: every agreement's current copy equals the reference"
   forall a: agreement_t do
     (cached(row_of(a)) -> entry_matches(entry_of(row_of(a)), reference[a]))
     & ((!cached(row_of(a)) & victim_buffer.valid & victim_buffer.row = row_of(a))
        -> victim_buffer.data = reference[a])
-    & ((!cached(row_of(a)) & row_valid[row_of(a)] & !(victim_buffer.valid & victim_buffer.row = row_of(a))
-        & !(command = COMMAND_WRITE & !command_add & a = 0))
+    & ((!cached(row_of(a)) & row_valid[row_of(a)] & !(victim_buffer.valid & victim_buffer.row = row_of(a)))
        -> (!stale(sram[row_of(a)]) & sram[row_of(a)] = reference[a]))
   endforall;
 

@@ -59,6 +59,22 @@ foreach inst [$block getInsts] {
 }
 step "$held_nets clock nets and $held_cells clock cells[expr {$hold_macros ? { and SRAMs} : {}}] held"
 
+# Hold the nets that carry an antenna diode of the base
+# The resizer cannot split the loads of such a net (RSZ-3006 on a scan-enable net of the base of commit 61b2595), and
+# loads moved to a new buffer would leave the diode on a net that no longer needs it.
+set antenna_nets 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr antenna_nets
+    }
+  }
+}
+step "$antenna_nets nets with antenna diodes held"
+
 # Keep every register at its size, since each is a sink of the frozen tree
 set registers {}
 foreach lib [[ord::get_db] getLibs] {

@@ -1,0 +1,84 @@
+repair_3: both revisions and their ECOs built again from the RTL of the command boundary
+========================================================================================
+
+``repair_3`` builds every layout again from the RTL of commit 9f2d6a8, in which a posted ADD or DELETE applies at a
+boundary between two PPDUs' lookups and no longer holds the memories for 4 cycles (specification, Commands). The
+base runs at 12 threads (``make final NUM_CORES=12``), the other stages at the thread counts of their make rules.
+Timing is at the slow corner, from the extraction.
+
+Cause and fix
+-------------
+
+In ``repair_2`` a posted command still waited for as long as PPDUs without a stream followed within 3 idle cycles:
+it could start only in a quiet window and then held every memory for 4 cycles, which cannot fit between two short
+PPDUs without pushing the second PPDU's update past its own stream decision. The command now reads its set in any
+free memory cycle and applies at a boundary: in the quiet window as before, or, once a PPDU that started while it
+waited has begun its lookups, at the boundary after that PPDU. An ADD writes there; a DELETE arms a mask that hides
+its agreement from the compares of later lookups, and writes and drops its cached copy once no update of it is in
+flight and the stream is done. The command-gap runs pass 26 of 26 on ``rtl/`` and fail 26 of 26 before the repair.
+
+Two layout runs were stopped and their causes mended before this one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run
+     - What was seen
+     - Cause and fix
+   * - commit 1f1bad9
+     - global route 62 overflows at the east mouths of channels a and b, -5.15 ns after 30 congestion iterations
+       (-1.21 ns after 2)
+     - The ADD's clear is now selected by the compare cycle, so synthesis names the write-back flip-flops
+       ``$_SDFF_PN0_``. The fence rule matched only ``$_SDFF_PP0_``, and 128 flip-flops and their ties of each
+       channel went to the east zone. The rule takes both names and stops unless it fences all 256 (commit 933d84d)
+   * - commit 933d84d
+     - placement -0.198 ns from the lookup accept through the command grant into the entry valid bits
+     - A DELETE drops its cached copy one cycle after its write, from a register (commit 9f2d6a8)
+
+Base revision
+-------------
+
+The fences now hold 1,862 cells in each of channels a and b, as in ``repair_2``. Global routing ended with no
+overflow (4.95 m of wire) and read -1.21 ns, -0.13 ns after its repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - ``repair_2``
+     - ``repair_3``
+     - Note
+   * - placement, 7.246 ns
+     - -0.079 ns
+     - +0.016 ns
+     - estimate
+   * - route, extracted
+     - -0.393 ns
+     - -0.633 ns
+     - an ``sg13g2_xnor2_1`` of the set hash drives 0.131 pF into the SRAM address
+   * - repair rounds
+     - -0.163 ns
+     - -1.098 ns, then -0.072 ns (kept)
+     -
+   * - ECO round
+     - +0.085 ns after two rounds
+     - +0.038 ns after one, hold +0.045 ns
+     - 16 slow drivers strengthened
+   * - recovery round
+     - dropped at -0.082 ns
+     - kept at +0.016 ns, hold +0.042 ns
+     - 13,728 um2 saved; 718,833 um2
+
+The flow's lines::
+
+   flow: repair_2 extracted: setup -0.072 ns, hold 0.040 ns
+   flow: 16 slow drivers strengthened on the worst setup paths
+   flow: eco_1 extracted: setup 0.038 ns, hold 0.045 ns
+   flow: recover_1 extracted: setup 0.016 ns, hold 0.042 ns
+   flow: recover round 1 kept (setup 0.01594635579828979 ns, hold 0.042436610981948994 ns, 13728 um2 saved)
+
+The repair stage first stopped at its clock trims on this layout: the antenna repair after detailed routing had put
+an ``sg13g2_antennanp`` on the ``clk_axi`` port's net, and the walk along the AXI delay chain took it for a second
+load. It now leaves antenna cells out (commit 61b2595) and finds the chain's 13 buffers.

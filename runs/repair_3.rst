@@ -82,3 +82,33 @@ The flow's lines::
 The repair stage first stopped at its clock trims on this layout: the antenna repair after detailed routing had put
 an ``sg13g2_antennanp`` on the ``clk_axi`` port's net, and the walk along the AXI delay chain took it for a second
 load. It now leaves antenna cells out (commit 61b2595) and finds the chain's 13 buffers.
+
+143 MHz revision
+----------------
+
+``make eco-gds`` first stopped in its repair with RSZ-3006 on ``net13263``, a scan-enable net that carries one of the
+base's antenna diodes. The ECO round now holds every net with a diode, as it holds the clock nets (commit 5f5196a),
+and took the base from -0.237 ns at 6.993 ns to +0.065 ns in two rounds, hold +0.042 ns::
+
+   flow: round_1 extracted: setup 0.032 ns, hold 0.042 ns
+   flow: round_2 extracted: setup 0.065 ns, hold 0.042 ns
+   eco_touch: base 42469 standard cells, 718832.6 um2
+   eco_touch: added 65, removed 0, resized 132, moved 1
+   eco_touch: touched 198 cells, 0.47% of the base (limit 5.0%)
+   eco_touch: area added 1925.1 um2, 0.27% of the base (limit 3.0%)
+
+Lost-event ECO and spare groups
+-------------------------------
+
+The hand patch of ``repair_2`` named eight nets of that base. ``flow/remap_hand_patch.py`` found seven again in the
+new base by their function on ``patch_cones.py``'s vectors, and the dropped lookup only inverted, so
+``eco/lostirq/patch_commands.v`` takes it through one ``sg13g2_inv_1``. On both revisions::
+
+   patch: hand patch of u_scoreboard.lost_event$_DFF_P_ agrees with the synthesis on 262144 vectors
+   patch: hand patch of u_axi_slave.s_axi_rdata[2]$_DFFE_PN0P_ agrees with the synthesis on 262144 vectors
+   patch: hand patch of u_regs.irq$_DFF_PN0_ agrees with the synthesis on 262144 vectors
+   patch: 4 registers, 31 gates to add, 2 D pins to reconnect, 0 gates to remove
+
+On the base the ECO kept +0.016 ns (``no failing path (setup 0.016 ns), lostirq kept``). The spare stage put 76
+groups on the base (15,996 um2, 2.23%, farthest register 144.9 um, 304 new tie nets and no net of the revision
+rerouted) at +0.016 ns and hold +0.042 ns.

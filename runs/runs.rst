@@ -527,6 +527,26 @@ Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threa
        pending) with ``--record``
      - ``metal_2.rst``
 
+Repair of the command boundary
+------------------------------
+
+Every layout is built again from the RTL of commit 9f2d6a8, in which a posted ADD or DELETE applies at a boundary
+between two PPDUs' lookups, at 12 threads for the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Run
+     - What
+     - Record
+   * - repair_3
+     - both revisions, the lost-event ECOs and the spare databases of the new RTL, after two stopped runs (write-back
+       flip-flops out of their fences: 62 global-route overflows; a -0.198 ns path into the entry valid bits at
+       placement). Base +0.016 ns (hold +0.042 ns, recovery round kept, 718,833 um2), 143 MHz revision +0.065 ns
+       after two rounds. Sign-off results in the record and the README
+     - ``repair_3.rst``
+
 History of the releases
 -----------------------
 

@@ -112,3 +112,56 @@ new base by their function on ``patch_cones.py``'s vectors, and the dropped look
 On the base the ECO kept +0.016 ns (``no failing path (setup 0.016 ns), lostirq kept``). The spare stage put 76
 groups on the base (15,996 um2, 2.23%, farthest register 144.9 um, 304 new tie nets and no net of the revision
 rerouted) at +0.016 ns and hold +0.042 ns.
+
+Sign-off
+--------
+
+Every configuration but the metal-only ECO's was signed off with ``--record`` (``repair_3/*_signoff.txt``), at 4 to
+8 threads beside the other stages, and ``runs/signoff.csv`` holds their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 14 14 24
+
+   * - Configuration
+     - Verdict
+     - Setup
+     - Hold
+     - Area
+   * - ``rxba``, 138 MHz
+     - SIGNOFF PASS, 29 passed
+     - +0.015946 ns
+     - +0.042437 ns
+     - 718,833 um2
+   * - ``rxba_eco``, 143 MHz
+     - SIGNOFF PASS, 30 passed
+     - +0.065397 ns
+     - +0.042442 ns
+     - 720,919 um2, 0.72% of the base's cells touched, 0.29% area added
+   * - ``rxba_lostirq``, 138 MHz, lost-event ECO
+     - SIGNOFF PASS, 30 passed
+     - +0.016140 ns
+     - +0.042239 ns
+     - 719,767 um2, 0.15% of the base's cells touched, 0.13% area added
+   * - ``rxba_eco_lostirq``, 143 MHz, lost-event ECO
+     - running
+     - 
+     - 
+     - 
+   * - ``rxba_spares``, 138 MHz, spare groups
+     - SIGNOFF PASS, 30 passed
+     - +0.015993 ns
+     - +0.042442 ns
+     - 734,828 um2; 2.23% spare area
+   * - ``rxba_eco_spares``, 143 MHz, spare groups
+     - SIGNOFF PASS, 30 passed
+     - +0.065190 ns
+     - +0.042447 ns
+     - 736,915 um2; 2.22% spare area
+
+``rxba_eco_lostirq`` fails ``clocks``: the slew at the clock pin of ``irq_enable[2]`` and 4 more pins is 185.63 ps at
+the typical corner, against 150 ps. The ECO hung that flip-flop on the nearest ``clk_axi`` leaf with room and
+slack, whose sinks lie 647 um away (605 um on the base, where the check passes). It is listed in ``signoff/pending``.
+
+Not run on these layouts: release 2.2's metal-only ECO, the views and their checks, the scan shift, floorplan and
+clock report checks, the spare map check and the release bars.

@@ -20,21 +20,21 @@ rxba_eco,bench_bitmap_latency_cycles,9
 rxba_eco,bench_cycles_per_update,4
 rxba_eco,bench_mpdu_latency_cycles,6
 rxba_eco,bench_words_per_cycle,1
-rxba_eco,cell_area_um2,722231
+rxba_eco,cell_area_um2,720919
 rxba_eco,core_area_um2,3.17696e+06
 rxba_eco,die_area_um2,3.26013e+06
-rxba_eco,eco_area_added_pct,0.270295
-rxba_eco,eco_cells_touched_pct,0.712646
-rxba_eco,excepted_endpoints,3556
+rxba_eco,eco_area_added_pct,0.290274
+rxba_eco,eco_cells_touched_pct,0.718171
+rxba_eco,excepted_endpoints,3596
 rxba_eco,exceptions,6
-rxba_eco,hold_slack_ns,0.03452
+rxba_eco,hold_slack_ns,0.042442
 rxba_eco,max_delays_ns,23.4965
 rxba_eco,period_ns,6.993
-rxba_eco,power_mw,30.0149
-rxba_eco,setup_slack_ns,0.065136
-rxba_eco,synth_cells,32450
-rxba_eco,timed_endpoints,37652
-rxba_eco,wire_length_um,3.96484e+06
+rxba_eco,power_mw,30.0782
+rxba_eco,setup_slack_ns,0.065397
+rxba_eco,synth_cells,32946
+rxba_eco,timed_endpoints,37700
+rxba_eco,wire_length_um,4.04331e+06
 rxba_eco_lostirq,bench_bitmap_latency_cycles,9
 rxba_eco_lostirq,bench_cycles_per_update,4
 rxba_eco_lostirq,bench_mpdu_latency_cycles,6
@@ -75,39 +75,39 @@ rxba_eco_spares,bench_bitmap_latency_cycles,9
 rxba_eco_spares,bench_cycles_per_update,4
 rxba_eco_spares,bench_mpdu_latency_cycles,6
 rxba_eco_spares,bench_words_per_cycle,1
-rxba_eco_spares,cell_area_um2,738227
+rxba_eco_spares,cell_area_um2,736915
 rxba_eco_spares,core_area_um2,3.17696e+06
 rxba_eco_spares,die_area_um2,3.26013e+06
-rxba_eco_spares,excepted_endpoints,3556
+rxba_eco_spares,excepted_endpoints,3596
 rxba_eco_spares,exceptions,6
-rxba_eco_spares,hold_slack_ns,0.036247
+rxba_eco_spares,hold_slack_ns,0.042447
 rxba_eco_spares,max_delays_ns,23.4965
 rxba_eco_spares,period_ns,6.993
-rxba_eco_spares,power_mw,30.0209
-rxba_eco_spares,setup_slack_ns,0.065785
-rxba_eco_spares,spare_area_added_pct,2.21477
-rxba_eco_spares,synth_cells,32450
-rxba_eco_spares,timed_endpoints,37652
-rxba_eco_spares,wire_length_um,3.97395e+06
+rxba_eco_spares,power_mw,30.083
+rxba_eco_spares,setup_slack_ns,0.06519
+rxba_eco_spares,spare_area_added_pct,2.2188
+rxba_eco_spares,synth_cells,32946
+rxba_eco_spares,timed_endpoints,37700
+rxba_eco_spares,wire_length_um,4.05227e+06
 rxba_lostirq,bench_bitmap_latency_cycles,9
 rxba_lostirq,bench_cycles_per_update,4
 rxba_lostirq,bench_mpdu_latency_cycles,6
 rxba_lostirq,bench_words_per_cycle,1
-rxba_lostirq,cell_area_um2,721001
+rxba_lostirq,cell_area_um2,719767
 rxba_lostirq,core_area_um2,3.17696e+06
 rxba_lostirq,die_area_um2,3.26013e+06
-rxba_lostirq,eco_area_added_pct,0.0995064
-rxba_lostirq,eco_cells_touched_pct,0.106293
-rxba_lostirq,excepted_endpoints,3572
+rxba_lostirq,eco_area_added_pct,0.129994
+rxba_lostirq,eco_cells_touched_pct,0.153053
+rxba_lostirq,excepted_endpoints,3608
 rxba_lostirq,exceptions,6
-rxba_lostirq,hold_slack_ns,0.03901
+rxba_lostirq,hold_slack_ns,0.042239
 rxba_lostirq,max_delays_ns,23.623
 rxba_lostirq,period_ns,7.246
-rxba_lostirq,power_mw,28.9983
-rxba_lostirq,setup_slack_ns,0.082747
-rxba_lostirq,synth_cells,32442
-rxba_lostirq,timed_endpoints,37684
-rxba_lostirq,wire_length_um,3.97501e+06
+rxba_lostirq,power_mw,29.066
+rxba_lostirq,setup_slack_ns,0.01614
+rxba_lostirq,synth_cells,32985
+rxba_lostirq,timed_endpoints,37730
+rxba_lostirq,wire_length_um,4.05733e+06
 rxba_metal,bench_bitmap_latency_cycles,9
 rxba_metal,bench_cycles_per_update,4
 rxba_metal,bench_mpdu_latency_cycles,6
@@ -129,17 +129,17 @@ rxba_spares,bench_bitmap_latency_cycles,9
 rxba_spares,bench_cycles_per_update,4
 rxba_spares,bench_mpdu_latency_cycles,6
 rxba_spares,bench_words_per_cycle,1
-rxba_spares,cell_area_um2,734807
+rxba_spares,cell_area_um2,734828
 rxba_spares,core_area_um2,3.17696e+06
 rxba_spares,die_area_um2,3.26013e+06
-rxba_spares,excepted_endpoints,3556
+rxba_spares,excepted_endpoints,3596
 rxba_spares,exceptions,6
-rxba_spares,hold_slack_ns,0.039042
+rxba_spares,hold_slack_ns,0.042442
 rxba_spares,max_delays_ns,23.623
 rxba_spares,period_ns,7.246
-rxba_spares,power_mw,28.9702
-rxba_spares,setup_slack_ns,0.085079
-rxba_spares,spare_area_added_pct,2.01621
-rxba_spares,synth_cells,32450
-rxba_spares,timed_endpoints,37652
-rxba_spares,wire_length_um,3.97066e+06
+rxba_spares,power_mw,29.0337
+rxba_spares,setup_slack_ns,0.015993
+rxba_spares,spare_area_added_pct,2.22524
+rxba_spares,synth_cells,32946
+rxba_spares,timed_endpoints,37700
+rxba_spares,wire_length_um,4.05077e+06

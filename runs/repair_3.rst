@@ -116,7 +116,7 @@ rerouted) at +0.016 ns and hold +0.042 ns.
 Sign-off
 --------
 
-Every configuration but the metal-only ECO's was signed off with ``--record`` (``repair_3/*_signoff.txt``), at 4 to
+Every configuration but the metal-only ECO's was run through sign-off with ``--record`` (``repair_3/*_signoff.txt``), at 4 to
 8 threads beside the other stages, and ``runs/signoff.csv`` holds their figures.
 
 .. list-table::
@@ -144,10 +144,10 @@ Every configuration but the metal-only ECO's was signed off with ``--record`` (`
      - +0.042239 ns
      - 719,767 um2, 0.15% of the base's cells touched, 0.13% area added
    * - ``rxba_eco_lostirq``, 143 MHz, lost-event ECO
-     - running
-     - 
-     - 
-     - 
+     - SIGNOFF FAIL, 29 passed; failed: clocks (listed in ``signoff/pending``)
+     - +0.026484 ns
+     - +0.042347 ns
+     - 721,875 um2, 0.15% of the base's cells touched, 0.13% area added
    * - ``rxba_spares``, 138 MHz, spare groups
      - SIGNOFF PASS, 30 passed
      - +0.015993 ns

@@ -39,21 +39,21 @@ rxba_eco_lostirq,bench_bitmap_latency_cycles,9
 rxba_eco_lostirq,bench_cycles_per_update,4
 rxba_eco_lostirq,bench_mpdu_latency_cycles,6
 rxba_eco_lostirq,bench_words_per_cycle,1
-rxba_eco_lostirq,cell_area_um2,722957
+rxba_eco_lostirq,cell_area_um2,721875
 rxba_eco_lostirq,core_area_um2,3.17696e+06
 rxba_eco_lostirq,die_area_um2,3.26013e+06
-rxba_eco_lostirq,eco_area_added_pct,0.100488
-rxba_eco_lostirq,eco_cells_touched_pct,0.108562
-rxba_eco_lostirq,excepted_endpoints,3572
+rxba_eco_lostirq,eco_area_added_pct,0.132632
+rxba_eco_lostirq,eco_cells_touched_pct,0.152801
+rxba_eco_lostirq,excepted_endpoints,3608
 rxba_eco_lostirq,exceptions,6
-rxba_eco_lostirq,hold_slack_ns,0.034439
+rxba_eco_lostirq,hold_slack_ns,0.042347
 rxba_eco_lostirq,max_delays_ns,23.4965
 rxba_eco_lostirq,period_ns,6.993
-rxba_eco_lostirq,power_mw,30.0531
-rxba_eco_lostirq,setup_slack_ns,0.060198
-rxba_eco_lostirq,synth_cells,32442
-rxba_eco_lostirq,timed_endpoints,37684
-rxba_eco_lostirq,wire_length_um,3.97816e+06
+rxba_eco_lostirq,power_mw,30.1284
+rxba_eco_lostirq,setup_slack_ns,0.026484
+rxba_eco_lostirq,synth_cells,32985
+rxba_eco_lostirq,timed_endpoints,37730
+rxba_eco_lostirq,wire_length_um,4.05936e+06
 rxba_eco_metal,bench_bitmap_latency_cycles,9
 rxba_eco_metal,bench_cycles_per_update,4
 rxba_eco_metal,bench_mpdu_latency_cycles,6

@@ -87,15 +87,16 @@ The figures below come from the sign-off runs of `repair_3` with `--record` (`ru
 | `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.015946 ns | +0.042437 ns | 718,833 um2 | 29.03 mW |
 | `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.065397 ns | +0.042442 ns | 720,919 um2, 0.72% of the base's cells touched, 0.29% area added | 30.08 mW |
 | `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.016140 ns | +0.042239 ns | 719,767 um2, 0.15% of the base's cells touched, 0.13% area added | 29.07 mW |
-| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | running | | | | |
+| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | SIGNOFF FAIL, 29 passed; failed: clocks (listed in `signoff/pending`) | +0.026484 ns | +0.042347 ns | 721,875 um2, 0.15% of the base's cells touched, 0.13% area added | 30.13 mW |
 | `rxba_spares`, 138 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.015993 ns | +0.042442 ns | 734,828 um2; 2.23% spare area | 29.03 mW |
 | `rxba_eco_spares`, 143 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.065190 ns | +0.042447 ns | 736,915 um2; 2.22% spare area | 30.08 mW |
 
-All six meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4 cycles),
-DRC with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`. Sign-off's `size` passes with 32,946 synthesized cells (`rxba`). The 143 MHz ECO
-touches 0.72% of the base's cells and adds 0.29% of its area by sign-off's count (0.47% and 0.27% by `eco_touch`).
-The spare stage adds 76 groups to each revision (15,996 um2, 2.23% and 2.22%; the farthest register 144.9 and
-144.5 um from a group's cell, by the stage's own count) and reroutes no net of either revision.
+All six meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4 cycles), DRC
+with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`. Sign-off's
+`size` passes with 32,946 synthesized cells (`rxba`). The 143 MHz ECO touches 0.72% of the base's cells and adds
+0.29% of its area by sign-off's count (0.47% and 0.27% by `eco_touch`). The spare stage adds 76 groups to each
+revision (15,996 um2, 2.23% and 2.22%; the farthest register 144.9 and 144.5 um from a group's cell, by the stage's
+own count) and reroutes no net of either revision.
 
 Open:
 - `rxba_eco_lostirq` fails sign-off's `clocks` check (listed in `signoff/pending`): the clock slew at

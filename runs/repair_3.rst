@@ -116,8 +116,8 @@ rerouted) at +0.016 ns and hold +0.042 ns.
 Sign-off
 --------
 
-Every configuration but the metal-only ECO's was run through sign-off with ``--record`` (``repair_3/*_signoff.txt``), at 4 to
-8 threads beside the other stages, and ``runs/signoff.csv`` holds their figures.
+Every configuration but the metal-only ECO's was run through sign-off with ``--record`` (``repair_3/*_signoff.txt``),
+at 4 to 8 threads beside the other stages, and ``runs/signoff.csv`` holds their figures.
 
 .. list-table::
    :header-rows: 1

@@ -314,7 +314,7 @@ case, the repair and the checks that fail on the RTL before the repair.
        between two PPDUs' lookups: in the quiet window when the next start follows by 4 or more idle cycles, else at
        the boundary after the PPDU that started while it waited (Commands in the specification).
      - ``make command-gap``, case B with 0 to 5 idle cycles, and the cases ``next0`` to ``next3``, whose second PPDU
-       carries the command's agreement and shows the order; ``make command-gap-test`` shows all 26 cases failing on
+       carries the command's agreement and shows the order; ``make command-gap-test`` shows all 32 cases failing on
        the RTL before the repair.
    * - C3
      - ``axi_rst_n`` falls within the setup and hold window of a ``clk`` edge that reads ``cfg_age_limit`` or
@@ -325,3 +325,13 @@ case, the repair and the checks that fail on the RTL before the repair.
        fields are. The specification's list of flip-flops under the rule holds them.
      - ``make reset-race``: no ``clk_axi`` flip-flop read by ``clk`` logic has an asynchronous reset, on the RTL and
        on the release 2.1 patch; ``make reset-race-test`` catches the RTL before the repair.
+   * - C4
+     - A PPDU whose one update commits at its end word, then in the next cycle a late PPDU whose first subframe is an
+       eligible MPDU. That MPDU's header is held for the stream decision and sets the boundary flag, which only a
+       start or end word cleared, so a waiting ADD or DELETE waits until the late PPDU's end word. The same header
+       marks the command as overtaken.
+     - high
+     - The flush that drops the held headers of a late or abandoned PPDU also clears the boundary flag, and a held
+       header marks the command as overtaken only once its PPDU is found not late (Commands in the specification).
+     - ``make command-gap``, cases ``late20`` to ``late60``, which also require an ADD to end no earlier than the
+       stream's last bitmap; ``make command-gap-test`` shows them failing on the RTL before this fix.

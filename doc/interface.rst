@@ -339,7 +339,7 @@ polls ``CMD_STATUS`` until ``BUSY`` is clear. One command is in progress at a ti
 
 ADD and DELETE take effect between the lookups of two PPDUs, so every MPDU of a PPDU is judged against the same
 agreements. After a PPDU with a stream, a waiting command runs during the stream's last words, before the next PPDU
-can start without being late. After a PPDU without a stream it runs before the next PPDU when that PPDU's start word
+can start without being late. A late PPDU makes no lookup, so it never delays a command, however long it runs. After a PPDU without a stream it runs before the next PPDU when that PPDU's start word
 follows the end word by at least 4 idle cycles. A PPDU that starts sooner is processed first, and the command then
 runs once that PPDU's lookups are done, before the first lookup of the PPDU after it, however closely that one
 follows. A command therefore never waits for idle cycles, nor for more than one PPDU after the one in progress.

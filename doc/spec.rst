@@ -464,8 +464,9 @@ two cycles later from the compare stage, as a lookup does. It never holds the me
 stream reads go on around it. Its effect is placed at a boundary between the lookups of two PPDUs: a cycle after the
 last lookup of one PPDU and before the first header of the next, with no header queued. Every header of a PPDU
 reaches the scoreboard by its end word, so a flag that the first header of a PPDU sets and its start and end words
-clear marks the boundaries. Nothing but a command changes a row's valid bit, so the result read before the boundary
-still holds there.
+clear marks the boundaries. The flush that drops the held headers of a PPDU found late, or abandoned by a restart,
+clears the flag too, because such a PPDU makes no lookup. Nothing but a command changes a row's valid bit, so the
+result read before the boundary still holds there.
 
 The command applies at a boundary in one of two cases. The first is the quiet window after the PPDU in progress: no
 lookup, read, compare or update in flight, and the stream idle, in its tail cycles, or in settle and decision cycles
@@ -473,7 +474,9 @@ whose touched list is empty, with no PPDU open that makes lookups. After a PPDU 
 tail, before any PPDU that is not late can start. After a PPDU without a stream, its last update retires up to 4
 cycles after the end word (stage 2), so the window comes when the next start word follows the end word by 4 or more
 idle cycles. The second case is the boundary after a PPDU that started while the command waited and has begun its
-lookups. A PPDU that starts within 3 idle cycles of a PPDU without a stream is therefore processed first, and the
+lookups. A header held for the stream decision counts as that beginning only once its PPDU is found not late. A late
+PPDU therefore never delays a command, and after a PPDU with a stream the command applies in the stream's tail
+however long a late PPDU that follows it runs. A PPDU that starts within 3 idle cycles of a PPDU without a stream is therefore processed first, and the
 command applies at the end of its lookups however closely the next PPDU follows. Between two minimum PPDUs at 0 idle
 cycles that boundary lasts 3 cycles, and its write-back cycle takes at most one of them.
 

@@ -367,9 +367,18 @@ the bounds of the interface, and an ADD also against the next PPDU's earliest lo
      - The first PPDU with its FCS failing, the second 0 to 3 idle cycles later with a good MPDU of the new agreement
        (ADD) or of the deleted one (DELETE). The second PPDU is processed first, so it has no stream after the ADD
        and a stream of the deleted agreement after the DELETE.
+   * - ``late20_*``, ``late40_*``, ``late60_*``
+     - Two PPDUs. The first carries an MPDU of the traffic's agreement with its FCS failing and a body of 20, 40 or
+       60 bytes, then a minimum MPDU with its FCS good, so its one update commits at its end word. The second starts
+       in the next cycle, during the first one's stream, and is late. It holds seven minimum MPDUs of the traffic's
+       agreement in 32 words. The DELETE removes a second agreement that no PPDU carries.
+
+An ADD that follows a PPDU with a stream must also end no earlier than the first word of the stream's last bitmap.
 
 Every case passes on ``rtl/``. ``make command-gap-repaired`` runs them all, as CI does. ``make command-gap-test``
-applies ``tests/cases/before_repair.patch`` to a copy of the RTL and passes only if every case fails there.
+applies ``tests/cases/before_repair.patch`` to a copy of the RTL and passes only if every case fails there. It then
+applies ``tests/cases/before_late_mend.patch``, the RTL in which a held header of a late PPDU still closed the
+boundary, and passes only if every ``late`` case fails there too.
 
 Figures
 -------
@@ -462,7 +471,7 @@ cycle, which the second, fourth and fifth rows rule out.
      - The second slot is read only when the head leaves with two headers queued, so a header would have to arrive
        while another one waits. No command holds a lookup, so the one header that can wait is the first TID of a
        PPDU that starts in the settle cycles, until the stream decision (see ``UPDATE_DROPS``). Each later TID comes
-       at least 4 cycles after the one before and waits at most 1 cycle for the lookup spacing. All 26 command-gap
+       at least 4 cycles after the one before and waits at most 1 cycle for the lookup spacing. All 32 command-gap
        cases give the same results with the bit inverted as on ``rtl/``.
 
 Release 2.1 adds one change that the ports cannot show: the ``rst_sync_n`` gate of the lost event's first hold flip-flop

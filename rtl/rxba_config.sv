@@ -20,6 +20,8 @@ module rxba_config #(
   input  logic                          quiet,
   input  logic                          ppdu_start,
   input  logic                          lookups_begin,
+  input  logic                          header_hold,
+  input  logic                          header_flush,
   output logic                          command_apply,
 
   output logic                          command_read,
@@ -95,6 +97,7 @@ module rxba_config #(
   logic                       drop_pending;
   logic                       start_seen;
   logic                       overtaken;
+  logic                       overtaken_held;
   logic [1:0]                 mask_delay;
   logic [CACHE_ENTRIES-1:0]   delete_entry;
 
@@ -126,7 +129,7 @@ module rxba_config #(
   // after the PPDU in progress, or, once a PPDU that started while the command waits has begun its lookups, at the
   // boundary after that PPDU. A DELETE then writes once the lookups that read before the boundary have compared, no
   // update of the agreement is in flight and the stream has sent every listed window.
-  assign command_apply    = boundary && (quiet || overtaken);
+  assign command_apply    = boundary && (quiet || overtaken || overtaken_held);
   assign command_read     = step == STEP_WAIT && command_op != 2'd0;
   assign command_arm      = step == STEP_ARM;
   assign command_write    = step == STEP_WRITE && (command_add || (mask_delay[1] && delete_ready));
@@ -201,18 +204,26 @@ module rxba_config #(
   // spares the lookups of the PPDU before it.
   assign delete_mask = mask_delay[1];
 
+  // The first header of a PPDU that waits for the stream decision is held. It counts once the PPDU is found not
+  // late, and not at all when a flush drops it because the PPDU is late or abandoned.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
-      start_seen <= 1'b0;
-      overtaken  <= 1'b0;
+      start_seen     <= 1'b0;
+      overtaken      <= 1'b0;
+      overtaken_held <= 1'b0;
     end else if (step == STEP_IDLE) begin
-      start_seen <= 1'b0;
-      overtaken  <= 1'b0;
+      start_seen     <= 1'b0;
+      overtaken      <= 1'b0;
+      overtaken_held <= 1'b0;
     end else begin
       if (ppdu_start)
         start_seen <= 1'b1;
-      if (start_seen && lookups_begin)
+      if (start_seen && lookups_begin && !header_hold && !header_flush)
         overtaken <= 1'b1;
+      if (header_flush)
+        overtaken_held <= 1'b0;
+      else if (start_seen && lookups_begin && header_hold)
+        overtaken_held <= 1'b1;
     end
   end
 

@@ -427,11 +427,12 @@ module rxba_scoreboard #(
   end
 
   // A boundary is a cycle after the last lookup of one PPDU and before the first header of the next. Every header
-  // of a PPDU reaches the scoreboard by its end word.
+  // of a PPDU reaches the scoreboard by its end word. A flush drops every held header of a PPDU found late or
+  // abandoned, so such a PPDU makes no lookup and keeps no boundary closed.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n)
       lookups_started <= 1'b0;
-    else if (fe_ppdu_start || fe_ppdu_end)
+    else if (fe_ppdu_start || fe_ppdu_end || header_flush)
       lookups_started <= 1'b0;
     else if (header_arrives)
       lookups_started <= 1'b1;
@@ -1208,6 +1209,8 @@ module rxba_scoreboard #(
     .quiet                  (quiet),
     .ppdu_start             (fe_ppdu_start),
     .lookups_begin          (lookups_begin),
+    .header_hold            (header_hold),
+    .header_flush           (header_flush),
     .command_apply          (command_apply),
     .command_read           (command_read),
     .command_write          (command_write),

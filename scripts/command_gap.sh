@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Command gap tests
-# Usage: [CASES="..."] [RTL_DIR=dir] [BEFORE_REPAIR=1] [COMMAND_GAP_WORK=dir] scripts/command_gap.sh
+# Usage: [CASES="..."] [RTL_DIR=dir] [BEFORE_REPAIR=1|late] [COMMAND_GAP_WORK=dir] scripts/command_gap.sh
+# BEFORE_REPAIR=1 runs the cases on the RTL before the command boundary, BEFORE_REPAIR=late on the RTL before the
+# held headers of late or abandoned PPDUs were dropped from the boundary.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,18 +14,30 @@ all_cases="$all_cases good4_add good4_delete good5_add good5_delete"
 for idle in 0 1 2 3; do
   all_cases="$all_cases next${idle}_add next${idle}_delete"
 done
+for body in 20 40 60; do
+  all_cases="$all_cases late${body}_add late${body}_delete"
+done
 cases=${CASES:-$all_cases}
 rtl_dir=${RTL_DIR:-rtl}
 before_repair=${BEFORE_REPAIR:-0}
-if [ "$before_repair" = 1 ]; then
-  work=${COMMAND_GAP_WORK:-build/command_gap/before_repair}
-  label="$rtl_dir before the repair"
-else
-  work=${COMMAND_GAP_WORK:-build/command_gap/rtl}
-  label=$rtl_dir
-fi
+case $before_repair in
+  1)
+    work=${COMMAND_GAP_WORK:-build/command_gap/before_repair}
+    label="$rtl_dir before the repair"
+    repair_patch=tests/cases/before_repair.patch ;;
+  late)
+    work=${COMMAND_GAP_WORK:-build/command_gap/before_late_mend}
+    label="$rtl_dir before the late-PPDU mend"
+    repair_patch=tests/cases/before_late_mend.patch ;;
+  0)
+    work=${COMMAND_GAP_WORK:-build/command_gap/rtl}
+    label=$rtl_dir
+    repair_patch= ;;
+  *)
+    echo "command_gap: ERROR: BEFORE_REPAIR=$before_repair, expected 0, 1 or late"
+    exit 2 ;;
+esac
 tb_patch=tests/command_gap/tb.patch
-repair_patch=tests/cases/before_repair.patch
 start=$SECONDS
 
 stop() {
@@ -54,6 +68,12 @@ case_args() {
     next[0-9]_delete | next[0-9][0-9]_delete)
       idle=${1#next}
       echo "+op=delete +stream=0 +next=1 +idle=${idle%_delete}" ;;
+    late[0-9][0-9]_add)
+      body=${1#late}
+      echo "+op=add +stream=0 +late=1 +body=${body%_add}" ;;
+    late[0-9][0-9]_delete)
+      body=${1#late}
+      echo "+op=delete +stream=0 +late=1 +body=${body%_delete}" ;;
     *) return 1 ;;
   esac
 }
@@ -72,7 +92,7 @@ for model in RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v
 done
 [ -d "$rtl_dir" ] || stop "no RTL folder $rtl_dir"
 [ -f "$tb_patch" ] || stop "no testbench patch $tb_patch"
-[ "$before_repair" != 1 ] || [ -f "$repair_patch" ] || stop "no patch $repair_patch"
+[ -z "$repair_patch" ] || [ -f "$repair_patch" ] || stop "no patch $repair_patch"
 for name in $cases; do
   case_args "$name" > /dev/null || stop "unknown case $name, expected one of: $all_cases"
 done
@@ -83,7 +103,7 @@ rm -rf "$src" "$work/obj"
 mkdir -p "$src"
 cp -r tb "$src/tb" && cp -r "$rtl_dir" "$src/rtl" || stop "could not copy tb and $rtl_dir into $src"
 patch -d "$src" -p1 -s --no-backup-if-mismatch < "$tb_patch" || stop "$tb_patch does not apply to tb"
-if [ "$before_repair" = 1 ]; then
+if [ -n "$repair_patch" ]; then
   echo "command_gap: applying $repair_patch to the RTL copy"
   patch -d "$src" -p1 -s --no-backup-if-mismatch < "$repair_patch" || stop "$repair_patch does not apply to $rtl_dir"
 fi

@@ -177,7 +177,7 @@ diff -u a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
  
    // update pipeline
    logic                            read_valid;
-@@ -441,6 +447,17 @@
+@@ -442,6 +448,17 @@
                        && !(fe_hdr_valid && !header_ignore_early);
    assign lookups_begin = header_arrives && !lookups_started;
  
@@ -195,7 +195,7 @@ diff -u a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
    // carry the lookup through the read
    always_ff @(posedge clk or negedge rst_async_n) begin
      if (!rst_async_n) begin
-@@ -1142,7 +1159,9 @@
+@@ -1143,7 +1160,9 @@
      .bmp_agreement       (bmp_agreement),
      .bmp_ssn             (bmp_ssn),
      .cnt_late_ppdus      (cnt_late_ppdus),
@@ -206,7 +206,7 @@ diff -u a/rtl/rxba_scoreboard.sv b/rtl/rxba_scoreboard.sv
    );
  
    // aging and timeouts
-@@ -1181,7 +1200,8 @@
+@@ -1182,7 +1201,8 @@
      .core_timeout_valid    (core_timeout_valid),
      .core_timeout_overflow (core_timeout_overflow),
      .core_timeout_id       (core_timeout_id),

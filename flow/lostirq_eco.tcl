@@ -303,7 +303,10 @@ proc place_at_centres {cells fixed} {
 place_at_centres $added {}
 
 # Place each register at its anchor, and hang it on the leaf of its clock whose sinks lie nearest, among the leaves
-# with room for one more sink
+# with room for one more sink. A register whose anchor lies farther than leaf_reach from those sinks moves towards
+# them until it lies at leaf_reach: a leaf that reaches far across the block exceeds the clock slew limit at every
+# one of its sinks, while the new nets of its data cones are buffered below.
+set leaf_reach [ord::microns_to_dbu 100.0]
 set leaf_nets [dict create]
 foreach {root names} $patch_leaves {
   set nets {}
@@ -346,10 +349,21 @@ foreach register $registers {
     lassign [dict get $leaf_slack [$net getName]] setup hold
     if {$setup < $leaf_setup_margin || $hold < $leaf_hold_margin} continue
     set distance [expr {abs($sum_x / $sinks - $x) + abs($sum_y / $sinks - $y)}]
-    if {$best eq {} || $distance < [lindex $best 0]} { set best [list $distance $net $sinks] }
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $net $sinks [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]]
+    }
   }
   if {$best eq {}} { error "patch: no leaf of $clock has room for [$inst getName]" }
-  lassign $best distance net sinks
+  lassign $best distance net sinks centre_x centre_y
+  if {$distance > $leaf_reach} {
+    set pull [expr {1.0 - double($leaf_reach) / $distance}]
+    step [format "%s moved %.1f um from its anchor towards the sinks of %s" [$inst getName] \
+      [ord::dbu_to_microns [expr {round($pull * $distance)}]] [$net getName]]
+    set x [expr {round($x + $pull * ($centre_x - $x))}]
+    set y [expr {round($y + $pull * ($centre_y - $y))}]
+    set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+    dict set register_places $name [list $x $y]
+  }
   [$inst findITerm CLK] connect $net
   $inst setLocation $x $y
   $inst setOrient R0

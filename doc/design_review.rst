@@ -314,7 +314,7 @@ case, the repair and the checks that fail on the RTL before the repair.
        between two PPDUs' lookups: in the quiet window when the next start follows by 4 or more idle cycles, else at
        the boundary after the PPDU that started while it waited (Commands in the specification).
      - ``make command-gap``, case B with 0 to 5 idle cycles, and the cases ``next0`` to ``next3``, whose second PPDU
-       carries the command's agreement and shows the order; ``make command-gap-test`` shows all 32 cases failing on
+       carries the command's agreement and shows the order; ``make command-gap-test`` shows all 40 cases failing on
        the RTL before the repair.
    * - C3
      - ``axi_rst_n`` falls within the setup and hold window of a ``clk`` edge that reads ``cfg_age_limit`` or
@@ -334,4 +334,6 @@ case, the repair and the checks that fail on the RTL before the repair.
      - The flush that drops the held headers of a late or abandoned PPDU also clears the boundary flag, and a held
        header marks the command as overtaken only once its PPDU is found not late (Commands in the specification).
      - ``make command-gap``, cases ``late20`` to ``late60``, which also require an ADD to end no earlier than the
-       stream's last bitmap; ``make command-gap-test`` shows them failing on the RTL before this fix.
+       stream's last bitmap, and ``restart0`` to ``restart3``, whose second PPDU is abandoned after its lookup;
+       ``make command-gap-test`` shows the ``late`` cases failing on the RTL before this fix, and ``restart0`` on
+       RTL whose restart drops the mark of a PPDU found not late.

@@ -41,7 +41,9 @@ order of arrival, and compare against it.
      - No update commits in or after the cycle in which its stream reads its first bitmap. Every agreement touched
        by the PPDU is sent exactly once, and only touched agreements are sent. In the pipeline model, the most
        recently committed agreement is cached when the stream selects its first bitmap. Every lookup of one PPDU
-       sees the agreement of an ADD or DELETE in the same state, from before the command or from after it.
+       sees the agreement of an ADD or DELETE in the same state, from before the command or from after it. In the
+       pipeline model an ADD or DELETE applies outside the quiet window only once a PPDU that started while it
+       waited has begun its lookups.
    * - Deadlock and progress
      - The message model and the scripted pipeline run prove that the block can always return to quiet with no
        command left (Rumur ``liveness``). The free-running pipeline runs report as errors a lookup that would have to
@@ -49,12 +51,13 @@ order of arrival, and compare against it.
        lookup or write-back that meets another SRAM request, a header that arrives while another waits, and a stream
        word with no bitmap ready. In the command runs, at most one PPDU that starts while an ADD or DELETE waits may
        begin its lookups before the command applies, and at most one PPDU may begin its lookups between a DELETE's
-       boundary and its write.
+       boundary and its write. An ADD or DELETE that has decided and waits in the tail of a stream must apply in
+       that cycle, because only late PPDUs can be open then.
 
 Rumur's ``liveness`` property only asks that a state where it holds can be reached from every state. A path on which
 no further PPDU arrives always reaches one, so that property cannot show that a command ends while PPDUs keep
-arriving. The two bounds above are checked in every step, so they hold on every path, however closely the PPDUs
-follow.
+arriving. The three bounds above are checked in every step, so they hold on every path, however closely the PPDUs
+follow and however long a late PPDU runs.
 
 Message model
 -------------
@@ -100,11 +103,11 @@ bitmap goes out.
 
 A PPDU that starts in the settle cycles of a PPDU whose touched list is still empty is undecided. Its first header
 comes at least 3 cycles after its start and waits for the stream decision. If the decision finds a stream, the PPDU
-is late and the waiting header is dropped. Otherwise the header is read in the decision cycle, and a header that
-follows within the 4-cycle lookup spacing waits for the spacing. A verdict that comes while its lookup waits or has
-not yet reached cycle 6 is held for it, and a lookup that finds nothing drops it. A PPDU can also end in the word
-that holds its last MPDU's header, when the PHY ends the PPDU in that MPDU's TID word, and that MPDU then fails its
-FCS check.
+is late, the waiting header is dropped and a header that arrives in the decision cycle is ignored. Otherwise the
+header is read in the decision cycle, and a header that follows within the 4-cycle lookup spacing waits for the
+spacing. A verdict that comes while its lookup waits or has not yet reached cycle 6 is held for it, and a lookup
+that finds nothing drops it. A PPDU can also end in the word that holds its last MPDU's header, when the PHY ends
+the PPDU in that MPDU's TID word, and that MPDU then fails its FCS check.
 
 The aging sweep is the RTL's: it reads a set, waits a cycle and decides in the next, and it reads the following set
 in the decide cycle, a read that is wasted when the set needs an age write. The decision sees only the fills already
@@ -114,11 +117,16 @@ in any idle cycle.
 
 With ``COMMANDS`` set, a DELETE or an ADD of agreement A is posted in any cycle, once after each PPDU. The command
 reads its set in the first cycle in which the port is free, decides two cycles later and then waits for a boundary.
-A boundary is a cycle in which no header arrives or waits and none has arrived since the last PPDU start or end word.
-The command applies at a boundary in the quiet window (``quiet``), in which the stream is idle, in its tail or in
-settle and decision cycles with nothing touched, no PPDU that makes lookups is open and no lookup waits or is in
-flight. It also applies at any boundary once ``overtaken`` is set, which the first header of a PPDU that started
-while the command waited sets.
+A boundary is a cycle in which no header arrives or waits and none has arrived since the last PPDU start or end word
+or the stream decision that found the PPDU late. The command applies at a boundary in the quiet window (``quiet``),
+in which the stream is idle, in its tail or in settle and decision cycles with nothing touched, no PPDU that makes
+lookups is open and no lookup waits or is in flight. An open late PPDU does not close the window, whatever MPDU it
+carries. The command also applies at any boundary once ``overtaken`` or ``overtaken_held`` is set. The first header
+of a PPDU that started while the command waited sets ``overtaken``, or ``overtaken_held`` when the header is held
+for the stream decision. The decision clears ``overtaken_held`` when it finds the PPDU late, so a late PPDU never
+keeps a waiting command from its boundary and never lets it apply in the middle of the stream. When the decision
+finds the PPDU not late, the RTL moves the mark into ``overtaken``, where a later restart of the PPDU cannot clear
+it. The model keeps it in ``overtaken_held`` until the command ends, which is the same as long as no restart comes.
 
 - An ADD writes A's row, window state and empty bitmap rows in such a cycle, provided the write-back register holds
   zeros and no write-back or stream read takes the port. The register is loaded with zeros in every cycle of the ADD
@@ -184,10 +192,11 @@ What the reduction leaves out
   message model configuration. In the pipeline model they do, one operation in each of ``pipeline_commands`` and
   ``pipeline_commands_add``. Both operations with aging in one run passed the limit (see the results).
 - In ``pipeline_free`` only agreement A moves its window or sends old MPDUs. B and C only set bit 0. The scripted run
-  and the command runs only set bit 0. Late PPDUs carry no MPDUs in the pipeline model. The pipeline model has no
-  READ command and no resets, and its commands touch agreement A only. The pipeline runs without commands let the
-  first header of a PPDU that is not undecided follow its start in the next cycle, which is more traffic than the
-  front end sends.
+  and the command runs only set bit 0. A PPDU that is late from its start carries no MPDUs in the pipeline model,
+  and an undecided PPDU found late carries only the MPDU whose header came by the decision. The pipeline model has
+  no READ command and no resets, and its commands touch agreement A only. The pipeline runs without commands let
+  the first header of a PPDU that is not undecided follow its start in the next cycle, which is more traffic than
+  the front end sends.
 - A short MPDU's header comes in its last word. Only a failing MPDU can have its header in the PPDU's end word,
   because the TID word of an eligible MPDU comes at least one word before its last word. An undecided PPDU ends in
   its decision cycle at the earliest, and it carries at most one header before the decision, which is all that the
@@ -202,10 +211,13 @@ What the reduction leaves out
   the entry of the latest listed commit is left out, because with 2 or more entries and at most 16 agreements that
   entry is the most recently used one.
 - The touched list limit of 16, ``STREAM_OVERFLOW``, the drop counter of the lookup queue and the PPDU restart are
-  not modelled, because no model reaches more touched agreements or lookups than they hold. In place of the queue of
-  two entries, the pipeline model holds one waiting header, which is all that the stream decision and the lookup
-  spacing after it need. The capture banks are modelled as one capture per reader, so the rule that no stream read
-  follows a lookup read (assertion ``no_stream_read_after_lookup``) rests on the RTL assertion and the testbench.
+  not modelled, because no model reaches more touched agreements or lookups than they hold. The flush that a
+  restart makes, which also clears the boundary flag and a held mark whose PPDU is still undecided, is therefore
+not checked here. The command-gap cases ``restart0`` to ``restart3`` of the testbench cover it. In place
+  of the queue of two entries, the pipeline model holds one waiting header, which is all that the stream decision
+  and the lookup spacing after it need. The capture banks are modelled as one capture per reader, so the rule that
+  no stream read follows a lookup read (assertion ``no_stream_read_after_lookup``) rests on the RTL assertion and
+  the testbench.
 - The initialization sweep is one step, and the stream's 64-bit words exist only in the pipeline model.
 
 Rules for the RTL
@@ -262,6 +274,11 @@ The models hold only with these rules. Each one is a decision that the specifica
    waited has begun its lookups. With the quiet window alone, a PPDU that starts within 3 idle cycles of a PPDU
    without a stream closes the window, and the command waits for as long as such PPDUs follow (case C14). With both,
    at most one PPDU that started while the command waited begins its lookups before the command applies.
+#. The held first header of an undecided PPDU sets the boundary flag, and the flush that drops it when the decision
+   finds the PPDU late clears the flag again. Without that, a waiting command waits until the late PPDU's end word,
+   however long the PPDU runs (case C16). The held header overtakes the command only once its PPDU is found not
+   late. A late PPDU that overtakes it lets the command apply at the first boundary after the flush, in the middle
+   of the stream and outside the quiet window (case C17).
 #. The mask reaches the compare two cycles after the arm, so a lookup read in the cycle before the boundary is
    spared. Such a lookup exists when a PPDU ends in its last MPDU's TID word, or when its last header waited for the
    lookup spacing (case C13).
@@ -288,8 +305,8 @@ Results
 The runs below are from ``make model`` (3 threads) and ``make model-bad`` (one thread) on the models as they stand in
 ``model/``.
 The run time includes the liveness search where there is one. Times are wall-clock seconds as the check script
-prints them, and they vary with the load on the machine. ``make model`` took 11 min 43 s in all and ``make
-model-bad`` 6 min 3 s, most of the latter in generating and compiling the verifiers.
+prints them, and they vary with the load on the machine. ``make model`` took 11 min 1 s in all and ``make
+model-bad`` 5 min 10 s, most of the latter in generating and compiling the verifiers.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +320,7 @@ model-bad`` 6 min 3 s, most of the latter in generating and compiling the verifi
    * - ``messages_traffic``
      - no error found
      - 2,766,612
-     - 40
+     - 38
      -
    * - ``messages_commands``
      - no error found
@@ -318,37 +335,37 @@ model-bad`` 6 min 3 s, most of the latter in generating and compiling the verifi
    * - ``pipeline_aging``
      - no error found
      - 3,917,076
-     - 106
+     - 100
      -
    * - ``pipeline_commands_free``
      - no error found
-     - 3,758,982
-     - 93
+     - 3,856,217
+     - 97
      -
    * - ``pipeline_commands``
      - no error found
      - 3,662,384
-     - 86
+     - 85
      -
    * - ``pipeline_commands_add``
      - no error found
      - 3,389,636
-     - 82
+     - 83
      -
    * - ``pipeline_script``
      - no error found
      - 292,902
-     - 24
+     - 25
      -
    * - ``bad_early_stream_messages``
      - error, as intended
      - 6,051
-     - 1
+     - 0
      - update committed while the stream runs
    * - ``bad_apply_outside_boundary``
      - error, as intended
      - 35,269
-     - 0
+     - 1
      - one PPDU sees an agreement both before and after its command
    * - ``bad_delete_during_update_messages``
      - error, as intended
@@ -373,12 +390,12 @@ model-bad`` 6 min 3 s, most of the latter in generating and compiling the verifi
    * - ``bad_flight_from_commit``
      - error, as intended
      - 77,874
-     - 4
+     - 3
      - data invariant: a current copy differs from the reference
    * - ``bad_unemptied_register``
      - error, as intended
-     - 609,912
-     - 39
+     - 621,396
+     - 43
      - data invariant: a current copy differs from the reference
    * - ``bad_unheld_aging``
      - error, as intended
@@ -387,41 +404,53 @@ model-bad`` 6 min 3 s, most of the latter in generating and compiling the verifi
      - aging steps an agreement deleted after its read
    * - ``bad_add_outside_boundary``
      - error, as intended
-     - 121,464
-     - 6
+     - 123,289
+     - 8
      - one PPDU sees agreement A both before and after its command
    * - ``bad_delete_during_stream``
      - error, as intended
-     - 13,919
+     - 14,091
      - 1
      - stream gap: no bitmap ready
    * - ``bad_delete_during_update``
      - error, as intended
-     - 8,228
-     - 1
+     - 8,342
+     - 0
      - update commits to a deleted agreement
    * - ``bad_undelayed_mask``
      - error, as intended
-     - 13,826
-     - 0
+     - 13,998
+     - 1
      - one PPDU sees agreement A both before and after its command
    * - ``bad_never_overtaken``
      - error, as intended
-     - 4,483
-     - 0
+     - 8,291
+     - 1
      - a second PPDU begins its lookups before the command applies
    * - ``bad_mask_dropped_at_write``
      - error, as intended
-     - 14,502
-     - 0
+     - 14,676
+     - 1
      - update commits to a deleted agreement
+   * - ``bad_held_header_of_late_ppdu``
+     - error, as intended
+     - 48,451
+     - 2
+     - a command waits past the tail of the stream
+   * - ``bad_held_header_overtakes``
+     - error, as intended
+     - 18,095
+     - 1
+     - a command applies outside the quiet window before a later PPDU has begun its lookups
 
 The faults of the message model are: 1 the stream starts at the PPDU end, 2 an ADD or DELETE applies outside a
 boundary, 3 a DELETE writes while an update of its agreement is in flight. Those of the pipeline model are: 1 to 4 as
 in the cases C2, C3, C7 and C5, 5 an ADD writes from a register that was not emptied, 6 the sweep uses the port while
 a command is active, 7 an ADD writes in any free cycle after its decision, 8 a DELETE writes before the stream is
 done, 9 a DELETE writes while an update of A is in flight, 10 the mask reaches the compare in the cycle after the arm,
-11 ``overtaken`` is never set, 12 the mask is dropped with the DELETE's write.
+11 ``overtaken`` is never set, 12 the mask is dropped with the DELETE's write, 13 the held first header of a PPDU
+found late keeps the boundary closed until that PPDU's end word and sets ``overtaken``, 14 a held first header sets
+``overtaken`` while the flush still clears the boundary flag.
 
 DELETE and ADD with aging in one run (the configuration of ``pipeline_commands`` with both operations, run once with
 a limit of 900 s) found no error in 17,176,270 states but took 419 s on 3 threads, past the limit, so that
@@ -524,7 +553,7 @@ last word. Scale the agreement count to ``CACHE_ENTRIES`` where a case says so.
        Both bits must be in the second PPDU's stream.
    * - C14
      - With ``overtaken`` never set, a DELETE posted in the start cycle of a PPDU whose only MPDU fails waits for the
-       quiet window. A next PPDU that starts 0 idle cycles after the end word opens before the last update of the
+       quiet window. A next PPDU that starts one idle cycle after the end word opens before the last update of the
        first has retired, so the window never comes, and its first header arrives while the DELETE still waits
        (``bad_never_overtaken``).
      - The command-gap cases ``idle0_*`` to ``idle3_*`` send this traffic: PPDUs without a stream, 0 to 3 idle cycles
@@ -536,5 +565,20 @@ last word. Scale the agreement count to ``CACHE_ENTRIES`` where a case says so.
      - One PPDU with three short MPDUs of a deleted agreement at the minimum spacing, FCS pass, with an ADD of it
        taken between the first two. None of them may update it and the PPDU has no stream, and the MPDUs of the next
        PPDU must update it.
+   * - C16
+     - A PPDU with one passing short MPDU of A, whose update commits in its settle cycles, and a next PPDU that starts
+       in the following cycle with a short MPDU of A 3 cycles later. That PPDU is undecided, its header is held and
+       a DELETE is posted in the same cycle. The decision finds a stream, so the PPDU is late, but the held header
+       keeps the boundary closed, and the DELETE still waits in the tail of the stream
+       (``bad_held_header_of_late_ppdu``).
+     - The command-gap cases ``late20_*`` to ``late60_*`` send this traffic, with the command taken during the first
+       PPDU and a late PPDU of 32 words. The command must end within the bounds of the interface after the first
+       PPDU's last bitmap word, long before the late PPDU's end word.
+   * - C17
+     - The PPDUs of C16, with the DELETE posted in the start cycle of the second PPDU. Its held header sets
+       ``overtaken``, and once the decision finds the PPDU late and opens the boundary, the DELETE arms in the second
+       word of the stream (``bad_held_header_overtakes``).
+     - The cases ``late20_add`` to ``late60_add``, in which the ADD must end no earlier than the first word of the
+       stream's last bitmap.
 
 C10, C13 and C15 have no bench run yet. The traffic above is what those runs need.

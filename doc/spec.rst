@@ -474,7 +474,8 @@ whose touched list is empty, with no PPDU open that makes lookups. After a PPDU 
 tail, before any PPDU that is not late can start. After a PPDU without a stream, its last update retires up to 4
 cycles after the end word (stage 2), so the window comes when the next start word follows the end word by 4 or more
 idle cycles. The second case is the boundary after a PPDU that started while the command waited and has begun its
-lookups. A header held for the stream decision counts as that beginning only once its PPDU is found not late. A late
+lookups. A header held for the stream decision counts as that beginning once the decision finds its PPDU not late,
+and a later restart of that PPDU does not undo it. A late
 PPDU therefore never delays a command, and after a PPDU with a stream the command applies in the stream's tail
 however long a late PPDU that follows it runs. A PPDU that starts within 3 idle cycles of a PPDU without a stream is therefore processed first, and the
 command applies at the end of its lookups however closely the next PPDU follows. Between two minimum PPDUs at 0 idle

@@ -372,13 +372,21 @@ the bounds of the interface, and an ADD also against the next PPDU's earliest lo
        60 bytes, then a minimum MPDU with its FCS good, so its one update commits at its end word. The second starts
        in the next cycle, during the first one's stream, and is late. It holds seven minimum MPDUs of the traffic's
        agreement in 32 words. The DELETE removes a second agreement that no PPDU carries.
+   * - ``restart0_*`` to ``restart3_*``
+     - Three PPDUs. The first has its FCS failing, the second starts 0 to 3 idle cycles later and holds the first 10
+       words of a long MPDU of the traffic's agreement, and the third starts in the next cycle without an end word
+       before it, with a good MPDU of the new agreement (ADD) or of the deleted one (DELETE). The command must end
+       before the third PPDU's earliest lookup, and its bounds count from the second PPDU's last word.
 
 An ADD that follows a PPDU with a stream must also end no earlier than the first word of the stream's last bitmap.
 
 Every case passes on ``rtl/``. ``make command-gap-repaired`` runs them all, as CI does. ``make command-gap-test``
 applies ``tests/cases/before_repair.patch`` to a copy of the RTL and passes only if every case fails there. It then
 applies ``tests/cases/before_late_mend.patch``, the RTL in which a held header of a late PPDU still closed the
-boundary, and passes only if every ``late`` case fails there too.
+boundary, and passes only if every ``late`` case fails there too. Last it applies
+``tests/cases/before_restart_mend.patch``, in which a restart also drops the mark of a held header whose PPDU has
+been found not late, and passes only if ``restart0_add`` and ``restart0_delete`` fail there. Only at 0 idle cycles
+does the second PPDU's first header arrive before the stream decision and wait for it.
 
 Figures
 -------
@@ -471,7 +479,7 @@ cycle, which the second, fourth and fifth rows rule out.
      - The second slot is read only when the head leaves with two headers queued, so a header would have to arrive
        while another one waits. No command holds a lookup, so the one header that can wait is the first TID of a
        PPDU that starts in the settle cycles, until the stream decision (see ``UPDATE_DROPS``). Each later TID comes
-       at least 4 cycles after the one before and waits at most 1 cycle for the lookup spacing. All 32 command-gap
+       at least 4 cycles after the one before and waits at most 1 cycle for the lookup spacing. All 40 command-gap
        cases give the same results with the bit inverted as on ``rtl/``.
 
 Release 2.1 adds one change that the ports cannot show: the ``rst_sync_n`` gate of the lost event's first hold flip-flop

@@ -53,4 +53,6 @@ model-bad: model-tools
 	$(MODEL_CHECK_BAD) bad_undelayed_mask $(MODEL_PIPELINE) fail stuck FAULT=10 $(MODEL_COMMANDS_FREE) || status=1; \
 	$(MODEL_CHECK_BAD) bad_never_overtaken $(MODEL_PIPELINE) fail stuck FAULT=11 $(MODEL_COMMANDS_FREE) || status=1; \
 	$(MODEL_CHECK_BAD) bad_mask_dropped_at_write $(MODEL_PIPELINE) fail stuck FAULT=12 $(MODEL_COMMANDS_FREE) || status=1; \
+	$(MODEL_CHECK_BAD) bad_held_header_of_late_ppdu $(MODEL_PIPELINE) fail stuck FAULT=13 $(MODEL_COMMANDS_FREE) || status=1; \
+	$(MODEL_CHECK_BAD) bad_held_header_overtakes $(MODEL_PIPELINE) fail stuck FAULT=14 $(MODEL_COMMANDS_FREE) || status=1; \
 	exit $$status

@@ -8,7 +8,8 @@ const
   -- 7 lets an ADD write in any free cycle after its decision, not only at a boundary,
   -- 8 lets a DELETE write before the stream is done, 9 while an update of its agreement is in flight,
   -- 10 lets the DELETE mask reach the compare in the cycle after the arm, 11 never sets overtaken,
-  -- 12 drops the mask with the DELETE's write
+  -- 12 drops the mask with the DELETE's write, 13 lets the held first header of a PPDU found late keep the boundary
+  -- closed to that PPDU's end and set overtaken, 14 lets a held first header set overtaken
   FAULT: 0;
   AGING: 1;
   COMMANDS: 0;
@@ -143,6 +144,7 @@ var
   command_done: boolean;
   start_seen: boolean;
   overtaken: boolean;
+  overtaken_held: boolean;
   passed: boolean;
   mask: 0..3;
   writeback_zero: boolean;
@@ -275,7 +277,7 @@ begin
   return (!stream_owed
           | (streaming & word = 0 & forall r: row_t do touched[r] -> sent[r] endforall)
           | (!streaming & forall r: row_t do !touched[r] endforall))
-       & (link = LINK_IDLE | link = LINK_LATE) & !mpdu_open & !held_lookup.valid
+       & (link = LINK_IDLE | link = LINK_LATE) & !held_lookup.valid
        & !s3.valid & !s4.valid & !s5.valid & !s6.valid;
 end;
 
@@ -329,6 +331,7 @@ begin
   command_done := true;
   start_seen := false;
   overtaken := false;
+  overtaken_held := false;
   passed := false;
   mask := 0;
   writeback_zero := false;
@@ -427,6 +430,7 @@ begin
   command_done := false;
   start_seen := false;
   overtaken := false;
+  overtaken_held := false;
   passed := false;
   mask := 0;
   writeback_zero := false;
@@ -453,26 +457,41 @@ var
   live: array [way_t] of boolean;
   boundary: boolean; applies: boolean; ready: boolean; active: boolean; settling: boolean; decided: boolean;
   zero: boolean; held_bits: bits_t; match: boolean; wrote: boolean; queued: boolean; missed: boolean;
-  masked: boolean;
+  masked: boolean; undecided: boolean; found_late: boolean; tail: boolean; waiting: boolean; applied: boolean;
+  counted: boolean; window: boolean;
 begin
   clear_stage(n3);
   clear_stage(n4);
   clear_stage(n5);
   clear_stage(n6);
 
+  -- A header in the decision cycle that finds its PPDU late is ignored, and the flush of that cycle drops a held
+  -- one.
+  undecided := link = LINK_UNDECIDED;
+  decided := no_stream();
+  found_late := undecided & deciding() & !decided;
+  header := (event = 2 | event = 3 | event = 6) & (link = LINK_PPDU | undecided) & !found_late;
+
   -- take the command's conditions from the registers
-  header := (event = 2 | event = 3 | event = 6) & (link = LINK_PPDU | link = LINK_UNDECIDED);
   boundary := !lookups_started & !held_lookup.valid & !header;
-  applies := boundary & (quiet() | overtaken);
+  window := quiet();
+  applies := boundary & (window | overtaken | overtaken_held);
   ready := delete_ready();
   active := command_active();
   settling := undecided_start();
-  decided := no_stream();
   zero := writeback_zero;
+  tail := stream_owed & streaming & word = 0 & end_timer = 0 & forall r: row_t do touched[r] -> sent[r] endforall;
+  waiting := command = COMMAND_ARM | (command = COMMAND_WRITE & command_add);
   masked := mask = 3;
   held_bits := writeback_bits;
   queued := held_lookup.valid;
   missed := false;
+
+  -- Outside the quiet window a command applies only once a PPDU that started while it waited has begun its lookups,
+  -- so a late PPDU never lets it apply in the middle of a stream.
+  if waiting & applies & !window & !passed then
+    error "order: a command applies outside the quiet window before a later PPDU has begun its lookups";
+  endif;
 
   -- A header of an undecided PPDU waits for the stream decision, and a header that follows a held one waits for
   -- the 4-cycle lookup spacing.
@@ -737,14 +756,16 @@ begin
 
   -- ADD or DELETE of agreement 0: read in a free cycle, decide two cycles later, apply at a boundary
   wrote := false;
+  applied := false;
   if command = COMMAND_IDLE & start_command then
     command := COMMAND_WAIT;
     command_add := add;
 
     -- The boundary flag is kept only from the post to the end of the PPDU in which the command ends. A PPDU open at
     -- the post may be taken as started, because the command cannot apply before its end anyway: quiet needs it
-    -- closed, and overtaken needs a later PPDU.
-    lookups_started := link = LINK_PPDU | link = LINK_UNDECIDED;
+    -- closed, and overtaken needs a later PPDU. An undecided PPDU is taken as started only once its first header is
+    -- held, because it can still be found late, and the command then applies in the tail of the stream.
+    lookups_started := link = LINK_PPDU | (link = LINK_UNDECIDED & held_lookup.valid);
   endif;
 
   -- an ADD reloads the write-back register with zeros in every cycle but a compare
@@ -787,7 +808,9 @@ begin
       mask := 1;
       start_seen := false;
       overtaken := false;
+      overtaken_held := false;
       passed := false;
+      applied := true;
       command := COMMAND_WRITE;
     endif;
 
@@ -797,6 +820,7 @@ begin
       if (FAULT = 7 | applies) & (FAULT = 5 | zero) & !port then
         port := true;
         wrote := true;
+        applied := true;
         row_valid[row] := true;
         sram[row].window.start := 0;
         sram[row].window.bits := held_bits;
@@ -822,6 +846,12 @@ begin
       end_command();
     endif;
   endswitch;
+
+  -- In the tail only late PPDUs can be open, and they make no lookups, so a command that has decided must apply
+  -- there, however long the late PPDU runs.
+  if tail & waiting & !applied then
+    error "progress: a command waits past the tail of the stream";
+  endif;
 
   -- aging sweep over the sets in order
   if AGING = 1 then
@@ -1024,19 +1054,41 @@ begin
     start_wait := start_wait - 1;
   endif;
 
-  -- A PPDU's first header ends a boundary and may overtake a waiting command. At most one PPDU that started while
-  -- the command waits may begin its lookups before the command applies, and at most one after a DELETE's boundary
-  -- before its write.
+  -- A PPDU's first header ends a boundary and may overtake a waiting command. A first header held for the stream
+  -- decision sets overtaken_held instead, which the flush of a PPDU found late clears, so it counts only once its
+  -- lookup is read in a decision cycle that finds no stream.
+  counted := false;
   if (command != COMMAND_IDLE | command_done) & header & !lookups_started then
     view := VIEW_NONE;
+    if FAULT != 13 & undecided & !decided then
+      if FAULT != 11 & before_apply() & start_seen then
+        overtaken_held := true;
+        if FAULT = 14 then
+          overtaken := true;
+        endif;
+      endif;
+    else
+      counted := true;
+      if FAULT != 11 & before_apply() & start_seen then
+        overtaken := true;
+      endif;
+    endif;
+  endif;
+  if (command != COMMAND_IDLE | command_done) & FAULT != 13 & undecided & decided & queued then
+    counted := true;
+  endif;
+  if FAULT != 13 & found_late then
+    overtaken_held := false;
+  endif;
+
+  -- At most one PPDU that started while the command waits may begin its lookups before the command applies, and at
+  -- most one after a DELETE's boundary before its write.
+  if counted then
     if before_apply() & start_seen then
       if passed then
         error "progress: a second PPDU begins its lookups before the command applies";
       endif;
       passed := true;
-      if FAULT != 11 then
-        overtaken := true;
-      endif;
     elsif command = COMMAND_WRITE & !command_add then
       if passed then
         error "progress: a second PPDU begins its lookups before the DELETE writes";
@@ -1044,10 +1096,12 @@ begin
       passed := true;
     endif;
   endif;
+
+  -- The boundary flag is cleared by a PPDU start or end word and by the flush of a PPDU found late.
   if command = COMMAND_IDLE & !command_done then
     lookups_started := false;
     view := VIEW_NONE;
-  elsif event = 1 | event = 5 | event = 6 then
+  elsif event = 1 | event = 5 | event = 6 | (FAULT != 13 & found_late) then
     lookups_started := false;
   elsif header then
     lookups_started := true;

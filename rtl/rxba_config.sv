@@ -129,7 +129,7 @@ module rxba_config #(
   // after the PPDU in progress, or, once a PPDU that started while the command waits has begun its lookups, at the
   // boundary after that PPDU. A DELETE then writes once the lookups that read before the boundary have compared, no
   // update of the agreement is in flight and the stream has sent every listed window.
-  assign command_apply    = boundary && (quiet || overtaken || overtaken_held);
+  assign command_apply    = boundary && (quiet || overtaken);
   assign command_read     = step == STEP_WAIT && command_op != 2'd0;
   assign command_arm      = step == STEP_ARM;
   assign command_write    = step == STEP_WRITE && (command_add || (mask_delay[1] && delete_ready));
@@ -204,8 +204,8 @@ module rxba_config #(
   // spares the lookups of the PPDU before it.
   assign delete_mask = mask_delay[1];
 
-  // The first header of a PPDU that waits for the stream decision is held. It counts once the PPDU is found not
-  // late, and not at all when a flush drops it because the PPDU is late or abandoned.
+  // The first header of a PPDU that waits for the stream decision is held. It counts once the decision finds the
+  // PPDU not late, and not at all when a flush drops it because the PPDU is late or abandoned before the decision.
   always_ff @(posedge clk or negedge rst_async_n) begin
     if (!rst_async_n) begin
       start_seen     <= 1'b0;
@@ -220,9 +220,11 @@ module rxba_config #(
         start_seen <= 1'b1;
       if (start_seen && lookups_begin && !header_hold && !header_flush)
         overtaken <= 1'b1;
-      if (header_flush)
+      if (overtaken_held && !header_hold && !header_flush)
+        overtaken <= 1'b1;
+      if (header_flush || !header_hold)
         overtaken_held <= 1'b0;
-      else if (start_seen && lookups_begin && header_hold)
+      else if (start_seen && lookups_begin)
         overtaken_held <= 1'b1;
     end
   end

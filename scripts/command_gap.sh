@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Command gap tests
-# Usage: [CASES="..."] [RTL_DIR=dir] [BEFORE_REPAIR=1|late] [COMMAND_GAP_WORK=dir] scripts/command_gap.sh
+# Usage: [CASES="..."] [RTL_DIR=dir] [BEFORE_REPAIR=1|late|restart] [COMMAND_GAP_WORK=dir] scripts/command_gap.sh
 # BEFORE_REPAIR=1 runs the cases on the RTL before the command boundary, BEFORE_REPAIR=late on the RTL before the
-# held headers of late or abandoned PPDUs were dropped from the boundary.
+# held headers of late or abandoned PPDUs were dropped from the boundary, and BEFORE_REPAIR=restart on the RTL in
+# which a restart also dropped the mark of a held header whose PPDU had been found not late.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,6 +18,9 @@ done
 for body in 20 40 60; do
   all_cases="$all_cases late${body}_add late${body}_delete"
 done
+for idle in 0 1 2 3; do
+  all_cases="$all_cases restart${idle}_add restart${idle}_delete"
+done
 cases=${CASES:-$all_cases}
 rtl_dir=${RTL_DIR:-rtl}
 before_repair=${BEFORE_REPAIR:-0}
@@ -29,12 +33,16 @@ case $before_repair in
     work=${COMMAND_GAP_WORK:-build/command_gap/before_late_mend}
     label="$rtl_dir before the late-PPDU mend"
     repair_patch=tests/cases/before_late_mend.patch ;;
+  restart)
+    work=${COMMAND_GAP_WORK:-build/command_gap/before_restart_mend}
+    label="$rtl_dir before a restart kept the mark of a PPDU found not late"
+    repair_patch=tests/cases/before_restart_mend.patch ;;
   0)
     work=${COMMAND_GAP_WORK:-build/command_gap/rtl}
     label=$rtl_dir
     repair_patch= ;;
   *)
-    echo "command_gap: ERROR: BEFORE_REPAIR=$before_repair, expected 0, 1 or late"
+    echo "command_gap: ERROR: BEFORE_REPAIR=$before_repair, expected 0, 1, late or restart"
     exit 2 ;;
 esac
 tb_patch=tests/command_gap/tb.patch
@@ -68,6 +76,12 @@ case_args() {
     next[0-9]_delete | next[0-9][0-9]_delete)
       idle=${1#next}
       echo "+op=delete +stream=0 +next=1 +idle=${idle%_delete}" ;;
+    restart[0-9]_add)
+      idle=${1#restart}
+      echo "+op=add +stream=0 +restart=1 +idle=${idle%_add}" ;;
+    restart[0-9]_delete)
+      idle=${1#restart}
+      echo "+op=delete +stream=0 +restart=1 +idle=${idle%_delete}" ;;
     late[0-9][0-9]_add)
       body=${1#late}
       echo "+op=add +stream=0 +late=1 +body=${body%_add}" ;;

@@ -339,10 +339,13 @@ polls ``CMD_STATUS`` until ``BUSY`` is clear. One command is in progress at a ti
 
 ADD and DELETE take effect between the lookups of two PPDUs, so every MPDU of a PPDU is judged against the same
 agreements. After a PPDU with a stream, a waiting command runs during the stream's last words, before the next PPDU
-can start without being late. A late PPDU makes no lookup, so it never delays a command, however long it runs. After a PPDU without a stream it runs before the next PPDU when that PPDU's start word
-follows the end word by at least 4 idle cycles. A PPDU that starts sooner is processed first, and the command then
+can start without being late. A late PPDU makes no lookup, so it never delays a command, however long it runs. After a
+PPDU without a stream it runs before the next PPDU when that PPDU's start word follows the end word by at least 4 idle
+cycles. A PPDU that starts sooner can be processed first (which of the two is not specified), and the command then
 runs once that PPDU's lookups are done, before the first lookup of the PPDU after it, however closely that one
-follows. A command therefore never waits for idle cycles, nor for more than one PPDU after the one in progress.
+follows. A command therefore never waits for idle cycles, nor for more than one PPDU after the one in progress. An ADD
+that finds EXISTS or SET_FULL and a DELETE that finds NOT_FOUND write nothing and end once they have read their set,
+without waiting.
 
 .. list-table::
    :header-rows: 1
@@ -590,9 +593,10 @@ Outcomes where requests meet
    * - A write to ``CMD`` while BUSY
      - Ignored, SLVERR
    * - ADD or DELETE posted during a PPDU or its stream
-     - Waits, then runs before the next PPDU's first lookup; the stream carries the PPDU's own windows. Without a
-       stream, a next PPDU that starts within 3 idle cycles of the end word is processed first, and the command runs
-       before the first lookup of the PPDU after it (see Agreement commands)
+     - Waits, then runs before the next PPDU's first lookup (one that writes nothing ends at once); the stream
+       carries the PPDU's own windows. Without a stream, a next PPDU that starts within 3 idle cycles of the end word
+       can be processed first, and the command then runs before the first lookup of the PPDU after it (see Agreement
+       commands)
    * - DELETE of a cached agreement
      - The cached copy is dropped, the row is made invalid
    * - DELETE of an agreement touched by the last PPDU
@@ -618,14 +622,14 @@ Outcomes where requests meet
 Aging
 -----
 
-When ``AGE_TICK`` is not 0, a sweep starts every ``AGE_TICK`` cycles of ``clk``. A sweep visits every valid
-agreement once and advances its age by one, up to 255. When an advance makes the age equal to ``AGE_LIMIT`` (not 0),
-the agreement's identifier is added to the timeout queue. An agreement that is updated has its age cleared, so an
+When ``AGE_TICK`` is not 0, a sweep starts every ``AGE_TICK`` cycles of ``clk``. A sweep visits every valid agreement
+once and advances its age by one, up to 255. When an advance makes the age equal to ``AGE_LIMIT`` (not 0), the
+agreement's identifier is added to the timeout queue. An agreement that is updated has its age cleared, so an
 agreement is reported after ``AGE_LIMIT`` sweeps without an update, within one sweep. A tick that comes while a sweep
-is still running is skipped. A sweep takes 512 to about 1,024 cycles, depending on traffic, so at an ``AGE_TICK``
-near 1024 under heavy traffic a tick can be skipped. An agreement with an update in flight, or whose cache entry
-such an update refills, is not advanced by that sweep. Both ways of one set can be reported together, way 0 first.
-Aging does not delete agreements.
+is still running is skipped. A sweep takes 512 to about 1,024 cycles, depending on traffic, so at an ``AGE_TICK`` near
+1024 under heavy traffic a tick can be skipped. A sweep also waits while an ADD or DELETE waits for its boundary (see
+Agreement commands). An agreement with an update in flight, or whose cache entry such an update refills, is not
+advanced by that sweep. Both ways of one set can be reported together, way 0 first. Aging does not delete agreements.
 
 Resets
 ------

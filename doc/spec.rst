@@ -474,12 +474,12 @@ whose touched list is empty, with no PPDU open that makes lookups. After a PPDU 
 tail, before any PPDU that is not late can start. After a PPDU without a stream, its last update retires up to 4
 cycles after the end word (stage 2), so the window comes when the next start word follows the end word by 4 or more
 idle cycles. The second case is the boundary after a PPDU that started while the command waited and has begun its
-lookups. A header held for the stream decision counts as that beginning once the decision finds its PPDU not late,
-and a later restart of that PPDU does not undo it. A late
-PPDU therefore never delays a command, and after a PPDU with a stream the command applies in the stream's tail
-however long a late PPDU that follows it runs. A PPDU that starts within 3 idle cycles of a PPDU without a stream is therefore processed first, and the
-command applies at the end of its lookups however closely the next PPDU follows. Between two minimum PPDUs at 0 idle
-cycles that boundary lasts 3 cycles, and its write-back cycle takes at most one of them.
+lookups. A header held for the stream decision counts as that beginning once the decision finds its PPDU not late, and
+a later restart of that PPDU does not undo it. A late PPDU therefore never delays a command, and after a PPDU with a
+stream the command applies in the stream's tail however long a late PPDU that follows it runs. A PPDU that starts
+within 3 idle cycles of a PPDU without a stream can be processed first (which of the two is not specified),
+and the command then applies at the end of its lookups however closely the next PPDU follows. Between two minimum
+PPDUs at 0 idle cycles that boundary lasts 3 cycles, and its write-back cycle takes at most one of them.
 
 An ADD writes the agreement row, the window state row and the four bitmap rows of the free way at the boundary, in a
 cycle without a write-back or stream read. The bitmap rows come from the write-back register, which is loaded with
@@ -498,6 +498,10 @@ row is invalid.
 READ runs at any time, at the command priority. An ADD compares TA and TID with both valid ways of the set, so a
 repeated ADD gives EXISTS, picks a free way, writes the agreement and window state rows and clears the four bitmap
 rows of that way.
+
+An ADD that finds EXISTS or SET_FULL and a DELETE that finds NOT_FOUND write nothing and end once they have read
+their set, without waiting.
+
 Aging
 ~~~~~
 

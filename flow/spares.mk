@@ -27,7 +27,8 @@ $(SPARES_DIR)/$(1)/spares.key: FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 # Start from the release's final database, netlist and extraction, unchanged
-$(SPARES_DIR)/$(1)/start.odb: $(call spares_start,$(1))/final.odb
+# The base flow ends at the GDS, so its final extraction comes from the views' rule; the eco stage writes its own.
+$(SPARES_DIR)/$(1)/start.odb: $(call spares_start,$(1))/final.odb $(if $(filter rxba,$(1)),$(FLOW_DIR)/final_fast.spef)
 	@mkdir -p $(SPARES_DIR)/$(1)
 	cp $(call spares_start,$(1))/final.odb $$@
 	cp $(call spares_start,$(1))/final.def $(SPARES_DIR)/$(1)/start.def

@@ -83,10 +83,10 @@ $(foreach revision,$(SPARES_REVISIONS),$(eval $(call spares_rules,$(revision))))
 
 # Spare map check of both revisions, and its test on damaged copies
 spare-check: spares
-	@for revision in $(SPARES_REVISIONS); do \
+	@set -o pipefail; failed=0; for revision in $(SPARES_REVISIONS); do \
 	  SPARE_DB=$(SPARES_DIR)/$$revision/final.odb openroad -no_init -no_splash -exit scripts/spare_check.tcl \
-	    2>&1 | tee $(SPARES_DIR)/$$revision/logs/spare_check.log | grep '^spare check:' || exit 1; \
-	done
+	    2>&1 | tee $(SPARES_DIR)/$$revision/logs/spare_check.log | grep '^spare check:' || failed=1; \
+	done; exit $$failed
 
 spare-check-test: $(SPARES_DIR)/rxba/final.odb
 	@scripts/spare_check_test.sh $(SPARES_DIR)/rxba/final.odb

@@ -3,19 +3,19 @@ rxba,bench_bitmap_latency_cycles,9
 rxba,bench_cycles_per_update,4
 rxba,bench_mpdu_latency_cycles,6
 rxba,bench_words_per_cycle,1
-rxba,cell_area_um2,718833
+rxba,cell_area_um2,713897
 rxba,core_area_um2,3.17696e+06
 rxba,die_area_um2,3.26013e+06
-rxba,excepted_endpoints,3596
+rxba,excepted_endpoints,3612
 rxba,exceptions,6
-rxba,hold_slack_ns,0.042437
+rxba,hold_slack_ns,0.0327
 rxba,max_delays_ns,23.623
 rxba,period_ns,7.246
-rxba,power_mw,29.0285
-rxba,setup_slack_ns,0.015946
-rxba,synth_cells,32946
-rxba,timed_endpoints,37700
-rxba,wire_length_um,4.04145e+06
+rxba,power_mw,28.5415
+rxba,setup_slack_ns,0.091274
+rxba,synth_cells,33178
+rxba,timed_endpoints,37715
+rxba,wire_length_um,4.0319e+06
 rxba_eco,bench_bitmap_latency_cycles,9
 rxba_eco,bench_cycles_per_update,4
 rxba_eco,bench_mpdu_latency_cycles,6

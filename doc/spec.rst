@@ -839,8 +839,7 @@ or is removed. A group holds the cells below, all ``dont_touch`` and fixed in pl
 The mix comes from release 2.1's patch. Remapped onto the mix by ABC, the patch as traced in the repaired netlist
 takes 45 gates (15 NAND, 13 NOR, 10 inverters, 3 OAI, 2 multiplexers and 2 AOI) and 4 flip-flops, and every next
 state still agrees with the patched RTL's synthesis. The NAND and NOR gates therefore come in pairs. A group holds
-one flip-flop, since the base revision of the repaired RTL has 720,284 um2 of standard cells and the groups that reach
-needs leave room under its limit of 735,000 um2 for one only. A group is 210.5 um2.
+one flip-flop, so that the groups stay under 2.5% of the revision's standard-cell area. A group is 210.5 um2.
 
 Every spare input is tied to the group's own tie cells, at most 8 pins on each. A spare flip-flop has CLK, D, SCD
 and SCE tied low and RESET_B tied high, so it holds still, and it is on no scan chain. Every spare output is open.
@@ -870,6 +869,9 @@ a few um from it, and puts no centre in the keep-out below. The steps are, in or
 4. Groups are added where the logic per group is densest while the spares stay under 2.2% of the revision's
    standard-cell area and the revision stays under its area limit (735,000 um2 at 138 MHz, 745,000 um2 at
    143 MHz). The stage stops above 2.5% or at the limit.
+5. Once the cells are placed, a group is added where registers lie beyond 150 um of every placed spare cell, at the
+   place that reaches most of them, since a group's cells can lie farther than 5 um from its centre where free sites
+   near it are few. The stage stops after 10 such groups.
 
 A group may sit in a routing channel, but not within 10 um of an SRAM's pin edge, and never in a macro halo. Each
 spare pin sits under Metal2 tracks that no wire of the release takes, since the router holds those wires. Spares

@@ -29,6 +29,8 @@ TIE_FANOUT = 8
 REACH_UM = 150.0
 # A group's nearest cell can lie a few um from its centre, and the spare map check measures to the cells
 CENTRE_REACH_UM = REACH_UM - 5.0
+# Groups that the reach of the placed cells may add, before the stage stops
+REACH_ADD_MAX = 10
 AREA_PCT = 2.2
 AREA_CAP_PCT = 2.5
 GROUP_RADIUS_UM = 40.0
@@ -728,7 +730,8 @@ def main():
         return any(low <= slot["x"] and slot["x"] + flop_width <= high for low, high in row_set.free[slot["y"]])
 
     flop_plan = {}
-    for number, (cx, cy, slot, reason) in enumerate(centres):
+
+    def plan_flops(number, cx, cy, slot, reason):
         chosen = [item for item in (slot, pairs.get(number)) if item is not None and slot_free(item)]
         if reason.startswith("patch register") and len(chosen) != len([item for item in (slot, pairs.get(number))
                                                                        if item is not None]):
@@ -756,6 +759,9 @@ def main():
         flop_plan[number] = (chosen, claimed)
 
     for number, (cx, cy, slot, reason) in enumerate(centres):
+        plan_flops(number, cx, cy, slot, reason)
+
+    def place_group(number, cx, cy, slot, reason):
         name = f"{arguments.prefix}_{number:02d}"
         cells = []
         flop_slots, claimed = flop_plan[number]
@@ -849,6 +855,36 @@ def main():
             place_cell(tie, dict(MIX)[tie], at_x if loads else cx, at_y if loads else cy)
         groups.append({"name": name, "centre": (cx, cy), "reason": reason, "cells": cells, "fillers": fillers,
                        "ties": ties, "slots": flop_slots})
+
+    for number, (cx, cy, slot, reason) in enumerate(centres):
+        place_group(number, cx, cy, slot, reason)
+
+    # Reach of the placed cells. Where free sites near a centre are few, a group's cells can lie farther from it than
+    # the 5 um that the centres' reach allows, so a group is added for the registers that no placed cell reaches.
+    def placed_nearest():
+        nearest = numpy.full(len(registers), numpy.inf)
+        for group in groups:
+            for _, master, x, y, _, _ in group["cells"]:
+                width, height = size(master)
+                nearest = numpy.minimum(nearest, numpy.hypot(register_x - (x + width / 2), register_y - (y + height / 2)))
+        return nearest
+
+    used = set()
+    for _ in range(REACH_ADD_MAX + 1):
+        far = set(numpy.nonzero(placed_nearest() > REACH_UM * dbu)[0].tolist())
+        if not far:
+            break
+        gains = [0 if item in used else len(items & far) for item, items in enumerate(reach)]
+        index = max(range(len(candidates)), key=lambda item: gains[item])
+        if gains[index] == 0 or len(used) == REACH_ADD_MAX:
+            fail(f"{len(far)} registers lie beyond {REACH_UM} um of every placed spare cell")
+        used.add(index)
+        x, y, slot = candidates[index]
+        centres.append((x, y, slot, "reach of placed cells"))
+        plan_flops(len(centres) - 1, *centres[-1])
+        place_group(len(centres) - 1, *centres[-1])
+    log(f"{len(used)} groups added for the reach of the placed cells, farthest register "
+        f"{float(placed_nearest().max()) / dbu:.1f} um from a placed cell (limit {REACH_UM:.0f})")
 
     log(f"{len(crowded_cells)} cells placed with a pin under the release's Metal2: {' '.join(crowded_cells)}")
     log(f"{len(crossing_cells)} cells placed across a near-critical wire or clock trunk from their group's first cell: "

@@ -530,8 +530,8 @@ Every layout is built again from the repaired RTL of commit 3250ed9, at 12 threa
 Repair of the command boundary
 ------------------------------
 
-Every layout is built again from the RTL of commit 9f2d6a8, in which a posted ADD or DELETE applies at a boundary
-between two PPDUs' lookups, at 12 threads for the base.
+Every layout is built again from the RTL of the command boundary, in which a posted ADD or DELETE applies at a boundary
+between two PPDUs' lookups (commit 9f2d6a8 for ``repair_3``, e887e0e for ``repair_4``), at 12 threads for the base.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +546,13 @@ between two PPDUs' lookups, at 12 threads for the base.
        placement). Base +0.016 ns (hold +0.042 ns, recovery round kept, 718,833 um2), 143 MHz revision +0.065 ns
        after two rounds. Sign-off results in the record and the README
      - ``repair_3.rst``
+   * - repair_4
+     - every layout again, from the RTL of commit e887e0e, in which a late or abandoned PPDU no longer closes a
+       waiting command's boundary; lost-event flip-flops within 100 um of their leaves' sinks; a spare group added
+       for the reach of the placed cells on the 143 MHz revision. Base +0.091 ns (hold +0.033 ns, recovery round
+       kept, 713,897 um2), 143 MHz revision +0.062 ns after one round; the 143 MHz spare database 3.0 ps under its
+       revision. Sign-off results in the record and the README
+     - ``repair_4.rst``
 
 History of the releases
 -----------------------

@@ -20,40 +20,40 @@ rxba_eco,bench_bitmap_latency_cycles,9
 rxba_eco,bench_cycles_per_update,4
 rxba_eco,bench_mpdu_latency_cycles,6
 rxba_eco,bench_words_per_cycle,1
-rxba_eco,cell_area_um2,720919
+rxba_eco,cell_area_um2,716710
 rxba_eco,core_area_um2,3.17696e+06
 rxba_eco,die_area_um2,3.26013e+06
-rxba_eco,eco_area_added_pct,0.290274
-rxba_eco,eco_cells_touched_pct,0.718171
-rxba_eco,excepted_endpoints,3596
+rxba_eco,eco_area_added_pct,0.393932
+rxba_eco,eco_cells_touched_pct,0.908492
+rxba_eco,excepted_endpoints,3612
 rxba_eco,exceptions,6
-rxba_eco,hold_slack_ns,0.042442
+rxba_eco,hold_slack_ns,0.041435
 rxba_eco,max_delays_ns,23.4965
 rxba_eco,period_ns,6.993
-rxba_eco,power_mw,30.0782
-rxba_eco,setup_slack_ns,0.065397
-rxba_eco,synth_cells,32946
-rxba_eco,timed_endpoints,37700
-rxba_eco,wire_length_um,4.04331e+06
+rxba_eco,power_mw,29.5816
+rxba_eco,setup_slack_ns,0.06156
+rxba_eco,synth_cells,33178
+rxba_eco,timed_endpoints,37715
+rxba_eco,wire_length_um,4.03249e+06
 rxba_eco_lostirq,bench_bitmap_latency_cycles,9
 rxba_eco_lostirq,bench_cycles_per_update,4
 rxba_eco_lostirq,bench_mpdu_latency_cycles,6
 rxba_eco_lostirq,bench_words_per_cycle,1
-rxba_eco_lostirq,cell_area_um2,721875
+rxba_eco_lostirq,cell_area_um2,717619
 rxba_eco_lostirq,core_area_um2,3.17696e+06
 rxba_eco_lostirq,die_area_um2,3.26013e+06
-rxba_eco_lostirq,eco_area_added_pct,0.132632
-rxba_eco_lostirq,eco_cells_touched_pct,0.152801
-rxba_eco_lostirq,excepted_endpoints,3608
+rxba_eco_lostirq,eco_area_added_pct,0.126828
+rxba_eco_lostirq,eco_cells_touched_pct,0.143277
+rxba_eco_lostirq,excepted_endpoints,3624
 rxba_eco_lostirq,exceptions,6
-rxba_eco_lostirq,hold_slack_ns,0.042347
+rxba_eco_lostirq,hold_slack_ns,0.041026
 rxba_eco_lostirq,max_delays_ns,23.4965
 rxba_eco_lostirq,period_ns,6.993
-rxba_eco_lostirq,power_mw,30.1284
-rxba_eco_lostirq,setup_slack_ns,0.026484
-rxba_eco_lostirq,synth_cells,32985
-rxba_eco_lostirq,timed_endpoints,37730
-rxba_eco_lostirq,wire_length_um,4.05936e+06
+rxba_eco_lostirq,power_mw,29.6159
+rxba_eco_lostirq,setup_slack_ns,0.060883
+rxba_eco_lostirq,synth_cells,33222
+rxba_eco_lostirq,timed_endpoints,37745
+rxba_eco_lostirq,wire_length_um,4.04604e+06
 rxba_eco_metal,bench_bitmap_latency_cycles,9
 rxba_eco_metal,bench_cycles_per_update,4
 rxba_eco_metal,bench_mpdu_latency_cycles,6
@@ -75,39 +75,39 @@ rxba_eco_spares,bench_bitmap_latency_cycles,9
 rxba_eco_spares,bench_cycles_per_update,4
 rxba_eco_spares,bench_mpdu_latency_cycles,6
 rxba_eco_spares,bench_words_per_cycle,1
-rxba_eco_spares,cell_area_um2,736915
+rxba_eco_spares,cell_area_um2,732706
 rxba_eco_spares,core_area_um2,3.17696e+06
 rxba_eco_spares,die_area_um2,3.26013e+06
-rxba_eco_spares,excepted_endpoints,3596
+rxba_eco_spares,excepted_endpoints,3612
 rxba_eco_spares,exceptions,6
-rxba_eco_spares,hold_slack_ns,0.042447
+rxba_eco_spares,hold_slack_ns,0.04158
 rxba_eco_spares,max_delays_ns,23.4965
 rxba_eco_spares,period_ns,6.993
-rxba_eco_spares,power_mw,30.083
-rxba_eco_spares,setup_slack_ns,0.06519
-rxba_eco_spares,spare_area_added_pct,2.2188
-rxba_eco_spares,synth_cells,32946
-rxba_eco_spares,timed_endpoints,37700
-rxba_eco_spares,wire_length_um,4.05227e+06
+rxba_eco_spares,power_mw,29.5875
+rxba_eco_spares,setup_slack_ns,0.05863
+rxba_eco_spares,spare_area_added_pct,2.23183
+rxba_eco_spares,synth_cells,33178
+rxba_eco_spares,timed_endpoints,37715
+rxba_eco_spares,wire_length_um,4.04238e+06
 rxba_lostirq,bench_bitmap_latency_cycles,9
 rxba_lostirq,bench_cycles_per_update,4
 rxba_lostirq,bench_mpdu_latency_cycles,6
 rxba_lostirq,bench_words_per_cycle,1
-rxba_lostirq,cell_area_um2,719767
+rxba_lostirq,cell_area_um2,714801
 rxba_lostirq,core_area_um2,3.17696e+06
 rxba_lostirq,die_area_um2,3.26013e+06
-rxba_lostirq,eco_area_added_pct,0.129994
-rxba_lostirq,eco_cells_touched_pct,0.153053
-rxba_lostirq,excepted_endpoints,3608
+rxba_lostirq,eco_area_added_pct,0.126562
+rxba_lostirq,eco_cells_touched_pct,0.14357
+rxba_lostirq,excepted_endpoints,3624
 rxba_lostirq,exceptions,6
-rxba_lostirq,hold_slack_ns,0.042239
+rxba_lostirq,hold_slack_ns,0.033078
 rxba_lostirq,max_delays_ns,23.623
 rxba_lostirq,period_ns,7.246
-rxba_lostirq,power_mw,29.066
-rxba_lostirq,setup_slack_ns,0.01614
-rxba_lostirq,synth_cells,32985
-rxba_lostirq,timed_endpoints,37730
-rxba_lostirq,wire_length_um,4.05733e+06
+rxba_lostirq,power_mw,28.5704
+rxba_lostirq,setup_slack_ns,0.092232
+rxba_lostirq,synth_cells,33222
+rxba_lostirq,timed_endpoints,37745
+rxba_lostirq,wire_length_um,4.04534e+06
 rxba_metal,bench_bitmap_latency_cycles,9
 rxba_metal,bench_cycles_per_update,4
 rxba_metal,bench_mpdu_latency_cycles,6
@@ -129,17 +129,17 @@ rxba_spares,bench_bitmap_latency_cycles,9
 rxba_spares,bench_cycles_per_update,4
 rxba_spares,bench_mpdu_latency_cycles,6
 rxba_spares,bench_words_per_cycle,1
-rxba_spares,cell_area_um2,734828
+rxba_spares,cell_area_um2,729683
 rxba_spares,core_area_um2,3.17696e+06
 rxba_spares,die_area_um2,3.26013e+06
-rxba_spares,excepted_endpoints,3596
+rxba_spares,excepted_endpoints,3612
 rxba_spares,exceptions,6
-rxba_spares,hold_slack_ns,0.042442
+rxba_spares,hold_slack_ns,0.032661
 rxba_spares,max_delays_ns,23.623
 rxba_spares,period_ns,7.246
-rxba_spares,power_mw,29.0337
-rxba_spares,setup_slack_ns,0.015993
-rxba_spares,spare_area_added_pct,2.22524
-rxba_spares,synth_cells,32946
-rxba_spares,timed_endpoints,37700
-rxba_spares,wire_length_um,4.05077e+06
+rxba_spares,power_mw,28.546
+rxba_spares,setup_slack_ns,0.091275
+rxba_spares,spare_area_added_pct,2.21114
+rxba_spares,synth_cells,33178
+rxba_spares,timed_endpoints,37715
+rxba_spares,wire_length_um,4.04064e+06

@@ -8,7 +8,7 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite, and an interrupt reports commands, timeouts and lost work.
 The base revision runs at 138 MHz, and a timing ECO raises it to 143 MHz.
 
-![Base revision of the RTL in rtl/, signed off at 138 MHz, run repair_3](runs/repair_3.png)
+![Base revision of the RTL in rtl/, signed off at 138 MHz, run repair_4](runs/repair_4.png)
 
 ## Releases
 
@@ -59,67 +59,91 @@ byte for byte and its four release sign-offs print the same figures. Release 2.0
 
 ## Status
 
-The RTL in `rtl/` repairs two faults of release 2.1's RTL, and every layout is built again from it (run `repair_3`,
-`runs/repair_3.rst`, base at 12 threads, from the files of commit b02a15f):
+The RTL in `rtl/` repairs two faults of release 2.1's RTL, and every layout is built again from it (run `repair_4`,
+`runs/repair_4.rst`: the RTL of commit e887e0e with the flow and configurations of commit 0950303, base at 12
+threads):
 - A posted ADD or DELETE no longer holds every memory for 4 cycles. It reads its set in a free memory cycle and
-  applies at a boundary between the lookups of two PPDUs: in the quiet window after the PPDU in progress, or, when a
-  PPDU starts within 3 idle cycles of one without a stream, at the end of that PPDU's lookups however closely the
-  next one follows. A DELETE hides its agreement from later lookups there and ends once no update of it is in flight
-  and the stream has sent its last word (specification, Commands; interface, Agreement commands, with the bounds on
-  its end). `make command-gap` runs 26 cases (ADD and DELETE during PPDUs with a stream, during PPDUs without a
-  stream 0 to 5 idle cycles apart, between a failing and a good PPDU, and with a second PPDU that carries the
-  command's agreement): all 26 pass on `rtl/` and all 26 fail on the RTL before the repair (`make command-gap-test`).
+  applies at a boundary between the lookups of two PPDUs: in the quiet window after the PPDU in progress, or, once a
+  PPDU that started while it waited has begun its lookups, at the end of that PPDU's lookups however closely the next
+  one follows. A late PPDU, or one abandoned by a restart, makes no lookup and never delays it: the flush of its
+  held first header clears the flag that marks a PPDU's lookups as begun, and a held header marks its PPDU as
+  overtaken only once the stream decision finds it not late. A DELETE hides its agreement from later lookups at the
+  boundary and ends once no update of it is in flight and the stream has sent its last word (specification,
+  Commands; interface, Agreement commands, with the bounds on its end). `make command-gap` runs 40 cases (ADD and
+  DELETE during PPDUs with a stream, during PPDUs without a stream 0 to 5 idle cycles apart, between a failing and a
+  good PPDU, with a second PPDU that carries the command's agreement, with a late PPDU after a PPDU whose one update
+  commits at its end word, and with a PPDU abandoned by a restart 0 to 3 idle cycles after a failing one): all 40
+  pass on `rtl/`. `make command-gap-test` runs them on three bad inputs: all 40 fail on the RTL before the command
+  boundary, the 6 `late*` cases on the RTL before the flush clears the flag, and 2 `restart0` cases on the RTL
+  before a restart keeps the mark.
 - `AGE_TICK` and `AGE_LIMIT` are cleared by the synchronized AXI reset and have no asynchronous reset, as the command
   fields. `make reset-race` finds the nine `clk_axi` flip-flops that `clk` logic reads, none with an asynchronous
   reset, on `rtl/` and on the release 2.1 patch; its bad-input test (8 of 8) catches the RTL before the repair.
-- The lost-event ECO takes hand-written gates (`eco/lostirq/patch_commands.v`) moved to the new base's nets by
-  `flow/remap_hand_patch.py`; `patch_cones.py` finds them equal to the synthesis of the patched RTL.
-- The protocol models follow the command boundary (`make model`, outside CI): 8 configurations pass and
-  `make model-bad` reports all 15 known faults.
-- CI passes on a clean clone with an empty home folder: commit 24261fe, 22 of 22 steps at 3 threads (run beside the
-  sign-off runs); the later commits change records, sign-off goals of the spare and metal configurations, the
-  pending list and the README only.
+- The lost-event ECO takes hand-written gates (`eco/lostirq/patch_boundary.v`) moved to this base's nets by
+  `flow/remap_hand_patch.py`; `patch_cones.py` finds them equal to the synthesis of the patched RTL on 262,144
+  vectors. It hangs each new flip-flop on a clock leaf whose sinks lie within 100 um of it: 12.0 to 98.8 um on these
+  layouts.
+- The spare stage adds a group wherever a register lies beyond 150 um of every placed spare cell (one on the 143 MHz
+  revision), and `make spare-check` now fails when a revision fails its check.
+- The protocol models follow the command boundary (`make model`, outside CI, run at commit e887e0e): 8
+  configurations pass and `make model-bad` reports all 17 known faults.
+- CI passes on a clean clone with an empty home folder: commit 0950303, 22 of 22 steps at 3 threads in 14 minutes,
+  beside the sign-off runs; the later commits change the pending list, the records and the README only.
 
-The figures below come from the sign-off runs of `repair_3` with `--record` (`runs/signoff.csv`).
+The figures below come from the sign-off runs of `repair_4` with `--record` (`runs/signoff.csv`,
+`runs/repair_4/*_signoff.txt`).
 
 | Configuration | Verdict | Setup, slow corner | Hold | Standard-cell area | Power, typical corner |
 |---|---|---|---|---|---|
-| `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.015946 ns | +0.042437 ns | 718,833 um2 | 29.03 mW |
-| `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.065397 ns | +0.042442 ns | 720,919 um2, 0.72% of the base's cells touched, 0.29% area added | 30.08 mW |
-| `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.016140 ns | +0.042239 ns | 719,767 um2, 0.15% of the base's cells touched, 0.13% area added | 29.07 mW |
-| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | SIGNOFF FAIL, 29 passed; failed: clocks (listed in `signoff/pending`) | +0.026484 ns | +0.042347 ns | 721,875 um2, 0.15% of the base's cells touched, 0.13% area added | 30.13 mW |
-| `rxba_spares`, 138 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.015993 ns | +0.042442 ns | 734,828 um2; 2.23% spare area | 29.03 mW |
-| `rxba_eco_spares`, 143 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.065190 ns | +0.042447 ns | 736,915 um2; 2.22% spare area | 30.08 mW |
+| `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.091274 ns | +0.032700 ns | 713,897 um2 | 28.54 mW |
+| `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.061560 ns | +0.041435 ns | 716,710 um2, 0.91% of the base's cells touched, 0.39% area added | 29.58 mW |
+| `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.092232 ns | +0.033078 ns | 714,801 um2, 0.14% of the base's cells touched, 0.13% area added | 28.57 mW |
+| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.060883 ns | +0.041026 ns | 717,619 um2, 0.14% of the base's cells touched, 0.13% area added | 29.62 mW |
+| `rxba_spares`, 138 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.091275 ns | +0.032661 ns | 729,683 um2; 2.21% spare area | 28.55 mW |
+| `rxba_eco_spares`, 143 MHz, spare groups | SIGNOFF OPEN (not signed off), 29 passed; open: goals (listed in `signoff/pending`) | +0.058630 ns, under its goal of +0.0605 ns | +0.041580 ns | 732,706 um2; 2.23% spare area | 29.59 mW |
 
 All six meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4 cycles), DRC
 with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`. Sign-off's
-`size` passes with 32,946 synthesized cells (`rxba`). The 143 MHz ECO touches 0.72% of the base's cells and adds
-0.29% of its area by sign-off's count (0.47% and 0.27% by `eco_touch`). The spare stage adds 76 groups to each
-revision (15,996 um2, 2.23% and 2.22%; the farthest register 144.9 and 144.5 um from a group's cell, by the stage's
-own count) and reroutes no net of either revision.
+`size` passes with 33,178 synthesized cells (`rxba`). The 143 MHz ECO touches 0.91% of the base's cells and adds 0.39%
+of its area by sign-off's count (0.68% and 0.39% by `eco_touch`). The spare stage adds 75 groups to the base and 76 to
+the 143 MHz revision (15,785 and 15,996 um2), the farthest register 142.6 and 136.3 um from a spare cell by `make
+spare-check`, and reroutes no net of either revision. On these layouts the own checks of the flow pass: scan shift of
+both revisions and both spare databases (8 chains), the floorplan check of both revisions, `eco_touch`, the spare map
+check and its bad-input test, and the clock report of both revisions (SRAM clock lead 0.475 to 0.496 ns at 138 MHz and
+0.468 to 0.489 ns at 143 MHz; `clk_axi` within 0.033 ns of `clk`). The hand-off views of `rxba`, `rxba_eco`,
+`rxba_lostirq` and `rxba_eco_lostirq` are written (`make views-REVISION`, one corner per session, with their SDC
+checks) and read back (`make views-readback`), each passes its view probe (`make views-probe`), the abstract's
+bad-input test passes, and the trial integration routes all 382 pins of each of the four abstracts with no violation
+(`make trial-REVISION`).
 
 Open:
-- `rxba_eco_lostirq` fails sign-off's `clocks` check (listed in `signoff/pending`): the clock slew at
-  `irq_enable[2]` and 4 more pins is 185.63 ps at the typical corner, against 150 ps. The lost-event ECO hangs each
-  new flip-flop on the nearest leaf of its clock with room for a sink and enough slack, and for `irq_enable[2]` that
-  leaf's sinks lie 647 um away (605 um on the base, which passes). The stage needs a bound on that distance, or a
-  clock buffer beside the new flip-flop.
+- `rxba_eco_spares` misses its setup goal (listed in `signoff/pending`): +0.058630 ns against +0.0605 ns, the
+  revision's +0.061560 ns less 1 ps, on the path from `u_scoreboard.u_aging.aging_set[1]` into `A_MEN` of
+  `u_agr_way0`. Two spare tie nets couple to it: `spare_01_tielo0_net` adds 1.03 fF to the `clk_regs` branch that
+  launches it (a group at a driver of the waiting change keeps clear of no wire, and that branch has no non-default
+  rule, so the stage does not guard it), and `spare_50_tielo1_net` adds 0.81 fF to a near-critical net of the path
+  (the group found no flip-flop place on a leaf near its centre, and its ties lie 100 um from its gates, across that
+  net). A stage that guarded every clock net without a register's clock pin and kept each group on its centre's side
+  left 21 registers beyond every candidate's reach, and was not kept (`runs/repair_4.rst`).
 - Release 2.2's metal-only ECO is not built again on these layouts. On the layouts of commit 68a58ba
   (`runs/metal_2.rst`) the base's stage stopped with a release net over the antenna rule, and the 143 MHz revision
   routed clean but missed setup by 0.169 ns into the lost event's register, whose nearest qualifying spare
   flip-flop lay 179 um from the driver of its late input; leaf sinks moved by up to 39.4 ps against 5 ps and view
   arcs grew by up to 1.69 ns. Those rows stay in `signoff/pending`, and `runs/signoff.csv` still holds
-  `rxba_metal`'s and `rxba_eco_metal`'s figures of those earlier builds.
-- The views, the own checks of the flow (scan shift, floorplan, clock report, `eco_touch`), the spare map check and
-  the trial integration have not been run on these layouts, and neither has the release run (`THREADS=12 RELEASE=1
-  make signoff` on a clean checkout).
+  `rxba_metal`'s and `rxba_eco_metal`'s figures of those earlier builds. Their configurations now hold setup at
+  +0.0902 and +0.0605 ns, the goals of these layouts.
+- Not run on these layouts: the trial of the waiting change on the spare databases (`make spares-trial`), the views
+  and trial of the metal-only revisions, and the release run (`THREADS=12 RELEASE=1 make signoff` on a clean
+  checkout).
 - The protocol models leave out READ, resets and moving windows together with commands, and the pipeline model's
   stream tail is one cycle (`doc/protocol_models.rst`).
 
-Release 2.1 (`runs/release_4.rst`) is the last release. It has both faults above. Releases 2.0 and 1.1 are recorded in
-`runs/runs.rst`; all three rebuild from their commits. The lost-event hand patch `eco/lostirq/patch_repaired.v` runs
-at commit 68a58ba (`make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch_repaired.v`, layouts of the RTL of commit
-3250ed9), and `eco/lostirq/patch.v` at commit 930c6c5 (release 2.0's RTL); release 2.2's first build stopped at
+Release 2.1 (`runs/release_4.rst`) is the last release. It has the faults above. Releases 2.0 and 1.1 are recorded in
+`runs/runs.rst`; all three rebuild from their commits. Hand patches that the current layouts no longer take stay in
+`eco/lostirq/`, outside the build and CI: `patch_commands.v` runs at commit 5504982 (`make lostirq-gds
+LOSTIRQ_HAND=eco/lostirq/patch_commands.v`, layouts of the RTL of commit 9f2d6a8, run `repair_3`),
+`patch_repaired.v` at commit 68a58ba (`make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch_repaired.v`, layouts of the
+RTL of commit 3250ed9), and `patch.v` at commit 930c6c5 (release 2.0's RTL); release 2.2's first build stopped at
 commit 930c6c5 with the records `runs/spares_1.rst` and `runs/metal_1.rst`.
 
 ## Tools
@@ -142,7 +166,7 @@ installs Debian's `rumur` if it is missing.
 | `make views`, `make views-REVISION` | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of `rxba`, `rxba_eco`, `rxba_lostirq` or `rxba_eco_lostirq`, into `build/views2/REVISION/` |
 | `make views-readback`, `make views-probe`, `make trial`, `make trial-bad` | The views read back as the level above does, timed beside the block, and the trial integration of each abstract |
 | `make scan-sim`, `make xcheck`, `make lostirq-xcheck`, `make clock-report`, `make lostirq-patch-test`, `make lostirq-gate-proof` | The project's own checks; each has a test that shows it failing on a bad input |
-| `make command-gap`, `make command-gap-repaired`, `make command-gap-test` | The 26 command-gap cases on `rtl/` (the second as CI runs them), and the bad-input run on the RTL before the repair |
+| `make command-gap`, `make command-gap-repaired`, `make command-gap-test` | The 40 command-gap cases on `rtl/` (the second as CI runs them), and the bad-input runs on the RTL before the repair and before each of its two mends |
 | `make reset-race`, `make reset-race-test` | The check that no `clk_axi` flip-flop read by `clk` logic has an asynchronous reset, and its bad-input test |
 | `make model` | The two protocol models (outside CI) |
 | `signoff run signoff/rxba_lostirq.toml --only bench` | The testbench of release 2.1 on the patched RTL through sign-off (after `make lostirq-src`) |

@@ -859,8 +859,9 @@ a few um from it, and puts no centre in the keep-out below. The steps are, in or
 1. A group goes at the driver of each input of the waiting change that needs one, one for the inputs within 80 um
    of each other, so that the change's gates sit beside the release's nets that they read. An input needs one when
    it arrives within 2.0 ns of the period of a clock that it reaches through the change, or when its driver has
-   less than 0.5 ns of setup slack, which a long wire's load would take. On the repaired layouts 6 of the 36 inputs
-   need one (the lost timeout report, the AXI read data and four inputs of the lost event on ``clk``), in 5 groups.
+   less than 0.5 ns of setup slack, which a long wire's load would take. On the repaired base 6 of the 36 inputs need
+   one (the lost timeout report, the AXI read data and four inputs of the lost event on ``clk``), in 5 groups, and 7
+   on the 143 MHz revision, also in 5 groups.
 2. For each clock of the change's registers, groups go at the places on that clock's leaves nearest the driver of
    the change's latest input, until two flip-flops on two different leaves have such a place. These places are
    kept for the change's flip-flops.

@@ -84,11 +84,11 @@ threads):
   vectors. It hangs each new flip-flop on a clock leaf whose sinks lie within 100 um of it: 12.0 to 98.8 um on these
   layouts.
 - The spare stage adds a group wherever a register lies beyond 150 um of every placed spare cell (one on the 143 MHz
-  revision), and `make spare-check` now fails when a revision fails its check.
+  revision), and `make spare-check` fails when either revision fails its check.
 - The protocol models follow the command boundary (`make model`, outside CI, run at commit e887e0e): 8
   configurations pass and `make model-bad` reports all 17 known faults.
-- CI passes on a clean clone with an empty home folder: commit 0950303, 22 of 22 steps at 3 threads in 14 minutes,
-  beside the sign-off runs; the later commits change the pending list, the records and the README only.
+- CI passes on a clean clone with an empty home folder: commit b91f0e7, 22 of 22 steps at 3 threads in 15 minutes;
+  the later commits change the specification's text and the README only.
 
 The figures below come from the sign-off runs of `repair_4` with `--record` (`runs/signoff.csv`,
 `runs/repair_4/*_signoff.txt`).

@@ -15,6 +15,7 @@ include flow/lostirq.mk
 include flow/reset_race.mk
 include flow/command_gap.mk
 include flow/spares.mk
+include flow/antenna.mk
 
 .PHONY: help ci signoff
 help:

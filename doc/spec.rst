@@ -646,6 +646,31 @@ straps. Signals route on Metal1 to Metal5 only. The clock root is the ``clk`` pi
 trunk runs along the north band, with spines down the west zone, the central passage and the east zone, and branches
 into each channel from both ends.
 
+Antenna diodes at the SRAMs
+---------------------------
+
+The router's antenna check (``check_antennas``) and its repair know of an SRAM only the figures of its LEF. The wires
+inside an SRAM take up to 41% of the antenna limit of an input, and the kit's rule counts a driver's or a diode's
+diffusion only from the lowest metal that joins it to the gate. A net whose route into an SRAM input climbs above the
+metal that joins its driver can so break the rule in the GDS while the check passes.
+
+Each SRAM input that logic drives therefore has an ``sg13g2_antennanp`` on its net beside its pin
+(``flow/diode_lib.tcl``). The base flow adds them in a stage of its own after the recovery round, the last change to
+the netlist, and every later stage that changes nets (the 143 MHz ECO rounds and the lost-event ECO) adds them again
+where a new buffer parts a pin from its diode. A new diode starts 4 um outside the SRAM's edge under its pin, and only
+the new diodes are legalized, into the first free sites below the 20 um halo; pins of one net less than 20 um apart
+share one. Only the diodes' nets are routed again. Inputs held by a tie cell get none: the tie's diffusion lies
+within 40 um of each of its pins, and no stage routes those nets again. The gates that an SRAM drives get none
+either: its LEF gives each output its driver's diffusion on Metal2, the pin's layer, so ``check_antennas`` judges those
+nets whole.
+
+``make diode-check`` finds on each revision's final database a diode within 100 um of every SRAM input that logic
+drives, and ``make diode-check-test`` shows that it fails once a diode is taken off. ``make antenna-gds`` reads each
+revision's GDS, SRAMs included, with the kit's antenna deck made stricter, as written into the build folder at run
+time: a driver's or a diode's diffusion protects a gate only from the lowest metal that joins them, and a gate with a
+diode gets no higher limit. It fails on any gate over a limit. ``make antenna-gds-test`` shows that it fails on a gate
+with a 300 um wire and passes with a diode on the same wire.
+
 Clock trees
 -----------
 

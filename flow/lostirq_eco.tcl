@@ -6,6 +6,8 @@ source flow/setup.tcl
 source flow/routing.tcl
 source flow/parasitics.tcl
 source flow/edit_lib.tcl
+source flow/clock_lib.tcl
+source flow/diode_lib.tcl
 
 set stage_in $::env(ECO_IN)
 set stage_out $::env(ECO_OUT)
@@ -482,6 +484,9 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+# Diodes at the SRAM pins and at the gates that SRAMs drive, on every net that the repair changed
+step "[add_macro_diodes $block] macro diodes added"
 
 # Legalize the new cells in free sites, with every cell of the release locked
 legalize_changed $block

@@ -6,6 +6,8 @@ source flow/setup.tcl
 source flow/routing.tcl
 source flow/parasitics.tcl
 source flow/edit_lib.tcl
+source flow/clock_lib.tcl
+source flow/diode_lib.tcl
 source flow/rxba_eco_lib.tcl
 
 set input $::env(ECO_IN)
@@ -95,6 +97,8 @@ report_worst_slack -min
 # Release the held objects before legalization and routing, so that the database keeps no flag of this round
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+# Diodes at the SRAM pins and at the gates that SRAMs drive, on every net that the repair changed
+step "[add_macro_diodes $block] macro diodes added"
 legalize_changed $block
 check_placement -verbose
 

@@ -48,6 +48,7 @@ step reset-race-bad-input make --no-print-directory reset-race-test
 step command-gap make --no-print-directory command-gap-repaired
 step command-gap-bad-input make --no-print-directory command-gap-test
 step abstract-bad-input scripts/abstract_lef_test.sh
+step antenna-gds-bad-input make --no-print-directory antenna-gds-test
 step flow make --no-print-directory ci-flow NUM_CORES="$THREADS"
 step early make --no-print-directory signoff-early NUM_CORES="$THREADS"
 step floorplan-bad-input make --no-print-directory check-floorplan-test NUM_CORES="$THREADS"

@@ -173,6 +173,12 @@ done
 for config in rxba_spares rxba_eco_spares; do
   collect "$config-command"
 done
+
+# Antenna diodes at the SRAMs and the kit's stricter antenna deck on the GDS of the six layouts above
+step diode-check make --no-print-directory diode-check
+step diode-check-bad-input make --no-print-directory diode-check-test
+step antenna-gds make --no-print-directory -j 3 antenna-gds
+step antenna-gds-bad-input make --no-print-directory antenna-gds-test
 step metal-layout make --no-print-directory -j 2 metal-gds
 for config in rxba_metal rxba_eco_metal; do
   background "$config-command" command_run "$config" "$THREADS"

@@ -15,7 +15,7 @@ eco-gds: $(ECO_DIR)/final.gds
 $(ECO_DIR)/eco.key: FORCE
 	@mkdir -p $(ECO_DIR)
 	@$(STAMP) $@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/cell_table.tcl \
-	  flow/clock_lib.tcl flow/diode_lib.tcl flow/rxba_eco_lib.tcl flow/rxba_eco.tcl flow/rxba_eco.sh scripts/eco_touch.py $(FUNC_SDC) ECO_PERIOD=$(ECO_PERIOD) \
+	  flow/clock_lib.tcl flow/diode_lib.tcl flow/diode_eco_lib.tcl flow/rxba_eco_lib.tcl flow/rxba_eco.tcl flow/rxba_eco.sh scripts/eco_touch.py $(FUNC_SDC) ECO_PERIOD=$(ECO_PERIOD) \
 	  ECO_THREADS=$(ECO_THREADS) ECO_REV_FLOOR=$(ECO_REV_FLOOR) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 
 # Frozen base

@@ -60,7 +60,7 @@ lostirq-gds: $(foreach revision,$(LOSTIRQ_REVISIONS),$(LOSTIRQ_DIR)/$(revision)/
 define lostirq_rules
 $(LOSTIRQ_DIR)/$(1)/eco.key: FORCE
 	@mkdir -p $(LOSTIRQ_DIR)/$(1)
-	@$$(STAMP) $$@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/clock_lib.tcl flow/diode_lib.tcl flow/patch_cones.py \
+	@$$(STAMP) $$@ flow/setup.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl flow/clock_lib.tcl flow/diode_lib.tcl flow/diode_eco_lib.tcl flow/patch_cones.py \
 	  flow/lostirq_eco.tcl flow/lostirq_fix.tcl flow/final.tcl $(LOSTIRQ_HAND) $(FUNC_SDC) CLK_PERIOD=$(call lostirq_period,$(1)) LOSTIRQ_THREADS=$(LOSTIRQ_THREADS) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER)
 

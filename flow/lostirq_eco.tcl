@@ -8,6 +8,7 @@ source flow/parasitics.tcl
 source flow/edit_lib.tcl
 source flow/clock_lib.tcl
 source flow/diode_lib.tcl
+source flow/diode_eco_lib.tcl
 
 set stage_in $::env(ECO_IN)
 set stage_out $::env(ECO_OUT)
@@ -486,7 +487,7 @@ foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 
 # Diodes at the SRAM pins and at the gates that SRAMs drive, on every net that the repair changed
-step "[add_macro_diodes $block] macro diodes added"
+step "[add_missing_macro_diodes $block] macro diodes added"
 
 # Legalize the new cells in free sites, with every cell of the release locked
 legalize_changed $block

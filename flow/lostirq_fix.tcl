@@ -8,6 +8,7 @@ source flow/parasitics.tcl
 source flow/edit_lib.tcl
 source flow/clock_lib.tcl
 source flow/diode_lib.tcl
+source flow/diode_eco_lib.tcl
 
 set stage $::env(ECO_IN)
 load_design $stage
@@ -64,7 +65,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
 step "[llength $done] slow drivers buffered on the failing paths"
 
 # Diodes at the SRAM pins and at the gates that SRAMs drive, on every net that the repair changed
-step "[add_macro_diodes $block] macro diodes added"
+step "[add_missing_macro_diodes $block] macro diodes added"
 
 # Legalize the buffers with every other cell locked, and route the nets whose pins changed
 legalize_changed $block

@@ -8,6 +8,7 @@ source flow/parasitics.tcl
 source flow/edit_lib.tcl
 source flow/clock_lib.tcl
 source flow/diode_lib.tcl
+source flow/diode_eco_lib.tcl
 source flow/rxba_eco_lib.tcl
 
 set input $::env(ECO_IN)
@@ -98,7 +99,7 @@ report_worst_slack -min
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 # Diodes at the SRAM pins and at the gates that SRAMs drive, on every net that the repair changed
-step "[add_macro_diodes $block] macro diodes added"
+step "[add_missing_macro_diodes $block] macro diodes added"
 legalize_changed $block
 check_placement -verbose
 

@@ -7,7 +7,7 @@ ifeq ($(FLOW_REV),2)
 BUILD_SUFFIX  := 2
 FLOW_DIR      ?= build/flow2
 CTS_SCRIPT    := flow/clock_tree.tcl
-FINAL_INPUT   ?= diodes
+FINAL_INPUT   ?= slew
 # The base's timing ECO goes on to setup slack over release 1.1's +0.0097 ns, with 5 ps for the sign-off's reading
 BASE_ECO_FLOOR  := 0.015
 BASE_ECO_ROUNDS := 3
@@ -50,7 +50,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 STAMP    := python3 flow/stamp.py
 RUN      = set -o pipefail; mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports;
 
-.PHONY: ci-flow synth floorplan place cts route repair eco recover diodes final place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
+.PHONY: ci-flow synth floorplan place cts route repair eco recover diodes slew final place-timing check-constraints check-constraints-test check-floorplan check-floorplan-test \
   signoff-early flow-clean FORCE
 FORCE:
 
@@ -63,6 +63,7 @@ repair: $(FLOW_DIR)/repair.odb
 eco: $(FLOW_DIR)/eco.odb
 recover: $(FLOW_DIR)/recover.odb
 diodes: $(FLOW_DIR)/diodes.odb
+slew: $(FLOW_DIR)/slew.odb
 final: $(FLOW_DIR)/final.gds
 
 # Stage stamps hold a hash of each stage's own inputs, so a fresh checkout redoes nothing that did not change
@@ -183,6 +184,23 @@ $(FLOW_DIR)/diodes.odb: $(FLOW_DIR)/diodes.key $(FLOW_DIR)/recover.odb
 	@rm -f $@
 	@$(RUN) DIODES_IN=recover DIODES_OUT=diodes openroad -no_init -no_splash -threads $(DIODES_THREADS) -exit flow/diodes.tcl \
 	  2>&1 | tee $(FLOW_DIR)/logs/diodes.log | grep -E '^(flow|\[ERROR|Error)'
+	@test -f $@
+
+$(FLOW_DIR)/slew.key: FORCE
+	@mkdir -p $(FLOW_DIR)
+	@$(STAMP) $@ flow/setup.tcl flow/clock_lib.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/edit_lib.tcl \
+	  flow/trim.tcl flow/diode_lib.tcl flow/diode_eco_lib.tcl flow/macro_slew.tcl $(FUNC_SDC) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) DIODES_THREADS=$(DIODES_THREADS)
+
+# SRAM input slew after the diodes, on the diode stage's extraction, at the same fixed thread count
+$(FLOW_DIR)/slew.odb: $(FLOW_DIR)/slew.key $(FLOW_DIR)/diodes.odb
+	@echo "flow: SRAM input slew"
+	@rm -f $@
+	@$(RUN) EXTRACT_STAGE=diodes openroad -no_init -no_splash -threads $(DIODES_THREADS) -exit flow/extract.tcl \
+	  > $(FLOW_DIR)/logs/diodes_extract.log 2>&1
+	@grep -h '^flow:' $(FLOW_DIR)/logs/diodes_extract.log
+	@$(RUN) SLEW_IN=diodes SLEW_OUT=slew openroad -no_init -no_splash -threads $(DIODES_THREADS) -exit flow/macro_slew.tcl \
+	  2>&1 | tee $(FLOW_DIR)/logs/slew.log | grep -E '^(flow|\[ERROR|Error)'
 	@test -f $@
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.key $(FLOW_DIR)/$(FINAL_INPUT).odb

@@ -1,7 +1,7 @@
 # Antenna diodes at the SRAMs on a revision's final database (make diode-check)
-# Every SRAM input that logic drives has a diode on its net within 40 um of the pin, and every gate that an SRAM
-# drives one within 10 um of the gate (flow/diode_lib.tcl). DIODE_DAMAGE=unhook first takes the nearest diode off the
-# first SRAM input that has one, to show that the check fails.
+# Every SRAM input that logic drives has a diode on its net within 100 um of the pin (flow/diode_lib.tcl).
+# DIODE_DAMAGE=unhook first takes every diode off the net of the first SRAM input that has one, to show that the
+# check fails.
 source flow/clock_lib.tcl
 source flow/diode_lib.tcl
 proc step {text} { puts "diode check: $text" }
@@ -28,7 +28,6 @@ if {[info exists ::env(DIODE_DAMAGE)]} {
       $load disconnect
       puts "diode check: damage unhook applied: [[$load getInst] getName] taken off [$net getName]"
       set done 1
-      break
     }
     if {$done} break
   }

@@ -108,7 +108,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Setup at the revision's recorded figure (+0.061560 ns) less 1 ps
+# Setup at the revision's recorded figure (+0.062343 ns) less 1 ps
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0605
+min = 0.0613

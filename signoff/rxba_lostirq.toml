@@ -91,14 +91,14 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# Functional ECO targets: at most 1% of the base's 42,488 standard cells touched, at most 0.5% of their
-# 713,897.5 um2 added
+# Functional ECO targets: at most 1% of the base's 43,355 standard cells touched, at most 0.5% of their
+# 718,671.1 um2 added
 [[goal]]
 figure = "eco_cells_touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 42488"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 43355"
 max = 1
 
 [[goal]]
 figure = "eco_area_added_pct"
-value = "100.0 * (cell_area_um2 - 713897.5) / 713897.5"
+value = "100.0 * (cell_area_um2 - 718671.1) / 718671.1"
 max = 0.5

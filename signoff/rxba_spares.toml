@@ -91,11 +91,11 @@ what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0"
 
-# Spare groups: 0.8% to 2.5% of the revision's 713,897.5 um2 of standard cells added, and no cell of the
+# Spare groups: 0.8% to 2.5% of the revision's 718,671.1 um2 of standard cells added, and no cell of the
 # revision moved, resized or removed
 [[goal]]
 figure = "spare_area_added_pct"
-value = "100.0 * (cell_area_um2 - 713897.4528) / 713897.4528"
+value = "100.0 * (cell_area_um2 - 718671.1392) / 718671.1392"
 min = 0.8
 max = 2.5
 
@@ -111,7 +111,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# Setup at the revision's recorded figure (+0.091274 ns) less 1 ps
+# Setup at the revision's recorded figure (+0.095397 ns) less 1 ps
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0902
+min = 0.0943

@@ -247,7 +247,7 @@ sign-off runs of the spare databases show it (``runs/spares_1.rst``).
        configuration would fail with no change to timing.
      - high
      - Each new configuration's goal on ``setup_slack_ns`` is its revision's recorded figure less 1 ps. On the
-       layouts of the repaired RTL that is +0.0902 ns at 138 MHz and +0.0605 ns at 143 MHz.
+       layouts of the repaired RTL that is +0.0943 ns at 138 MHz and +0.0613 ns at 143 MHz.
      - The goals in the sign-off runs with ``--record`` of the four configurations.
    * - P3
      - A clock leaf that gains a sink cannot keep its wires and gain a branch, since the router routes a changed net

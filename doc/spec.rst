@@ -971,7 +971,7 @@ the database.
 The sign-off configurations are ``rxba_spares`` and ``rxba_eco_spares`` for the base layers, against the RTL and the
 revisions' final databases, and ``rxba_metal`` and ``rxba_eco_metal`` for the metal-only ECO, against the patched RTL
 and the spare databases, with ``base_layers`` frozen. All four have the limits of ``rxba`` and ``rxba_eco`` and hold
-setup at the revision's recorded figure less 1 ps: +0.0902 ns at 138 MHz and +0.0605 ns at 143 MHz.
+setup at the revision's recorded figure less 1 ps: +0.0943 ns at 138 MHz and +0.0613 ns at 143 MHz.
 
 Budgets
 -------

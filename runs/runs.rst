@@ -553,6 +553,13 @@ between two PPDUs' lookups (commit 9f2d6a8 for ``repair_3``, e887e0e for ``repai
        kept, 713,897 um2), 143 MHz revision +0.062 ns after one round; the 143 MHz spare database 3.0 ps under its
        revision. Sign-off results in the record and the README
      - ``repair_4.rst``
+   * - antenna_1
+     - every layout again, with an antenna diode beside each SRAM input that logic drives (a base stage after the
+       recovery round, then a stage that buffers the 3 SRAM inputs that the diodes took over 0.55 ns of slew). Base
+       +0.095 ns (hold +0.018 ns, 718,671 um2), 143 MHz revision +0.062 ns after one round. No SRAM input over the
+       limit in the GDS by the stricter deck; three standard-cell gates at 200.3 to 200.6 against 200 on all six
+       layouts. Sign-off results in the record and the README
+     - ``antenna_1.rst``
 
 History of the releases
 -----------------------

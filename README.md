@@ -8,7 +8,7 @@ cache of 4 entries) and, after each PPDU, streams the touched windows to the tra
 PPDU's end. Software sets up agreements over AXI4-Lite, and an interrupt reports commands, timeouts and lost work.
 The base revision runs at 138 MHz, and a timing ECO raises it to 143 MHz.
 
-![Base revision of the RTL in rtl/, signed off at 138 MHz, run repair_4](runs/repair_4.png)
+![Base revision of the RTL in rtl/ with its SRAM input diodes, signed off at 138 MHz, run antenna_1](runs/antenna_1.png)
 
 ## Releases
 
@@ -59,9 +59,9 @@ byte for byte and its four release sign-offs print the same figures. Release 2.0
 
 ## Status
 
-The RTL in `rtl/` repairs two faults of release 2.1's RTL, and every layout is built again from it (run `repair_4`,
-`runs/repair_4.rst`: the RTL of commit e887e0e with the flow and configurations of commit 0950303, base at 12
-threads):
+The RTL in `rtl/` repairs two faults of release 2.1's RTL, and every layout is built from it with an antenna diode
+beside each SRAM input that logic drives (run `antenna_1`, `runs/antenna_1.rst`: the RTL of commit e887e0e with the
+flow of commit 52cec81 and the configurations of commit 2926473, base at 12 threads):
 - A posted ADD or DELETE no longer holds every memory for 4 cycles. It reads its set in a free memory cycle and
   applies at a boundary between the lookups of two PPDUs: in the quiet window after the PPDU in progress, or, once a
   PPDU that started while it waited has begun its lookups, at the end of that PPDU's lookups however closely the next
@@ -79,72 +79,71 @@ threads):
 - `AGE_TICK` and `AGE_LIMIT` are cleared by the synchronized AXI reset and have no asynchronous reset, as the command
   fields. `make reset-race` finds the nine `clk_axi` flip-flops that `clk` logic reads, none with an asynchronous
   reset, on `rtl/` and on the release 2.1 patch; its bad-input test (8 of 8) catches the RTL before the repair.
+- `check_antennas`, which sign-off runs, knows of an SRAM only its LEF's figures, and the kit's rule counts a
+  driver's diffusion only from the lowest metal that joins it to the gate. A base stage after the recovery round puts
+  an `sg13g2_antennanp` on the net of each of the 866 SRAM inputs that logic drives, 23.1 to 60.2 um from its pin,
+  and a second stage buffers the 3 SRAM input nets whose slew the diodes took over 0.55 ns; the 143 MHz and
+  lost-event ECOs add a diode wherever a new buffer parts a pin from its diodes (none on these layouts). Tied inputs
+  and the gates that SRAMs drive get none (specification, Antenna diodes at the SRAMs). `make diode-check` finds a
+  diode within 100 um of every such input on all six layouts, and its bad-input test catches a net without its
+  diodes. `make antenna-gds` reads each layout's GDS, SRAMs included, with the kit's antenna deck made stricter at
+  run time; no SRAM input is over the limit on any of the six (see Open for three standard cells).
 - The lost-event ECO takes hand-written gates (`eco/lostirq/patch_boundary.v`) moved to this base's nets by
   `flow/remap_hand_patch.py`; `patch_cones.py` finds them equal to the synthesis of the patched RTL on 262,144
-  vectors. It hangs each new flip-flop on a clock leaf whose sinks lie within 100 um of it: 12.0 to 98.8 um on these
-  layouts.
-- The spare stage adds a group wherever a register lies beyond 150 um of every placed spare cell (one on the 143 MHz
-  revision), and `make spare-check` fails when either revision fails its check.
+  vectors. It hangs each new flip-flop on a clock leaf whose sinks lie within 100 um of it.
+- The spare stage adds a group wherever a register lies beyond 150 um of every placed spare cell, and `make
+  spare-check` fails when either revision fails its check.
 - The protocol models follow the command boundary (`make model`, outside CI, run at commit e887e0e): 8
   configurations pass and `make model-bad` reports all 17 known faults.
-- CI passes on a clean clone with an empty home folder: commit b91f0e7, 22 of 22 steps at 3 threads in 15 minutes;
-  the later commits change the specification's text and the README only.
+- CI passes on a clean clone with an empty home folder: commit 2926473, 23 of 23 steps at 3 threads in about 19
+  minutes beside other runs; the later commits change the records, the README, the specification's and review's text and
+  `signoff/pending` only.
 
-The figures below come from the sign-off runs of `repair_4` with `--record` (`runs/signoff.csv`,
-`runs/repair_4/*_signoff.txt`).
+The figures below come from the sign-off runs of `antenna_1` with `--record` (`runs/signoff.csv`,
+`runs/antenna_1/*_signoff.txt`).
 
 | Configuration | Verdict | Setup, slow corner | Hold | Standard-cell area | Power, typical corner |
 |---|---|---|---|---|---|
-| `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.091274 ns | +0.032700 ns | 713,897 um2 | 28.54 mW |
-| `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.061560 ns | +0.041435 ns | 716,710 um2, 0.91% of the base's cells touched, 0.39% area added | 29.58 mW |
-| `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.092232 ns | +0.033078 ns | 714,801 um2, 0.14% of the base's cells touched, 0.13% area added | 28.57 mW |
-| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.060883 ns | +0.041026 ns | 717,619 um2, 0.14% of the base's cells touched, 0.13% area added | 29.62 mW |
-| `rxba_spares`, 138 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.091275 ns | +0.032661 ns | 729,683 um2; 2.21% spare area | 28.55 mW |
-| `rxba_eco_spares`, 143 MHz, spare groups | SIGNOFF OPEN (not signed off), 29 passed; open: goals (listed in `signoff/pending`) | +0.058630 ns, under its goal of +0.0605 ns | +0.041580 ns | 732,706 um2; 2.23% spare area | 29.59 mW |
+| `rxba`, 138 MHz | **SIGNOFF PASS**, 29 passed | +0.095397 ns | +0.017628 ns | 718,671 um2 | 28.55 mW |
+| `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.062343 ns | +0.018403 ns | 721,206 um2, 0.80% of the base's cells touched, 0.35% area added | 29.59 mW |
+| `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.095535 ns | +0.017977 ns | 719,580 um2, 0.14% of the base's cells touched, 0.13% area added | 28.58 mW |
+| `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.061251 ns | +0.018054 ns | 722,115 um2, 0.14% of the base's cells touched, 0.13% area added | 29.62 mW |
+| `rxba_spares`, 138 MHz, spare groups | SIGNOFF FAIL (not signed off), 29 passed; failed: parasitics (the spare tie net `spare_50_tielo1_net` reads no or partial parasitics, now listed in `signoff/pending`) | +0.095422 ns | +0.017532 ns | 734,667 um2; 2.23% spare area | 28.55 mW |
+| `rxba_eco_spares`, 143 MHz, spare groups | no verdict: its sign-off run had not ended when these figures were written | | | | |
 
-All six meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one update every 4 cycles), DRC
-with the kit's extra rules, LVS, antennas, IR drop, `equiv`, `rtl`, `gatesim`, `coverage` and `mutants`. Sign-off's
-`size` passes with 33,178 synthesized cells (`rxba`). The 143 MHz ECO touches 0.91% of the base's cells and adds 0.39%
-of its area by sign-off's count (0.68% and 0.39% by `eco_touch`). The spare stage adds 75 groups to the base and 76 to
-the 143 MHz revision (15,785 and 15,996 um2), the farthest register 142.6 and 136.3 um from a spare cell by `make
-spare-check`, and reroutes no net of either revision. On these layouts the own checks of the flow pass: scan shift of
-both revisions and both spare databases (8 chains), the floorplan check of both revisions, `eco_touch`, the spare map
-check and its bad-input test, and the clock report of both revisions (SRAM clock lead 0.475 to 0.496 ns at 138 MHz and
-0.468 to 0.489 ns at 143 MHz; `clk_axi` within 0.033 ns of `clk`). The hand-off views of `rxba`, `rxba_eco`,
-`rxba_lostirq` and `rxba_eco_lostirq` are written (`make views-REVISION`, one corner per session, with their SDC
-checks) and read back (`make views-readback`), each passes its view probe (`make views-probe`), the abstract's
-bad-input test passes, and the trial integration routes all 382 pins of each of the four abstracts with no violation
-(`make trial-REVISION`).
+The four that pass and `rxba_spares` meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one
+update every 4 cycles), DRC with the kit's extra rules, LVS, antennas (`check_antennas`), IR drop, `equiv`, `rtl`,
+`gatesim`, `coverage` and `mutants`. Sign-off's `size` passes with 33,178 synthesized cells (`rxba`). The 143 MHz ECO touches 0.80% of the
+base's cells and adds 0.35% of its area by sign-off's count (0.58% and 0.35% by `eco_touch`). The spare stage adds 76
+groups to each revision (15,996 um2), the farthest register 138.0 and 137.1 um from a spare cell by `make
+spare-check`, and reroutes no net of either revision. On these layouts the own checks of the flow pass: `make
+diode-check` and its bad-input test, `make antenna-gds-test`, scan shift of both revisions and both spare databases
+(8 chains), the floorplan check of both revisions, `eco_touch`, the spare map check, and the clock report of both
+revisions (SRAM clock lead 0.453 to 0.482 ns at 138 MHz and 0.451 to 0.480 ns at 143 MHz; `clk_axi` within 0.035 ns
+of `clk`).
 
 Open:
-- `rxba_eco_spares` misses its setup goal (listed in `signoff/pending`): +0.058630 ns against +0.0605 ns, the
-  revision's +0.061560 ns less 1 ps, on the path from `u_scoreboard.u_aging.aging_set[1]` into `A_MEN` of
-  `u_agr_way0`. Two spare tie nets couple to it: `spare_01_tielo0_net` adds 1.03 fF to the `clk_regs` branch that
-  launches it (a group at a driver of the waiting change keeps clear of no wire, and that branch has no non-default
-  rule, so the stage does not guard it), and `spare_50_tielo1_net` adds 0.81 fF to a near-critical net of the path
-  (the group found no flip-flop place on a leaf near its centre, and its ties lie 100 um from its gates, across that
-  net). A stage that guarded every clock net without a register's clock pin and kept each group on its centre's side
-  left 21 registers beyond every candidate's reach, and was not kept (`runs/repair_4.rst`).
+- `rxba_spares` fails sign-off's `parasitics` at every corner: the spare tie net `spare_50_tielo1_net` has a routed
+  wire but reads no or partial parasitics; DRC and LVS pass, and the cause is not yet found (listed in
+  `signoff/pending`). `rxba_eco_spares` has no verdict on these layouts: its run had not ended when these figures
+  were written.
+- `make antenna-gds` fails on all six layouts, on the same gates of three standard cells of the cache read logic,
+  none at an SRAM: 200.6, 200.4 and 200.3 on Metal4 against 200, in `fanout11069` (`sg13g2_buf_1`) at (2447.2,
+  636.9) um, an `sg13g2_and3_1` at (2191.6, 633.2) um and an `sg13g2_a221oi_1` at (2082.0, 546.3) um
+  (`runs/antenna_1/*_antenna_gds.txt`). `check_antennas` reads these nets under the limit, and the flow adds no
+  diode for them.
+- Not run on these layouts: the views and their read-back and probes, the abstract's test and the trial integration
+  (`make views`, `make trial`), the trial of the waiting change on the spare databases (`make spares-trial`), the
+  metal-only ECO and its views, and the release run (`THREADS=12 RELEASE=1 make signoff` on a clean checkout).
 - Release 2.2's metal-only ECO is not built again on these layouts. On the layouts of commit 68a58ba
   (`runs/metal_2.rst`) the base's stage stopped with a release net over the antenna rule, and the 143 MHz revision
   routed clean but missed setup by 0.169 ns into the lost event's register, whose nearest qualifying spare
   flip-flop lay 179 um from the driver of its late input; leaf sinks moved by up to 39.4 ps against 5 ps and view
   arcs grew by up to 1.69 ns. Those rows stay in `signoff/pending`, and `runs/signoff.csv` still holds
   `rxba_metal`'s and `rxba_eco_metal`'s figures of those earlier builds. Their configurations now hold setup at
-  +0.0902 and +0.0605 ns, the goals of these layouts.
-- Not run on these layouts: the trial of the waiting change on the spare databases (`make spares-trial`), the views
-  and trial of the metal-only revisions, and the release run (`THREADS=12 RELEASE=1 make signoff` on a clean
-  checkout).
+  +0.0943 and +0.0613 ns, the goals of these layouts.
 - The protocol models leave out READ, resets and moving windows together with commands, and the pipeline model's
   stream tail is one cycle (`doc/protocol_models.rst`).
-
-Release 2.1 (`runs/release_4.rst`) is the last release. It has the faults above. Releases 2.0 and 1.1 are recorded in
-`runs/runs.rst`; all three rebuild from their commits. Hand patches that the current layouts no longer take stay in
-`eco/lostirq/`, outside the build and CI: `patch_commands.v` runs at commit 5504982 (`make lostirq-gds
-LOSTIRQ_HAND=eco/lostirq/patch_commands.v`, layouts of the RTL of commit 9f2d6a8, run `repair_3`),
-`patch_repaired.v` at commit 68a58ba (`make lostirq-gds LOSTIRQ_HAND=eco/lostirq/patch_repaired.v`, layouts of the
-RTL of commit 3250ed9), and `patch.v` at commit 930c6c5 (release 2.0's RTL); release 2.2's first build stopped at
-commit 930c6c5 with the records `runs/spares_1.rst` and `runs/metal_1.rst`.
 
 ## Tools
 
@@ -156,13 +155,14 @@ installs Debian's `rumur` if it is missing.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's function checks of releases 2.0, 2.1 and 2.2, the command-gap cases and the reset race check with their bad-input tests, the four-state checks, the proof of the lost event's reset gate and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
+| `make ci` | The test command: sign-off's function checks of releases 2.0, 2.1 and 2.2, the command-gap cases and the reset race check with their bad-input tests, the antenna deck's test on two small layouts, the four-state checks, the proof of the lost event's reset gate and its bad-input test, the flow through placement with its constraint checks, sign-off's early checks and the floorplan check's bad-input test |
 | `make signoff` | Builds both revisions at 12 threads, release 2.1's two functional ECOs, release 2.2's two spare databases and two metal-only ECOs from the committed files through the GDS, runs `signoff run` on those eight configurations and the project's own checks, and writes the wall time by step to `build/signoff_times2.txt` (`RELEASE=1` applies the release bars, `RECORD=1` renews `runs/signoff.csv`) |
 | `make synth` ... `make final`, `make eco-gds` | Release 2.0's flow stages into `build/flow2/` and its 143 MHz timing ECO into `build/eco2/`; each is redone only when its inputs change |
 | `make lostirq-src`, `make lostirq-synth` | The patched copy of the RTL and testbench, and its synthesis |
 | `make lostirq-gds` | Release 2.1's lost-event interrupt ECO on both revisions, into `build/lostirq/rxba/` and `build/lostirq/rxba_eco/` |
 | `make spares`, `make spares-trial`, `make metal` | Release 2.2's spare groups on both revisions (`build/spares/`), the trial of the waiting change on them, and the metal-only ECO (`build/metal/`) |
 | `make spare-check`, `make spare-check-test`, `make metal-leaf-arrivals`, `make metal-view-arcs` | The spare map check and its bad-input test, the arrivals of the leaves that gained a sink, and the view arcs against release 2.0's |
+| `make diode-check`, `make diode-check-test`, `make antenna-gds`, `make antenna-gds-REVISION`, `make antenna-gds-test` | The SRAM input diodes of all six layouts and the bad-input test of that check; the kit's antenna deck made stricter, on the GDS of all six layouts or of one (about 15 to 30 minutes each at 4 threads), and its test on two small layouts |
 | `make views`, `make views-REVISION` | Hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of `rxba`, `rxba_eco`, `rxba_lostirq` or `rxba_eco_lostirq`, into `build/views2/REVISION/` |
 | `make views-readback`, `make views-probe`, `make trial`, `make trial-bad` | The views read back as the level above does, timed beside the block, and the trial integration of each abstract |
 | `make scan-sim`, `make xcheck`, `make lostirq-xcheck`, `make clock-report`, `make lostirq-patch-test`, `make lostirq-gate-proof` | The project's own checks; each has a test that shows it failing on a bad input |

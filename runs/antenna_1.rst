@@ -90,10 +90,10 @@ Sign-off
      - +0.017532 ns
      - 734,667 um2; 2.23% spare area
    * - ``rxba_eco_spares``, 143 MHz, spare groups
-     - no verdict: the run had not ended when this record was written
-     - 
-     - 
-     - 
+     - SIGNOFF PASS, 30 passed
+     - +0.062343 ns
+     - +0.018314 ns
+     - 737,202 um2; 2.22% spare area
 
 ``rxba_spares`` failed ``parasitics`` at every corner: ``spare_50_tielo1_net``, the net of the tie
 ``spare_50_tielo1`` to 8 pins of its group, has a routed wire in the database but reads no or partial parasitics

@@ -75,20 +75,20 @@ rxba_eco_spares,bench_bitmap_latency_cycles,9
 rxba_eco_spares,bench_cycles_per_update,4
 rxba_eco_spares,bench_mpdu_latency_cycles,6
 rxba_eco_spares,bench_words_per_cycle,1
-rxba_eco_spares,cell_area_um2,732706
+rxba_eco_spares,cell_area_um2,737202
 rxba_eco_spares,core_area_um2,3.17696e+06
 rxba_eco_spares,die_area_um2,3.26013e+06
 rxba_eco_spares,excepted_endpoints,3612
 rxba_eco_spares,exceptions,6
-rxba_eco_spares,hold_slack_ns,0.04158
+rxba_eco_spares,hold_slack_ns,0.018314
 rxba_eco_spares,max_delays_ns,23.4965
 rxba_eco_spares,period_ns,6.993
-rxba_eco_spares,power_mw,29.5875
-rxba_eco_spares,setup_slack_ns,0.05863
-rxba_eco_spares,spare_area_added_pct,2.23183
+rxba_eco_spares,power_mw,29.5917
+rxba_eco_spares,setup_slack_ns,0.062343
+rxba_eco_spares,spare_area_added_pct,2.21792
 rxba_eco_spares,synth_cells,33178
 rxba_eco_spares,timed_endpoints,37715
-rxba_eco_spares,wire_length_um,4.04238e+06
+rxba_eco_spares,wire_length_um,4.0448e+06
 rxba_lostirq,bench_bitmap_latency_cycles,9
 rxba_lostirq,bench_cycles_per_update,4
 rxba_lostirq,bench_mpdu_latency_cycles,6

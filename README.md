@@ -109,9 +109,9 @@ The figures below come from the sign-off runs of `antenna_1` with `--record` (`r
 | `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.095535 ns | +0.017977 ns | 719,580 um2, 0.14% of the base's cells touched, 0.13% area added | 28.58 mW |
 | `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.061251 ns | +0.018054 ns | 722,115 um2, 0.14% of the base's cells touched, 0.13% area added | 29.62 mW |
 | `rxba_spares`, 138 MHz, spare groups | SIGNOFF FAIL (not signed off), 29 passed; failed: parasitics (the spare tie net `spare_50_tielo1_net` reads no or partial parasitics, now listed in `signoff/pending`) | +0.095422 ns | +0.017532 ns | 734,667 um2; 2.23% spare area | 28.55 mW |
-| `rxba_eco_spares`, 143 MHz, spare groups | no verdict: its sign-off run had not ended when these figures were written | | | | |
+| `rxba_eco_spares`, 143 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.062343 ns (goal +0.0613 ns) | +0.018314 ns | 737,202 um2; 2.22% spare area | 29.59 mW |
 
-The four that pass and `rxba_spares` meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one
+The five that pass and `rxba_spares` meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one
 update every 4 cycles), DRC with the kit's extra rules, LVS, antennas (`check_antennas`), IR drop, `equiv`, `rtl`,
 `gatesim`, `coverage` and `mutants`. Sign-off's `size` passes with 33,178 synthesized cells (`rxba`). The 143 MHz ECO touches 0.80% of the
 base's cells and adds 0.35% of its area by sign-off's count (0.58% and 0.35% by `eco_touch`). The spare stage adds 76
@@ -125,8 +125,7 @@ of `clk`).
 Open:
 - `rxba_spares` fails sign-off's `parasitics` at every corner: the spare tie net `spare_50_tielo1_net` has a routed
   wire but reads no or partial parasitics; DRC and LVS pass, and the cause is not yet found (listed in
-  `signoff/pending`). `rxba_eco_spares` has no verdict on these layouts: its run had not ended when these figures
-  were written.
+  `signoff/pending`).
 - `make antenna-gds` fails on all six layouts, on the same gates of three standard cells of the cache read logic,
   none at an SRAM: 200.6, 200.4 and 200.3 on Metal4 against 200, in `fanout11069` (`sg13g2_buf_1`) at (2447.2,
   636.9) um, an `sg13g2_and3_1` at (2191.6, 633.2) um and an `sg13g2_a221oi_1` at (2082.0, 546.3) um

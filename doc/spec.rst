@@ -801,9 +801,10 @@ chance. ``flow/patch_cones.py`` compares the synthesis of the patched RTL with t
 and gives the new registers and the changed next states. The next states of ``irq_enable[2]`` and ``irq_lost`` are
 copied from the synthesis back to the nets that the release already has. The other three (the first hold flip-flop,
 read data bit 2 and ``irq``) take hand-written gates, which the script checks against that synthesis. The gates name
-nets of the base's netlist, so each base has its own file: ``eco/lostirq/patch_repaired.v`` for the repaired RTL,
-and ``eco/lostirq/patch.v`` for release 2.0's. The lost timeout report reaches the hold flip-flop through one gate, from the net that already carries it
-to ``TIMEOUT.OVERFLOW``, because the aging queue's count leaves it less than 0.5 ns before the clock edge.
+nets of the base's netlist, so each base has its own file: ``eco/lostirq/patch_boundary.v`` for the RTL in ``rtl/``;
+the README's Status names the commits at which the older files in ``eco/lostirq/`` run. The lost timeout report
+reaches the hold flip-flop through one gate, from the net that already carries it to ``TIMEOUT.OVERFLOW``, because
+the aging queue's count leaves it less than 0.5 ns before the clock edge.
 
 The new cells are added by script in free sites, in place of fill cells, and no cell of release 2.0 moves or changes
 size. Each new flip-flop is a scan flip-flop placed at the driver of its latest input, hung on the nearest leaf of its
@@ -958,7 +959,7 @@ The spare stage (``make spares``, ``flow/spares.tcl``) runs on a copy of each re
 It sites and adds the groups, routes only their tie nets, and writes a record of the groups, their leaves and the
 trial of the waiting change (``make spares-trial``). The metal-only stage (``make metal``, ``flow/metal_eco.tcl``)
 runs on a copy of each revision's spare database. Its patch is release 2.1's as traced in the repaired netlist
-(``eco/lostirq/patch_repaired.v``), remapped onto the spare mix by
+(``eco/lostirq/patch_boundary.v``), remapped onto the spare mix by
 ``flow/spare_remap.sh`` and checked against the patched RTL's synthesis by ``flow/patch_cones.py``. The stage adds,
 moves, resizes and removes no cell, fill and diodes included.
 

@@ -44,9 +44,8 @@ $(LOSTIRQ_DIR)/synth/synth.v: $(LOSTIRQ_SRC)/src.key FORCE
 # Functional ECO of each revision, on its own release 2.0 database: rxba at 138 MHz, rxba_eco at 143 MHz
 LOSTIRQ_THREADS := 7
 # Hand-written gates of the changed next states, checked against the synthesis by patch_cones.py. They name nets of
-# the base's netlist: patch_boundary.v those of rtl/, moved from patch_commands.v by flow/remap_hand_patch.py;
-# patch_commands.v those of the RTL of commit 9f2d6a8 (run at commit 5504982); patch_repaired.v those of the RTL of
-# commit 3250ed9 (run at commit 68a58ba); patch.v those of release 2.0 (commit 930c6c5).
+# the base's netlist: patch_boundary.v those of rtl/, moved from patch_commands.v by flow/remap_hand_patch.py. The
+# README's Status names the commits at which the older files in eco/lostirq/ run.
 LOSTIRQ_HAND ?= eco/lostirq/patch_boundary.v
 LOSTIRQ_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LOSTIRQ_REVISIONS := rxba rxba_eco

@@ -144,6 +144,9 @@ Open:
 - The protocol models leave out READ, resets and moving windows together with commands, and the pipeline model's
   stream tail is one cycle (`doc/protocol_models.rst`).
 
+The hand patches that the current layouts no longer take stay in `eco/lostirq/`, outside the build and CI:
+`patch_commands.v` runs at commit 5504982, `patch_repaired.v` at commit 68a58ba and `patch.v` at commit 930c6c5.
+
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off: only SIGNOFF PASS is signed off), OpenROAD, Yosys

@@ -967,7 +967,10 @@ Both stages route in a session of their own, read from the edited design's DEF, 
 be routed is held as special wiring that the router cannot move (``flow/hold_route.tcl``). Held clock nets with a
 non-default rule keep their wider spacing. The session stops with an error on any routing violation, on a listed
 net that ends open and on any held net whose wiring changes, and the wires of the routed nets are then copied into
-the database.
+the database. The copy writes each wire's segments and vias in depth-first order from the net's driver, each starting
+at a point that an earlier one reached: the extractor orders a wire by joining end points, and on the router's own
+order it left a spare tie net whose four segment ends and a pin's via meet at one point in two pieces
+(``flow/hold_lib.tcl``). The shapes stay as the router drew them.
 
 The sign-off configurations are ``rxba_spares`` and ``rxba_eco_spares`` for the base layers, against the RTL and the
 revisions' final databases, and ``rxba_metal`` and ``rxba_eco_metal`` for the metal-only ECO, against the patched RTL

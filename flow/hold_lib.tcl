@@ -284,6 +284,102 @@ proc write_wires {nets file_name} {
   return [dict size $vias]
 }
 
+# Return a wire's operations (as wire_ops gives them) with its paths in depth-first order from the net's driver
+# The detailed router writes each segment and via as a path of its own, in no order. The parasitic extractor orders
+# such a wire itself, joining paths by their end points, and where four segment ends and a pin's via meet at one
+# point it left one spare tie net in two pieces (spare_50_tielo1_net of the 138 MHz spare database, with the
+# SRAM input diodes in place). Each path here starts on a point that an earlier path reached, a segment
+# turned round where needed, so the extractor meets them as one tree. Only the order and the direction of
+# segments change: the same shapes, vias and rectangles go back. A path that touches no earlier path's end point,
+# such as a segment that ends on the middle of another, opens a new tree after the others. A net whose driver pin
+# holds no end point keeps its order.
+proc tree_order {net ops} {
+  set tech [[ord::get_db] getTech]
+  # Cut the operations into paths, and give each path its points as layer x y nodes
+  set paths {}
+  foreach op $ops {
+    if {[lindex $op 0] eq "path"} {
+      lappend paths [list $op]
+    } else {
+      if {![llength $paths]} { error "hold: wire of [$net getName] starts with [lindex $op 0]" }
+      set last [lindex $paths end]
+      lset paths end [lappend last $op]
+    }
+  }
+  set count [llength $paths]
+  set at [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    set layer [lindex $paths $i 0 1]
+    set nodes {}
+    foreach op [lrange [lindex $paths $i] 1 end] {
+      switch [lindex $op 0] {
+        point { set xy [lrange $op 1 2]; lappend nodes [list $layer {*}$xy] }
+        via - tech_via {
+          set via [expr {[lindex $op 0] eq "via" ? [[ord::get_db_block] findVia [lindex $op 1]] : [$tech findVia [lindex $op 1]]}]
+          set top [[$via getTopLayer] getName]
+          set layer [expr {$layer eq $top ? [[$via getBottomLayer] getName] : $top}]
+          lappend nodes [list $layer {*}$xy]
+        }
+      }
+    }
+    set path_nodes($i) $nodes
+    foreach node [lsort -unique $nodes] { dict lappend at $node $i }
+  }
+  # The start: an end point inside a box of the driver's pin, on the box's layer
+  set start {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; break }
+  }
+  if {$driver ne "NULL"} {
+    foreach geometry [$driver getGeometries] {
+      lassign $geometry layer rect
+      dict for {node members} $at {
+        lassign $node name x y
+        if {$name eq [$layer getName] && [$rect xMin] <= $x && $x <= [$rect xMax] && [$rect yMin] <= $y && $y <= [$rect yMax]} {
+          set start $node
+          break
+        }
+      }
+      if {$start ne ""} break
+    }
+  }
+  if {$start eq ""} { return $ops }
+  # Depth-first from the start, then from the first path not yet reached
+  set ordered {}
+  set placed [dict create]
+  set seen [dict create]
+  set stack [list $start]
+  set next 0
+  while {[dict size $placed] < $count} {
+    if {![llength $stack]} {
+      while {[dict exists $placed $next]} { incr next }
+      set stack [list [lindex $path_nodes($next) 0]]
+    }
+    set node [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen $node]} continue
+    dict set seen $node 1
+    foreach i [dict get $at $node] {
+      if {[dict exists $placed $i]} continue
+      dict set placed $i 1
+      set path [lindex $paths $i]
+      set nodes $path_nodes($i)
+      # A segment of two points that meets the tree at its second point is turned round
+      if {[llength $path] == 3 && [lindex $path 1 0] eq "point" && [lindex $path 2 0] eq "point" && [lindex $nodes 1] eq $node} {
+        set path [list [lindex $path 0] [lindex $path 2] [lindex $path 1]]
+        set nodes [lreverse $nodes]
+      }
+      lappend ordered {*}$path
+      foreach other [lreverse $nodes] { lappend stack $other }
+    }
+  }
+  if {[llength $ordered] != [llength $ops] || [lsort $ordered] ne [lsort $ops]} {
+    error "hold: the tree order of [$net getName] lost or added an operation"
+  }
+  return $ordered
+}
+
 # Encode the wires of a wire file into the loaded design, check them for opens, and return the number of nets
 proc replay_wires {file_name} {
   set block [ord::get_db_block]
@@ -315,6 +411,7 @@ proc replay_wires {file_name} {
   # Encode the wires
   foreach entry $entries {
     lassign $entry net ops
+    set ops [tree_order $net $ops]
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire

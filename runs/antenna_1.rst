@@ -97,8 +97,9 @@ Sign-off
 
 ``rxba_spares`` failed ``parasitics`` at every corner: ``spare_50_tielo1_net``, the net of the tie
 ``spare_50_tielo1`` to 8 pins of its group, has a routed wire in the database but reads no or partial parasitics
-(``1 of 43223 loaded nets have no or partial parasitics (unrouted or open?)``); DRC and LVS pass. Its cause is not yet
-found, and it is listed in ``signoff/pending``.
+(``1 of 43223 loaded nets have no or partial parasitics (unrouted or open?)``); DRC and LVS pass. It was listed in
+``signoff/pending``; its cause, the order in which the spare stage copied the tie wires back, and the repair are in
+``spares_3.rst``.
 
 All configurations ran with ``--record`` at 2 jobs beside the other stages (``antenna_1/*_signoff.txt``). The
 ``rxba_eco_spares`` setup row left ``signoff/pending`` before its run, since the flow read its spare database at the

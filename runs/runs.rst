@@ -560,6 +560,11 @@ between two PPDUs' lookups (commit 9f2d6a8 for ``repair_3``, e887e0e for ``repai
        limit in the GDS by the stricter deck; three standard-cell gates at 200.3 to 200.6 against 200 on all six
        layouts. Sign-off results in the record and the README
      - ``antenna_1.rst``
+   * - spares_3
+     - both spare databases again on ``antenna_1``'s revisions, with the routed tie wires copied back in tree order
+       from each driver, after the extractor left one tie net of the 138 MHz database in two pieces. Both SIGNOFF
+       PASS, with ``antenna_1``'s figures
+     - ``spares_3.rst``
 
 History of the releases
 -----------------------

@@ -61,7 +61,8 @@ byte for byte and its four release sign-offs print the same figures. Release 2.0
 
 The RTL in `rtl/` repairs two faults of release 2.1's RTL, and every layout is built from it with an antenna diode
 beside each SRAM input that logic drives (run `antenna_1`, `runs/antenna_1.rst`: the RTL of commit e887e0e with the
-flow of commit 52cec81 and the configurations of commit 2926473, base at 12 threads):
+flow of commit 52cec81 and the configurations of commit 2926473, base at 12 threads; the two spare databases again
+in run `spares_3`, `runs/spares_3.rst`, with the flow of commit 1b9698f):
 - A posted ADD or DELETE no longer holds every memory for 4 cycles. It reads its set in a free memory cycle and
   applies at a boundary between the lookups of two PPDUs: in the quiet window after the PPDU in progress, or, once a
   PPDU that started while it waited has begun its lookups, at the end of that PPDU's lookups however closely the next
@@ -95,12 +96,15 @@ flow of commit 52cec81 and the configurations of commit 2926473, base at 12 thre
   spare-check` fails when either revision fails its check.
 - The protocol models follow the command boundary (`make model`, outside CI, run at commit e887e0e): 8
   configurations pass and `make model-bad` reports all 17 known faults.
-- CI passes on a clean clone with an empty home folder: commit 2926473, 23 of 23 steps at 3 threads in about 19
-  minutes beside other runs; the later commits change the records, the README, the specification's and review's text and
-  `signoff/pending` only.
+- The spare stage routes the tie nets in a session of its own and copies their wires back in depth-first order from
+  each driver (`flow/hold_lib.tcl`), since the extractor, joining the router's separate paths by their end points,
+  left one tie net of the 138 MHz spare database in two pieces on the router's order.
+- CI passes on a clean clone with an empty home folder: commit 1b9698f, 23 of 23 steps at 3 threads in about 23
+  minutes beside two sign-off runs; the later commits change the records, the README and `signoff/pending` only.
 
-The figures below come from the sign-off runs of `antenna_1` with `--record` (`runs/signoff.csv`,
-`runs/antenna_1/*_signoff.txt`).
+The figures below come from the sign-off runs with `--record` of `antenna_1` (`runs/antenna_1/*_signoff.txt`) and,
+for the two spare databases, of `spares_3` (`runs/spares_3/*_signoff.txt`), whose figures equal `antenna_1`'s
+(`runs/signoff.csv`).
 
 | Configuration | Verdict | Setup, slow corner | Hold | Standard-cell area | Power, typical corner |
 |---|---|---|---|---|---|
@@ -108,29 +112,26 @@ The figures below come from the sign-off runs of `antenna_1` with `--record` (`r
 | `rxba_eco`, 143 MHz | **SIGNOFF PASS**, 30 passed | +0.062343 ns | +0.018403 ns | 721,206 um2, 0.80% of the base's cells touched, 0.35% area added | 29.59 mW |
 | `rxba_lostirq`, 138 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.095535 ns | +0.017977 ns | 719,580 um2, 0.14% of the base's cells touched, 0.13% area added | 28.58 mW |
 | `rxba_eco_lostirq`, 143 MHz, lost-event ECO | **SIGNOFF PASS**, 30 passed | +0.061251 ns | +0.018054 ns | 722,115 um2, 0.14% of the base's cells touched, 0.13% area added | 29.62 mW |
-| `rxba_spares`, 138 MHz, spare groups | SIGNOFF FAIL (not signed off), 29 passed; failed: parasitics (the spare tie net `spare_50_tielo1_net` reads no or partial parasitics, now listed in `signoff/pending`) | +0.095422 ns | +0.017532 ns | 734,667 um2; 2.23% spare area | 28.55 mW |
+| `rxba_spares`, 138 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.095422 ns | +0.017532 ns | 734,667 um2; 2.23% spare area | 28.55 mW |
 | `rxba_eco_spares`, 143 MHz, spare groups | **SIGNOFF PASS**, 30 passed | +0.062343 ns (goal +0.0613 ns) | +0.018314 ns | 737,202 um2; 2.22% spare area | 29.59 mW |
 
-The five that pass and `rxba_spares` meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one
+All six meet the bench figures (1 word per cycle, MPDU latency 6, bitmap latency 9, one
 update every 4 cycles), DRC with the kit's extra rules, LVS, antennas (`check_antennas`), IR drop, `equiv`, `rtl`,
 `gatesim`, `coverage` and `mutants`. Sign-off's `size` passes with 33,178 synthesized cells (`rxba`). The 143 MHz ECO touches 0.80% of the
 base's cells and adds 0.35% of its area by sign-off's count (0.58% and 0.35% by `eco_touch`). The spare stage adds 76
 groups to each revision (15,996 um2), the farthest register 138.0 and 137.1 um from a spare cell by `make
 spare-check`, and reroutes no net of either revision. On these layouts the own checks of the flow pass: `make
 diode-check` and its bad-input test, `make antenna-gds-test`, scan shift of both revisions and both spare databases
-(8 chains), the floorplan check of both revisions, `eco_touch`, the spare map check, and the clock report of both
+(8 chains; the spare databases' on `spares_3`), the floorplan check of both revisions, `eco_touch`, the spare map check, and the clock report of both
 revisions (SRAM clock lead 0.453 to 0.482 ns at 138 MHz and 0.451 to 0.480 ns at 143 MHz; `clk_axi` within 0.035 ns
 of `clk`).
 
 Open:
-- `rxba_spares` fails sign-off's `parasitics` at every corner: the spare tie net `spare_50_tielo1_net` has a routed
-  wire but reads no or partial parasitics; DRC and LVS pass, and the cause is not yet found (listed in
-  `signoff/pending`).
 - `make antenna-gds` fails on all six layouts, on the same gates of three standard cells of the cache read logic,
   none at an SRAM: 200.6, 200.4 and 200.3 on Metal4 against 200, in `fanout11069` (`sg13g2_buf_1`) at (2447.2,
   636.9) um, an `sg13g2_and3_1` at (2191.6, 633.2) um and an `sg13g2_a221oi_1` at (2082.0, 546.3) um
-  (`runs/antenna_1/*_antenna_gds.txt`). `check_antennas` reads these nets under the limit, and the flow adds no
-  diode for them.
+  (`runs/antenna_1/*_antenna_gds.txt`; the spare databases' again on `spares_3`). `check_antennas` reads these nets
+  under the limit, and the flow adds no diode for them.
 - Not run on these layouts: the views and their read-back and probes, the abstract's test and the trial integration
   (`make views`, `make trial`), the trial of the waiting change on the spare databases (`make spares-trial`), the
   metal-only ECO and its views, and the release run (`THREADS=12 RELEASE=1 make signoff` on a clean checkout).
